@@ -1,0 +1,41 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+# threads per run, pinned so that runs repeat exactly
+NUM_CORES ?= 6
+SIGNOFF_CORES ?= 4
+
+-include flow/bpp_port/port.mk
+-include flow/antalya_bpp/top.mk
+
+.PHONY: all test model-test cases bench bench-top bench-port mutants-top lock early
+
+all: port-place top-place
+
+# reference model and its cases
+model-test:
+	python3 -m pytest -q model/test_model.py
+
+cases:
+	python3 model/gen_cases.py
+	git diff --exit-code tests/cases
+
+# sign-off groups that need only the sources
+lock:
+	signoff lock
+
+bench-top:
+	signoff run signoff/antalya_bpp.toml --only lock,design,bench --out build/signoff_bench_top -j $(SIGNOFF_CORES)
+
+bench-port:
+	signoff run signoff/bpp_port.toml --only lock,design,bench --out build/signoff_bench_port -j $(SIGNOFF_CORES)
+
+bench: bench-top bench-port
+
+mutants-top:
+	signoff run signoff/antalya_bpp.toml --only mutants --out build/signoff_mutants_top -j $(SIGNOFF_CORES)
+
+early: port-early top-early
+
+# the checks run on every landing
+test: model-test cases bench port-place port-early port-check port-check-selftest top-early top-check-selftest
