@@ -1,0 +1,122 @@
+=========================
+Antalya-BPP Design Review
+=========================
+
+The plan was reviewed against the requirements before design work began, by working concrete cases through
+normal traffic, limits, errors, resets, mode changes and the area, timing, clock and latency budgets. Later
+changes to the architecture were reviewed the same way. Each row gives the failing case, its severity, the fix
+made in the design or the reason for none, and the bench run or script that covers it. Bench runs are named as
+in *Antalya-BPP Specification*, section Verification, and "planned" marks a script that does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 9 35 20
+
+   * - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - A single squarer finishes reducing the last pass after the next slot has begun. With the stream stalled
+       across a slot boundary, a new result lands on one not yet sent, and the snapshot is overwritten before
+       hypotheses 7 and 15 are compared, so their C values come from the next offset.
+     - serious
+     - LANES/16 squarers reduce a pass in 32 cycles, so each result is ready before its slot ends and the
+       snapshot holds at every compare. Each port has two result entries, and a slot starts only when every
+       port has a free one.
+     - ``backpressure``, and ``workload`` with the model's peaks at h = 7 and h = 15
+   * - At 64 lanes the lead, reduction and delivery cycles do not shrink, so the slot and a lone window's
+       latency exceed their scaled bounds.
+     - serious
+     - Only 16 and 32 lanes are legal, checked by an elaboration assertion, and the slot is
+       4,160 x 32 / LANES cycles. A partition far from its planned size gets a corrected plan, never padding.
+     - elaboration assertion, ``latency``
+   * - Two hypothesis and offset pairs with equal M, the later-hypothesis one found first in pass order, keep
+       the wrong winner when the maximum updates only on a greater value.
+     - minor
+     - The comparator takes the lower hypothesis, then the lower offset, on equal M, comparing the index with
+       M. The model applies the same rule.
+     - the model's tie case in ``workload``
+   * - The template macro has no write mask and 64-bit rows, so two 32-bit writes to one row erase each
+       other, and a template access while the sequencer runs collides with the broadcast read on the single
+       port.
+     - minor
+     - Template writes honour WSTRB, and accesses while the sequencer is active end with SLVERR and change
+       nothing.
+     - ``axil``
+   * - The window in search keeps its buffer entry for its whole slot, so only seven more windows fit and the
+       ninth is dropped, which the plan did not say.
+     - minor
+     - The queue holds eight windows counting the one in search. The next window is dropped and counted as
+       full.
+     - ``overflow``
+   * - ``rst_n`` stops ``clk_cfg``, so the cfg registers keep old or unknown values through the reset and for a
+       few cycles after it. A ready output left high can accept a write that never gets a response.
+     - serious
+     - Every handshake output is forced low while its domain's reset is asserted, and the first ``clk_cfg``
+       edges after release clear the cfg registers before the cfg domain releases.
+     - ``reset_core``, ``reset_cfg``, ``reset_all``, four-state simulation
+   * - A port reset clears the queue's tail in window capture but not the head in row fetch, so the next
+       window overwrites the one in search and head and tail never agree again.
+     - serious
+     - Head, tail and count are one register set in the core domain, and a port reset drops only the window
+       being written.
+     - ``reset_port``
+   * - A port reset with its clock stopped releases the FIFO read side while the write pointer has not been
+       cleared, so stale rows are read and the pointers disagree when the clock returns. No reset length
+       covers a stopped clock.
+     - serious
+     - The read side opens by handshake, on a flag that a ``clk_port`` edge sets during the reset and that
+       returns through a synchronizer.
+     - ``port_clock_stop``, ``reset_port``
+   * - Each column's clock drop reaches the burst buffer and band registers 100 to 150 ps before the partition
+       registers, which breaks the skew limit and needs thousands of hold buffers on the broadcast hop.
+     - serious
+     - The partition's insertion is a fixed target taken from its timing model, and every top sink is delayed
+       to arrive with the partition registers.
+     - insertion and skew script over both levels (planned)
+   * - A repeated RVT clock path of about 1,000 um to the far columns, with a partition's own insertion and
+       OCV, puts the far registers over the insertion limit.
+     - serious
+     - A placed LVT inverter trunk on M6 and M7, with the limit judged at the slow corner with OCV.
+     - clock tree run (planned), insertion and skew script (planned)
+   * - A divider behind the delayed west-end clock puts ``clk_cfg`` over its insertion limit, and clocking it
+       from the root puts the cfg registers well ahead of the core registers they exchange data with.
+     - serious
+     - The divider is clocked from the root. The cfg-to-core bits are few and registered at the west end, and
+       their hold offset is budgeted.
+     - insertion script for ``clk_cfg`` (planned), hold at the fast corner in sign-off (planned)
+   * - West-end registers balanced to the partitions' late clock would leave the stream outputs short of their
+       output delay if it counted from the clock pin.
+     - none
+     - No fault. Port budgets count from the mean clock arrival at the registers, and the chip clocks its
+       neighbouring logic at that arrival.
+     - sign-off timing of ``m_axis_*`` and ``cfg_phase`` (planned)
+   * - A port or cfg reset asserted asynchronously into running synchronous logic lets the FIFO tail advance
+       without its count, and catches cfg bits in mid-update at the edge.
+     - serious
+     - Two flops of the domain's own clock follow each such synchronizer, so the reset reaches the logic on a
+       clock edge.
+     - ``reset_port``, ``reset_cfg``, four-state simulation
+   * - The FIFO's reset flag left high by an earlier reset lets the read side open on stale rows.
+     - serious
+     - The flag (``ack``) continues the port reset chain, and the read side must see it low and then high
+       before it opens.
+     - ``port_clock_stop``, ``reset_all``
+   * - After ``rst_n`` the core ran before the cfg registers had been cleared.
+     - serious
+     - Release order: the divider first, the core after the first ``clk_cfg`` edge, the cfg domain last.
+     - ``reset_core``, four-state simulation
+   * - The window sequence number did not say whether dropped windows are counted.
+     - minor
+     - Every window start is numbered, and the number is stored with the queue entry.
+     - ``overflow``
+   * - A staging register for template writes could not honour WSTRB.
+     - minor
+     - Template writes are read-modify-writes of the row only, and only strobed bytes change.
+     - ``axil``
+   * - Windows flagged back to back across a slot start meet six row-cache reads in consecutive cycles. Writes
+       stop for six cycles, and in the worst phase of the two clocks the FIFO loses a row.
+     - serious
+     - The six cache reads are issued one in every fourth cycle, so the buffer takes writes at the port's row
+       rate.
+     - ``overflow``, with a 16-row flagged run across a slot start (planned)

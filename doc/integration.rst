@@ -1,0 +1,82 @@
+=============================
+Antalya-BPP Integration Notes
+=============================
+
+Antalya-BPP is delivered as one hardened block, ``antalya_bpp``, with its eight ``bpp_port`` partitions
+inside. These notes give what the chip must provide around it. Ports, registers and protocol rules are in
+*Antalya-BPP Interface*, and budgets and derivations in *Antalya-BPP Specification*.
+
+Pins
+====
+
+All pins are on the north and south edges, and the east and west edges carry none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - edge and position
+     - pins
+     - count
+   * - north, west end, by the clock corner
+     - ``clk_core``, ``rst_n``, ``rst_cfg_n``, ``cfg_phase``, ``s_axil_*``, ``m_axis_*``, ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+     - 381
+   * - south, under partition N, ports 0 to 7 from west to east
+     - ``clk_portN``, ``portN_rst_n``, ``portN_data``, ``portN_window``, ``portN_scan_in``,
+       ``portN_scan_out``, with ``clk_portN`` in the middle of its data pins
+     - 263 per port
+   * - total
+     -
+     - 2,485
+
+Clocks
+======
+
+``clk_core`` comes from the chip clock generator at the north-west corner. The block divides it by two for
+``clk_cfg``, which has no pin. The chip's AXI4-Lite master runs on ``clk_core`` with ``cfg_phase`` as its
+enable, so that its registers change on the core edges that are ``clk_cfg`` edges. ``cfg_phase`` is exact from
+the first core cycle after reset.
+
+Each ``clk_portN`` is forwarded with its port's samples. The port clocks share the reference of ``clk_core`` and
+need no phase relation to it or to each other.
+
+Port budgets count from the mean clock arrival at the block's registers, not from the clock pin. The chip
+clocks the logic next to the block (the AXI4-Lite master, the stream sink and the user of ``cfg_phase``) at that
+arrival, which the block's timing views give. The input and output delays and the sample window are given in
+the specification, section Timing budgets.
+
+Resets
+======
+
+``rst_n``, ``rst_cfg_n`` and ``port0_rst_n`` to ``port7_rst_n`` are active low and asynchronous. Each must be held
+low for at least the minimum length given in the specification, section Resets, and neither assertion nor
+release needs alignment to any clock.
+
+``rst_cfg_n`` abandons an AXI4-Lite transfer in progress without a response, so it is asserted together with the
+reset of the AXI4-Lite master. ``portN_rst_n`` is asserted when port N's link restarts. A port clock that stops
+through its reset needs no longer reset, and port N resumes a few clock edges after the clock returns.
+
+Supply
+======
+
+The block has one supply, VDD and VSS. The top's grid is on M6 and M7 and is fed where the chip's M8 straps
+cross the top's M7 straps, on a pitch of 50 um. The top's own static drop budget is 2%, counted from those
+crossings to the partitions and memories, and the partitions add their own share as given in the specification,
+section Power. The chip's drop down to the crossings is outside the block's budget. No route of the chip may use M7 or a lower
+layer over the block.
+
+Scan
+====
+
+The block has 17 scan chains, one in the top (``scan_in`` to ``scan_out``) and two in each partition
+(``portN_scan_in`` to ``portN_scan_out``). Bit 0 of a partition's pair is its ``clk_core`` chain and bit 1 its
+``clk_portN`` chain. In shift mode ``test_mode`` and ``scan_en`` are high, and ``clk_core`` and every
+``clk_portN`` are driven at 10 ns. In functional mode both are low. Until scan insertion the scan outputs are
+tied low.
+
+Views
+=====
+
+The hand-off holds the GDS, a LEF abstract, Liberty timing views, the netlist, SPEF and the constraints of each
+mode (``func`` and ``shift``) for the top and for the partition.

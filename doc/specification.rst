@@ -1,0 +1,753 @@
+=========================
+Antalya-BPP Specification
+=========================
+
+Antalya-BPP is the burst preamble processor of an eight-port coherent PON line terminal. Each port delivers
+upstream bursts as dual-polarization QPSK at 12.5 GBd on its own forwarded clock, and the dispersion of each
+burst is unknown when it arrives. For every captured window of 128 symbols the block correlates both received
+polarizations against both transmitted preambles under 16 dispersion hypotheses at 32 offsets, picks the
+hypothesis and offset with the largest summed correlation power, and reports them with the four complex
+correlations at that point, which form the 2x2 channel estimate. Results leave on one AXI4-Stream, and the
+templates and counters are reached over AXI4-Lite. The ports, registers and request outcomes are given in
+*Antalya-BPP Interface*.
+
+The block is built in ASAP7 for a 1.0417 GHz core clock. It has two levels, eight copies of the port partition
+``bpp_port`` and the top ``antalya_bpp``, and about 214,000 instances with ten SRAMs.
+
+Function
+========
+
+Formats
+-------
+
+A symbol is 8 bits with I in bits [3:0] and Q in bits [7:4], each a signed two's complement value from -8 to 7.
+Received samples and template values use the same symbol format.
+
+A sample row is 256 bits and carries 16 consecutive symbols of each polarization. Polarization X (p = 0)
+symbol s is in bits [8s+7:8s] and polarization Y (p = 1) symbol s in bits [128+8s+7:128+8s], for s = 0 to 15.
+A window is 8 consecutive flagged rows, so row r of a window carries window symbols 16r to 16r+15 of each
+polarization.
+
+A flagged row starts a window when the row before it was not flagged, and also when it is row 9, 17, 25 and so
+on of an unbroken flagged run, so a long run is split into windows of 8 rows.
+
+The template store holds two memories, one per transmitted polarization (q = 0 for X, q = 1 for Y). Row
+g x 64 + k of memory q holds symbol k (0 to 63) of the eight hypotheses of group g, with hypothesis h = 8g + j
+in bits [8j+7:8j] for j = 0 to 7.
+
+Correlation and metric
+----------------------
+
+For hypothesis h (0 to 15), offset o (0 to 31), received polarization p and transmitted polarization q, with
+r_p the received symbols and t_q,h the template:
+
+.. math::
+
+   C(h,o,p,q) = \sum_{k=0}^{63} r_p[o+k] \, \overline{t_{q,h}[k]}
+
+   \mathrm{Re}\,C = \sum (r_I t_I + r_Q t_Q), \qquad \mathrm{Im}\,C = \sum (r_Q t_I - r_I t_Q)
+
+   M(h,o) = \sum_{p,q} (\mathrm{Re}\,C)^2 + (\mathrm{Im}\,C)^2
+
+A product term fits 9 bits signed, each part of C fits 15 bits signed and M fits 30 bits unsigned, so no
+stage saturates or rounds. The largest offset and symbol reach window symbol 94, so only symbols 0 to 94 of a
+window, in rows 0 to 5, are used.
+
+Peak and tie rule
+-----------------
+
+The peak is the largest M over the 512 pairs of hypothesis and offset. On equal M the lower hypothesis wins,
+then the lower offset. The rule does not depend on the order in which the passes run, so the comparator
+compares the index together with M.
+
+Result
+------
+
+The result of a window carries the port, the window's sequence number, the peak's h and o, its M, and the four
+values C(h,o,p,q) at the peak. Every window start seen by a port takes the next 16-bit sequence number of that
+port, including windows that are later dropped, and the first window after ``rst_n`` is number 0. The bit
+layouts of the partition's result and of the stream beat are given in *Antalya-BPP Interface*.
+
+Throughput and latency
+======================
+
+A slot searches one window per port, and slots run back to back, so each port is served at one window per slot.
+The slot length is 4,160 x 32 / LANES core cycles, which is 4,160 cycles (3.99 us) at the planned 32 lanes.
+It is made of 2 hypothesis groups x 32 offsets x 64 symbols = 4,096 cycles of passes and 64 cycles of lead,
+drain, reduction of the last pass and result.
+
+A result leaves at most 8,400 core cycles after its window's first flagged row reaches the pins, without
+contention. The bound is met as follows, with figures in core cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - step
+     - budget
+     - basis
+   * - First flagged row at the pins to the window complete in the queue. Eight rows take 10.7 cycles, followed by
+       capture, the FIFO crossing and the buffer write.
+     - 22
+     - estimate
+   * - Wait for the next slot start, at most one slot.
+     - 4,160
+     - derived
+   * - Slot start to the result in the partition's result entry, from the slot schedule.
+     - 4,150
+     - estimate
+   * - Partition result entry to the stream, with all eight ports finishing together.
+     - 12
+     - estimate
+   * - Total
+     - 8,344
+     -
+
+The margin is 56 cycles. At 16 lanes only the pass cycles double, and the total of 16,600 cycles stays under the
+scaled bound of 16,800.
+
+Levels, units and sizes
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 16 14 40
+
+   * - level
+     - module
+     - instances
+     - planned cells
+     - units
+   * - partition
+     - ``bpp_port``
+     - ``u_port0`` to ``u_port7``
+     - 25,000 each
+     - capture, FIFO, window capture and queue, row cache, lanes, peak, result entry
+   * - top
+     - ``antalya_bpp``
+     - one
+     - 14,000
+     - clocks and resets, AXI4-Lite and registers, template store, sequencer, broadcast, burst buffers, result
+       arbiter and stream
+
+The sizing parameter is ``LANES`` in the package ``bpp_pkg``. It is 32 as planned and 16 is the only other legal
+value, which an elaboration assertion checks. A lane serves one hypothesis and one (p, q) pair, with lane index
+j x 4 + p x 2 + q for hypothesis j of the group, so 32 lanes cover 8 hypotheses at a time and 16 lanes use half of
+each template row per pass. At 64 lanes the lead, reduction and delivery cycles would not shrink with the slot,
+so the scaled slot and latency bound could not be met, and 64 is not offered. ``LANES`` is chosen after the first
+synthesis to bring the partition nearest its planned size. If neither value comes near, the planned size is
+corrected, never padded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 16 10 38
+
+   * - memory
+     - macro
+     - wrapper
+     - count
+     - contents
+   * - burst buffer
+     - ``fakeram7_64x256``
+     - ``bpp_sram_64x256``
+     - 8, one per port
+     - 8 windows x 8 rows, at address entry x 8 + row
+   * - template store
+     - ``fakeram7_128x64``
+     - ``bpp_sram_128x64``
+     - 2, one per q
+     - 128 rows of 8 hypotheses x 8 bits
+
+Both macros are single-port with a registered read, so read data appears after the edge that follows the
+address. The kit ships no simulation model for them, and the project keeps its own behavioural models. Their
+timing rests on a typical-only Liberty model, so every figure derived from it is an estimate.
+
+Slot schedule
+=============
+
+The sequencer runs slots while CONTROL.RUN is set. A slot starts only when every port has a free result entry,
+and RUN is sampled only between slots, so a slot in progress always ends. Times below are core cycles counted at
+the partition's ports, with cycle 0 the cycle in which ``seq_start`` is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - cycle
+     - event
+   * - 0
+     - ``seq_start``. Every partition whose queue holds a window takes the head window as its window in search.
+   * - first cycles
+     - Rows 0 to 5 of the window in search are copied into the partition's row cache.
+   * - 8 to 8 + GROUPS x 2,048 - 1
+     - ``seq_valid`` high. Passes run in the order group g, offset o, symbol k. ``seq_first`` marks k = 0 and
+       ``seq_last`` marks k = 63.
+   * - about 4,150
+     - The result is in the partition's result entry, after the pipeline (about 6 cycles), the reduction
+       of the last pass and the result register.
+   * - SLOT_CYCLES - 1
+     - ``seq_end``. The window in search is released, and head and count advance.
+   * - SLOT_CYCLES
+     - The next ``seq_start`` can come in the cycle after ``seq_end``.
+
+``tmpl_data[63:0]`` is the row of memory q = 0 and ``tmpl_data[127:64]`` the row of memory q = 1, both at row
+g x 64 + k. At 16 lanes group g uses hypotheses 4(g mod 2) to 4(g mod 2) + 3 of row (g div 2) x 64 + k. The
+template rows and the pass control reach all partitions through a broadcast pipeline of equal depth, made of a
+register at the template store, one in the band above each partition and one inside the partition.
+
+A partition without a window in search keeps the clock gates of its template pipeline, lanes and snapshot closed
+for the slot and produces no result.
+
+Partition pipeline
+==================
+
+Capture
+   The 257 sample inputs (256 data bits and the window flag) are registered on ``clk_port`` at the south pins,
+   in plain flip-flops with no reset and no logic in front of them. The registers are placed as one group so
+   that the pin-to-register data delay minus the clock delay stays within an 80 ps band over the 257 bits. A run
+   counter marks window starts, and only flagged rows enter the FIFO, as 256 data bits and a start marker.
+
+FIFO
+   The FIFO holds 8 entries of 257 bits in registers behind one clock gate per entry, with 4-bit Gray pointers
+   crossing through two-flop synchronizers. A port writes at most 0.75 rows per core cycle and the read side
+   drains up to one row a cycle. In the worst phase of the two clocks a written entry is seen free again by the
+   write side about 5.25 port cycles later, so at the full row rate the write side can see up to six entries in
+   use and two are spare. A row that finds the FIFO full is lost, and a toggle carried into ``clk_core`` counts
+   it.
+
+Window capture and queue
+   A row with the start marker opens a window. Rows 0 to 7 are written into the port's burst buffer at address
+   tail x 8 + row, and after the 8th row the window's sequence number is stored with its entry, and tail
+   and count advance. Head, tail and count (0 to 8) are one register set in the core domain. The queue holds eight
+   windows, counting the window in search, which keeps its entry until its slot ends. A window that starts while
+   eight are held is dropped and counted as full. A window that is still incomplete when the next start arrives,
+   or when a port reset reaches the core side, is dropped and counted as short. Rows that arrive with no open
+   window are discarded.
+
+Row cache
+   At the slot start the partition copies rows 0 to 5 of the window in search, which hold every symbol that a
+   pass uses, into a six-row cache. The cache serves every pass of the slot, so the burst buffer serves writes
+   for the rest of the slot. Reads have priority over writes at the buffer's single port, and a waiting row stays in the
+   FIFO. The six reads are issued one in every fourth cycle, so the buffer still takes three writes in every four
+   cycles, which matches the port's row rate, and a row is held back by at most one cycle. Six reads in
+   consecutive cycles would stop writes for six cycles, and with windows flagged back to back across the slot
+   start this exceeds the FIFO's two spare entries in the worst clock phase. Row r is in the cache long before
+   its first use at cycle 8 + 16r. Each cycle a select of symbol o + k from the cache gives both polarizations of
+   r[o+k].
+
+Lanes
+   Each lane registers its complex product and accumulates it in a single-cycle loop, which the first symbol of
+   each pass clears.
+
+Peak
+   At the end of each pass the accumulators are copied into a snapshot register, which LANES/16 squarers reduce
+   in 32 cycles. The reduction adds the 8 squares of each hypothesis and compares the sum, with its index, to
+   the running maximum. It ends before the next copy, so the C values kept at a new maximum are the pass's own.
+
+Result
+   The slot's result enters the partition's result entry before ``seq_end``. Each port has two
+   result entries, one in the partition and one in the top, and a port is full when both hold a result.
+
+Top
+===
+
+The template store and sequencer sit at the band centre. The sequencer reads one row of each template memory per
+cycle during the passes. Template accesses from AXI4-Lite are served by the template store in the core domain,
+as read-modify-writes of a whole 64-bit row. The band holds one burst buffer per port, written and read
+by its partition's registered ports. The result arbiter takes the top result entries round robin and sends each
+result as one stream beat. Signals between the west end and the far columns travel from register to register.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 10 18 22
+
+   * - clock
+     - source
+     - period
+     - setup and hold uncertainty
+     - insertion limit
+   * - ``clk_core``
+     - pin, from the chip clock generator at the north-west corner
+     - 0.96 ns
+     - 30 and 10 ps
+     - 600 ps, skew 100 ps across both levels
+   * - ``clk_cfg``
+     - ``clk_core`` divided by 2 in the top
+     - 1.92 ns
+     - 60 and 10 ps
+     - 420 ps
+   * - ``clk_port0`` to ``clk_port7``
+     - pins, forwarded with each port's samples
+     - 1.28 ns
+     - 40 and 10 ps
+     - 300 ps
+
+``clk_cfg`` is ``clk_core`` passed by a clock gate (``bpp_clock_gate`` around the kit's ICG cell) whose enable is
+a toggle register clocked from the root of ``clk_core``, giving a rising edge on every second core edge. The
+generated clock is defined on the gate's output, because one on the register's output would stop the tree
+builder. ``clk_cfg`` is synchronous to ``clk_core``, and paths between them are timed in both directions at one
+core period, with no synchronizer and no multicycle path. ``cfg_phase`` is a ``clk_core`` register that is high
+in the core cycle that ends with a ``clk_cfg`` rising edge. It is low while the core domain is in reset and exact
+from the first cycle after.
+
+The port clocks share the reference of ``clk_core`` but have unknown phase, so they are asynchronous to
+``clk_core`` and to each other. Their only crossings are the FIFO pointers, the acknowledge of the port reset and
+the overflow toggle, all inside the partition. Every register is clocked on the rising edge.
+
+Clock gates are ``bpp_clock_gate`` instances with the enable from RTL and the test enable from
+``test_mode | scan_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 64
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - as in the clock table
+   * - ``shift``
+     - 1
+     - 1
+     - every clock pin at 10 ns. The clock gates pass their clocks, so the divider is bypassed and the cfg
+       registers shift on ``clk_core``. The reset synchronizers pass their pins straight through.
+
+Resets
+======
+
+Synchronizers
+-------------
+
+Every reset pin is active low and asynchronous. Each synchronizer chain is cleared asynchronously by its pin, so
+assertion reaches the chain at once, and it releases on edges of its own clock. All other registers use a
+synchronous reset taken from a chain's output, which clears them only on clock edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - pin
+     - synchronizer chain
+     - clears
+   * - ``rst_n``
+     - On the ``clk_core`` root, cleared at once. The divider leaves reset after 2 edges and the core domain
+       after 4. It also clears the cfg chain and every port chain.
+     - every domain and the divider. ``core_rst`` to the partitions is this core reset.
+   * - ``rst_cfg_n``
+     - Two ``clk_cfg`` flops cleared by ``rst_n`` and ``rst_cfg_n``, then two more ``clk_cfg`` flops that only
+       ``rst_n`` clears at once. ``rst_cfg_n`` alone therefore asserts into the cfg logic on ``clk_cfg`` edges.
+       Release after 4 ``clk_cfg`` edges.
+     - the cfg domain, which holds the AXI4-Lite slave, CONTROL and the CLEAR pulses
+   * - ``portN_rst_n``
+     - The top forms ``port_rst_n`` as ``rst_n`` AND ``portN_rst_n``. Port side: four ``clk_port`` flops,
+       cleared at once, release after 4 edges, and a fifth flop, ``ack``, set one edge after the release.
+       Core side: two ``clk_core`` flops cleared at once and two more without clear, so the core side asserts on
+       ``clk_core`` edges, ORed with ``core_rst``.
+     - Port side: the run counter, the FIFO write pointer and the overflow toggle. Core side: the FIFO read side
+       and the window being written. Never the queue, the window in search, results, counters or the sequence
+       number.
+
+The two flops without asynchronous clear after the cfg and core-side port chains exist because those resets
+arrive while their domain's logic is running. Asserted asynchronously, they could catch a pointer or a
+cfg-to-core bit in the middle of an update.
+
+Every handshake output (AXI4-Lite ready and valid, ``m_axis_tvalid``) is forced low while its domain's reset is
+asserted, so no interface accepts a transfer while the logic behind it is in reset or not yet cleared. This holds
+even while ``rst_n`` stops ``clk_cfg`` and the cfg registers keep their old values.
+
+Release after ``rst_n``
+-----------------------
+
+Edges are counted on the ``clk_core`` root from the release of ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - core edge
+     - event
+   * - 2
+     - The divider leaves reset, and its toggle register rises on edge 3.
+   * - 4
+     - First ``clk_cfg`` edge. It clears the cfg registers while the cfg chain still holds them in reset. The
+       core chain releases on this edge, and core registers run from edge 5.
+   * - 10
+     - The cfg chain releases on its fourth ``clk_cfg`` edge, and cfg registers run from the ``clk_cfg`` edge
+       at core edge 12.
+
+The divider runs first, the core runs only after the cfg registers have been cleared once, and the cfg domain
+comes last. The port domains release on their own clocks as described next.
+
+FIFO read side
+--------------
+
+A port's FIFO read side leaves reset by handshake, not by length. During and after the core-side port reset it
+is closed, with its read pointer at 0 and the FIFO shown empty. It opens only after the synchronized ``ack`` has
+been seen low and then high. ``ack`` is cleared at once by the port reset and rises one ``clk_port`` edge after
+the port side releases, which is after the write pointer has been cleared on a ``clk_port`` edge. An ``ack`` left
+high by an earlier reset therefore cannot open the read side on stale rows, and a port clock that is stopped
+through its reset keeps the read side closed until the clock returns. FIFO overflows are counted only while the
+read side is open.
+
+Effect of each reset alone
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 19 27 27 27
+
+   * - state
+     - ``rst_n``
+     - ``rst_cfg_n``
+     - ``portN_rst_n``
+   * - queued windows
+     - lost, the queue is emptied
+     - kept, searched once RUN is set again
+     - kept and searched
+   * - window being written
+     - lost
+     - unaffected
+     - dropped and counted as short if its start reached window capture, else lost uncounted
+   * - rows in the FIFO
+     - lost
+     - unaffected
+     - lost
+   * - slot in progress
+     - abandoned
+     - completes, and no further slot starts because RUN is cleared
+     - continues, and port N's window in search is searched in full
+   * - held results
+     - lost
+     - delivered
+     - delivered
+   * - counters and sequence numbers
+     - cleared, numbering restarts at 0
+     - kept
+     - kept
+   * - template memories
+     - kept
+     - kept
+     - not involved
+
+After a port reset the run counter restarts, so the first flagged row that the released port side captures
+starts a window. No memory is cleared by any reset.
+
+Minimum reset length
+--------------------
+
+Every synchronizer asserts by asynchronous clear, and once cleared it holds its reset until it has seen at least
+two edges of its own clock after the pin releases. The stretched reset covers every pipeline and handshake that
+it must clear, so the length of the pin's pulse only has to clear the synchronizer's flip-flops. That length is
+the asynchronous-clear pulse width of the kit's flip-flop, about 35 to 80 ps at the slow corner for input slews
+of 5 to 80 ps.
+
+Every reset pin (``rst_n``, ``rst_cfg_n`` and ``port0_rst_n`` to ``port7_rst_n``) must be held low for at least
+one ``clk_core`` period, 0.96 ns, which exceeds that pulse width at every corner. The pins may be asserted at any
+time and in any combination. A stopped port clock is covered by the read-side handshake, not by the reset's
+length.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The first outline is derived from cell-area estimates, with 0.36 um\ :sup:`2` for a scan flip-flop and about
+0.09 um\ :sup:`2` for other cells. It is resized from the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - partition item (estimate)
+     - registers
+     - area, um\ :sup:`2`
+   * - capture
+     - 257
+     -
+   * - FIFO storage and pointers
+     - 2,100
+     -
+   * - row cache
+     - 1,536
+     -
+   * - lanes (products and accumulators)
+     - 1,536
+     -
+   * - snapshot
+     - 960
+     -
+   * - broadcast input, buffer interface, peak, result, queue and counters
+     - 1,110
+     -
+   * - registers in total, at 0.36 um\ :sup:`2`
+     - 7,500
+     - 2,700
+   * - other cells, 17,500 at 0.09 um\ :sup:`2`
+     -
+     - 1,575
+   * - cell area
+     -
+     - 4,275
+   * - area at 58% utilization
+     -
+     - 7,370
+   * - first partition outline, 118 x 63 um
+     -
+     - 7,434
+
+The die is a strip of about 1,040 x 130 um, about eight times as wide as tall. Its width is eight partitions of
+118 um, seven channels of 12 um and 6 um at each end. Its height is the 63 um partitions, a band of 60 um above
+them and 7 um of edge and gap allowance. The band's height is set by the 46.8 um burst buffers with their halos
+and a few register rows. Its cells (about 2,600 um\ :sup:`2`, estimate) and ten macros (about 13,200 um\
+:sup:`2`) leave it lightly filled.
+
+Placement
+---------
+
+The eight partitions stand side by side along the south edge in port order, at 58% utilization, with channels of
+at most 12 um. In the band, each burst buffer stands above its partition, unrotated, with its pin edge facing the
+column's band registers over the partition's north pins. The template store and sequencer stand at the band
+centre between columns 3 and 4, so that the broadcast travels at most half the strip. The clocks and resets,
+AXI4-Lite slave, registers, arbiter and stream logic stand at the west end, by the clock corner.
+
+Inside a partition the capture registers and FIFO write side sit along the south pins, the lanes and peak in the
+middle, and the broadcast input, buffer and result interface along the north edge.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - interface
+     - edge
+   * - ``clk_core``, resets, ``cfg_phase``, AXI4-Lite, stream, test controls and the top's scan chain
+     - top, north edge, west end
+   * - port N samples, clock, reset and scan chains
+     - top, south edge under partition N, in port order
+   * - partition port side
+     - partition, south edge
+   * - partition core side
+     - partition, north edge
+
+The partition's north edge carries about 920 pins, which take about 88 um of its 118 um width at every second
+M5 track. The chip-level pins are listed in *Antalya-BPP Integration Notes*.
+
+Routing and supply
+------------------
+
+Partitions route on M1 to M5 and expose their supply on M5. The top routes to M7, and its grid on M6 and M7
+joins the partitions' M5 straps and, through M5 straps over each macro, the SRAMs' M4 supply pins. The chip feeds
+the top where its M8 straps cross the top's M7 straps.
+
+Clock tree
+==========
+
+``clk_core`` runs from its pin along the band to the centre on a placed trunk of LVT inverters on M6 and M7,
+then in balanced branches east and west, so that every column's drop is about 1,000 um from the pin. Each drop
+feeds the partition's clock pin, the burst buffer and the column's band registers. A partition's own insertion is
+a fixed target of 150 ps within 25 ps, taken from its timing model, and every top sink, the west-end logic
+included, is delayed to arrive with the partition registers. The SRAM clock pins hang on the register tree, not
+on a separate macro tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 22 23
+
+   * - segment (estimate, slow corner with OCV)
+     - insertion, ps
+     - skew share, ps
+   * - pin to band centre on the trunk
+     - 250
+     -
+   * - centre to each column drop
+     - 120
+     - 25 between columns
+   * - drop to partition pin and top sinks
+     - 50
+     - 25 top sinks against partition registers
+   * - inside a partition
+     - 150
+     - 50
+   * - total, against 600 ps and 100 ps
+     - 570
+     - 100
+
+The divider is clocked from the root, ahead of the trunk, so ``clk_cfg`` reaches its registers at about 400 ps
+against its limit of 420 ps. The cfg registers are then about 170 ps ahead of the core registers they exchange
+data with. The cfg-to-core bits are few and registered at the west end, and their hold offset is budgeted there.
+
+Each port clock stays inside its partition, and its sinks are the capture registers, the FIFO storage and the
+write side.
+
+Timing budgets
+==============
+
+Port budgets count from the mean clock arrival at the registers, as the sign-off timing does.
+
+Sample port
+-----------
+
+Data is valid from 380 ps before to 340 ps after each rising edge of ``clk_portN`` at the pins, which sets an
+input delay of 0.90 ns (maximum) and 0.34 ns (minimum) against the pin. After the 40 ps setup uncertainty and
+half the capture band, 300 ps remain on the setup side for the band's offset and the register's setup time. After
+the 10 ps hold uncertainty and half the band, 290 ps remain on the hold side.
+
+Partition ports
+---------------
+
+Every core-side input of a partition enters a register within a small part of the period, ``core_rst``
+included, and every core-side output leaves a register. The partition's own sign-off constraints use these
+delays outside the partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 34
+
+   * - ports
+     - clock
+     - delay outside the partition, max and min
+   * - inputs ``seq_*``, ``tmpl_data``, ``buf_rdata``, ``res_ready``, ``cfg_clear``, ``core_rst`` and outputs
+       ``buf_ce``, ``buf_we``, ``buf_addr``, ``buf_wdata``, ``res_valid``, ``res_data``, ``stat_*``
+     - ``clk_core``
+     - 0.576 and 0 ns
+   * - ``sample_data``, ``sample_window``
+     - ``clk_port``
+     - as the top's sample port, at the pins
+   * - ``port_rst_n``
+     - asynchronous
+     - bounded maximum delay, no hold check
+
+The core-side delays are 60% of the core period outside the partition, which leaves 384 ps inside it, less
+the 30 ps uncertainty. The top's largest share is the burst buffer's read, 218 ps from the macro's clock pin
+(estimate) plus the wire down to the partition's north edge. On the way out, the top's share is the wire up to the
+macro and its 50 ps setup time (estimate).
+
+Chip ports
+----------
+
+AXI4-Lite inputs and outputs have 860 ps of input and output delay against ``clk_cfg``, and the stream and
+``cfg_phase`` have 400 ps against ``clk_core``.
+
+Power
+=====
+
+Static IR drop may reach 3% per rail in total, shared out as 1% inside a partition and 2% in the top, since the
+drops of the two levels add. The grid analysis assumes 2.5 mW for each 64x256 memory and 1.2 mW for each 128x64
+memory. Cell power is taken from the workload run's activity. SLVT cells stay under 25% of instances at each
+level.
+
+Scan
+====
+
+The design is full scan, with clock gating through library gates from RTL enables. Each chain holds registers of
+one clock, and no chain ends on the first stage of a synchronizer. The reset synchronizers' flip-flops with an
+asynchronous clear are left out, because the kit has no scan flip-flop with an asynchronous clear and
+``test_mode`` bypasses their outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 14 32 16
+
+   * - level
+     - ports
+     - clock in shift
+     - registers
+     - length (estimate)
+   * - partition
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``clk_core``
+     - core domain
+     - 5,200
+   * - partition
+     - ``scan_in[1]``, ``scan_out[1]``
+     - ``clk_port``
+     - capture, FIFO storage and write side
+     - 2,300
+   * - top
+     - ``scan_in``, ``scan_out``
+     - ``clk_core``
+     - core domain, then cfg domain
+     - 5,000
+
+A partition's chains leave through its own scan ports, which the top connects straight to ``portN_scan_in`` and
+``portN_scan_out``. In shift mode the cfg registers are clocked by ``clk_core`` through the bypassed divider, on
+the earlier cfg branch, so the top's chain passes the core registers first. Its one
+hop between the branches then runs from the later clock to the earlier one and needs no hold repair. Until scan
+insertion the RTL ties the scan outputs low.
+
+Verification
+============
+
+A bit-exact reference model comes before the RTL. From a window, the templates and the port, it computes every
+C and M, the peak under the tie rule and the stream beat. It also writes the test inputs and expected results,
+which include random windows with a planted preamble at known h and o, a tie of M(1,0) and M(0,5), peaks at
+h = 7 and h = 15, and windows of extreme values that fill every width.
+
+The top-level testbench is self-checking and is written from this specification and *Antalya-BPP Interface*. It
+tests the partitions where they stand in the top and checks every beat against the model. Its runs are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - run
+     - stimulus
+     - checks and figures
+   * - ``workload``
+     - every port, windows back to back over several slots
+     - every result, ``FIGURE slot_cycles`` and ``FIGURE lanes``, activity for power
+   * - ``latency``
+     - one window at a time, stream always ready
+     - ``FIGURE latency_cycles``, the only run that prints it
+   * - ``reset_core``
+     - ``rst_n`` at its minimum length in mid-traffic, from a random state, with an access in the first cycle
+       after
+     - queue empty, counters and numbering restart, no transfer accepted during reset
+   * - ``reset_cfg``
+     - ``rst_cfg_n`` alone at its minimum length during an AXI4-Lite transfer and a slot
+     - transfer abandoned, slot completes, results delivered, templates kept
+   * - ``reset_port``
+     - one port reset at its minimum length in mid-window, mid-slot and in each cycle of a FIFO transfer
+     - window counted short, queue and results kept, other ports unaffected
+   * - ``reset_all``
+     - all resets together at their minimum length, from random states and at every offset of a transfer
+       between clocks
+     - clean restart, first access after reset served
+   * - ``port_clock_stop``
+     - a port clock stopped through a port reset and restarted
+     - FIFO stays empty while stopped, traffic correct after restart
+   * - ``axil``
+     - register map, write and read in one cycle, read-only and unmapped addresses, template writes with
+       partial strobes and to both halves in either order, template access while running
+     - responses and contents as in *Antalya-BPP Interface*
+   * - ``overflow``
+     - nine windows back to back with one in search, short windows
+     - ninth dropped and counted, numbering, short count
+   * - ``backpressure``
+     - ``m_axis_tready`` low across several slot boundaries
+     - no result lost, order kept, slots wait
+
+All runs together stay under 40 seconds. The project's own scripts add a scan shift simulation through every
+chain, a short four-state simulation in which no control output is unknown after reset, flat timing across both
+levels, the capture band of each port, core-clock insertion and skew over both levels, utilization and the SLVT
+share. Nothing has been measured yet.
+
+Sign-off
+========
+
+Each level, ``bpp_port`` and ``antalya_bpp``, has its own sign-off configuration, which holds the limits of this
+specification. The installed ``signoff`` command checks the bench on RTL and netlists,
+coverage and mutants, equivalence, clock-domain crossings, timing in both modes at the slow and fast corners,
+electrical rules, the layout, the power grid and IR drop, DRC and LVS. The throughput and latency goals are
+scaled to 32 lanes from the bench's figures. The project's own scripts cover what the command does not measure.
+Until every level passes, each miss is listed as pending with its figure. Every timing exception carries a
+written reason, and no target is relaxed.
