@@ -1,7 +1,7 @@
 package bpp_pkg;
 
   // lanes per partition, 16 or 32
-  parameter int LANES = 32;
+  parameter int LANES = 16;
 
   parameter int HYPS_PER_GROUP = LANES / 4;
   parameter int GROUPS = 16 / HYPS_PER_GROUP;
@@ -9,10 +9,7 @@ package bpp_pkg;
   parameter int SQUARERS = LANES / 16;
   parameter int LEAD_CYCLES = 8;
 
-  // window and buffer geometry
-  parameter int ROW_BITS = 256;
-  parameter int SYMBOLS_PER_ROW = 16;
-  parameter int WINDOW_ROWS = 8;
+  // queue, fifo and row cache
   parameter int CACHE_ROWS = 6;
   parameter int QUEUE_DEPTH = 8;
   parameter int FIFO_DEPTH = 8;
