@@ -16,7 +16,7 @@ module bpp_capture (
     row_flagged <= sample_window;
   end
 
-  // window starts: first flagged row, then every eighth of the run
+  // a window starts at the first flagged row and at every eighth row after it
   always_ff @(posedge clk_port) begin
     if (port_reset || !row_flagged) begin
       run_count <= '0;

@@ -8,7 +8,7 @@ module bpp_lane import bpp_pkg::*; (
   output logic [2*SUM_BITS-1:0] sum
 );
 
-  // baugh-wooley constants: -112 per product, -113 per negated product, modulo 2^9
+  // baugh-wooley constants, -112 per product and -113 per negated product, modulo 2^9
   localparam logic [PRODUCT_BITS-1:0] RE_BIAS = 9'd288;
   localparam logic [PRODUCT_BITS-1:0] IM_BIAS = 9'd287;
 
@@ -45,8 +45,8 @@ module bpp_lane import bpp_pkg::*; (
     .gated_clock (lane_clock)
   );
 
-  // r times the conjugate of t: re = ri*ti + rq*tq, im = rq*ti - ri*tq; every lane
-  // keeps its own copy of the first flag so that its fanout stays off the accumulate loop
+  // r times the conjugate of t, with re = ri*ti + rq*tq and im = rq*ti - ri*tq.
+  // every lane keeps its own copy of the first flag so that its fanout stays off the accumulate loop.
   always_ff @(posedge lane_clock) begin
     product_first <= first;
     product_re <= product_terms(symbol[3:0], template_symbol[3:0], 1'b0)

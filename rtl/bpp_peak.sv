@@ -124,9 +124,9 @@ module bpp_peak import bpp_pkg::*; (
     value <= value_next;
   end
 
-  // squarers, x = high * 256 + low, x * x = high * high * 2^16 + high * low * 2^9 + low * low;
-  // the second stage splits the square at bit 15 and the carries of the low half are
-  // added once per hypothesis, which keeps every adder at 19 bits or less
+  // squarers, with x = high * 256 + low and x * x = high * high * 2^16 + high * low * 2^9 + low * low.
+  // the second stage splits the square at bit 15, and the carries of the low half are added
+  // once per hypothesis, so that no adder is wider than 19 bits.
   for (genvar s = 0; s < SQUARERS; s++) begin : g_squarer
     logic signed [6:0] high;
     logic        [7:0] low;
@@ -210,7 +210,7 @@ module bpp_peak import bpp_pkg::*; (
     power_hypothesis <= accumulate_hypothesis;
   end
 
-  // running maximum; on equal power the lower hypothesis, then the lower offset wins
+  // running maximum, where equal power goes to the lower hypothesis and then the lower offset
   assign candidate_hypothesis = 4'(pass_group) * 4'(HYPS_PER_GROUP) + 4'(power_hypothesis);
   assign better = power_done && (best_empty ||
     {power, ~candidate_hypothesis, ~pass_offset} > {result_power, ~result_hypothesis, ~result_offset});
@@ -218,7 +218,8 @@ module bpp_peak import bpp_pkg::*; (
   always_comb begin
     candidate_sums = '0;
     for (int j = 0; j < HYPS_PER_GROUP; j++) begin
-      candidate_sums = candidate_sums | (snapshot[8*SUM_BITS*j +: 8*SUM_BITS] & {8*SUM_BITS{power_hypothesis == HYPOTHESIS_BITS'(j)}});
+      candidate_sums = candidate_sums
+                     | (snapshot[8*SUM_BITS*j +: 8*SUM_BITS] & {8*SUM_BITS{power_hypothesis == HYPOTHESIS_BITS'(j)}});
     end
   end
 

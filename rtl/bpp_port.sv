@@ -51,6 +51,7 @@ module bpp_port import bpp_pkg::*; (
   logic                        core_port_reset_n;
   logic [1:0]                  core_port_hold;
   logic                        core_port_reset;
+  logic                        core_reset;
 
   logic [255:0]                row_data;
   logic                        row_flagged;
@@ -104,6 +105,11 @@ module bpp_port import bpp_pkg::*; (
 
   assign port_reset = !port_reset_n;
 
+  // core reset from the top, registered at the boundary like every other input
+  always_ff @(posedge clk_core) begin
+    core_reset <= core_rst;
+  end
+
   // core-side port reset, asserted synchronously through two more flops
   bpp_reset_sync #(.STAGES(2)) u_core_port_reset_sync (
     .clock         (clk_core),
@@ -116,7 +122,7 @@ module bpp_port import bpp_pkg::*; (
     core_port_hold <= {core_port_hold[0], core_port_reset_n};
   end
 
-  assign core_port_reset = core_rst || !core_port_hold[1];
+  assign core_port_reset = core_reset || !core_port_hold[1];
 
   // port side
   bpp_capture u_capture (
@@ -149,7 +155,7 @@ module bpp_port import bpp_pkg::*; (
   // core side
   bpp_window u_window (
     .clk_core        (clk_core),
-    .core_rst        (core_rst),
+    .core_rst        (core_reset),
     .core_port_reset (core_port_reset),
     .test_enable     (test_enable),
     .row_available   (fifo_available),
@@ -177,7 +183,7 @@ module bpp_port import bpp_pkg::*; (
 
   bpp_fetch u_fetch (
     .clk_core      (clk_core),
-    .core_rst      (core_rst),
+    .core_rst      (core_reset),
     .test_enable   (test_enable),
     .seq_start     (seq_start),
     .seq_end       (seq_end),
@@ -205,7 +211,7 @@ module bpp_port import bpp_pkg::*; (
 
   bpp_lanes u_lanes (
     .clk_core     (clk_core),
-    .core_rst     (core_rst),
+    .core_rst     (core_reset),
     .test_enable  (test_enable),
     .symbol_pair  (symbol_pair),
     .template_row (template_row),
@@ -218,7 +224,7 @@ module bpp_port import bpp_pkg::*; (
 
   bpp_peak u_peak (
     .clk_core          (clk_core),
-    .core_rst          (core_rst),
+    .core_rst          (core_reset),
     .test_enable       (test_enable),
     .slot_start        (slot_start),
     .sums              (sums),
@@ -234,7 +240,7 @@ module bpp_port import bpp_pkg::*; (
 
   bpp_port_result u_result (
     .clk_core          (clk_core),
-    .core_rst          (core_rst),
+    .core_rst          (core_reset),
     .test_enable       (test_enable),
     .result_done       (result_done),
     .result_hypothesis (result_hypothesis),

@@ -13,7 +13,10 @@ module bpp_reset_sync #(
     if (!async_reset_n) begin
       stages <= '0;
     end else begin
-      stages <= (stages << 1) | STAGES'(1);
+      stages[0] <= 1'b1;
+      for (int i = 1; i < STAGES; i++) begin
+        stages[i] <= stages[i-1];
+      end
     end
   end
 

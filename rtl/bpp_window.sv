@@ -52,6 +52,8 @@ module bpp_window import bpp_pkg::*; (
   logic                   window_complete;
   logic                   short_event;
   logic                   reading;
+  logic                   read_now;
+  logic [1:0]             read_gap;
   logic [2:0]             read_row;
   logic [1:0]             read_delay;
   logic [2:0]             read_row_delay [2];
@@ -60,10 +62,10 @@ module bpp_window import bpp_pkg::*; (
 
   logic [QUEUE_DEPTH-1:0][NUMBER_BITS-1:0] numbers;
 
-  // buffer port: reads first, a write waits in the fifo
+  // buffer port, reads before writes
   assign queue_full = count == 4'(QUEUE_DEPTH);
   assign needs_port = row_start ? !queue_full : writing;
-  assign row_pop = row_available && !core_port_reset && !(needs_port && reading);
+  assign row_pop = row_available && !core_port_reset && !(needs_port && read_now);
   assign write_issue = row_pop && needs_port;
   assign write_row = row_start ? 3'd0 : row_index;
   assign window_begin = row_pop && row_start;
@@ -76,13 +78,13 @@ module bpp_window import bpp_pkg::*; (
       buf_ce <= 1'b0;
       buf_we <= 1'b0;
     end else begin
-      buf_ce <= reading || write_issue;
+      buf_ce <= read_now || write_issue;
       buf_we <= write_issue;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (reading) begin
+    if (read_now) begin
       buf_addr <= {head, read_row};
     end else begin
       buf_addr <= {tail, write_row};
@@ -169,22 +171,31 @@ module bpp_window import bpp_pkg::*; (
   end
 
   // cache reads of the head window, rows 0 to 5
+  // One read in every fourth cycle leaves the buffer to writes in between, so that a
+  // port writing back-to-back windows at its full row rate never fills its fifo.
+  assign read_now = reading && read_gap == 2'd0;
+
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
       reading <= 1'b0;
       read_row <= '0;
+      read_gap <= '0;
       read_delay <= '0;
     end else begin
       if (search_begin) begin
         reading <= 1'b1;
         read_row <= '0;
+        read_gap <= '0;
       end else if (reading) begin
-        read_row <= read_row + 3'd1;
-        if (read_row == 3'(CACHE_ROWS - 1)) begin
+        read_gap <= read_gap + 2'd1;
+        if (read_now) begin
+          read_row <= read_row + 3'd1;
+        end
+        if (read_now && read_row == 3'(CACHE_ROWS - 1)) begin
           reading <= 1'b0;
         end
       end
-      read_delay <= {read_delay[0], reading};
+      read_delay <= {read_delay[0], read_now};
     end
   end
 
