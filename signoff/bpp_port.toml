@@ -13,3 +13,61 @@ sdc = ["flow/bpp_port/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/bpp_port/shift.sdc"]
+
+# sample ports, timed at the pins against the forwarded clock
+[[timing.port]]
+name = ["sample_data", "sample_window"]
+input_ns = [0.34, 0.90]
+against = "pin"
+
+# core side and scan pins, 700 ps outside the partition from the mean clock arrival
+[[timing.port]]
+name = ["seq_*", "tmpl_data", "buf_*", "res_*", "stat_*", "cfg_clear", "core_rst", "scan_in", "scan_out"]
+input_ns = [0.0, 0.70]
+output_ns = [0.0, 0.70]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+# scan flops replace the plain ones after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops replace the plain flops after synthesis, and their chains are stitched after placement"
+
+[[allow]]
+what = "constant_output"
+names = ["scan_out"]
+reason = "the scan outputs stay tied low in the RTL until the chains are stitched"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_in"]
+reason = "the scan inputs drive nothing until the chains are stitched"
+
+# crossings between clk_port and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray*", "u_fifo.read_gray*", "u_fifo.overflow_toggle*", "u_port_ack.stages*"]
+reason = "Gray-coded fifo pointers, the overflow toggle and the port-side reset acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_entry*"]
+reason = "fifo words are read only once the synchronized write pointer shows them written"
+
+# asynchronous port reset
+[[crossing]]
+scheme = "reset"
+from = ["port_rst_n"]
+modes = ["func"]
+reason = "port_rst_n clears the port-side and core-side reset synchronizers at once and is released through them"
+
+[[crossing]]
+scheme = "other"
+from = ["port_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that scan controls the resets"
