@@ -4,9 +4,10 @@ Antalya-BPP Design Review
 
 The plan was reviewed against the requirements before design work began, by working concrete cases through
 normal traffic, limits, errors, resets, mode changes and the area, timing, clock and latency budgets. Later
-changes to the architecture were reviewed the same way. Each row gives the failing case, its severity, the fix
-made in the design or the reason for none, and the bench run or script that covers it. Bench runs are named as
-in *Antalya-BPP Specification*, section Verification, and "planned" marks a script that does not exist yet.
+changes to the architecture were reviewed the same way, and the last row was found by the partition's placement
+timing. Each row gives the failing case, its severity, the fix made in the design or the reason for none, and the
+bench run, script or flow run that covers it. Bench runs are named as in *Antalya-BPP Specification*, section
+Verification, and "planned" marks a script or run that does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +55,7 @@ in *Antalya-BPP Specification*, section Verification, and "planned" marks a scri
      - serious
      - Every handshake output is forced low while its domain's reset is asserted, and the first ``clk_cfg``
        edges after release clear the cfg registers before the cfg domain releases.
-     - ``reset_core``, ``reset_cfg``, ``reset_all``, four-state simulation
+     - ``reset_core``, ``reset_cfg``, ``reset_all``, four-state simulation (planned)
    * - A port reset clears the queue's tail in window capture but not the head in row fetch, so the next
        window overwrites the one in search and head and tail never agree again.
      - serious
@@ -96,7 +97,7 @@ in *Antalya-BPP Specification*, section Verification, and "planned" marks a scri
      - serious
      - Two flops of the domain's own clock follow each such synchronizer, so the reset reaches the logic on a
        clock edge.
-     - ``reset_port``, ``reset_cfg``, four-state simulation
+     - ``reset_port``, ``reset_cfg``, four-state simulation (planned)
    * - The FIFO's reset flag left high by an earlier reset lets the read side open on stale rows.
      - serious
      - The flag (``ack``) continues the port reset chain, and the read side must see it low and then high
@@ -105,18 +106,28 @@ in *Antalya-BPP Specification*, section Verification, and "planned" marks a scri
    * - After ``rst_n`` the core ran before the cfg registers had been cleared.
      - serious
      - Release order: the divider first, the core after the first ``clk_cfg`` edge, the cfg domain last.
-     - ``reset_core``, four-state simulation
+     - ``reset_core``, ``reset_all``, four-state simulation (planned)
    * - The window sequence number did not say whether dropped windows are counted.
      - minor
-     - Every window start is numbered, and the number is stored with the queue entry.
+     - Every window start that reaches window capture is numbered, including windows dropped as full or
+       short, and the number is stored with the queue entry. A start row lost at a full FIFO is never
+       numbered.
      - ``overflow``
    * - A staging register for template writes could not honour WSTRB.
      - minor
-     - Template writes are read-modify-writes of the row only, and only strobed bytes change.
+     - Template writes are read-modify-writes of the row only, and only strobed bytes change. RUN and CLEAR
+       change only when WSTRB[0] is set.
      - ``axil``
    * - Windows flagged back to back across a slot start meet six row-cache reads in consecutive cycles. Writes
        stop for six cycles, and in the worst phase of the two clocks the FIFO loses a row.
      - serious
-     - The six cache reads are issued one in every fourth cycle, so the buffer takes writes at the port's row
-       rate.
-     - ``overflow``, with a 16-row flagged run across a slot start (planned)
+     - Fixed. The six cache reads are issued one in every fourth cycle, so the buffer takes writes at the
+       port's row rate.
+     - ``overflow``, with five windows flagged back to back across a slot start
+   * - Found by the partition's placement timing: ``core_rst`` was used combinationally inside the partition,
+       in synchronous resets and the FIFO read-pointer logic. After its 700 ps input budget outside the
+       partition, 297 endpoints failed, the worst by 145 ps.
+     - serious
+     - Fixed. ``core_rst`` is registered at the partition boundary like every other core-side input, so the
+       partition's core logic leaves reset one core cycle after the top's.
+     - placement timing of ``bpp_port`` (``runs/bpp_port_place.rst``)

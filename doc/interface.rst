@@ -93,7 +93,7 @@ The slave is in the ``clk_cfg`` domain, which the chip aligns by ``cfg_phase``. 
      - input
      - 16
      - ``clk_cfg``
-     - byte address, bits [1:0] ignored
+     - byte address
    * - ``s_axil_wvalid``
      - input
      - 1
@@ -143,7 +143,7 @@ The slave is in the ``clk_cfg`` domain, which the chip aligns by ``cfg_phase``. 
      - input
      - 16
      - ``clk_cfg``
-     - byte address, bits [1:0] ignored
+     - byte address
    * - ``s_axil_rvalid``
      - output
      - 1
@@ -251,7 +251,7 @@ Ports of bpp_port
      - input
      - 1
      - ``clk_core``
-     - active-high synchronous core reset from the top
+     - active-high synchronous core reset from the top, registered before use
    * - ``seq_start``
      - input
      - 1
@@ -281,7 +281,7 @@ Ports of bpp_port
      - input
      - 2
      - ``clk_core``
-     - hypothesis group g
+     - hypothesis group g, 0 to 3
    * - ``seq_offset``
      - input
      - 5
@@ -498,8 +498,9 @@ zero-extended.
 Registers
 =========
 
-The registers are 32 bits wide at byte addresses, in the ``clk_cfg`` domain. Bits not listed read 0. Writes to
-CONTROL and CLEAR take effect only when ``s_axil_wstrb[0]`` is set.
+The registers are 32 bits wide at byte addresses, in the ``clk_cfg`` domain. Address bits [1:0] are ignored, so
+an access reaches the word that holds the addressed byte. Bits not listed read 0. Writes to CONTROL and CLEAR
+take effect only when ``s_axil_wstrb[0]`` is set, and otherwise end with OKAY and no change.
 
 .. list-table::
    :header-rows: 1
@@ -513,8 +514,8 @@ CONTROL and CLEAR take effect only when ``s_axil_wstrb[0]`` is set.
    * - 0x0000
      - ID
      - RO
-     - 0x4250_0120
-     - {8'h42, 8'h50, 8'h01, LANES}, shown for 32 lanes
+     - 0x4250_0110
+     - {8'h42, 8'h50, 8'h01, LANES}, with LANES = 16
    * - 0x0004
      - CONTROL
      - RW
@@ -571,7 +572,7 @@ reset nor ``rst_cfg_n`` clears them. A counter is carried from its partition to 
 core-cycle registers, so a read returns its value from a few cycles before the response.
 
 A TEMPLATE word holds half of a 64-bit template row. Half 0 is bits [31:0], which hold hypotheses j = 0 to 3 of
-the row's group, and half 1 is bits [63:32], which hold j = 4 to 7. The template memories are not cleared by any
+the row, and half 1 is bits [63:32], which hold j = 4 to 7. The template memories are not cleared by any
 reset.
 
 AXI4-Lite transfers
@@ -613,18 +614,24 @@ Outcomes of meeting requests
    * - Counter read and a counted event near the same time
      - The read returns the value before or after the event. The order is free.
    * - Window starting while the queue holds eight windows, the one in search included
-     - The window is dropped and counted in FULL_N, and its rows are discarded. It takes a sequence number,
-       so the next accepted window's number is one higher than it.
+     - The window is dropped and counted in FULL_N, not in SHORT_N, and its rows are discarded even if an
+       entry frees before they arrive. It takes a sequence number, so the next accepted window's number is one
+       higher than it.
    * - Window with fewer than 8 rows
      - Counted in SHORT_N when the next window start arrives or a port reset drops it. Until then it is
        neither counted short nor queued.
    * - Window completing near a slot start
      - It is searched in that slot or in the next one. The order is free, and the sequence number identifies
        the result.
+   * - Row without a start marker while no window is open
+     - Discarded and not counted.
    * - Row arriving at a full FIFO
-     - The row is lost and counted in OVERFLOW_N. The window that loses a row is later dropped as short, and
-       the rest of a window whose first row is lost is discarded without a number or count. The FIFO does not
-       fill in normal operation (*Antalya-BPP Specification*, section Partition pipeline).
+     - The row is lost and counted in OVERFLOW_N, and window capture takes the following rows as if it had
+       never arrived. A window whose start row is lost takes no sequence number and is not counted in
+       WINDOWS_N. An open window takes rows without a start marker until it has 8, so a window that lost a row
+       is dropped as short if the next start row reaches window capture first, and is otherwise queued with rows
+       of the next window. The FIFO does not fill in normal operation (*Antalya-BPP Specification*, section
+       Partition pipeline).
    * - Cache read and row write at one burst buffer in the same cycle
      - The read goes first and the row waits in the FIFO, with no effect at the ports.
    * - ``m_axis_tready`` low
@@ -655,8 +662,8 @@ interface accepts a transfer while the logic behind it is in reset.
      - abandoned without a response, with ready and valid outputs low during the reset
      - no effect
    * - template write in progress
-     - the row is either unchanged or written as requested, never partly
-     - the row is either unchanged or written as requested, never partly
+     - completes or is dropped, so the row is either written as requested or unchanged, never partly
+     - completes or is dropped, so the row is either written as requested or unchanged, never partly
      - no effect
    * - stream beat offered
      - withdrawn, with ``m_axis_tvalid`` low during the reset

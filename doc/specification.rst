@@ -12,7 +12,7 @@ templates and counters are reached over AXI4-Lite. The ports, registers and requ
 *Antalya-BPP Interface*.
 
 The block is built in ASAP7 for a 1.0417 GHz core clock. It has two levels, eight copies of the port partition
-``bpp_port`` and the top ``antalya_bpp``, and about 214,000 instances with ten SRAMs.
+``bpp_port`` and the top ``antalya_bpp``, with ten SRAMs.
 
 Function
 ========
@@ -32,8 +32,8 @@ A flagged row starts a window when the row before it was not flagged, and also w
 on of an unbroken flagged run, so a long run is split into windows of 8 rows.
 
 The template store holds two memories, one per transmitted polarization (q = 0 for X, q = 1 for Y). Row
-g x 64 + k of memory q holds symbol k (0 to 63) of the eight hypotheses of group g, with hypothesis h = 8g + j
-in bits [8j+7:8j] for j = 0 to 7.
+m x 64 + k of memory q (m = 0 or 1) holds symbol k (0 to 63) of hypotheses 8m to 8m + 7, with hypothesis
+h = 8m + j in bits [8j+7:8j] for j = 0 to 7.
 
 Correlation and metric
 ----------------------
@@ -64,20 +64,23 @@ Result
 ------
 
 The result of a window carries the port, the window's sequence number, the peak's h and o, its M, and the four
-values C(h,o,p,q) at the peak. Every window start seen by a port takes the next 16-bit sequence number of that
-port, including windows that are later dropped, and the first window after ``rst_n`` is number 0. The bit
-layouts of the partition's result and of the stream beat are given in *Antalya-BPP Interface*.
+values C(h,o,p,q) at the peak. Every window start that reaches window capture takes the next 16-bit sequence
+number of its port, including windows that are then dropped as full or short, and the first window after
+``rst_n`` is number 0. A start row lost at a full FIFO never reaches window capture, so its window takes no
+number. The bit layouts of the partition's result and of the stream beat are given in *Antalya-BPP
+Interface*.
 
 Throughput and latency
 ======================
 
 A slot searches one window per port, and slots run back to back, so each port is served at one window per slot.
-The slot length is 4,160 x 32 / LANES core cycles, which is 4,160 cycles (3.99 us) at the planned 32 lanes.
-It is made of 2 hypothesis groups x 32 offsets x 64 symbols = 4,096 cycles of passes and 64 cycles of lead,
-drain, reduction of the last pass and result.
+The slot length is 4,160 x 32 / LANES core cycles, which is 8,320 cycles (7.99 us) at the built 16 lanes. It is
+made of 4 hypothesis groups x 32 offsets x 64 symbols = 8,192 cycles of passes and 128 cycles of lead, drain,
+reduction of the last pass, result and spare.
 
-A result leaves at most 8,400 core cycles after its window's first flagged row reaches the pins, without
-contention. The bound is met as follows, with figures in core cycles.
+A result leaves at most 8,400 x 32 / LANES core cycles after its window's first flagged row reaches the pins,
+without contention, which is 16,800 cycles at 16 lanes. The bound is met as follows, with figures in core
+cycles.
 
 .. list-table::
    :header-rows: 1
@@ -91,52 +94,62 @@ contention. The bound is met as follows, with figures in core cycles.
      - 22
      - estimate
    * - Wait for the next slot start, at most one slot.
-     - 4,160
+     - 8,320
      - derived
    * - Slot start to the result in the partition's result entry, from the slot schedule.
-     - 4,150
-     - estimate
+     - 8,242
+     - derived
    * - Partition result entry to the stream, with all eight ports finishing together.
      - 12
      - estimate
    * - Total
-     - 8,344
+     - 16,596
      -
 
-The margin is 56 cycles. At 16 lanes only the pass cycles double, and the total of 16,600 cycles stays under the
-scaled bound of 16,800.
+The margin is 204 cycles.
 
 Levels, units and sizes
 =======================
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 18 16 14 40
+   :widths: 11 15 15 11 13 35
 
    * - level
      - module
      - instances
      - planned cells
+     - cells at synthesis
      - units
    * - partition
      - ``bpp_port``
      - ``u_port0`` to ``u_port7``
      - 25,000 each
+     - 26,530 each
      - capture, FIFO, window capture and queue, row cache, lanes, peak, result entry
    * - top
      - ``antalya_bpp``
      - one
      - 14,000
+     - 8,083
      - clocks and resets, AXI4-Lite and registers, template store, sequencer, broadcast, burst buffers, result
        arbiter and stream
 
-The sizing parameter is ``LANES`` in the package ``bpp_pkg``. It is 32 as planned and 16 is the only other legal
+The cells at synthesis are measured with the flow's own synthesis settings. The partition's count is recorded in
+``runs/lanes.rst`` and ``runs/bpp_port_synth_cells.txt``. The top's count is of its own standard cells, without
+the SRAMs and the partitions, and is recorded in ``runs/antalya_bpp_synth_cells.txt``. The block comes to about
+220,000 cells against the 214,000 planned. These measured sizes replace the planned ones, and no logic is added
+to reach a size.
+
+The sizing parameter is ``LANES`` in the package ``bpp_pkg``. It is 16 as built, and 32 is the only other legal
 value, which an elaboration assertion checks. A lane serves one hypothesis and one (p, q) pair, with lane index
-j x 4 + p x 2 + q for hypothesis j of the group, so 32 lanes cover 8 hypotheses at a time and 16 lanes use half of
-each template row per pass. At 64 lanes the lead, reduction and delivery cycles would not shrink with the slot,
-so the scaled slot and latency bound could not be met, and 64 is not offered. ``LANES`` is chosen after the first
-synthesis to bring the partition nearest its planned size. If neither value comes near, the planned size is
-corrected, never padded.
+j x 4 + p x 2 + q for hypothesis j of the group. The 16 lanes therefore serve a group of 4 hypotheses per pass,
+using half of a template row, and the 16 hypotheses take 4 groups. At 64 lanes the lead, reduction and delivery
+cycles would not shrink with the slot, so the scaled slot and latency bound could not be met, and 64 is not
+offered. ``LANES`` was chosen by synthesizing both legal values and keeping the one that brings the partition
+nearest its planned 25,000 cells, 26,530 cells at 16 lanes against 39,886 at 32 (``runs/lanes.rst``). The FIFO,
+the row cache and the capture registers do not scale with ``LANES``, so 32 lanes would have come in 60% over the
+plan.
 
 .. list-table::
    :header-rows: 1
@@ -179,21 +192,21 @@ the partition's ports, with cycle 0 the cycle in which ``seq_start`` is high.
      - ``seq_start``. Every partition whose queue holds a window takes the head window as its window in search.
    * - first cycles
      - Rows 0 to 5 of the window in search are copied into the partition's row cache.
-   * - 8 to 8 + GROUPS x 2,048 - 1
-     - ``seq_valid`` high. Passes run in the order group g, offset o, symbol k. ``seq_first`` marks k = 0 and
-       ``seq_last`` marks k = 63.
-   * - about 4,150
+   * - 8 to 8,199
+     - ``seq_valid`` high. Passes run in the order group g (0 to 3), offset o, symbol k. ``seq_first`` marks
+       k = 0 and ``seq_last`` marks k = 63.
+   * - about 8,242
      - The result is in the partition's result entry, after the pipeline (about 6 cycles), the reduction
        of the last pass and the result register.
-   * - SLOT_CYCLES - 1
+   * - 8,319
      - ``seq_end``. The window in search is released, and head and count advance.
-   * - SLOT_CYCLES
+   * - 8,320
      - The next ``seq_start`` can come in the cycle after ``seq_end``.
 
 ``tmpl_data[63:0]`` is the row of memory q = 0 and ``tmpl_data[127:64]`` the row of memory q = 1, both at row
-g x 64 + k. At 16 lanes group g uses hypotheses 4(g mod 2) to 4(g mod 2) + 3 of row (g div 2) x 64 + k. The
-template rows and the pass control reach all partitions through a broadcast pipeline of equal depth, made of a
-register at the template store, one in the band above each partition and one inside the partition.
+(g div 2) x 64 + k. Group g covers hypotheses 4g to 4g + 3, which are j = 4(g mod 2) to 4(g mod 2) + 3 of that
+row. The template rows and the pass control reach all partitions through a broadcast pipeline of equal depth,
+made of a register at the template store, one in the band above each partition and one inside the partition.
 
 A partition without a window in search keeps the clock gates of its template pipeline, lanes and snapshot closed
 for the slot and produces no result.
@@ -216,33 +229,35 @@ FIFO
    it.
 
 Window capture and queue
-   A row with the start marker opens a window. Rows 0 to 7 are written into the port's burst buffer at address
-   tail x 8 + row, and after the 8th row the window's sequence number is stored with its entry, and tail
-   and count advance. Head, tail and count (0 to 8) are one register set in the core domain. The queue holds eight
-   windows, counting the window in search, which keeps its entry until its slot ends. A window that starts while
-   eight are held is dropped and counted as full. A window that is still incomplete when the next start arrives,
-   or when a port reset reaches the core side, is dropped and counted as short. Rows that arrive with no open
-   window are discarded.
+   A row with the start marker opens a window and stores the window's sequence number with its entry. Rows 0 to
+   7 are written into the port's burst buffer at address tail x 8 + row, and after the 8th row tail and count
+   advance. Head, tail and count (0 to 8) are one register set in the core domain. The queue holds eight
+   windows, counting the window in search, which keeps its entry until its slot ends. A window is accepted or
+   dropped at its start row. A window that starts while eight are held is dropped and counted as full only, never
+   also as short, and its rows are discarded even if an entry frees before they arrive. A window that is still
+   incomplete when the next start arrives, or when a port reset reaches the core side, is dropped and counted as
+   short. Rows without a start marker fill the open window up to its 8th row, and those that arrive while no
+   window is open are discarded uncounted. A start row lost at a full FIFO therefore opens no window, and the
+   rest of that window fills a window still open before it or is discarded.
 
 Row cache
-   At the slot start the partition copies rows 0 to 5 of the window in search, which hold every symbol that a
-   pass uses, into a six-row cache. The cache serves every pass of the slot, so the burst buffer serves writes
-   for the rest of the slot. Reads have priority over writes at the buffer's single port, and a waiting row stays in the
+   At the slot start the partition copies rows 0 to 5 of the window in search, which hold every symbol that a pass
+   uses, into a six-row cache. The cache serves every pass of the slot, so the burst buffer serves writes for the
+   rest of the slot. Reads have priority over writes at the buffer's single port, and a waiting row stays in the
    FIFO. The six reads are issued one in every fourth cycle, so the buffer still takes three writes in every four
-   cycles, which matches the port's row rate, and a row is held back by at most one cycle. Six reads in
-   consecutive cycles would stop writes for six cycles, and with windows flagged back to back across the slot
-   start this exceeds the FIFO's two spare entries in the worst clock phase. Row r is in the cache long before
-   its first use at cycle 8 + 16r. Each cycle a select of symbol o + k from the cache gives both polarizations of
-   r[o+k].
+   cycles, which matches the port's row rate, and a row is held back by at most one cycle. Six reads in consecutive
+   cycles would stop writes for six cycles, and with windows flagged back to back across the slot start this
+   exceeds the FIFO's two spare entries in the worst clock phase. Row r is in the cache long before its first use
+   at cycle 8 + 16r. Each cycle a select of symbol o + k from the cache gives both polarizations of r[o+k].
 
 Lanes
    Each lane registers its complex product and accumulates it in a single-cycle loop, which the first symbol of
    each pass clears.
 
 Peak
-   At the end of each pass the accumulators are copied into a snapshot register, which LANES/16 squarers reduce
-   in 32 cycles. The reduction adds the 8 squares of each hypothesis and compares the sum, with its index, to
-   the running maximum. It ends before the next copy, so the C values kept at a new maximum are the pass's own.
+   At the end of each pass the accumulators are copied into a snapshot register, which one squarer (LANES/16)
+   reduces in 32 cycles. The reduction adds the 8 squares of each hypothesis and compares the sum, with its index,
+   to the running maximum. It ends before the next copy, so the C values kept at a new maximum are the pass's own.
 
 Result
    The slot's result enters the partition's result entry before ``seq_end``. Each port has two
@@ -338,7 +353,9 @@ synchronous reset taken from a chain's output, which clears them only on clock e
    * - ``rst_n``
      - On the ``clk_core`` root, cleared at once. The divider leaves reset after 2 edges and the core domain
        after 4. It also clears the cfg chain and every port chain.
-     - every domain and the divider. ``core_rst`` to the partitions is this core reset.
+     - every domain and the divider. ``core_rst`` to the partitions is this core reset, and each partition
+       registers it at its boundary, so the partition's core logic enters and leaves reset one core cycle after
+       the top's.
    * - ``rst_cfg_n``
      - Two ``clk_cfg`` flops cleared by ``rst_n`` and ``rst_cfg_n``, then two more ``clk_cfg`` flops that only
        ``rst_n`` clears at once. ``rst_cfg_n`` alone therefore asserts into the cfg logic on ``clk_cfg`` edges.
@@ -348,7 +365,7 @@ synchronous reset taken from a chain's output, which clears them only on clock e
      - The top forms ``port_rst_n`` as ``rst_n`` AND ``portN_rst_n``. Port side: four ``clk_port`` flops,
        cleared at once, release after 4 edges, and a fifth flop, ``ack``, set one edge after the release.
        Core side: two ``clk_core`` flops cleared at once and two more without clear, so the core side asserts on
-       ``clk_core`` edges, ORed with ``core_rst``.
+       ``clk_core`` edges, ORed with the registered ``core_rst``.
      - Port side: the run counter, the FIFO write pointer and the overflow toggle. Core side: the FIFO read side
        and the window being written. Never the queue, the window in search, results, counters or the sequence
        number.
@@ -376,7 +393,8 @@ Edges are counted on the ``clk_core`` root from the release of ``rst_n``.
      - The divider leaves reset, and its toggle register rises on edge 3.
    * - 4
      - First ``clk_cfg`` edge. It clears the cfg registers while the cfg chain still holds them in reset. The
-       core chain releases on this edge, and core registers run from edge 5.
+       core chain releases on this edge. The top's core registers run from edge 5 and the partitions' core
+       registers from edge 6.
    * - 10
      - The cfg chain releases on its fourth ``clk_cfg`` edge, and cfg registers run from the ``clk_cfg`` edge
        at core edge 12.
@@ -458,55 +476,46 @@ Floorplan
 Outline
 -------
 
-The first outline is derived from cell-area estimates, with 0.36 um\ :sup:`2` for a scan flip-flop and about
-0.09 um\ :sup:`2` for other cells. It is resized from the first synthesis.
+The partition's outline is derived from its synthesized cell area by the floorplan script. Taps and placement
+repair add about 2% to the cell area after port buffering, so the core is sized at 1.018 times that area divided
+by 0.58, and placement lands at 58% utilization. The core's width is chosen so that the strip is eight times as
+wide as tall, with eight partitions and seven channels of 12 um across it and a partition with the 60 um band
+above it in its height. Margins of 0.54 um at the sides and 1.08 um at the top and bottom surround the core.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 40 25 35
 
-   * - partition item (estimate)
-     - registers
-     - area, um\ :sup:`2`
-   * - capture
-     - 257
-     -
-   * - FIFO storage and pointers
-     - 2,100
-     -
-   * - row cache
-     - 1,536
-     -
-   * - lanes (products and accumulators)
-     - 1,536
-     -
-   * - snapshot
-     - 960
-     -
-   * - broadcast input, buffer interface, peak, result, queue and counters
-     - 1,110
-     -
-   * - registers in total, at 0.36 um\ :sup:`2`
-     - 7,500
-     - 2,700
-   * - other cells, 17,500 at 0.09 um\ :sup:`2`
-     -
-     - 1,575
+   * - partition item
+     - value
+     - basis
+   * - cells
+     - 26,530
+     - synthesis, ``runs/lanes.rst``
+   * - flip-flops, of which 7 have an asynchronous clear
+     - 6,597
+     - synthesis, ``runs/bpp_port_synth_cells.txt``
    * - cell area
-     -
-     - 4,275
-   * - area at 58% utilization
-     -
-     - 7,370
-   * - first partition outline, 118 x 63 um
-     -
-     - 7,434
+     - 3,931 um\ :sup:`2`
+     - synthesis, ``runs/bpp_port_synth_cells.txt``
+   * - cell area after port buffering
+     - 4,381 um\ :sup:`2`
+     - floorplan script
+   * - core
+     - 116.64 x 65.88 um
+     - derived
+   * - partition outline
+     - 117.72 x 68.04 um
+     - derived
+   * - placed cell area
+     - 4,457 um\ :sup:`2`, 58%
+     - placement, ``runs/bpp_port_place.rst``
 
-The die is a strip of about 1,040 x 130 um, about eight times as wide as tall. Its width is eight partitions of
-118 um, seven channels of 12 um and 6 um at each end. Its height is the 63 um partitions, a band of 60 um above
-them and 7 um of edge and gap allowance. The band's height is set by the 46.8 um burst buffers with their halos
-and a few register rows. Its cells (about 2,600 um\ :sup:`2`, estimate) and ten macros (about 13,200 um\
-:sup:`2`) leave it lightly filled.
+The die is a strip of about 1,026 x 128 um, eight times as wide as tall. Its width is eight partitions of
+117.72 um and seven channels of 12 um, and its height is the 68.04 um partitions and a band of 60 um above them.
+The band's height is set by the 46.8 um burst buffers with their halos and a few register rows. The top's own
+cells (1,205 um\ :sup:`2` at synthesis, ``runs/antalya_bpp_synth_cells.txt``) and its ten macros (12,827 um\
+:sup:`2`) leave the band lightly filled.
 
 Placement
 ---------
@@ -538,8 +547,11 @@ Pins
    * - partition core side
      - partition, north edge
 
-The partition's north edge carries about 920 pins, which take about 88 um of its 118 um width at every second
-M5 track. The chip-level pins are listed in *Antalya-BPP Integration Notes*.
+The partition has 918 pins on its north edge and 261 on its south edge. Along each edge the pins alternate
+between M3 and M5, so that neighbours never share a track. On the north edge the broadcast pins sit at the
+middle, the burst buffer's pins to the west and the result, counter and control pins to the east. On the south
+edge ``clk_port`` sits in the middle of the sample row. The chip-level pins are listed in *Antalya-BPP
+Integration Notes*.
 
 Routing and supply
 ------------------
@@ -604,9 +616,8 @@ the 10 ps hold uncertainty and half the band, 290 ps remain on the hold side.
 Partition ports
 ---------------
 
-Every core-side input of a partition enters a register within a small part of the period, ``core_rst``
-included, and every core-side output leaves a register. The partition's own sign-off constraints use these
-delays outside the partition.
+The partition's own sign-off constraints use these delays outside the partition. Core-side delays count from
+the mean arrival of ``clk_core`` at the registers.
 
 .. list-table::
    :header-rows: 1
@@ -615,21 +626,26 @@ delays outside the partition.
    * - ports
      - clock
      - delay outside the partition, max and min
-   * - inputs ``seq_*``, ``tmpl_data``, ``buf_rdata``, ``res_ready``, ``cfg_clear``, ``core_rst`` and outputs
-       ``buf_ce``, ``buf_we``, ``buf_addr``, ``buf_wdata``, ``res_valid``, ``res_data``, ``stat_*``
+   * - inputs ``seq_*``, ``tmpl_data``, ``buf_rdata``, ``res_ready``, ``cfg_clear``, ``core_rst``, ``scan_in[0]``
+       and outputs ``buf_ce``, ``buf_we``, ``buf_addr``, ``buf_wdata``, ``res_valid``, ``res_data``, ``stat_*``,
+       ``scan_out[0]``
      - ``clk_core``
-     - 0.576 and 0 ns
+     - 0.70 and 0 ns
+   * - ``scan_in[1]``, ``scan_out[1]``
+     - ``clk_port``
+     - 0.70 and 0 ns
    * - ``sample_data``, ``sample_window``
      - ``clk_port``
-     - as the top's sample port, at the pins
+     - input delay 0.90 and 0.34 ns at the pins, as the sample port above
    * - ``port_rst_n``
      - asynchronous
-     - bounded maximum delay, no hold check
+     - at most 0.96 ns, no hold check
 
-The core-side delays are 60% of the core period outside the partition, which leaves 384 ps inside it, less
-the 30 ps uncertainty. The top's largest share is the burst buffer's read, 218 ps from the macro's clock pin
-(estimate) plus the wire down to the partition's north edge. On the way out, the top's share is the wire up to the
-macro and its 50 ps setup time (estimate).
+The top's side of a core-side path takes most of the period, because the top carries these signals over long
+wires between the west end, the band centre and a far column. The partition's side is kept short to match. Every
+core-side input goes straight into a register, ``core_rst`` included, and every core-side output leaves a
+register. The 700 ps outside the partition leave 260 ps inside it, less the 30 ps uncertainty, for the port
+buffer, the wire and the register's setup time or clock-to-output delay.
 
 Chip ports
 ----------
@@ -661,22 +677,26 @@ asynchronous clear are left out, because the kit has no scan flip-flop with an a
      - ports
      - clock in shift
      - registers
-     - length (estimate)
+     - length
    * - partition
      - ``scan_in[0]``, ``scan_out[0]``
      - ``clk_core``
      - core domain
-     - 5,200
+     - 4,258
    * - partition
      - ``scan_in[1]``, ``scan_out[1]``
      - ``clk_port``
      - capture, FIFO storage and write side
-     - 2,300
+     - 2,332
    * - top
      - ``scan_in``, ``scan_out``
      - ``clk_core``
      - core domain, then cfg domain
-     - 5,000
+     - 2,502
+
+The lengths are the scan flip-flops of the synthesized netlists. The partition's two chains together hold its
+6,590 flip-flops without asynchronous clear (``runs/bpp_port_synth_cells.txt``), split by clock after the scan
+flip-flops replace the plain ones, and the top's chain holds its 2,502 (``runs/antalya_bpp_synth_cells.txt``).
 
 A partition's chains leave through its own scan ports, which the top connects straight to ``portN_scan_in`` and
 ``portN_scan_out``. In shift mode the cfg registers are clocked by ``clk_core`` through the bypassed divider, on
@@ -730,8 +750,9 @@ tests the partitions where they stand in the top and checks every beat against t
        partial strobes and to both halves in either order, template access while running
      - responses and contents as in *Antalya-BPP Interface*
    * - ``overflow``
-     - nine windows back to back with one in search, short windows
-     - ninth dropped and counted, numbering, short count
+     - nine windows back to back with one in search, short windows, five windows back to back across a slot
+       start
+     - ninth dropped and counted, numbering, short count, no row lost at the FIFO
    * - ``backpressure``
      - ``m_axis_tready`` low across several slot boundaries
      - no result lost, order kept, slots wait
@@ -739,7 +760,8 @@ tests the partitions where they stand in the top and checks every beat against t
 All runs together stay under 40 seconds. The project's own scripts add a scan shift simulation through every
 chain, a short four-state simulation in which no control output is unknown after reset, flat timing across both
 levels, the capture band of each port, core-clock insertion and skew over both levels, utilization and the SLVT
-share. Nothing has been measured yet.
+share. Of these figures only the partition's utilization has been measured so far, at placement
+(``runs/bpp_port_place.rst``).
 
 Sign-off
 ========
@@ -747,7 +769,8 @@ Sign-off
 Each level, ``bpp_port`` and ``antalya_bpp``, has its own sign-off configuration, which holds the limits of this
 specification. The installed ``signoff`` command checks the bench on RTL and netlists,
 coverage and mutants, equivalence, clock-domain crossings, timing in both modes at the slow and fast corners,
-electrical rules, the layout, the power grid and IR drop, DRC and LVS. The throughput and latency goals are
-scaled to 32 lanes from the bench's figures. The project's own scripts cover what the command does not measure.
+electrical rules, the layout, the power grid and IR drop, DRC and LVS. The throughput and latency goals take
+the bench's slot and latency figures scaled to 32 lanes, that is multiplied by LANES / 32. The project's own
+scripts cover what the command does not measure.
 Until every level passes, each miss is listed as pending with its figure. Every timing exception carries a
 written reason, and no target is relaxed.
