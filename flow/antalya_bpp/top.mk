@@ -1,0 +1,131 @@
+TOP_FLOW := flow/antalya_bpp
+TOP_BUILD := build/top
+TOP_STAMP := flow/common/stamp.sh
+TOP_CORES := 4
+TOP_ROUTING_LAYER := M7
+PORT_PLACED := build/port/place/3_place.odb
+
+TOP_KIT := $(FLOW_HOME)/platforms/asap7
+TOP_VTS := L R
+
+# kit views
+TOP_LEFS := $(TOP_KIT)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,$(TOP_VTS),$(TOP_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(TOP_KIT)/lef/fakeram7_64x256.lef \
+            $(TOP_KIT)/lef/fakeram7_128x64.lef \
+            $(TOP_BUILD)/views/bpp_port.lef
+top_libs = $(foreach vt,$(TOP_VTS), \
+             $(TOP_KIT)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+             $(TOP_KIT)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+             $(TOP_KIT)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+             $(TOP_KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+             $(TOP_KIT)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz) \
+           $(TOP_KIT)/lib/NLDM/fakeram7_64x256.lib \
+           $(TOP_KIT)/lib/NLDM/fakeram7_128x64.lib
+TOP_SLOW_LIBS := $(call top_libs,SS) $(TOP_BUILD)/views/bpp_port_slow.lib
+TOP_FAST_LIBS := $(call top_libs,FF) $(TOP_BUILD)/views/bpp_port_fast.lib
+
+# every Vt of the kit, for the partition's own cells
+top_port_libs = $(foreach vt,L R SL, \
+              $(TOP_KIT)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+              $(TOP_KIT)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+              $(TOP_KIT)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+              $(TOP_KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+              $(TOP_KIT)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
+
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+export TOP_BUILD TOP_ROUTING_LAYER TOP_DONT_USE
+export TOP_LEFS := $(TOP_LEFS)
+export TOP_SLOW_LIBS := $(TOP_SLOW_LIBS)
+export TOP_FAST_LIBS := $(TOP_FAST_LIBS)
+
+TOP_OPENROAD = openroad -threads $(TOP_CORES) -no_init -exit
+
+.PHONY: port-views top-synth top-floorplan top-place top-early top-check top-check-selftest top-image \
+    top-power-sources top-force
+
+top-force:
+
+# partition views for the top
+$(TOP_BUILD)/views/inputs.stamp: top-force
+	@$(TOP_STAMP) $@ $(PORT_PLACED) flow/bpp_port/func.sdc $(TOP_FLOW)/abstract.tcl $(TOP_FLOW)/top.mk
+
+$(TOP_BUILD)/views/bpp_port.lef: $(TOP_BUILD)/views/inputs.stamp
+	mkdir -p $(@D)
+	PORT_DATABASE=$(PORT_PLACED) VIEW=lef $(TOP_OPENROAD) $(TOP_FLOW)/abstract.tcl > $(@D)/lef.log 2>&1
+	PORT_DATABASE=$(PORT_PLACED) VIEW=slow PORT_LIBS="$(call top_port_libs,SS)" \
+	    $(TOP_OPENROAD) $(TOP_FLOW)/abstract.tcl > $(@D)/slow.log 2>&1
+	PORT_DATABASE=$(PORT_PLACED) VIEW=fast PORT_LIBS="$(call top_port_libs,FF)" \
+	    $(TOP_OPENROAD) $(TOP_FLOW)/abstract.tcl > $(@D)/fast.log 2>&1
+	PORT_DATABASE=$(PORT_PLACED) VIEW=typical PORT_LIBS="$(call top_port_libs,TT)" \
+	    $(TOP_OPENROAD) $(TOP_FLOW)/abstract.tcl > $(@D)/typical.log 2>&1
+
+port-views: $(TOP_BUILD)/views/bpp_port.lef
+
+# synthesis, with the partition as a black box
+$(TOP_BUILD)/synth/inputs.stamp: top-force
+	@$(TOP_STAMP) $@ $(sort $(wildcard rtl/*.sv)) $(TOP_FLOW)/config.mk $(TOP_FLOW)/func.sdc
+
+TOP_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/config.mk \
+    RESULTS_DIR=$(CURDIR)/$(TOP_BUILD)/synth \
+    LOG_DIR=$(CURDIR)/$(TOP_BUILD)/synth/logs \
+    REPORTS_DIR=$(CURDIR)/$(TOP_BUILD)/synth/reports \
+    OBJECTS_DIR=$(CURDIR)/$(TOP_BUILD)/synth/objects \
+    NUM_CORES=$(TOP_CORES) CORNER=WC DONT_USE_CELLS="$(TOP_DONT_USE)"
+
+$(TOP_BUILD)/synth/1_2_yosys.v: $(TOP_BUILD)/synth/inputs.stamp
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) $(CURDIR)/$@
+	grep -E "cells|Chip area" $(TOP_BUILD)/synth/reports/synth_stat.txt | tail -3
+
+top-synth: $(TOP_BUILD)/synth/1_2_yosys.v
+
+# floorplan, scan flops and power grid
+$(TOP_BUILD)/floorplan/inputs.stamp: $(TOP_BUILD)/synth/1_2_yosys.v $(TOP_BUILD)/views/bpp_port.lef top-force
+	@$(TOP_STAMP) $@ $(TOP_BUILD)/synth/1_2_yosys.v $(TOP_BUILD)/views/bpp_port.lef \
+	    $(TOP_BUILD)/views/bpp_port_slow.lib $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/scan_swap.tcl \
+	    $(TOP_FLOW)/pdn.tcl
+
+$(TOP_BUILD)/floorplan/2_floorplan.odb: $(TOP_BUILD)/floorplan/inputs.stamp
+	mkdir -p $(@D)
+	$(TOP_OPENROAD) $(TOP_FLOW)/floorplan.tcl > $(@D)/2_1_floorplan.log 2>&1
+	$(TOP_OPENROAD) $(TOP_FLOW)/scan_swap.tcl > $(@D)/2_2_scan_swap.log 2>&1
+	$(TOP_OPENROAD) $(TOP_FLOW)/pdn.tcl > $(@D)/2_3_pdn.log 2>&1
+
+top-floorplan: $(TOP_BUILD)/floorplan/2_floorplan.odb
+
+# placement
+$(TOP_BUILD)/place/inputs.stamp: $(TOP_BUILD)/floorplan/2_floorplan.odb top-force
+	@$(TOP_STAMP) $@ $(TOP_BUILD)/floorplan/2_floorplan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/func.sdc
+
+$(TOP_BUILD)/place/3_place.odb: $(TOP_BUILD)/place/inputs.stamp
+	mkdir -p $(@D)
+	$(TOP_OPENROAD) $(TOP_FLOW)/place.tcl > $(@D)/3_place.log 2>&1
+	grep -A12 "^worst slack by clock" $(@D)/3_place.log
+
+top-place: $(TOP_BUILD)/place/3_place.odb
+
+# checks
+top-early: $(TOP_BUILD)/place/3_place.odb
+	signoff run signoff/antalya_bpp.toml --early $< --out build/signoff_top_early -j $(TOP_CORES)
+
+top-check: $(TOP_BUILD)/place/3_place.odb
+	CHECK_DATABASE=$< $(TOP_OPENROAD) $(TOP_FLOW)/check_floorplan.tcl
+
+top-check-selftest: $(TOP_BUILD)/place/3_place.odb
+	mkdir -p $(TOP_BUILD)/check
+	CHECK_DATABASE=$< $(TOP_OPENROAD) $(TOP_FLOW)/check_selftest.tcl > $(TOP_BUILD)/check/selftest.log 2>&1
+	if CHECK_DATABASE=$(TOP_BUILD)/check/misplaced.odb $(TOP_OPENROAD) $(TOP_FLOW)/check_floorplan.tcl \
+	    > $(TOP_BUILD)/check/misplaced.log 2>&1; then \
+	    echo "top-check-selftest: the check passed a misplaced floorplan"; exit 1; fi
+	grep "^FAIL" $(TOP_BUILD)/check/misplaced.log
+
+# picture of the placed top
+top-image: $(TOP_BUILD)/place/3_place.odb
+	xvfb-run -a openroad -no_init -gui $(TOP_FLOW)/image.tcl > $(TOP_BUILD)/place/image.log 2>&1
+	test -s runs/antalya_bpp_place.png
+
+# the [power] sources of signoff/antalya_bpp.toml, from the top's M7 straps
+top-power-sources: $(TOP_BUILD)/floorplan/2_floorplan.odb
+	@$(TOP_OPENROAD) $(TOP_FLOW)/power_sources.tcl 2>/dev/null | sed -n '/^# written/,$$p'
