@@ -8,6 +8,8 @@ SIGNOFF_CORES ?= 4
 -include flow/bpp_port/port.mk
 -include flow/antalya_bpp/top.mk
 
+
+.PHONY: test-model test-function test-flow
 .PHONY: all test model-test cases bench bench-top bench-port mutants-top lock early
 
 all: port-place top-place
@@ -37,5 +39,15 @@ mutants-top:
 
 early: port-early top-early
 
-# the checks run on every landing
-test: model-test cases bench port-place port-early port-check port-check-selftest top-early top-check-selftest
+# the checks run on every landing, in three independent groups (make -j3 test)
+test: test-model test-function test-flow
+
+test-model: model-test cases
+
+test-function: bench
+	$(MAKE) mutants-top
+
+test-flow: port-place
+	$(MAKE) port-early port-check port-check-selftest
+	$(MAKE) top-place
+	$(MAKE) top-early top-check top-check-selftest
