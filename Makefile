@@ -39,7 +39,7 @@ mutants-top:
 
 early: port-early top-early
 
-# the checks run on every landing, in three independent groups (make -j3 test)
+# the checks run on every landing, in three independent groups (make -j6 test)
 test: test-model test-function test-flow
 
 test-model: model-test cases

@@ -1,0 +1,23 @@
+Runs
+====
+
+One row per run that decided something. Timing is at SS with ideal clocks and placement
+parasitics unless the stage says otherwise. Each row's record is named in the last column.
+
+=========  ============  =========  ==========  ==========  =========  ========  =====  ============  ======================
+level      stage         clock      WNS (ps)    TNS (ps)    hold       overflow  DRC    area (um2)    record
+=========  ============  =========  ==========  ==========  =========  ========  =====  ============  ======================
+bpp_port   synthesis     n/a        n/a         n/a         n/a        n/a       n/a    3,930         lanes.rst
+bpp_port   placement 1   clk_core   -144.7      -23,418     not run    not run   n/a    4,461         bpp_port_place.rst
+bpp_port   placement 2   clk_core   -49.2       -955        not run    not run   n/a    4,457         bpp_port_place.rst
+bpp_port   placement 3   clk_core   +32.3       0           not run    0 [1]_    n/a    4,457         bpp_port_place.rst
+bpp_port   placement 3   clk_port   +248.5      0           not run    0 [1]_    n/a    4,457         bpp_port_place.rst
+top        synthesis     n/a        n/a         n/a         n/a        n/a       n/a    1,205 [2]_    antalya_bpp_synth_cells.txt
+top        placement     clk_core   -245.9      -48,966     not run    not run   n/a    80,733 [3]_   antalya_bpp_place.rst
+top        placement     clk_cfg    +229.3      0           not run    not run   n/a    80,733 [3]_   antalya_bpp_place.rst
+=========  ============  =========  ==========  ==========  =========  ========  =====  ============  ======================
+
+.. [1] A global route outside the flow, M2 to M5 with an adjustment of 0.25, on the placed
+   partition.
+.. [2] Standard cells of the top's own logic at first synthesis.
+.. [3] Design area as the placer reports it, macros included.
