@@ -270,7 +270,12 @@ The template store and sequencer sit at the band centre. The sequencer reads one
 cycle during the passes. Template accesses from AXI4-Lite are served by the template store in the core domain,
 as read-modify-writes of a whole 64-bit row. The band holds one burst buffer per port, written and read
 by its partition's registered ports. The result arbiter takes the top result entries round robin and sends each
-result as one stream beat. Signals between the west end and the far columns travel from register to register.
+result as one stream beat through a two-entry skid buffer, so ``m_axis_tready`` reaches no arbiter logic. The
+grant is registered one cycle ahead of the data, so the stream carries at most one beat every two cycles, far
+more than the eight results a slot can give. Signals between the west end and the far columns travel from
+register to register, through a relay register at the band centre where a hop would cross the whole strip
+(counter reads, template requests, the core reset). The slave waits three ``clk_cfg`` cycles for a counter
+value to return from its column.
 
 Clocks and modes
 ================
@@ -351,8 +356,10 @@ synchronous reset taken from a chain's output, which clears them only on clock e
      - synchronizer chain
      - clears
    * - ``rst_n``
-     - On the ``clk_core`` root, cleared at once. The divider leaves reset after 2 edges and the core domain
-       after 4. It also clears the cfg chain and every port chain.
+     - On the ``clk_core`` root: two flops at the west end cleared at once, a third at the band centre and a
+       fourth registered at the west end, the centre and each column. The divider leaves reset after 2 edges
+       and the core domain after 4 everywhere. The core logic enters reset one to two edges after ``rst_n``
+       falls and is held for at least 3 edges. It also clears the cfg chain and every port chain.
      - every domain and the divider. ``core_rst`` to the partitions is this core reset, and each partition
        registers it at its boundary, so the partition's core logic enters and leaves reset one core cycle after
        the top's.

@@ -88,6 +88,7 @@ module antalya_bpp
   logic clk_cfg;
   logic gate_test_enable;
   logic core_sync_n;
+  logic core_chain_n;
   logic core_reset;
   logic cfg_reset;
   logic [PORTS-1:0] port_pin_rst_n;
@@ -151,6 +152,8 @@ module antalya_bpp
   logic [PORTS-1:0][15:0] stat_overflow;
   logic [PORTS-1:0][3:0] stat_queue;
   logic [PORTS-1:0][15:0] stat_band;
+  logic [2:0] stat_select;
+  logic [PORTS-1:0][15:0] stat_centre;
 
   // results
   logic [PORTS-1:0] result_valid;
@@ -178,6 +181,7 @@ module antalya_bpp
     .cfg_phase        (cfg_phase),
     .gate_test_enable (gate_test_enable),
     .core_sync_n      (core_sync_n),
+    .core_chain_n     (core_chain_n),
     .core_reset       (core_reset),
     .cfg_reset        (cfg_reset),
     .port_rst_n       (port_rst_n)
@@ -244,7 +248,7 @@ module antalya_bpp
     .template_done_toggle (template_done_toggle),
     .template_done_error  (template_done_error),
     .template_done_data   (template_done_data),
-    .stat_band            (stat_band)
+    .stat_band            (stat_centre)
   );
 
   bpp_result_arb #(
@@ -292,37 +296,44 @@ module antalya_bpp
     .control     (control_a)
   );
 
-  bpp_tmpl_store u_tmpl_store (
-    .clock          (clk_core),
-    .core_sync_n    (core_sync_n),
-    .centre_reset   (centre_reset),
-    .sequencer_busy (sequencer_busy),
-    .read_enable    (read_enable),
-    .read_row       (read_row),
-    .control_a      (control_a),
-    .access_reset   (cfg_reset_core),
-    .request_toggle (template_toggle_core),
-    .request_write  (template_write_core),
-    .request_memory (template_memory_core),
-    .request_row    (template_row_core),
-    .request_half   (template_half_core),
-    .request_data   (template_data_core),
-    .request_strobe (template_strobe_core),
-    .done_toggle    (template_done_toggle),
-    .done_error     (template_done_error),
-    .done_data      (template_done_data),
-    .control        (broadcast_control),
-    .template_row   (broadcast_template)
+  bpp_tmpl_store #(
+    .PORTS (PORTS)
+  ) u_tmpl_store (
+    .clock            (clk_core),
+    .core_sync_n      (core_sync_n),
+    .core_chain_n     (core_chain_n),
+    .centre_reset     (centre_reset),
+    .sequencer_busy   (sequencer_busy),
+    .read_enable      (read_enable),
+    .read_row         (read_row),
+    .control_a        (control_a),
+    .access_reset     (cfg_reset_core),
+    .request_toggle   (template_toggle_core),
+    .request_write    (template_write_core),
+    .request_memory   (template_memory_core),
+    .request_row      (template_row_core),
+    .request_half     (template_half_core),
+    .request_data     (template_data_core),
+    .request_strobe   (template_strobe_core),
+    .done_toggle      (template_done_toggle),
+    .done_error       (template_done_error),
+    .done_data        (template_done_data),
+    .stat_select_west (stat_select_core),
+    .stat_select      (stat_select),
+    .stat_band        (stat_band),
+    .stat_centre      (stat_centre),
+    .control          (broadcast_control),
+    .template_row     (broadcast_template)
   );
 
   // column 0
   bpp_band u_band0 (
     .clock         (clk_core),
-    .core_sync_n   (core_sync_n),
+    .core_chain_n  (core_chain_n),
     .control       (broadcast_control),
     .template_row  (broadcast_template),
     .clear         (clear_core[0]),
-    .stat_select   (stat_select_core),
+    .stat_select   (stat_select),
     .core_rst      (column_rst[0]),
     .seq_start     (seq_start[0]),
     .seq_end       (seq_end[0]),
@@ -390,11 +401,11 @@ module antalya_bpp
   // column 1
   bpp_band u_band1 (
     .clock         (clk_core),
-    .core_sync_n   (core_sync_n),
+    .core_chain_n  (core_chain_n),
     .control       (broadcast_control),
     .template_row  (broadcast_template),
     .clear         (clear_core[1]),
-    .stat_select   (stat_select_core),
+    .stat_select   (stat_select),
     .core_rst      (column_rst[1]),
     .seq_start     (seq_start[1]),
     .seq_end       (seq_end[1]),
@@ -462,11 +473,11 @@ module antalya_bpp
   // column 2
   bpp_band u_band2 (
     .clock         (clk_core),
-    .core_sync_n   (core_sync_n),
+    .core_chain_n  (core_chain_n),
     .control       (broadcast_control),
     .template_row  (broadcast_template),
     .clear         (clear_core[2]),
-    .stat_select   (stat_select_core),
+    .stat_select   (stat_select),
     .core_rst      (column_rst[2]),
     .seq_start     (seq_start[2]),
     .seq_end       (seq_end[2]),
@@ -534,11 +545,11 @@ module antalya_bpp
   // column 3
   bpp_band u_band3 (
     .clock         (clk_core),
-    .core_sync_n   (core_sync_n),
+    .core_chain_n  (core_chain_n),
     .control       (broadcast_control),
     .template_row  (broadcast_template),
     .clear         (clear_core[3]),
-    .stat_select   (stat_select_core),
+    .stat_select   (stat_select),
     .core_rst      (column_rst[3]),
     .seq_start     (seq_start[3]),
     .seq_end       (seq_end[3]),
@@ -606,11 +617,11 @@ module antalya_bpp
   // column 4
   bpp_band u_band4 (
     .clock         (clk_core),
-    .core_sync_n   (core_sync_n),
+    .core_chain_n  (core_chain_n),
     .control       (broadcast_control),
     .template_row  (broadcast_template),
     .clear         (clear_core[4]),
-    .stat_select   (stat_select_core),
+    .stat_select   (stat_select),
     .core_rst      (column_rst[4]),
     .seq_start     (seq_start[4]),
     .seq_end       (seq_end[4]),
@@ -678,11 +689,11 @@ module antalya_bpp
   // column 5
   bpp_band u_band5 (
     .clock         (clk_core),
-    .core_sync_n   (core_sync_n),
+    .core_chain_n  (core_chain_n),
     .control       (broadcast_control),
     .template_row  (broadcast_template),
     .clear         (clear_core[5]),
-    .stat_select   (stat_select_core),
+    .stat_select   (stat_select),
     .core_rst      (column_rst[5]),
     .seq_start     (seq_start[5]),
     .seq_end       (seq_end[5]),
@@ -750,11 +761,11 @@ module antalya_bpp
   // column 6
   bpp_band u_band6 (
     .clock         (clk_core),
-    .core_sync_n   (core_sync_n),
+    .core_chain_n  (core_chain_n),
     .control       (broadcast_control),
     .template_row  (broadcast_template),
     .clear         (clear_core[6]),
-    .stat_select   (stat_select_core),
+    .stat_select   (stat_select),
     .core_rst      (column_rst[6]),
     .seq_start     (seq_start[6]),
     .seq_end       (seq_end[6]),
@@ -822,11 +833,11 @@ module antalya_bpp
   // column 7
   bpp_band u_band7 (
     .clock         (clk_core),
-    .core_sync_n   (core_sync_n),
+    .core_chain_n  (core_chain_n),
     .control       (broadcast_control),
     .template_row  (broadcast_template),
     .clear         (clear_core[7]),
-    .stat_select   (stat_select_core),
+    .stat_select   (stat_select),
     .core_rst      (column_rst[7]),
     .seq_start     (seq_start[7]),
     .seq_end       (seq_end[7]),

@@ -17,20 +17,48 @@ module bpp_axis_slice #(
 );
 
   logic valid;
+  logic skid_valid;
+  logic [WIDTH-1:0] skid_data;
+  logic output_free;
   logic load;
+  logic park;
   logic data_clock;
+  logic skid_clock;
 
-  assign s_ready = !valid || m_axis_tready;
-  assign load = s_valid && s_ready;
+  // the skid entry takes the beat that arrives while the output stalls, so s_ready is a register and
+  // m_axis_tready reaches only the two clock gates and the valid flags
+  assign s_ready = !skid_valid;
+  assign output_free = !valid || m_axis_tready;
+  assign load = output_free && (skid_valid || s_valid);
+  assign park = !output_free && !skid_valid && s_valid;
 
   always_ff @(posedge clock) begin
     if (reset) begin
       valid <= 1'b0;
-    end else if (s_ready) begin
-      valid <= s_valid;
+      skid_valid <= 1'b0;
+    end else begin
+      if (output_free) begin
+        valid <= skid_valid || s_valid;
+        skid_valid <= 1'b0;
+      end else if (park) begin
+        skid_valid <= 1'b1;
+      end
     end
   end
 
+  // skid entry
+  bpp_clock_gate u_skid_gate (
+    .clock       (clock),
+    .enable      (park),
+    .test_enable (test_enable),
+    .gated_clock (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_data <= s_data;
+  end
+
+  // output entry
   bpp_clock_gate u_data_gate (
     .clock       (clock),
     .enable      (load),
@@ -39,11 +67,11 @@ module bpp_axis_slice #(
   );
 
   always_ff @(posedge data_clock) begin
-    m_axis_tdata <= s_data;
+    m_axis_tdata <= skid_valid ? skid_data : s_data;
   end
 
-  // valid is forced low from the moment the core synchronizer asserts
-  assign m_axis_tvalid = valid && core_sync_n;
+  // valid is forced low from the moment the core synchronizer asserts until the core reset releases
+  assign m_axis_tvalid = valid && core_sync_n && !reset;
   assign m_axis_tlast = m_axis_tvalid;
 
 endmodule

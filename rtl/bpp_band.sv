@@ -2,7 +2,7 @@ module bpp_band
   import bpp_pkg::*;
 (
   input  logic         clock,
-  input  logic         core_sync_n,
+  input  logic         core_chain_n,
 
   // from the band centre and the west end
   input  logic [15+$clog2(GROUPS):0] control,
@@ -35,11 +35,13 @@ module bpp_band
   localparam int GROUP_BITS = $clog2(GROUPS);
   localparam int CONTROL_BITS = 16 + GROUP_BITS;
 
+  logic [2:0] stat_select_band;
+
   // second broadcast stage; every column holds the same values, and keep
   // stops synthesis from merging the eight copies into one
   (* keep *)
   always_ff @(posedge clock) begin
-    core_rst <= !core_sync_n;
+    core_rst <= !core_chain_n;
     {seq_start, seq_end, seq_valid, seq_first, seq_last} <= control[CONTROL_BITS-1 -: 5];
     seq_group[GROUP_BITS-1:0] <= control[11 +: GROUP_BITS];
     {seq_offset, seq_symbol} <= control[10:0];
@@ -54,9 +56,15 @@ module bpp_band
     assign seq_group[1] = 1'b0;
   end
 
-  // statistics read
+  // statistics read; the select and the value each take a register hop across the strip, and keep
+  // holds one select register per column
+  (* keep *)
   always_ff @(posedge clock) begin
-    case (stat_select)
+    stat_select_band <= stat_select;
+  end
+
+  always_ff @(posedge clock) begin
+    case (stat_select_band)
       3'd0: stat_value <= stat_windows;
       3'd1: stat_value <= stat_short;
       3'd2: stat_value <= stat_full;

@@ -11,6 +11,7 @@ module bpp_clkrst #(
   output logic             cfg_phase,
   output logic             gate_test_enable,
   output logic             core_sync_n,
+  input  logic             core_chain_n,
   output logic             core_reset,
   output logic             cfg_reset,
   output logic [PORTS-1:0] port_rst_n
@@ -35,7 +36,7 @@ module bpp_clkrst #(
   );
 
   bpp_reset_sync #(
-    .STAGES (3)
+    .STAGES (2)
   ) u_core_reset_sync (
     .clock         (clk_core),
     .test_mode     (test_mode),
@@ -43,11 +44,12 @@ module bpp_clkrst #(
     .reset_n       (core_sync_n)
   );
 
-  // fourth edge of the core chain, on the core tree; the centre and every
-  // column register the same value, so keep stops synthesis from merging them
+  // fourth edge of the core chain, after the third at the band centre; the
+  // centre and every column register the same value, so keep stops synthesis
+  // from merging them
   (* keep *)
   always_ff @(posedge clk_core) begin
-    core_reset <= !core_sync_n;
+    core_reset <= !core_chain_n;
   end
 
   // divider

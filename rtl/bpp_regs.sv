@@ -45,9 +45,11 @@ module bpp_regs
   localparam logic [1:0] DECERR = 2'b11;
   localparam logic [31:0] IDENTITY = {8'h42, 8'h50, 8'h01, 8'(LANES)};
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
-    STAT_WAIT,
+    STAT_SELECT,
+    STAT_RETURN,
+    STAT_READY,
     TEMPLATE_WAIT
   } state_t;
 
@@ -120,7 +122,8 @@ module bpp_regs
     end
   end
 
-  // request sequence
+  // request sequence; a counter read waits three cfg cycles, since the select and the value each
+  // pass a relay at the band centre, and the select a register in the column
   assign template_access = request_valid && is_template;
   assign stat_read = request_valid && is_stat && !request_write;
   assign direct_response = request_valid && !is_template && !stat_read;
@@ -132,17 +135,23 @@ module bpp_regs
       template_toggle <= 1'b0;
       response_valid <= 1'b0;
     end else begin
-      response_valid <= direct_response || (state == STAT_WAIT) || template_done;
+      response_valid <= direct_response || (state == STAT_READY) || template_done;
       case (state)
         IDLE: begin
           if (template_access) begin
             template_toggle <= !template_toggle;
             state <= TEMPLATE_WAIT;
           end else if (stat_read) begin
-            state <= STAT_WAIT;
+            state <= STAT_SELECT;
           end
         end
-        STAT_WAIT: begin
+        STAT_SELECT: begin
+          state <= STAT_RETURN;
+        end
+        STAT_RETURN: begin
+          state <= STAT_READY;
+        end
+        STAT_READY: begin
           state <= IDLE;
         end
         default: begin
@@ -176,7 +185,7 @@ module bpp_regs
     if (direct_response) begin
       response_code <= direct_code;
       response_data <= direct_data;
-    end else if (state == STAT_WAIT) begin
+    end else if (state == STAT_READY) begin
       response_code <= OKAY;
       response_data <= {16'd0, stat_west[stat_port]};
     end else if (template_done) begin

@@ -18,13 +18,20 @@ module bpp_result_arb #(
 );
 
   localparam int INDEX_BITS = $clog2(PORTS);
+  localparam int SLICES = 7;
+  localparam int SLICE_BITS = 25;
 
   logic [PORTS-1:0] full;
   logic [PORTS-1:0] take;
   logic [174:0] entries [PORTS];
   logic [INDEX_BITS-1:0] pointer;
-  logic [INDEX_BITS-1:0] winner;
   logic [INDEX_BITS-1:0] candidate;
+  logic [PORTS-1:0] choice;
+  logic [PORTS-1:0] grant;
+  logic [SLICES-1:0][PORTS-1:0] select;
+  logic granted;
+  logic [INDEX_BITS-1:0] grant_index;
+  logic [SLICE_BITS-1:0] masked;
   logic [174:0] result;
   logic send;
 
@@ -53,7 +60,7 @@ module bpp_result_arb #(
         full[i] <= 1'b0;
       end else if (take[i]) begin
         full[i] <= 1'b1;
-      end else if (send && (winner == INDEX_BITS'(i))) begin
+      end else if (send && grant[i]) begin
         full[i] <= 1'b0;
       end
     end
@@ -68,28 +75,74 @@ module bpp_result_arb #(
 
   // round robin from the port after the last one sent
   always_comb begin
-    winner = pointer;
+    choice = '0;
     for (int k = PORTS; k >= 1; k--) begin
       candidate = pointer + INDEX_BITS'(k);
       if (full[candidate]) begin
-        winner = candidate;
+        choice = '0;
+        choice[candidate] = 1'b1;
       end
     end
   end
 
-  assign beat_valid = |full;
-  assign send = beat_valid && beat_ready;
+  // the grant is chosen a cycle ahead from registered state, so the beat is a one-hot select of the
+  // entries; it is dropped for one cycle after each beat while the sent entry empties
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      grant <= '0;
+      granted <= 1'b0;
+    end else if (send) begin
+      grant <= '0;
+      granted <= 1'b0;
+    end else begin
+      grant <= choice;
+      granted <= |full;
+    end
+  end
+
+  // one copy of the grant per slice of the result, to keep the select fanout low; keep stops
+  // synthesis from merging the copies
+  (* keep *)
+  always_ff @(posedge clock) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (reset || send) begin
+        select[s] <= '0;
+      end else begin
+        select[s] <= choice;
+      end
+    end
+  end
+
+  assign beat_valid = granted;
+  assign send = granted && beat_ready;
+
+  always_comb begin
+    grant_index = '0;
+    for (int i = 0; i < PORTS; i++) begin
+      if (grant[i]) begin
+        grant_index = grant_index | INDEX_BITS'(i);
+      end
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
       pointer <= INDEX_BITS'(PORTS - 1);
     end else if (send) begin
-      pointer <= winner;
+      pointer <= grant_index;
     end
   end
 
   // beat packing
-  assign result = entries[winner];
+  always_comb begin
+    result = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < PORTS; i++) begin
+        masked = entries[i][SLICE_BITS*s +: SLICE_BITS] & {SLICE_BITS{select[s][i]}};
+        result[SLICE_BITS*s +: SLICE_BITS] = result[SLICE_BITS*s +: SLICE_BITS] | masked;
+      end
+    end
+  end
 
   for (genvar c = 0; c < 8; c++) begin : g_sum
     assign beat_data[16*c +: 16] = {result[15*c + 14], result[15*c +: 15]};
@@ -98,7 +151,7 @@ module bpp_result_arb #(
   assign beat_data[159:128] = {2'd0, result[149:120]};
   assign beat_data[167:160] = {3'd0, result[154:150]};
   assign beat_data[175:168] = {4'd0, result[158:155]};
-  assign beat_data[183:176] = 8'(winner);
+  assign beat_data[183:176] = 8'(grant_index);
   assign beat_data[199:184] = result[174:159];
   assign beat_data[255:200] = '0;
 

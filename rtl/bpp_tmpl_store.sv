@@ -1,8 +1,11 @@
 module bpp_tmpl_store
   import bpp_pkg::*;
-(
+#(
+  parameter int PORTS = 8
+) (
   input  logic         clock,
   input  logic         core_sync_n,
+  output logic         core_chain_n,
   output logic         centre_reset,
 
   // sequencer, template row and controls of stage A
@@ -24,6 +27,12 @@ module bpp_tmpl_store
   output logic         done_error,
   output logic [31:0]  done_data,
 
+  // counter read between the west end and the columns
+  input  logic [2:0]   stat_select_west,
+  output logic [2:0]   stat_select,
+  input  logic [PORTS-1:0][15:0] stat_band,
+  output logic [PORTS-1:0][15:0] stat_centre,
+
   // first broadcast stage
   output logic [15+$clog2(GROUPS):0] control,
   output logic [127:0] template_row
@@ -40,6 +49,14 @@ module bpp_tmpl_store
   } state_t;
 
   state_t state;
+  logic access_reset_centre;
+  logic request_toggle_centre;
+  logic request_write_centre;
+  logic request_memory_centre;
+  logic [6:0] request_row_centre;
+  logic request_half_centre;
+  logic [31:0] request_data_centre;
+  logic [3:0] request_strobe_centre;
   logic access_read;
   logic access_write;
   logic [63:0] row_word;
@@ -52,19 +69,42 @@ module bpp_tmpl_store
   logic [6:0] memory_address;
   logic [63:0] memory_data [2];
 
-  // the same value is registered at the west end and in every column
+  // third edge of the core reset chain, shared by the west end and every column so that no reset hop
+  // spans more than half the strip; the fourth edge is registered here, at the west end and in each column
+  always_ff @(posedge clock) begin
+    core_chain_n <= core_sync_n;
+  end
+
   (* keep *)
   always_ff @(posedge clock) begin
-    centre_reset <= !core_sync_n;
+    centre_reset <= !core_chain_n;
+  end
+
+  // landing registers from the west end; the toggle takes the same hop as the fields it announces
+  always_ff @(posedge clock) begin
+    access_reset_centre <= access_reset;
+    request_toggle_centre <= request_toggle;
+    request_write_centre <= request_write;
+    request_memory_centre <= request_memory;
+    request_row_centre <= request_row;
+    request_half_centre <= request_half;
+    request_data_centre <= request_data;
+    request_strobe_centre <= request_strobe;
+  end
+
+  // counter read relays, so that no hop spans the whole strip
+  always_ff @(posedge clock) begin
+    stat_select <= stat_select_west;
+    stat_centre <= stat_band;
   end
 
   // template memories, q = 0 and q = 1
-  assign memory_address = read_enable ? read_row : request_row;
+  assign memory_address = read_enable ? read_row : request_row_centre;
 
-  assign memory_ce[0] = read_enable || ((access_read || access_write) && !request_memory);
-  assign memory_ce[1] = read_enable || ((access_read || access_write) && request_memory);
-  assign memory_we[0] = access_write && !request_memory;
-  assign memory_we[1] = access_write && request_memory;
+  assign memory_ce[0] = read_enable || ((access_read || access_write) && !request_memory_centre);
+  assign memory_ce[1] = read_enable || ((access_read || access_write) && request_memory_centre);
+  assign memory_we[0] = access_write && !request_memory_centre;
+  assign memory_we[1] = access_write && request_memory_centre;
 
   bpp_sram_128x64 u_sram0 (
     .clk     (clock),
@@ -85,12 +125,12 @@ module bpp_tmpl_store
   );
 
   // read-modify-write, only strobed bytes of the addressed half change
-  assign access_row = request_memory ? memory_data[1] : memory_data[0];
+  assign access_row = request_memory_centre ? memory_data[1] : memory_data[0];
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      if (request_write && (request_half == (b >= 4)) && request_strobe[b % 4]) begin
-        merged_word[8*b +: 8] = request_data[8*(b % 4) +: 8];
+      if (request_write_centre && (request_half_centre == (b >= 4)) && request_strobe_centre[b % 4]) begin
+        merged_word[8*b +: 8] = request_data_centre[8*(b % 4) +: 8];
       end else begin
         merged_word[8*b +: 8] = access_row[8*b +: 8];
       end
@@ -101,7 +141,7 @@ module bpp_tmpl_store
   always_ff @(posedge clock) begin
     if (state == MERGE) begin
       row_word[63:32] <= merged_word[63:32];
-      row_word[31:0] <= (!request_write && request_half) ? access_row[63:32] : merged_word[31:0];
+      row_word[31:0] <= (!request_write_centre && request_half_centre) ? access_row[63:32] : merged_word[31:0];
     end
   end
 
@@ -109,7 +149,7 @@ module bpp_tmpl_store
 
   // access sequence; refused while the sequencer runs or RUN is set
   always_ff @(posedge clock) begin
-    if (access_reset) begin
+    if (access_reset_centre) begin
       state <= IDLE;
       access_read <= 1'b0;
       access_write <= 1'b0;
@@ -118,9 +158,9 @@ module bpp_tmpl_store
     end else begin
       case (state)
         IDLE: begin
-          if (request_toggle != done_toggle) begin
+          if (request_toggle_centre != done_toggle) begin
             if (sequencer_busy) begin
-              done_toggle <= request_toggle;
+              done_toggle <= request_toggle_centre;
               done_error <= 1'b1;
             end else begin
               access_read <= 1'b1;
@@ -133,18 +173,18 @@ module bpp_tmpl_store
           state <= MERGE;
         end
         MERGE: begin
-          if (request_write) begin
+          if (request_write_centre) begin
             access_write <= 1'b1;
             state <= WRITE;
           end else begin
-            done_toggle <= request_toggle;
+            done_toggle <= request_toggle_centre;
             done_error <= 1'b0;
             state <= IDLE;
           end
         end
         default: begin
           access_write <= 1'b0;
-          done_toggle <= request_toggle;
+          done_toggle <= request_toggle_centre;
           done_error <= 1'b0;
           state <= IDLE;
         end

@@ -729,9 +729,14 @@ module antalya_bpp_tb;
     logic [31:0] data;
     int wrong;
     int line;
+    int end_rows [4];
+
+    // six spread words, then both halves of the first and last rows of each memory
+    end_rows = '{0, 127, 128, 255};
     wrong = 0;
-    for (int i = 0; i < 6; i++) begin
-      line = (i * 53 + 7) % 256;
+    for (int i = 0; i < 14; i++) begin
+      if (i < 6) line = (i * 53 + 7) % 256;
+      else line = end_rows[(i - 6) / 2];
       reg_read(template_address(line / 128, line % 128, i % 2), data);
       if (data !== ((i % 2 == 1) ? template_rows[line][63:32] : template_rows[line][31:0])) wrong++;
     end
@@ -827,6 +832,21 @@ module antalya_bpp_tb;
     join_none
   endtask
 
+  task automatic filling_body(int p, int first_window, int count);
+    for (int k = 0; k < count; k++) begin
+      send_dropped(p, (first_window + k * PORTS) % CASES);
+      port_falls(p, 1);
+    end
+    spawned_done++;
+  endtask
+
+  // windows that stay queued or are dropped, with no result expected
+  task automatic spawn_filling(int p, int first_window, int count);
+    fork
+      filling_body(p, first_window, count);
+    join_none
+  endtask
+
   task automatic windows_on_all_ports(int first_window, int count, bit optional = 1'b0);
     spawned_done = 0;
     for (int p = 0; p < PORTS; p++) spawn_windows(p, first_window + p, count, 2, optional);
@@ -865,8 +885,10 @@ module antalya_bpp_tb;
     rst_n = 1'b1;
     rst_cfg_n = 1'b1;
     for (int p = 0; p < PORTS; p++) port_rst_n[p] = 1'b1;
-    core_cycles(24);
+
+    // every reset has acted by now, so any beat or response from here on is judged
     monitor_on = 1'b1;
+    core_cycles(24);
   endtask
 
   // figures
@@ -1118,6 +1140,7 @@ module antalya_bpp_tb;
     int short_count [PORTS];
     int full [PORTS];
     int queued [PORTS];
+    int extra [PORTS];
     longint stop;
     watchdog_slots = 2;
     power_on();
@@ -1236,14 +1259,17 @@ module antalya_bpp_tb;
     windows[2] += 2;
     short_count[2] = 1;
     queued[2] += 1;
-    for (int k = 0; k < 7; k++) begin
-      send_dropped(5, 20 + k);
-      port_falls(5, 1);
+
+    // every port fills its queue, then one to three more windows are dropped as full
+    spawned_done = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      extra[p] = 9 - queued[p] + p % 3;
+      windows[p] += extra[p];
+      full[p] = queued[p] + extra[p] - 8;
+      queued[p] = 8;
+      spawn_filling(p, 20 + p, extra[p]);
     end
-    send_dropped(5, 30);
-    windows[5] += 8;
-    full[5] = windows[5] - 8;
-    queued[5] = 8;
+    wait (spawned_done == PORTS);
     core_cycles(40);
     for (int p = 0; p < PORTS; p++) expect_port_counters(p, windows[p], short_count[p], full[p], 0, queued[p]);
     axil_write(CLEAR_ADDRESS, 32'h0000_00FF, 4'b1110, response);
@@ -1261,10 +1287,17 @@ module antalya_bpp_tb;
 
   // test: overflow
 
+  task automatic run_of_five(int p, int first_window);
+    for (int k = 0; k < 4; k++) send_window(p, (first_window + k) % CASES, 1'b0, 1'b1);
+    send_window(p, (first_window + 4) % CASES);
+    spawned_done++;
+  endtask
+
   // Ports 1 and 2 queue their windows first. Port 0 then sends nine windows in one unbroken run while the
   // first slot starts. Whether its first window is already in search or still queued when the slot starts,
-  // eight are held and the ninth is dropped. Port 3 sends five windows back to back across the second slot
-  // start, while the row cache takes the burst buffer from the writes.
+  // eight are held and the ninth is dropped. Ports 1 to 7 then each send five windows back to back across
+  // the second slot start, while the row cache takes the burst buffer from the writes, each port at its own
+  // clock phase.
   task automatic test_overflow();
     longint started;
     logic [31:0] short_count;
@@ -1313,16 +1346,23 @@ module antalya_bpp_tb;
     core_cycles(30);
     expect_port_counters(0, 9, 0, 1, 0, 8);
 
-    // port 3: five back to back, from about 48 cycles before the second slot start, which follows the RUN
-    // write by one slot and a few cycles
+    // ports 1 to 7: five back to back, from about 48 cycles before the second slot start, which follows the
+    // RUN write by one slot and a few cycles
     pause_port_clocks();
     wait_until_cycle(started + slot_length - 120);
     resume_port_clocks();
     wait_until_cycle(started + slot_length - 48);
-    for (int k = 0; k < 4; k++) send_window(3, 26 + k, 1'b0, 1'b1);
-    send_window(3, 30);
+    spawned_done = 0;
+    for (int p = 1; p < PORTS; p++) begin
+      fork
+        run_of_five(p, 26 + 5 * p);
+      join_none
+    end
+    wait (spawned_done == PORTS - 1);
     core_cycles(30);
-    expect_port_counters(3, 5, 0, 0, 0, 5);
+    expect_port_counters(1, 10, 2, 0, 0, 7);
+    expect_port_counters(2, 8, 0, 0, 0, 7);
+    for (int p = 3; p < PORTS; p++) expect_port_counters(p, 5, 0, 0, 0, 5);
 
     // port 0: once an entry frees, a short window then a full one, whose number skips two
     reg_read(port_register(0, QUEUE_OFFSET), queue);
@@ -1335,9 +1375,9 @@ module antalya_bpp_tb;
 
     wait_results(10 * slot_length, "overflow");
     expect_port_counters(0, 11, 1, 1, 0, 0);
-    expect_port_counters(1, 5, 2, 0, 0, 0);
-    expect_port_counters(2, 3, 0, 0, 0, 0);
-    expect_port_counters(3, 5, 0, 0, 0, 0);
+    expect_port_counters(1, 10, 2, 0, 0, 0);
+    expect_port_counters(2, 8, 0, 0, 0, 0);
+    for (int p = 3; p < PORTS; p++) expect_port_counters(p, 5, 0, 0, 0, 0);
     set_run(1'b0);
   endtask
 
