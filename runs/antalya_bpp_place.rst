@@ -18,8 +18,8 @@ its partition with its pin edge 4 um from the partition's buffer pins, and the t
 memories face each other at the centre. Keep-outs are 2 um. South pins sit under the partition
 pin of the same net.
 
-Timing
-------
+First run
+---------
 
 Without ``repair_timing`` clk_core was at -501.4 ps over 671 endpoints; ``place.tcl`` now runs
 it after ``repair_design``::
@@ -65,6 +65,55 @@ misses it. The failing groups and their causes in the RTL:
      - ``rst_n`` to ``u_port6`` and ``u_port7`` ``port_rst_n``
      - -84.6
      - 1,123 um against the 960 ps bound
+
+Second run: the top's RTL pipelined
+-----------------------------------
+
+The first four causes were fixed in the RTL without a change of function. The stream slice became
+a two-entry skid buffer, so ``m_axis_tready`` no longer reaches the arbiter, and the arbiter
+registers a one-hot grant a cycle ahead of the data (at most one beat every two cycles). Each band
+registers the counter select before its mux, and selects, counter values, template requests and
+the core reset pass a relay register at the band centre. The bench passes all ten runs on this
+RTL. Placement then gave::
+
+    clock          WNS ps       TNS ps    failing
+    clk_core       -788.9     -21251.6        257
+    clk_cfg         173.7          0.0          0
+    clk_port6        70.2          0.0          0
+    clk_port7        20.4          0.0          0
+
+Every path of the four fixed groups now has positive slack (the worst, select copies to the
+slice data, +34.4 ps). TNS fell from -48,966 to -21,252 ps and the port reset bound is met, but
+WNS is worse. What fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - path
+     - WNS (ps)
+     - cause
+   * - 238
+     - ``u_port7``, ``u_port6`` and ``u_port5`` ``res_data`` to the top's result entries
+     - -788.9
+     - the same whole-strip hop; the placer left port 7's hop as a long wire with 4.3 ns of slew at
+       the entry, and the figure swung from -756 to -1,227 ps between trial placements
+   * - 13
+     - ``u_regs.slots``
+     - -265.7
+     - a 32-bit incrementer in one cycle
+   * - 1
+     - ``clear_core`` to ``u_band7.cfg_clear``
+     - -117.3
+     - a whole-strip hop without a relay
+   * - 2
+     - core reset synchronizer to ``m_axis_tvalid`` and ``m_axis_tlast``
+     - -20.6
+     - the reset term added to the stream's valid mask
+
+The result hop needs a relay in the band: the partition's result entry, the top's entry and the
+registered ``res_ready`` rule must then be kept across the extra cycle, which is the next RTL
+change.
 
 The early sign-off on the placed database passes lock, placement, exceptions, constrained (19
 of 19) and sdc (30 of 30); it notes that the 16 partition scan outputs have no driver until the

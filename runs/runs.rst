@@ -15,6 +15,8 @@ bpp_port   placement 3   clk_port   +248.5      0           not run    0 [1]_   
 top        synthesis     n/a        n/a         n/a         n/a        n/a       n/a    1,205 [2]_    antalya_bpp_synth_cells.txt
 top        placement     clk_core   -245.9      -48,966     not run    not run   n/a    80,733 [3]_   antalya_bpp_place.rst
 top        placement     clk_cfg    +229.3      0           not run    not run   n/a    80,733 [3]_   antalya_bpp_place.rst
+top        placement 2   clk_core   -788.9      -21,252     not run    not run   n/a    80,820 [3]_   antalya_bpp_place.rst
+top        placement 2   clk_cfg    +173.7      0           not run    not run   n/a    80,820 [3]_   antalya_bpp_place.rst
 =========  ============  =========  ==========  ==========  =========  ========  =====  ============  ======================
 
 .. [1] A global route outside the flow, M2 to M5 with an adjustment of 0.25, on the placed

@@ -17,9 +17,10 @@ the review table is `doc/design_review.rst`, and the integration notes are `doc/
 ## Status
 
 Both levels are synthesized at full size and placed on the designed floorplan. The partition meets
-setup at placement; the top does not yet (clk_core at -245.9 ps, causes in the RTL listed in
-`runs/antalya_bpp_place.rst`). Nothing is routed, and no whole sign-off run has been made, so the
-design is not signed off. The figures below come from runs on commit `b5e2d0a`; the run
+setup at placement; the top does not yet. Its clk_core misses by -788.9 ps at SS, on the result hop from
+the far columns to the top's result entries, which crosses the whole strip in one cycle; the other
+causes found at its first placement are fixed in the RTL (`runs/antalya_bpp_place.rst`). Nothing is routed, and no whole sign-off run has been made, so the
+design is not signed off. The figures below come from runs on commit `d407b58`; the run
 records are in `runs/`, and the open items in `signoff/pending`.
 
 | target | specification | measured | run |
@@ -29,12 +30,12 @@ records are in `runs/`, and the open items in `signoff/pending`.
 | slot, scaled to 32 lanes | at most 4,160 cycles | 8,320 x 16 / 32 = 4,160 | bench `workload` |
 | latency, scaled to 32 lanes | at most 8,400 cycles | 16,577 x 16 / 32 = 8,288.5 | bench `latency` |
 | bench on the RTL | every run passes | 10 of 10 runs pass | `make bench` |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 (6 survivors) | `make mutants-top` |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (3 survivors, `runs/bench.rst`) | `make mutants-top` |
 | partition utilization | 58% | 58.00% placed | `runs/bpp_port_place.rst` |
 | channels | at most 12 um | 10.152 um | `runs/antalya_bpp_place.rst` |
 | outline | strip about 8:1 | 1012.8 x 136.9 um | `runs/antalya_bpp_place.rst` |
 | partition setup at placement, SS | within 5% of each period | clk_core +32.3 ps, clk_port +248.5 ps | `runs/bpp_port_place.rst` |
-| top setup at placement, SS | within 5% of each period | clk_core -245.9 ps (missed), clk_cfg +229.3 ps | `runs/antalya_bpp_place.rst` |
+| top setup at placement, SS | within 5% of each period | clk_core -788.9 ps, TNS -21.3 ns (missed), clk_cfg +173.7 ps, port clocks +20.4 ps or more | `runs/antalya_bpp_place.rst` |
 | SLVT share | at most 25% of instances | 0% (the flow uses LVT and RVT only) | flow settings |
 | capture band per port | at most 80 ps | not measured (no clock tree yet) | none |
 | clk_core insertion and skew | 600 ps and 100 ps | not measured (no clock tree yet) | none |
@@ -45,7 +46,7 @@ records are in `runs/`, and the open items in `signoff/pending`.
 Not run yet: clock trees, routing, GDS, hold at either corner, the shift mode's timing in the flow,
 scan stitching and the scan shift simulation, gate-level simulation, equivalence, crossings,
 coverage, flat timing and the own scripts for capture band, insertion, skew and SLVT. The bench's
-ten runs take about 42 s together, above the 40 s that the sign-off bench asks for.
+ten runs take about 23 s together (`runs/bench.rst`).
 
 ## Tools
 
