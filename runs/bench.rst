@@ -38,7 +38,9 @@ latency       16,577 cycles              8,288.5 (at most 8,400)
 ============  =========================  ===========================
 
 The first measurement of the ten runs took 42 s together; port clocks now pause while a port is
-idle, which brought the runs to about 23 s.
+idle, which brought the runs to about 23 s. After the top's pipelining (commit ``d407b58``) the
+latency run gives 16,579 cycles, two more than before, from the registered grant and the skid
+buffer.
 
 Mutants
 -------

@@ -17,18 +17,18 @@ the review table is `doc/design_review.rst`, and the integration notes are `doc/
 ## Status
 
 Both levels are synthesized at full size and placed on the designed floorplan. The partition meets
-setup at placement; the top does not yet. Its clk_core misses by -788.9 ps at SS, on the result hop from
-the far columns to the top's result entries, which crosses the whole strip in one cycle; the other
-causes found at its first placement are fixed in the RTL (`runs/antalya_bpp_place.rst`). Nothing is routed, and no whole sign-off run has been made, so the
-design is not signed off. The figures below come from runs on commit `d407b58`; the run
-records are in `runs/`, and the open items in `signoff/pending`.
+setup at placement. The top does not yet: its clk_core has -788.9 ps of slack at SS, on the result
+hop from the far columns to the top's result entries, which crosses the whole strip in one cycle. The
+other causes found at its first placement are fixed in the RTL (`runs/antalya_bpp_place.rst`).
+Nothing is routed and no whole sign-off run has been made, so the design is not signed off. The
+figures below come from runs on commit `d407b58`. The run records are in `runs/`, and the open items in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | partition size | 25,000 cells planned | 26,530 cells at synthesis, `LANES` = 16 | `runs/lanes.rst` |
 | top size | 14,000 cells planned | 8,083 cells at first synthesis | `runs/antalya_bpp_synth_cells.txt` |
 | slot, scaled to 32 lanes | at most 4,160 cycles | 8,320 x 16 / 32 = 4,160 | bench `workload` |
-| latency, scaled to 32 lanes | at most 8,400 cycles | 16,577 x 16 / 32 = 8,288.5 | bench `latency` |
+| latency, scaled to 32 lanes | at most 8,400 cycles | 16,579 x 16 / 32 = 8,289.5 | bench `latency` |
 | bench on the RTL | every run passes | 10 of 10 runs pass | `make bench` |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (3 survivors, `runs/bench.rst`) | `make mutants-top` |
 | partition utilization | 58% | 58.00% placed | `runs/bpp_port_place.rst` |
