@@ -7,6 +7,7 @@ SIGNOFF_CORES ?= 4
 
 -include flow/bpp_port/port.mk
 -include flow/antalya_bpp/top.mk
+-include verify.mk
 
 
 .PHONY: test-model test-function test-flow

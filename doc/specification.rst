@@ -99,14 +99,15 @@ cycles.
    * - Slot start to the result in the partition's result entry, from the slot schedule.
      - 8,242
      - derived
-   * - Partition result entry to the stream, with all eight ports finishing together.
-     - 12
-     - estimate
+   * - Partition result entry to the stream, with all eight ports finishing together. The first beat leaves 5
+       cycles after the result, and each further beat 2 cycles after the one before.
+     - 19
+     - derived
    * - Total
-     - 16,596
+     - 16,603
      -
 
-The margin is 204 cycles.
+The margin is 197 cycles.
 
 Levels, units and sizes
 =======================
@@ -133,7 +134,7 @@ Levels, units and sizes
      - 14,000
      - 8,083
      - clocks and resets, AXI4-Lite and registers, template store, sequencer, broadcast, burst buffers, result
-       arbiter and stream
+       entries, result arbiter and stream
 
 The cells at synthesis are measured with the flow's own synthesis settings. The partition's count is recorded in
 ``runs/lanes.rst`` and ``runs/bpp_port_synth_cells.txt``. The top's count is of its own standard cells, without
@@ -269,13 +270,27 @@ Top
 The template store and sequencer sit at the band centre. The sequencer reads one row of each template memory per
 cycle during the passes. Template accesses from AXI4-Lite are served by the template store in the core domain,
 as read-modify-writes of a whole 64-bit row. The band holds one burst buffer per port, written and read
-by its partition's registered ports. The result arbiter takes the top result entries round robin and sends each
-result as one stream beat through a two-entry skid buffer, so ``m_axis_tready`` reaches no arbiter logic. The
-grant is registered one cycle ahead of the data, so the stream carries at most one beat every two cycles, far
-more than the eight results a slot can give. Signals between the west end and the far columns travel from
-register to register, through a relay register at the band centre where a hop would cross the whole strip
-(counter reads, template requests, the core reset). The slave waits three ``clk_cfg`` cycles for a counter
-value to return from its column.
+by its partition's registered ports, and the port's top result entry, which takes the result from the partition
+entry below it.
+
+The result arbiter at the west end works from registered copies of the entries. An entry's full flag and its data
+travel to the west end from register to register, through a relay register at the band centre for the east half
+(columns 4 to 7), and the arbiter loads its copy of the data once, when the flag arrives. It takes the loaded
+results round robin and sends each as one stream beat through a two-entry skid buffer, so ``m_axis_tready`` reaches
+no arbiter logic. The grant is registered one cycle ahead of the data, so the stream carries at most one beat every
+two cycles, far more than the eight results a slot can give. A sent result releases its entry through a register at
+the west end, relayed at the centre for the east half, and the arbiter does not load that port's copy again until
+the entry's flag has returned empty.
+
+Each column registers a blocked flag, which is set while both of its port's entries hold a result, and the
+sequencer ORs the eight flags into its own landing register, so it sees each port two cycles late. The lag
+cannot start a slot while a port is full, because a port becomes full only when its partition entry takes the
+slot's result, about 70 cycles before the sequencer decides the next slot start, and a transfer into the top
+entry leaves the partition entry empty.
+
+Signals between the west end and the far columns travel from register to register, through a relay register at
+the band centre where a hop would cross the whole strip (counter reads and clears, template requests, the core
+reset). The slave waits three ``clk_cfg`` cycles for a counter value to return from its column.
 
 Clocks and modes
 ================

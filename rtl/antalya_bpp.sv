@@ -154,12 +154,19 @@ module antalya_bpp
   logic [PORTS-1:0][15:0] stat_band;
   logic [2:0] stat_select;
   logic [PORTS-1:0][15:0] stat_centre;
+  logic [PORTS-1:0] clear_centre;
 
   // results
   logic [PORTS-1:0] result_valid;
   logic [PORTS-1:0] result_ready;
   logic [PORTS-1:0][174:0] result_data;
-  logic ports_free;
+  logic [PORTS-1:0] entry_full;
+  logic [PORTS-1:0][174:0] entry_data;
+  logic [PORTS-1:0] entry_release;
+  logic [PORTS-1:0] arrival_full;
+  logic [PORTS-1:0][174:0] arrival_data;
+  logic [PORTS-1:0] release_west;
+  logic [PORTS-1:0] blocked;
   logic beat_valid;
   logic beat_ready;
   logic [255:0] beat_data;
@@ -251,19 +258,23 @@ module antalya_bpp
     .stat_band            (stat_centre)
   );
 
+  // the west half's result entries reach the arbiter directly, the east half's through the band centre
+  assign arrival_full[PORTS/2-1:0] = entry_full[PORTS/2-1:0];
+  assign arrival_data[PORTS/2-1:0] = entry_data[PORTS/2-1:0];
+  assign entry_release[PORTS/2-1:0] = release_west[PORTS/2-1:0];
+
   bpp_result_arb #(
     .PORTS (PORTS)
   ) u_result_arb (
-    .clock        (clk_core),
-    .reset        (core_reset),
-    .test_enable  (gate_test_enable),
-    .result_valid (result_valid),
-    .result_ready (result_ready),
-    .result_data  (result_data),
-    .ports_free   (ports_free),
-    .beat_valid   (beat_valid),
-    .beat_ready   (beat_ready),
-    .beat_data    (beat_data)
+    .clock         (clk_core),
+    .reset         (core_reset),
+    .test_enable   (gate_test_enable),
+    .entry_full    (arrival_full),
+    .entry_data    (arrival_data),
+    .entry_release (release_west),
+    .beat_valid    (beat_valid),
+    .beat_ready    (beat_ready),
+    .beat_data     (beat_data)
   );
 
   bpp_axis_slice #(
@@ -283,11 +294,13 @@ module antalya_bpp
   );
 
   // band centre
-  bpp_sequencer u_sequencer (
+  bpp_sequencer #(
+    .PORTS (PORTS)
+  ) u_sequencer (
     .clock       (clk_core),
     .reset       (centre_reset),
     .run         (run_core),
-    .ports_free  (ports_free),
+    .blocked     (blocked),
     .active      (sequencer_active),
     .busy        (sequencer_busy),
     .slot_start  (slot_start),
@@ -299,40 +312,50 @@ module antalya_bpp
   bpp_tmpl_store #(
     .PORTS (PORTS)
   ) u_tmpl_store (
-    .clock            (clk_core),
-    .core_sync_n      (core_sync_n),
-    .core_chain_n     (core_chain_n),
-    .centre_reset     (centre_reset),
-    .sequencer_busy   (sequencer_busy),
-    .read_enable      (read_enable),
-    .read_row         (read_row),
-    .control_a        (control_a),
-    .access_reset     (cfg_reset_core),
-    .request_toggle   (template_toggle_core),
-    .request_write    (template_write_core),
-    .request_memory   (template_memory_core),
-    .request_row      (template_row_core),
-    .request_half     (template_half_core),
-    .request_data     (template_data_core),
-    .request_strobe   (template_strobe_core),
-    .done_toggle      (template_done_toggle),
-    .done_error       (template_done_error),
-    .done_data        (template_done_data),
-    .stat_select_west (stat_select_core),
-    .stat_select      (stat_select),
-    .stat_band        (stat_band),
-    .stat_centre      (stat_centre),
-    .control          (broadcast_control),
-    .template_row     (broadcast_template)
+    .clock              (clk_core),
+    .test_enable        (gate_test_enable),
+    .core_sync_n        (core_sync_n),
+    .core_chain_n       (core_chain_n),
+    .centre_reset       (centre_reset),
+    .sequencer_busy     (sequencer_busy),
+    .read_enable        (read_enable),
+    .read_row           (read_row),
+    .control_a          (control_a),
+    .access_reset       (cfg_reset_core),
+    .request_toggle     (template_toggle_core),
+    .request_write      (template_write_core),
+    .request_memory     (template_memory_core),
+    .request_row        (template_row_core),
+    .request_half       (template_half_core),
+    .request_data       (template_data_core),
+    .request_strobe     (template_strobe_core),
+    .done_toggle        (template_done_toggle),
+    .done_error         (template_done_error),
+    .done_data          (template_done_data),
+    .clear_west         (clear_core),
+    .clear              (clear_centre),
+    .stat_select_west   (stat_select_core),
+    .stat_select        (stat_select),
+    .stat_band          (stat_band),
+    .stat_centre        (stat_centre),
+    .entry_full_east    (entry_full[PORTS-1:PORTS/2]),
+    .entry_data_east    (entry_data[PORTS-1:PORTS/2]),
+    .entry_release_east (entry_release[PORTS-1:PORTS/2]),
+    .entry_full_relay   (arrival_full[PORTS-1:PORTS/2]),
+    .entry_data_relay   (arrival_data[PORTS-1:PORTS/2]),
+    .entry_release_west (release_west[PORTS-1:PORTS/2]),
+    .control            (broadcast_control),
+    .template_row       (broadcast_template)
   );
 
   // column 0
   bpp_band u_band0 (
     .clock         (clk_core),
     .core_chain_n  (core_chain_n),
+    .test_enable   (gate_test_enable),
     .control       (broadcast_control),
     .template_row  (broadcast_template),
-    .clear         (clear_core[0]),
+    .clear         (clear_centre[0]),
     .stat_select   (stat_select),
     .core_rst      (column_rst[0]),
     .seq_start     (seq_start[0]),
@@ -350,7 +373,14 @@ module antalya_bpp
     .stat_full     (stat_full[0]),
     .stat_overflow (stat_overflow[0]),
     .stat_queue    (stat_queue[0]),
-    .stat_value    (stat_band[0])
+    .res_valid     (result_valid[0]),
+    .res_data      (result_data[0]),
+    .res_ready     (result_ready[0]),
+    .stat_value    (stat_band[0]),
+    .entry_full    (entry_full[0]),
+    .entry_data    (entry_data[0]),
+    .entry_release (entry_release[0]),
+    .blocked       (blocked[0])
   );
 
   bpp_port u_port0 (
@@ -402,9 +432,10 @@ module antalya_bpp
   bpp_band u_band1 (
     .clock         (clk_core),
     .core_chain_n  (core_chain_n),
+    .test_enable   (gate_test_enable),
     .control       (broadcast_control),
     .template_row  (broadcast_template),
-    .clear         (clear_core[1]),
+    .clear         (clear_centre[1]),
     .stat_select   (stat_select),
     .core_rst      (column_rst[1]),
     .seq_start     (seq_start[1]),
@@ -422,7 +453,14 @@ module antalya_bpp
     .stat_full     (stat_full[1]),
     .stat_overflow (stat_overflow[1]),
     .stat_queue    (stat_queue[1]),
-    .stat_value    (stat_band[1])
+    .res_valid     (result_valid[1]),
+    .res_data      (result_data[1]),
+    .res_ready     (result_ready[1]),
+    .stat_value    (stat_band[1]),
+    .entry_full    (entry_full[1]),
+    .entry_data    (entry_data[1]),
+    .entry_release (entry_release[1]),
+    .blocked       (blocked[1])
   );
 
   bpp_port u_port1 (
@@ -474,9 +512,10 @@ module antalya_bpp
   bpp_band u_band2 (
     .clock         (clk_core),
     .core_chain_n  (core_chain_n),
+    .test_enable   (gate_test_enable),
     .control       (broadcast_control),
     .template_row  (broadcast_template),
-    .clear         (clear_core[2]),
+    .clear         (clear_centre[2]),
     .stat_select   (stat_select),
     .core_rst      (column_rst[2]),
     .seq_start     (seq_start[2]),
@@ -494,7 +533,14 @@ module antalya_bpp
     .stat_full     (stat_full[2]),
     .stat_overflow (stat_overflow[2]),
     .stat_queue    (stat_queue[2]),
-    .stat_value    (stat_band[2])
+    .res_valid     (result_valid[2]),
+    .res_data      (result_data[2]),
+    .res_ready     (result_ready[2]),
+    .stat_value    (stat_band[2]),
+    .entry_full    (entry_full[2]),
+    .entry_data    (entry_data[2]),
+    .entry_release (entry_release[2]),
+    .blocked       (blocked[2])
   );
 
   bpp_port u_port2 (
@@ -546,9 +592,10 @@ module antalya_bpp
   bpp_band u_band3 (
     .clock         (clk_core),
     .core_chain_n  (core_chain_n),
+    .test_enable   (gate_test_enable),
     .control       (broadcast_control),
     .template_row  (broadcast_template),
-    .clear         (clear_core[3]),
+    .clear         (clear_centre[3]),
     .stat_select   (stat_select),
     .core_rst      (column_rst[3]),
     .seq_start     (seq_start[3]),
@@ -566,7 +613,14 @@ module antalya_bpp
     .stat_full     (stat_full[3]),
     .stat_overflow (stat_overflow[3]),
     .stat_queue    (stat_queue[3]),
-    .stat_value    (stat_band[3])
+    .res_valid     (result_valid[3]),
+    .res_data      (result_data[3]),
+    .res_ready     (result_ready[3]),
+    .stat_value    (stat_band[3]),
+    .entry_full    (entry_full[3]),
+    .entry_data    (entry_data[3]),
+    .entry_release (entry_release[3]),
+    .blocked       (blocked[3])
   );
 
   bpp_port u_port3 (
@@ -618,9 +672,10 @@ module antalya_bpp
   bpp_band u_band4 (
     .clock         (clk_core),
     .core_chain_n  (core_chain_n),
+    .test_enable   (gate_test_enable),
     .control       (broadcast_control),
     .template_row  (broadcast_template),
-    .clear         (clear_core[4]),
+    .clear         (clear_centre[4]),
     .stat_select   (stat_select),
     .core_rst      (column_rst[4]),
     .seq_start     (seq_start[4]),
@@ -638,7 +693,14 @@ module antalya_bpp
     .stat_full     (stat_full[4]),
     .stat_overflow (stat_overflow[4]),
     .stat_queue    (stat_queue[4]),
-    .stat_value    (stat_band[4])
+    .res_valid     (result_valid[4]),
+    .res_data      (result_data[4]),
+    .res_ready     (result_ready[4]),
+    .stat_value    (stat_band[4]),
+    .entry_full    (entry_full[4]),
+    .entry_data    (entry_data[4]),
+    .entry_release (entry_release[4]),
+    .blocked       (blocked[4])
   );
 
   bpp_port u_port4 (
@@ -690,9 +752,10 @@ module antalya_bpp
   bpp_band u_band5 (
     .clock         (clk_core),
     .core_chain_n  (core_chain_n),
+    .test_enable   (gate_test_enable),
     .control       (broadcast_control),
     .template_row  (broadcast_template),
-    .clear         (clear_core[5]),
+    .clear         (clear_centre[5]),
     .stat_select   (stat_select),
     .core_rst      (column_rst[5]),
     .seq_start     (seq_start[5]),
@@ -710,7 +773,14 @@ module antalya_bpp
     .stat_full     (stat_full[5]),
     .stat_overflow (stat_overflow[5]),
     .stat_queue    (stat_queue[5]),
-    .stat_value    (stat_band[5])
+    .res_valid     (result_valid[5]),
+    .res_data      (result_data[5]),
+    .res_ready     (result_ready[5]),
+    .stat_value    (stat_band[5]),
+    .entry_full    (entry_full[5]),
+    .entry_data    (entry_data[5]),
+    .entry_release (entry_release[5]),
+    .blocked       (blocked[5])
   );
 
   bpp_port u_port5 (
@@ -762,9 +832,10 @@ module antalya_bpp
   bpp_band u_band6 (
     .clock         (clk_core),
     .core_chain_n  (core_chain_n),
+    .test_enable   (gate_test_enable),
     .control       (broadcast_control),
     .template_row  (broadcast_template),
-    .clear         (clear_core[6]),
+    .clear         (clear_centre[6]),
     .stat_select   (stat_select),
     .core_rst      (column_rst[6]),
     .seq_start     (seq_start[6]),
@@ -782,7 +853,14 @@ module antalya_bpp
     .stat_full     (stat_full[6]),
     .stat_overflow (stat_overflow[6]),
     .stat_queue    (stat_queue[6]),
-    .stat_value    (stat_band[6])
+    .res_valid     (result_valid[6]),
+    .res_data      (result_data[6]),
+    .res_ready     (result_ready[6]),
+    .stat_value    (stat_band[6]),
+    .entry_full    (entry_full[6]),
+    .entry_data    (entry_data[6]),
+    .entry_release (entry_release[6]),
+    .blocked       (blocked[6])
   );
 
   bpp_port u_port6 (
@@ -834,9 +912,10 @@ module antalya_bpp
   bpp_band u_band7 (
     .clock         (clk_core),
     .core_chain_n  (core_chain_n),
+    .test_enable   (gate_test_enable),
     .control       (broadcast_control),
     .template_row  (broadcast_template),
-    .clear         (clear_core[7]),
+    .clear         (clear_centre[7]),
     .stat_select   (stat_select),
     .core_rst      (column_rst[7]),
     .seq_start     (seq_start[7]),
@@ -854,7 +933,14 @@ module antalya_bpp
     .stat_full     (stat_full[7]),
     .stat_overflow (stat_overflow[7]),
     .stat_queue    (stat_queue[7]),
-    .stat_value    (stat_band[7])
+    .res_valid     (result_valid[7]),
+    .res_data      (result_data[7]),
+    .res_ready     (result_ready[7]),
+    .stat_value    (stat_band[7]),
+    .entry_full    (entry_full[7]),
+    .entry_data    (entry_data[7]),
+    .entry_release (entry_release[7]),
+    .blocked       (blocked[7])
   );
 
   bpp_port u_port7 (

@@ -32,8 +32,10 @@ module bpp_axis_slice #(
   assign load = output_free && (skid_valid || s_valid);
   assign park = !output_free && !skid_valid && s_valid;
 
+  // the flags also clear while the core synchronizer is asserted, so they are empty by the time it
+  // releases and the output mask needs no term of the core reset
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (reset || !core_sync_n) begin
       valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
@@ -70,8 +72,8 @@ module bpp_axis_slice #(
     m_axis_tdata <= skid_valid ? skid_data : s_data;
   end
 
-  // valid is forced low from the moment the core synchronizer asserts until the core reset releases
-  assign m_axis_tvalid = valid && core_sync_n && !reset;
+  // valid is forced low from the moment the core synchronizer asserts
+  assign m_axis_tvalid = valid && core_sync_n;
   assign m_axis_tlast = m_axis_tvalid;
 
 endmodule

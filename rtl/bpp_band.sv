@@ -3,6 +3,7 @@ module bpp_band
 (
   input  logic         clock,
   input  logic         core_chain_n,
+  input  logic         test_enable,
 
   // from the band centre and the west end
   input  logic [15+$clog2(GROUPS):0] control,
@@ -27,15 +28,26 @@ module bpp_band
   input  logic [15:0]  stat_full,
   input  logic [15:0]  stat_overflow,
   input  logic [3:0]   stat_queue,
+  input  logic         res_valid,
+  input  logic [RESULT_BITS-1:0] res_data,
+  output logic         res_ready,
 
-  // to the west end
-  output logic [15:0]  stat_value
+  // to and from the west end
+  output logic [15:0]  stat_value,
+  output logic         entry_full,
+  output logic [RESULT_BITS-1:0] entry_data,
+  input  logic         entry_release,
+
+  // to the band centre
+  output logic         blocked
 );
 
   localparam int GROUP_BITS = $clog2(GROUPS);
   localparam int CONTROL_BITS = 16 + GROUP_BITS;
 
   logic [2:0] stat_select_band;
+  logic entry_take;
+  logic entry_clock;
 
   // second broadcast stage; every column holds the same values, and keep
   // stops synthesis from merging the eight copies into one
@@ -71,6 +83,38 @@ module bpp_band
       3'd3: stat_value <= stat_overflow;
       default: stat_value <= {12'd0, stat_queue};
     endcase
+  end
+
+  // top result entry of the port
+  // the partition registers res_ready, so res_valid stays high for one cycle after a transfer; the entry
+  // is full by then and ignores it
+  assign entry_take = res_valid && !entry_full;
+  assign res_ready = !entry_full;
+
+  bpp_clock_gate u_entry_gate (
+    .clock       (clock),
+    .enable      (entry_take),
+    .test_enable (test_enable),
+    .gated_clock (entry_clock)
+  );
+
+  always_ff @(posedge entry_clock) begin
+    entry_data <= res_data;
+  end
+
+  always_ff @(posedge clock) begin
+    if (core_rst) begin
+      entry_full <= 1'b0;
+    end else if (entry_take) begin
+      entry_full <= 1'b1;
+    end else if (entry_release) begin
+      entry_full <= 1'b0;
+    end
+  end
+
+  // both entries of the port hold a result
+  always_ff @(posedge clock) begin
+    blocked <= res_valid && entry_full;
   end
 
 endmodule

@@ -61,6 +61,7 @@ module bpp_regs
   logic active_west;
   logic slot_start_west;
   logic [31:0] slots;
+  logic [2:0] byte_ones;
   logic done_toggle_west;
   logic done_error_west;
   logic [31:0] done_data_west;
@@ -182,14 +183,23 @@ module bpp_regs
 
   // response registers hold until the next response, as the slave's outputs
   always_ff @(posedge cfg_clock) begin
-    if (direct_response) begin
+    if (cfg_reset) begin
+      response_code <= OKAY;
+    end else if (direct_response) begin
       response_code <= direct_code;
-      response_data <= direct_data;
     end else if (state == STAT_READY) begin
       response_code <= OKAY;
-      response_data <= {16'd0, stat_west[stat_port]};
     end else if (template_done) begin
       response_code <= done_error_west ? SLVERR : OKAY;
+    end
+  end
+
+  always_ff @(posedge cfg_clock) begin
+    if (direct_response) begin
+      response_data <= direct_data;
+    end else if (state == STAT_READY) begin
+      response_data <= {16'd0, stat_west[stat_port]};
+    end else if (template_done) begin
       response_data <= (done_error_west || request_write) ? 32'd0 : done_data_west;
     end
   end
@@ -220,12 +230,28 @@ module bpp_regs
     stat_west <= stat_band;
   end
 
-  // slots started since rst_n
+  // slots started since rst_n, counted a byte at a time; a byte counts on when every byte below it is all
+  // ones, by flags registered a cycle after the bytes change, which are current at the next slot start
   always_ff @(posedge core_clock) begin
     if (core_reset) begin
       slots <= '0;
-    end else if (slot_start_west) begin
-      slots <= slots + 32'd1;
+      byte_ones <= '0;
+    end else begin
+      if (slot_start_west) begin
+        slots[7:0] <= slots[7:0] + 8'd1;
+      end
+      if (slot_start_west && byte_ones[0]) begin
+        slots[15:8] <= slots[15:8] + 8'd1;
+      end
+      if (slot_start_west && (&byte_ones[1:0])) begin
+        slots[23:16] <= slots[23:16] + 8'd1;
+      end
+      if (slot_start_west && (&byte_ones[2:0])) begin
+        slots[31:24] <= slots[31:24] + 8'd1;
+      end
+      byte_ones[0] <= &slots[7:0];
+      byte_ones[1] <= &slots[15:8];
+      byte_ones[2] <= &slots[23:16];
     end
   end
 

@@ -5,11 +5,10 @@ module bpp_result_arb #(
   input  logic                    reset,
   input  logic                    test_enable,
 
-  // partition result entries
-  input  logic [PORTS-1:0]        result_valid,
-  output logic [PORTS-1:0]        result_ready,
-  input  logic [PORTS-1:0][174:0] result_data,
-  output logic                    ports_free,
+  // top result entries in the columns
+  input  logic [PORTS-1:0]        entry_full,
+  input  logic [PORTS-1:0][174:0] entry_data,
+  output logic [PORTS-1:0]        entry_release,
 
   // stream beats
   output logic                    beat_valid,
@@ -21,8 +20,10 @@ module bpp_result_arb #(
   localparam int SLICES = 7;
   localparam int SLICE_BITS = 25;
 
-  logic [PORTS-1:0] full;
-  logic [PORTS-1:0] take;
+  logic [PORTS-1:0] full_west;
+  logic [PORTS-1:0] held;
+  logic [PORTS-1:0] releasing;
+  logic [PORTS-1:0] load;
   logic [174:0] entries [PORTS];
   logic [INDEX_BITS-1:0] pointer;
   logic [INDEX_BITS-1:0] candidate;
@@ -35,42 +36,48 @@ module bpp_result_arb #(
   logic [174:0] result;
   logic send;
 
-  // top result entry of each port
+  // landing registers of the entry flags
+  always_ff @(posedge clock) begin
+    full_west <= entry_full;
+  end
+
+  // copy of each column entry, loaded once when its flag arrives and held until its beat is sent; after a
+  // release the flag still reads full until the release has reached the column and come back, so the
+  // copy is not loaded again before the flag has been seen empty
   for (genvar i = 0; i < PORTS; i++) begin : g_entry
     logic entry_clock;
     logic [174:0] entry;
 
-    assign take[i] = result_valid[i] && !full[i];
+    assign load[i] = full_west[i] && !held[i] && !releasing[i];
 
     bpp_clock_gate u_entry_gate (
       .clock       (clock),
-      .enable      (take[i]),
+      .enable      (load[i]),
       .test_enable (test_enable),
       .gated_clock (entry_clock)
     );
 
     always_ff @(posedge entry_clock) begin
-      entry <= result_data[i];
+      entry <= entry_data[i];
     end
 
     assign entries[i] = entry;
 
     always_ff @(posedge clock) begin
       if (reset) begin
-        full[i] <= 1'b0;
-      end else if (take[i]) begin
-        full[i] <= 1'b1;
-      end else if (send && grant[i]) begin
-        full[i] <= 1'b0;
+        held[i] <= 1'b0;
+        releasing[i] <= 1'b0;
+        entry_release[i] <= 1'b0;
+      end else begin
+        if (load[i]) begin
+          held[i] <= 1'b1;
+        end else if (send && grant[i]) begin
+          held[i] <= 1'b0;
+        end
+        releasing[i] <= (send && grant[i]) || (releasing[i] && full_west[i]);
+        entry_release[i] <= send && grant[i];
       end
     end
-  end
-
-  assign result_ready = ~full;
-
-  // a port is full when both its entries hold a result
-  always_ff @(posedge clock) begin
-    ports_free <= &(~(result_valid & full));
   end
 
   // round robin from the port after the last one sent
@@ -78,7 +85,7 @@ module bpp_result_arb #(
     choice = '0;
     for (int k = PORTS; k >= 1; k--) begin
       candidate = pointer + INDEX_BITS'(k);
-      if (full[candidate]) begin
+      if (held[candidate]) begin
         choice = '0;
         choice[candidate] = 1'b1;
       end
@@ -96,7 +103,7 @@ module bpp_result_arb #(
       granted <= 1'b0;
     end else begin
       grant <= choice;
-      granted <= |full;
+      granted <= |held;
     end
   end
 

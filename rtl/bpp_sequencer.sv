@@ -1,10 +1,12 @@
 module bpp_sequencer
   import bpp_pkg::*;
-(
+#(
+  parameter int PORTS = 8
+) (
   input  logic        clock,
   input  logic        reset,
   input  logic        run,
-  input  logic        ports_free,
+  input  logic [PORTS-1:0] blocked,
   output logic        active,
   output logic        busy,
   output logic        slot_start,
@@ -36,10 +38,10 @@ module bpp_sequencer
   logic [4:0] offset_a;
   logic [5:0] symbol_a;
 
-  // landing registers from the west end
+  // landing registers from the west end and the columns
   always_ff @(posedge clock) begin
     run_centre <= run;
-    free_centre <= ports_free;
+    free_centre <= !(|blocked);
   end
 
   assign final_step = step == FINAL_STEP;

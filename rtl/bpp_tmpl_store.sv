@@ -4,6 +4,7 @@ module bpp_tmpl_store
   parameter int PORTS = 8
 ) (
   input  logic         clock,
+  input  logic         test_enable,
   input  logic         core_sync_n,
   output logic         core_chain_n,
   output logic         centre_reset,
@@ -27,11 +28,21 @@ module bpp_tmpl_store
   output logic         done_error,
   output logic [31:0]  done_data,
 
-  // counter read between the west end and the columns
+  // counter read and clear between the west end and the columns
+  input  logic [PORTS-1:0] clear_west,
+  output logic [PORTS-1:0] clear,
   input  logic [2:0]   stat_select_west,
   output logic [2:0]   stat_select,
   input  logic [PORTS-1:0][15:0] stat_band,
   output logic [PORTS-1:0][15:0] stat_centre,
+
+  // top result entries of the east half, between their columns and the west end
+  input  logic [PORTS/2-1:0] entry_full_east,
+  input  logic [PORTS/2-1:0][174:0] entry_data_east,
+  output logic [PORTS/2-1:0] entry_release_east,
+  output logic [PORTS/2-1:0] entry_full_relay,
+  output logic [PORTS/2-1:0][174:0] entry_data_relay,
+  input  logic [PORTS/2-1:0] entry_release_west,
 
   // first broadcast stage
   output logic [15+$clog2(GROUPS):0] control,
@@ -92,10 +103,36 @@ module bpp_tmpl_store
     request_strobe_centre <= request_strobe;
   end
 
-  // counter read relays, so that no hop spans the whole strip
+  // counter read and clear relays, so that no hop spans the whole strip
   always_ff @(posedge clock) begin
+    clear <= clear_west;
     stat_select <= stat_select_west;
     stat_centre <= stat_band;
+  end
+
+  // result relays of the east half; a column's data changes only while its entry is empty, so the data
+  // register is loaded while the entry is full
+  always_ff @(posedge clock) begin
+    entry_full_relay <= entry_full_east;
+    entry_release_east <= entry_release_west;
+  end
+
+  for (genvar i = 0; i < PORTS / 2; i++) begin : g_result_relay
+    logic relay_clock;
+    logic [174:0] relay;
+
+    bpp_clock_gate u_relay_gate (
+      .clock       (clock),
+      .enable      (entry_full_east[i]),
+      .test_enable (test_enable),
+      .gated_clock (relay_clock)
+    );
+
+    always_ff @(posedge relay_clock) begin
+      relay <= entry_data_east[i];
+    end
+
+    assign entry_data_relay[i] = relay;
   end
 
   // template memories, q = 0 and q = 1

@@ -120,3 +120,108 @@ of 19) and sdc (30 of 30); it notes that the 16 partition scan outputs have no d
 chains are stitched. Not run at this stage: hold, clock tree, IR drop and crossings. The
 partition views set the clock-tree path to zero, since the placed partition has no tree; views
 from the routed partition will keep theirs.
+
+Third run: result entries in the columns
+----------------------------------------
+
+Each port's top result entry moved from the arbiter into the band above its partition, so the partition's
+result reaches it over a short hop. The arbiter at the west end keeps a copy of each full entry, loaded once
+when the entry's full flag arrives, and releases the entry through a register; it does not load the copy again
+until the flag has come back empty. Each column also registers a blocked flag, and the sequencer ORs the eight
+flags where they land at the centre. The other three causes were fixed at the same time: the counter clear
+passes a relay at the band centre, the stream's valid flags are also cleared while the core synchronizer is
+asserted, so that ``m_axis_tvalid`` is masked by the synchronizer alone, and the slot counter was split. These
+runs used the flow as it stood in the working tree, which gives the top's ``clk_core`` registers the
+partition's 150 ps clock latency.
+
+With every column's flag and data crossing to the west end in one hop, port 7's hop was left as an unbuffered
+wire again::
+
+    clock          WNS ps       TNS ps    failing
+    clk_core      -1419.3     -29268.3         78
+
+     1  154.8   60.6   61.5  323.2 ^ place19495/Y (BUFx24_ASAP7_75t_L)
+              4943.3 1638.1 1961.4 ^ u_result_arb.g_entry[7].entry[120]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+
+Of the 78 endpoints, 75 were port 7's copy, two port 6's and one ``u_band7.entry_full`` (-112.6 ps), reached
+by the release from the west end. The east half (columns 4 to 7) now passes a relay register at the band
+centre in both directions, as the other long signals do, and the west half still hops directly. The next run
+left only the slot counter::
+
+    clock          WNS ps       TNS ps    failing
+    clk_core       -138.0       -410.2          5
+
+    Startpoint: u_regs.slots[1]$_SDFFE_PP0P_
+    Endpoint: u_regs.slots[15]$_SDFFE_PP0P_
+                            -138.0   slack (VIOLATED)
+
+The path holds no wire from the band centre, since ``slot_start_west`` lands at the west end. Synthesis maps
+the increment to a ripple of half adders (``HAxp5``) at about 40 ps a bit, so even 16 bits did not fit. The
+counter now counts a byte at a time, each byte enabled by registered all-ones flags of the bytes below it, which
+are current at the next slot start. Placement then gave::
+
+    clock          WNS ps       TNS ps    failing
+    clk_core         80.4          0.0          0
+    clk_cfg         100.2          0.0          0
+    clk_port5       150.2          0.0          0
+    clk_port6        69.1          0.0          0
+    clk_port7        18.7          0.0          0
+
+The other port clocks stay at +225.5 ps or more. The worst paths of each former cause, from the placed database with the same constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - slack (ps)
+   * - ``u_tmpl_store`` relay to the west end copy of port 5
+     - +235.6
+   * - ``u_band3.entry_data`` to the west end copy of port 3
+     - +325.1
+   * - ``u_result_arb.entry_release[3]`` to ``u_band3.entry_full``
+     - +253.6
+   * - ``u_band6.blocked`` to ``u_sequencer.free_centre``
+     - +238.1
+   * - ``u_regs.slots[8]`` to ``u_regs.slots[15]``
+     - +330.0
+   * - ``u_regs.clear_core[7]`` to the centre relay
+     - +155.2
+   * - core synchronizer to ``m_axis_tvalid``
+     - +162.6
+
+The worst ``clk_core`` path is now the arbiter's round-robin choice, ``u_result_arb.pointer[0]`` to
+``u_result_arb.select[47]``, at +80.4 ps. The worst ``clk_port7`` path is ``rst_n`` to
+``u_port7/port_rst_n`` against its 960 ps bound, as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - clk_core WNS (ps)
+     - clk_core TNS (ps)
+     - failing
+     - clk_cfg WNS (ps)
+   * - second run
+     - -788.9
+     - -21,251.6
+     - 257
+     - +173.7
+   * - entries in the columns
+     - -1,419.3
+     - -29,268.3
+     - 78
+     - +135.0
+   * - east half relayed
+     - -138.0
+     - -410.2
+     - 5
+     - +56.9
+   * - slot counter by bytes
+     - +80.4
+     - 0
+     - 0
+     - +100.2
+
+The copies at the west end and the relays add about 1,400 and 700 flip-flops. The synthesized top has 14,830
+standard cells (13,401 before the relays), against the 14,000 planned. The bench passes its ten runs on this RTL. Not run at
+this stage: hold, clock tree, IR drop, crossings and the early sign-off.

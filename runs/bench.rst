@@ -71,3 +71,31 @@ ports reaches them yet:
   running maximum again. Only an ``rst_n`` in the last reduction cycles of a slot shows it.
 
 Two earlier survivors in the template store were redrawn when its text changed for timing.
+
+Survivors answered
+------------------
+
+Two runs were extended, and the bench still has ten runs, 31 s together on 2 cores
+(``signoff run signoff/antalya_bpp.toml --only lock,design,bench``: ``PASS bench 21 of 21 items
+passed``, figures ``bench_slot_cycles=8320 bench_latency_cycles=16582``).
+
+``reset_core`` now ends with ``rst_n`` in the last reduction cycles of a slot. With RUN set the slots
+follow each other, so the bench takes the first beat of one slot as its reference, queues a window on
+every port in the middle of the next slot, and pulses ``rst_n`` 19 cycles ahead of the first beat of the
+slot after that, while the last hypothesis is reduced. No beat may follow. With ``power_done`` reset to 1
+in a copy of the RTL, every partition sent a result after the reset when the pulse came 15 to 22 cycles
+ahead of the beat, and none at 13, 14 or 23 to 36 cycles, so 19 sits in the middle of that range. A
+change of the result path's depth moves the range.
+
+``overflow`` now ends with every port clock at twice the core clock, 2.67 times the specified rate,
+which the specification's FIFO cannot drain. Each port sends 24 flagged rows in one run, and every
+port reads OVERFLOW 7, 2 window starts and 2 queued windows. Which rows are lost depends on the clock
+phases, so the bench judges the counters' sums only: every start is queued or short, the queued
+windows hold at most the rows not lost, FULL is unchanged, and each queued window gives a result. The
+next window, sent at the specified rate, must then give its exact result with the next sequence
+number. This run is also where a read-pointer synchronizer bit stuck at 1 can overwrite an unread
+entry.
+
+``u_port0.u_lanes.product_valid`` stuck at 1 only keeps the lanes clocked between passes. Every pass
+clears its accumulators with its first symbol and the snapshot is taken on the edge where the stuck
+enable would first change them, so no port shows it and no test is added for it.

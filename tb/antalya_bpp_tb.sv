@@ -327,6 +327,8 @@ module antalya_bpp_tb;
   int alternative_taken [PORTS] = '{default: 0};
   int optional_dropped [PORTS] = '{default: 0};
   int unexpected_results = 0;
+  int leftover [PORTS] = '{default: 0};
+  int leftover_taken [PORTS] = '{default: 0};
   int stream_ports [$];
   bit monitor_on = 1'b0;
   bit stream_stalled = 1'b0;
@@ -374,6 +376,12 @@ module antalya_bpp_tb;
     if (port >= PORTS) begin
       unexpected_results++;
       fail($sformatf("result beat names port %0d: %s", port, beat_fields(beat)));
+      return;
+    end
+    if (leftover[port] > 0 && expected[port].size() > 0 && number < expected[port][0].number) begin
+      leftover[port]--;
+      leftover_taken[port]++;
+      pass($sformatf("port %0d result seq %0d of a window from the fast burst, content not judged", port, number));
       return;
     end
     while (expected[port].size() > 0 && expected[port][0].optional && expected[port][0].number != number) begin
@@ -1302,7 +1310,7 @@ module antalya_bpp_tb;
     longint started;
     logic [31:0] short_count;
     logic [31:0] queue;
-    watchdog_slots = 12;
+    watchdog_slots = 16;
     power_on();
     read_id();
     load_templates();
@@ -1379,6 +1387,87 @@ module antalya_bpp_tb;
     expect_port_counters(2, 8, 0, 0, 0, 0);
     for (int p = 3; p < PORTS; p++) expect_port_counters(p, 5, 0, 0, 0, 0);
     set_run(1'b0);
+    fast_burst();
+  endtask
+
+  // Above the specified rate the FIFO fills and rows are lost. Every port clock runs at twice the core
+  // clock, 2.67 times the specified rate, and sends 24 flagged rows in one run. Which rows are lost, and so
+  // how many of the three windows complete, depends on the clock phases, so those windows are taken in
+  // any content and only the counters' sums are judged. The next window at the specified rate must then
+  // give its exact result with the next sequence number.
+  task automatic fast_burst();
+    logic [31:0] status;
+    logic [31:0] windows [PORTS];
+    logic [31:0] short_count [PORTS];
+    logic [31:0] full [PORTS];
+    logic [31:0] overflow [PORTS];
+    logic [31:0] queue [PORTS];
+    logic [31:0] got_windows;
+    logic [31:0] got_short;
+    logic [31:0] got_full;
+    logic [31:0] got_overflow;
+    logic [31:0] got_queue;
+    int starts;
+    longint stop;
+    stop = cycle_count + 2 * slot_length;
+    do reg_read(STATUS_ADDRESS, status); while (status[0] == 1'b1 && cycle_count < stop);
+    for (int p = 0; p < PORTS; p++) read_port_counters(p, windows[p], short_count[p], full[p], overflow[p], queue[p]);
+
+    pause_port_clocks();
+    port_period = core_period / 2.0;
+    for (int p = 0; p < PORTS; p++) begin
+      @(negedge clk_core);
+      #(core_period * 0.15);
+      port_clock_run[p] = 1'b1;
+    end
+    ports_paused = 1'b0;
+    spawned_done = 0;
+    for (int p = 0; p < PORTS; p++) spawn_burst(p, 3 * p);
+    wait (spawned_done == PORTS);
+    pause_port_clocks();
+    port_period = core_period * 4.0 / 3.0;
+    core_cycles(20);
+
+    for (int p = 0; p < PORTS; p++) begin
+      read_port_counters(p, got_windows, got_short, got_full, got_overflow, got_queue);
+      starts = int'(got_windows - windows[p]);
+      check(got_overflow > overflow[p] && starts >= 1 && starts <= 3 && got_full == full[p] &&
+            got_short - short_count[p] + got_queue <= 32'(starts) && 8 * got_queue <= 24 - (got_overflow - overflow[p]),
+            $sformatf("port %0d burst at twice the core clock: OVERFLOW %0d, %0d starts, SHORT %0d, QUEUE %0d",
+                      p, got_overflow - overflow[p], starts, got_short - short_count[p], got_queue));
+      next_sequence[p] = int'(got_windows);
+      leftover[p] = int'(got_queue);
+
+      // the next start closes a window left open by the burst, so every start is then queued or short
+      short_count[p] = short_count[p] + 32'(starts) - got_queue;
+      windows[p] = got_windows;
+      overflow[p] = got_overflow;
+      queue[p] = got_queue;
+    end
+
+    resume_port_clocks();
+    windows_on_all_ports(40, 1);
+    for (int p = 0; p < PORTS; p++)
+      expect_port_counters(p, int'(windows[p]) + 1, int'(short_count[p]), int'(full[p]), int'(overflow[p]),
+                           int'(queue[p]) + 1);
+    set_run(1'b1);
+    wait_results(4 * slot_length, "after the fast burst");
+    for (int p = 0; p < PORTS; p++)
+      check(leftover[p] == 0, $sformatf("port %0d: every window completed in the burst gave a result (%0d)", p,
+                                        leftover_taken[p]));
+    set_run(1'b0);
+  endtask
+
+  task automatic burst_body(int p, int window);
+    longint flag_cycle;
+    send_rows(p, window, 3 * ROWS, 1'b0, 1'b0, flag_cycle);
+    spawned_done++;
+  endtask
+
+  task automatic spawn_burst(int p, int window);
+    fork
+      burst_body(p, window);
+    join_none
   endtask
 
   // test: reset_core
@@ -1390,7 +1479,7 @@ module antalya_bpp_tb;
     logic [31:0] windows;
     logic [31:0] short_count;
     transfer_t outcome;
-    watchdog_slots = 6;
+    watchdog_slots = 9;
     power_on();
     read_id();
     load_templates();
@@ -1489,7 +1578,43 @@ module antalya_bpp_tb;
     core_cycles(40);
     set_run(1'b1);
     wait_results(3 * slot_length, "after rst_n");
-    set_run(1'b0);
+    reset_in_reduction();
+  endtask
+
+  // rst_n in the last reduction cycles of a slot
+  //
+  // With RUN set, slots follow each other every slot length, so the slot two after the one just delivered
+  // ends two slot lengths after its first beat. Windows sent in the middle of the next slot are searched
+  // in that one, and rst_n comes while their last pass is reduced. The reduction must restart cleared:
+  // no beat may follow the reset.
+  //
+  // The first beat leaves about 12 cycles after the result enters its partition entry, and the last
+  // hypothesis is reduced in the 8 cycles before that, so rst_n 19 cycles ahead of the beat falls in the
+  // middle of them. A change of the result path's depth moves this point.
+  localparam int REDUCTION_LEAD = 19;
+
+  task automatic reset_in_reduction();
+    longint reference;
+    reference = -1;
+    for (int p = 0; p < PORTS; p++)
+      if (delivered[p].size() > 0 && (reference < 0 || delivered[p][delivered[p].size() - 1].result_cycle < reference))
+        reference = delivered[p][delivered[p].size() - 1].result_cycle;
+    wait_until_cycle(reference + slot_length / 2);
+    windows_on_all_ports(50, 1);
+    pause_port_clocks();
+    wait_until_cycle(reference + 2 * slot_length - REDUCTION_LEAD);
+    @(negedge clk_core);
+    #(core_period * 0.1);
+    rst_n = 1'b0;
+    axil_grace = 1'b1;
+    #(core_period * RESET_PERIODS);
+    rst_n = 1'b1;
+    clear_expectations();
+    core_cycles(300);
+    axil_grace = 1'b0;
+    check(unexpected_results == 0 && m_axis_tvalid === 1'b0,
+          $sformatf("rst_n %0d cycles before the slot's first beat: no beat after it", REDUCTION_LEAD));
+    expect_register(CONTROL_ADDRESS, 32'h0, "CONTROL cleared by rst_n in the reduction");
   endtask
 
   // test: reset_cfg

@@ -1,0 +1,29 @@
+VERIFY_BUILD ?= build/verify
+
+.PHONY: verify verify-selftest verify-fourstate verify-fourstate-selftest verify-shift verify-shift-selftest
+
+verify: verify-fourstate verify-shift
+
+verify-selftest: verify-fourstate-selftest verify-shift-selftest
+
+verify-fourstate:
+	verify/fourstate.sh $(VERIFY_BUILD)/fourstate
+
+# the slave's read response flag without its reset term must show up unknown
+verify-fourstate-selftest:
+	mkdir -p $(VERIFY_BUILD)
+	if verify/fourstate.sh $(VERIFY_BUILD)/fourstate_selftest rtl/bpp_axil.sv "read_response <= 1'b0;" \
+	  > $(VERIFY_BUILD)/fourstate_selftest.log 2>&1; then \
+	  echo "verify-fourstate-selftest: the check passed on RTL with a reset term removed"; exit 1; fi
+	grep '^unknown s_axil_rvalid' $(VERIFY_BUILD)/fourstate_selftest.log
+
+verify-shift:
+	verify/shift.sh $(VERIFY_BUILD)/shift
+
+# a partition chain with one scan input left open must fail at both levels
+verify-shift-selftest:
+	mkdir -p $(VERIFY_BUILD)
+	if verify/shift.sh $(VERIFY_BUILD)/shift_selftest 100 > $(VERIFY_BUILD)/shift_selftest.log 2>&1; then \
+	  echo "verify-shift-selftest: the check passed on a broken chain"; exit 1; fi
+	grep '^chain partition_chain0: .*FAILED' $(VERIFY_BUILD)/shift_selftest.log
+	grep '^chain port0_chain0: .*FAILED' $(VERIFY_BUILD)/shift_selftest.log
