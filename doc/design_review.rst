@@ -106,7 +106,7 @@ Verification, and "planned" marks a script or run that does not exist yet.
    * - After ``rst_n`` the core ran before the cfg registers had been cleared.
      - serious
      - Release order: the divider first, the core after the first ``clk_cfg`` edge, the cfg domain last.
-     - ``reset_core``, ``reset_all``, four-state simulation (planned)
+     - ``reset_core``, ``reset_all``, four-state simulation (``make verify-fourstate``)
    * - The window sequence number did not say whether dropped windows are counted.
      - minor
      - Every window start that reaches window capture is numbered, including windows dropped as full or
@@ -131,3 +131,30 @@ Verification, and "planned" marks a script or run that does not exist yet.
      - Fixed. ``core_rst`` is registered at the partition boundary like every other core-side input, so the
        partition's core logic leaves reset one core cycle after the top's.
      - placement timing of ``bpp_port`` (``runs/bpp_port_place.rst``)
+   * - Found by the top's placement timing: every port's top result entry stood at the west end, so the far
+       partitions' results crossed the whole strip in one cycle (-788.9 ps at SS, 238 endpoints).
+     - serious
+     - Fixed. Each port's top entry stands in its column's band, the arbiter keeps a copy of each entry at
+       the west end and releases the column entry through a register, and columns 4 to 7 pass a relay at
+       the band centre. Two entries per port and the slot-start rule are kept.
+     - top placement 3 (``runs/antalya_bpp_place.rst``), ``backpressure``, ``workload``
+   * - Found by the four-state simulation: the AXI4-Lite response code register had no reset, so BRESP and
+       RRESP were unknown after ``rst_n`` until the first response.
+     - minor
+     - Fixed. The response code is cleared to OKAY by the cfg reset.
+     - four-state simulation (``make verify-fourstate``)
+   * - Found by review of the moved result entries: a core reset that spans only two edges of the arbiter
+       leaves the east half's full flags in the relay and landing registers, and ports 4 to 7 then send
+       results from before the reset.
+     - minor
+     - Fixed. The arbiter's landing registers for the entry flags are cleared by the core reset.
+     - a review simulation with stub partitions and ``rst_n`` pulses of 0.5 to 2 periods at several phases,
+       run once and not kept in the bench
+   * - Found by the same review: the west half's flags reached the arbiter one cycle before the east half's,
+       so a near and a far port that filled in the same cycle were sent near first whatever the round-robin
+       pointer said.
+     - minor
+     - Fixed. The west half's flags pass one more register, so every flag lands with the same delay. The
+       first beat leaves one cycle later.
+     - a review simulation with stub partitions and pairs of ports finishing together, run once and not
+       kept in the bench; ``latency``

@@ -99,15 +99,15 @@ cycles.
    * - Slot start to the result in the partition's result entry, from the slot schedule.
      - 8,242
      - derived
-   * - Partition result entry to the stream, with all eight ports finishing together. The first beat leaves 5
+   * - Partition result entry to the stream, with all eight ports finishing together. The first beat leaves 6
        cycles after the result, and each further beat 2 cycles after the one before.
-     - 19
+     - 20
      - derived
    * - Total
-     - 16,603
+     - 16,604
      -
 
-The margin is 197 cycles.
+The margin is 196 cycles.
 
 Levels, units and sizes
 =======================
@@ -533,11 +533,49 @@ above it in its height. Margins of 0.54 um at the sides and 1.08 um at the top a
      - 4,457 um\ :sup:`2`, 58%
      - placement, ``runs/bpp_port_place.rst``
 
-The die is a strip of about 1,026 x 128 um, eight times as wide as tall. Its width is eight partitions of
-117.72 um and seven channels of 12 um, and its height is the 68.04 um partitions and a band of 60 um above them.
-The band's height is set by the 46.8 um burst buffers with their halos and a few register rows. The top's own
-cells (1,205 um\ :sup:`2` at synthesis, ``runs/antalya_bpp_synth_cells.txt``) and its ten macros (12,827 um\
-:sup:`2`) leave the band lightly filled.
+The die outline follows from the partitions at 58% utilization and the contents of the band. Its width is eight
+partitions side by side and seven channels. The partitions stand at a pitch of 127.872 um, the partition's width
+plus 10 um rounded up to 1.728 um, so that every partition's pins land on the top's site and track grid, which
+leaves channels of 10.152 um. Its height is a south strip of 8.64 um for the port pin buffers, the partition,
+and the band. The band's height is set by the 46.8 um burst buffers, their 2 um keep-outs on both sides, and
+about nine register rows above the partitions' north pins for the column registers. Its area is not the limit,
+since the top's own cells and the ten macros fill about a quarter of it. The height is rounded up to the row
+pitch of 0.27 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - outline item
+     - value
+     - basis
+   * - partition
+     - 117.72 x 68.04 um
+     - 58% utilization, above
+   * - channel
+     - 10.152 um
+     - pitch 127.872 um on the 1.728 um grid
+   * - south strip
+     - 8.64 um
+     - port pin buffers
+   * - band
+     - 60 um
+     - 46.8 um memory, 2 x 2 um keep-out, register rows
+   * - burst buffers and template store
+     - 8 x 1,556.1 and 2 x 361.2 um\ :sup:`2`
+     - kit abstracts
+   * - top's own cells
+     - 14,838 cells, 2,106 um\ :sup:`2`
+     - synthesis at the RTL freeze
+   * - die
+     - 1,012.824 x 136.89 um, 138,645 um\ :sup:`2`
+     - 7 x 127.872 + 117.72 by 8.64 + 68.04 + 60, rounded to rows
+   * - aspect ratio
+     - 7.4 to 1
+     - derived
+
+The top's own logic came out at 14,838 cells against the 14,000 planned, because the result path crosses the
+strip through registered entries and relays (about 2,100 flip-flops) where the plan assumed a single hop.
 
 Placement
 ---------

@@ -20,6 +20,7 @@ module bpp_result_arb #(
   localparam int SLICES = 7;
   localparam int SLICE_BITS = 25;
 
+  logic [PORTS/2-1:0] full_near;
   logic [PORTS-1:0] full_west;
   logic [PORTS-1:0] held;
   logic [PORTS-1:0] releasing;
@@ -37,8 +38,17 @@ module bpp_result_arb #(
   logic send;
 
   // landing registers of the entry flags
+  // The west half's flags take one more register, so that every port's flag lands with the same delay as
+  // the east half's through the relay at the band centre and round robin sees ports that fill together
+  // at once. The reset keeps a flag from before a core reset out of the copies.
   always_ff @(posedge clock) begin
-    full_west <= entry_full;
+    if (reset) begin
+      full_near <= '0;
+      full_west <= '0;
+    end else begin
+      full_near <= entry_full[PORTS/2-1:0];
+      full_west <= {entry_full[PORTS-1:PORTS/2], full_near};
+    end
   end
 
   // copy of each column entry, loaded once when its flag arrives and held until its beat is sent; after a

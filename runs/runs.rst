@@ -17,6 +17,8 @@ top        placement     clk_core   -245.9      -48,966     not run    not run  
 top        placement     clk_cfg    +229.3      0           not run    not run   n/a    80,733 [3]_   antalya_bpp_place.rst
 top        placement 2   clk_core   -788.9      -21,252     not run    not run   n/a    80,820 [3]_   antalya_bpp_place.rst
 top        placement 2   clk_cfg    +173.7      0           not run    not run   n/a    80,820 [3]_   antalya_bpp_place.rst
+top        placement 3   clk_core   +80.4       0           not run    not run   n/a    81,555 [3]_   antalya_bpp_place.rst
+top        placement 3   clk_cfg    +100.2      0           not run    not run   n/a    81,555 [3]_   antalya_bpp_place.rst
 =========  ============  =========  ==========  ==========  =========  ========  =====  ============  ======================
 
 .. [1] A global route outside the flow, M2 to M5 with an adjustment of 0.25, on the placed
