@@ -10,8 +10,8 @@ SIGNOFF_CORES ?= 4
 -include verify.mk
 
 
-.PHONY: test-model test-function test-flow
-.PHONY: all test model-test cases bench bench-top bench-port mutants-top lock early
+.PHONY: test-model test-function test-coverage test-flow
+.PHONY: all test model-test cases bench bench-top bench-port mutants-top coverage-top coverage-port lock early
 
 all: port-place top-place
 
@@ -38,12 +38,22 @@ bench: bench-top bench-port
 mutants-top:
 	signoff run signoff/antalya_bpp.toml --only mutants --out build/signoff_mutants_top -j $(SIGNOFF_CORES)
 
+coverage-top:
+	signoff run signoff/antalya_bpp.toml --only coverage --out build/signoff_coverage_top -j $(SIGNOFF_CORES)
+
+coverage-port:
+	signoff run signoff/bpp_port.toml --only coverage --out build/signoff_coverage_port -j $(SIGNOFF_CORES)
+
 early: port-early top-early
 
-# the checks run on every landing, in three independent groups (make -j6 test)
-test: test-model test-function test-flow
+# the checks run on every landing, in four independent groups (make -j6 test)
+test: test-model test-function test-coverage test-flow
 
 test-model: model-test cases
+	$(MAKE) verify-fourstate verify-fourstate-selftest
+
+test-coverage: coverage-top
+	$(MAKE) coverage-port
 
 test-function: bench
 	$(MAKE) mutants-top

@@ -93,9 +93,69 @@ port reads OVERFLOW 7, 2 window starts and 2 queued windows. Which rows are lost
 phases, so the bench judges the counters' sums only: every start is queued or short, the queued
 windows hold at most the rows not lost, FULL is unchanged, and each queued window gives a result. The
 next window, sent at the specified rate, must then give its exact result with the next sequence
-number. This run is also where a read-pointer synchronizer bit stuck at 1 can overwrite an unread
-entry.
+number. These sums did not catch the read-pointer synchronizer bit of ``u_port5``, which the next
+section answers.
 
 ``u_port0.u_lanes.product_valid`` stuck at 1 only keeps the lanes clocked between passes. Every pass
 clears its accumulators with its first symbol and the snapshot is taken on the edge where the stuck
 enable would first change them, so no port shows it and no test is added for it.
+
+Read-pointer synchronizer of port 5
+-----------------------------------
+
+The survivor holds bit 0 of the first stage of ``u_port5.u_fifo.u_read_pointer_sync`` at 1. The
+write side then reads the read pointer 0, 4, 8 or 12 as one entry further on, and 3, 7, 11 or 15 as
+one entry behind. When the read side waits at one of these values with the FIFO full, the write
+side writes a ninth row over the oldest unread one, or refuses the eighth row and counts it as an
+overflow. The fast burst keeps the read side busy, so it never waited there long enough.
+
+``overflow`` now ends with four bursts on every port, with every port clock at eight times the core
+clock. A burst is one flagged row, 16 core cycles without a flag, then nine flagged rows, of which
+the first eight are a case window and the ninth is the first row of another. The nine rows arrive
+within one core period of the first row's write. A freed entry can reach the write side only after
+the write pointer has passed its two-flop synchronizer into ``clk_core``, a row has been read and
+the read pointer has passed its own synchronizer back, which takes at least two core cycles and a
+port cycle. Whatever the clock phases, the FIFO therefore takes rows 0 to 7 as one whole window, and
+the ninth row, which starts the next window, is lost. After each burst every port's counters must
+step by exactly 2 window starts, 1 short window (the single row, closed by the burst's start), no
+full window, 1 overflow and 1 queued window, and each of the four windows must then give its exact
+result with its sequence number. The single row moves the pointers on by nine entries a burst, so
+the four bursts start at four successive pointer values modulo 4, and one of them always meets a
+value that the stuck bit misreads.
+
+The fault was put into a copy of the RTL, with the bit held at 1 in port 5's read-pointer
+synchronizer only, and the bench was built from that copy with the same Verilator options as the
+sign-off bench.
+
+==================  ============================================  =================================
+RTL                 port 5 counter steps, bursts 0 to 3           ``overflow`` run
+==================  ============================================  =================================
+as written          2/1/0/1/1 in every burst                      ``BENCH PASS``
+bit held at 1       2/1/0/1/1, 2/1/0/2/0, 2/2/0/2/0, 2/2/0/2/0    ``BENCH FAIL``, 4 failed checks
+==================  ============================================  =================================
+
+The steps are given as windows, short, full, overflow and queue. With the bit held at 1 the second
+burst started at a pointer value that is read one entry behind, so only seven rows were taken, the
+eighth and ninth were counted, and the window stayed open until the next burst's single row closed
+it as short. The failing lines were these::
+
+    check port 5 burst 1, 8 rows taken, 9th lost: counters step 2/1/0/1/1, got 2/1/0/2/0: FAILED at 123479000 ps, core cycle 128624
+    check port 5 burst 2, 8 rows taken, 9th lost: counters step 2/1/0/1/1, got 2/2/0/2/0: FAILED at 124068000 ps, core cycle 129238
+    check port 5 burst 3, 8 rows taken, 9th lost: counters step 2/1/0/1/1, got 2/2/0/2/0: FAILED at 124658000 ps, core cycle 129852
+    check bursts at eight times the core clock: 3 results missing after 49920 cycles: FAILED at 172754000 ps, core cycle 179952
+    BENCH FAIL
+
+The other direction was shown once, with a bench changed for that purpose only, which sent three
+single rows ahead of the first burst so that it started at a value read one entry further on. The
+first burst's counters stepped 3/1/0/0/1. All nine rows were taken, the ninth over row 0, so the
+window was queued with the ninth row in place of row 0, and the ninth row's start marker was read a
+second time as a further window start. The queued window's result still matched, because its peak at
+offset 21 uses no symbol of row 0, but the extra start took a sequence number, and the next burst's
+window came with number 12 where 11 was expected. The counters and the sequence numbers are therefore
+what catch this direction.
+
+On the RTL as written all ten runs pass (``signoff run signoff/antalya_bpp.toml --only
+lock,design,bench -j 2``: ``PASS bench 21 of 21 items passed``, figures ``bench_slot_cycles=8320
+bench_latency_cycles=16582``). The bursts add about 2.3 s to ``overflow``, which took 6.8 s against
+4.5 s before, and the ten runs took 22.2 s of simulation together. The mutants check was not run
+again, so the mutant counts in the table above are still those of the earlier bench.

@@ -1310,7 +1310,7 @@ module antalya_bpp_tb;
     longint started;
     logic [31:0] short_count;
     logic [31:0] queue;
-    watchdog_slots = 16;
+    watchdog_slots = 22;
     power_on();
     read_id();
     load_templates();
@@ -1388,6 +1388,7 @@ module antalya_bpp_tb;
     for (int p = 3; p < PORTS; p++) expect_port_counters(p, 5, 0, 0, 0, 0);
     set_run(1'b0);
     fast_burst();
+    stalled_bursts();
   endtask
 
   // Above the specified rate the FIFO fills and rows are lost. Every port clock runs at twice the core
@@ -1455,6 +1456,104 @@ module antalya_bpp_tb;
     for (int p = 0; p < PORTS; p++)
       check(leftover[p] == 0, $sformatf("port %0d: every window completed in the burst gave a result (%0d)", p,
                                         leftover_taken[p]));
+    set_run(1'b0);
+  endtask
+
+  // nine flagged rows at eight times the core clock arrive within one core period, before a freed entry can
+  // cross back through both pointer synchronizers, so rows 0 to 7 fill the FIFO as a whole window and the
+  // ninth, a window start, is lost and counted. the single row ahead of each burst moves the pointers on by
+  // nine, so the four bursts start at four pointer values that differ in both low bits.
+  localparam int STALLED_BURSTS = 4;
+
+  task automatic stalled_burst_body(int p, int burst);
+    expectation_t entry;
+    int window;
+    longint flag_cycle;
+    window = (16 + 8 * burst + p) % CASES;
+    port_falls(p, 8);
+    send_short(p, (window + 32) % CASES, 1);
+
+    // 16 core cycles, long enough for the read side to drain the single row
+    port_falls(p, 128);
+
+    entry.window = window;
+    entry.number = next_sequence[p];
+    entry.alternative = -1;
+    entry.optional = 1'b0;
+    next_sequence[p]++;
+    send_rows(p, window, ROWS, 1'b1, 1'b0, flag_cycle);
+    entry.flag_cycle = flag_cycle;
+    port_fall(p);
+    port_data[p] = window_rows[((window + 33) % CASES) * ROWS];
+    port_window[p] = 1'b1;
+    port_fall(p);
+    port_idle(p);
+    expected[p].push_back(entry);
+    spawned_done++;
+  endtask
+
+  task automatic spawn_stalled_burst(int p, int burst);
+    fork
+      stalled_burst_body(p, burst);
+    join_none
+  endtask
+
+  task automatic stalled_bursts();
+    logic [31:0] windows [PORTS];
+    logic [31:0] short_count [PORTS];
+    logic [31:0] full [PORTS];
+    logic [31:0] overflow [PORTS];
+    logic [31:0] queue [PORTS];
+    logic [31:0] got_windows;
+    logic [31:0] got_short;
+    logic [31:0] got_full;
+    logic [31:0] got_overflow;
+    logic [31:0] got_queue;
+    logic [31:0] status;
+    longint stop;
+
+    // no slot in progress, so no cache read holds a row back
+    stop = cycle_count + 2 * slot_length;
+    do reg_read(STATUS_ADDRESS, status); while (status[0] == 1'b1 && cycle_count < stop);
+    check(status[0] == 1'b0, "no slot in progress before the bursts at eight times the core clock");
+    for (int p = 0; p < PORTS; p++) read_port_counters(p, windows[p], short_count[p], full[p], overflow[p], queue[p]);
+    for (int burst = 0; burst < STALLED_BURSTS; burst++) begin
+      port_period = core_period / 8.0;
+
+      // port edges step by 60 ps from offsets of 10 to 52 ps after a core edge, so they never meet one
+      for (int p = 0; p < PORTS; p++) begin
+        @(negedge clk_core);
+        #(0.001 * (10 + 6 * p));
+        port_clock_run[p] = 1'b1;
+      end
+      ports_paused = 1'b0;
+      spawned_done = 0;
+      for (int p = 0; p < PORTS; p++) spawn_stalled_burst(p, burst);
+      wait (spawned_done == PORTS);
+      pause_port_clocks();
+      core_cycles(8);
+
+      for (int p = 0; p < PORTS; p++) begin
+        read_port_counters(p, got_windows, got_short, got_full, got_overflow, got_queue);
+        check(got_windows - windows[p] == 32'd2 && got_short - short_count[p] == 32'd1 && got_full == full[p] &&
+              got_overflow - overflow[p] == 32'd1 && got_queue - queue[p] == 32'd1,
+              $sformatf("port %0d burst %0d, 8 rows taken, 9th lost: counters step 2/1/0/1/1, got %0d/%0d/%0d/%0d/%0d",
+                        p, burst, int'(got_windows - windows[p]), int'(got_short - short_count[p]),
+                        int'(got_full - full[p]), int'(got_overflow - overflow[p]), int'(got_queue - queue[p])));
+        windows[p] = got_windows;
+        short_count[p] = got_short;
+        full[p] = got_full;
+        overflow[p] = got_overflow;
+        queue[p] = got_queue;
+      end
+    end
+    port_period = core_period * 4.0 / 3.0;
+    resume_port_clocks();
+
+    set_run(1'b1);
+    wait_results((STALLED_BURSTS + 2) * slot_length, "bursts at eight times the core clock");
+    for (int p = 0; p < PORTS; p++)
+      expect_port_counters(p, int'(windows[p]), int'(short_count[p]), int'(full[p]), int'(overflow[p]), 0);
     set_run(1'b0);
   endtask
 
