@@ -8,6 +8,7 @@ SIGNOFF_CORES ?= 4
 -include flow/bpp_port/port.mk
 -include flow/antalya_bpp/top.mk
 -include verify.mk
+-include checks.mk
 
 
 .PHONY: test-model test-function test-coverage test-flow

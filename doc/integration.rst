@@ -60,11 +60,66 @@ through its reset needs no longer reset, and port N resumes a few clock edges af
 Supply
 ======
 
-The block has one supply, VDD and VSS. The top's grid is on M6 and M7 and is fed where the chip's M8 straps
-cross the top's M7 straps, on a pitch of 50 um. The top's own static drop budget is 2%, counted from those
-crossings to the partitions and memories, and the partitions add their own share as given in the specification,
-section Power. The chip's drop down to the crossings is outside the block's budget. No route of the chip may use M7 or a lower
-layer over the block.
+The block has one supply, VDD and VSS. The top's grid ends in M7 straps that run from south to north, 0.544 um
+wide, one of each net every 10.8 um. The chip feeds the block where its own M8 straps cross these straps. No route
+of the chip may use M7 or a lower layer over the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - VDD
+     - VSS
+   * - block's M7 straps, x from the west edge
+     - 2.672 um + 10.8 um x k
+     - 2.000 um + 10.8 um x k
+   * - chip's M8 straps, y from the south edge
+     - 10 um + 20 um x j
+     - 20 um + 20 um x j
+   * - M8 joined to the M7 straps with k
+     - even
+     - even
+
+Each net is therefore fed on a lattice of 21.6 um (the feed pitch p) by 20 um (the M8 pitch q). The top's own
+static drop budget is 2% of the supply, counted from these crossings to the partitions and memories, and the
+partitions add their own share as given in *Antalya-BPP Specification*, section Power. The chip's drop down to
+the crossings is outside the block's budget.
+
+The pitch is derived from that budget. A fed M7 strap collects the current of a strip p wide and carries it
+over at most q/2 to an M8 strap, and the M6 straps carry the current between fed straps over at most p/2. With a
+current density J over the block, the resistance r7 of one M7 strap per micron and the sheet resistance rho6 of
+the M6 mesh, the largest drop in these two layers is about
+
+    dV = J p r7 q^2 / 8 + J rho6 p^2 / 8
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - quantity
+     - value
+     - source
+   * - r7, 0.544 um strap at 0.40 ohm per square
+     - 0.74 ohm/um
+     - kit's M7 resistance
+   * - rho6, 0.288 um straps of each net every 5.4 um at 0.38 ohm per square
+     - 7.1 ohm
+     - kit's M6 resistance
+   * - J, 0.3 W at 0.7 V over 1012.8 x 136.9 um
+     - 3.1 uA/um2
+     - estimate of the whole block
+   * - dV with p = 21.6 um and q = 20 um
+     - 3.7 mV, 0.5%
+     - formula above
+   * - dV with p = 43.2 um and q = 40 um
+     - 25 mV, 3.5%
+     - formula above
+
+Feeding every second strap on 20 um M8 straps keeps the top's two upper layers to a quarter of its 2% budget,
+which leaves the rest for the vias and the M5 and M4 paths into the memories and the partitions. Every fourth
+strap on 40 um straps would exceed the budget on its own. The sign-off analysis feeds the grid at exactly these
+crossings (``flow/antalya_bpp/power_sources.tcl`` writes them into the sign-off configuration).
 
 Scan
 ====

@@ -37,7 +37,8 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
 
-# the partition, by the views that flow/antalya_bpp/abstract.tcl writes from its placed database
+# the partition, by the views in build/top/views, which flow/antalya_bpp/top.mk writes from the placed
+# partition or copies from the routed one
 [[macro]]
 name = "bpp_port"
 lef = "build/top/views/bpp_port.lef"
@@ -47,7 +48,7 @@ lib = { slow = "build/top/views/bpp_port_slow.lib", typical = "build/top/views/b
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out", "port*_scan_in", "port*_scan_out"]
 stage = "layout"
-reason = "the chains are stitched through the scan flops after placement; the RTL ties scan_out low"
+reason = "the top's chain is stitched through its scan flops and one lockup latch after placement, where the RTL ties scan_out low; the partitions' chains pass from their pins to the partitions"
 
 # resets
 [[crossing]]
@@ -63,107 +64,150 @@ modes = ["shift"]
 reason = "test mode takes the reset pins past their synchronizers, so that the tester drives the resets directly"
 
 [[allow]]
+what = "latch"
+names = ["u_scan_lockup_root"]
+reason = "lockup latch of the top's scan chain, where it passes from the divider's register at the clock root, clocked about 750 ps ahead, to the core registers"
+
+[[allow]]
 what = "constant_output"
-names = ["scan_out"]
-reason = "the top's chain is not stitched yet, so scan_out is still tied low as in the RTL"
+names = ["m_axis_tdata[158]", "m_axis_tdata[159]", "m_axis_tdata[165]", "m_axis_tdata[166]",
+    "m_axis_tdata[167]", "m_axis_tdata[172]", "m_axis_tdata[173]", "m_axis_tdata[174]", "m_axis_tdata[175]",
+    "m_axis_tdata[179]", "m_axis_tdata[180]", "m_axis_tdata[181]", "m_axis_tdata[182]", "m_axis_tdata[183]",
+    "m_axis_tdata[200]", "m_axis_tdata[201]", "m_axis_tdata[202]", "m_axis_tdata[203]", "m_axis_tdata[204]",
+    "m_axis_tdata[205]", "m_axis_tdata[206]", "m_axis_tdata[207]", "m_axis_tdata[208]", "m_axis_tdata[209]",
+    "m_axis_tdata[210]", "m_axis_tdata[211]", "m_axis_tdata[212]", "m_axis_tdata[213]", "m_axis_tdata[214]",
+    "m_axis_tdata[215]", "m_axis_tdata[216]", "m_axis_tdata[217]", "m_axis_tdata[218]", "m_axis_tdata[219]",
+    "m_axis_tdata[220]", "m_axis_tdata[221]", "m_axis_tdata[222]", "m_axis_tdata[223]", "m_axis_tdata[224]",
+    "m_axis_tdata[225]", "m_axis_tdata[226]", "m_axis_tdata[227]", "m_axis_tdata[228]", "m_axis_tdata[229]",
+    "m_axis_tdata[230]", "m_axis_tdata[231]", "m_axis_tdata[232]", "m_axis_tdata[233]", "m_axis_tdata[234]",
+    "m_axis_tdata[235]", "m_axis_tdata[236]", "m_axis_tdata[237]", "m_axis_tdata[238]", "m_axis_tdata[239]",
+    "m_axis_tdata[240]", "m_axis_tdata[241]", "m_axis_tdata[242]", "m_axis_tdata[243]", "m_axis_tdata[244]",
+    "m_axis_tdata[245]", "m_axis_tdata[246]", "m_axis_tdata[247]", "m_axis_tdata[248]", "m_axis_tdata[249]",
+    "m_axis_tdata[250]", "m_axis_tdata[251]", "m_axis_tdata[252]", "m_axis_tdata[253]", "m_axis_tdata[254]",
+    "m_axis_tdata[255]"]
+reason = "zero bits of the stream beat as the interface defines it: the zero extension of M, the offset, the hypothesis and the port number, and bits 255 to 200"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "byte offset within a 32-bit register, which the register map does not decode"
 
 # written by flow/antalya_bpp/power_sources.tcl from the top's M7 straps
 [power]
 sources.VDD = [
-    ["M7", 2.672, 20.0], ["M7", 2.672, 60.0], ["M7", 2.672, 100.0], ["M7", 13.472, 20.0], ["M7", 13.472, 60.0], ["M7", 13.472, 100.0],
-    ["M7", 24.272, 20.0], ["M7", 24.272, 60.0], ["M7", 24.272, 100.0], ["M7", 35.072, 20.0], ["M7", 35.072, 60.0], ["M7", 35.072, 100.0],
-    ["M7", 45.872, 20.0], ["M7", 45.872, 60.0], ["M7", 45.872, 100.0], ["M7", 56.672, 20.0], ["M7", 56.672, 60.0], ["M7", 56.672, 100.0],
-    ["M7", 67.472, 20.0], ["M7", 67.472, 60.0], ["M7", 67.472, 100.0], ["M7", 78.272, 20.0], ["M7", 78.272, 60.0], ["M7", 78.272, 100.0],
-    ["M7", 89.072, 20.0], ["M7", 89.072, 60.0], ["M7", 89.072, 100.0], ["M7", 99.872, 20.0], ["M7", 99.872, 60.0], ["M7", 99.872, 100.0],
-    ["M7", 110.672, 20.0], ["M7", 110.672, 60.0], ["M7", 110.672, 100.0], ["M7", 121.472, 20.0], ["M7", 121.472, 60.0], ["M7", 121.472, 100.0],
-    ["M7", 132.272, 20.0], ["M7", 132.272, 60.0], ["M7", 132.272, 100.0], ["M7", 143.072, 20.0], ["M7", 143.072, 60.0], ["M7", 143.072, 100.0],
-    ["M7", 153.872, 20.0], ["M7", 153.872, 60.0], ["M7", 153.872, 100.0], ["M7", 164.672, 20.0], ["M7", 164.672, 60.0], ["M7", 164.672, 100.0],
-    ["M7", 175.472, 20.0], ["M7", 175.472, 60.0], ["M7", 175.472, 100.0], ["M7", 186.272, 20.0], ["M7", 186.272, 60.0], ["M7", 186.272, 100.0],
-    ["M7", 197.072, 20.0], ["M7", 197.072, 60.0], ["M7", 197.072, 100.0], ["M7", 207.872, 20.0], ["M7", 207.872, 60.0], ["M7", 207.872, 100.0],
-    ["M7", 218.672, 20.0], ["M7", 218.672, 60.0], ["M7", 218.672, 100.0], ["M7", 229.472, 20.0], ["M7", 229.472, 60.0], ["M7", 229.472, 100.0],
-    ["M7", 240.272, 20.0], ["M7", 240.272, 60.0], ["M7", 240.272, 100.0], ["M7", 251.072, 20.0], ["M7", 251.072, 60.0], ["M7", 251.072, 100.0],
-    ["M7", 261.872, 20.0], ["M7", 261.872, 60.0], ["M7", 261.872, 100.0], ["M7", 272.672, 20.0], ["M7", 272.672, 60.0], ["M7", 272.672, 100.0],
-    ["M7", 283.472, 20.0], ["M7", 283.472, 60.0], ["M7", 283.472, 100.0], ["M7", 294.272, 20.0], ["M7", 294.272, 60.0], ["M7", 294.272, 100.0],
-    ["M7", 305.072, 20.0], ["M7", 305.072, 60.0], ["M7", 305.072, 100.0], ["M7", 315.872, 20.0], ["M7", 315.872, 60.0], ["M7", 315.872, 100.0],
-    ["M7", 326.672, 20.0], ["M7", 326.672, 60.0], ["M7", 326.672, 100.0], ["M7", 337.472, 20.0], ["M7", 337.472, 60.0], ["M7", 337.472, 100.0],
-    ["M7", 348.272, 20.0], ["M7", 348.272, 60.0], ["M7", 348.272, 100.0], ["M7", 359.072, 20.0], ["M7", 359.072, 60.0], ["M7", 359.072, 100.0],
-    ["M7", 369.872, 20.0], ["M7", 369.872, 60.0], ["M7", 369.872, 100.0], ["M7", 380.672, 20.0], ["M7", 380.672, 60.0], ["M7", 380.672, 100.0],
-    ["M7", 391.472, 20.0], ["M7", 391.472, 60.0], ["M7", 391.472, 100.0], ["M7", 402.272, 20.0], ["M7", 402.272, 60.0], ["M7", 402.272, 100.0],
-    ["M7", 413.072, 20.0], ["M7", 413.072, 60.0], ["M7", 413.072, 100.0], ["M7", 423.872, 20.0], ["M7", 423.872, 60.0], ["M7", 423.872, 100.0],
-    ["M7", 434.672, 20.0], ["M7", 434.672, 60.0], ["M7", 434.672, 100.0], ["M7", 445.472, 20.0], ["M7", 445.472, 60.0], ["M7", 445.472, 100.0],
-    ["M7", 456.272, 20.0], ["M7", 456.272, 60.0], ["M7", 456.272, 100.0], ["M7", 467.072, 20.0], ["M7", 467.072, 60.0], ["M7", 467.072, 100.0],
-    ["M7", 477.872, 20.0], ["M7", 477.872, 60.0], ["M7", 477.872, 100.0], ["M7", 488.672, 20.0], ["M7", 488.672, 60.0], ["M7", 488.672, 100.0],
-    ["M7", 499.472, 20.0], ["M7", 499.472, 60.0], ["M7", 499.472, 100.0], ["M7", 510.272, 20.0], ["M7", 510.272, 60.0], ["M7", 510.272, 100.0],
-    ["M7", 521.072, 20.0], ["M7", 521.072, 60.0], ["M7", 521.072, 100.0], ["M7", 531.872, 20.0], ["M7", 531.872, 60.0], ["M7", 531.872, 100.0],
-    ["M7", 542.672, 20.0], ["M7", 542.672, 60.0], ["M7", 542.672, 100.0], ["M7", 553.472, 20.0], ["M7", 553.472, 60.0], ["M7", 553.472, 100.0],
-    ["M7", 564.272, 20.0], ["M7", 564.272, 60.0], ["M7", 564.272, 100.0], ["M7", 575.072, 20.0], ["M7", 575.072, 60.0], ["M7", 575.072, 100.0],
-    ["M7", 585.872, 20.0], ["M7", 585.872, 60.0], ["M7", 585.872, 100.0], ["M7", 596.672, 20.0], ["M7", 596.672, 60.0], ["M7", 596.672, 100.0],
-    ["M7", 607.472, 20.0], ["M7", 607.472, 60.0], ["M7", 607.472, 100.0], ["M7", 618.272, 20.0], ["M7", 618.272, 60.0], ["M7", 618.272, 100.0],
-    ["M7", 629.072, 20.0], ["M7", 629.072, 60.0], ["M7", 629.072, 100.0], ["M7", 639.872, 20.0], ["M7", 639.872, 60.0], ["M7", 639.872, 100.0],
-    ["M7", 650.672, 20.0], ["M7", 650.672, 60.0], ["M7", 650.672, 100.0], ["M7", 661.472, 20.0], ["M7", 661.472, 60.0], ["M7", 661.472, 100.0],
-    ["M7", 672.272, 20.0], ["M7", 672.272, 60.0], ["M7", 672.272, 100.0], ["M7", 683.072, 20.0], ["M7", 683.072, 60.0], ["M7", 683.072, 100.0],
-    ["M7", 693.872, 20.0], ["M7", 693.872, 60.0], ["M7", 693.872, 100.0], ["M7", 704.672, 20.0], ["M7", 704.672, 60.0], ["M7", 704.672, 100.0],
-    ["M7", 715.472, 20.0], ["M7", 715.472, 60.0], ["M7", 715.472, 100.0], ["M7", 726.272, 20.0], ["M7", 726.272, 60.0], ["M7", 726.272, 100.0],
-    ["M7", 737.072, 20.0], ["M7", 737.072, 60.0], ["M7", 737.072, 100.0], ["M7", 747.872, 20.0], ["M7", 747.872, 60.0], ["M7", 747.872, 100.0],
-    ["M7", 758.672, 20.0], ["M7", 758.672, 60.0], ["M7", 758.672, 100.0], ["M7", 769.472, 20.0], ["M7", 769.472, 60.0], ["M7", 769.472, 100.0],
-    ["M7", 780.272, 20.0], ["M7", 780.272, 60.0], ["M7", 780.272, 100.0], ["M7", 791.072, 20.0], ["M7", 791.072, 60.0], ["M7", 791.072, 100.0],
-    ["M7", 801.872, 20.0], ["M7", 801.872, 60.0], ["M7", 801.872, 100.0], ["M7", 812.672, 20.0], ["M7", 812.672, 60.0], ["M7", 812.672, 100.0],
-    ["M7", 823.472, 20.0], ["M7", 823.472, 60.0], ["M7", 823.472, 100.0], ["M7", 834.272, 20.0], ["M7", 834.272, 60.0], ["M7", 834.272, 100.0],
-    ["M7", 845.072, 20.0], ["M7", 845.072, 60.0], ["M7", 845.072, 100.0], ["M7", 855.872, 20.0], ["M7", 855.872, 60.0], ["M7", 855.872, 100.0],
-    ["M7", 866.672, 20.0], ["M7", 866.672, 60.0], ["M7", 866.672, 100.0], ["M7", 877.472, 20.0], ["M7", 877.472, 60.0], ["M7", 877.472, 100.0],
-    ["M7", 888.272, 20.0], ["M7", 888.272, 60.0], ["M7", 888.272, 100.0], ["M7", 899.072, 20.0], ["M7", 899.072, 60.0], ["M7", 899.072, 100.0],
-    ["M7", 909.872, 20.0], ["M7", 909.872, 60.0], ["M7", 909.872, 100.0], ["M7", 920.672, 20.0], ["M7", 920.672, 60.0], ["M7", 920.672, 100.0],
-    ["M7", 931.472, 20.0], ["M7", 931.472, 60.0], ["M7", 931.472, 100.0], ["M7", 942.272, 20.0], ["M7", 942.272, 60.0], ["M7", 942.272, 100.0],
-    ["M7", 953.072, 20.0], ["M7", 953.072, 60.0], ["M7", 953.072, 100.0], ["M7", 963.872, 20.0], ["M7", 963.872, 60.0], ["M7", 963.872, 100.0],
-    ["M7", 974.672, 20.0], ["M7", 974.672, 60.0], ["M7", 974.672, 100.0], ["M7", 985.472, 20.0], ["M7", 985.472, 60.0], ["M7", 985.472, 100.0],
-    ["M7", 996.272, 20.0], ["M7", 996.272, 60.0], ["M7", 996.272, 100.0], ["M7", 1007.072, 20.0], ["M7", 1007.072, 60.0], ["M7", 1007.072, 100.0],
+    ["M7", 2.672, 10.0], ["M7", 2.672, 30.0], ["M7", 2.672, 50.0], ["M7", 2.672, 70.0], ["M7", 2.672, 90.0], ["M7", 2.672, 110.0],
+    ["M7", 2.672, 130.0], ["M7", 24.272, 10.0], ["M7", 24.272, 30.0], ["M7", 24.272, 50.0], ["M7", 24.272, 70.0], ["M7", 24.272, 90.0],
+    ["M7", 24.272, 110.0], ["M7", 24.272, 130.0], ["M7", 45.872, 10.0], ["M7", 45.872, 30.0], ["M7", 45.872, 50.0], ["M7", 45.872, 70.0],
+    ["M7", 45.872, 90.0], ["M7", 45.872, 110.0], ["M7", 45.872, 130.0], ["M7", 67.472, 10.0], ["M7", 67.472, 30.0], ["M7", 67.472, 50.0],
+    ["M7", 67.472, 70.0], ["M7", 67.472, 90.0], ["M7", 67.472, 110.0], ["M7", 67.472, 130.0], ["M7", 89.072, 10.0], ["M7", 89.072, 30.0],
+    ["M7", 89.072, 50.0], ["M7", 89.072, 70.0], ["M7", 89.072, 90.0], ["M7", 89.072, 110.0], ["M7", 89.072, 130.0], ["M7", 110.672, 10.0],
+    ["M7", 110.672, 30.0], ["M7", 110.672, 50.0], ["M7", 110.672, 70.0], ["M7", 110.672, 90.0], ["M7", 110.672, 110.0], ["M7", 110.672, 130.0],
+    ["M7", 132.272, 10.0], ["M7", 132.272, 30.0], ["M7", 132.272, 50.0], ["M7", 132.272, 70.0], ["M7", 132.272, 90.0], ["M7", 132.272, 110.0],
+    ["M7", 132.272, 130.0], ["M7", 153.872, 10.0], ["M7", 153.872, 30.0], ["M7", 153.872, 50.0], ["M7", 153.872, 70.0], ["M7", 153.872, 90.0],
+    ["M7", 153.872, 110.0], ["M7", 153.872, 130.0], ["M7", 175.472, 10.0], ["M7", 175.472, 30.0], ["M7", 175.472, 50.0], ["M7", 175.472, 70.0],
+    ["M7", 175.472, 90.0], ["M7", 175.472, 110.0], ["M7", 175.472, 130.0], ["M7", 197.072, 10.0], ["M7", 197.072, 30.0], ["M7", 197.072, 50.0],
+    ["M7", 197.072, 70.0], ["M7", 197.072, 90.0], ["M7", 197.072, 110.0], ["M7", 197.072, 130.0], ["M7", 218.672, 10.0], ["M7", 218.672, 30.0],
+    ["M7", 218.672, 50.0], ["M7", 218.672, 70.0], ["M7", 218.672, 90.0], ["M7", 218.672, 110.0], ["M7", 218.672, 130.0], ["M7", 240.272, 10.0],
+    ["M7", 240.272, 30.0], ["M7", 240.272, 50.0], ["M7", 240.272, 70.0], ["M7", 240.272, 90.0], ["M7", 240.272, 110.0], ["M7", 240.272, 130.0],
+    ["M7", 261.872, 10.0], ["M7", 261.872, 30.0], ["M7", 261.872, 50.0], ["M7", 261.872, 70.0], ["M7", 261.872, 90.0], ["M7", 261.872, 110.0],
+    ["M7", 261.872, 130.0], ["M7", 283.472, 10.0], ["M7", 283.472, 30.0], ["M7", 283.472, 50.0], ["M7", 283.472, 70.0], ["M7", 283.472, 90.0],
+    ["M7", 283.472, 110.0], ["M7", 283.472, 130.0], ["M7", 305.072, 10.0], ["M7", 305.072, 30.0], ["M7", 305.072, 50.0], ["M7", 305.072, 70.0],
+    ["M7", 305.072, 90.0], ["M7", 305.072, 110.0], ["M7", 305.072, 130.0], ["M7", 326.672, 10.0], ["M7", 326.672, 30.0], ["M7", 326.672, 50.0],
+    ["M7", 326.672, 70.0], ["M7", 326.672, 90.0], ["M7", 326.672, 110.0], ["M7", 326.672, 130.0], ["M7", 348.272, 10.0], ["M7", 348.272, 30.0],
+    ["M7", 348.272, 50.0], ["M7", 348.272, 70.0], ["M7", 348.272, 90.0], ["M7", 348.272, 110.0], ["M7", 348.272, 130.0], ["M7", 369.872, 10.0],
+    ["M7", 369.872, 30.0], ["M7", 369.872, 50.0], ["M7", 369.872, 70.0], ["M7", 369.872, 90.0], ["M7", 369.872, 110.0], ["M7", 369.872, 130.0],
+    ["M7", 391.472, 10.0], ["M7", 391.472, 30.0], ["M7", 391.472, 50.0], ["M7", 391.472, 70.0], ["M7", 391.472, 90.0], ["M7", 391.472, 110.0],
+    ["M7", 391.472, 130.0], ["M7", 413.072, 10.0], ["M7", 413.072, 30.0], ["M7", 413.072, 50.0], ["M7", 413.072, 70.0], ["M7", 413.072, 90.0],
+    ["M7", 413.072, 110.0], ["M7", 413.072, 130.0], ["M7", 434.672, 10.0], ["M7", 434.672, 30.0], ["M7", 434.672, 50.0], ["M7", 434.672, 70.0],
+    ["M7", 434.672, 90.0], ["M7", 434.672, 110.0], ["M7", 434.672, 130.0], ["M7", 456.272, 10.0], ["M7", 456.272, 30.0], ["M7", 456.272, 50.0],
+    ["M7", 456.272, 70.0], ["M7", 456.272, 90.0], ["M7", 456.272, 110.0], ["M7", 456.272, 130.0], ["M7", 477.872, 10.0], ["M7", 477.872, 30.0],
+    ["M7", 477.872, 50.0], ["M7", 477.872, 70.0], ["M7", 477.872, 90.0], ["M7", 477.872, 110.0], ["M7", 477.872, 130.0], ["M7", 499.472, 10.0],
+    ["M7", 499.472, 30.0], ["M7", 499.472, 50.0], ["M7", 499.472, 70.0], ["M7", 499.472, 90.0], ["M7", 499.472, 110.0], ["M7", 499.472, 130.0],
+    ["M7", 521.072, 10.0], ["M7", 521.072, 30.0], ["M7", 521.072, 50.0], ["M7", 521.072, 70.0], ["M7", 521.072, 90.0], ["M7", 521.072, 110.0],
+    ["M7", 521.072, 130.0], ["M7", 542.672, 10.0], ["M7", 542.672, 30.0], ["M7", 542.672, 50.0], ["M7", 542.672, 70.0], ["M7", 542.672, 90.0],
+    ["M7", 542.672, 110.0], ["M7", 542.672, 130.0], ["M7", 564.272, 10.0], ["M7", 564.272, 30.0], ["M7", 564.272, 50.0], ["M7", 564.272, 70.0],
+    ["M7", 564.272, 90.0], ["M7", 564.272, 110.0], ["M7", 564.272, 130.0], ["M7", 585.872, 10.0], ["M7", 585.872, 30.0], ["M7", 585.872, 50.0],
+    ["M7", 585.872, 70.0], ["M7", 585.872, 90.0], ["M7", 585.872, 110.0], ["M7", 585.872, 130.0], ["M7", 607.472, 10.0], ["M7", 607.472, 30.0],
+    ["M7", 607.472, 50.0], ["M7", 607.472, 70.0], ["M7", 607.472, 90.0], ["M7", 607.472, 110.0], ["M7", 607.472, 130.0], ["M7", 629.072, 10.0],
+    ["M7", 629.072, 30.0], ["M7", 629.072, 50.0], ["M7", 629.072, 70.0], ["M7", 629.072, 90.0], ["M7", 629.072, 110.0], ["M7", 629.072, 130.0],
+    ["M7", 650.672, 10.0], ["M7", 650.672, 30.0], ["M7", 650.672, 50.0], ["M7", 650.672, 70.0], ["M7", 650.672, 90.0], ["M7", 650.672, 110.0],
+    ["M7", 650.672, 130.0], ["M7", 672.272, 10.0], ["M7", 672.272, 30.0], ["M7", 672.272, 50.0], ["M7", 672.272, 70.0], ["M7", 672.272, 90.0],
+    ["M7", 672.272, 110.0], ["M7", 672.272, 130.0], ["M7", 693.872, 10.0], ["M7", 693.872, 30.0], ["M7", 693.872, 50.0], ["M7", 693.872, 70.0],
+    ["M7", 693.872, 90.0], ["M7", 693.872, 110.0], ["M7", 693.872, 130.0], ["M7", 715.472, 10.0], ["M7", 715.472, 30.0], ["M7", 715.472, 50.0],
+    ["M7", 715.472, 70.0], ["M7", 715.472, 90.0], ["M7", 715.472, 110.0], ["M7", 715.472, 130.0], ["M7", 737.072, 10.0], ["M7", 737.072, 30.0],
+    ["M7", 737.072, 50.0], ["M7", 737.072, 70.0], ["M7", 737.072, 90.0], ["M7", 737.072, 110.0], ["M7", 737.072, 130.0], ["M7", 758.672, 10.0],
+    ["M7", 758.672, 30.0], ["M7", 758.672, 50.0], ["M7", 758.672, 70.0], ["M7", 758.672, 90.0], ["M7", 758.672, 110.0], ["M7", 758.672, 130.0],
+    ["M7", 780.272, 10.0], ["M7", 780.272, 30.0], ["M7", 780.272, 50.0], ["M7", 780.272, 70.0], ["M7", 780.272, 90.0], ["M7", 780.272, 110.0],
+    ["M7", 780.272, 130.0], ["M7", 801.872, 10.0], ["M7", 801.872, 30.0], ["M7", 801.872, 50.0], ["M7", 801.872, 70.0], ["M7", 801.872, 90.0],
+    ["M7", 801.872, 110.0], ["M7", 801.872, 130.0], ["M7", 823.472, 10.0], ["M7", 823.472, 30.0], ["M7", 823.472, 50.0], ["M7", 823.472, 70.0],
+    ["M7", 823.472, 90.0], ["M7", 823.472, 110.0], ["M7", 823.472, 130.0], ["M7", 845.072, 10.0], ["M7", 845.072, 30.0], ["M7", 845.072, 50.0],
+    ["M7", 845.072, 70.0], ["M7", 845.072, 90.0], ["M7", 845.072, 110.0], ["M7", 845.072, 130.0], ["M7", 866.672, 10.0], ["M7", 866.672, 30.0],
+    ["M7", 866.672, 50.0], ["M7", 866.672, 70.0], ["M7", 866.672, 90.0], ["M7", 866.672, 110.0], ["M7", 866.672, 130.0], ["M7", 888.272, 10.0],
+    ["M7", 888.272, 30.0], ["M7", 888.272, 50.0], ["M7", 888.272, 70.0], ["M7", 888.272, 90.0], ["M7", 888.272, 110.0], ["M7", 888.272, 130.0],
+    ["M7", 909.872, 10.0], ["M7", 909.872, 30.0], ["M7", 909.872, 50.0], ["M7", 909.872, 70.0], ["M7", 909.872, 90.0], ["M7", 909.872, 110.0],
+    ["M7", 909.872, 130.0], ["M7", 931.472, 10.0], ["M7", 931.472, 30.0], ["M7", 931.472, 50.0], ["M7", 931.472, 70.0], ["M7", 931.472, 90.0],
+    ["M7", 931.472, 110.0], ["M7", 931.472, 130.0], ["M7", 953.072, 10.0], ["M7", 953.072, 30.0], ["M7", 953.072, 50.0], ["M7", 953.072, 70.0],
+    ["M7", 953.072, 90.0], ["M7", 953.072, 110.0], ["M7", 953.072, 130.0], ["M7", 974.672, 10.0], ["M7", 974.672, 30.0], ["M7", 974.672, 50.0],
+    ["M7", 974.672, 70.0], ["M7", 974.672, 90.0], ["M7", 974.672, 110.0], ["M7", 974.672, 130.0], ["M7", 996.272, 10.0], ["M7", 996.272, 30.0],
+    ["M7", 996.272, 50.0], ["M7", 996.272, 70.0], ["M7", 996.272, 90.0], ["M7", 996.272, 110.0], ["M7", 996.272, 130.0],
 ]
 sources.VSS = [
-    ["M7", 2.000, 40.0], ["M7", 2.000, 80.0], ["M7", 2.000, 120.0], ["M7", 12.800, 40.0], ["M7", 12.800, 80.0], ["M7", 12.800, 120.0],
-    ["M7", 23.600, 40.0], ["M7", 23.600, 80.0], ["M7", 23.600, 120.0], ["M7", 34.400, 40.0], ["M7", 34.400, 80.0], ["M7", 34.400, 120.0],
-    ["M7", 45.200, 40.0], ["M7", 45.200, 80.0], ["M7", 45.200, 120.0], ["M7", 56.000, 40.0], ["M7", 56.000, 80.0], ["M7", 56.000, 120.0],
-    ["M7", 66.800, 40.0], ["M7", 66.800, 80.0], ["M7", 66.800, 120.0], ["M7", 77.600, 40.0], ["M7", 77.600, 80.0], ["M7", 77.600, 120.0],
-    ["M7", 88.400, 40.0], ["M7", 88.400, 80.0], ["M7", 88.400, 120.0], ["M7", 99.200, 40.0], ["M7", 99.200, 80.0], ["M7", 99.200, 120.0],
-    ["M7", 110.000, 40.0], ["M7", 110.000, 80.0], ["M7", 110.000, 120.0], ["M7", 120.800, 40.0], ["M7", 120.800, 80.0], ["M7", 120.800, 120.0],
-    ["M7", 131.600, 40.0], ["M7", 131.600, 80.0], ["M7", 131.600, 120.0], ["M7", 142.400, 40.0], ["M7", 142.400, 80.0], ["M7", 142.400, 120.0],
-    ["M7", 153.200, 40.0], ["M7", 153.200, 80.0], ["M7", 153.200, 120.0], ["M7", 164.000, 40.0], ["M7", 164.000, 80.0], ["M7", 164.000, 120.0],
-    ["M7", 174.800, 40.0], ["M7", 174.800, 80.0], ["M7", 174.800, 120.0], ["M7", 185.600, 40.0], ["M7", 185.600, 80.0], ["M7", 185.600, 120.0],
-    ["M7", 196.400, 40.0], ["M7", 196.400, 80.0], ["M7", 196.400, 120.0], ["M7", 207.200, 40.0], ["M7", 207.200, 80.0], ["M7", 207.200, 120.0],
-    ["M7", 218.000, 40.0], ["M7", 218.000, 80.0], ["M7", 218.000, 120.0], ["M7", 228.800, 40.0], ["M7", 228.800, 80.0], ["M7", 228.800, 120.0],
-    ["M7", 239.600, 40.0], ["M7", 239.600, 80.0], ["M7", 239.600, 120.0], ["M7", 250.400, 40.0], ["M7", 250.400, 80.0], ["M7", 250.400, 120.0],
-    ["M7", 261.200, 40.0], ["M7", 261.200, 80.0], ["M7", 261.200, 120.0], ["M7", 272.000, 40.0], ["M7", 272.000, 80.0], ["M7", 272.000, 120.0],
-    ["M7", 282.800, 40.0], ["M7", 282.800, 80.0], ["M7", 282.800, 120.0], ["M7", 293.600, 40.0], ["M7", 293.600, 80.0], ["M7", 293.600, 120.0],
-    ["M7", 304.400, 40.0], ["M7", 304.400, 80.0], ["M7", 304.400, 120.0], ["M7", 315.200, 40.0], ["M7", 315.200, 80.0], ["M7", 315.200, 120.0],
-    ["M7", 326.000, 40.0], ["M7", 326.000, 80.0], ["M7", 326.000, 120.0], ["M7", 336.800, 40.0], ["M7", 336.800, 80.0], ["M7", 336.800, 120.0],
-    ["M7", 347.600, 40.0], ["M7", 347.600, 80.0], ["M7", 347.600, 120.0], ["M7", 358.400, 40.0], ["M7", 358.400, 80.0], ["M7", 358.400, 120.0],
-    ["M7", 369.200, 40.0], ["M7", 369.200, 80.0], ["M7", 369.200, 120.0], ["M7", 380.000, 40.0], ["M7", 380.000, 80.0], ["M7", 380.000, 120.0],
-    ["M7", 390.800, 40.0], ["M7", 390.800, 80.0], ["M7", 390.800, 120.0], ["M7", 401.600, 40.0], ["M7", 401.600, 80.0], ["M7", 401.600, 120.0],
-    ["M7", 412.400, 40.0], ["M7", 412.400, 80.0], ["M7", 412.400, 120.0], ["M7", 423.200, 40.0], ["M7", 423.200, 80.0], ["M7", 423.200, 120.0],
-    ["M7", 434.000, 40.0], ["M7", 434.000, 80.0], ["M7", 434.000, 120.0], ["M7", 444.800, 40.0], ["M7", 444.800, 80.0], ["M7", 444.800, 120.0],
-    ["M7", 455.600, 40.0], ["M7", 455.600, 80.0], ["M7", 455.600, 120.0], ["M7", 466.400, 40.0], ["M7", 466.400, 80.0], ["M7", 466.400, 120.0],
-    ["M7", 477.200, 40.0], ["M7", 477.200, 80.0], ["M7", 477.200, 120.0], ["M7", 488.000, 40.0], ["M7", 488.000, 80.0], ["M7", 488.000, 120.0],
-    ["M7", 498.800, 40.0], ["M7", 498.800, 80.0], ["M7", 498.800, 120.0], ["M7", 509.600, 40.0], ["M7", 509.600, 80.0], ["M7", 509.600, 120.0],
-    ["M7", 520.400, 40.0], ["M7", 520.400, 80.0], ["M7", 520.400, 120.0], ["M7", 531.200, 40.0], ["M7", 531.200, 80.0], ["M7", 531.200, 120.0],
-    ["M7", 542.000, 40.0], ["M7", 542.000, 80.0], ["M7", 542.000, 120.0], ["M7", 552.800, 40.0], ["M7", 552.800, 80.0], ["M7", 552.800, 120.0],
-    ["M7", 563.600, 40.0], ["M7", 563.600, 80.0], ["M7", 563.600, 120.0], ["M7", 574.400, 40.0], ["M7", 574.400, 80.0], ["M7", 574.400, 120.0],
-    ["M7", 585.200, 40.0], ["M7", 585.200, 80.0], ["M7", 585.200, 120.0], ["M7", 596.000, 40.0], ["M7", 596.000, 80.0], ["M7", 596.000, 120.0],
-    ["M7", 606.800, 40.0], ["M7", 606.800, 80.0], ["M7", 606.800, 120.0], ["M7", 617.600, 40.0], ["M7", 617.600, 80.0], ["M7", 617.600, 120.0],
-    ["M7", 628.400, 40.0], ["M7", 628.400, 80.0], ["M7", 628.400, 120.0], ["M7", 639.200, 40.0], ["M7", 639.200, 80.0], ["M7", 639.200, 120.0],
-    ["M7", 650.000, 40.0], ["M7", 650.000, 80.0], ["M7", 650.000, 120.0], ["M7", 660.800, 40.0], ["M7", 660.800, 80.0], ["M7", 660.800, 120.0],
-    ["M7", 671.600, 40.0], ["M7", 671.600, 80.0], ["M7", 671.600, 120.0], ["M7", 682.400, 40.0], ["M7", 682.400, 80.0], ["M7", 682.400, 120.0],
-    ["M7", 693.200, 40.0], ["M7", 693.200, 80.0], ["M7", 693.200, 120.0], ["M7", 704.000, 40.0], ["M7", 704.000, 80.0], ["M7", 704.000, 120.0],
-    ["M7", 714.800, 40.0], ["M7", 714.800, 80.0], ["M7", 714.800, 120.0], ["M7", 725.600, 40.0], ["M7", 725.600, 80.0], ["M7", 725.600, 120.0],
-    ["M7", 736.400, 40.0], ["M7", 736.400, 80.0], ["M7", 736.400, 120.0], ["M7", 747.200, 40.0], ["M7", 747.200, 80.0], ["M7", 747.200, 120.0],
-    ["M7", 758.000, 40.0], ["M7", 758.000, 80.0], ["M7", 758.000, 120.0], ["M7", 768.800, 40.0], ["M7", 768.800, 80.0], ["M7", 768.800, 120.0],
-    ["M7", 779.600, 40.0], ["M7", 779.600, 80.0], ["M7", 779.600, 120.0], ["M7", 790.400, 40.0], ["M7", 790.400, 80.0], ["M7", 790.400, 120.0],
-    ["M7", 801.200, 40.0], ["M7", 801.200, 80.0], ["M7", 801.200, 120.0], ["M7", 812.000, 40.0], ["M7", 812.000, 80.0], ["M7", 812.000, 120.0],
-    ["M7", 822.800, 40.0], ["M7", 822.800, 80.0], ["M7", 822.800, 120.0], ["M7", 833.600, 40.0], ["M7", 833.600, 80.0], ["M7", 833.600, 120.0],
-    ["M7", 844.400, 40.0], ["M7", 844.400, 80.0], ["M7", 844.400, 120.0], ["M7", 855.200, 40.0], ["M7", 855.200, 80.0], ["M7", 855.200, 120.0],
-    ["M7", 866.000, 40.0], ["M7", 866.000, 80.0], ["M7", 866.000, 120.0], ["M7", 876.800, 40.0], ["M7", 876.800, 80.0], ["M7", 876.800, 120.0],
-    ["M7", 887.600, 40.0], ["M7", 887.600, 80.0], ["M7", 887.600, 120.0], ["M7", 898.400, 40.0], ["M7", 898.400, 80.0], ["M7", 898.400, 120.0],
-    ["M7", 909.200, 40.0], ["M7", 909.200, 80.0], ["M7", 909.200, 120.0], ["M7", 920.000, 40.0], ["M7", 920.000, 80.0], ["M7", 920.000, 120.0],
-    ["M7", 930.800, 40.0], ["M7", 930.800, 80.0], ["M7", 930.800, 120.0], ["M7", 941.600, 40.0], ["M7", 941.600, 80.0], ["M7", 941.600, 120.0],
-    ["M7", 952.400, 40.0], ["M7", 952.400, 80.0], ["M7", 952.400, 120.0], ["M7", 963.200, 40.0], ["M7", 963.200, 80.0], ["M7", 963.200, 120.0],
-    ["M7", 974.000, 40.0], ["M7", 974.000, 80.0], ["M7", 974.000, 120.0], ["M7", 984.800, 40.0], ["M7", 984.800, 80.0], ["M7", 984.800, 120.0],
-    ["M7", 995.600, 40.0], ["M7", 995.600, 80.0], ["M7", 995.600, 120.0], ["M7", 1006.400, 40.0], ["M7", 1006.400, 80.0], ["M7", 1006.400, 120.0],
+    ["M7", 2.000, 20.0], ["M7", 2.000, 40.0], ["M7", 2.000, 60.0], ["M7", 2.000, 80.0], ["M7", 2.000, 100.0], ["M7", 2.000, 120.0],
+    ["M7", 23.600, 20.0], ["M7", 23.600, 40.0], ["M7", 23.600, 60.0], ["M7", 23.600, 80.0], ["M7", 23.600, 100.0], ["M7", 23.600, 120.0],
+    ["M7", 45.200, 20.0], ["M7", 45.200, 40.0], ["M7", 45.200, 60.0], ["M7", 45.200, 80.0], ["M7", 45.200, 100.0], ["M7", 45.200, 120.0],
+    ["M7", 66.800, 20.0], ["M7", 66.800, 40.0], ["M7", 66.800, 60.0], ["M7", 66.800, 80.0], ["M7", 66.800, 100.0], ["M7", 66.800, 120.0],
+    ["M7", 88.400, 20.0], ["M7", 88.400, 40.0], ["M7", 88.400, 60.0], ["M7", 88.400, 80.0], ["M7", 88.400, 100.0], ["M7", 88.400, 120.0],
+    ["M7", 110.000, 20.0], ["M7", 110.000, 40.0], ["M7", 110.000, 60.0], ["M7", 110.000, 80.0], ["M7", 110.000, 100.0], ["M7", 110.000, 120.0],
+    ["M7", 131.600, 20.0], ["M7", 131.600, 40.0], ["M7", 131.600, 60.0], ["M7", 131.600, 80.0], ["M7", 131.600, 100.0], ["M7", 131.600, 120.0],
+    ["M7", 153.200, 20.0], ["M7", 153.200, 40.0], ["M7", 153.200, 60.0], ["M7", 153.200, 80.0], ["M7", 153.200, 100.0], ["M7", 153.200, 120.0],
+    ["M7", 174.800, 20.0], ["M7", 174.800, 40.0], ["M7", 174.800, 60.0], ["M7", 174.800, 80.0], ["M7", 174.800, 100.0], ["M7", 174.800, 120.0],
+    ["M7", 196.400, 20.0], ["M7", 196.400, 40.0], ["M7", 196.400, 60.0], ["M7", 196.400, 80.0], ["M7", 196.400, 100.0], ["M7", 196.400, 120.0],
+    ["M7", 218.000, 20.0], ["M7", 218.000, 40.0], ["M7", 218.000, 60.0], ["M7", 218.000, 80.0], ["M7", 218.000, 100.0], ["M7", 218.000, 120.0],
+    ["M7", 239.600, 20.0], ["M7", 239.600, 40.0], ["M7", 239.600, 60.0], ["M7", 239.600, 80.0], ["M7", 239.600, 100.0], ["M7", 239.600, 120.0],
+    ["M7", 261.200, 20.0], ["M7", 261.200, 40.0], ["M7", 261.200, 60.0], ["M7", 261.200, 80.0], ["M7", 261.200, 100.0], ["M7", 261.200, 120.0],
+    ["M7", 282.800, 20.0], ["M7", 282.800, 40.0], ["M7", 282.800, 60.0], ["M7", 282.800, 80.0], ["M7", 282.800, 100.0], ["M7", 282.800, 120.0],
+    ["M7", 304.400, 20.0], ["M7", 304.400, 40.0], ["M7", 304.400, 60.0], ["M7", 304.400, 80.0], ["M7", 304.400, 100.0], ["M7", 304.400, 120.0],
+    ["M7", 326.000, 20.0], ["M7", 326.000, 40.0], ["M7", 326.000, 60.0], ["M7", 326.000, 80.0], ["M7", 326.000, 100.0], ["M7", 326.000, 120.0],
+    ["M7", 347.600, 20.0], ["M7", 347.600, 40.0], ["M7", 347.600, 60.0], ["M7", 347.600, 80.0], ["M7", 347.600, 100.0], ["M7", 347.600, 120.0],
+    ["M7", 369.200, 20.0], ["M7", 369.200, 40.0], ["M7", 369.200, 60.0], ["M7", 369.200, 80.0], ["M7", 369.200, 100.0], ["M7", 369.200, 120.0],
+    ["M7", 390.800, 20.0], ["M7", 390.800, 40.0], ["M7", 390.800, 60.0], ["M7", 390.800, 80.0], ["M7", 390.800, 100.0], ["M7", 390.800, 120.0],
+    ["M7", 412.400, 20.0], ["M7", 412.400, 40.0], ["M7", 412.400, 60.0], ["M7", 412.400, 80.0], ["M7", 412.400, 100.0], ["M7", 412.400, 120.0],
+    ["M7", 434.000, 20.0], ["M7", 434.000, 40.0], ["M7", 434.000, 60.0], ["M7", 434.000, 80.0], ["M7", 434.000, 100.0], ["M7", 434.000, 120.0],
+    ["M7", 455.600, 20.0], ["M7", 455.600, 40.0], ["M7", 455.600, 60.0], ["M7", 455.600, 80.0], ["M7", 455.600, 100.0], ["M7", 455.600, 120.0],
+    ["M7", 477.200, 20.0], ["M7", 477.200, 40.0], ["M7", 477.200, 60.0], ["M7", 477.200, 80.0], ["M7", 477.200, 100.0], ["M7", 477.200, 120.0],
+    ["M7", 498.800, 20.0], ["M7", 498.800, 40.0], ["M7", 498.800, 60.0], ["M7", 498.800, 80.0], ["M7", 498.800, 100.0], ["M7", 498.800, 120.0],
+    ["M7", 520.400, 20.0], ["M7", 520.400, 40.0], ["M7", 520.400, 60.0], ["M7", 520.400, 80.0], ["M7", 520.400, 100.0], ["M7", 520.400, 120.0],
+    ["M7", 542.000, 20.0], ["M7", 542.000, 40.0], ["M7", 542.000, 60.0], ["M7", 542.000, 80.0], ["M7", 542.000, 100.0], ["M7", 542.000, 120.0],
+    ["M7", 563.600, 20.0], ["M7", 563.600, 40.0], ["M7", 563.600, 60.0], ["M7", 563.600, 80.0], ["M7", 563.600, 100.0], ["M7", 563.600, 120.0],
+    ["M7", 585.200, 20.0], ["M7", 585.200, 40.0], ["M7", 585.200, 60.0], ["M7", 585.200, 80.0], ["M7", 585.200, 100.0], ["M7", 585.200, 120.0],
+    ["M7", 606.800, 20.0], ["M7", 606.800, 40.0], ["M7", 606.800, 60.0], ["M7", 606.800, 80.0], ["M7", 606.800, 100.0], ["M7", 606.800, 120.0],
+    ["M7", 628.400, 20.0], ["M7", 628.400, 40.0], ["M7", 628.400, 60.0], ["M7", 628.400, 80.0], ["M7", 628.400, 100.0], ["M7", 628.400, 120.0],
+    ["M7", 650.000, 20.0], ["M7", 650.000, 40.0], ["M7", 650.000, 60.0], ["M7", 650.000, 80.0], ["M7", 650.000, 100.0], ["M7", 650.000, 120.0],
+    ["M7", 671.600, 20.0], ["M7", 671.600, 40.0], ["M7", 671.600, 60.0], ["M7", 671.600, 80.0], ["M7", 671.600, 100.0], ["M7", 671.600, 120.0],
+    ["M7", 693.200, 20.0], ["M7", 693.200, 40.0], ["M7", 693.200, 60.0], ["M7", 693.200, 80.0], ["M7", 693.200, 100.0], ["M7", 693.200, 120.0],
+    ["M7", 714.800, 20.0], ["M7", 714.800, 40.0], ["M7", 714.800, 60.0], ["M7", 714.800, 80.0], ["M7", 714.800, 100.0], ["M7", 714.800, 120.0],
+    ["M7", 736.400, 20.0], ["M7", 736.400, 40.0], ["M7", 736.400, 60.0], ["M7", 736.400, 80.0], ["M7", 736.400, 100.0], ["M7", 736.400, 120.0],
+    ["M7", 758.000, 20.0], ["M7", 758.000, 40.0], ["M7", 758.000, 60.0], ["M7", 758.000, 80.0], ["M7", 758.000, 100.0], ["M7", 758.000, 120.0],
+    ["M7", 779.600, 20.0], ["M7", 779.600, 40.0], ["M7", 779.600, 60.0], ["M7", 779.600, 80.0], ["M7", 779.600, 100.0], ["M7", 779.600, 120.0],
+    ["M7", 801.200, 20.0], ["M7", 801.200, 40.0], ["M7", 801.200, 60.0], ["M7", 801.200, 80.0], ["M7", 801.200, 100.0], ["M7", 801.200, 120.0],
+    ["M7", 822.800, 20.0], ["M7", 822.800, 40.0], ["M7", 822.800, 60.0], ["M7", 822.800, 80.0], ["M7", 822.800, 100.0], ["M7", 822.800, 120.0],
+    ["M7", 844.400, 20.0], ["M7", 844.400, 40.0], ["M7", 844.400, 60.0], ["M7", 844.400, 80.0], ["M7", 844.400, 100.0], ["M7", 844.400, 120.0],
+    ["M7", 866.000, 20.0], ["M7", 866.000, 40.0], ["M7", 866.000, 60.0], ["M7", 866.000, 80.0], ["M7", 866.000, 100.0], ["M7", 866.000, 120.0],
+    ["M7", 887.600, 20.0], ["M7", 887.600, 40.0], ["M7", 887.600, 60.0], ["M7", 887.600, 80.0], ["M7", 887.600, 100.0], ["M7", 887.600, 120.0],
+    ["M7", 909.200, 20.0], ["M7", 909.200, 40.0], ["M7", 909.200, 60.0], ["M7", 909.200, 80.0], ["M7", 909.200, 100.0], ["M7", 909.200, 120.0],
+    ["M7", 930.800, 20.0], ["M7", 930.800, 40.0], ["M7", 930.800, 60.0], ["M7", 930.800, 80.0], ["M7", 930.800, 100.0], ["M7", 930.800, 120.0],
+    ["M7", 952.400, 20.0], ["M7", 952.400, 40.0], ["M7", 952.400, 60.0], ["M7", 952.400, 80.0], ["M7", 952.400, 100.0], ["M7", 952.400, 120.0],
+    ["M7", 974.000, 20.0], ["M7", 974.000, 40.0], ["M7", 974.000, 60.0], ["M7", 974.000, 80.0], ["M7", 974.000, 100.0], ["M7", 974.000, 120.0],
+    ["M7", 995.600, 20.0], ["M7", 995.600, 40.0], ["M7", 995.600, 60.0], ["M7", 995.600, 80.0], ["M7", 995.600, 100.0], ["M7", 995.600, 120.0],
 ]
+
+# test_mode selects the reset pins only in shift mode, which the scan shift simulation covers on the netlists
+[[coverage.exclude]]
+module = "bpp_reset_sync"
+text = ["assign reset_n = test_mode ? async_reset_n"]
+reason = "the functional bench holds test_mode low; the bypass to the reset pin is used in shift mode only"
+
+[[coverage.exclude]]
+module = "bpp_clkrst"
+text = ["assign cfg_reset_n = test_mode ? cfg_sync_n"]
+reason = "the functional bench holds test_mode low; the bypass of the cfg chain's last two flops is used in shift mode only"

@@ -31,28 +31,23 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
 
-# scan flops replace the plain ones after synthesis
+# scan flops replace the plain ones after synthesis and are stitched after placement
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
-reason = "scan flops replace the plain flops after synthesis, and their chains are stitched after placement"
-
-[[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "the scan outputs stay tied low in the RTL until the chains are stitched"
-
-[[allow]]
-what = "unread_input"
-names = ["scan_in"]
-reason = "the scan inputs drive nothing until the chains are stitched"
+reason = "scan flops replace the plain flops after synthesis, and after placement they are stitched into a clk_core chain from scan_in[0] to scan_out[0] and a clk_port chain from scan_in[1] to scan_out[1], which replace the RTL's tie of scan_out"
 
 # crossings between clk_port and clk_core
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo.write_gray*", "u_fifo.read_gray*", "u_fifo.overflow_toggle*", "u_port_ack.stages*"]
 reason = "Gray-coded fifo pointers, the overflow toggle and the port-side reset acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.read_binary[3]", "u_fifo.write_binary[3]"]
+reason = "the top bit of each Gray pointer equals that of its binary count, and synthesis keeps one register for both under the binary name"
 
 [[crossing]]
 scheme = "qualified"
@@ -71,3 +66,9 @@ scheme = "other"
 from = ["port_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so that scan controls the resets"
+
+# test_mode selects the reset pins only in shift mode, which the scan shift simulation covers on the netlists
+[[coverage.exclude]]
+module = "bpp_reset_sync"
+text = ["assign reset_n = test_mode ? async_reset_n"]
+reason = "the functional bench holds test_mode low; the bypass to the reset pin is used in shift mode only"

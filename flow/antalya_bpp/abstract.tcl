@@ -32,21 +32,30 @@ read_sdc $views/bpp_port_view.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -placement
 
-# the model holds the partition's own latency, not the source's
+# The model holds the partition's own latency, not the source's. The placed partition has no tree yet,
+# so its clk_core registers are given the insertion that its tree is built to.
 set_clock_latency -source 0 [all_clocks]
+set_clock_latency $::env(PORT_CLOCK_TARGET) [get_clocks clk_core]
 set model $views/bpp_port_$::env(VIEW).lib
 write_timing_model -library_name bpp_port_$::env(VIEW) -cell_name bpp_port $model
 
 # The placed partition has no clock tree yet, so write_timing_model takes its unbuffered gated clocks as
 # a clock tree path of over a nanosecond, while it times the arcs with ideal clocks. The top, with ideal
-# clocks too, would subtract that path from every arc, so the tree paths are set to zero and the top
-# sees the partition as it times itself.
+# clocks too, would subtract that path from every arc, so the tree paths are set to the latencies given
+# above: the target on clk_core, zero on clk_port.
 set file [open $model]
 set text [read $file]
 close $file
-set count [regsub -all {(_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[-0-9.]+("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[-0-9.]+} \
-    $text {\10.00000\20.00000} text]
-puts "abstract: $count clock tree paths set to zero"
+set tree_path {(_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[-0-9.]+("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[-0-9.]+}
+set count [regsub -all $tree_path $text {\10.00000\20.00000} text]
+regexp -indices {pin\("?clk_core"?\)} $text clock_pin
+set core_pin [string range $text [lindex $clock_pin 0] end]
+set target [format %.5f $::env(PORT_CLOCK_TARGET)]
+regsub -all $tree_path [string range $core_pin 0 [string first "pin(" $core_pin 4]] \
+    "\\1$target\\2$target" core_block
+set text [string replace $text [lindex $clock_pin 0] [expr {[lindex $clock_pin 0] + [string first "pin(" $core_pin 4]}] \
+    $core_block]
+puts "abstract: $count clock tree paths set, clk_core to $target ps"
 set file [open $model w]
 puts -nonewline $file $text
 close $file

@@ -9,6 +9,17 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M4-$::env(TOP_ROUTING_LAYER)
 set_dont_use $::env(TOP_DONT_USE)
 
+# The partition's timing model holds its own clk_core latency, and the tree is built to clock the top's
+# registers with the partition's, so until then they are given that latency too.
+set model [open [lsearch -inline $::env(TOP_SLOW_LIBS) *bpp_port*]]
+set text [read $model]
+close $model
+regexp -start [string first {pin("clk_core")} $text] {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)} \
+    $text -> port_latency
+puts "place: partition clk_core latency $port_latency ps"
+set_clock_latency $port_latency [get_clocks clk_core]
+set_clock_latency 0 [get_pins u_port*/clk_core]
+
 # Until the chain is stitched, scan_in feeds every scan input at once. Those paths are not the chain's
 # and are left out of repair and of the report.
 set_false_path -from [get_ports scan_in]

@@ -4,6 +4,17 @@ TOP_STAMP := flow/common/stamp.sh
 TOP_CORES := 4
 TOP_ROUTING_LAYER := M7
 PORT_PLACED := build/port/place/3_place.odb
+# The partition's clk_core insertion is 150 ps at the slow corner. Until its own tree gives the other
+# corners, they are scaled by the top tree's ratio between corners (0.65 fast, about 0.77 typical).
+PORT_CLOCK_TARGET_slow := 150
+PORT_CLOCK_TARGET_typical := 115
+PORT_CLOCK_TARGET_fast := 98
+
+# partition views: written from the placed partition with clk_core at its tree's target, or taken from
+# the routed partition once its views exist (yes)
+PORT_ROUTED := no
+PORT_ROUTED_VIEWS := build/port/views
+PORT_GDS := build/port/final/6_final.gds
 
 TOP_KIT := $(FLOW_HOME)/platforms/asap7
 TOP_VTS := L R
@@ -42,26 +53,36 @@ export TOP_FAST_LIBS := $(TOP_FAST_LIBS)
 
 TOP_OPENROAD = openroad -threads $(TOP_CORES) -no_init -exit
 
-.PHONY: port-views top-synth top-floorplan top-place top-early top-check top-check-selftest top-image \
-    top-power-sources top-force
+.PHONY: top-views top-synth top-floorplan top-place top-early top-check top-check-selftest top-image \
+    top-power-sources top-force top-cts top-scan top-route top-final top-route-image top-signoff
 
 top-force:
 
 # partition views for the top
+PORT_VIEW_FILES := bpp_port.lef bpp_port_slow.lib bpp_port_typical.lib bpp_port_fast.lib
+
 $(TOP_BUILD)/views/inputs.stamp: top-force
+ifeq ($(PORT_ROUTED),yes)
+	@$(TOP_STAMP) $@ $(addprefix $(PORT_ROUTED_VIEWS)/,$(PORT_VIEW_FILES))
+else
 	@$(TOP_STAMP) $@ $(PORT_PLACED) flow/bpp_port/func.sdc $(TOP_FLOW)/abstract.tcl $(TOP_FLOW)/top.mk
+endif
 
 $(TOP_BUILD)/views/bpp_port.lef: $(TOP_BUILD)/views/inputs.stamp
 	mkdir -p $(@D)
+ifeq ($(PORT_ROUTED),yes)
+	cp $(addprefix $(PORT_ROUTED_VIEWS)/,$(PORT_VIEW_FILES)) $(@D)
+else
 	PORT_DATABASE=$(PORT_PLACED) VIEW=lef $(TOP_OPENROAD) $(TOP_FLOW)/abstract.tcl > $(@D)/lef.log 2>&1
-	PORT_DATABASE=$(PORT_PLACED) VIEW=slow PORT_LIBS="$(call top_port_libs,SS)" \
+	PORT_DATABASE=$(PORT_PLACED) VIEW=slow PORT_LIBS="$(call top_port_libs,SS)" PORT_CLOCK_TARGET=$(PORT_CLOCK_TARGET_slow) \
 	    $(TOP_OPENROAD) $(TOP_FLOW)/abstract.tcl > $(@D)/slow.log 2>&1
-	PORT_DATABASE=$(PORT_PLACED) VIEW=fast PORT_LIBS="$(call top_port_libs,FF)" \
+	PORT_DATABASE=$(PORT_PLACED) VIEW=fast PORT_LIBS="$(call top_port_libs,FF)" PORT_CLOCK_TARGET=$(PORT_CLOCK_TARGET_fast) \
 	    $(TOP_OPENROAD) $(TOP_FLOW)/abstract.tcl > $(@D)/fast.log 2>&1
-	PORT_DATABASE=$(PORT_PLACED) VIEW=typical PORT_LIBS="$(call top_port_libs,TT)" \
+	PORT_DATABASE=$(PORT_PLACED) VIEW=typical PORT_LIBS="$(call top_port_libs,TT)" PORT_CLOCK_TARGET=$(PORT_CLOCK_TARGET_typical) \
 	    $(TOP_OPENROAD) $(TOP_FLOW)/abstract.tcl > $(@D)/typical.log 2>&1
+endif
 
-port-views: $(TOP_BUILD)/views/bpp_port.lef
+top-views: $(TOP_BUILD)/views/bpp_port.lef
 
 # synthesis, with the partition as a black box
 $(TOP_BUILD)/synth/inputs.stamp: top-force
@@ -105,6 +126,88 @@ $(TOP_BUILD)/place/3_place.odb: $(TOP_BUILD)/place/inputs.stamp
 	grep -A12 "^worst slack by clock" $(@D)/3_place.log
 
 top-place: $(TOP_BUILD)/place/3_place.odb
+
+# clock tree
+$(TOP_BUILD)/cts/inputs.stamp: $(TOP_BUILD)/place/3_place.odb top-force
+	@$(TOP_STAMP) $@ $(TOP_BUILD)/place/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/func.sdc \
+	    $(TOP_BUILD)/views/bpp_port_slow.lib
+
+$(TOP_BUILD)/cts/4_1_tree.odb: $(TOP_BUILD)/cts/inputs.stamp
+	mkdir -p $(@D)
+	$(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl > $(@D)/4_1_tree.log 2>&1
+	grep "^cts:" $(@D)/4_1_tree.log | tail -12
+
+# scan chain, stitched by clock leaf and location
+$(TOP_BUILD)/scan/inputs.stamp: $(TOP_BUILD)/cts/4_1_tree.odb top-force
+	@$(TOP_STAMP) $@ $(TOP_BUILD)/cts/4_1_tree.odb $(TOP_FLOW)/scan_stitch.tcl
+
+$(TOP_BUILD)/scan/4_2_scan.odb: $(TOP_BUILD)/scan/inputs.stamp
+	mkdir -p $(@D)
+	$(TOP_OPENROAD) $(TOP_FLOW)/scan_stitch.tcl > $(@D)/4_2_scan.log 2>&1
+	grep "^scan_stitch:" $(@D)/4_2_scan.log
+
+top-scan: $(TOP_BUILD)/scan/4_2_scan.odb
+
+# setup and hold repair at both corners, and the clock figures
+$(TOP_BUILD)/cts/repair.stamp: $(TOP_BUILD)/scan/4_2_scan.odb top-force
+	@$(TOP_STAMP) $@ $(TOP_BUILD)/scan/4_2_scan.odb $(TOP_FLOW)/repair.tcl $(TOP_FLOW)/clock_report.tcl \
+	    $(TOP_FLOW)/func.sdc $(TOP_BUILD)/views/bpp_port_slow.lib $(TOP_BUILD)/views/bpp_port_fast.lib
+
+$(TOP_BUILD)/cts/4_cts.odb: $(TOP_BUILD)/cts/repair.stamp
+	$(TOP_OPENROAD) $(TOP_FLOW)/repair.tcl > $(@D)/4_3_repair.log 2>&1
+	for corner in slow fast; do \
+	    CLOCK_DATABASE=$@ CLOCK_CORNER=$$corner $(TOP_OPENROAD) $(TOP_FLOW)/clock_report.tcl \
+	        > $(@D)/clock_$$corner.rpt 2>&1 || exit 1; \
+	done
+	grep -A22 "^worst slack by clock" $(@D)/4_3_repair.log
+	grep "^clk_c" $(@D)/clock_slow.rpt
+
+top-cts: $(TOP_BUILD)/cts/4_cts.odb
+
+# global and detailed route
+$(TOP_BUILD)/route/inputs.stamp: $(TOP_BUILD)/cts/4_cts.odb top-force
+	@$(TOP_STAMP) $@ $(TOP_BUILD)/cts/4_cts.odb $(TOP_FLOW)/route.tcl
+
+$(TOP_BUILD)/route/5_route.odb: $(TOP_BUILD)/route/inputs.stamp
+	mkdir -p $(@D)
+	$(TOP_OPENROAD) $(TOP_FLOW)/route.tcl > $(@D)/5_route.log 2>&1
+	grep "GRT-0096\|^global route:\|DRT-0199\|violations" $(@D)/5_route.log | tail -20
+
+top-route: $(TOP_BUILD)/route/5_route.odb
+
+# fill, final database and GDS
+# The kit ships no layout for the fakeram memories, so they stay empty cells in the GDS, as does the
+# partition until its own GDS exists.
+TOP_GDS := $(TOP_KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(TOP_KIT)/gds/asap7sc7p5t_28_R_220121a.gds \
+           $(wildcard $(PORT_GDS))
+TOP_EMPTY_CELLS := fakeram7_.*$(if $(wildcard $(PORT_GDS)),,|bpp_port)
+
+$(TOP_BUILD)/final/inputs.stamp: $(TOP_BUILD)/route/5_route.odb top-force
+	@$(TOP_STAMP) $@ $(TOP_BUILD)/route/5_route.odb $(TOP_FLOW)/final.tcl $(TOP_GDS)
+
+$(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/final/inputs.stamp
+	mkdir -p $(@D)
+	$(TOP_OPENROAD) $(TOP_FLOW)/final.tcl > $(@D)/6_final.log 2>&1
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_KIT)/KLayout/asap7.lyt \
+	    --output $(@D)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(CURDIR)/$(@D)
+	GDS_ALLOW_EMPTY='$(TOP_EMPTY_CELLS)' klayout -zz -rd design_name=antalya_bpp -rd in_def=$(@D)/6_final.def \
+	    -rd in_files="$(TOP_GDS)" -rd seal_file="" -rd out_file=$(@D)/6_final.gds \
+	    -rd tech_file=$(@D)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	    > $(@D)/6_gds.log 2>&1
+	tail -4 $(@D)/6_final.log
+
+top-final: $(TOP_BUILD)/final/6_final.odb
+
+# picture of the horizontal routing congestion at global route
+top-route-image: $(TOP_BUILD)/cts/4_cts.odb
+	mkdir -p $(TOP_BUILD)/route
+	xvfb-run -a openroad -threads $(TOP_CORES) -no_init -gui $(TOP_FLOW)/route_image.tcl \
+	    > $(TOP_BUILD)/route/image.log 2>&1
+	test -s runs/antalya_bpp_route.png
+
+# whole sign-off of the routed top
+top-signoff: $(TOP_BUILD)/final/6_final.odb
+	signoff run signoff/antalya_bpp.toml --out build/signoff_top_full -j $(TOP_CORES)
 
 # checks
 top-early: $(TOP_BUILD)/place/3_place.odb

@@ -20,12 +20,18 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# functional mode holds the scan muxes and the clock gates' test enables off
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+# Functional mode holds the scan muxes and the clock gates' test enables off. The flow's timing
+# repair sets scan_free, which leaves both free, so that the shift paths get hold repair too.
+if {![info exists ::scan_free] || !$::scan_free} {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+}
 
-# drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Drivers and loads. The timing views are written without the driving cell, because
+# write_timing_model would add its delay to every arc.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 3 [all_outputs]
 
 # sample ports, timed at the pins against the forwarded clock

@@ -12,10 +12,17 @@ PORT_OPENROAD := PORT_VT="$(PORT_VT)" openroad -no_init -threads $(NUM_CORES) -e
 PORT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 .PHONY: port-synth port-floorplan port-place port-early port-check port-check-selftest port-clean port-image port-force
+.PHONY: port-stitch port-cts port-grt port-route port-final port-gds port-views port-signoff port-route-image
 
 port-synth: $(PORT_BUILD)/synth/1_synth.v
 port-floorplan: $(PORT_BUILD)/pdn/2_3_pdn.odb
 port-place: $(PORT_BUILD)/place/3_place.odb
+port-stitch: $(PORT_BUILD)/stitch/3_1_stitch.odb
+port-cts: $(PORT_BUILD)/cts/4_cts.odb
+port-grt: $(PORT_BUILD)/route/5_1_grt.odb
+port-route: $(PORT_BUILD)/route/5_2_route.odb
+port-final: $(PORT_BUILD)/final/6_final.odb
+port-gds: $(PORT_BUILD)/final/6_final.gds
 
 # stamps, rewritten only when the content of a stage's inputs changes
 $(PORT_STAMPS)/synth: port-force
@@ -32,6 +39,26 @@ $(PORT_STAMPS)/pdn: $(PORT_BUILD)/floorplan/2_2_floorplan.odb port-force
 
 $(PORT_STAMPS)/place: $(PORT_BUILD)/pdn/2_3_pdn.odb port-force
 	@flow/common/stamp.sh $@ $< flow/bpp_port/place.tcl flow/bpp_port/setup.tcl flow/bpp_port/func.sdc
+
+$(PORT_STAMPS)/stitch: $(PORT_BUILD)/place/3_place.odb port-force
+	@flow/common/stamp.sh $@ $< flow/bpp_port/stitch.tcl flow/bpp_port/chains.tcl flow/bpp_port/setup.tcl flow/bpp_port/func.sdc
+
+$(PORT_STAMPS)/cts: $(PORT_BUILD)/stitch/3_1_stitch.odb port-force
+	@flow/common/stamp.sh $@ $< flow/bpp_port/cts.tcl flow/bpp_port/hold.tcl flow/bpp_port/measure.tcl flow/bpp_port/setup.tcl flow/bpp_port/func.sdc
+
+$(PORT_STAMPS)/grt: $(PORT_BUILD)/cts/4_cts.odb port-force
+	@flow/common/stamp.sh $@ $< flow/bpp_port/grt.tcl flow/bpp_port/hold.tcl flow/bpp_port/measure.tcl flow/bpp_port/setup.tcl flow/bpp_port/func.sdc
+
+$(PORT_STAMPS)/route: $(PORT_BUILD)/route/5_1_grt.odb port-force
+	@flow/common/stamp.sh $@ $< flow/bpp_port/drt.tcl flow/bpp_port/setup.tcl flow/bpp_port/func.sdc
+
+$(PORT_STAMPS)/final: $(PORT_BUILD)/route/5_2_route.odb port-force
+	@flow/common/stamp.sh $@ $< flow/bpp_port/final.tcl flow/bpp_port/measure.tcl flow/bpp_port/chains.tcl \
+		flow/bpp_port/setup.tcl flow/bpp_port/func.sdc
+
+$(PORT_STAMPS)/views: $(PORT_BUILD)/final/6_final.odb port-force
+	@flow/common/stamp.sh $@ $< $(PORT_BUILD)/final/6_final.spef $(PORT_BUILD)/final/6_final.v flow/bpp_port/views.tcl \
+		flow/bpp_port/measure.tcl flow/bpp_port/setup.tcl flow/bpp_port/func.sdc
 
 # synthesis
 $(PORT_BUILD)/synth/1_synth.v: $(PORT_STAMPS)/synth
@@ -63,6 +90,68 @@ $(PORT_BUILD)/place/3_place.odb: $(PORT_STAMPS)/place
 	mkdir -p $(@D)
 	$(PORT_OPENROAD) flow/bpp_port/place.tcl > $(@D)/place.log 2>&1 || { tail -n 30 $(@D)/place.log; exit 1; }
 	grep -E "^capture band|^(clk_core|clk_port): worst|^(worst slack|tns)|^Design area" $(@D)/place.log
+
+# scan chains by location, then clock trees and timing repair at both corners
+$(PORT_BUILD)/stitch/3_1_stitch.odb: $(PORT_STAMPS)/stitch
+	mkdir -p $(@D)
+	$(PORT_OPENROAD) flow/bpp_port/stitch.tcl > $(@D)/stitch.log 2>&1 || { tail -n 20 $(@D)/stitch.log; exit 1; }
+	grep -E "^chain|^scan chain" $(@D)/stitch.log
+
+$(PORT_BUILD)/cts/4_cts.odb: $(PORT_STAMPS)/cts
+	mkdir -p $(@D)
+	$(PORT_OPENROAD) flow/bpp_port/cts.tcl > $(@D)/cts.log 2>&1 || { tail -n 20 $(@D)/cts.log; exit 1; }
+	grep -E "insertion|^capture band|^worst slack|^(slow|fast) (setup|hold)|^input hold|^Design area" $(@D)/cts.log
+
+# global route, detailed route, fill and the final database, netlist and parasitics
+$(PORT_BUILD)/route/5_1_grt.odb: $(PORT_STAMPS)/grt
+	mkdir -p $(@D)
+	$(PORT_OPENROAD) flow/bpp_port/grt.tcl > $(@D)/grt.log 2>&1 || { tail -n 20 $(@D)/grt.log; exit 1; }
+	grep -E "GRT-0096|insertion|^capture band|^(slow|fast) (setup|hold)|^input hold|^Design area" $(@D)/grt.log
+
+$(PORT_BUILD)/route/5_2_route.odb: $(PORT_STAMPS)/route
+	mkdir -p $(@D)
+	$(PORT_OPENROAD) flow/bpp_port/drt.tcl > $(@D)/drt.log 2>&1 || { tail -n 20 $(@D)/drt.log; exit 1; }
+	grep -E "Number of violations|^antenna" $(@D)/drt.log | tail -n 2
+
+$(PORT_BUILD)/final/6_final.odb: $(PORT_STAMPS)/final
+	mkdir -p $(@D)
+	$(PORT_OPENROAD) flow/bpp_port/final.tcl > $(@D)/final.log 2>&1 || { tail -n 20 $(@D)/final.log; exit 1; }
+	grep -E "insertion|^capture band|^(slow|fast) (setup|hold)|^Design area|^scan chain" $(@D)/final.log
+
+# GDS from the kit's cell layouts. The KLayout technology is written beside the DEF, because it
+# finds its LEF files relative to the DEF's folder and a GDS streamed without them loses its vias.
+PORT_KIT := $(FLOW_HOME)/platforms/asap7
+PORT_VT_TAGS := $(patsubst %VT,%,$(PORT_VT))
+
+$(PORT_BUILD)/final/6_final.gds: $(PORT_BUILD)/final/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PORT_KIT)/KLayout/asap7.lyt \
+		--output $(@D)/klayout.lyt --reference-dir $(@D) \
+		--lef-files $(PORT_KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(PORT_VT_TAGS),$(PORT_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+	klayout -zz -rd design_name=bpp_port -rd in_def=$(@D)/6_final.def \
+		-rd in_files="$(foreach vt,$(PORT_VT_TAGS),$(PORT_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
+	grep -E "ERROR|All LEF cells|No orphan" $(@D)/gds.log
+
+# Views for the top, in place of the abstracts of the placed partition: LEF abstract, netlist and one
+# Liberty model for each corner, each written in a session with only its corner loaded.
+PORT_VIEWS := $(PORT_BUILD)/views
+port-views: $(PORT_VIEWS)/bpp_port.lef $(PORT_VIEWS)/bpp_port.v
+
+$(PORT_VIEWS)/bpp_port.lef: $(PORT_STAMPS)/views
+	mkdir -p $(@D)
+	for corner in slow typical fast; do \
+		PORT_CORNER=$$corner $(PORT_OPENROAD) flow/bpp_port/views.tcl > $(@D)/$$corner.log 2>&1 || { tail -n 20 $(@D)/$$corner.log; exit 1; }; \
+		grep -E "insertion|^capture band|^worst slack" $(@D)/$$corner.log; \
+	done
+
+$(PORT_VIEWS)/bpp_port.v: $(PORT_BUILD)/final/6_final.odb
+	mkdir -p $(@D)
+	cp $(PORT_BUILD)/final/6_final.v $@
+
+# the whole sign-off run on the final layout, both modes
+port-signoff: $(PORT_BUILD)/final/6_final.gds
+	signoff run signoff/bpp_port.toml --out build/signoff_port_full -j $(SIGNOFF_CORES)
 
 # checks
 port-early: $(PORT_BUILD)/place/3_place.odb
@@ -99,6 +188,10 @@ port-check-selftest: $(PORT_BUILD)/place/3_place.odb
 # placed layout for the documents, from the DEF that place.tcl writes
 port-image: $(PORT_BUILD)/place/3_place.odb
 	PORT_VT="$(PORT_VT)" PORT_IMAGE=runs/bpp_port_place.png klayout -zz -r flow/bpp_port/place_image.py
+
+# routed layout for the documents, from the GDS
+port-route-image: $(PORT_BUILD)/final/6_final.gds
+	PORT_IMAGE=runs/bpp_port_route.png klayout -zz -r flow/bpp_port/route_image.py
 
 port-clean:
 	rm -rf $(PORT_BUILD)

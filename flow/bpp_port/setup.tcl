@@ -4,13 +4,21 @@ set vt_tags [string map {VT ""} $::env(PORT_VT)]
 # The kit's Liberty has timing groups on output pins, which OpenSTA ignores with a warning each.
 suppress_message STA 1212
 
-# slow corner views
-foreach tag $vt_tags {
-    foreach group {AO OA SIMPLE} {
-        read_liberty $kit/lib/NLDM/asap7sc7p5t_${group}_${tag}VT_SS_nldm_211120.lib.gz
+# Liberty by corner, the slow one unless the stage names its corners before sourcing this file
+if {![info exists corners]} {
+    set corners slow
+}
+set corner_libraries {slow SS typical TT fast FF}
+define_corners {*}$corners
+foreach corner $corners {
+    set suffix [dict get $corner_libraries $corner]
+    foreach tag $vt_tags {
+        foreach group {AO OA SIMPLE} {
+            read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_${group}_${tag}VT_${suffix}_nldm_211120.lib.gz
+        }
+        read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_INVBUF_${tag}VT_${suffix}_nldm_220122.lib.gz
+        read_liberty -corner $corner $kit/lib/NLDM/asap7sc7p5t_SEQ_${tag}VT_${suffix}_nldm_220123.lib
     }
-    read_liberty $kit/lib/NLDM/asap7sc7p5t_INVBUF_${tag}VT_SS_nldm_220122.lib.gz
-    read_liberty $kit/lib/NLDM/asap7sc7p5t_SEQ_${tag}VT_SS_nldm_220123.lib
 }
 
 # cells that repair never picks: the kit's weakest drives, scan flops and clock gates, which

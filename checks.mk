@@ -1,0 +1,116 @@
+CHECKS_BUILD := build/checks
+CHECKS_THREADS := 2
+
+# inputs: a whole sign-off run of each level, and the final databases
+CHECKS_PORT_RUN ?= build/signoff_port_full
+CHECKS_TOP_RUN ?= build/signoff_top_full
+CHECKS_PORT_NETLIST ?= $(CHECKS_PORT_RUN)/layout/final.v
+CHECKS_TOP_NETLIST ?= $(CHECKS_TOP_RUN)/layout/final.v
+CHECKS_PORT_SPEF_DIR ?= $(CHECKS_PORT_RUN)/parasitics
+CHECKS_TOP_SPEF_DIR ?= $(CHECKS_TOP_RUN)/parasitics
+CHECKS_PORT_DATABASE ?= build/port/final/6_final.odb
+CHECKS_TOP_DATABASE ?= build/top/final/6_final.odb
+
+# The checks only read what the flow and sign-off have built, so a missing input stops them
+# instead of starting a build.
+checks_need = $(foreach file,$(1),$(if $(wildcard $(file)),,$(error missing input $(file), from a whole sign-off run or the final database)))
+
+# sequential views whose clock gate arcs have no condition
+CHECKS_KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECKS_LIBERTY := $(CHECKS_BUILD)/liberty
+CHECKS_SEQ := $(foreach vt,L R SL,$(foreach corner,SS FF,$(CHECKS_LIBERTY)/asap7sc7p5t_SEQ_$(vt)VT_$(corner)_nldm_220123.lib))
+
+$(CHECKS_LIBERTY)/%.lib: $(CHECKS_KIT_LIB)/%.lib
+	mkdir -p $(@D)
+	sed 's/when : "(ENA) + (!ENA \* SE)";//' $< > $@
+
+# sessions: script, log, level, mode, corner, extra environment
+checks_sta = CHECK_LEVEL=$(3) CHECK_MODE=$(4) CHECK_CORNER=$(5) CHECK_LIBERTY=$(CHECKS_LIBERTY) \
+	CHECK_PORT_NETLIST=$(CHECKS_PORT_NETLIST) CHECK_TOP_NETLIST=$(CHECKS_TOP_NETLIST) \
+	CHECK_PORT_SPEF=$(CHECKS_PORT_SPEF_DIR)/$(5).spef CHECK_TOP_SPEF=$(CHECKS_TOP_SPEF_DIR)/$(5).spef $(6) \
+	sta -no_init -no_splash -threads $(CHECKS_THREADS) -exit checks/$(1).tcl > $(CHECKS_BUILD)/$(2).log 2>&1
+checks_run = $(call checks_sta,$(1),$(2),$(3),$(4),$(5),$(6)); status=$$?; grep -E "^(FIGURE|FAIL)" $(CHECKS_BUILD)/$(2).log; \
+	test $$status -eq 0 || { echo "$(2) failed, see $(CHECKS_BUILD)/$(2).log"; failed=1; }
+checks_openroad = openroad -no_init -threads $(CHECKS_THREADS) -exit
+
+.PHONY: checks checks-flat checks-capture checks-clock checks-utilization checks-slvt checks-selftest
+
+checks: checks-flat checks-capture checks-clock checks-utilization checks-slvt
+
+# flat timing of both levels, one session per mode and corner
+checks-flat: $(CHECKS_SEQ)
+	$(call checks_need,$(CHECKS_PORT_NETLIST) $(CHECKS_TOP_NETLIST) $(foreach corner,SS FF,$(CHECKS_PORT_SPEF_DIR)/$(corner).spef $(CHECKS_TOP_SPEF_DIR)/$(corner).spef))
+	@mkdir -p $(CHECKS_BUILD); failed=0; \
+	    $(call checks_run,flat_timing,flat_func_SS,top,func,SS); \
+	    $(call checks_run,flat_timing,flat_func_FF,top,func,FF); \
+	    $(call checks_run,flat_timing,flat_shift_SS,top,shift,SS); \
+	    $(call checks_run,flat_timing,flat_shift_FF,top,shift,FF); \
+	    exit $$failed
+
+# capture band and forwarded clock, on the partition alone and at each port of the top
+checks-capture: $(CHECKS_SEQ)
+	$(call checks_need,$(CHECKS_PORT_NETLIST) $(CHECKS_TOP_NETLIST) $(foreach corner,SS FF,$(CHECKS_PORT_SPEF_DIR)/$(corner).spef $(CHECKS_TOP_SPEF_DIR)/$(corner).spef))
+	@mkdir -p $(CHECKS_BUILD); failed=0; \
+	    $(call checks_run,capture_band,capture_port_SS,port,func,SS); \
+	    $(call checks_run,capture_band,capture_port_FF,port,func,FF); \
+	    $(call checks_run,capture_band,capture_top_SS,top,func,SS); \
+	    $(call checks_run,capture_band,capture_top_FF,top,func,FF); \
+	    exit $$failed
+
+# clk_core insertion and skew over both levels, clk_cfg insertion
+checks-clock: $(CHECKS_SEQ)
+	$(call checks_need,$(CHECKS_PORT_NETLIST) $(CHECKS_TOP_NETLIST) $(CHECKS_PORT_SPEF_DIR)/SS.spef $(CHECKS_TOP_SPEF_DIR)/SS.spef)
+	@mkdir -p $(CHECKS_BUILD); failed=0; \
+	    $(call checks_run,core_clock,clock_SS,top,func,SS); \
+	    exit $$failed
+
+checks-utilization:
+	$(call checks_need,$(CHECKS_PORT_DATABASE) $(CHECKS_TOP_DATABASE))
+	@mkdir -p $(CHECKS_BUILD)
+	@CHECK_PORT_DATABASE=$(CHECKS_PORT_DATABASE) CHECK_TOP_DATABASE=$(CHECKS_TOP_DATABASE) \
+	    $(checks_openroad) checks/utilization.tcl > $(CHECKS_BUILD)/utilization.log 2>&1; status=$$?; \
+	    grep -E "^(FIGURE|FAIL)" $(CHECKS_BUILD)/utilization.log; exit $$status
+
+checks-slvt:
+	$(call checks_need,$(CHECKS_PORT_DATABASE) $(CHECKS_TOP_DATABASE))
+	@mkdir -p $(CHECKS_BUILD)
+	@CHECK_PORT_DATABASE=$(CHECKS_PORT_DATABASE) CHECK_TOP_DATABASE=$(CHECKS_TOP_DATABASE) \
+	    $(checks_openroad) checks/slvt_share.tcl > $(CHECKS_BUILD)/slvt.log 2>&1; status=$$?; \
+	    grep -E "^(FIGURE|FAIL)" $(CHECKS_BUILD)/slvt.log; exit $$status
+
+# Each check is shown to fail on one wrong input built from the real one: a fault is planted in a
+# copy of a database, netlist or parasitics file, and the check must stop with the line expected.
+CHECKS_SELFTEST = $(CHECKS_BUILD)/selftest
+checks_plant = SELFTEST_FAULT=$(1) SELFTEST_INPUT=$(2) SELFTEST_OUTPUT=$(CHECKS_SELFTEST)/$(1).odb \
+	$(checks_openroad) checks/selftest_database.tcl > $(CHECKS_SELFTEST)/$(1)_plant.log 2>&1
+checks_caught = { test $$status -ne 0 && grep -q "$(2)" $(CHECKS_SELFTEST)/$(1).log && echo "caught $(1): $$(grep -m1 "$(2)" $(CHECKS_SELFTEST)/$(1).log)"; } \
+	|| { echo "$(1) was not caught, see $(CHECKS_SELFTEST)/$(1).log"; exit 1; }
+
+checks-selftest: $(CHECKS_SEQ)
+	$(call checks_need,$(CHECKS_PORT_NETLIST) $(CHECKS_TOP_NETLIST) $(CHECKS_PORT_SPEF_DIR)/SS.spef $(CHECKS_TOP_SPEF_DIR)/SS.spef $(CHECKS_PORT_DATABASE) $(CHECKS_TOP_DATABASE))
+	@mkdir -p $(CHECKS_SELFTEST)
+	@$(call checks_plant,slvt,$(CHECKS_PORT_DATABASE)); \
+	    CHECK_PORT_DATABASE=$(CHECKS_SELFTEST)/slvt.odb CHECK_TOP_DATABASE=$(CHECKS_TOP_DATABASE) \
+	    $(checks_openroad) checks/slvt_share.tcl > $(CHECKS_SELFTEST)/slvt.log 2>&1; status=$$?; \
+	    $(call checks_caught,slvt,^FIGURE slvt_share_bpp_port_pct .* FAIL)
+	@$(call checks_plant,utilization,$(CHECKS_PORT_DATABASE)); \
+	    CHECK_PORT_DATABASE=$(CHECKS_SELFTEST)/utilization.odb CHECK_TOP_DATABASE=$(CHECKS_TOP_DATABASE) \
+	    $(checks_openroad) checks/utilization.tcl > $(CHECKS_SELFTEST)/utilization.log 2>&1; status=$$?; \
+	    $(call checks_caught,utilization,^FIGURE utilization_bpp_port_pct .* FAIL)
+	@$(call checks_plant,channel,$(CHECKS_TOP_DATABASE)); \
+	    CHECK_PORT_DATABASE=$(CHECKS_PORT_DATABASE) CHECK_TOP_DATABASE=$(CHECKS_SELFTEST)/channel.odb \
+	    $(checks_openroad) checks/utilization.tcl > $(CHECKS_SELFTEST)/channel.log 2>&1; status=$$?; \
+	    $(call checks_caught,channel,^FIGURE channel_u_port6_u_port7_um .* FAIL)
+	@$(call checks_plant,capture,$(CHECKS_PORT_DATABASE)); \
+	    CHECK_LEVEL=port CHECK_MODE=func CHECK_CORNER=SS CHECK_LIBERTY=$(CHECKS_LIBERTY) \
+	    CHECK_PORT_DATABASE=$(CHECKS_SELFTEST)/capture.odb \
+	    $(checks_openroad) checks/capture_band.tcl > $(CHECKS_SELFTEST)/capture.log 2>&1; status=$$?; \
+	    $(call checks_caught,capture,^FIGURE capture_band_bpp_port_SS_ps .* FAIL)
+	@tclsh checks/selftest_text.tcl clock $(CHECKS_PORT_NETLIST) $(CHECKS_SELFTEST)/clock.v > $(CHECKS_SELFTEST)/clock_plant.log 2>&1; \
+	    $(call checks_sta,core_clock,selftest/clock,top,func,SS,CHECK_PORT_NETLIST=$(CHECKS_SELFTEST)/clock.v); status=$$?; \
+	    $(call checks_caught,clock,^FIGURE clk_core_skew_SS_ps .* FAIL)
+	@tclsh checks/selftest_text.tcl load $(CHECKS_PORT_SPEF_DIR)/SS.spef $(CHECKS_SELFTEST)/load.spef > $(CHECKS_SELFTEST)/load_plant.log 2>&1; \
+	    $(call checks_sta,flat_timing,selftest/load,top,func,SS,CHECK_PORT_SPEF=$(CHECKS_SELFTEST)/load.spef); status=$$?; \
+	    $(call checks_caught,load,^FIGURE flat_setup_wns_func_SS_ps .* FAIL)
+	@$(call checks_sta,flat_timing,selftest/missing,top,func,SS,CHECK_TOP_SPEF=$(CHECKS_SELFTEST)/none.spef); status=$$?; \
+	    $(call checks_caught,missing,^FAIL missing input $(CHECKS_SELFTEST)/none.spef)

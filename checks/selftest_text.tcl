@@ -1,0 +1,69 @@
+lassign $argv fault input output
+set file [open $input]
+set text [read $file]
+close $file
+
+switch $fault {
+    clock {
+        # Every buffer of the partition's clk_core tree, named after the clock by the tree builder,
+        # becomes a hold buffer of the same Vt. The core registers of all eight copies then arrive
+        # late and unevenly against the top's own sinks.
+        set count [regsub -all {(\n\s*)BUF\w+_ASAP7_75t_(L|R|SL)(\s+\\?\S*clk_core\S*\s+\()} $text \
+            {\1HB1xp67_ASAP7_75t_\2\3} text]
+        if {!$count} {
+            error "no buffer of the clk_core tree in $input"
+        }
+        puts "$count buffers of the clk_core tree replaced by HB1xp67"
+    }
+    load {
+        # The net into the D pin of the register that takes core_rst carries a thousand times its
+        # capacitance, so that its path misses setup by far.
+        set found 0
+        set lines {}
+        set scale 1
+        foreach line [split $text "\n"] {
+            if {[regexp {^\*D_NET (\S+) (\S+)} $line -> net total]} {
+                set block [list $line]
+                set scale 1
+                continue
+            }
+            if {[info exists block]} {
+                lappend block $line
+                if {[regexp {^\*I \S*core_reset\S*:D } $line]} {
+                    set scale 1000
+                }
+                if {$line eq "*END"} {
+                    if {$scale > 1} {
+                        incr found
+                        set section ""
+                        set block [lmap entry $block {
+                            if {[regexp {^(\*D_NET \S+ )(\S+)$} $entry -> head value]} {
+                                set entry $head[expr {$value * $scale}]
+                            } elseif {[regexp {^(\d+ \S+ )(\S+)$} $entry -> head value] && $section eq "cap"} {
+                                set entry $head[expr {$value * $scale}]
+                            }
+                            if {[string match {\*CAP*} $entry]} {
+                                set section cap
+                            } elseif {[string match {\*RES*} $entry]} {
+                                set section res
+                            }
+                            set entry
+                        }]
+                    }
+                    lappend lines {*}$block
+                    unset block
+                }
+                continue
+            }
+            lappend lines $line
+        }
+        if {!$found} {
+            error "no net into core_reset in $input"
+        }
+        set text [join $lines "\n"]
+    }
+}
+
+set file [open $output w]
+puts -nonewline $file $text
+close $file

@@ -1,0 +1,29 @@
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+
+read_db $::env(TOP_BUILD)/route/5_route.odb
+foreach lib $::env(TOP_SLOW_LIBS) {
+    read_liberty $lib
+}
+set ::clock_tree_built 1
+read_sdc flow/antalya_bpp/func.sdc
+
+# fill every row, in both threshold flavours
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+set final $::env(TOP_BUILD)/final
+write_db $final/6_final.odb
+write_def $final/6_final.def
+write_verilog $final/6_final.v
+write_sdc $final/6_final.sdc
+
+# extracted timing at the slow corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $final/6_final.spef
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 > $final/timing.rpt
+report_checks -path_delay min -group_path_count 3 -digits 1 >> $final/timing.rpt
+report_wns
+report_tns
+report_design_area

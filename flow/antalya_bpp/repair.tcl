@@ -1,0 +1,75 @@
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+
+define_corners slow fast
+read_db $::env(TOP_BUILD)/scan/4_2_scan.odb
+foreach lib $::env(TOP_SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(TOP_FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+set ::clock_tree_built 1
+read_sdc flow/antalya_bpp/func.sdc
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_wire_rc -clock -layer M6
+set_dont_use $::env(TOP_DONT_USE)
+# the delay cells serve hold repair, where a plain buffer gives too little delay
+unset_dont_use [get_lib_cells */HB*]
+
+# scan enable and test mode stay free, so that the shift paths are repaired with the others
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+
+# electrical limits, then setup and hold at both corners
+repair_design
+repair_timing -setup -setup_margin 0 -max_passes 10
+repair_timing -hold -hold_margin 5 -max_buffer_percent 50 -allow_setup_violations
+
+detailed_placement
+check_placement -verbose
+write_db $::env(TOP_BUILD)/cts/4_cts.odb
+
+# timing with the clock tree, functional mode
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+set report $::env(TOP_BUILD)/cts/timing.rpt
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 1 > $report
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+puts "worst slack by clock and corner"
+puts [format "%-10s %-6s %10s %10s %8s %10s %8s" clock corner "setup ps" "TNS ps" failing "hold ps" failing]
+foreach corner {slow fast} {
+    foreach clock [get_clocks *] {
+        set row [list [get_name $clock] $corner]
+        foreach delay {max min} {
+            set worst ""
+            set total 0.0
+            set failing 0
+            foreach path [find_timing_paths -path_delay $delay -to $clock -corner $corner -group_path_count 100000 \
+                              -endpoint_path_count 1] {
+                set slack [get_property $path slack]
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                }
+                if {$slack < 0} {
+                    set total [expr {$total + $slack}]
+                    incr failing
+                }
+            }
+            if {$worst ne ""} {
+                set worst [format %.1f $worst]
+            }
+            if {$delay eq "max"} {
+                lappend row $worst [format %.1f $total] $failing
+            } else {
+                lappend row $worst $failing
+            }
+        }
+        puts [format "%-10s %-6s %10s %10s %8d %10s %8d" {*}$row]
+    }
+}
+report_design_area

@@ -1,0 +1,41 @@
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+
+read_db $::env(TOP_BUILD)/cts/4_cts.odb
+foreach lib $::env(TOP_SLOW_LIBS) {
+    read_liberty $lib
+}
+set ::clock_tree_built 1
+read_sdc flow/antalya_bpp/func.sdc
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# Clocks route on M5 to M7, so that the trunk's long runs take M6 and its drops M7.
+set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M5-$::env(TOP_ROUTING_LAYER)
+set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) 0.25
+
+# global route
+set route $::env(TOP_BUILD)/route
+global_route -congestion_iterations 30 -congestion_report_file $route/congestion.rpt -verbose
+write_db $route/5_1_global.odb
+
+# timing at global route, slow corner
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 > $route/global_timing.rpt
+report_checks -path_delay min -group_path_count 3 -digits 1 >> $route/global_timing.rpt
+foreach clock [get_clocks *] {
+    set path [find_timing_paths -path_delay max -to $clock]
+    if {[llength $path]} {
+        puts [format "global route: %-10s setup slack %8.1f ps" [get_name $clock] [get_property $path slack]]
+    }
+}
+
+# antennas
+# the kit's technology LEF has no antenna rules, so the check has nothing to find and no diode is placed
+check_antennas -report_file $route/global_antennas.rpt
+
+# detailed route
+detailed_route -output_drc $route/drc.rpt -output_maze $route/maze.log -drc_report_iter_step 5 -verbose 1
+check_antennas -report_file $route/antennas.rpt
+if {![design_is_routed]} {
+    error "route: the design has unrouted nets"
+}
+write_db $route/5_route.odb

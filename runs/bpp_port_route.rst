@@ -1,0 +1,181 @@
+bpp_port from placement to routing
+==================================
+
+These runs take the placed partition (``runs/bpp_port_place.rst``) through scan stitching
+(``stitch.tcl``), the clock trees and timing repair (``cts.tcl``), global route (``grt.tcl``) and
+detailed route (``drt.tcl``), on 8 threads or fewer. Timing is given at SS and FF with the 5%
+derates and the specification's uncertainties, after the tree with propagated clocks. Insertion
+is the latest (SS) or earliest (FF) clock arrival at a clock's registers, clock gates aside, and
+counts the 69 ps that the SDC's BUFx2 driving cell takes at the ``clk_core`` pin.
+
+Scan chains
+-----------
+
+Chain 0 takes the ``clk_core`` scan flops and chain 1 the ``clk_port`` ones, in a serpentine of
+2.7 um strips that starts at the flop nearest ``scan_in[i]`` and ends at the one nearest
+``scan_out[i]``. The ten two-flop synchronizers are found by their timed paths from the other clock,
+and each first stage is stitched right ahead of its own second stage, so that no chain leaves a
+synchronizer from its first stage. No chain crosses a clock, so no lockup latch is needed::
+
+    chain 0 on clk_core: 4258 flops, 6355 um between flops
+    chain 1 on clk_port: 2332 flops, 2957 um between flops
+    scan chain 0: 4258 flops, scan_out parity 0
+    scan chain 1: 2332 flops, scan_out parity 0
+
+``build/port/stitch/scan_chains.txt`` and, from the final database, ``build/port/final/scan_chains.txt``
+list each chain in shift order, one flop a line with the parity of the inversions between
+``scan_in[i]`` and its SI. SDFH has only QN, so the parity alternates along a chain and a flop holds
+the bit shifted in XOR its parity. The trace stops with an error on the unstitched placement
+(``chain 0: scan_in[0] reaches 0 scan inputs or outputs after 0 flops``), and the floorplan and scan
+check passes on the stitched database with 4,258 flops on ``scan_in[0]`` and 2,332 on ``scan_in[1]``.
+
+Clock trees
+-----------
+
+The tree builder was run on the stitched database with clock wires at the M5 resistance. The
+first tree, on the RTL's ICGx1 in RVT and BUFx24 alone, had seven stages on the slowest path: a
+three-level trunk to the clock gates, the gate, and a three-level branch below it.
+
+=================================================  ==================  ==================
+tree                                               clk_core, SS (ps)   clk_port, SS (ps)
+=================================================  ==================  ==================
+ICGx1 RVT, BUFx24                                  331.6 to 368.7      238.2 to 251.1
+ICGx4 LVT, BUFx12f and BUFx16f, clusters of 30     284.1 to 310.4      187.4 to 208.3
+own tree: root, trunk, gate, spine, leaves         210.9 to 300.3      186.8 to 234.2
+=================================================  ==================  ==================
+
+The second row is kept in ``cts.tcl``. The gate's delay rises steeply with its input slew (106 ps
+behind a root that drives 37 loads, 28 ps in the built tree), which is what spread the hand-built
+trees over 70 to 90 ps. The kept tree gives::
+
+    clk_core insertion, late: 284.1 to 310.4 ps, mean 295.0 ps, over 4260 registers
+    clk_core insertion, early: 136.9 to 152.8 ps, mean 144.2 ps, over 4260 registers
+    clk_port insertion, late: 187.4 to 208.3 ps, mean 201.1 ps, over 2337 registers
+    capture band, slow, setup: 32.2 ps (arrival less clock delay 757.6 to 789.8 ps)
+    capture band, slow, hold: 29.3 ps (arrival less clock delay 164.7 to 194.0 ps)
+    capture band, fast, setup: 17.8 ps (arrival less clock delay 812.6 to 830.5 ps)
+    capture band, fast, hold: 18.6 ps (arrival less clock delay 233.6 to 252.2 ps)
+
+The forwarded clock stays under its 300 ps and the capture band under its 80 ps. ``clk_core``
+misses its fixed target of 150 ps within 25 ps at SS: it arrives 26 ps wide, but about 145 ps
+late, of which 69 ps is the SDC's driving cell at the pin.
+
+Hold repair
+-----------
+
+``repair_timing -hold`` with an 8 ps margin, with ``scan_en`` and ``test_mode`` left free so that
+the chains' links are timed, found 5,266 endpoints and mended all but the burst buffer's read
+data. Each ``buf_rdata`` bit feeds the six cache rows, and its inputs count from the mean clock
+arrival, so the rows' late clocks leave them about 40 ps short at SS::
+
+    Startpoint: buf_rdata[8] (input port clocked by clk_core)
+    Endpoint: u_fetch/g_cache[5].row[8]$_DFF_P_
+                             -37.5   slack (VIOLATED)
+
+The repair inserted nothing on those nets however many passes it ran, and ``insert_buffer``
+crashes on them, so ``hold.tcl`` puts an HB2 cell behind each such port buffer by odb. An HB4 cost
+144 ps of setup on the same paths. After the tree::
+
+    input hold: 257 hold buffers
+    slow setup: worst slack -3.4 ps, total -7.5 ps over 3 failing endpoints
+    slow hold: worst slack 18.8 ps, total 0.0 ps over 0 failing endpoints
+    fast setup: worst slack 116.2 ps, total 0.0 ps over 0 failing endpoints
+    fast hold: worst slack 1.3 ps, total 0.0 ps over 0 failing endpoints
+    Design area 5029 um^2 65% utilization.
+
+Global route
+------------
+
+Global route on M2 to M5 (clocks on M4 and M5, adjustment 0.25) had no overflow::
+
+    Total           868035        245970           28.34%             0 /  0 /  0
+
+A ``repair_design`` at this stage had not finished its first pass after four minutes and was
+taken out, and the router's incremental mode crashed in ``detailed_placement`` on the nets made
+by odb, so the route after repair is a second whole one::
+
+    Total           867729        252605           29.11%             0 /  0 /  0
+    slow setup: worst slack -0.3 ps, total -0.3 ps over 1 failing endpoints
+    slow hold: worst slack 9.9 ps, total 0.0 ps over 0 failing endpoints
+    fast setup: worst slack 116.4 ps, total 0.0 ps over 0 failing endpoints
+    fast hold: worst slack -3.8 ps, total -117.2 ps over 71 failing endpoints
+    Design area 5041 um^2 66% utilization.
+
+Before repair the slow corner had -44.2 ps over 96 endpoints. The fast-corner misses are again
+``buf_rdata`` into the cache rows, whose slack moved by up to 12 ps between the two routes.
+
+Second pass of the scripts
+--------------------------
+
+The database above was built before three changes that ``stitch.tcl``, ``cts.tcl`` and ``grt.tcl``
+now hold. ``buffer_ports`` had left ``scan_en`` and ``test_mode`` without a port buffer, since case
+analysis holds them, and ``repair_design`` had left ``scan_en`` driving 6,590 SE pins from its port
+(the router's largest net, 6,592 pins). The stitch stage now gives both ports a buffer and runs
+``repair_design`` with them free (109 buffers in 3 nets). The input hold margin is 15 ps, and setup
+is repaired at global route with a 10 ps margin. That pass was run through global route::
+
+    input hold: 260 hold buffers
+    slow setup: worst slack 0.9 ps, total 0.0 ps over 0 failing endpoints
+    slow hold: worst slack 11.6 ps, total 0.0 ps over 0 failing endpoints
+    fast setup: worst slack 117.2 ps, total 0.0 ps over 0 failing endpoints
+    fast hold: worst slack -3.3 ps, total -44.6 ps over 43 failing endpoints
+    Design area 5088 um^2 66% utilization.
+
+=============  ==========  ==========  ==========  ==========  ========  ============
+run            SS WNS      SS TNS      FF hold     FF hold     overflow  area (um2)
+               (ps)        (ps)        WNS (ps)    TNS (ps)
+=============  ==========  ==========  ==========  ==========  ========  ============
+tree           -3.4        -7.5        +1.3        0           n/a       5,029
+global route   -0.3        -0.3        -3.8        -117.2      0         5,041
+second pass    +0.9        0           -3.3        -44.6       0         5,088
+=============  ==========  ==========  ==========  ==========  ========  ============
+
+Detailed route, final database and views
+----------------------------------------
+
+Detailed route of the first database (6 threads, 1 h 31 min) ended clean, and the kit has no
+antenna rules::
+
+    [INFO DRT-0199]   Number of violations = 11470.   (first iteration, then 1386, 956, 23, 5, 5)
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 146648 um.
+    antenna violations: 0 nets
+
+``final.tcl`` fills with FILLER cells of both threshold voltages (95,036), writes
+``6_final.odb``, the DEF, netlist and chain list, and extracts parasitics, read back at each
+corner. The GDS was streamed with KLayout from the kit's cell GDS, every LEF cell matched::
+
+    Design area 5041 um^2 66% utilization.
+    clk_core insertion, late: 257.2 to 286.2 ps, mean 270.1 ps, over 4260 registers
+    clk_port insertion, late: 176.8 to 202.7 ps, mean 194.6 ps, over 2337 registers
+    capture band, slow, setup: 36.4 ps (arrival less clock delay 765.7 to 802.1 ps)
+    capture band, fast, hold: 19.3 ps (arrival less clock delay 237.8 to 257.1 ps)
+    slow setup: worst slack 12.4 ps, total 0.0 ps over 0 failing endpoints
+    slow hold: worst slack 4.4 ps, total 0.0 ps over 0 failing endpoints
+    fast setup: worst slack 123.4 ps, total 0.0 ps over 0 failing endpoints
+    fast hold: worst slack -7.9 ps, total -713.2 ps over 303 failing endpoints
+
+The hold misses are once more ``buf_rdata`` through its HB2 cell into the cache rows. The views
+were written in one session per corner, without the driving cell, so their insertion counts from
+the pin. That is the figure the top's tree is built against:
+
+=========  ============================  ============================  ===============
+corner     clk_core, late (ps)           clk_port, late (ps)           capture band
+=========  ============================  ============================  ===============
+slow       200.1 to 229.1, mean 212.9    141.5 to 167.8, mean 159.6    14.9 ps
+typical    153.5 to 177.5, mean 163.9    107.3 to 128.9, mean 121.3    11.8 ps
+fast       127.0 to 149.0, mean 136.6    87.8 to 107.7, mean 100.2     10.1 ps
+=========  ============================  ============================  ===============
+
+``clk_core`` thus comes in about 63 ps over its 150 ps target at SS, within 29 ps across the
+registers. The capture band (setup side) is within 80 ps at every corner and the forwarded clock
+within 300 ps.
+
+Not finished
+------------
+
+The routed database is that of the first pass, and the second pass of the scripts has not been
+routed. Its nets behind the input hold cells were renamed in the final database, because the
+cells and nets had shared names, which the sign-off's Verilog reader refuses (``hold.tcl`` now
+names them apart). The whole sign-off run was started on that database and had not finished
+when this record was written. The picture (``bpp_port_route.png``) shows M2 to M5 of the GDS.

@@ -1,0 +1,245 @@
+Figures outside sign-off
+========================
+
+The sign-off command judges each level on its own. Timing across both levels, the capture band
+of each port, the insertion and skew of ``clk_core`` over both levels, the partition's utilization,
+the channels and the SLVT share are measured by the scripts in ``checks/``. Each prints one line
+per figure (``FIGURE name value PASS`` or ``FAIL``) and exits non-zero on a miss or on an input it
+cannot read. ``make checks`` runs them and ``make checks-selftest`` shows each one failing on a
+planted fault. The limits are the specification's.
+
+How the figures are taken
+-------------------------
+
+Timing runs in ``sta``, one session per mode and corner, with the Liberty of every Vt at the
+corner and the memories' views. The top's final netlist is linked with the partition's own
+netlist for all eight copies, the top's parasitics are read for the top, and the partition's are
+read once for each copy under its instance path (``read_spef -path u_portN``). The top's
+committed constraints of the mode are read with the clock tree built. They hold no bound for the
+crossings between ``clk_core`` and a port clock, which exist only inside a partition, so each
+copy's crossings get the partition's own bound (one core period without clock latency, no hold
+check). A loaded net without parasitics, unless it is held constant, stops the session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - figure
+     - script
+     - rule
+   * - flat setup and hold, worst slack and total negative slack
+     - ``flat_timing.tcl``
+     - both modes at SS and FF, both levels flat. A negative slack fails.
+   * - capture band
+     - ``capture_band.tcl``
+     - for each of the 257 sample pins, the delay from the pin to its register's data input less the
+       delay from the ``clk_port`` pin to that register's clock pin. The setup side takes late data
+       against the early clock and the hold side the reverse. The band is the larger spread of the
+       two sides over the 257 bits. On the partition alone and for each port of the top, at SS and FF.
+   * - forwarded-clock insertion
+     - ``capture_band.tcl``
+     - the latest clock delay to the 257 capture registers.
+   * - ``clk_core`` insertion and skew
+     - ``core_clock.tcl``
+     - late arrivals of the rising edge at SS with the 5% derates, from the ``clk_core`` pin to
+       every flop and memory clock pin of both levels. Clock gates and scan lockup latches are no
+       sinks. Insertion is the latest arrival. Skew is the latest less the earliest arrival, leaving
+       out the divider's toggle register and the flops of the top that ``rst_n`` clears at once,
+       because the specification clocks these from the root, ahead of the trunk.
+   * - ``clk_cfg`` insertion
+     - ``core_clock.tcl``
+     - the latest arrival at a ``clk_cfg`` register, from the ``clk_core`` pin.
+   * - utilization
+     - ``utilization.tcl``
+     - the partition's cell area, taps included and filler and decap cells left out, over its
+       core area, within a point of 58%.
+   * - channels
+     - ``utilization.tcl``
+     - the gap between each pair of neighbouring partitions at the top.
+   * - SLVT share
+     - ``slvt_share.tcl``
+     - SLVT instances over all instances with a signal pin, for the partition, the top's own cells
+       and the whole design (eight partitions and the top).
+
+Note that the clock gates' arc condition in the kit's sequential Liberty (``ENA`` or ``SE``)
+passes no edge in OpenSTA once the test enable is held, as it is in the shift mode. The sessions
+therefore read copies without that condition, which ``checks.mk`` writes into the build folder.
+
+Inputs
+------
+
+``make checks`` reads, for each level, the final netlist (``layout/final.v``) and the parasitics
+of each corner (``parasitics/SS.spef``, ``FF.spef``) of a whole sign-off run in
+``build/signoff_port_full`` and ``build/signoff_top_full``, and the final databases
+``build/port/final/6_final.odb`` and ``build/top/final/6_final.odb``. A missing input stops the
+target before any session starts.
+
+None of these existed when the scripts were brought up, so neither level has been routed or
+extracted and every figure below is an estimate. The netlists were written from the clock tree
+databases ``build/port/cts/4_cts.odb`` and ``build/top/cts/4_cts.odb``, and their parasitics were
+estimated from placement with clock wires at the resistance of M5 in the partition and of M6 in
+the top, the layers that their trees are estimated on. The same file served for SS and FF.
+Utilization, channels and SLVT are taken from the same two databases and, for comparison, from the
+placed ones (``build/port/place/3_place.odb``, ``build/top/place/3_place.odb``).
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 12 32
+
+   * - figure
+     - limit
+     - measured
+     - database
+   * - capture band, partition alone, SS and FF
+     - 80 ps
+     - 31.6, 18.7 ps
+     - ``bpp_port`` CTS
+   * - capture band at the top, ports 0 to 7, SS
+     - 80 ps
+     - 59.1 to 66.0 ps
+     - both CTS, flat
+   * - forwarded-clock insertion, partition alone, SS
+     - 300 ps
+     - 198.3 ps
+     - ``bpp_port`` CTS
+   * - forwarded-clock insertion at the top, every port, SS
+     - 300 ps
+     - 206.9 ps
+     - both CTS, flat
+   * - ``clk_core`` insertion, SS
+     - 600 ps
+     - 863.7 ps (missed)
+     - both CTS, flat
+   * - ``clk_core`` skew, SS
+     - 100 ps
+     - 91.6 ps
+     - both CTS, flat
+   * - ``clk_cfg`` insertion, SS
+     - 420 ps
+     - 399.1 ps
+     - both CTS, flat
+   * - utilization of the partition
+     - 58%
+     - 58.00% placed, 66.06% after the tree (missed)
+     - ``bpp_port`` placed and CTS
+   * - channels between partitions
+     - 12 um
+     - 10.15 um, all seven
+     - top placed and CTS
+   * - SLVT share, partition, top and design
+     - 25%
+     - 0.00%
+     - placed and CTS
+   * - flat setup, func, SS
+     - 0 ps
+     - -952.5 ps, TNS -57,745.7 ps (missed)
+     - both CTS, flat
+   * - flat hold, func, SS
+     - 0 ps
+     - -30.6 ps, TNS -14,864.2 ps (missed)
+     - both CTS, flat
+   * - flat setup, func, FF
+     - 0 ps
+     - -721.2 ps, TNS -18,091.7 ps (missed)
+     - both CTS, flat
+   * - flat hold, func, FF
+     - 0 ps
+     - -22.6 ps, TNS -12,700.5 ps (missed)
+     - both CTS, flat
+   * - flat setup, shift, SS and FF
+     - 0 ps
+     - -3,818.2 and -3,439.4 ps (missed)
+     - both CTS, flat
+   * - flat hold, shift, SS and FF
+     - 0 ps
+     - -30.6 and -24.4 ps (missed)
+     - both CTS, flat
+
+Some of the lines as the sessions printed them::
+
+    FIGURE capture_band_bpp_port_SS_ps 31.60 PASS
+    FIGURE clk_port_insertion_bpp_port_SS_ps 198.28 PASS
+    FIGURE capture_band_port2_SS_ps 65.91 PASS
+    FIGURE capture_band_port4_SS_ps 66.04 PASS
+    FIGURE clk_core_insertion_SS_ps 863.73 FAIL
+    FIGURE clk_core_skew_SS_ps 91.57 PASS
+    FIGURE clk_cfg_insertion_SS_ps 399.05 PASS
+    FIGURE utilization_bpp_port_pct 66.06 FAIL
+    FIGURE flat_setup_wns_func_SS_ps -952.50 FAIL
+    FIGURE flat_hold_wns_func_SS_ps -30.55 FAIL
+
+The ``clk_core`` arrivals by group, late at SS (``clock_SS.log``)::
+
+    root            3 sinks,    70.6 to    74.6 ps
+    top          3874 sinks,   772.2 to   844.3 ps
+    memories       10 sinks,   819.1 to   863.7 ps
+    partitions  34080 sinks,   789.6 to   822.1 ps
+    clk_cfg       113 sinks,   396.5 to   399.1 ps
+
+The top delivers ``clk_core`` to the partition pins at about 660 ps and the partition adds about
+150 ps, and the top's own sinks are balanced to that. The leaves therefore lie within 91.6 ps of
+each other, but the latest is 863.7 ps from the pin, 263.7 ps over the limit of 600 ps.
+
+The capture band grows from 31.6 ps in the partition alone to at most 66.0 ps at the top. At the
+top the late data delay from the pins is 296.7 to 353.7 ps, against 25.9 to 54.0 ps from the
+partition's own pins, while the clock delay grows by only about 9 ps. The setup offsets of port 0
+at the top are 126.2 to 183.0 ps and its hold offsets 6.5 to 65.6 ps.
+
+Flat setup fails first on the result hop from ``u_port6`` to the top's result entries (-952.5 ps),
+the hop that the top's own placement record names. Flat hold fails by 30.6 ps from
+``u_port3/u_window/buf_wdata`` into the burst buffer ``u_buf3``, a path that each level times only
+through the other's model. In the shift mode setup fails by -3,818.2 ps from ``rst_n`` to
+``m_axis_tvalid``, which lies wholly in the top. The shift constraints bound every path from a reset
+pin to 960 ps and put 4 ns of output delay on the stream, so the path is required 3,040 ps before
+the reset edge. The same path is in the top's own sign-off timing.
+
+Self-test
+---------
+
+``make checks-selftest`` plants one fault in a copy of a real input and expects the line shown.
+It was run with its inputs set to the clock tree stand-ins above, and every fault was caught. The
+figure before the fault is that of the same input and script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 45 15
+
+   * - fault
+     - line caught
+     - before
+   * - every second cell of the partition with an SLVT twin swapped for it
+     - ``FIGURE slvt_share_bpp_port_pct 49.99 FAIL``
+     - 0.00%
+   * - 1,000 buffers added to the partition
+     - ``FIGURE utilization_bpp_port_pct 67.39 FAIL``
+     - 66.06%
+   * - ``u_port7`` moved 20 um east
+     - ``FIGURE channel_u_port6_u_port7_um 30.15 FAIL``
+     - 10.15 um
+   * - the port buffer of ``sample_data[0]`` moved to the partition's north-east corner
+     - ``FIGURE capture_band_bpp_port_SS_ps 332.89 FAIL``
+     - 36.90 ps
+   * - the 42 buffers of the partition's ``clk_core`` tree replaced by hold buffers
+     - ``FIGURE clk_core_skew_SS_ps 446.19 FAIL``
+     - 91.57 ps
+   * - the partition's parasitics with a thousand times the load on the net into ``core_reset``
+     - ``FIGURE flat_setup_wns_func_SS_ps -1721.87 FAIL``
+     - -952.50 ps
+   * - the top's parasitics missing
+     - ``FAIL missing input``
+     - 
+
+The capture fault is measured on the partition's database with parasitics estimated from its
+placement, since a moved cell has no extracted wiring. The utilization of the partition already
+misses its target after the tree, so that fault was also planted in the placed partition, where
+it took the figure from 58.00% to 59.33%.
+
+Not run
+-------
+
+No figure above is a sign-off figure: nothing is routed or extracted yet, and the parasitics were
+estimated. ``make checks`` has not run on its own inputs, which do not exist yet. Its targets ran
+with the inputs set to the stand-ins. The TT corner is not measured.
