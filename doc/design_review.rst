@@ -158,3 +158,13 @@ Verification, and "planned" marks a script or run that does not exist yet.
        first beat leaves one cycle later.
      - a review simulation with stub partitions and pairs of ports finishing together, run once and not
        kept in the bench; ``latency``
+   * - Found by the top's global route: about 2,348 nets cross the band at x = 180 um against about 2,400
+       horizontal tracks, most of them the eight 175-bit result buses from the column entries to the copies at
+       the west end, and the route overflows by 431,690, all of it horizontal.
+     - serious
+     - Fixed. Each column sends its result as four 44-bit chunks, one a cycle, over its own bus, with the full
+       flag one cycle ahead of the first chunk. The copy at the west end counts as loaded only when the fourth
+       chunk has arrived. Two entries per port, the release with its in-flight mask, the equal landing delay
+       and the reset of the landing registers are kept. The first beat leaves three cycles later.
+     - top placement 4 and a global route pass (``runs/antalya_bpp_place.rst``), ``backpressure``,
+       ``workload``, ``latency``, the review simulation with stub partitions

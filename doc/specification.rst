@@ -99,15 +99,15 @@ cycles.
    * - Slot start to the result in the partition's result entry, from the slot schedule.
      - 8,242
      - derived
-   * - Partition result entry to the stream, with all eight ports finishing together. The first beat leaves 6
+   * - Partition result entry to the stream, with all eight ports finishing together. The first beat leaves 9
        cycles after the result, and each further beat 2 cycles after the one before.
-     - 20
+     - 23
      - derived
    * - Total
-     - 16,604
+     - 16,607
      -
 
-The margin is 196 cycles.
+The margin is 193 cycles.
 
 Levels, units and sizes
 =======================
@@ -273,14 +273,19 @@ as read-modify-writes of a whole 64-bit row. The band holds one burst buffer per
 by its partition's registered ports, and the port's top result entry, which takes the result from the partition
 entry below it.
 
-The result arbiter at the west end works from registered copies of the entries. An entry's full flag and its data
-travel to the west end from register to register, through a relay register at the band centre for the east half
-(columns 4 to 7), and the arbiter loads its copy of the data once, when the flag arrives. It takes the loaded
-results round robin and sends each as one stream beat through a two-entry skid buffer, so ``m_axis_tready`` reaches
-no arbiter logic. The grant is registered one cycle ahead of the data, so the stream carries at most one beat every
+The result arbiter at the west end works from registered copies of the entries. Each column sends its entry's
+full flag and, over its own 44-bit bus, the 175-bit result as four chunks, one a cycle. Chunk k carries result
+bits 44k to 44k + 43, and the last chunk's top bit is zero. The flag leads the first chunk by one cycle, and the
+entry keeps its data until the flag falls. Flag and chunks travel to the west end from register to register,
+through relay registers at the band centre for the east half (columns 4 to 7), and the west half's pass one
+more register at the west end, so that every port's flag and chunks land with the same delay. The arbiter
+shifts the four chunks that follow a landed flag into its copy, and the copy counts as loaded only when the
+fourth has arrived, so its data is complete before it can be granted. The arbiter takes the loaded results
+round robin and sends each as one stream beat through a two-entry skid buffer, so ``m_axis_tready`` reaches no
+arbiter logic. The grant is registered one cycle ahead of the data, so the stream carries at most one beat every
 two cycles, far more than the eight results a slot can give. A sent result releases its entry through a register at
-the west end, relayed at the centre for the east half, and the arbiter does not load that port's copy again until
-the entry's flag has returned empty.
+the west end, relayed at the centre for the east half, and the arbiter takes no chunk into that port's copy again
+until the entry's flag has returned empty.
 
 Each column registers a blocked flag, which is set while both of its port's entries hold a result, and the
 sequencer ORs the eight flags into its own landing register, so it sees each port two cycles late. The lag
@@ -565,8 +570,8 @@ pitch of 0.27 um.
      - 8 x 1,556.1 and 2 x 361.2 um\ :sup:`2`
      - kit abstracts
    * - top's own cells
-     - 14,838 cells, 2,106 um\ :sup:`2`
-     - synthesis at the RTL freeze
+     - 16,513 cells, 2,304 um\ :sup:`2`
+     - synthesis of the RTL at this outline
    * - die
      - 1,012.824 x 136.89 um, 138,645 um\ :sup:`2`
      - 7 x 127.872 + 117.72 by 8.64 + 68.04 + 60, rounded to rows
@@ -574,8 +579,9 @@ pitch of 0.27 um.
      - 7.4 to 1
      - derived
 
-The top's own logic came out at 14,838 cells against the 14,000 planned, because the result path crosses the
-strip through registered entries and relays (about 2,100 flip-flops) where the plan assumed a single hop.
+The top's own logic came out at 16,513 cells against the 14,000 planned, because the result path crosses the
+strip through registered entries, relays and copies (about 2,100 flip-flops) where the plan assumed a single hop,
+and each column selects its result's chunks through a 44-bit four-way multiplexer.
 
 Placement
 ---------

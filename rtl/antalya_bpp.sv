@@ -161,10 +161,10 @@ module antalya_bpp
   logic [PORTS-1:0] result_ready;
   logic [PORTS-1:0][174:0] result_data;
   logic [PORTS-1:0] entry_full;
-  logic [PORTS-1:0][174:0] entry_data;
+  logic [PORTS-1:0][43:0] entry_chunk;
   logic [PORTS-1:0] entry_release;
   logic [PORTS-1:0] arrival_full;
-  logic [PORTS-1:0][174:0] arrival_data;
+  logic [PORTS-1:0][43:0] arrival_chunk;
   logic [PORTS-1:0] release_west;
   logic [PORTS-1:0] blocked;
   logic beat_valid;
@@ -260,7 +260,7 @@ module antalya_bpp
 
   // the west half's result entries reach the arbiter directly, the east half's through the band centre
   assign arrival_full[PORTS/2-1:0] = entry_full[PORTS/2-1:0];
-  assign arrival_data[PORTS/2-1:0] = entry_data[PORTS/2-1:0];
+  assign arrival_chunk[PORTS/2-1:0] = entry_chunk[PORTS/2-1:0];
   assign entry_release[PORTS/2-1:0] = release_west[PORTS/2-1:0];
 
   bpp_result_arb #(
@@ -270,7 +270,7 @@ module antalya_bpp
     .reset         (core_reset),
     .test_enable   (gate_test_enable),
     .entry_full    (arrival_full),
-    .entry_data    (arrival_data),
+    .entry_chunk   (arrival_chunk),
     .entry_release (release_west),
     .beat_valid    (beat_valid),
     .beat_ready    (beat_ready),
@@ -339,10 +339,10 @@ module antalya_bpp
     .stat_band          (stat_band),
     .stat_centre        (stat_centre),
     .entry_full_east    (entry_full[PORTS-1:PORTS/2]),
-    .entry_data_east    (entry_data[PORTS-1:PORTS/2]),
+    .entry_chunk_east   (entry_chunk[PORTS-1:PORTS/2]),
     .entry_release_east (entry_release[PORTS-1:PORTS/2]),
     .entry_full_relay   (arrival_full[PORTS-1:PORTS/2]),
-    .entry_data_relay   (arrival_data[PORTS-1:PORTS/2]),
+    .entry_chunk_relay  (arrival_chunk[PORTS-1:PORTS/2]),
     .entry_release_west (release_west[PORTS-1:PORTS/2]),
     .control            (broadcast_control),
     .template_row       (broadcast_template)
@@ -378,7 +378,7 @@ module antalya_bpp
     .res_ready     (result_ready[0]),
     .stat_value    (stat_band[0]),
     .entry_full    (entry_full[0]),
-    .entry_data    (entry_data[0]),
+    .entry_chunk   (entry_chunk[0]),
     .entry_release (entry_release[0]),
     .blocked       (blocked[0])
   );
@@ -458,7 +458,7 @@ module antalya_bpp
     .res_ready     (result_ready[1]),
     .stat_value    (stat_band[1]),
     .entry_full    (entry_full[1]),
-    .entry_data    (entry_data[1]),
+    .entry_chunk   (entry_chunk[1]),
     .entry_release (entry_release[1]),
     .blocked       (blocked[1])
   );
@@ -538,7 +538,7 @@ module antalya_bpp
     .res_ready     (result_ready[2]),
     .stat_value    (stat_band[2]),
     .entry_full    (entry_full[2]),
-    .entry_data    (entry_data[2]),
+    .entry_chunk   (entry_chunk[2]),
     .entry_release (entry_release[2]),
     .blocked       (blocked[2])
   );
@@ -618,7 +618,7 @@ module antalya_bpp
     .res_ready     (result_ready[3]),
     .stat_value    (stat_band[3]),
     .entry_full    (entry_full[3]),
-    .entry_data    (entry_data[3]),
+    .entry_chunk   (entry_chunk[3]),
     .entry_release (entry_release[3]),
     .blocked       (blocked[3])
   );
@@ -698,7 +698,7 @@ module antalya_bpp
     .res_ready     (result_ready[4]),
     .stat_value    (stat_band[4]),
     .entry_full    (entry_full[4]),
-    .entry_data    (entry_data[4]),
+    .entry_chunk   (entry_chunk[4]),
     .entry_release (entry_release[4]),
     .blocked       (blocked[4])
   );
@@ -778,7 +778,7 @@ module antalya_bpp
     .res_ready     (result_ready[5]),
     .stat_value    (stat_band[5]),
     .entry_full    (entry_full[5]),
-    .entry_data    (entry_data[5]),
+    .entry_chunk   (entry_chunk[5]),
     .entry_release (entry_release[5]),
     .blocked       (blocked[5])
   );
@@ -858,7 +858,7 @@ module antalya_bpp
     .res_ready     (result_ready[6]),
     .stat_value    (stat_band[6]),
     .entry_full    (entry_full[6]),
-    .entry_data    (entry_data[6]),
+    .entry_chunk   (entry_chunk[6]),
     .entry_release (entry_release[6]),
     .blocked       (blocked[6])
   );
@@ -938,7 +938,7 @@ module antalya_bpp
     .res_ready     (result_ready[7]),
     .stat_value    (stat_band[7]),
     .entry_full    (entry_full[7]),
-    .entry_data    (entry_data[7]),
+    .entry_chunk   (entry_chunk[7]),
     .entry_release (entry_release[7]),
     .blocked       (blocked[7])
   );

@@ -35,7 +35,7 @@ module bpp_band
   // to and from the west end
   output logic [15:0]  stat_value,
   output logic         entry_full,
-  output logic [RESULT_BITS-1:0] entry_data,
+  output logic [43:0]  entry_chunk,
   input  logic         entry_release,
 
   // to the band centre
@@ -44,10 +44,17 @@ module bpp_band
 
   localparam int GROUP_BITS = $clog2(GROUPS);
   localparam int CONTROL_BITS = 16 + GROUP_BITS;
+  localparam int CHUNKS = 4;
+  localparam int CHUNK_BITS = 44;
 
   logic [2:0] stat_select_band;
   logic entry_take;
   logic entry_clock;
+  logic [RESULT_BITS-1:0] entry_data;
+  logic [CHUNKS*CHUNK_BITS-1:0] entry_padded;
+  logic sending;
+  logic [1:0] chunk_index;
+  logic chunk_clock;
 
   // second broadcast stage; every column holds the same values, and keep
   // stops synthesis from merging the eight copies into one
@@ -110,6 +117,36 @@ module bpp_band
     end else if (entry_release) begin
       entry_full <= 1'b0;
     end
+  end
+
+  // result to the west end in four chunks, one a cycle over a 44-bit bus
+  // The full flag leads the first chunk by one cycle, so that the west end can take each chunk on a flag that
+  // has already landed. The entry keeps its data until the release clears the flag, so no take can cut a
+  // transfer short.
+  always_ff @(posedge clock) begin
+    if (core_rst) begin
+      sending <= 1'b0;
+      chunk_index <= '0;
+    end else if (entry_take) begin
+      sending <= 1'b1;
+      chunk_index <= '0;
+    end else if (sending) begin
+      sending <= chunk_index != 2'(CHUNKS - 1);
+      chunk_index <= chunk_index + 2'd1;
+    end
+  end
+
+  assign entry_padded = (CHUNKS*CHUNK_BITS)'(entry_data);
+
+  bpp_clock_gate u_chunk_gate (
+    .clock       (clock),
+    .enable      (sending),
+    .test_enable (test_enable),
+    .gated_clock (chunk_clock)
+  );
+
+  always_ff @(posedge chunk_clock) begin
+    entry_chunk <= entry_padded[CHUNK_BITS*chunk_index +: CHUNK_BITS];
   end
 
   // both entries of the port hold a result

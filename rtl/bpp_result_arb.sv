@@ -7,7 +7,7 @@ module bpp_result_arb #(
 
   // top result entries in the columns
   input  logic [PORTS-1:0]        entry_full,
-  input  logic [PORTS-1:0][174:0] entry_data,
+  input  logic [PORTS-1:0][43:0]  entry_chunk,
   output logic [PORTS-1:0]        entry_release,
 
   // stream beats
@@ -17,14 +17,18 @@ module bpp_result_arb #(
 );
 
   localparam int INDEX_BITS = $clog2(PORTS);
-  localparam int SLICES = 7;
-  localparam int SLICE_BITS = 25;
+  localparam int SLICES = 25;
+  localparam int SLICE_BITS = 7;
+  localparam int CHUNKS = 4;
+  localparam int CHUNK_BITS = 44;
 
   logic [PORTS/2-1:0] full_near;
+  logic [PORTS/2-1:0][CHUNK_BITS-1:0] chunk_near;
+  logic [PORTS-1:0][CHUNK_BITS-1:0] chunk_west;
   logic [PORTS-1:0] full_west;
   logic [PORTS-1:0] held;
   logic [PORTS-1:0] releasing;
-  logic [PORTS-1:0] load;
+  logic [PORTS-1:0] shift;
   logic [174:0] entries [PORTS];
   logic [INDEX_BITS-1:0] pointer;
   logic [INDEX_BITS-1:0] candidate;
@@ -51,35 +55,61 @@ module bpp_result_arb #(
     end
   end
 
-  // copy of each column entry, loaded once when its flag arrives and held until its beat is sent; after a
-  // release the flag still reads full until the release has reached the column and come back, so the
-  // copy is not loaded again before the flag has been seen empty
+  // the west half's chunks take the same extra register as their flags
+  for (genvar i = 0; i < PORTS / 2; i++) begin : g_chunk_near
+    logic near_clock;
+    logic [CHUNK_BITS-1:0] near;
+
+    bpp_clock_gate u_near_gate (
+      .clock       (clock),
+      .enable      (full_near[i]),
+      .test_enable (test_enable),
+      .gated_clock (near_clock)
+    );
+
+    always_ff @(posedge near_clock) begin
+      near <= entry_chunk[i];
+    end
+
+    assign chunk_near[i] = near;
+  end
+
+  assign chunk_west = {entry_chunk[PORTS-1:PORTS/2], chunk_near};
+
+  // copy of each column entry, assembled from four chunks that follow its flag one a cycle and held until
+  // its beat is sent; after a release the flag still reads full until the release has reached the column
+  // and come back, so no chunk is taken before the flag has been seen empty
   for (genvar i = 0; i < PORTS; i++) begin : g_entry
     logic entry_clock;
-    logic [174:0] entry;
+    logic [CHUNKS*CHUNK_BITS-1:0] entry;
+    logic [1:0] chunk_count;
 
-    assign load[i] = full_west[i] && !held[i] && !releasing[i];
+    assign shift[i] = full_west[i] && !held[i] && !releasing[i];
 
     bpp_clock_gate u_entry_gate (
       .clock       (clock),
-      .enable      (load[i]),
+      .enable      (shift[i]),
       .test_enable (test_enable),
       .gated_clock (entry_clock)
     );
 
     always_ff @(posedge entry_clock) begin
-      entry <= entry_data[i];
+      entry <= {chunk_west[i], entry[CHUNKS*CHUNK_BITS-1:CHUNK_BITS]};
     end
 
-    assign entries[i] = entry;
+    assign entries[i] = entry[174:0];
 
     always_ff @(posedge clock) begin
       if (reset) begin
+        chunk_count <= '0;
         held[i] <= 1'b0;
         releasing[i] <= 1'b0;
         entry_release[i] <= 1'b0;
       end else begin
-        if (load[i]) begin
+        if (shift[i]) begin
+          chunk_count <= chunk_count + 2'd1;
+        end
+        if (shift[i] && chunk_count == 2'(CHUNKS - 1)) begin
           held[i] <= 1'b1;
         end else if (send && grant[i]) begin
           held[i] <= 1'b0;

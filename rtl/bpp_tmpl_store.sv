@@ -38,10 +38,10 @@ module bpp_tmpl_store
 
   // top result entries of the east half, between their columns and the west end
   input  logic [PORTS/2-1:0] entry_full_east,
-  input  logic [PORTS/2-1:0][174:0] entry_data_east,
+  input  logic [PORTS/2-1:0][43:0] entry_chunk_east,
   output logic [PORTS/2-1:0] entry_release_east,
   output logic [PORTS/2-1:0] entry_full_relay,
-  output logic [PORTS/2-1:0][174:0] entry_data_relay,
+  output logic [PORTS/2-1:0][43:0] entry_chunk_relay,
   input  logic [PORTS/2-1:0] entry_release_west,
 
   // first broadcast stage
@@ -110,8 +110,8 @@ module bpp_tmpl_store
     stat_centre <= stat_band;
   end
 
-  // result relays of the east half; a column's data changes only while its entry is empty, so the data
-  // register is loaded while the entry is full
+  // result relays of the east half; a column sends its chunks only while its flag is up, so the chunk
+  // register is loaded while the relayed flag is up
   always_ff @(posedge clock) begin
     entry_full_relay <= entry_full_east;
     entry_release_east <= entry_release_west;
@@ -119,20 +119,20 @@ module bpp_tmpl_store
 
   for (genvar i = 0; i < PORTS / 2; i++) begin : g_result_relay
     logic relay_clock;
-    logic [174:0] relay;
+    logic [43:0] relay;
 
     bpp_clock_gate u_relay_gate (
       .clock       (clock),
-      .enable      (entry_full_east[i]),
+      .enable      (entry_full_relay[i]),
       .test_enable (test_enable),
       .gated_clock (relay_clock)
     );
 
     always_ff @(posedge relay_clock) begin
-      relay <= entry_data_east[i];
+      relay <= entry_chunk_east[i];
     end
 
-    assign entry_data_relay[i] = relay;
+    assign entry_chunk_relay[i] = relay;
   end
 
   // template memories, q = 0 and q = 1

@@ -225,3 +225,83 @@ The worst ``clk_core`` path is now the arbiter's round-robin choice, ``u_result_
 The copies at the west end and the relays add about 1,400 and 700 flip-flops. The synthesized top has 14,830
 standard cells (13,401 before the relays), against the 14,000 planned. The bench passes its ten runs on this RTL. Not run at
 this stage: hold, clock tree, IR drop, crossings and the early sign-off.
+
+Fourth run: results in chunks
+-----------------------------
+
+The global route of the third run's RTL overflowed from the west end to the centre
+(``runs/antalya_bpp_route.rst``, section Global route). Most of the nets that cross the band there were the
+eight 175-bit result buses from the column entries to the copies at the west end. Each column now sends its result as four 44-bit chunks, one a
+cycle, over its own bus, with the full flag one cycle ahead of the first chunk. The east half's chunks pass a
+44-bit relay at the band centre, and the west half's pass one more register at the west end, as their flags do.
+The copy shifts the chunks in and counts as loaded at the fourth, so the first beat leaves three cycles later.
+
+The first placement of this RTL missed on the beat selection, where each grant copy drove a 25-bit slice of a
+copy that placement had spread out::
+
+    clock          WNS ps       TNS ps    failing
+    clk_core        -60.8       -111.2          6
+
+    Startpoint: u_result_arb.select[0]$_DFF_P_
+    Endpoint: u_axis_slice.m_axis_tdata[22]$_DFF_P_
+                             -60.8   slack (VIOLATED)
+
+The grant is now copied once for every 7-bit slice of the result, 200 flip-flops instead of 56, and placement
+gave::
+
+    clock          WNS ps       TNS ps    failing
+    clk_core          0.4          0.0          0
+    clk_cfg          66.7          0.0          0
+    clk_port6        52.8          0.0          0
+    clk_port7         2.2          0.0          0
+
+The other port clocks stay at +134.3 ps or more. The worst ``clk_core`` path is the round-robin choice,
+``u_result_arb.pointer[1]`` to ``u_result_arb.select[15]``, and the worst ``clk_port7`` path is ``rst_n`` to
+``u_port7/port_rst_n`` as before. The synthesized top has 16,531 cells with the SRAMs and partitions, against
+14,851 for the third run's RTL in the same flow.
+
+One global route pass without congestion iterations (``global_route -congestion_iterations 0
+-allow_congestion``, with the layer settings of ``route.tcl``) was run on both placed databases. Nets whose pins
+lie on both sides of x = 180 um fell from 2,310 to 1,445. With this run's RTL::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1704880        599466           35.16%            114 /  0 / 178131
+    M4             1650657        542462           32.86%            57 /  0 / 136014
+    M6             1690706        541968           32.06%            11 /  0 / 24459
+    Total         11172410       2110568           18.89%            184 /  5 / 338621
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - M2
+     - M4
+     - M6
+     - total overflow
+     - wire length (um)
+   * - third run's RTL, after the clock tree and hold repair (``runs/antalya_bpp_route.rst``)
+     - 168,683
+     - 145,021
+     - 112,529
+     - 431,690
+     - not recorded
+   * - third run's RTL, placed
+     - 237,345
+     - 198,781
+     - 37,985
+     - 474,150
+     - 1,734,040
+   * - this run, placed
+     - 178,131
+     - 136,014
+     - 24,459
+     - 338,621
+     - 1,279,776
+
+The overflow along the strip fell, but not where the band meets the west end. Summed over the gcells of the
+congestion report, the overflow between x = 100 and 500 um fell from 31,713 to 14,076, and east of 500 um from
+7,082 to 3,461, while west of x = 100 um it rose from 41,883 to 65,159. The west end's region is 52.9 um wide,
+and its gcells just east of the region carry the copies' nets and the beat selection. Flattened synthesis gives
+the selection's gates names outside ``u_result_arb``, so the region does not hold them. The route was not run
+and the design still overflows, so the region's width and membership come next. Not run at this stage: hold,
+clock tree, IR drop, crossings and the early sign-off. The bench passes on this RTL, 21 of 21 items.

@@ -19,9 +19,22 @@ top        placement 2   clk_core   -788.9      -21,252     not run    not run  
 top        placement 2   clk_cfg    +173.7      0           not run    not run   n/a    80,820 [3]_   antalya_bpp_place.rst
 top        placement 3   clk_core   +80.4       0           not run    not run   n/a    81,555 [3]_   antalya_bpp_place.rst
 top        placement 3   clk_cfg    +100.2      0           not run    not run   n/a    81,555 [3]_   antalya_bpp_place.rst
+top        placement 4   clk_core   +0.4        0           not run    338,621   n/a    n/a           antalya_bpp_place.rst
+top        placement 4   clk_cfg    +66.7       0           not run    338,621   n/a    n/a           antalya_bpp_place.rst
+bpp_port   tree          clk_core   -3.4        -7.5        +1.3       n/a       n/a    5,029         bpp_port_route.rst
+bpp_port   global route  clk_core   -0.3        -0.3        -3.8       0         n/a    5,041         bpp_port_route.rst
+bpp_port   routed [4]_   clk_core   +12.4       0           -7.9       0         0      5,041         bpp_port_route.rst
+bpp_port   grt 2 [5]_    clk_core   +0.9        0           -3.3       0         n/a    5,088         bpp_port_route.rst
+top        tree [6]_     clk_core   -280.2      n/a         met        431,690   n/a    n/a           antalya_bpp_route.rst
+top        tree [6]_     clk_cfg    -101.8      n/a         met        431,690   n/a    n/a           antalya_bpp_route.rst
 =========  ============  =========  ==========  ==========  =========  ========  =====  ============  ======================
 
 .. [1] A global route outside the flow, M2 to M5 with an adjustment of 0.25, on the placed
    partition.
 .. [2] Standard cells of the top's own logic at first synthesis.
 .. [3] Design area as the placer reports it, macros included.
+.. [4] Hold is the worst at FF with extracted parasitics (303 endpoints, TNS -713.2 ps); setup is at SS.
+   Built by the first version of the stitch, tree and global-route stages.
+.. [5] The stages as committed, run through global route only.
+.. [6] Estimated parasitics and the placed partition's views. The overflow is that of one global-route
+   pass; the route was stopped.
