@@ -179,3 +179,41 @@ routed. Its nets behind the input hold cells were renamed in the final database,
 cells and nets had shared names, which the sign-off's Verilog reader refuses (``hold.tcl`` now
 names them apart). The whole sign-off run was started on that database and had not finished
 when this record was written. The picture (``bpp_port_route.png``) shows M2 to M5 of the GDS.
+
+ECO
+---
+
+The whole sign-off run of the routed partition failed only its electrical check, on the slew of
+the ``scan_en`` net, which the first pass of the stitch stage had left as one net of 6,592 pins::
+
+    fail slew/func/SS: 6636 pins over; worst u_fifo/g_entry[0].entry[34]$_DFF_P_/SE 195.4 ns (at most 0.32)
+
+The same failure stood at every corner in both modes. ``eco.tcl`` (``make port-eco``) mends it on
+the routed database instead of running the stages again. It reads ``6_final.odb`` with
+``scan_en`` and ``test_mode`` free, removes the fillers, gives each of the two ports a BUFx2 port
+buffer with ``insert_buffer`` at its pin and runs ``repair_design`` with every other net held by
+``dont_touch``. The old cells are locked while the new ones are legalized, the nets whose pins
+changed are routed again with the global router's incremental mode and ``detailed_route``, and the
+fill goes back in. A database whose two ports already drive one port buffer each, as the committed
+stages build it, is copied through unchanged. ``port-gds``, ``port-views`` and ``port-signoff``
+follow ``build/port/eco``, and the sign-off configuration names its database and GDS::
+
+    scan_en drives 6591 pins from its port
+    test_mode drives 7 pins from its port
+    [INFO RSZ-0038] Inserted 152 buffers in 1 nets.
+    eco: 154 new cells, 558 cells beside them, 1326 nets to route
+
+Three traps were met on the way. ``repair_design`` first chose BUFx24 for all 127 of its buffers,
+and three of them found no gap between the locked cells (``DPL-0036``), so the stage bars the
+buffers above BUFx8. The placement status of the old cells must be collected after
+``remove_fillers``, because odb hands the fillers' freed records to the new buffers, which were
+then locked with the rest and left unlegalized. The first route, with only the 156 changed nets
+unrouted, went from 3,327 violations to 682 in two iterations (25 minutes) and then stopped with
+``DRT-1231`` on pins of two untouched cells beside new buffers
+(``u_fifo/g_entry[5].entry[50]$_DFF_P_/D``, ``u_capture/_522_/B``). The stage therefore also
+removes the wires of every cell within 0.5 um of a new cell in its row, and a pin that the router
+still reports without access has its net's wire removed before the route is run again.
+
+The route of that version had not finished when this record was written, so slew, slack, DRC and
+the sign-off run on the ECO database are still to be recorded here. The copy-through path has not
+been run.

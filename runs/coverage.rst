@@ -36,3 +36,11 @@ differ. After, from the tool::
 
 What remains uncovered in the top is the carry of the SLOTS counter out of its lower bytes, which
 needs 256 slots, about 2 ms of core time, and is left open rather than excluded.
+
+On the RTL of commit ``b8d1eb0`` (results in 44-bit chunks) and the bench with the nine-row bursts, the
+CI run of ``make test`` gave::
+
+    antalya_bpp  lines 99.180 %, branches 98.723 %
+    bpp_port     lines 97.661 %, branches 95.402 %
+
+The partition's figures are unchanged, since its bench is still the ``workload`` run alone.

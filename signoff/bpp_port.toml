@@ -3,8 +3,8 @@ design = "designs/bpp_port.json"
 
 [files]
 synth = "build/port/synth/1_synth.v"
-odb = "build/port/final/6_final.odb"
-gds = "build/port/final/6_final.gds"
+odb = "build/port/eco/6_eco.odb"
+gds = "build/port/eco/6_eco.gds"
 
 [[mode]]
 name = "func"

@@ -12,7 +12,7 @@ PORT_OPENROAD := PORT_VT="$(PORT_VT)" openroad -no_init -threads $(NUM_CORES) -e
 PORT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 .PHONY: port-synth port-floorplan port-place port-early port-check port-check-selftest port-clean port-image port-force
-.PHONY: port-stitch port-cts port-grt port-route port-final port-gds port-views port-signoff port-route-image
+.PHONY: port-stitch port-cts port-grt port-route port-final port-eco port-gds port-views port-signoff port-route-image
 
 port-synth: $(PORT_BUILD)/synth/1_synth.v
 port-floorplan: $(PORT_BUILD)/pdn/2_3_pdn.odb
@@ -22,7 +22,8 @@ port-cts: $(PORT_BUILD)/cts/4_cts.odb
 port-grt: $(PORT_BUILD)/route/5_1_grt.odb
 port-route: $(PORT_BUILD)/route/5_2_route.odb
 port-final: $(PORT_BUILD)/final/6_final.odb
-port-gds: $(PORT_BUILD)/final/6_final.gds
+port-eco: $(PORT_BUILD)/eco/6_eco.odb
+port-gds: $(PORT_BUILD)/eco/6_eco.gds
 
 # stamps, rewritten only when the content of a stage's inputs changes
 $(PORT_STAMPS)/synth: port-force
@@ -58,6 +59,14 @@ $(PORT_STAMPS)/final: $(PORT_BUILD)/route/5_2_route.odb port-force
 
 $(PORT_STAMPS)/views: $(PORT_BUILD)/final/6_final.odb port-force
 	@flow/common/stamp.sh $@ $< $(PORT_BUILD)/final/6_final.spef $(PORT_BUILD)/final/6_final.v flow/bpp_port/views.tcl \
+		flow/bpp_port/measure.tcl flow/bpp_port/setup.tcl flow/bpp_port/func.sdc
+
+$(PORT_STAMPS)/eco: $(PORT_BUILD)/final/6_final.odb port-force
+	@flow/common/stamp.sh $@ $< $(PORT_BUILD)/final/6_final.spef $(PORT_BUILD)/final/6_final.v flow/bpp_port/eco.tcl \
+		flow/bpp_port/measure.tcl flow/bpp_port/chains.tcl flow/bpp_port/setup.tcl flow/bpp_port/func.sdc
+
+$(PORT_STAMPS)/eco_views: $(PORT_BUILD)/eco/6_eco.odb port-force
+	@flow/common/stamp.sh $@ $< $(PORT_BUILD)/eco/6_eco.spef $(PORT_BUILD)/eco/6_eco.v flow/bpp_port/eco.tcl \
 		flow/bpp_port/measure.tcl flow/bpp_port/setup.tcl flow/bpp_port/func.sdc
 
 # synthesis
@@ -118,16 +127,23 @@ $(PORT_BUILD)/final/6_final.odb: $(PORT_STAMPS)/final
 	$(PORT_OPENROAD) flow/bpp_port/final.tcl > $(@D)/final.log 2>&1 || { tail -n 20 $(@D)/final.log; exit 1; }
 	grep -E "insertion|^capture band|^(slow|fast) (setup|hold)|^Design area|^scan chain" $(@D)/final.log
 
+# port buffers and buffer trees for scan_en and test_mode on the routed partition
+$(PORT_BUILD)/eco/6_eco.odb: $(PORT_STAMPS)/eco
+	mkdir -p $(@D)
+	$(PORT_OPENROAD) flow/bpp_port/eco.tcl > $(@D)/eco.log 2>&1 || { tail -n 20 $(@D)/eco.log; exit 1; }
+	grep -E "^(scan_en|test_mode)|^eco|RSZ-0038|Number of violations|^slew viol|insertion|^capture band|^(slow|fast) (setup|hold)|^Design area|^scan chain" \
+		$(@D)/eco.log
+
 # GDS from the kit's cell layouts. The KLayout technology is written beside the DEF, because it
 # finds its LEF files relative to the DEF's folder and a GDS streamed without them loses its vias.
 PORT_KIT := $(FLOW_HOME)/platforms/asap7
 PORT_VT_TAGS := $(patsubst %VT,%,$(PORT_VT))
 
-$(PORT_BUILD)/final/6_final.gds: $(PORT_BUILD)/final/6_final.odb
+$(PORT_BUILD)/final/6_final.gds $(PORT_BUILD)/eco/6_eco.gds: %.gds: %.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PORT_KIT)/KLayout/asap7.lyt \
 		--output $(@D)/klayout.lyt --reference-dir $(@D) \
 		--lef-files $(PORT_KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(PORT_VT_TAGS),$(PORT_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-	klayout -zz -rd design_name=bpp_port -rd in_def=$(@D)/6_final.def \
+	klayout -zz -rd design_name=bpp_port -rd in_def=$*.def \
 		-rd in_files="$(foreach vt,$(PORT_VT_TAGS),$(PORT_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
 		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail -n 20 $(@D)/gds.log; exit 1; }
@@ -136,7 +152,8 @@ $(PORT_BUILD)/final/6_final.gds: $(PORT_BUILD)/final/6_final.odb
 # Views for the top, in place of the abstracts of the placed partition: LEF abstract, netlist and one
 # Liberty model for each corner, each written in a session with only its corner loaded.
 PORT_VIEWS := $(PORT_BUILD)/views
-port-views: $(PORT_VIEWS)/bpp_port.lef $(PORT_VIEWS)/bpp_port.v
+PORT_ECO_VIEWS := $(PORT_BUILD)/eco_views
+port-views: $(PORT_ECO_VIEWS)/bpp_port.lef $(PORT_ECO_VIEWS)/bpp_port.v
 
 $(PORT_VIEWS)/bpp_port.lef: $(PORT_STAMPS)/views
 	mkdir -p $(@D)
@@ -149,8 +166,19 @@ $(PORT_VIEWS)/bpp_port.v: $(PORT_BUILD)/final/6_final.odb
 	mkdir -p $(@D)
 	cp $(PORT_BUILD)/final/6_final.v $@
 
-# the whole sign-off run on the final layout, both modes
-port-signoff: $(PORT_BUILD)/final/6_final.gds
+$(PORT_ECO_VIEWS)/bpp_port.lef: $(PORT_STAMPS)/eco_views
+	mkdir -p $(@D)
+	for corner in slow typical fast; do \
+		PORT_CORNER=$$corner $(PORT_OPENROAD) flow/bpp_port/eco.tcl > $(@D)/$$corner.log 2>&1 || { tail -n 20 $(@D)/$$corner.log; exit 1; }; \
+		grep -E "insertion|^capture band|^worst slack" $(@D)/$$corner.log; \
+	done
+
+$(PORT_ECO_VIEWS)/bpp_port.v: $(PORT_BUILD)/eco/6_eco.odb
+	mkdir -p $(@D)
+	cp $(PORT_BUILD)/eco/6_eco.v $@
+
+# the whole sign-off run on the layout after the ECO, both modes
+port-signoff: $(PORT_BUILD)/eco/6_eco.gds
 	signoff run signoff/bpp_port.toml --out build/signoff_port_full -j $(SIGNOFF_CORES)
 
 # checks
