@@ -1,5 +1,5 @@
-// the kit's clock gate, which a model read from Liberty leaves out: enable latched while CLK is low
-module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+// the kit's clock gates, which models read from Liberty leave out: enable latched while CLK is low
+module icg_model (GCLK, ENA, SE, CLK);
   output GCLK;
   input ENA;
   input SE;
@@ -13,16 +13,18 @@ module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   assign GCLK = CLK & enable_latch;
 endmodule
 
-module ICGx1_ASAP7_75t_L (GCLK, ENA, SE, CLK);
-  output GCLK;
-  input ENA;
-  input SE;
-  input CLK;
+module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
+  icg_model u_gate (GCLK, ENA, SE, CLK);
+endmodule
 
-  reg enable_latch;
+module ICGx1_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);
+  icg_model u_gate (GCLK, ENA, SE, CLK);
+endmodule
 
-  always @*
-    if (!CLK) enable_latch = ENA | SE;
+module ICGx4_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
+  icg_model u_gate (GCLK, ENA, SE, CLK);
+endmodule
 
-  assign GCLK = CLK & enable_latch;
+module ICGx4_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);
+  icg_model u_gate (GCLK, ENA, SE, CLK);
 endmodule

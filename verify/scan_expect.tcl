@@ -6,7 +6,9 @@ set block [ord::get_db_block]
 set scan_flops [dict create]
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-        dict set scan_flops [string map {\\ ""} [$inst getName]] 0
+        set plain [string map {\\ ""} [$inst getName]]
+        dict set scan_flops $plain 0
+        set scan_inst($plain) $inst
     }
 }
 
@@ -66,8 +68,8 @@ puts "scan_expect: [dict size $scan_flops] scan flops, chains of [join $lengths 
 
 # a broken link for the self-test: the scan input of the flop at one position of chain 0 left open
 if {[info exists ::env(SHIFT_BREAK)]} {
-    set name $raw_name(0,$::env(SHIFT_BREAK))
-    [[$block findInst $name] findITerm SI] disconnect
+    set name [string map {\\ ""} $raw_name(0,$::env(SHIFT_BREAK))]
+    [$scan_inst($name) findITerm SI] disconnect
     puts "scan_expect: scan input of $name, position $::env(SHIFT_BREAK) of chain 0, left open"
 }
 

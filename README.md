@@ -43,6 +43,7 @@ estimated parasitics.
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (survivor in `runs/bench.rst`) | `make mutants-top` |
 | coverage | 90% of lines and branches | top 99.2% and 98.7%, partition 97.7% and 95.4% | `runs/coverage.rst`, `make test` |
 | four-state reset simulation | no unknown control output | none unknown | `make verify-fourstate` |
+| scan shift through every chain | every chain shifts | 19 of 19 chains (partition routed, top before routing) | `runs/scan_shift.rst` |
 | partition setup and hold, routed | met at SS and FF | setup +7.5 ps, hold +1.1 ps | sign-off `slack`, `build/signoff_port_full` |
 | partition DRC, LVS, IR drop | clean, within 1% | pass | sign-off `drc`, `lvs`, `ir` |
 | partition utilization | 58% | 58.00% placed, 65.6% routed (missed) | `runs/bpp_port_place.rst`, `runs/figures.rst` |
@@ -61,8 +62,8 @@ estimated parasitics.
 
 Not run yet: routing, fill and GDS of the top, the top's whole sign-off run, flat timing on final
 netlists, the capture band measured at the top's pins on a routed top, and the scan shift
-simulation on a final top netlist (it passes on the stitched databases of both levels,
-`runs/figures.rst`).
+simulation on a final top netlist (it passes on the routed partition and on the top's stitched
+tree database, `runs/scan_shift.rst`).
 
 ## Tools
 
