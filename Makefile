@@ -9,12 +9,13 @@ SIGNOFF_CORES ?= 4
 -include flow/antalya_bpp/top.mk
 -include verify.mk
 -include checks.mk
+-include flow/handoff.mk
 
 
 .PHONY: test-model test-function test-coverage test-flow
 .PHONY: all test model-test cases bench bench-top bench-port mutants-top coverage-top coverage-port lock early
 
-all: port-place top-place
+all: handoff
 
 # reference model and its cases
 model-test:
@@ -59,7 +60,8 @@ test-coverage: coverage-top
 test-function: bench
 	$(MAKE) mutants-top
 
+# The top's placement in CI uses the placed partition's views, since the routed ones take hours.
 test-flow: port-place
 	$(MAKE) port-early port-check port-check-selftest
-	$(MAKE) top-place
-	$(MAKE) top-early top-check top-check-selftest
+	$(MAKE) top-place PORT_ROUTED=no
+	$(MAKE) top-early top-check top-check-selftest PORT_ROUTED=no

@@ -106,14 +106,14 @@ the M6 mesh, the largest drop in these two layers is about
    * - rho6, 0.288 um straps of each net every 5.4 um at 0.38 ohm per square
      - 7.1 ohm
      - kit's M6 resistance
-   * - J, 0.3 W at 0.7 V over 1012.8 x 136.9 um
-     - 3.1 uA/um2
+   * - J, 0.3 W at 0.7 V over 1062.9 x 136.9 um
+     - 2.9 uA/um2
      - estimate of the whole block
    * - dV with p = 21.6 um and q = 20 um
-     - 3.7 mV, 0.5%
+     - 3.5 mV, 0.5%
      - formula above
    * - dV with p = 43.2 um and q = 40 um
-     - 25 mV, 3.5%
+     - 24 mV, 3.4%
      - formula above
 
 Feeding every second strap on 20 um M8 straps keeps the top's two upper layers to a quarter of its 2% budget,

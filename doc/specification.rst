@@ -538,10 +538,16 @@ above it in its height. Margins of 0.54 um at the sides and 1.08 um at the top a
      - 4,457 um\ :sup:`2`, 58%
      - placement, ``runs/bpp_port_place.rst``
 
-The die outline follows from the partitions at 58% utilization and the contents of the band. Its width is eight
-partitions side by side and seven channels. The partitions stand at a pitch of 127.872 um, the partition's width
-plus 10 um rounded up to 1.728 um, so that every partition's pins land on the top's site and track grid, which
-leaves channels of 10.152 um. Its height is a south strip of 8.64 um for the port pin buffers, the partition,
+The die outline follows from the partitions at 58% utilization and the contents of the band. Its width is a
+west end of 50.112 um, then eight partitions side by side and seven channels. The partitions stand at a pitch of
+127.872 um, the partition's width plus 10 um rounded up to 1.728 um, so that every partition's pins land on the
+top's site and track grid, which leaves channels of 10.152 um. The west end holds the clocks and resets, the
+AXI4-Lite slave, the registers, the arbiter with its copies of the eight result entries and the stream slice,
+about 1,500 um\ :sup:`2` of cells with the densest wiring of the top. Above column 0 the band west of the first
+burst buffer is taken by that column's buffer registers, so without the west end this logic had only the 36 um
+between the first burst buffer and column 1, and global routing overflowed there. The west end's 48 um of band
+(29 sites of 1.728 um less the keep-out) and that gap together hold it at about the density of the rest of the
+band. Its height is a south strip of 8.64 um for the port pin buffers, the partition,
 and the band. The band's height is set by the 46.8 um burst buffers, their 2 um keep-outs on both sides, and
 about nine register rows above the partitions' north pins for the column registers. Its area is not the limit,
 since the top's own cells and the ten macros fill about a quarter of it. The height is rounded up to the row
@@ -557,6 +563,9 @@ pitch of 0.27 um.
    * - partition
      - 117.72 x 68.04 um
      - 58% utilization, above
+   * - west end
+     - 50.112 um
+     - west-end logic, 29 x 1.728 um
    * - channel
      - 10.152 um
      - pitch 127.872 um on the 1.728 um grid
@@ -573,10 +582,10 @@ pitch of 0.27 um.
      - 16,513 cells, 2,304 um\ :sup:`2`
      - synthesis of the RTL at this outline
    * - die
-     - 1,012.824 x 136.89 um, 138,645 um\ :sup:`2`
-     - 7 x 127.872 + 117.72 by 8.64 + 68.04 + 60, rounded to rows
+     - 1,062.936 x 136.89 um, 145,505 um\ :sup:`2`
+     - 50.112 + 7 x 127.872 + 117.72 by 8.64 + 68.04 + 60, rounded to rows
    * - aspect ratio
-     - 7.4 to 1
+     - 7.8 to 1
      - derived
 
 The top's own logic came out at 16,513 cells against the 14,000 planned, because the result path crosses the
@@ -590,7 +599,8 @@ The eight partitions stand side by side along the south edge in port order, at 5
 at most 12 um. In the band, each burst buffer stands above its partition, unrotated, with its pin edge facing the
 column's band registers over the partition's north pins. The template store and sequencer stand at the band
 centre between columns 3 and 4, so that the broadcast travels at most half the strip. The clocks and resets,
-AXI4-Lite slave, registers, arbiter and stream logic stand at the west end, by the clock corner.
+AXI4-Lite slave, registers, arbiter and stream logic stand at the west end, by the clock corner, in the band
+west of column 0 and between column 0's burst buffer and column 1.
 
 Inside a partition the capture registers and FIFO write side sit along the south pins, the lanes and peak in the
 middle, and the broadcast input, buffer and result interface along the north edge.

@@ -305,3 +305,118 @@ and its gcells just east of the region carry the copies' nets and the beat selec
 the selection's gates names outside ``u_result_arb``, so the region does not hold them. The route was not run
 and the design still overflows, so the region's width and membership come next. Not run at this stage: hold,
 clock tree, IR drop, crossings and the early sign-off. The bench passes on this RTL, 21 of 21 items.
+
+Fifth run: a west end beside column 0
+-------------------------------------
+
+The congestion report of the fourth run put most of the overflow in the band between x = 40 and 100 um. The
+partition's north pins explain it. Column 0's buffer pins lie at x = 0.6 to 50.8 um and its burst buffer stands
+just east of them, with its pin edge at x = 54.9 um, so the 512 data nets and column 0's band registers fill the
+band west of the memory. The west-end region shared exactly that area, and the arbiter's copies and the beat
+selection were pulled against its east edge, next to the memory's pins. The layout picture of the congestion
+(horizontal layers) showed the band west of x = 30 um nearly empty and the cells packed between 35 and 55 um.
+
+Each trial below reran the floorplan or only the placement of the same netlist (commit ``b8d1eb0``) with the
+routed partition's views, then one global-route pass with the layer settings of ``route.tcl``. The target
+density is that of ``global_placement``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - west-end region
+     - density
+     - clk_core WNS (ps)
+     - overflow
+   * - fourth run
+     - 0 to 52.9 um
+     - 0.6
+     - +0.4
+     - 338,621
+   * - A
+     - 0 to 125.9 um
+     - 0.35
+     - -147.8
+     - 100,537
+   * - B
+     - 0 to 125.9 um, north pins east of the first burst buffer
+     - 0.35
+     - +3.0
+     - 76,895
+   * - C
+     - as B, routability-driven
+     - 0.35
+     - +3.0
+     - 83,208
+   * - D
+     - as B
+     - 0.25
+     - -25.5
+     - 162,837
+   * - E
+     - as B
+     - 0.5
+     - +2.8
+     - 126,756
+   * - G
+     - 0 to 180.7 um, up to column 1's memory
+     - 0.35
+     - -1.5
+     - 189,251
+   * - H
+     - as B, band 68 um
+     - 0.35
+     - +2.9
+     - 118,269
+   * - W1
+     - new west end of 50.112 um, whole height
+     - 0.35
+     - +2.9
+     - 74,800
+   * - W2
+     - new west end of 50.112 um in the band, and the gap between column 0's memory and column 1
+     - 0.35
+     - +2.9
+     - 29,107
+   * - W3
+     - as W2, burst buffers at the top of the band
+     - 0.35
+     - +2.9
+     - 7,099
+   * - W4
+     - as W3, template store at the top of the band too
+     - 0.35
+     - +2.9
+     - 6,765
+
+Spreading the cells further (D) or widening the region over column 1's registers (G) made it worse, since the
+arbiter's wiring then spread over the columns' own register areas. A taller band (H) did not help either. What
+helped was room for the west-end logic that no column's registers use. W2 widens the die by 50.112 um (29 sites)
+west of column 0 and keeps the north pins at the clock corner. Its overflow left the west end entirely::
+
+    M2             1891424        390786           20.66%             7 /  0 / 12815
+    M4             1830185        374926           20.49%            10 /  0 / 10510
+    M6             1802296        501483           27.82%            11 /  0 / 5778
+    Total         12167848       1655175           13.60%            30 /  0 / 29107
+
+The rest lay over columns 1 to 6, on the template broadcast (``broadcast_template``, ``tmpl_data``) and the
+partitions' result nets (``u_bandN.res_data``). Each partition's template, sequence and result pins lie at
+x = 51.9 to 102.1 um along its north edge, and the burst buffer, which must clear the buffer pins west of them,
+stood right over them behind its 2 um keep-out, so that their nets had to leave round the memory on M6. A global
+route of W2 with 30 congestion iterations was stopped at iteration 25 after 35 minutes. W3 puts the burst
+buffers at the top of the band, which leaves about 10 um of band under each memory for those nets, and W4 moves
+the template store up as well. W4 is the committed floorplan, at a density of 0.35::
+
+    Total         12175118       1623678           13.34%            17 /  5 / 6765
+
+Placement at SS with ideal clocks (``make top-place`` with the routed partition's views) gave::
+
+    clock          WNS ps       TNS ps    failing
+    clk_core          2.9          0.0          0
+    clk_cfg         193.3          0.0          0
+    clk_port6        19.5          0.0          0
+    clk_port7        -2.1         -2.1          1
+
+The other port clocks stay at +129.5 ps or more. The one miss is the 960 ps bound on ``rst_n`` to
+``u_port7/port_rst_n``, whose wire grew by the west end; the tree stage's repair buffers it. The die is now 1,062.936 x 136.89 um (145,505 um\ :sup:`2`, 7.8 to 1), as
+the specification derives it.

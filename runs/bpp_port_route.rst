@@ -217,3 +217,55 @@ still reports without access has its net's wire removed before the route is run 
 The route of that version had not finished when this record was written, so slew, slack, DRC and
 the sign-off run on the ECO database are still to be recorded here. The copy-through path has not
 been run.
+
+Hold repair in the ECO
+~~~~~~~~~~~~~~~~~~~~~~
+
+The rebuild from the committed stages ended global route with fast-corner hold at -3.3 ps after
+``RSZ-0064``, again on ``buf_rdata`` into the cache rows with the latest clocks. Flat timing at the
+top reads hold inside a block 4 to 6 ps worse than the block alone, so ``eco.tcl`` now also repairs
+hold on the routed database to a margin of 5 ps at each corner, with ``scan_en`` and ``test_mode``
+left free so that the shift paths count. It reads the final parasitics at each corner and only then
+the constraints, because the core inputs take their reference register from the clock arrivals, and
+sign-off picks that register from the extracted ones. The input and output folders default to
+``build/port/final`` and ``build/port/eco`` and are moved with ``PORT_ECO_INPUT`` and
+``PORT_ECO_OUTPUT`` (``PORT_ECO_VIEWS`` for the views).
+
+An endpoint reached from an input gets an HB1xp67 at its own pin (``insert_buffer -load_pins``),
+provided its setup slack is at least 45 ps, since the cell adds about 32 ps at SS. Each such cell takes
+load off the driver that the six cache rows share, which speeds up the other rows, so the insertion
+runs in rounds until no input endpoint is left under the margin. Register paths then go to
+``repair_timing -hold``. The repair times the new nets without wires, because estimating
+parasitics would replace the extracted ones (``EST-0027``). The old cells are locked while the new
+ones are legalized, and the routing follows the scan-enable ECO above.
+
+The stage was run on a copy of the first-pass final database, whose parasitics were extracted again
+because the file beside it still carried the old names of the nets behind the input hold cells
+(``STA-1652`` on 260 nets). On 4 threads::
+
+    eco: fast hold under 5 ps at 94 endpoints from inputs and 4 from registers
+    eco: hold round 1, 94 input endpoints, 94 delay cells
+    eco: hold round 2, 106 input endpoints, 106 delay cells
+    eco: hold round 3, 94 input endpoints, 94 delay cells
+    eco: hold round 4, 13 input endpoints, 13 delay cells
+    eco: 307 delay cells at input endpoints, 0 endpoints without setup room
+    [INFO RSZ-0046] Found 11 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 4 hold buffers.
+    [INFO RSZ-0038] Inserted 152 buffers in 1 nets.
+    eco: 465 new cells, 1412 cells beside them, 2617 nets to route
+
+Before the change, timing with ``scan_en`` and ``test_mode`` free and functional timing were the
+same at both corners, and the fast-corner hold came within 0.4 ps of the sign-off run's 1.1 ps::
+
+    slow setup: worst slack 7.3 ps, total 0.0 ps over 0 failing endpoints
+    slow hold: worst slack 20.0 ps, total 0.0 ps over 0 failing endpoints
+    fast setup: worst slack 116.1 ps, total 0.0 ps over 0 failing endpoints
+    fast hold: worst slack 0.7 ps, total 0.0 ps over 0 failing endpoints
+
+That run stopped after four rounds with 7 input endpoints still under the margin, and the stage now
+allows six. After 6.5 minutes of pin access the detailed route took 20 minutes an iteration, from
+7,137 violations to 864 in two. It then stopped with ``DRT-1231`` at the start of the third, on the
+same two untouched pins as the scan-enable ECO, and started again without their wires, which
+repeats pin access. That attempt had not finished when this record was written, so slack, slew and
+DRC after the ECO are still to be recorded, and neither the six-round version nor the copy-through
+path has been run.

@@ -39,10 +39,13 @@ model = ["tb/models/fakeram7_128x64.sv"]
 
 # the partition, by the views in build/top/views, which flow/antalya_bpp/top.mk writes from the placed
 # partition or copies from the routed one
+# the routed partition as its own whole run signs it off
 [[macro]]
 name = "bpp_port"
-lef = "build/top/views/bpp_port.lef"
-lib = { slow = "build/top/views/bpp_port_slow.lib", typical = "build/top/views/bpp_port_typical.lib", fast = "build/top/views/bpp_port_fast.lib" }
+lef = "build/port/eco_views/bpp_port.lef"
+lib = { slow = "build/port/eco_views/bpp_port_slow.lib", typical = "build/port/eco_views/bpp_port_typical.lib", fast = "build/port/eco_views/bpp_port_fast.lib" }
+gds = "build/port/eco/6_eco.gds"
+report = "build/signoff_port_full/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -149,7 +152,11 @@ sources.VDD = [
     ["M7", 931.472, 110.0], ["M7", 931.472, 130.0], ["M7", 953.072, 10.0], ["M7", 953.072, 30.0], ["M7", 953.072, 50.0], ["M7", 953.072, 70.0],
     ["M7", 953.072, 90.0], ["M7", 953.072, 110.0], ["M7", 953.072, 130.0], ["M7", 974.672, 10.0], ["M7", 974.672, 30.0], ["M7", 974.672, 50.0],
     ["M7", 974.672, 70.0], ["M7", 974.672, 90.0], ["M7", 974.672, 110.0], ["M7", 974.672, 130.0], ["M7", 996.272, 10.0], ["M7", 996.272, 30.0],
-    ["M7", 996.272, 50.0], ["M7", 996.272, 70.0], ["M7", 996.272, 90.0], ["M7", 996.272, 110.0], ["M7", 996.272, 130.0],
+    ["M7", 996.272, 50.0], ["M7", 996.272, 70.0], ["M7", 996.272, 90.0], ["M7", 996.272, 110.0], ["M7", 996.272, 130.0], ["M7", 1017.872, 10.0],
+    ["M7", 1017.872, 30.0], ["M7", 1017.872, 50.0], ["M7", 1017.872, 70.0], ["M7", 1017.872, 90.0], ["M7", 1017.872, 110.0], ["M7", 1017.872, 130.0],
+    ["M7", 1039.472, 10.0], ["M7", 1039.472, 30.0], ["M7", 1039.472, 50.0], ["M7", 1039.472, 70.0], ["M7", 1039.472, 90.0], ["M7", 1039.472, 110.0],
+    ["M7", 1039.472, 130.0], ["M7", 1061.072, 10.0], ["M7", 1061.072, 30.0], ["M7", 1061.072, 50.0], ["M7", 1061.072, 70.0], ["M7", 1061.072, 90.0],
+    ["M7", 1061.072, 110.0], ["M7", 1061.072, 130.0],
 ]
 sources.VSS = [
     ["M7", 2.000, 20.0], ["M7", 2.000, 40.0], ["M7", 2.000, 60.0], ["M7", 2.000, 80.0], ["M7", 2.000, 100.0], ["M7", 2.000, 120.0],
@@ -199,6 +206,9 @@ sources.VSS = [
     ["M7", 952.400, 20.0], ["M7", 952.400, 40.0], ["M7", 952.400, 60.0], ["M7", 952.400, 80.0], ["M7", 952.400, 100.0], ["M7", 952.400, 120.0],
     ["M7", 974.000, 20.0], ["M7", 974.000, 40.0], ["M7", 974.000, 60.0], ["M7", 974.000, 80.0], ["M7", 974.000, 100.0], ["M7", 974.000, 120.0],
     ["M7", 995.600, 20.0], ["M7", 995.600, 40.0], ["M7", 995.600, 60.0], ["M7", 995.600, 80.0], ["M7", 995.600, 100.0], ["M7", 995.600, 120.0],
+    ["M7", 1017.200, 20.0], ["M7", 1017.200, 40.0], ["M7", 1017.200, 60.0], ["M7", 1017.200, 80.0], ["M7", 1017.200, 100.0], ["M7", 1017.200, 120.0],
+    ["M7", 1038.800, 20.0], ["M7", 1038.800, 40.0], ["M7", 1038.800, 60.0], ["M7", 1038.800, 80.0], ["M7", 1038.800, 100.0], ["M7", 1038.800, 120.0],
+    ["M7", 1060.400, 20.0], ["M7", 1060.400, 40.0], ["M7", 1060.400, 60.0], ["M7", 1060.400, 80.0], ["M7", 1060.400, 100.0], ["M7", 1060.400, 120.0],
 ]
 
 # test_mode selects the reset pins only in shift mode, which the scan shift simulation covers on the netlists

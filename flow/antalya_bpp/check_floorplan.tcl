@@ -46,8 +46,9 @@ for {set n 0} {$n < 8} {incr n} {
             "channel between u_port[expr {$n - 1}] and u_port$n of [microns $channel] um, at most 12"
     }
 }
-verdict [expr {[[[lindex $ports 0] getBBox] xMin] == [$die xMin] && [[[lindex $ports 7] getBBox] xMax] == [$die xMax]}] \
-    "partitions span the strip from the west to the east edge"
+set west_width [expr {[[[lindex $ports 0] getBBox] xMin] - [$die xMin]}]
+verdict [expr {$west_width <= [ord::microns_to_dbu 60] && [[[lindex $ports 7] getBBox] xMax] == [$die xMax]}] \
+    "partitions span the strip to the east edge, with [microns $west_width] um of west end, at most 60"
 
 # memories in the band above the partitions, never turned on their side
 set memories [concat [macros fakeram7_64x256] [macros fakeram7_128x64]]

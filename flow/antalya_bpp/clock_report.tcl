@@ -59,7 +59,7 @@ foreach pin [get_pins -of_objects [all_registers -clock clk_core] -filter "is_cl
         continue
     }
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    if {[string match clk_trunk_root_* [get_full_name $driver]]} {
+    if {[get_full_name $driver] eq "clk_root_drive/Y"} {
         lappend root_pins $pin
     } else {
         lappend core_pins $pin

@@ -39,18 +39,25 @@ set partitions [lsort -integer -index 0 $partitions]
 set columns [llength $partitions]
 set port_top [[[lindex $partitions 0 1] getBBox] yMax]
 
-# the trunk runs in the strip between the burst buffers and the north rows
+# the trunk runs in the wider of the two strips that the burst buffers leave in the band, above
+# the partitions or below the north rows
 set memory_top 0
+set memory_bottom [[$block getDieArea] yMax]
 foreach inst [$block getInsts] {
-    if {[string match fakeram* [[$inst getMaster] getName]]} {
+    if {[string match fakeram7_64x256* [[$inst getMaster] getName]]} {
         set memory_top [expr {max($memory_top, [[$inst getBBox] yMax])}]
+        set memory_bottom [expr {min($memory_bottom, [[$inst getBBox] yMin])}]
     }
 }
 set row_top 0
 foreach row [$block getRows] {
     set row_top [expr {max($row_top, [[$row getBBox] yMax])}]
 }
-set band_y [expr {($memory_top + $row_top) / 2}]
+if {$memory_bottom - $port_top > $row_top - $memory_top} {
+    set band_y [expr {($port_top + $memory_bottom) / 2}]
+} else {
+    set band_y [expr {($memory_top + $row_top) / 2}]
+}
 set taps {}
 set edges {}
 foreach item $partitions {
@@ -69,7 +76,7 @@ proc column_of {x} {
 }
 
 # clock root
-# the divider's gate, its toggle register and the reset synchronizers stay on the pin's net, ahead of
+# the divider's gate, its toggle register and the reset synchronizers are clocked at the pin, ahead of
 # the trunk, so that clk_cfg can reach its registers well before the core registers
 set root_net [[$block findBTerm clk_core] getNet]
 set divider [sta::sta_to_db_inst [get_cells -of_objects [get_property [get_clocks clk_cfg] sources]]]
@@ -165,11 +172,15 @@ proc branch {net x low high stages} {
     }
 }
 
-# two inverters at the pin keep its net short, and the root's own sinks hang on the second
+# An inverter at the pin keeps its net short. The root's own sinks hang on a small inverter of their own
+# beside it, so that their wires do not load the trunk's first stage.
 lassign [centre [lindex [[$block findBTerm clk_core] getBPins] 0]] pin_x pin_y
 set pin_y [expr {$pin_y - [dbu 3]}]
 lassign [segment $root_net $pin_x $pin_y $pin_x $pin_y pin] pin_net
-lassign [segment $pin_net $pin_x $pin_y $pin_x $pin_y root] early_net
+set root_inverter [add_cell INVx4_ASAP7_75t_L clk_root_drive $pin_x $pin_y]
+[$root_inverter findITerm A] connect $pin_net
+set early_net [add_net clk_core_root]
+[$root_inverter findITerm Y] connect $early_net
 foreach inst $root_sinks {
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] eq $root_net} {
@@ -179,27 +190,34 @@ foreach inst $root_sinks {
     }
 }
 set centre_x [expr {([lindex $taps 0] + [lindex $taps end]) / 2}]
-lassign [segment $early_net $pin_x $pin_y $centre_x $band_y centre] centre_net stages
-incr stages 2
+lassign [segment $pin_net $pin_x $pin_y $centre_x $band_y centre] centre_net stages
+incr stages 1
 branch $centre_net $centre_x 0 $columns $stages
 
-# every tap inverts an even number of times
+# every column has the same trunk depth
 set tap_stages [lindex [dict get $tap_nets 0] 1]
 for {set n 0} {$n < $columns} {incr n} {
-    lassign [dict get $tap_nets $n] net stages
-    if {$stages != $tap_stages} {
-        error "cts: column $n has $stages trunk stages, column 0 has $tap_stages"
-    }
-    if {$stages % 2} {
-        lassign [segment $net [lindex $taps $n] $band_y [lindex $taps $n] $band_y "tap_$n"] net count
-        dict set tap_nets $n [list $net [expr {$stages + $count}]]
+    if {[lindex [dict get $tap_nets $n] 1] != $tap_stages} {
+        error "cts: column $n has [lindex [dict get $tap_nets $n] 1] trunk stages, column 0 has $tap_stages"
     }
 }
-puts "cts: trunk of $trunk_count inverters, [lindex [dict get $tap_nets 0] 1] from the pin to each tap"
+puts "cts: trunk of $trunk_count inverters, $tap_stages from the pin to each tap"
+
+# the drops invert where the trunk does, so that every sink sees the pin's edge
+if {$tap_stages % 2} {
+    set port_master INVx11_ASAP7_75t_L
+    set drop_master INVx8_ASAP7_75t_L
+    set band_master INVx4_ASAP7_75t_L
+} else {
+    set port_master BUFx12f_ASAP7_75t_L
+    set drop_master BUFx12f_ASAP7_75t_L
+    set band_master BUFx4_ASAP7_75t_L
+}
 
 # drops at each column
-# the partition's pin gets a driver of its own beside it, the column's registers a tree that is delayed
-# below so that they are clocked with the partition's registers
+# The partition's pin gets a driver of its own beside it, the column's registers a tree that is delayed
+# below so that they are clocked with the partition's registers. The clock gates of a column are few and
+# close together, so one driver beside them feeds their clock pins without a tree of its own.
 set tree_nets {}
 set group_drivers {}
 for {set n 0} {$n < $columns} {incr n} {
@@ -207,7 +225,7 @@ for {set n 0} {$n < $columns} {incr n} {
 
     set pin [dict get $port_pins $n]
     lassign [centre $pin] x y
-    set driver [add_cell BUFx12f_ASAP7_75t_L "clk_port_drive_$n" $x [expr {$port_top + [dbu 2.2]}]]
+    set driver [add_cell $port_master "clk_port_drive_$n" $x [expr {$port_top + [dbu 2.2]}]]
     [$driver findITerm A] connect $tap_net
     set net [add_net "clk_core_port_$n"]
     [$driver findITerm Y] connect $net
@@ -226,15 +244,23 @@ for {set n 0} {$n < $columns} {incr n} {
         }
         set x [expr {$x / [llength $sinks]}]
         set y [expr {$y / [llength $sinks]}]
-        set driver [add_cell BUFx4_ASAP7_75t_L "clk_${kind}_drive_$n" $x $y]
+        set master [expr {$kind eq "gates" ? $drop_master : $band_master}]
+        set driver [add_cell $master "clk_${kind}_drive_$n" $x $y]
         [$driver findITerm A] connect $tap_net
         set net [add_net "clk_core_${kind}_$n"]
         [$driver findITerm Y] connect $net
         foreach iterm $sinks {
             $iterm connect $net
         }
-        lappend tree_nets [$net getName]
-        dict set group_drivers "${kind}_$n" $driver
+        if {$kind eq "band"} {
+            lappend tree_nets [$net getName]
+            dict set group_drivers band_$n $driver
+        } else {
+            set k 0
+            foreach iterm $sinks {
+                dict set group_drivers "gate_${n}_[incr k]" [$iterm getInst]
+            }
+        }
     }
 }
 
@@ -251,7 +277,7 @@ set group_pins {}
 foreach group [dict keys $group_drivers] {
     set pins {}
     set driver [dict get $group_drivers $group]
-    set output [expr {$group eq "cfg" ? "GCLK" : "Y"}]
+    set output [expr {[$driver findITerm GCLK] ne "NULL" ? "GCLK" : "Y"}]
     foreach iterm [[[$driver findITerm $output] getNet] getITerms] {
         set inst [$iterm getInst]
         if {$inst eq $driver} {
@@ -277,14 +303,14 @@ foreach memory $memories {
 # legal places for the trunk and the drivers before the tree is built around them
 detailed_placement
 foreach inst [$block getInsts] {
-    if {[string match clk_trunk_* [$inst getName]] || [string match clk_port_drive_* [$inst getName]]} {
+    if {[string match clk_trunk_* [$inst getName]] || [string match clk_*_drive* [$inst getName]]} {
         $inst setPlacementStatus FIRM
     }
 }
 
 # trees below the taps
-clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf BUFx4_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} -sink_clustering_enable -apply_ndr none
+clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable -apply_ndr none
 
 # memories onto the register tree
 # Each gets a buffer of its own beside its clock pin, fed from the net that feeds the leaf buffer of
@@ -307,7 +333,7 @@ foreach memory $memories {
         }
     }
     set parent [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
-    set driver [add_cell BUFx4_ASAP7_75t_L "clk_memory_drive_[incr memory_count]" $x [expr {$y + [dbu 1.5]}]]
+    set driver [add_cell BUFx12f_ASAP7_75t_L "clk_memory_drive_[incr memory_count]" $x [expr {$y + [dbu 1.5]}]]
     [$driver findITerm A] connect $parent
     set net [add_net "clk_memory_$memory_count"]
     [$driver findITerm Y] connect $net
@@ -317,22 +343,25 @@ foreach memory $memories {
 detailed_placement
 
 # delay of each group
-# Buffers go in at the root of each group's tree until its registers are clocked with the partition's
-# registers, and the cfg registers at their own target.
+# A group is a column's band registers and memories, or the registers behind one clock gate. Buffers go
+# in until the group's latest register is within one buffer of the partition's latest register, the
+# model's insertion behind the pins, and never past it, which keeps the insertion at the partition's.
+# The cfg registers have a target of their own.
 set ::clock_tree_built 1
 read_sdc flow/antalya_bpp/func.sdc
 # clk_cfg is held 30 ps under its 420 ps limit
 set cfg_target 390.0
 set delay_master BUFx2_ASAP7_75t_R
 
-proc mean_arrival {pins} {
+proc latest_arrival {pins} {
     set arrivals {}
     foreach name $pins {
         lappend arrivals [get_property [get_pins $name] arrival_max_rise]
     }
     set arrivals [lsort -real $arrivals]
-    set ::spread [format "%.1f to %.1f" [lindex $arrivals 0] [lindex $arrivals end]]
-    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set ::spread [format "mean %6.1f ps, from %6.1f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+        [lindex $arrivals 0]]
+    return [lindex $arrivals end]
 }
 proc port_arrival {} {
     set total 0.0
@@ -343,20 +372,31 @@ proc port_arrival {} {
 }
 
 # A group takes half its estimated buffers in the first round, which gives the delay of one buffer
-# there, and the rest after; a group past its target gives buffers back.
+# there, and the rest after; a group past its target gives buffers back. The buffers go in ahead of the
+# group's driver, so that each drives one input and adds the same delay. The divider's gate takes them
+# behind its output instead, which leaves its enable timed against the root clock.
 proc add_delay {group} {
     set driver [dict get $::group_drivers $group]
-    set output [expr {$group eq "cfg" ? "GCLK" : "Y"}]
-    set net [[$driver findITerm $output] getNet]
+    if {$group eq "cfg"} {
+        set net [[$driver findITerm GCLK] getNet]
+        set moved {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] ne $driver} {
+                lappend moved $iterm
+            }
+        }
+    } else {
+        set input [$driver findITerm [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]]
+        set net [$input getNet]
+        set moved [list $input]
+    }
     lassign [centre $driver] x y
     set name "clk_delay_${group}_[incr ::delay_count]"
     set buffer [add_cell $::delay_master $name $x $y]
     set buffered [add_net "clock_delay_${group}_$::delay_count"]
-    foreach iterm [$net getITerms] {
-        if {[$iterm getInst] ne $driver} {
-            $iterm disconnect
-            $iterm connect $buffered
-        }
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $buffered
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $buffered
@@ -376,45 +416,100 @@ proc remove_delay {group} {
     odb::dbNet_destroy $buffered
 }
 
+proc balance {groups label} {
+    foreach group $groups {
+        dict set ::delay_buffers $group {}
+        dict set ::unit $group 20.0
+    }
+    for {set round 0} {$round < 8} {incr round} {
+        estimate_parasitics -placement
+        set target [expr {[port_arrival] + $::port_insertion}]
+        set changed 0
+        set latest {}
+        foreach group $groups {
+            set goal [expr {$group eq "cfg" ? $::cfg_target : $target}]
+            set arrival [latest_arrival [dict get $::group_pins $group]]
+            lappend latest $arrival
+            # neighbours on a shared driver move a group too, so a measured step outside 10 to 60 ps is not kept
+            set buffers [llength [dict get $::delay_buffers $group]]
+            if {$round > 0 && $buffers != [dict get $::previous $group]} {
+                set step [expr {($arrival - [dict get $::first $group]) / ($buffers - [dict get $::previous $group])}]
+                if {$step >= 10.0 && $step <= 60.0} {
+                    dict set ::unit $group $step
+                }
+            }
+            dict set ::first $group $arrival
+            dict set ::previous $group $buffers
+            set count [expr {int(floor(($goal - $arrival) / [dict get $::unit $group]))}]
+            if {$round == 0} {
+                set count [expr {$count / 2}]
+            }
+            set count [expr {max($count, -$buffers)}]
+            if {$label eq "group"} {
+                puts [format "cts: round %d %-9s latest %6.1f ps (%s), target %6.1f ps, %+d buffers of %.1f ps" \
+                    $round $group $arrival $::spread $goal $count [dict get $::unit $group]]
+            }
+            for {set i 0} {$i < $count} {incr i} {
+                add_delay $group
+            }
+            for {set i 0} {$i > $count} {incr i -1} {
+                remove_delay $group
+            }
+            if {$count != 0} {
+                incr changed
+            }
+        }
+        set latest [lsort -real $latest]
+        puts [format "cts: %s round %d, %d of %d changed, latest registers %.1f to %.1f ps, target %.1f ps" \
+            $label $round $changed [llength $groups] [lindex $latest 0] [lindex $latest end] $target]
+        if {$changed == 0} {
+            break
+        }
+        detailed_placement
+    }
+}
+
 set delay_count 0
 set delay_buffers {}
+balance [dict keys $group_drivers] group
+
+# leaves
+# The tree builder leaves up to 80 ps between the leaves of one tree, so each leaf buffer of the core
+# trees is then delayed on its own in the same way.
+set leaf_drivers {}
+set leaf_pins {}
 foreach group [dict keys $group_drivers] {
-    dict set delay_buffers $group {}
-    dict set unit $group 20.0
-}
-for {set round 0} {$round < 5} {incr round} {
-    estimate_parasitics -placement
-    set target [expr {[port_arrival] + $port_insertion}]
-    set changed 0
-    foreach group [dict keys $group_drivers] {
-        set goal [expr {$group eq "cfg" ? $cfg_target : $target}]
-        set arrival [mean_arrival [dict get $group_pins $group]]
-        if {$round == 1 && [llength [dict get $delay_buffers $group]] > 0} {
-            dict set unit $group [expr {($arrival - [dict get $first $group]) / [llength [dict get $delay_buffers $group]]}]
+    if {$group eq "cfg"} {
+        continue
+    }
+    foreach name [dict get $group_pins $group] {
+        set inst [$block findInst [file dirname $name]]
+        set driver [[[$inst findITerm [file tail $name]] getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
         }
-        dict set first $group $arrival
-        set count [expr {int(floor(($goal - $arrival) / [dict get $unit $group] + 0.5))}]
-        if {$round == 0} {
-            set count [expr {$count / 2}]
+        set driver [$driver getInst]
+        set leaf [string match BUF* [[$driver getMaster] getName]]
+        if {[regexp {^clk_(band|gates|port)_drive_} [$driver getName]]} {
+            set leaf 0
         }
-        set count [expr {max($count, -[llength [dict get $delay_buffers $group]])}]
-        puts [format "cts: round %d %-8s mean %6.1f ps (%s), target %6.1f ps, %+d buffers of %.1f ps" \
-            $round $group $arrival $::spread $goal $count [dict get $unit $group]]
-        for {set i 0} {$i < $count} {incr i} {
-            add_delay $group
+        foreach load [[[$driver findITerm Y] getNet] getITerms] {
+            if {[regexp {^(BUF|INV|ICG)} [[[$load getInst] getMaster] getName]] && [$load getInst] ne $driver} {
+                set leaf 0
+            }
         }
-        for {set i 0} {$i > $count} {incr i -1} {
-            remove_delay $group
-        }
-        if {$count != 0} {
-            incr changed
+        if {$leaf} {
+            dict lappend leaf_pins [$driver getName] $name
+            dict set leaf_drivers [$driver getName] $driver
         }
     }
-    if {$changed == 0} {
-        break
-    }
-    detailed_placement
 }
+foreach leaf [dict keys $leaf_drivers] {
+    dict set group_drivers $leaf [dict get $leaf_drivers $leaf]
+    dict set group_pins $leaf [dict get $leaf_pins $leaf]
+}
+balance [dict keys $leaf_drivers] leaf
+puts "cts: [llength [dict keys $leaf_drivers]] leaves, $delay_count delay buffers in all"
 
 check_placement -verbose
 write_db $::env(TOP_BUILD)/cts/4_1_tree.odb

@@ -35,7 +35,9 @@ proc snap {value grid} {
 
 # outline
 # partitions stand on a strip along the south edge that holds the port buffers; a pitch of 1.728 um
-# keeps every partition's pins on the top's site and track grid
+# keeps every partition's pins on the top's site and track grid. West of the first partition the band
+# widens by 50.112 um for the west-end logic, because column 0's buffer registers fill the band west of
+# its memory.
 set port_master [[ord::get_db] findMaster bpp_port]
 set port_width [microns [$port_master getWidth]]
 set port_height [microns [$port_master getHeight]]
@@ -43,7 +45,8 @@ set south_strip 8.64
 set band 60.0
 set port_pitch [snap [expr {$port_width + 10.0}] 1.728]
 set channel [expr {$port_pitch - $port_width}]
-set die_width [expr {7 * $port_pitch + $port_width}]
+set west_end 50.112
+set die_width [expr {$west_end + 7 * $port_pitch + $port_width}]
 set die_height [snap [expr {$south_strip + $port_height + $band}] 0.27]
 puts "floorplan: partition $port_width x $port_height um, channel $channel um"
 puts "floorplan: die $die_width x $die_height um"
@@ -56,7 +59,7 @@ source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 
 # partitions, side by side in port order
 for {set n 0} {$n < 8} {incr n} {
-    place_macro -macro_name u_port$n -location [list [expr {$n * $port_pitch}] $south_strip] \
+    place_macro -macro_name u_port$n -location [list [expr {$west_end + $n * $port_pitch}] $south_strip] \
         -orientation R0 -exact
 }
 set port_top [expr {$south_strip + $port_height}]
@@ -64,7 +67,9 @@ set port_top [expr {$south_strip + $port_height}]
 # burst buffers
 # Each memory turns its pin edge to the partition's buffer pins and stands just beside them, so that the
 # column's registers and the hold buffers on the memory inputs sit in the band over those pins. It goes
-# on the side where the column has room, clear of the template store.
+# on the side where the column has room, clear of the template store. Every memory stands at the top of
+# the band: the partition's template, sequence and result pins lie under it, and their nets then leave
+# through the 10 um of band below it instead of around it.
 set keep_out 2.0
 set buffer_low $port_width
 set buffer_high 0.0
@@ -78,23 +83,28 @@ foreach mterm [$port_master getMTerms] {
 }
 set sram_master [[ord::get_db] findMaster fakeram7_64x256]
 set sram_width [microns [$sram_master getWidth]]
-set sram_y [snap [expr {$port_top + $keep_out}] 0.048]
+proc band_top_y {master} {
+    set height [microns [$master getHeight]]
+    return [expr {floor(($::die_height - 1.08 - $::keep_out - $height) / 0.048) * 0.048}]
+}
+set sram_y [band_top_y $sram_master]
 
 # template store at the band centre, the two memories facing each other across the sequencer, whose
 # logic also has the band above them
 set tmpl_master [[ord::get_db] findMaster fakeram7_128x64]
 set tmpl_width [microns [$tmpl_master getWidth]]
-set centre [expr {$die_width / 2}]
+set tmpl_y [band_top_y $tmpl_master]
+set centre [expr {($west_end + $die_width) / 2}]
 set tmpl_gap 12.0
 set tmpl_memories [macros fakeram7_128x64 u_tmpl_store.*]
 set centre_low [snap [expr {$centre - $tmpl_gap / 2 - $tmpl_width}] 0.216]
 set centre_high [snap [expr {$centre + $tmpl_gap / 2}] 0.216]
-place_macro -macro_name [lindex $tmpl_memories 0] -location [list $centre_low $sram_y] -orientation MY -exact
-place_macro -macro_name [lindex $tmpl_memories 1] -location [list $centre_high $sram_y] -orientation R0 -exact
+place_macro -macro_name [lindex $tmpl_memories 0] -location [list $centre_low $tmpl_y] -orientation MY -exact
+place_macro -macro_name [lindex $tmpl_memories 1] -location [list $centre_high $tmpl_y] -orientation R0 -exact
 set centre_high [expr {$centre_high + $tmpl_width}]
 
 for {set n 0} {$n < 8} {incr n} {
-    set column [expr {$n * $port_pitch}]
+    set column [expr {$west_end + $n * $port_pitch}]
     set east [snap [expr {$column + $buffer_high + 2 * $keep_out}] 0.216]
     set west [snap [expr {$column + $buffer_low - 2 * $keep_out - $sram_width}] 0.216]
     set east_fits [expr {$east + $sram_width <= $column + $port_width
@@ -125,13 +135,17 @@ foreach inst [$block getInsts] {
 
 # regions of the band
 # the west end holds the clocks and resets, AXI4-Lite, the registers, the arbiter and the stream by the
-# clock corner, west of the first burst buffer; the sequencer and the template store stay at the centre
-proc region {name x0 x1 patterns} {
+# clock corner, west of column 0 and between its memory and column 1; the sequencer and the template
+# store stay at the centre
+proc region {name boxes patterns} {
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $::band_bottom] \
-        [ord::microns_to_dbu $x1] [ord::microns_to_dbu $::band_top]
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+            [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+    }
     set group [odb::dbGroup_create $region $name]
     set count 0
     foreach inst [$block getInsts] {
@@ -143,14 +157,17 @@ proc region {name x0 x1 patterns} {
             }
         }
     }
-    puts "floorplan: region $name from $x0 to $x1 um, $count cells"
+    puts "floorplan: region $name over $boxes um, $count cells"
 }
 set band_bottom [expr {$port_top + $keep_out}]
 set band_top [expr {$die_height - 1.08}]
 set first_buffer [[$block findInst [macros fakeram7_64x256 u_buf0.*]] getBBox]
-region west_end 0 [expr {[ord::dbu_to_microns [$first_buffer xMin]] - $keep_out}] \
+set west_box [list 0 $band_bottom [expr {$west_end - $keep_out}] $band_top]
+set beside_box [list [expr {[microns [$first_buffer xMax]] + $keep_out}] $band_bottom \
+    [expr {$west_end + $port_pitch - $keep_out}] $band_top]
+region west_end [list $west_box $beside_box] \
     {u_clkrst.* u_axil.* u_regs.* u_result_arb.* u_axis_slice.*}
-region centre $centre_low $centre_high \
+region centre [list [list $centre_low $band_bottom $centre_high $band_top]] \
     {u_tmpl_store.* u_sequencer.*}
 
 # rows, keep-outs and taps

@@ -28,7 +28,9 @@ set_false_path -from [get_ports scan_in]
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
 # global placement around the fixed macros
-global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+# At a target density of 0.6 the west-end logic packed against its region's edge and overflowed global
+# routing there; 0.35 gave the least overflow of 0.25, 0.35 and 0.5.
+global_placement -timing_driven -density 0.35 -pad_left 1 -pad_right 1
 
 # The band's regions steer global placement only. The legaliser keeps every other cell out of them,
 # the port and repair buffers too, so they go before repair.

@@ -13,8 +13,6 @@ read_sdc flow/antalya_bpp/func.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M6
 set_dont_use $::env(TOP_DONT_USE)
-# the delay cells serve hold repair, where a plain buffer gives too little delay
-unset_dont_use [get_lib_cells */HB*]
 
 # scan enable and test mode stay free, so that the shift paths are repaired with the others
 unset_case_analysis [get_ports scan_en]
@@ -22,9 +20,13 @@ unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 
 # electrical limits, then setup and hold at both corners
+# Hold is repaired with plain buffers and never at the cost of setup. The cfg registers are clocked
+# about 400 ps ahead of the core registers, and the kit's HB delay cells are 2.6 times slower at SS
+# than at FF, so the delay that hold needs at FF broke setup at SS by up to 201 ps on the cfg to core
+# paths; plain buffers scale by about 1.7.
 repair_design
 repair_timing -setup -setup_margin 0 -max_passes 10
-repair_timing -hold -hold_margin 5 -max_buffer_percent 50 -allow_setup_violations
+repair_timing -hold -hold_margin 5 -max_buffer_percent 50
 
 detailed_placement
 check_placement -verbose

@@ -10,7 +10,10 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 # Clocks route on M5 to M7, so that the trunk's long runs take M6 and its drops M7.
 set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M5-$::env(TOP_ROUTING_LAYER)
-set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) 0.25
+# The layers above M4 carry few pins, so the detailed router needs less of their capacity held back;
+# with 0.25 on every layer the first pass overflowed by 9,683, with 0.1 above M4 by 3,461.
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-$::env(TOP_ROUTING_LAYER) 0.1
 
 # global route
 set route $::env(TOP_BUILD)/route

@@ -2,7 +2,8 @@ read_db $::env(TOP_BUILD)/cts/4_cts.odb
 
 # global route as route.tcl runs it, kept with its overflow for the picture
 set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M5-$::env(TOP_ROUTING_LAYER)
-set_global_routing_layer_adjustment M2-$::env(TOP_ROUTING_LAYER) 0.25
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-$::env(TOP_ROUTING_LAYER) 0.1
 global_route -congestion_iterations 1 -allow_congestion
 
 # macros and the routing congestion of the horizontal layers, without the power grid

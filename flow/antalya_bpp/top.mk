@@ -12,9 +12,9 @@ PORT_CLOCK_TARGET_fast := 98
 
 # partition views: written from the placed partition with clk_core at its tree's target, or taken from
 # the routed partition once its views exist (yes)
-PORT_ROUTED := no
-PORT_ROUTED_VIEWS := build/port/views
-PORT_GDS := build/port/final/6_final.gds
+PORT_ROUTED := yes
+PORT_ROUTED_VIEWS := build/port/eco_views
+PORT_GDS := build/port/eco/6_eco.gds
 
 TOP_KIT := $(FLOW_HOME)/platforms/asap7
 TOP_VTS := L R
@@ -61,9 +61,13 @@ top-force:
 # partition views for the top
 PORT_VIEW_FILES := bpp_port.lef bpp_port_slow.lib bpp_port_typical.lib bpp_port_fast.lib
 
-$(TOP_BUILD)/views/inputs.stamp: top-force
 ifeq ($(PORT_ROUTED),yes)
+$(TOP_BUILD)/views/inputs.stamp: $(PORT_ROUTED_VIEWS)/bpp_port.lef top-force
 	@$(TOP_STAMP) $@ $(addprefix $(PORT_ROUTED_VIEWS)/,$(PORT_VIEW_FILES))
+else
+$(TOP_BUILD)/views/inputs.stamp: top-force
+endif
+ifeq ($(PORT_ROUTED),yes)
 else
 	@$(TOP_STAMP) $@ $(PORT_PLACED) flow/bpp_port/func.sdc $(TOP_FLOW)/abstract.tcl $(TOP_FLOW)/top.mk
 endif

@@ -6,8 +6,20 @@ if {[info exists ::env(PORT_CORNER)]} {
 source flow/bpp_port/setup.tcl
 source flow/bpp_port/measure.tcl
 source flow/bpp_port/chains.tcl
+
+# folders, which a run on a copy of the final database can move
+set final build/port/final
+if {[info exists ::env(PORT_ECO_INPUT)]} {
+    set final $::env(PORT_ECO_INPUT)
+}
 set eco build/port/eco
+if {[info exists ::env(PORT_ECO_OUTPUT)]} {
+    set eco $::env(PORT_ECO_OUTPUT)
+}
 set views build/port/eco_views
+if {[info exists ::env(PORT_ECO_VIEWS)]} {
+    set views $::env(PORT_ECO_VIEWS)
+}
 
 # Views of the ECO database, one corner a session, the same as views.tcl writes them for the final one.
 if {[info exists ::env(PORT_CORNER)]} {
@@ -30,14 +42,56 @@ if {[info exists ::env(PORT_CORNER)]} {
     exit
 }
 
-read_db build/port/final/6_final.odb
+read_db $final/6_final.odb
 set ::clock_tree_built 1
 set ::scan_free 1
+foreach corner $corners {
+    read_spef -corner $corner $final/6_final.spef
+}
+
+# The constraints are read after the parasitics, so that the core inputs take their reference
+# register from the extracted clock arrivals, as in sign-off.
 read_constraints flow/bpp_port/func.sdc
 set_dont_use $dont_use
 source $kit/setRC.tcl
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 file mkdir $eco
+
+# hold endpoints under the margin at one corner, those reached from an input apart
+proc hold_endpoints {corner margin} {
+    set inputs {}
+    set registers {}
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $margin] {
+        if {[[get_property $path startpoint] is_top_level_port]} {
+            lappend inputs [get_full_name [$path pin]]
+        } else {
+            lappend registers [get_full_name [$path pin]]
+        }
+    }
+    return [list $inputs $registers]
+}
+
+# The block needs 5 ps of hold slack at every corner, since flat timing at the top reads hold
+# inside a block 4 to 6 ps worse than the block alone.
+set hold_margin 5
+puts "eco: final database, scan_en and test_mode free"
+foreach corner $corners {
+    report_corner_slack $corner
+}
+set hold_work 0
+foreach corner $corners {
+    lassign [hold_endpoints $corner $hold_margin] inputs registers
+    puts "eco: $corner hold under $hold_margin ps at [llength $inputs] endpoints from inputs and [llength $registers] from registers"
+    incr hold_work [expr {[llength $inputs] + [llength $registers]}]
+}
+puts "eco: final database, functional"
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+foreach corner $corners {
+    report_corner_slack $corner
+}
+unset_case_analysis [get_ports {test_mode scan_en}]
 
 # A database whose scan_en and test_mode already drive one port buffer each, as the stitch stage now
 # builds it, is passed on unchanged.
@@ -49,12 +103,12 @@ foreach name {scan_en test_mode} {
         puts "$name drives [llength $loads] pins from its port"
     }
 }
-if {![llength $unbuffered]} {
-    puts "scan_en and test_mode have their port buffers, the final database is copied through"
+if {![llength $unbuffered] && !$hold_work} {
+    puts "scan_en and test_mode have their port buffers and hold has its margin, the final database is copied through"
     foreach suffix {odb def v spef} {
-        file copy -force build/port/final/6_final.$suffix $eco/6_eco.$suffix
+        file copy -force $final/6_final.$suffix $eco/6_eco.$suffix
     }
-    file copy -force build/port/final/scan_chains.txt $eco/scan_chains.txt
+    file copy -force $final/scan_chains.txt $eco/scan_chains.txt
     exit
 }
 
@@ -86,6 +140,53 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-M5 -clock M4-M5
 set_global_routing_layer_adjustment M2-M5 0.25
 global_route -start_incremental
+
+# Hold repair on the extracted parasitics. An input into several cache rows misses hold only at
+# the rows with the latest clocks, so each such row gets a delay cell of its own at its pin. A delay
+# cell takes load off the shared driver and speeds up the other rows, hence the rounds. An
+# HB1xp67 adds about 32 ps at SS, so a row takes one only with 45 ps of setup slack.
+set hold_cell HB1xp67_ASAP7_75t_[lindex $vt_tags 0]
+set setup_room 45
+set hold_cells 0
+set no_room [dict create]
+foreach round {1 2 3 4 5 6} {
+    set pins {}
+    foreach corner $corners {
+        lappend pins {*}[lindex [hold_endpoints $corner $hold_margin] 0]
+    }
+    set added 0
+    foreach name [lsort -unique $pins] {
+        set pin [get_pins $name]
+        set setup [sta::time_sta_ui [[lindex [find_timing_paths -path_delay max -to $pin] 0] slack]]
+        if {$setup < $setup_room} {
+            dict set no_room $name $setup
+            continue
+        }
+        set location [[[sta::sta_to_db_pin $pin] getInst] getLocation]
+        insert_buffer -buffer_cell $hold_cell -load_pins $pin \
+            -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+            -buffer_name hold_eco_ -net_name hold_eco_net_
+        incr added
+    }
+    puts "eco: hold round $round, [llength [lsort -unique $pins]] input endpoints, $added delay cells"
+    incr hold_cells $added
+    if {!$added} break
+}
+puts "eco: $hold_cells delay cells at input endpoints, [dict size $no_room] endpoints without setup room"
+dict for {name setup} $no_room {
+    puts [format "eco: no setup room at %s, %.1f ps" $name $setup]
+}
+
+# Register paths go to repair_timing, which keeps setup slack. No parasitics are estimated,
+# since that would replace the extracted ones, so the new nets are timed without wires.
+unset_dont_use [get_lib_cells HB*]
+repair_timing -hold -hold_margin $hold_margin -setup_margin 10
+set_dont_use [get_lib_cells HB*]
+foreach corner $corners {
+    report_corner_slack $corner
+    lassign [hold_endpoints $corner $hold_margin] inputs registers
+    puts "eco: $corner hold after repair under $hold_margin ps at [llength $inputs] endpoints from inputs and [llength $registers] from registers"
+}
 
 # port buffers, placed at the pin
 set port_buffer BUFx2_ASAP7_75t_[lindex $vt_tags 0]
@@ -223,7 +324,16 @@ foreach corner $corners {
 report_check_types -max_slew -max_capacitance -digits 1
 puts "slew violations: [sta::max_slew_violation_count], capacitance violations: [sta::max_capacitance_violation_count]"
 
+# timing with scan_en and test_mode free
+puts "eco: ECO database, scan_en and test_mode free"
+foreach corner $corners {
+    report_corner_slack $corner
+    lassign [hold_endpoints $corner $hold_margin] inputs registers
+    puts "eco: $corner hold under $hold_margin ps at [llength $inputs] endpoints from inputs and [llength $registers] from registers"
+}
+
 # functional timing, as final.tcl reports it
+puts "eco: ECO database, functional"
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 report_design_area
 report_insertion clk_core

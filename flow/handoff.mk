@@ -1,0 +1,120 @@
+HANDOFF := build/handoff
+HANDOFF_PORT := $(HANDOFF)/bpp_port
+HANDOFF_TOP := $(HANDOFF)/antalya_bpp
+HANDOFF_LOGS := $(HANDOFF)/logs
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+
+# The top is built on the partition's views and GDS after its ECO. top.mk chooses the partition's
+# views and finds its GDS when it is read, so the top's steps run in a make of their own, started
+# once the partition's are done.
+TOP_ON_ROUTED_PORT := PORT_ROUTED=yes PORT_ROUTED_VIEWS=$(PORT_ECO_VIEWS) PORT_GDS=$(PORT_BUILD)/eco/6_eco.gds
+
+.PHONY: handoff handoff-port handoff-top signoff signoff-run-port signoff-run-top
+
+handoff:
+	$(MAKE) handoff-port
+	$(MAKE) $(TOP_ON_ROUTED_PORT) handoff-top
+
+# partition, from the ECO database and its views
+handoff-port: $(HANDOFF_PORT)/bpp_port.gds $(HANDOFF_PORT)/bpp_port.lef $(HANDOFF_PORT)/bpp_port.v \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PORT)/bpp_port_$(corner).lib $(HANDOFF_PORT)/bpp_port_$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_PORT)/bpp_port_$(mode).sdc)
+
+$(HANDOFF_PORT)/bpp_port.gds: $(PORT_BUILD)/eco/6_eco.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_PORT)/bpp_port.lef: $(PORT_ECO_VIEWS)/bpp_port.lef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_PORT)/bpp_port.v: $(PORT_ECO_VIEWS)/bpp_port.v
+	mkdir -p $(@D)
+	cp $< $@
+
+# the Liberty views are written in the sessions that write the LEF
+$(HANDOFF_PORT)/bpp_port_%.lib: $(PORT_ECO_VIEWS)/bpp_port.lef
+	mkdir -p $(@D)
+	cp $(PORT_ECO_VIEWS)/bpp_port_$*.lib $@
+
+# The kit's extraction rules hold one process corner, so every corner takes the ECO's one extraction.
+$(HANDOFF_PORT)/bpp_port_%.spef: $(PORT_BUILD)/eco/6_eco.odb
+	mkdir -p $(@D)
+	cp $(PORT_BUILD)/eco/6_eco.spef $@
+
+$(HANDOFF_PORT)/bpp_port_%.sdc: flow/bpp_port/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# top, from the final database, with its timing views, abstract and parasitics from views.tcl
+HANDOFF_TOP_DATABASE := $(TOP_BUILD)/final/6_final.odb
+
+handoff-top: $(HANDOFF_TOP)/antalya_bpp.gds $(HANDOFF_TOP)/antalya_bpp.lef $(HANDOFF_TOP)/antalya_bpp.v \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/antalya_bpp_$(corner).lib $(HANDOFF_TOP)/antalya_bpp_$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/antalya_bpp_$(mode).sdc)
+
+$(HANDOFF_TOP)/antalya_bpp.gds: $(HANDOFF_TOP_DATABASE)
+	mkdir -p $(@D)
+	cp $(TOP_BUILD)/final/6_final.gds $@
+
+$(HANDOFF_TOP)/antalya_bpp.v: $(HANDOFF_TOP_DATABASE)
+	mkdir -p $(@D)
+	cp $(TOP_BUILD)/final/6_final.v $@
+
+$(HANDOFF_TOP)/antalya_bpp_%.sdc: flow/antalya_bpp/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# one session a corner, each with the kit's and the partition's Liberty of that corner only
+handoff_top_view = VIEW_CORNER=$(2) VIEW_LIBS="$(call top_libs,$(1)) $(TOP_BUILD)/views/bpp_port_$(2).lib" \
+    VIEW_DATABASE=$(HANDOFF_TOP_DATABASE) VIEW_FOLDER=$(HANDOFF_TOP) VIEW_LOGS=$(HANDOFF_LOGS) \
+    $(TOP_OPENROAD) $(TOP_FLOW)/views.tcl > $(HANDOFF_LOGS)/antalya_bpp_$(2).log 2>&1 \
+    || { tail -n 20 $(HANDOFF_LOGS)/antalya_bpp_$(2).log; exit 1; }; \
+    grep -E "^worst slack|^tns" $(HANDOFF_LOGS)/antalya_bpp_$(2).log
+
+$(HANDOFF_TOP)/antalya_bpp.lef: $(HANDOFF_TOP_DATABASE) $(TOP_BUILD)/views/bpp_port.lef $(TOP_FLOW)/views.tcl \
+    $(TOP_FLOW)/func.sdc
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	@$(call handoff_top_view,SS,slow)
+	@$(call handoff_top_view,TT,typical)
+	@$(call handoff_top_view,FF,fast)
+
+$(HANDOFF_TOP)/antalya_bpp_%.lib: $(HANDOFF_TOP)/antalya_bpp.lef
+	@test -s $@ || { echo "$@ was not written, see $(HANDOFF_LOGS)/antalya_bpp_$*.log"; exit 1; }
+
+$(HANDOFF_TOP)/antalya_bpp_%.spef: $(HANDOFF_TOP)/antalya_bpp.lef
+	@test -s $@ || { echo "$@ was not written, see $(HANDOFF_LOGS)/antalya_bpp_$*.log"; exit 1; }
+
+# Both levels from synthesis to GDS, their whole sign-off runs and the own scripts. Every part is a
+# make of its own and runs even when an earlier one failed. The summary gives one line a part, and
+# the exit status is non-zero if any part failed. The recipe runs under make -n too (+), so that the
+# parts show their own commands.
+signoff_part = if $(MAKE) $(2); then summary+="signoff: $(1) passed"; else summary+="signoff: $(1) FAILED"; failed=1; fi; \
+    $(if $(3),test -f $(3) && summary+=" (SIGNOFF $$(grep -o '"verdict": "[A-Z]*"' $(3) | head -n 1 | cut -d'"' -f4))";) \
+    summary+=$$'\n'
+SIGNOFF_PORT_OWN := CHECKS_PORT_DATABASE=$(PORT_BUILD)/eco/6_eco.odb
+SIGNOFF_SHIFT := SHIFT_PORT_ODB=$(PORT_BUILD)/eco/6_eco.odb SHIFT_PORT_CHAINS=$(PORT_BUILD)/eco/scan_chains.txt
+
+signoff:
+	+@failed=0; summary=""; \
+	$(call signoff_part,bpp_port to GDS and views,port-gds port-views); \
+	$(call signoff_part,antalya_bpp to GDS,$(TOP_ON_ROUTED_PORT) top-final); \
+	$(call signoff_part,bpp_port sign-off run,signoff-run-port,$(CHECKS_PORT_RUN)/report.json); \
+	$(call signoff_part,antalya_bpp sign-off run,signoff-run-top,$(CHECKS_TOP_RUN)/report.json); \
+	$(call signoff_part,checks,checks $(SIGNOFF_PORT_OWN)); \
+	$(call signoff_part,checks-selftest,checks-selftest $(SIGNOFF_PORT_OWN)); \
+	$(call signoff_part,verify-shift,verify-shift verify-shift-selftest $(SIGNOFF_SHIFT)); \
+	$(call signoff_part,verify-fourstate,verify-fourstate verify-fourstate-selftest); \
+	printf "%s" "$$summary"; \
+	exit $$failed
+
+# Whole runs into the folders that checks.mk reads, each recorded in runs/signoff.csv. The old
+# report goes first, so that a run that stops early leaves no verdict behind for the summary.
+signoff-run-port:
+	rm -f $(CHECKS_PORT_RUN)/report.json
+	signoff run signoff/bpp_port.toml --out $(CHECKS_PORT_RUN) --record -j $(SIGNOFF_CORES)
+
+signoff-run-top:
+	rm -f $(CHECKS_TOP_RUN)/report.json
+	signoff run signoff/antalya_bpp.toml --out $(CHECKS_TOP_RUN) --record -j $(TOP_CORES)
