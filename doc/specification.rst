@@ -592,6 +592,14 @@ The top's own logic came out at 16,513 cells against the 14,000 planned, because
 strip through registered entries, relays and copies (about 2,100 flip-flops) where the plan assumed a single hop,
 and each column selects its result's chunks through a 44-bit four-way multiplexer.
 
+RTL freeze
+----------
+
+The RTL of both levels is frozen as it stands at commit ``b8d1eb0``, the last commit that changed ``rtl/``. The
+outline above is the outline at this freeze: 1,062.936 x 136.89 um, 145,505 um\ :sup:`2`. Coverage, the mutants
+and the bench figures were measured on this RTL. After the freeze an RTL change needs a reason from a report, a
+review or a failing test.
+
 Placement
 ---------
 

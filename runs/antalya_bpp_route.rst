@@ -178,3 +178,60 @@ run's database, filled but unrouted, under a copy of the configuration that name
 with their reasons, and passed the listed lockup latches of that chain. ``crossings`` failed on the partitions' scan outputs,
 which the placed view leaves without a clock, and on ``rst_n`` reaching the partitions' ``port_rst_n``.
 ``power`` and ``ir`` stopped with ``extraction found no routed net``.
+
+Second tree, on floorplan W4
+----------------------------
+
+``make top-cts`` on commit ``b8d1eb0``'s RTL with floorplan W4 (``runs/antalya_bpp_place.rst``) and the
+routed partition's views of the second pass, 4 threads. Against the first tree, ``cts.tcl`` now hangs the
+divider's gate, its toggle and the reset synchronizers on an inverter of their own at the pin, so that their
+wires no longer load the trunk's first stage (62.6 ps against about 37 ps for the other stages). A trunk of
+odd depth ends in inverting drops. The clock gates of each column share one driver beside them instead of a
+two-level tree that cost about 110 ps. Each gate's registers form a balancing group of their own, the delay
+buffers go ahead of a group's driver, and each group's latest register is aimed at the partition's latest
+register (pin arrival plus the model's 218.2 ps) and never past it. A second pass delays each leaf of the core
+trees on its own, since the tree builder left up to 80 ps between the leaves of one tree (227 leaves, 333
+delay buffers). The trunk now runs in the strip between the partitions and the memories, which stand at the
+top of the band. ``clock_report.tcl`` at SS with OCV, estimated parasitics::
+
+    sinks                              count     early      late      mean  late max
+    clk_core, root registers               4     102.0     125.0     127.6     129.8
+    clk_core, top registers             6232     607.7     736.4     781.2     839.5
+    clk_core, top memories                10     628.2     758.6     775.4     785.6
+    clk_core, partition pins               8     467.7     572.8     574.5     577.6
+    clk_cfg, registers                   113     316.8     376.5     380.0     391.0
+    clk_core insertion, both levels: 839.5 ps
+    clk_core skew, both levels: 103.1 ps late, 231.8 ps late less early
+    clk_cfg insertion: 391.0 ps
+
+At FF the insertion is 555.2 ps and the skew 75.4 ps. On the fourth placement the same script gave 779.9 ps
+and 89.3 ps; the west end moves the taps 50 um east, so the trunk is longer. The segments at SS are about
+265 ps from the pin to the band centre, 229 ps from the centre to each tap, 55 to 68 ps from a tap to its
+partition pin and 218 ps inside the partition. The shortest path from the pin to column 7's partition pin is
+about 1,070 um and the trunk costs about 0.52 ps/um, so about 560 ps are spent before the partition's own
+218 ps, and the 600 ps limit cannot be met with this topology and this partition tree. Halving the clock
+wires' resistance as a bound moved the partition pins by 105 ps, which would still leave about 680 ps; a
+double-width rule on M6 and M7 was tried but its detailed route did not finish in 15 minutes, so its effect
+is not known.
+
+The repair first ran as before, with the HB delay cells freed for hold and ``-allow_setup_violations``. It
+inserted 993 hold buffers and left clk_core at -201.2 ps (TNS -2,158 ps, 25 endpoints). The failing paths
+ran from the cfg domain's reset chain (``u_clkrst.cfg_chain[1]``) to ``u_regs.run_core`` and the
+``clear_core`` registers, through eleven HB4 cells. The cfg registers are clocked at about 380 ps and the core
+registers at about 780 ps at SS, so hold at FF needs about 340 ps on those paths, and an HB4 takes 2.6 times
+as long at SS as at FF (117.6 against 45.6 ps for one of them). With plain buffers and without
+``-allow_setup_violations`` (``repair.tcl`` now)::
+
+    [INFO RSZ-0046] Found 563 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 2649 hold buffers.
+    clock      corner   setup ps     TNS ps  failing    hold ps  failing
+    clk_core   slow         -3.0       -5.2        2        5.2        0
+    clk_cfg    slow          0.5        0.0        0       26.9        0
+    clk_core   fast        237.4        0.0        0      -24.9        2
+
+The two setup misses run from the core reset synchronizer on the root clock to ``m_axis_tlast`` and
+``u_tmpl_store.core_chain_n``; the two hold misses are ``scan_in`` into ``u_axis_slice.skid_data[7]``
+(-24.9 ps) and ``port1_scan_in[0]`` into the partition (-3.2 ps), both scan paths that the functional
+constraints still time. With the HB cells and without ``-allow_setup_violations`` the repair gave -92.2 ps
+(15 endpoints), and with plain buffers and ``-allow_setup_violations`` -219.5 ps.

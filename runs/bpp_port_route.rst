@@ -269,3 +269,52 @@ same two untouched pins as the scan-enable ECO, and started again without their 
 repeats pin access. That attempt had not finished when this record was written, so slack, slew and
 DRC after the ECO are still to be recorded, and neither the six-round version nor the copy-through
 path has been run.
+
+Third pass: the committed stages, routed
+----------------------------------------
+
+``make port-gds`` and ``make port-views`` (6 threads) then ran the committed stages from the tree on the
+unchanged placement: ``cts.tcl``, ``grt.tcl``, ``drt.tcl`` (1 h 10 min, from 10,305 violations to 0),
+``final.tcl`` and ``eco.tcl``, whose hold repair had work on this database. The final database, as
+``final.tcl`` reports it (constraints read ahead of the parasitics)::
+
+    Design area 5088 um^2 66% utilization.
+    slow setup: worst slack 11.2 ps, total 0.0 ps over 0 failing endpoints
+    fast hold: worst slack -2.0 ps, total -19.0 ps over 24 failing endpoints
+
+With the parasitics read first, as ``eco.tcl`` and sign-off read them, the fast hold of the same database is
++0.9 ps, with 110 input endpoints and 6 register endpoints under the 5 ps margin. The ECO added 343 delay
+cells in six rounds and 6 hold buffers, and routed 1,554 nets again (33 minutes, 2,223 violations to 0)::
+
+    eco: 343 delay cells at input endpoints, 0 endpoints without setup room
+    eco: 349 new cells, 959 cells beside them, 1554 nets to route
+    [INFO DRT-0199]   Number of violations = 0.
+    slew violations: 0, capacitance violations: 0
+    slow setup: worst slack 5.5 ps, total 0.0 ps over 0 failing endpoints
+    slow hold: worst slack 23.2 ps, total 0.0 ps over 0 failing endpoints
+    fast setup: worst slack 116.8 ps, total 0.0 ps over 0 failing endpoints
+    fast hold: worst slack 0.1 ps, total 0.0 ps over 0 failing endpoints
+    eco: fast hold under 5 ps at 7 endpoints from inputs and 0 from registers
+
+Before the route the repair had every endpoint at 5.0 ps or more, but it timed the new nets without
+wires, and the routed wires took up to 4.9 ps of it back, so 7 input endpoints end under the margin
+though none fails. The stage ran twice, because ``eco.tcl`` changed while the first run was routing;
+the two runs printed the same figures and streamed GDS files of the same size (48,189,710 bytes), and the
+second run's database is the one signed off. The views, one corner a session from the ECO database:
+
+=========  ============================  ============================  ===============  ==============
+corner     clk_core, late (ps)           clk_port, late (ps)           capture band     worst hold
+=========  ============================  ============================  ===============  ==============
+slow       201.3 to 228.5, mean 214.1    141.8 to 168.6, mean 159.7    13.8 ps          +11.7 ps
+typical    154.2 to 176.8, mean 164.9    107.4 to 129.3, mean 121.4    10.9 ps          +2.5 ps
+fast       127.7 to 148.3, mean 137.5    87.9 to 108.0, mean 100.3     9.3 ps           -4.3 ps
+=========  ============================  ============================  ===============  ==============
+
+The views' sessions read the SDC without the driving cell, so their input budgets start at the pin and
+their hold figures differ from the block's own (a view's figure is not a sign-off figure). ``clk_core``
+stays 64 ps over its 150 ps target at SS. Two weaknesses of the stages stand. ``repair_input_hold`` in
+``hold.tcl`` hands ``find_timing_paths -slack_max`` a margin converted to seconds, where the command takes
+picoseconds, so its 15 ps margin acts as about 0 ps and the ECO does the work. ``final.tcl`` reads the
+constraints ahead of the parasitics, which picks another reference register for the core inputs than
+sign-off does and reports the fast hold about 3 ps low. Both change the stages and so the database, and are
+left for the next rebuild of the partition.

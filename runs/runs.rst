@@ -27,6 +27,12 @@ bpp_port   routed [4]_   clk_core   +12.4       0           -7.9       0        
 bpp_port   grt 2 [5]_    clk_core   +0.9        0           -3.3       0         n/a    5,088         bpp_port_route.rst
 top        tree [6]_     clk_core   -280.2      n/a         met        431,690   n/a    n/a           antalya_bpp_route.rst
 top        tree [6]_     clk_cfg    -101.8      n/a         met        431,690   n/a    n/a           antalya_bpp_route.rst
+bpp_port   routed 3      clk_core   +11.2       0           -2.0 [7]_  0         0      5,088         bpp_port_route.rst
+bpp_port   ECO           clk_core   +5.5        0           +0.1 [7]_  0         0      5,109         bpp_port_route.rst
+top        placement 5   clk_core   +2.9        0           not run    6,765     n/a    n/a           antalya_bpp_place.rst
+top        placement 5   clk_cfg    +193.3      0           not run    6,765     n/a    n/a           antalya_bpp_place.rst
+top        tree 2 [8]_   clk_core   -3.0        -5.2        -24.9      724 [9]_  n/a    81,823 [3]_   antalya_bpp_route.rst
+top        tree 2 [8]_   clk_cfg    +0.5        0           +7.3       724 [9]_  n/a    81,823 [3]_   antalya_bpp_route.rst
 =========  ============  =========  ==========  ==========  =========  ========  =====  ============  ======================
 
 .. [1] A global route outside the flow, M2 to M5 with an adjustment of 0.25, on the placed
@@ -38,3 +44,8 @@ top        tree [6]_     clk_cfg    -101.8      n/a         met        431,690  
 .. [5] The stages as committed, run through global route only.
 .. [6] Estimated parasitics and the placed partition's views. The overflow is that of one global-route
    pass; the route was stopped.
+.. [7] Hold at FF with extracted parasitics, as the flow's stage reports it: ``final.tcl`` reads the
+   constraints ahead of the parasitics (-2.0 ps, 24 endpoints), ``eco.tcl`` after them (+0.9 ps on the
+   same database before its repair).
+.. [8] Floorplan W4, estimated parasitics and the routed partition's views of the second pass.
+.. [9] After 30 congestion iterations of the global route; the first pass gave 3,461.

@@ -8,14 +8,15 @@ set ::clock_tree_built 1
 read_sdc flow/antalya_bpp/func.sdc
 
 # fill every row, in both threshold flavours
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+set fillers {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
 set final $::env(TOP_BUILD)/final
 write_db $final/6_final.odb
 write_def $final/6_final.def
-write_verilog $final/6_final.v
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $final/6_final.v
 write_sdc $final/6_final.sdc
 
 # extracted timing at the slow corner
