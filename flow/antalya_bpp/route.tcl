@@ -1,37 +1,12 @@
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
 
-read_db $::env(TOP_BUILD)/cts/4_cts.odb
+read_db $::env(TOP_BUILD)/route/5_1_global.odb
 foreach lib $::env(TOP_SLOW_LIBS) {
     read_liberty $lib
 }
 set ::clock_tree_built 1
 read_sdc flow/antalya_bpp/func.sdc
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-
-# Clocks route on M5 to M7, so that the trunk's long runs take M6 and its drops M7.
-set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M5-$::env(TOP_ROUTING_LAYER)
-# The layers above M4 carry few pins, so the detailed router needs less of their capacity held back;
-# with 0.25 on every layer the first pass overflowed by 9,683, with 0.1 above M4 by 3,461.
-set_global_routing_layer_adjustment M2-M4 0.25
-set_global_routing_layer_adjustment M5-$::env(TOP_ROUTING_LAYER) 0.1
-
-# global route
 set route $::env(TOP_BUILD)/route
-# Thirty congestion iterations leave about 700 of overflow beside column 1, where the arbiter's copies
-# meet the west end's edge; the detailed router is left to clear it.
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $route/congestion.rpt -verbose
-write_db $route/5_1_global.odb
-
-# timing at global route, slow corner
-estimate_parasitics -global_routing
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 > $route/global_timing.rpt
-report_checks -path_delay min -group_path_count 3 -digits 1 >> $route/global_timing.rpt
-foreach clock [get_clocks *] {
-    set path [find_timing_paths -path_delay max -to $clock]
-    if {[llength $path]} {
-        puts [format "global route: %-10s setup slack %8.1f ps" [get_name $clock] [get_property $path slack]]
-    }
-}
 
 # antennas
 # the kit's technology LEF has no antenna rules, so the check has nothing to find and no diode is placed

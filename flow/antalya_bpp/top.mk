@@ -54,7 +54,7 @@ export TOP_FAST_LIBS := $(TOP_FAST_LIBS)
 TOP_OPENROAD = openroad -threads $(TOP_CORES) -no_init -exit
 
 .PHONY: top-views top-synth top-floorplan top-place top-early top-check top-check-selftest top-image \
-    top-power-sources top-force top-cts top-scan top-route top-final top-route-image top-signoff
+    top-power-sources top-force top-cts top-scan top-grt top-route top-final top-route-image top-signoff
 
 top-force:
 
@@ -168,14 +168,26 @@ $(TOP_BUILD)/cts/4_cts.odb: $(TOP_BUILD)/cts/repair.stamp
 
 top-cts: $(TOP_BUILD)/cts/4_cts.odb
 
-# global and detailed route
-$(TOP_BUILD)/route/inputs.stamp: $(TOP_BUILD)/cts/4_cts.odb top-force
-	@$(TOP_STAMP) $@ $(TOP_BUILD)/cts/4_cts.odb $(TOP_FLOW)/route.tcl
+# global route
+$(TOP_BUILD)/route/grt.stamp: $(TOP_BUILD)/cts/4_cts.odb top-force
+	@$(TOP_STAMP) $@ $(TOP_BUILD)/cts/4_cts.odb $(TOP_FLOW)/grt.tcl
+
+$(TOP_BUILD)/route/5_1_global.odb: $(TOP_BUILD)/route/grt.stamp
+	mkdir -p $(@D)
+	$(TOP_OPENROAD) $(TOP_FLOW)/grt.tcl > $(@D)/5_1_global.log 2>&1
+	grep -A10 "GRT-0096" $(@D)/5_1_global.log | tail -2
+	grep "^global route:" $(@D)/5_1_global.log
+
+top-grt: $(TOP_BUILD)/route/5_1_global.odb
+
+# detailed route
+$(TOP_BUILD)/route/inputs.stamp: $(TOP_BUILD)/route/5_1_global.odb top-force
+	@$(TOP_STAMP) $@ $(TOP_BUILD)/route/5_1_global.odb $(TOP_FLOW)/route.tcl
 
 $(TOP_BUILD)/route/5_route.odb: $(TOP_BUILD)/route/inputs.stamp
 	mkdir -p $(@D)
 	$(TOP_OPENROAD) $(TOP_FLOW)/route.tcl > $(@D)/5_route.log 2>&1
-	grep "GRT-0096\|^global route:\|DRT-0199\|violations" $(@D)/5_route.log | tail -20
+	grep "DRT-0199\|violations" $(@D)/5_route.log | tail -8
 
 top-route: $(TOP_BUILD)/route/5_route.odb
 

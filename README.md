@@ -16,22 +16,25 @@ the review table is `doc/design_review.rst`, and the integration notes are `doc/
 
 ## Status
 
-The design is not signed off. The partition `bpp_port` is routed, filled and streamed to GDS with
-its per-corner views. Its whole sign-off run passes 25 checks and fails two: electrical (the
-`scan_en` net is unbuffered in the routed database, 6,636 scan-enable pins over the slew limit) and
-record (no recorded run yet). An ECO stage (`flow/bpp_port/eco.tcl`) buffers `scan_en` on the
-routed database, and the partition's sign-off configuration names its outputs, but its first run had
-not finished when these figures were taken, so no figure here comes from it. The top is placed and meets setup at SS at placement, but it is not
-routed. Its clock tree misses the insertion limit, and its global route still overflows, now mostly
-at the west end. The RTL is not frozen, because the top's routing may still call for a change. The
-open items are in `signoff/pending`, the runs in `runs/runs.rst` with a record for each.
+The design is not signed off. The RTL of both levels is frozen at commit `b8d1eb0` (specification,
+RTL freeze), and the outline at the freeze is 1,062.936 x 136.89 um, 145,505 um2.
 
-Figures come from these commits: the bench, mutants, coverage and the top's placement from `b8d1eb0`;
-the partition's routed database and sign-off run from the partition RTL as
-it has stood since `d407b58`, placed and routed by the first version of the stages committed in
-`dded66c` (the committed stitch and tree stages add the `scan_en` buffering and were run through
-global route only, `runs/bpp_port_route.rst`); the top's clock tree from `6c304b2`'s RTL with
-estimated parasitics.
+The partition `bpp_port` is routed, filled, repaired for hold by an ECO stage on the routed database and
+streamed to GDS, with per-corner views. Its whole sign-off run (`build/signoff_port_full`) passes every
+check but slack, where two endpoints miss hold at FF by 0.36 ps in both modes. The ECO stage now repairs
+input hold to twice its margin, and that rebuild had not finished when these figures were taken.
+
+The top `antalya_bpp` has a new floorplan with a 50 um west end and the memories at the top of the band,
+which took its global-route overflow from 338,621 to 6,765 after one pass and to 724 after 30 congestion
+iterations. Its clock tree meets the skew limit at FF and comes within 3.1 ps of it at SS, and misses the
+600 ps insertion limit (839.5 ps at SS, estimated). Detailed routing of the top was running when these
+figures were taken, so the top has no GDS and no whole sign-off run yet. The open items are in
+`signoff/pending`, the runs in `runs/runs.rst` with a record for each.
+
+Figures come from these commits: the bench, mutants and coverage from `b8d1eb0`; the partition's
+routed, ECO and sign-off figures from the stages as committed in `e1650b6` (`runs/bpp_port_route.rst`);
+the top's placement, tree and global route from `03b627c`'s scripts on `b8d1eb0`'s RTL, with the routed
+partition's views of the same stages (`runs/antalya_bpp_place.rst`, `runs/antalya_bpp_route.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -44,26 +47,27 @@ estimated parasitics.
 | coverage | 90% of lines and branches | top 99.2% and 98.7%, partition 97.7% and 95.4% | `runs/coverage.rst`, `make test` |
 | four-state reset simulation | no unknown control output | none unknown | `make verify-fourstate` |
 | scan shift through every chain | every chain shifts | 19 of 19 chains (partition routed, top before routing) | `runs/scan_shift.rst` |
-| partition setup and hold, routed | met at SS and FF | setup +7.5 ps, hold +1.1 ps | sign-off `slack`, `build/signoff_port_full` |
-| partition DRC, LVS, IR drop | clean, within 1% | pass | sign-off `drc`, `lvs`, `ir` |
-| partition utilization | 58% | 58.00% placed, 65.6% routed (missed) | `runs/bpp_port_place.rst`, `runs/figures.rst` |
-| partition clk_core insertion | 150 ps within 25 ps | 212.9 ps mean at SS (missed) | `runs/bpp_port_route.rst` |
-| capture band per port | at most 80 ps | 34.6 ps at SS, 19.2 ps at FF, partition alone | `runs/figures.rst` |
-| forwarded-clock insertion | at most 300 ps | 188.4 ps at SS, partition alone | `runs/figures.rst` |
-| channels | at most 12 um | 10.15 um | `runs/figures.rst` |
-| outline | strip about 8:1 | 1,012.824 x 136.89 um, 7.4:1 | `doc/specification.rst`, Outline |
-| top setup at placement, SS | within 5% of each period | clk_core +0.4 ps, clk_cfg +66.7 ps, port clocks +2.2 ps or more | `runs/antalya_bpp_place.rst` |
-| clk_core insertion and skew, both levels | 600 ps and 100 ps | 910.8 ps and 111.7 ps (missed; estimated parasitics) | `runs/antalya_bpp_route.rst` |
-| clk_cfg insertion | at most 420 ps | 402.0 ps (estimated parasitics) | `runs/antalya_bpp_route.rst` |
-| top global route | no overflow | 338,621 after one pass (missed) | `runs/antalya_bpp_place.rst` |
+| partition setup and hold, routed | met at SS and FF | setup met; hold -0.36 ps at 2 endpoints at FF (missed) | sign-off `slack`, `build/signoff_port_full` |
+| partition DRC, LVS, IR drop, electrical | clean, within 1% | pass | sign-off `drc`, `lvs`, `ir`, `electrical` |
+| partition utilization | 58% | 58.00% placed, 66% routed (missed) | `runs/bpp_port_place.rst`, `runs/bpp_port_route.rst` |
+| partition clk_core insertion | 150 ps within 25 ps | 214.1 ps mean at SS (missed) | `runs/bpp_port_route.rst` |
+| capture band per port | at most 80 ps | 36.6 ps at SS, 18.6 ps at FF, partition alone | `runs/bpp_port_route.rst` |
+| forwarded-clock insertion | at most 300 ps | 203.8 ps at SS, partition alone | `runs/bpp_port_route.rst` |
+| channels | at most 12 um | 10.152 um | `doc/specification.rst`, Outline |
+| outline | strip about 8:1 | 1,062.936 x 136.89 um, 7.8:1 | `doc/specification.rst`, Outline |
+| top setup at placement, SS | within 5% of each period | clk_core +2.9 ps, clk_cfg +193.3 ps, clk_port7 -2.1 ps | `runs/antalya_bpp_place.rst` |
+| top setup and hold after the tree | met | clk_core -3.0 ps at SS, hold -24.9 ps at FF on a scan input (estimated) | `runs/antalya_bpp_route.rst` |
+| clk_core insertion and skew, both levels | 600 ps and 100 ps | 839.5 ps and 103.1 ps at SS, 555.2 and 75.4 ps at FF (missed; estimated) | `runs/antalya_bpp_route.rst` |
+| clk_cfg insertion | at most 420 ps | 391.0 ps (estimated) | `runs/antalya_bpp_route.rst` |
+| top global route | no overflow | 724 after 30 congestion iterations (missed) | `runs/antalya_bpp_place.rst`, `runs/runs.rst` |
 | SLVT share | at most 25% of instances | 0% | `runs/figures.rst` |
 | static IR drop, top | at most 2% | not measured (no routed top) | none |
 | flat timing across the hierarchy | met in every mode and corner | not measured on final netlists (no routed top) | none |
 
-Not run yet: routing, fill and GDS of the top, the top's whole sign-off run, flat timing on final
-netlists, the capture band measured at the top's pins on a routed top, and the scan shift
-simulation on a final top netlist (it passes on the routed partition and on the top's stitched
-tree database, `runs/scan_shift.rst`).
+Not run yet: the top's detailed route to its end, fill and GDS, the top's whole sign-off run, flat timing
+on final netlists, the capture band at the top's pins on a routed top, and the scan shift simulation on the
+final top netlist (it passes on the routed partition and on the top's stitched tree database,
+`runs/scan_shift.rst`).
 
 ## Tools
 
@@ -83,11 +87,37 @@ placement, open supply pin), `signoff run --early` on the placed partition, the 
 check and its self-test, and the same for the placed top. `.ci/run` installs what it needs and
 calls it.
 
-Outside CI, `make port-signoff` takes the partition from synthesis to GDS, views and its whole
-sign-off run (about three hours, most of it in detailed routing), `make verify` runs the scan
-shift simulation through every chain, and `make checks` the project's own figure scripts
-(flat timing, capture band, clock insertion and skew, utilization, channels, SLVT share) once both
-levels have a whole sign-off run.
+Outside CI, `make verify` runs the scan shift simulation through every chain, and `make checks`
+the project's own figure scripts (flat timing, capture band, clock insertion and skew, utilization,
+channels, SLVT share) once both levels have a whole sign-off run.
+
+## Sign-off and hand-off
+
+`make signoff` takes both levels from a clean checkout to GDS and judges them. It builds the
+partition through its ECO stage to GDS and views, then the top on those views and that GDS, and
+runs `signoff run` whole on each level with `--record`, into `build/signoff_port_full` and
+`build/signoff_top_full`. The project's own scripts follow: `make checks` and `make checks-selftest`
+on those two runs, the scan shift simulation on the partition after its ECO and on the final top,
+and the four-state reset simulation, each with its self-test. Every part runs in a make of its own,
+even when an earlier part failed. The command ends with one line a part, and its exit status is
+non-zero if any part failed. A sign-off run that ends SIGNOFF OPEN exits 0, which is why its line
+also shows the run's verdict.
+
+`make handoff`, which a plain `make` runs as well, writes what chip integration takes into
+`build/handoff/bpp_port` and `build/handoff/antalya_bpp`: the GDS, the LEF abstract, the netlist,
+a Liberty view and a SPEF for each of the slow, typical and fast corners, and an SDC for each mode.
+Each timing view is written in a session with only its corner loaded, from constraints without
+the driving cell. The kit's extraction rules hold one process corner, so the three SPEF files of a
+level carry the same parasitics. A copy stops the build when its source is missing.
+
+| part | threads | time |
+|---|---|---|
+| partition, synthesis to placement | 6 | 5 minutes |
+| partition, tree to detailed route | 6 | about 1 h 20 min, 1 h 10 min of it in detailed route |
+| partition, ECO stage | 6 | about 40 minutes, most of it in detailed route |
+| partition, whole sign-off run | 4 | about 40 minutes |
+| top, synthesis to the repaired tree | 4 | about 25 minutes |
+| top, global route | 6 | 22 minutes |
 
 ## Layout of the repository
 
@@ -104,5 +134,5 @@ levels have a whole sign-off run.
 | `doc/` | specification, interface, review table and integration notes |
 | `runs/` | run table, run records, cell counts and layout pictures |
 
-`make` builds both levels through placement into `build/`; each stage is redone when the content of
-its inputs changes.
+`make` builds both levels to GDS and their hand-off views into `build/`; each stage is redone when
+the content of its inputs changes.
