@@ -318,3 +318,25 @@ picoseconds, so its 15 ps margin acts as about 0 ps and the ECO does the work. `
 constraints ahead of the parasitics, which picks another reference register for the core inputs than
 sign-off does and reports the fast hold about 3 ps low. Both change the stages and so the database, and are
 left for the next rebuild of the partition.
+
+The whole sign-off run on this ECO database (``build/signoff_port_full``, 4 threads, 41 minutes) passed 24
+checks. Slack failed on two endpoints, and electrical and record failed only because their rows were still in
+``signoff/pending`` with nothing failing under them::
+
+    fail hold/func/FF: -0.000363 ns (at least 0), buf_rdata[28] to u_fetch/g_cache[5].row[28]$_DFF_P_/D; 2 of 13217 endpoints miss, by 0.000493 ns in all
+    fail hold/shift/FF: -0.000363 ns (at least 0), buf_rdata[28] to u_fetch/g_cache[5].row[28]$_DFF_P_/D; 2 of 13216 endpoints miss, by 0.000493 ns in all
+    PASS  drc          3 of 3 items passed, 2379 s
+    PASS  ir           2 of 2 items passed, 2081 s
+    PASS  mutants      2 of 2 items passed, 2479 s
+
+A trial of the stage that repaired the input endpoints to twice the margin (10 ps), run into a folder of its
+own, added 995 delay cells and left 17 endpoints without setup room. After the route of its 3,498 nets hold
+met the margin (+5.3 ps at FF), but setup at SS fell to -57.6 ps over 77 endpoints, since the setup room of
+each endpoint was judged before its new wires existed::
+
+    slow setup: worst slack -57.6 ps, total -1410.9 ps over 77 failing endpoints
+    fast hold: worst slack 5.3 ps, total 0.0 ps over 0 failing endpoints
+
+That trial was dropped and the stage stays as it built the signed-off database. The next repair of the two
+endpoints needs the setup room judged on routed wires, for example a second round on the ECO database
+that touches only the endpoints under the margin.

@@ -145,17 +145,14 @@ global_route -start_incremental
 # the rows with the latest clocks, so each such row gets a delay cell of its own at its pin. A delay
 # cell takes load off the shared driver and speeds up the other rows, hence the rounds. An
 # HB1xp67 adds about 32 ps at SS, so a row takes one only with 45 ps of setup slack.
-# The repair times the new cells without wires, and their routed wires took back up to 5 ps, so the
-# input endpoints are repaired to twice the margin.
 set hold_cell HB1xp67_ASAP7_75t_[lindex $vt_tags 0]
 set setup_room 45
-set input_margin [expr {2 * $hold_margin}]
 set hold_cells 0
 set no_room [dict create]
-foreach round {1 2 3 4 5 6 7 8} {
+foreach round {1 2 3 4 5 6} {
     set pins {}
     foreach corner $corners {
-        lappend pins {*}[lindex [hold_endpoints $corner $input_margin] 0]
+        lappend pins {*}[lindex [hold_endpoints $corner $hold_margin] 0]
     }
     set added 0
     foreach name [lsort -unique $pins] {
