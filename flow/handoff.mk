@@ -19,7 +19,7 @@ handoff:
 # partition, from the ECO database and its views
 handoff-port: $(HANDOFF_PORT)/bpp_port.gds $(HANDOFF_PORT)/bpp_port.lef $(HANDOFF_PORT)/bpp_port.v \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PORT)/bpp_port_$(corner).lib $(HANDOFF_PORT)/bpp_port_$(corner).spef) \
-    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_PORT)/bpp_port_$(mode).sdc)
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PORT)/bpp_port_$(mode)_$(corner).sdc))
 
 $(HANDOFF_PORT)/bpp_port.gds: $(PORT_BUILD)/eco/6_eco.gds
 	mkdir -p $(@D)
@@ -43,16 +43,29 @@ $(HANDOFF_PORT)/bpp_port_%.spef: $(PORT_BUILD)/eco/6_eco.odb
 	mkdir -p $(@D)
 	cp $(PORT_BUILD)/eco/6_eco.spef $@
 
-$(HANDOFF_PORT)/bpp_port_%.sdc: flow/bpp_port/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
+# The constraints are written from the routed database, not copied, because the committed ones need the
+# sign-off command's sdc.tcl for the mean clock arrival. Their budgets move with the corner, so each has a file.
+handoff_sdc = SDC_CORNER=$(2) SDC_LIBS="$(3)" SDC_MODE=$(4) SDC_OUTPUT=$(1) SDC_LOGS=$(HANDOFF_LOGS) \
+    $(5) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(notdir $(basename $(1))).log 2>&1 \
+    || { tail -n 20 $(HANDOFF_LOGS)/$(notdir $(basename $(1))).log; exit 1; }; \
+    test -s $(1) || { echo "$(1) was not written"; exit 1; }; \
+    grep -E "^$(notdir $(1)): " $(HANDOFF_LOGS)/$(notdir $(basename $(1))).log
+
+HANDOFF_PORT_SESSION = SDC_DATABASE=$(PORT_BUILD)/eco/6_eco.odb SDC_SPEF=$(PORT_BUILD)/eco/6_eco.spef $(PORT_OPENROAD)
+
+$(HANDOFF_PORT)/bpp_port_%_slow.sdc $(HANDOFF_PORT)/bpp_port_%_typical.sdc $(HANDOFF_PORT)/bpp_port_%_fast.sdc: \
+    flow/bpp_port/%.sdc $(PORT_BUILD)/eco/6_eco.odb flow/handoff_sdc.tcl
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	@$(call handoff_sdc,$(HANDOFF_PORT)/bpp_port_$*_slow.sdc,slow,$(call top_port_libs,SS),$<,$(HANDOFF_PORT_SESSION))
+	@$(call handoff_sdc,$(HANDOFF_PORT)/bpp_port_$*_typical.sdc,typical,$(call top_port_libs,TT),$<,$(HANDOFF_PORT_SESSION))
+	@$(call handoff_sdc,$(HANDOFF_PORT)/bpp_port_$*_fast.sdc,fast,$(call top_port_libs,FF),$<,$(HANDOFF_PORT_SESSION))
 
 # top, from the final database, with its timing views, abstract and parasitics from views.tcl
 HANDOFF_TOP_DATABASE := $(TOP_BUILD)/final/6_final.odb
 
 handoff-top: $(HANDOFF_TOP)/antalya_bpp.gds $(HANDOFF_TOP)/antalya_bpp.lef $(HANDOFF_TOP)/antalya_bpp.v \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/antalya_bpp_$(corner).lib $(HANDOFF_TOP)/antalya_bpp_$(corner).spef) \
-    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/antalya_bpp_$(mode).sdc)
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/antalya_bpp_$(mode)_$(corner).sdc))
 
 $(HANDOFF_TOP)/antalya_bpp.gds: $(HANDOFF_TOP_DATABASE)
 	mkdir -p $(@D)
@@ -62,12 +75,18 @@ $(HANDOFF_TOP)/antalya_bpp.v: $(HANDOFF_TOP_DATABASE)
 	mkdir -p $(@D)
 	cp $(TOP_BUILD)/final/6_final.v $@
 
-$(HANDOFF_TOP)/antalya_bpp_%.sdc: flow/antalya_bpp/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
+HANDOFF_TOP_SESSION = SDC_DATABASE=$(HANDOFF_TOP_DATABASE) SDC_SPEF=$(TOP_BUILD)/final/6_final.spef $(TOP_OPENROAD)
+handoff_top_libs = $(call top_libs,$(1)) $(TOP_BUILD)/views/bpp_port_$(2).lib
+
+$(HANDOFF_TOP)/antalya_bpp_%_slow.sdc $(HANDOFF_TOP)/antalya_bpp_%_typical.sdc $(HANDOFF_TOP)/antalya_bpp_%_fast.sdc: \
+    $(TOP_FLOW)/%.sdc $(HANDOFF_TOP_DATABASE) flow/handoff_sdc.tcl
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	@$(call handoff_sdc,$(HANDOFF_TOP)/antalya_bpp_$*_slow.sdc,slow,$(call handoff_top_libs,SS,slow),$<,$(HANDOFF_TOP_SESSION))
+	@$(call handoff_sdc,$(HANDOFF_TOP)/antalya_bpp_$*_typical.sdc,typical,$(call handoff_top_libs,TT,typical),$<,$(HANDOFF_TOP_SESSION))
+	@$(call handoff_sdc,$(HANDOFF_TOP)/antalya_bpp_$*_fast.sdc,fast,$(call handoff_top_libs,FF,fast),$<,$(HANDOFF_TOP_SESSION))
 
 # one session a corner, each with the kit's and the partition's Liberty of that corner only
-handoff_top_view = VIEW_CORNER=$(2) VIEW_LIBS="$(call top_libs,$(1)) $(TOP_BUILD)/views/bpp_port_$(2).lib" \
+handoff_top_view = VIEW_CORNER=$(2) VIEW_LIBS="$(call handoff_top_libs,$(1),$(2))" \
     VIEW_DATABASE=$(HANDOFF_TOP_DATABASE) VIEW_FOLDER=$(HANDOFF_TOP) VIEW_LOGS=$(HANDOFF_LOGS) \
     $(TOP_OPENROAD) $(TOP_FLOW)/views.tcl > $(HANDOFF_LOGS)/antalya_bpp_$(2).log 2>&1 \
     || { tail -n 20 $(HANDOFF_LOGS)/antalya_bpp_$(2).log; exit 1; }; \

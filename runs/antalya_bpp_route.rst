@@ -235,3 +235,22 @@ The two setup misses run from the core reset synchronizer on the root clock to `
 (-24.9 ps) and ``port1_scan_in[0]`` into the partition (-3.2 ps), both scan paths that the functional
 constraints still time. With the HB cells and without ``-allow_setup_violations`` the repair gave -92.2 ps
 (15 endpoints), and with plain buffers and ``-allow_setup_violations`` -219.5 ps.
+
+Global and detailed route
+-------------------------
+
+``grt.tcl`` (6 threads, 22 minutes) ended its 30 congestion iterations at 724 overflow, all beside column 1
+where the arbiter's copies meet the east edge of the west end::
+
+    M4             1828646        446171           24.40%             5 /  0 / 478
+    M6             2197521        456399           20.77%             3 /  0 / 209
+    Total         13548471       2015519           14.88%            11 /  3 / 724
+
+``route.tcl`` (8 threads) started from ``5_1_global.odb`` and took the detailed route from 15,032 violations
+after the first pass to 0 in 50 minutes 44 seconds, with no antenna violation (the kit has no rules)::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+The final stage (fill, final database, extraction and the GDS with the partition's cells) was running when
+this record was written, so the top has no GDS, no extracted timing and no whole sign-off run yet.

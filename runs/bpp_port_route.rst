@@ -340,3 +340,20 @@ each endpoint was judged before its new wires existed::
 That trial was dropped and the stage stays as it built the signed-off database. The next repair of the two
 endpoints needs the setup room judged on routed wires, for example a second round on the ECO database
 that touches only the endpoints under the margin.
+
+Second round of the ECO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``port.mk`` now runs the ECO stage twice: the first round into ``build/port/eco_first``, the second on that
+routed database into ``build/port/eco``, so that the endpoints that the routed wires put back under the margin
+are mended with their setup judged on real wires. On the database above the second round found 7 input
+endpoints under 5 ps, added 19 delay cells in four rounds and routed 123 nets again (0 violations)::
+
+    eco: 19 delay cells at input endpoints, 0 endpoints without setup room
+    eco: 19 new cells, 59 cells beside them, 123 nets to route
+    slow setup: worst slack 5.7 ps, total 0.0 ps over 0 failing endpoints
+    fast hold: worst slack 5.0 ps, total 0.0 ps over 0 failing endpoints
+    eco: fast hold under 5 ps at 1 endpoints from inputs and 0 from registers
+
+The GDS and the views were written again from it. Its whole sign-off run had started and not finished when
+this record was written, so the hold figure that sign-off reads on it is not known yet.

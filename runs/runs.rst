@@ -33,6 +33,8 @@ top        placement 5   clk_core   +2.9        0           not run    6,765    
 top        placement 5   clk_cfg    +193.3      0           not run    6,765     n/a    n/a           antalya_bpp_place.rst
 top        tree 2 [8]_   clk_core   -3.0        -5.2        -24.9      724 [9]_  n/a    81,823 [3]_   antalya_bpp_route.rst
 top        tree 2 [8]_   clk_cfg    +0.5        0           +7.3       724 [9]_  n/a    81,823 [3]_   antalya_bpp_route.rst
+top        routed        n/a        not run     not run     not run    724 [9]_  0      n/a           antalya_bpp_route.rst
+bpp_port   ECO 2         clk_core   +5.7        0           +5.0 [7]_  0         0      n/a           bpp_port_route.rst
 =========  ============  =========  ==========  ==========  =========  ========  =====  ============  ======================
 
 .. [1] A global route outside the flow, M2 to M5 with an adjustment of 0.25, on the placed

@@ -128,11 +128,21 @@ $(PORT_BUILD)/final/6_final.odb: $(PORT_STAMPS)/final
 	grep -E "insertion|^capture band|^(slow|fast) (setup|hold)|^Design area|^scan chain" $(@D)/final.log
 
 # port buffers and buffer trees for scan_en and test_mode on the routed partition
+# The stage runs twice. The repair times its new cells without wires, and their routed wires take back
+# up to 5 ps of hold, so a second round on the routed ECO database mends the few endpoints left under the
+# margin; it copies the database through when there are none.
+PORT_ECO_FIRST := $(PORT_BUILD)/eco_first
+PORT_ECO_GREP := "^(scan_en|test_mode)|^eco|RSZ-0038|Number of violations|^slew viol|insertion|^capture band|^(slow|fast) (setup|hold)|^Design area|^scan chain"
+
 $(PORT_BUILD)/eco/6_eco.odb: $(PORT_STAMPS)/eco
-	mkdir -p $(@D)
-	$(PORT_OPENROAD) flow/bpp_port/eco.tcl > $(@D)/eco.log 2>&1 || { tail -n 20 $(@D)/eco.log; exit 1; }
-	grep -E "^(scan_en|test_mode)|^eco|RSZ-0038|Number of violations|^slew viol|insertion|^capture band|^(slow|fast) (setup|hold)|^Design area|^scan chain" \
-		$(@D)/eco.log
+	mkdir -p $(PORT_ECO_FIRST) $(@D)
+	PORT_ECO_OUTPUT=$(PORT_ECO_FIRST) $(PORT_OPENROAD) flow/bpp_port/eco.tcl > $(PORT_ECO_FIRST)/eco.log 2>&1 \
+		|| { tail -n 20 $(PORT_ECO_FIRST)/eco.log; exit 1; }
+	grep -E $(PORT_ECO_GREP) $(PORT_ECO_FIRST)/eco.log
+	for suffix in odb def v spef; do cp $(PORT_ECO_FIRST)/6_eco.$$suffix $(PORT_ECO_FIRST)/6_final.$$suffix; done
+	PORT_ECO_INPUT=$(PORT_ECO_FIRST) $(PORT_OPENROAD) flow/bpp_port/eco.tcl > $(@D)/eco.log 2>&1 \
+		|| { tail -n 20 $(@D)/eco.log; exit 1; }
+	grep -E $(PORT_ECO_GREP) $(@D)/eco.log
 
 # GDS from the kit's cell layouts. The KLayout technology is written beside the DEF, because it
 # finds its LEF files relative to the DEF's folder and a GDS streamed without them loses its vias.

@@ -20,19 +20,21 @@ The design is not signed off. The RTL of both levels is frozen at commit `b8d1eb
 RTL freeze), and the outline at the freeze is 1,062.936 x 136.89 um, 145,505 um2.
 
 The partition `bpp_port` is routed, filled, repaired for hold by an ECO stage on the routed database and
-streamed to GDS, with per-corner views. Its whole sign-off run (`build/signoff_port_full`) passes every
-check but slack, where two endpoints miss hold at FF by 0.36 ps in both modes. The ECO stage now repairs
-input hold to twice its margin, and that rebuild had not finished when these figures were taken.
+streamed to GDS, with per-corner views. Its last finished whole sign-off run (`build/signoff_port_full`, on
+the first ECO round) passes every check but slack, where two endpoints miss hold at FF by 0.36 ps in both
+modes. `port.mk` now runs a second ECO round on the routed ECO database (fast hold +5.0 ps in the flow); its
+whole run had not finished when these figures were taken.
 
 The top `antalya_bpp` has a new floorplan with a 50 um west end and the memories at the top of the band,
 which took its global-route overflow from 338,621 to 6,765 after one pass and to 724 after 30 congestion
-iterations. Its clock tree meets the skew limit at FF and comes within 3.1 ps of it at SS, and misses the
-600 ps insertion limit (839.5 ps at SS, estimated). Detailed routing of the top was running when these
-figures were taken, so the top has no GDS and no whole sign-off run yet. The open items are in
-`signoff/pending`, the runs in `runs/runs.rst` with a record for each.
+iterations. Detailed routing then ended with 0 violations in 51 minutes. The final stage (fill, extraction,
+GDS) and the top's whole sign-off run had not finished when these figures were taken, so the top has no GDS
+and no whole run yet. Its clock tree misses the 600 ps insertion limit (839.5 ps at SS, estimated) and the
+skew limit at SS by 3.1 ps. The open items are in `signoff/pending`, the runs in `runs/runs.rst` with a
+record for each.
 
 Figures come from these commits: the bench, mutants and coverage from `b8d1eb0`; the partition's
-routed, ECO and sign-off figures from the stages as committed in `e1650b6` (`runs/bpp_port_route.rst`);
+routed, ECO and sign-off figures from the stages as committed in `e1650b6` (second ECO round: this commit's `port.mk`) (`runs/bpp_port_route.rst`);
 the top's placement, tree and global route from `03b627c`'s scripts on `b8d1eb0`'s RTL, with the routed
 partition's views of the same stages (`runs/antalya_bpp_place.rst`, `runs/antalya_bpp_route.rst`).
 
@@ -47,7 +49,7 @@ partition's views of the same stages (`runs/antalya_bpp_place.rst`, `runs/antaly
 | coverage | 90% of lines and branches | top 99.2% and 98.7%, partition 97.7% and 95.4% | `runs/coverage.rst`, `make test` |
 | four-state reset simulation | no unknown control output | none unknown | `make verify-fourstate` |
 | scan shift through every chain | every chain shifts | 19 of 19 chains (partition routed, top before routing) | `runs/scan_shift.rst` |
-| partition setup and hold, routed | met at SS and FF | setup met; hold -0.36 ps at 2 endpoints at FF (missed) | sign-off `slack`, `build/signoff_port_full` |
+| partition setup and hold, routed | met at SS and FF | setup met; hold -0.36 ps at 2 endpoints at FF on the first ECO round (missed) | sign-off `slack`, `build/signoff_port_full` |
 | partition DRC, LVS, IR drop, electrical | clean, within 1% | pass | sign-off `drc`, `lvs`, `ir`, `electrical` |
 | partition utilization | 58% | 58.00% placed, 66% routed (missed) | `runs/bpp_port_place.rst`, `runs/bpp_port_route.rst` |
 | partition clk_core insertion | 150 ps within 25 ps | 214.1 ps mean at SS (missed) | `runs/bpp_port_route.rst` |
@@ -64,7 +66,7 @@ partition's views of the same stages (`runs/antalya_bpp_place.rst`, `runs/antaly
 | static IR drop, top | at most 2% | not measured (no routed top) | none |
 | flat timing across the hierarchy | met in every mode and corner | not measured on final netlists (no routed top) | none |
 
-Not run yet: the top's detailed route to its end, fill and GDS, the top's whole sign-off run, flat timing
+Not run yet: the top's fill and GDS, the top's whole sign-off run, flat timing
 on final netlists, the capture band at the top's pins on a routed top, and the scan shift simulation on the
 final top netlist (it passes on the routed partition and on the top's stitched tree database,
 `runs/scan_shift.rst`).
