@@ -107,7 +107,8 @@ also shows the run's verdict.
 
 `make handoff`, which a plain `make` runs as well, writes what chip integration takes into
 `build/handoff/bpp_port` and `build/handoff/antalya_bpp`: the GDS, the LEF abstract, the netlist,
-a Liberty view and a SPEF for each of the slow, typical and fast corners, and an SDC for each mode.
+a Liberty view and a SPEF for each of the slow, typical and fast corners, and an SDC for each mode and
+corner, written from the routed database with the budgets as numbers.
 Each timing view is written in a session with only its corner loaded, from constraints without
 the driving cell. The kit's extraction rules hold one process corner, so the three SPEF files of a
 level carry the same parasitics. A copy stops the build when its source is missing.
