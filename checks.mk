@@ -8,7 +8,7 @@ CHECKS_PORT_NETLIST ?= $(CHECKS_PORT_RUN)/layout/final.v
 CHECKS_TOP_NETLIST ?= $(CHECKS_TOP_RUN)/layout/final.v
 CHECKS_PORT_SPEF_DIR ?= $(CHECKS_PORT_RUN)/parasitics
 CHECKS_TOP_SPEF_DIR ?= $(CHECKS_TOP_RUN)/parasitics
-CHECKS_PORT_DATABASE ?= build/port/final/6_final.odb
+CHECKS_PORT_DATABASE ?= build/port/eco/6_eco.odb
 CHECKS_TOP_DATABASE ?= build/top/final/6_final.odb
 
 # The checks only read what the flow and sign-off have built, so a missing input stops them

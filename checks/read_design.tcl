@@ -54,12 +54,16 @@ read_sdc [need $sdc]
 # The top's constraints see no path between clk_core and a port clock, because the two meet only
 # inside a partition. Timed flat, each copy's crossings keep the bounds of the partition's own
 # constraints: one core period without clock latency, and no hold check between unrelated clocks.
+# The bounds start at registers: a top pin that the tester drives in shift against clk_core, such as
+# rst_n, keeps its own budget at the registers of a port clock that it reaches.
 if {$level eq "top"} {
+    set core_registers [all_registers -clock clk_core]
     for {set n 0} {$n < 8} {incr n} {
-        set_max_delay 960 -ignore_clock_latency -from [get_clocks clk_port$n] -to [get_clocks clk_core]
-        set_false_path -hold -from [get_clocks clk_port$n] -to [get_clocks clk_core]
-        set_max_delay 960 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_port$n]
-        set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_port$n]
+        set port_registers [all_registers -clock clk_port$n]
+        set_max_delay 960 -ignore_clock_latency -from $port_registers -to [get_clocks clk_core]
+        set_false_path -hold -from $port_registers -to [get_clocks clk_core]
+        set_max_delay 960 -ignore_clock_latency -from $core_registers -to [get_clocks clk_port$n]
+        set_false_path -hold -from $core_registers -to [get_clocks clk_port$n]
     }
 }
 

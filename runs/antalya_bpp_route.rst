@@ -252,5 +252,52 @@ after the first pass to 0 in 50 minutes 44 seconds, with no antenna violation (t
     [INFO DRT-0199]   Number of violations = 0.
     [INFO ANT-0002] Found 0 net violations.
 
-The final stage (fill, final database, extraction and the GDS with the partition's cells) was running when
-this record was written, so the top has no GDS, no extracted timing and no whole sign-off run yet.
+Final stage, GDS and extracted timing
+-------------------------------------
+
+``final.tcl`` (6 threads, about 2 minutes) filled the rows, wrote ``6_final.odb``, the netlist and a SPEF,
+and the GDS merge took the partition's cells from ``build/port/eco/6_eco.gds`` with no orphan cell. The
+stage's own report, ``timing.rpt``, is not a sign-off figure: it reports after ``extract_parasitics``
+without reading the SPEF back, so its clock arrivals have no wire delay (band 3's registers at 337 ps).
+
+``signoff run --only timing`` on this database (``build/signoff_top_timing``, 4 threads, 50 minutes, of
+which 17 in extraction), commit ``9fd4a99``'s stages, with the partition's second ECO round as its views.
+Worst figures in ps, every corner and mode in ``report.json``::
+
+    item                    SS         TT         FF
+    setup, func          -1232.5     -857.8     -720.9   (511 of 20,304 endpoints at SS)
+    hold, func            -720.1     -577.0     -638.7   (85, 143 and 560 endpoints)
+    pulse width, func     -368.6     -364.7     -368.6   (9 clock pins)
+    output hold, func     -283.4     -377.1     -431.3   (cfg_phase)
+    output setup, shift  -3525.6    -3372.0    -3284.6   (rst_n to m_axis_tlast; the old shift.sdc)
+    hold, shift           -479.6     -577.0     -638.7
+
+    clk_core mean arrival  1277.7 ps at SS, 964.3 ps at FF; clk_cfg 335.9 ps at SS
+    clock skew 1544.0 ps, clock-pin slew 840.5 ps at TT (53 pins over 60 ps)
+    slew: 1,528 pins over 320 ps at SS (worst 3.61 ns), capacitance: 39 drivers over (worst 80.3 fF)
+
+The estimates of the tree stage (insertion 839.5 ps, setup -3.0 ps) do not hold on the routed wires, and
+the cause is in the route, not the tree's sizing. A count of each net's wire length in ``6_final.def``
+against its pins' spread (a script outside the flow) finds 520 of 32,151 nets whose wires are more than
+twice the spread plus 40 um, 162 mm of the 1,129 mm routed. Most span about 120 um and run 500 to 720 um:
+``net12339`` (``seq_valid`` from ``place12339`` to bands 0 and 1) leaves the band, runs along the die's
+south edge at y = 1 um from x = 47 to 296 um and comes back. The trunk did the same: ``clock_trunk_centre_2``
+is 352 um for an 87 um step, ``clock_trunk_0_2_1`` 302 um for 64 um and ``clock_trunk_2_4_2`` 274 um for
+128 um, so the stages behind them take 220 to 250 ps instead of about 40 ps, and the band's registers get
+their clock at 1.28 ns on average instead of the 0.78 ns estimated. The 724 overflow that the global route left,
+beside column 1 and around the west end, became these detours: the router found room below the partitions, along the die's south edge, and on M6 over them.
+
+The timing misses follow from that. The worst setup path is a core-to-cfg crossing whose launch clock
+arrives at 1.51 ns behind the detoured trunk while ``clk_cfg``, on the root, arrives at 0.31 ns. The hold misses are the reverse: cfg-to-core paths (``u_axil.request_data`` into ``u_regs.template_data_core``) and the lockup latch on the root clock into band 0's chain, whose capture clocks now arrive up to 1.2 ns after their launch, where the hold buffers were sized for the estimated 0.4 ns. The slew and capacitance misses are the detoured
+nets themselves, driven by cells sized for their spread.
+
+In shift mode the reset pins reached the handshake outputs through the synchronizers' test bypass under a
+bound of one core period from the pin, while the outputs keep the tester's 4 ns budget, so no layout could
+meet it (-3.5 ns). ``shift.sdc`` now gives the reset pins the tester's budget, as every other pin in that
+mode: 4 ns against the mean arrival of the clock whose registers each one resets. Timed by OpenSTA on the
+same database and parasitics (an own session, not sign-off), the reset paths then met in shift at SS: 677.9
+ps to ``s_axil_awready``, 1,484.4 ps to ``m_axis_tlast``, 3,933.4 ps to the partitions' ``port_rst_n``, and
+797.9 ps of removal margin at the cfg synchronizer.
+
+The picture ``antalya_bpp_final.png`` is the routed top without the power grid and the fill, drawn by
+``make top-final-image``.

@@ -355,5 +355,34 @@ endpoints under 5 ps, added 19 delay cells in four rounds and routed 123 nets ag
     fast hold: worst slack 5.0 ps, total 0.0 ps over 0 failing endpoints
     eco: fast hold under 5 ps at 1 endpoints from inputs and 0 from registers
 
-The GDS and the views were written again from it. Its whole sign-off run had started and not finished when
-this record was written, so the hold figure that sign-off reads on it is not known yet.
+The GDS and the views were written again from it.
+
+Whole sign-off run on the second round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/bpp_port.toml --out build/signoff_port_full -j 4 --record`` on the second round's
+database and GDS (commit ``9fd4a99``'s stages), 41 minutes. A first run on the same database ended SIGNOFF
+FAIL only because the pending row for slack had nothing under it; with the row removed the second run gave::
+
+    PASS  slack        39 of 39 items passed, 472 s
+    PASS  electrical   13 of 13 items passed, 472 s
+    PASS  clocks       16 of 16 items passed, 1234 s
+    PASS  drc          3 of 3 items passed, 2244 s
+        note: the deck ran on 36 of the die's 84 windows; --seed draws others
+    PASS  lvs          7 of 7 items passed, 92 s
+        note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+    PASS  mutants      2 of 2 items passed, 2361 s
+    figures: ... setup_slack_ns=0.00516 hold_slack_ns=0.005109 ...
+    SIGNOFF PASS bpp_port: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Setup slack is +5.2 ps and hold slack +5.1 ps over every mode and corner. The DRC ran on 36 of the die's 84
+windows, as the command draws them; the other windows were not checked in this run. The mutants check
+passed with seven survivors in its draw (the notes shortened), which stand as misses of the bench until a test catches them::
+
+    survivor 6 (all): rtl/bpp_sync.sv:11: u_fifo.u_overflow_sync.first_stage stuck at 0
+    survivor 11 (all): rtl/bpp_port_result.sv:32: u_result.offered stuck at 1
+    survivor 91 (control): rtl/bpp_window.sv:241: 'core_rst || clear' stuck at 1 (u_window.stat_short)
+    survivor 93 (control): rtl/bpp_fifo.sv:108: u_fifo.ack_seen_low stuck at 1 (u_fifo.read_open)
+    survivor 102 (control): rtl/bpp_window.sv:212: u_window.clear stuck at 0
+    survivor 104 (control): rtl/bpp_window.sv:251: bit 7 of 'stat_short + 16'd1' stuck at 1
+    survivor 105 (control): rtl/bpp_fetch.sv:167: u_fetch.column_valid stuck at 1

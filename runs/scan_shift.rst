@@ -7,6 +7,30 @@ in Verilator with cell models taken from the kit's Liberty and the project's own
 ``test_mode`` and ``scan_en`` high. Each chain must show the pattern at its ``scan_out`` after exactly its
 length, with the inversion its list gives.
 
+Final netlists
+--------------
+
+``make verify-shift`` on the partition's final database, that of the second ECO round
+(``build/port/eco/6_eco.odb`` with ``build/port/eco/scan_chains.txt``), and on the top's final database
+(``build/top/final/6_final.odb`` with ``build/top/scan/chain.txt``), both built by the stages of commit
+``9fd4a99``::
+
+    scan_expect: 6590 scan flops, chains of 4258, 2332 flops, scan_out parities 0, 0, 0 faults
+    scan_expect: 6342 scan flops, chains of 6342 flops, scan_out parities 0, 0 faults
+    chain partition_chain0: length 4258 (expected 4258), parity 0 (expected 0), 0 of 3108 bits wrong at the expected length: ok
+    chain partition_chain1: length 2332 (expected 2332), parity 0 (expected 0), 0 of 5034 bits wrong at the expected length: ok
+    SHIFT PASS
+    chain top_chain: length 6342 (expected 6342), parity 0 (expected 0), 0 of 1024 bits wrong at the expected length: ok
+    chain port0_chain0: length 4258 (expected 4258), parity 0 (expected 0), 0 of 3108 bits wrong at the expected length: ok
+    chain port7_chain1: length 2332 (expected 2332), parity 0 (expected 0), 0 of 5034 bits wrong at the expected length: ok
+    SHIFT PASS
+
+The lines for the other partition chains at the top's pins are alike: all 17 chains at the top's pins and
+the partition's two at its own pins shift.
+
+Earlier run, before routing the top
+-----------------------------------
+
 Inputs of this run: the routed partition ``build/port/final/6_final.odb`` with its chain list, and the top's
 stitched tree database ``build/top/scan/4_2_scan.odb`` (commit ``6c304b2``'s RTL), since the top has no
 final database yet. The routed partition uses ``ICGx4`` clock gates, which the clock-gate model did not

@@ -7,9 +7,13 @@ out=$1
 mkdir -p "$out/port" "$out/top"
 
 # final netlists once they exist, else the stitched databases
-port_odb=${SHIFT_PORT_ODB:-build/port/final/6_final.odb}
-[ -f "$port_odb" ] || port_odb=build/port/stitch/3_1_stitch.odb
-port_chains=${SHIFT_PORT_CHAINS:-build/port/stitch/scan_chains.txt}
+# (the partition's final database is the hold ECO's)
+port_odb=${SHIFT_PORT_ODB:-build/port/eco/6_eco.odb}
+port_chains=${SHIFT_PORT_CHAINS:-build/port/eco/scan_chains.txt}
+if [ ! -f "$port_odb" ]; then
+  port_odb=build/port/stitch/3_1_stitch.odb
+  port_chains=build/port/stitch/scan_chains.txt
+fi
 top_odb=${SHIFT_TOP_ODB:-build/top/final/6_final.odb}
 [ -f "$top_odb" ] || top_odb=build/top/scan/3_scan.odb
 top_chains=${SHIFT_TOP_CHAINS:-build/top/scan/chain.txt}

@@ -79,8 +79,13 @@ set_output_delay {*}$core_outside -max 4000 $stream_outputs
 set_output_delay {*}$core_outside -min 0 $stream_outputs
 
 # resets
-# the reset pins stay asynchronous in shift, and test mode takes them past the synchronizers, so
-# their paths keep the bound of one core period and no hold check
-set resets [get_ports [list rst_n rst_cfg_n port*_rst_n]]
-set_max_delay 960 -ignore_clock_latency -from $resets
-set_false_path -hold -from $resets
+# test mode takes the reset pins past the synchronizers, so in shift the tester drives them as it
+# drives every other pin, in the first 40% of the period against the mean arrival of the clock
+# whose registers each one resets
+set_input_delay {*}$core_outside -max 4000 [get_ports {rst_n rst_cfg_n}]
+set_input_delay {*}$core_outside -min 0 [get_ports {rst_n rst_cfg_n}]
+for {set n 0} {$n < 8} {incr n} {
+    set port_outside [at_mean_arrival clk_port$n]
+    set_input_delay {*}$port_outside -max 4000 [get_ports port${n}_rst_n]
+    set_input_delay {*}$port_outside -min 0 [get_ports port${n}_rst_n]
+}

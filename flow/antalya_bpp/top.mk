@@ -54,7 +54,7 @@ export TOP_FAST_LIBS := $(TOP_FAST_LIBS)
 TOP_OPENROAD = openroad -threads $(TOP_CORES) -no_init -exit
 
 .PHONY: top-views top-synth top-floorplan top-place top-early top-check top-check-selftest top-image \
-    top-power-sources top-force top-cts top-scan top-grt top-route top-final top-route-image top-signoff
+    top-power-sources top-force top-cts top-scan top-grt top-route top-final top-route-image top-final-image top-signoff
 
 top-force:
 
@@ -220,6 +220,13 @@ top-route-image: $(TOP_BUILD)/cts/4_cts.odb
 	xvfb-run -a openroad -threads $(TOP_CORES) -no_init -gui $(TOP_FLOW)/route_image.tcl \
 	    > $(TOP_BUILD)/route/image.log 2>&1
 	test -s runs/antalya_bpp_route.png
+
+# pictures of the routed top, and of its detoured nets
+top-final-image: $(TOP_BUILD)/final/6_final.odb
+	xvfb-run -a openroad -threads $(TOP_CORES) -no_init -gui $(TOP_FLOW)/final_image.tcl \
+	    > $(TOP_BUILD)/final/image.log 2>&1
+	grep "^final_image" $(TOP_BUILD)/final/image.log
+	test -s runs/antalya_bpp_final.png
 
 # whole sign-off of the routed top
 top-signoff: $(TOP_BUILD)/final/6_final.odb
