@@ -76,7 +76,8 @@ $(HANDOFF_TOP)/antalya_bpp.v: $(HANDOFF_TOP_DATABASE)
 	cp $(TOP_BUILD)/final/6_final.v $@
 
 HANDOFF_TOP_SESSION = SDC_DATABASE=$(HANDOFF_TOP_DATABASE) SDC_SPEF=$(TOP_BUILD)/final/6_final.spef $(TOP_OPENROAD)
-handoff_top_libs = $(call top_libs,$(1)) $(TOP_BUILD)/views/bpp_port_$(2).lib
+# the partition as it is signed off: its views after the ECO, which the top sign-off names too
+handoff_top_libs = $(call top_libs,$(1)) $(PORT_ECO_VIEWS)/bpp_port_$(2).lib
 
 $(HANDOFF_TOP)/antalya_bpp_%_slow.sdc $(HANDOFF_TOP)/antalya_bpp_%_typical.sdc $(HANDOFF_TOP)/antalya_bpp_%_fast.sdc: \
     $(TOP_FLOW)/%.sdc $(HANDOFF_TOP_DATABASE) flow/handoff_sdc.tcl

@@ -277,15 +277,17 @@ Worst figures in ps, every corner and mode in ``report.json``::
     slew: 1,528 pins over 320 ps at SS (worst 3.61 ns), capacitance: 39 drivers over (worst 80.3 fF)
 
 The estimates of the tree stage (insertion 839.5 ps, setup -3.0 ps) do not hold on the routed wires, and
-the cause is in the route, not the tree's sizing. A count of each net's wire length in ``6_final.def``
-against its pins' spread (a script outside the flow) finds 520 of 32,151 nets whose wires are more than
-twice the spread plus 40 um, 162 mm of the 1,129 mm routed. Most span about 120 um and run 500 to 720 um:
+the cause is in the route, not the tree's sizing. A count of each net's wire length in ``6_final.def`` against its pins' spread (``detours.py``, which ``make top-final-image`` runs) finds 520 of 32,151 nets whose wires are more than twice the spread plus 40 um, 162 mm of the 1,129 mm routed::
+
+    detours: 520 of 32151 nets detoured, 161975 of 1128898 um of wire
+
+Most span about 120 um and run 500 to 720 um:
 ``net12339`` (``seq_valid`` from ``place12339`` to bands 0 and 1) leaves the band, runs along the die's
 south edge at y = 1 um from x = 47 to 296 um and comes back. The trunk did the same: ``clock_trunk_centre_2``
 is 352 um for an 87 um step, ``clock_trunk_0_2_1`` 302 um for 64 um and ``clock_trunk_2_4_2`` 274 um for
 128 um, so the stages behind them take 220 to 250 ps instead of about 40 ps, and the band's registers get
 their clock at 1.28 ns on average instead of the 0.78 ns estimated. The 724 overflow that the global route left,
-beside column 1 and around the west end, became these detours: the router found room below the partitions, along the die's south edge, and on M6 over them.
+beside column 1 and around the west end, became these detours: the router found room below the partitions, along the die's south edge, and on M6 over them. ``antalya_bpp_detours.png`` draws the 520 nets: all lie over columns 0 and 1, around partitions 0 and 1, along the south edge and through the channel between the two, but for a few beside column 3's memory.
 
 The timing misses follow from that. The worst setup path is a core-to-cfg crossing whose launch clock
 arrives at 1.51 ns behind the detoured trunk while ``clk_cfg``, on the root, arrives at 0.31 ns. The hold misses are the reverse: cfg-to-core paths (``u_axil.request_data`` into ``u_regs.template_data_core``) and the lockup latch on the root clock into band 0's chain, whose capture clocks now arrive up to 1.2 ns after their launch, where the hold buffers were sized for the estimated 0.4 ns. The slew and capacitance misses are the detoured

@@ -1,5 +1,8 @@
 read_db $::env(TOP_BUILD)/final/6_final.odb
 
+# the GUI stays open after an error, so any error ends the session here
+if {[catch {
+
 # the routed top: macros, signal and clock wires; the power grid and the fill would hide them
 set die [[ord::get_db_block] getDieArea]
 set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
@@ -8,40 +11,15 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 save_image -area $area -width 3000 [file normalize runs/antalya_bpp_final.png]
 
-# the nets whose wires run more than twice their pins' spread and 40 um further, in a second picture
-set block [ord::get_db_block]
+# the detoured nets that detours.py lists, in a second picture
 set detoured {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        continue
-    }
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        set box [[$iterm getInst] getBBox]
-        lappend xs [$box xCenter]
-        lappend ys [$box yCenter]
-    }
-    foreach bterm [$net getBTerms] {
-        set box [$bterm getBBox]
-        lappend xs [$box xCenter]
-        lappend ys [$box yCenter]
-    }
-    if {[llength $xs] < 2} {
-        continue
-    }
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    set spread [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
-    set length [$wire getLength]
-    if {$length > 2 * $spread + [ord::microns_to_dbu 40]} {
-        lappend detoured [$net getName]
+set list [open $::env(DETOURS)]
+foreach line [split [read $list] "\n"] {
+    if {[llength $line] == 3} {
+        lappend detoured [lindex $line 2]
     }
 }
+close $list
 puts "final_image: [llength $detoured] detoured nets"
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/StdCells/*" visible false
@@ -49,4 +27,8 @@ foreach name $detoured {
     select -type Net -name $name -highlight 0
 }
 save_image -area $area -width 3000 [file normalize runs/antalya_bpp_detours.png]
+} error]} {
+    puts "final_image: $error"
+    exit 1
+}
 exit

@@ -223,7 +223,8 @@ top-route-image: $(TOP_BUILD)/cts/4_cts.odb
 
 # pictures of the routed top, and of its detoured nets
 top-final-image: $(TOP_BUILD)/final/6_final.odb
-	xvfb-run -a openroad -threads $(TOP_CORES) -no_init -gui $(TOP_FLOW)/final_image.tcl \
+	python3 $(TOP_FLOW)/detours.py $(TOP_BUILD)/final/6_final.def $(TOP_BUILD)/final/detours.txt
+	DETOURS=$(TOP_BUILD)/final/detours.txt xvfb-run -a openroad -threads $(TOP_CORES) -no_init -gui $(TOP_FLOW)/final_image.tcl \
 	    > $(TOP_BUILD)/final/image.log 2>&1
 	grep "^final_image" $(TOP_BUILD)/final/image.log
 	test -s runs/antalya_bpp_final.png

@@ -1,0 +1,73 @@
+"""Nets whose routed wires run far beyond their pins' spread, from a routed DEF.
+
+usage: detours.py DEF OUT
+
+A net counts as detoured when its wire length is more than twice the half-perimeter of its
+instances' origins plus 40 um. Writes one line a detoured net (length, spread, name) to OUT, worst
+first, and prints the totals.
+"""
+import re
+import sys
+
+SEGMENT = re.compile(r'(?:ROUTED|NEW) M\d+ (?:\S+ )?\( (-?\d+) (-?\d+)(?: \S+)? \) \( (\S+) (\S+)(?: \S+)? \)')
+PIN = re.compile(r'\( (\S+) \S+ \)')
+
+
+def main(def_path, out_path):
+    units = 1000
+    places = {}
+    nets = {}
+    section = None
+    name = None
+    with open(def_path) as handle:
+        for line in handle:
+            text = line.strip()
+            if text.startswith('UNITS DISTANCE MICRONS'):
+                units = int(text.split()[3])
+            elif text.startswith('COMPONENTS'):
+                section = 'components'
+            elif text.startswith('NETS'):
+                section = 'nets'
+            elif text.startswith('END '):
+                section = None
+            elif section == 'components' and text.startswith('- '):
+                found = re.search(r'^- (\S+) \S+ .*?\( (-?\d+) (-?\d+) \)', text)
+                if found:
+                    places[found.group(1)] = (int(found.group(2)), int(found.group(3)))
+            elif section == 'nets':
+                if text.startswith('- '):
+                    name = text.split()[1]
+                    nets[name] = [0, PIN.findall(text)]
+                    continue
+                if name is None:
+                    continue
+                if text.startswith('('):
+                    nets[name][1] += PIN.findall(text)
+                for segment in SEGMENT.finditer(text):
+                    x1, y1 = int(segment.group(1)), int(segment.group(2))
+                    x2 = x1 if segment.group(3) == '*' else int(segment.group(3))
+                    y2 = y1 if segment.group(4) == '*' else int(segment.group(4))
+                    nets[name][0] += abs(x2 - x1) + abs(y2 - y1)
+    if not nets or not places:
+        sys.exit(f'detours: no nets or no components read from {def_path}')
+    measured = []
+    for net, (length, pins) in nets.items():
+        points = [places[pin] for pin in pins if pin in places]
+        if len(points) < 2:
+            continue
+        xs = [x for x, _ in points]
+        ys = [y for _, y in points]
+        spread = max(xs) - min(xs) + max(ys) - min(ys)
+        measured.append((length / units, spread / units, net))
+    detoured = sorted((item for item in measured if item[0] > 2 * item[1] + 40),
+                      key=lambda item: item[0] - item[1], reverse=True)
+    with open(out_path, 'w') as out:
+        for length, spread, net in detoured:
+            out.write(f'{length:.1f} {spread:.1f} {net}\n')
+    total = sum(item[0] for item in measured)
+    print(f'detours: {len(detoured)} of {len(measured)} nets detoured, '
+          f'{sum(item[0] for item in detoured):.0f} of {total:.0f} um of wire')
+
+
+if __name__ == '__main__':
+    main(sys.argv[1], sys.argv[2])
