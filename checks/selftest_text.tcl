@@ -18,6 +18,12 @@ switch $fault {
     load {
         # The net into the D pin of the register that takes core_rst carries a thousand times its
         # capacitance, so that its path misses setup by far.
+        # A SPEF with a name map names the register by its index.
+        set names {core_reset\S*}
+        foreach {- index} [regexp -all -inline -line {^(\*\d+) core_reset\S*$} $text] {
+            lappend names [string map {* \\*} $index]
+        }
+        set register "^\\*I ([join $names |]):D "
         set found 0
         set lines {}
         set scale 1
@@ -29,7 +35,7 @@ switch $fault {
             }
             if {[info exists block]} {
                 lappend block $line
-                if {[regexp {^\*I \S*core_reset\S*:D } $line]} {
+                if {[regexp $register $line]} {
                     set scale 1000
                 }
                 if {$line eq "*END"} {

@@ -386,3 +386,26 @@ passed with seven survivors in its draw (the notes shortened), which stand as mi
     survivor 102 (control): rtl/bpp_window.sv:212: u_window.clear stuck at 0
     survivor 104 (control): rtl/bpp_window.sv:251: bit 7 of 'stat_short + 16'd1' stuck at 1
     survivor 105 (control): rtl/bpp_fetch.sv:167: u_fetch.column_valid stuck at 1
+
+Worst paths of that run, from ``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt`` (lines
+shortened to the clock pins, the data pins and the sums; the first clock pin is the input delay's reference
+pin)::
+
+    Startpoint: seq_last (input port clocked by clk_core)
+    Endpoint: u_fetch/last_in$_SDFF_PP0_ (rising edge-triggered flip-flop clocked by clk_core)
+                        0.0314    0.0042    0.2715 ^ u_fetch/g_cache[5].row[219]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+         1    2.1294    0.0186    0.0075    0.9790 v seq_last (in)
+                        0.0358    0.0001    1.1415 v u_fetch/last_in$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)
+                        0.0220    0.0021    1.1953 ^ u_fetch/last_in$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+                                 -0.0300    1.1653   clock uncertainty
+                                 -0.0186    1.1467   library setup time
+                                            0.0052   slack (MET)
+
+    Startpoint: u_fetch/template_row[43]$_DFF_P_ (clk_core)
+    Endpoint: u_peak/snapshot[165]$_DFF_P_ (clk_core), hold at FF
+                        0.0181    0.0030    0.1392 ^ u_fetch/template_row[43]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                            0.1710   data arrival time
+                        0.0204    0.0045    0.1588 ^ u_peak/snapshot[165]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                  0.0100    0.1688   clock uncertainty
+                                  0.0067    0.1659   library hold time
+                                            0.0051   slack (MET)

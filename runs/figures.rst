@@ -65,8 +65,74 @@ Note that the clock gates' arc condition in the kit's sequential Liberty (``ENA`
 passes no edge in OpenSTA once the test enable is held, as it is in the shift mode. The sessions
 therefore read copies without that condition, which ``checks.mk`` writes into the build folder.
 
-Inputs
-------
+Final netlists
+--------------
+
+``make -k checks CHECKS_TOP_RUN=build/signoff_top_timing CHECKS_PORT_RUN=build/signoff_port_r2`` with the
+scripts of commit ``aafb135``: the routed top's netlist and parasitics from its ``signoff run --only
+timing`` (the same extraction as a whole run), and the partition's from its whole run on the second ECO
+round (a copy of that run's folder, taken before the run was repeated on the same database). The
+databases are ``build/port/eco/6_eco.odb`` and ``build/top/final/6_final.odb``. Since ``aafb135`` each
+copy's crossing bounds start at the registers of the launching clock rather than at every startpoint of
+that clock, so that a top pin which the tester drives against ``clk_core`` in shift, such as ``rst_n``,
+keeps its own budget where it reaches a port clock's registers; before, such paths read -5,629.2 ps of
+setup in shift at SS against a bound of one core period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - figure
+     - limit
+     - measured
+   * - flat setup, func, SS and FF
+     - 0 ps
+     - -1,232.5 and -720.9 ps (missed; TNS -174,201 and -34,304 ps)
+   * - flat hold, func, SS and FF
+     - 0 ps
+     - -720.1 and -638.7 ps (missed)
+   * - flat setup, shift, SS and FF
+     - 0 ps
+     - +237.3 and +605.9 ps
+   * - flat hold, shift, SS and FF
+     - 0 ps
+     - -1,239.0 and -1,018.5 ps (missed): removal of ``port0_rst_n``, timed against the port clock, at
+       the partition's ``clk_core`` reset synchronizer, clocked at 1.51 ns
+   * - capture band, partition alone, SS and FF
+     - 80 ps
+     - 34.8 and 18.8 ps
+   * - capture band at the top's pins, SS and FF, worst port
+     - 80 ps
+     - 35.7 and 19.1 ps
+   * - forwarded-clock insertion at the top's pins, SS, worst port
+     - 300 ps
+     - 194.8 ps (partition alone 189.2 ps)
+   * - ``clk_core`` insertion, SS
+     - 600 ps
+     - 1,782.3 ps (missed): the top's registers 1,179.9 to 1,782.3 ps, the partitions' 1,212.6 to
+       1,513.5 ps, the memories 1,216.8 to 1,484.0 ps
+   * - ``clk_core`` skew, SS
+     - 100 ps
+     - 602.4 ps (missed)
+   * - ``clk_cfg`` insertion, SS
+     - 420 ps
+     - 379.1 ps
+   * - partition utilization
+     - 58%, within a point
+     - 66.5% (missed)
+   * - channels, each pair of partitions
+     - 12 um
+     - 10.15 um
+   * - SLVT share, partition, top, whole design
+     - 25%
+     - 0, 0 and 0%
+
+The top's own figures agree with its sign-off timing run, since the slowest and the fastest paths lie in
+the top; the flat sessions add the partitions' insides. The clock figures are those of the detoured
+trunk described in ``antalya_bpp_route.rst``.
+
+Inputs of the earlier figures
+-----------------------------
 
 ``make checks`` reads, for each level, the final netlist (``layout/final.v``) and the parasitics
 of each corner (``parasitics/SS.spef``, ``FF.spef``) of a whole sign-off run in
@@ -82,8 +148,8 @@ the top, the layers that their trees are estimated on. The same file served for 
 Utilization, channels and SLVT are taken from the same two databases and, for comparison, from the
 placed ones (``build/port/place/3_place.odb``, ``build/top/place/3_place.odb``).
 
-Results
--------
+Earlier results, on tree databases
+----------------------------------
 
 .. list-table::
    :header-rows: 1

@@ -35,6 +35,8 @@ top        tree 2 [8]_   clk_core   -3.0        -5.2        -24.9      724 [9]_ 
 top        tree 2 [8]_   clk_cfg    +0.5        0           +7.3       724 [9]_  n/a    81,823 [3]_   antalya_bpp_route.rst
 top        routed        n/a        not run     not run     not run    724 [9]_  0      n/a           antalya_bpp_route.rst
 bpp_port   ECO 2         clk_core   +5.7        0           +5.0 [7]_  0         0      n/a           bpp_port_route.rst
+bpp_port   sign-off      all [10]_  +5.2        0           +5.1       0         pass   5,081         bpp_port_route.rst
+top        sign-off      all [10]_  -1,232.5    -174,201    -720.1     724 [9]_  pass   81,823 [3]_   antalya_bpp_route.rst
 =========  ============  =========  ==========  ==========  =========  ========  =====  ============  ======================
 
 .. [1] A global route outside the flow, M2 to M5 with an adjustment of 0.25, on the placed
@@ -51,3 +53,6 @@ bpp_port   ECO 2         clk_core   +5.7        0           +5.0 [7]_  0        
    same database before its repair).
 .. [8] Floorplan W4, estimated parasitics and the routed partition's views of the second pass.
 .. [9] After 30 congestion iterations of the global route; the first pass gave 3,461.
+.. [10] The whole sign-off run's timing, with sign-off's own extraction, every mode and corner;
+   the worst setup is at SS in the functional mode, the worst hold too. The area of the partition's row
+   is the run's cell area.

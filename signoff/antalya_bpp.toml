@@ -54,11 +54,20 @@ stage = "layout"
 reason = "the top's chain is stitched through its scan flops and one lockup latch after placement, where the RTL ties scan_out low; the partitions' chains pass from their pins to the partitions"
 
 # resets
+# each port's reset pin joins rst_n, by an AND gate, into the partition's port_rst_n, where the
+# partition's own synchronizers take it; the partition's whole run judges those
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "port*_rst_n"]
+to = ["u_port*.port_rst_n"]
+modes = ["func"]
+reason = "port*_rst_n, gated with rst_n, enters each partition at port_rst_n, whose reset synchronizers inside the partition are judged by the partition's own whole run"
+
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "rst_cfg_n", "port*_rst_n"]
+from = ["rst_n", "rst_cfg_n"]
 modes = ["func"]
-reason = "asynchronous reset pins; rst_n and rst_cfg_n enter the core and cfg synchronizers in the top, and each port reset, gated with rst_n, enters its partition's own synchronizers"
+reason = "asynchronous reset pins; rst_n and rst_cfg_n enter the core and cfg synchronizers in the top"
 
 [[crossing]]
 scheme = "other"

@@ -19,24 +19,44 @@ the review table is `doc/design_review.rst`, and the integration notes are `doc/
 The design is not signed off. The RTL of both levels is frozen at commit `b8d1eb0` (specification,
 RTL freeze), and the outline at the freeze is 1,062.936 x 136.89 um, 145,505 um2.
 
-The partition `bpp_port` is routed, filled, repaired for hold by an ECO stage on the routed database and
-streamed to GDS, with per-corner views. Its last finished whole sign-off run (`build/signoff_port_full`, on
-the first ECO round) passes every check but slack, where two endpoints miss hold at FF by 0.36 ps in both
-modes. `port.mk` now runs a second ECO round on the routed ECO database (fast hold +5.0 ps in the flow); its
-whole run had not finished when these figures were taken.
+The partition `bpp_port` is routed, filled, repaired for hold by two ECO rounds on the routed database
+and streamed to GDS, with per-corner views. Its whole sign-off run on the second round ends
+**SIGNOFF PASS** (`build/signoff_port_full`, setup +5.2 ps, hold +5.1 ps, `runs/bpp_port_route.rst`).
 
-The top `antalya_bpp` has a new floorplan with a 50 um west end and the memories at the top of the band,
-which took its global-route overflow from 338,621 to 6,765 after one pass and to 724 after 30 congestion
-iterations. Detailed routing then ended with 0 violations in 51 minutes. The final stage (fill, extraction,
-GDS) and the top's whole sign-off run had not finished when these figures were taken, so the top has no GDS
-and no whole run yet. Its clock tree misses the 600 ps insertion limit (839.5 ps at SS, estimated) and the
-skew limit at SS by 3.1 ps. The open items are in `signoff/pending`, the runs in `runs/runs.rst` with a
-record for each.
+The top `antalya_bpp` is routed (0 detailed-route violations), filled and streamed to GDS with the
+partition's cells, and has had a whole sign-off run in both modes (`build/signoff_top_full`), which ends SIGNOFF FAIL:
+22 checks pass, among them DRC, IR drop, routing, power, gate-level simulation, equivalence and levels;
+`crossings` failed on the reset pins into the partitions and passes since with their crossing listed
+(a run of that check alone), `lvs` fails on a wells count that the tool takes inside the partitions
+(a `tool:` item), `macros` on the top being built with the partition's abstract from before its ECO,
+and slack, clocks, electrical and sdc are open. Its timing misses
+by about a nanosecond: sign-off reads setup -1,232.5 ps and hold -720.1 ps at SS in the functional mode,
+clk_core reaches the band's registers at 1.28 ns on average, and 1,528 pins miss the slew limit. The
+cause is the route around the west end: 520 nets, and several stages of the clock trunk, run two to six
+times their pins' spread around partitions 0 and 1, where the global route left 724 overflow
+(`runs/antalya_bpp_route.rst`, `runs/antalya_bpp_detours.png`). The open items are in
+`signoff/pending`, the runs in `runs/runs.rst` with a record for each.
 
 Figures come from these commits: the bench, mutants and coverage from `b8d1eb0`; the partition's
-routed, ECO and sign-off figures from the stages as committed in `e1650b6` (second ECO round: this commit's `port.mk`) (`runs/bpp_port_route.rst`);
-the top's placement, tree and global route from `03b627c`'s scripts on `b8d1eb0`'s RTL, with the routed
-partition's views of the same stages (`runs/antalya_bpp_place.rst`, `runs/antalya_bpp_route.rst`).
+routed, ECO and sign-off figures from the stages of `9fd4a99` (`runs/bpp_port_route.rst`); the top's
+placement and tree from `03b627c`'s scripts and its route, final stage, sign-off runs and the own
+checks from `9fd4a99`'s stages with `aafb135`'s constraints and checks, all on `b8d1eb0`'s RTL
+(`runs/antalya_bpp_place.rst`, `runs/antalya_bpp_route.rst`, `runs/figures.rst`). The top was built on
+the partition's views of its routed database before the ECO and is signed off against those of the
+second ECO round: the two abstracts have the same pins, and the ECO's obstructions start 0.072 um
+further east.
+
+Known weaknesses, each written down where it was found: the `tool:` item above, where the
+partition's own wells check (0 untapped n-wells on the same GDS) stands in for the top's; seven
+mutant survivors in the partition's draw and one in the top's (`runs/bpp_port_route.rst`,
+`runs/bench.rst`), which still want tests that catch them; the self-tests of `make checks-selftest`
+still fail each check on its planted fault, but with the routed top's real figures failing too, the
+utilization, clock and flat-timing faults no longer stand apart from them; `hold.tcl`'s input-hold
+margin acts as 0 ps and `final.tcl` reports timing without reading its parasitics back, both left for
+the next rebuild; and the shift-mode budgets of the port pins, which sign-off reads 1.278 ns off
+(cause not found, in `signoff/pending`).
+
+![Routed antalya_bpp top](runs/antalya_bpp_final.png)
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -48,28 +68,23 @@ partition's views of the same stages (`runs/antalya_bpp_place.rst`, `runs/antaly
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (survivor in `runs/bench.rst`) | `make mutants-top` |
 | coverage | 90% of lines and branches | top 99.2% and 98.7%, partition 97.7% and 95.4% | `runs/coverage.rst`, `make test` |
 | four-state reset simulation | no unknown control output | none unknown | `make verify-fourstate` |
-| scan shift through every chain | every chain shifts | 19 of 19 chains (partition routed, top before routing) | `runs/scan_shift.rst` |
-| partition setup and hold, routed | met at SS and FF | setup met; hold -0.36 ps at 2 endpoints at FF on the first ECO round (missed) | sign-off `slack`, `build/signoff_port_full` |
-| partition DRC, LVS, IR drop, electrical | clean, within 1% | pass | sign-off `drc`, `lvs`, `ir`, `electrical` |
-| partition utilization | 58% | 58.00% placed, 66% routed (missed) | `runs/bpp_port_place.rst`, `runs/bpp_port_route.rst` |
+| scan shift through every chain | every chain shifts | 19 of 19 chains on both levels' final netlists | `runs/scan_shift.rst`, `make verify-shift` |
+| partition setup and hold, routed | met at SS and FF | setup +5.2 ps, hold +5.1 ps (SIGNOFF PASS) | sign-off `slack`, `build/signoff_port_full`, `runs/bpp_port_route.rst` |
+| partition DRC, LVS, IR drop, electrical | clean, within 1% | pass (DRC on the 36 of 84 windows that the run drew) | sign-off `drc`, `lvs`, `ir`, `electrical` |
+| partition utilization | 58% | 58.00% placed, 66.5% routed (missed) | `make checks` (`checks/utilization.tcl`), `runs/bpp_port_route.rst` |
 | partition clk_core insertion | 150 ps within 25 ps | 214.1 ps mean at SS (missed) | `runs/bpp_port_route.rst` |
-| capture band per port | at most 80 ps | 36.6 ps at SS, 18.6 ps at FF, partition alone | `runs/bpp_port_route.rst` |
-| forwarded-clock insertion | at most 300 ps | 203.8 ps at SS, partition alone | `runs/bpp_port_route.rst` |
+| capture band per port | at most 80 ps | 35.7 ps at SS and 19.1 ps at FF at the top's pins (worst port), 34.8 ps partition alone | `make checks` on the routed top, `runs/figures.rst` |
+| forwarded-clock insertion | at most 300 ps | 194.8 ps at SS at the top's pins, 189.2 ps partition alone | `make checks`, `runs/figures.rst` |
 | channels | at most 12 um | 10.152 um | `doc/specification.rst`, Outline |
 | outline | strip about 8:1 | 1,062.936 x 136.89 um, 7.8:1 | `doc/specification.rst`, Outline |
 | top setup at placement, SS | within 5% of each period | clk_core +2.9 ps, clk_cfg +193.3 ps, clk_port7 -2.1 ps | `runs/antalya_bpp_place.rst` |
-| top setup and hold after the tree | met | clk_core -3.0 ps at SS, hold -24.9 ps at FF on a scan input (estimated) | `runs/antalya_bpp_route.rst` |
-| clk_core insertion and skew, both levels | 600 ps and 100 ps | 839.5 ps and 103.1 ps at SS, 555.2 and 75.4 ps at FF (missed; estimated) | `runs/antalya_bpp_route.rst` |
-| clk_cfg insertion | at most 420 ps | 391.0 ps (estimated) | `runs/antalya_bpp_route.rst` |
-| top global route | no overflow | 724 after 30 congestion iterations (missed) | `runs/antalya_bpp_place.rst`, `runs/runs.rst` |
-| SLVT share | at most 25% of instances | 0% | `runs/figures.rst` |
-| static IR drop, top | at most 2% | not measured (no routed top) | none |
-| flat timing across the hierarchy | met in every mode and corner | not measured on final netlists (no routed top) | none |
-
-Not run yet: the top's fill and GDS, the top's whole sign-off run, flat timing
-on final netlists, the capture band at the top's pins on a routed top, and the scan shift simulation on the
-final top netlist (it passes on the routed partition and on the top's stitched tree database,
-`runs/scan_shift.rst`).
+| top setup and hold, routed | met | func: setup -1,232.5 ps, hold -720.1 ps at SS; shift: setup met, hold -479.6 ps at SS (missed) | sign-off `slack`, `build/signoff_top_full`, `runs/antalya_bpp_route.rst` |
+| clk_core insertion and skew, both levels | 600 ps and 100 ps | 1,782.3 ps and 602.4 ps at SS, flat (missed) | `make checks` (`checks/core_clock.tcl`), `runs/figures.rst` |
+| clk_cfg insertion | at most 420 ps | 379.1 ps at SS, flat | `make checks`, `runs/figures.rst` |
+| top global route | no overflow | 724 after 30 congestion iterations (missed); 520 nets detoured in the detailed route | `runs/antalya_bpp_route.rst`, `runs/runs.rst` |
+| SLVT share | at most 25% of instances | 0% at both levels | `make checks` (`checks/slvt_share.tcl`) |
+| static IR drop, top | at most 2% | 1.31% on VDD, 1.61% on VSS | sign-off `ir`, `build/signoff_top_full` |
+| flat timing across the hierarchy | met in every mode and corner | func setup -1,232.5 / -720.9 ps and hold -720.1 / -638.7 ps at SS / FF; shift setup +237.3 / +605.9 ps, hold -1,239.0 / -1,018.5 ps (missed) | `make checks` (`checks/flat_timing.tcl`), `runs/figures.rst` |
 
 ## Tools
 
