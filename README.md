@@ -40,7 +40,8 @@ times their pins' spread around partitions 0 and 1, where the global route left 
 Figures come from these commits: the bench, mutants and coverage from `b8d1eb0`; the partition's
 routed, ECO and sign-off figures from the stages of `9fd4a99` (`runs/bpp_port_route.rst`); the top's
 placement and tree from `03b627c`'s scripts and its route, final stage, sign-off runs and the own
-checks from `9fd4a99`'s stages with `aafb135`'s constraints and checks, all on `b8d1eb0`'s RTL
+checks from `9fd4a99`'s stages with `aafb135`'s constraints and checks (the crossings run alone with
+`474aa93`'s crossing list), all on `b8d1eb0`'s RTL
 (`runs/antalya_bpp_place.rst`, `runs/antalya_bpp_route.rst`, `runs/figures.rst`). The top was built on
 the partition's views of its routed database before the ECO and is signed off against those of the
 second ECO round: the two abstracts have the same pins, and the ECO's obstructions start 0.072 um
@@ -136,6 +137,9 @@ level carry the same parasitics. A copy stops the build when its source is missi
 | partition, whole sign-off run | 4 | about 40 minutes |
 | top, synthesis to the repaired tree | 4 | about 25 minutes |
 | top, global route | 6 | 22 minutes |
+| top, detailed route | 8 | 51 minutes |
+| top, final stage and GDS | 6 | 2 minutes |
+| top, whole sign-off run | 8 | 1 h 35 min, 72 minutes of it in DRC |
 
 ## Layout of the repository
 
