@@ -90,3 +90,8 @@ max = 4160
 figure = "latency_cycles_at_32_lanes"
 value = "bench_max_latency_cycles * bench_lanes / 32"
 max = 8400
+
+# outline at RTL freeze: eight partitions at 58% utilization, the band and the west end
+[[goal]]
+figure = "die_area_um2"
+max = 145506
