@@ -114,3 +114,27 @@ checks-selftest: $(CHECKS_SEQ)
 	    $(call checks_caught,load,^FIGURE flat_setup_wns_func_SS_ps .* FAIL)
 	@$(call checks_sta,flat_timing,selftest/missing,top,func,SS,CHECK_TOP_SPEF=$(CHECKS_SELFTEST)/none.spef); status=$$?; \
 	    $(call checks_caught,missing,^FAIL missing input $(CHECKS_SELFTEST)/none.spef)
+
+.PHONY: checks-rules checks-rules-selftest
+
+# full scan, library clock gates, one edge per clock, reset synchronizers and routing layers of both levels
+checks-rules:
+	$(call checks_need,$(CHECKS_PORT_DATABASE) $(CHECKS_TOP_DATABASE))
+	@mkdir -p $(CHECKS_BUILD)
+	@CHECK_PORT_DATABASE=$(CHECKS_PORT_DATABASE) CHECK_TOP_DATABASE=$(CHECKS_TOP_DATABASE) \
+	    $(checks_openroad) checks/design_rules.tcl > $(CHECKS_BUILD)/rules.log 2>&1; status=$$?; \
+	    grep -E "^(FIGURE|FAIL)" $(CHECKS_BUILD)/rules.log; exit $$status
+
+# each rule must fail on a fault planted in the partition's database as it is read
+checks_rule_fault = CHECK_FAULT=$(1) CHECK_PORT_DATABASE=$(CHECKS_PORT_DATABASE) \
+	$(checks_openroad) checks/design_rules.tcl > $(CHECKS_SELFTEST)/rules_$(1).log 2>&1; status=$$?; \
+	$(call checks_caught,rules_$(1),^FIGURE $(2)_bpp_port .* FAIL)
+
+checks-rules-selftest:
+	$(call checks_need,$(CHECKS_PORT_DATABASE))
+	@mkdir -p $(CHECKS_SELFTEST)
+	@$(call checks_rule_fault,scan,scan_unexplained)
+	@$(call checks_rule_fault,edge,falling_edge_unexplained)
+	@$(call checks_rule_fault,gate,clock_gate_faults)
+	@$(call checks_rule_fault,reset,reset_faults)
+	@$(call checks_rule_fault,layer,routing_layer)
