@@ -4,10 +4,11 @@ Antalya-BPP Design Review
 
 The plan was reviewed against the requirements before design work began, by working concrete cases through
 normal traffic, limits, errors, resets, mode changes and the area, timing, clock and latency budgets. Later
-changes to the architecture were reviewed the same way, and the last row was found by the partition's placement
-timing. Each row gives the failing case, its severity, the fix made in the design or the reason for none, and the
+changes to the architecture were reviewed the same way, and some rows were found by the flow's own runs, as each
+says. Each row gives the failing case, its severity, the fix made in the design or the reason for none, and the
 bench run, script or flow run that covers it. Bench runs are named as in *Antalya-BPP Specification*, section
-Verification, and "planned" marks a script or run that does not exist yet.
+Verification, and the figures that the scripts give are in its section Exit figures. A row marked open has a fix
+that is not yet shown by its run, and says why.
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +56,7 @@ Verification, and "planned" marks a script or run that does not exist yet.
      - serious
      - Every handshake output is forced low while its domain's reset is asserted, and the first ``clk_cfg``
        edges after release clear the cfg registers before the cfg domain releases.
-     - ``reset_core``, ``reset_cfg``, ``reset_all``, four-state simulation (planned)
+     - ``reset_core``, ``reset_cfg``, ``reset_all``, four-state simulation (``make verify-fourstate``)
    * - A port reset clears the queue's tail in window capture but not the head in row fetch, so the next
        window overwrites the one in search and head and tail never agree again.
      - serious
@@ -73,31 +74,42 @@ Verification, and "planned" marks a script or run that does not exist yet.
        registers, which breaks the skew limit and needs thousands of hold buffers on the broadcast hop.
      - serious
      - The partition's insertion is a fixed target taken from its timing model, and every top sink is delayed
-       to arrive with the partition registers.
-     - insertion and skew script over both levels (planned)
+       to arrive with the partition registers. Open: on the routed top the trunk is detoured around partitions 0
+       and 1, and the skew over both levels is 602.4 ps at SS against 100 ps.
+     - ``make checks-clock`` (``checks/core_clock.tcl``), flat over both levels; on the clock tree databases
+       the skew was 91.6 ps
    * - A repeated RVT clock path of about 1,000 um to the far columns, with a partition's own insertion and
        OCV, puts the far registers over the insertion limit.
      - serious
-     - A placed LVT inverter trunk on M6 and M7, with the limit judged at the slow corner with OCV.
-     - clock tree run (planned), insertion and skew script (planned)
+     - A placed LVT inverter trunk on M6 and M7, with the limit judged at the slow corner with OCV. Open: the
+       trunk did not reach the limit even before routing (863.7 ps on the tree databases), and the routed top
+       reads 1,782.3 ps. The budget is to be set again from measured segments, as the core clock budget row
+       below states.
+     - top clock tree and global route run (``runs/antalya_bpp_route.rst``), ``make checks-clock``
    * - A divider behind the delayed west-end clock puts ``clk_cfg`` over its insertion limit, and clocking it
        from the root puts the cfg registers well ahead of the core registers they exchange data with.
      - serious
      - The divider is clocked from the root. The cfg-to-core bits are few and registered at the west end, and
-       their hold offset is budgeted.
-     - insertion script for ``clk_cfg`` (planned), hold at the fast corner in sign-off (planned)
+       their hold offset is budgeted. Open for hold: ``clk_cfg`` meets its limit at 379.1 ps, but the core
+       registers are reached 1.28 ns late on average, so the cfg-to-core paths miss hold (479.6 ps in the shift
+       mode at SS) until the core clock is rebuilt.
+     - ``make checks-clock`` for ``clk_cfg``, hold at SS and FF in the top's whole sign-off run
+       (``build/signoff_top_full``)
    * - West-end registers balanced to the partitions' late clock would leave the stream outputs short of their
        output delay if it counted from the clock pin.
      - none
-     - No fault. Port budgets count from the mean clock arrival at the registers, and the chip clocks its
-       neighbouring logic at that arrival.
-     - sign-off timing of ``m_axis_*`` and ``cfg_phase`` (planned)
+     - No fault in the plan. Port budgets count from the mean clock arrival at the registers, and the chip
+       clocks its neighbouring logic at that arrival. Open in the routed top: ``cfg_phase`` misses output hold
+       by 283.4 ps at SS, because ``clk_core`` reaches its register well before the core mean from which the
+       budget counts.
+     - output setup and hold of ``m_axis_*`` and ``cfg_phase`` in the top's whole sign-off run
+       (``build/signoff_top_full``)
    * - A port or cfg reset asserted asynchronously into running synchronous logic lets the FIFO tail advance
        without its count, and catches cfg bits in mid-update at the edge.
      - serious
      - Two flops of the domain's own clock follow each such synchronizer, so the reset reaches the logic on a
        clock edge.
-     - ``reset_port``, ``reset_cfg``, four-state simulation (planned)
+     - ``reset_port``, ``reset_cfg``, four-state simulation (``make verify-fourstate``)
    * - The FIFO's reset flag left high by an earlier reset lets the read side open on stale rows.
      - serious
      - The flag (``ack``) continues the port reset chain, and the read side must see it low and then high
@@ -168,3 +180,39 @@ Verification, and "planned" marks a script or run that does not exist yet.
        and the reset of the landing registers are kept. The first beat leaves three cycles later.
      - top placement 4 and a global route pass (``runs/antalya_bpp_place.rst``), ``backpressure``,
        ``workload``, ``latency``, the review simulation with stub partitions
+   * - Found by review of the revision after the first full pass: the core clock budget of 520 ps in the top
+       needs a partition tree of 130 ps, which no run has built (the trials reached 231 to 300 ps at the latest
+       register). With the trunk's levers at full value and the partition at its signed-off 228.5 ps,
+       insertion is 623.5 ps, and with the estimated SLVT and wide-wire gains it is 565 to 600 ps with no
+       reserve. Aiming ``clk_cfg`` within 100 ps of the core mean would then put it over 420 ps.
+     - serious
+     - The partition's SLVT tree and the routed wide-wire spine are measured first, the budget is set from
+       those figures with at least 30 ps in reserve, and the partition gets what remains. ``clk_cfg`` stays at
+       about 400 ps, and the cfg-to-core hold is budgeted from the measured core mean. Open: neither the
+       spine nor the rebuilt partition tree has been built, and the committed flow still builds the first
+       pass's LVT trunk.
+     - planned: the tree stage's budget table per segment, then ``make checks-clock`` on the routed top
+   * - Found by the same review: on a shared westbound result bus the arrival time depends on the column.
+       Port 7 granted at cycle t and port 0 at t + 2 land in reverse order and leave under each other's port
+       numbers, grants four cycles apart to ports 7 and 5 land together and OR into one beat, a grant made
+       with one free skid entry loses the later result, and a clock-gated chunk register without reset
+       corrupts every later beat. Sending one transfer at a time instead costs about 130 cycles for eight
+       ports and breaks the latency bound at 32 lanes.
+     - serious
+     - The bus carries a valid bit and the port number, cleared by the core reset. Each column drives zero
+       unless it is sending, a grant is made only with a landing entry reserved, grants are spaced so that
+       trains never overlap, and a column frees its entry only after its last chunk has left. The latency
+       bound holds at both legal lane counts. Open: the frozen RTL keeps one 44-bit chunk bus per column, and
+       the shared bus is not yet written.
+     - planned: bench cases for the three grant pairs, ``m_axis_tready`` falling in each cycle between a
+       grant and its landing, and ``rst_n`` in each cycle of a transfer
+   * - Found by the same review: a counter read over a chained bus with a broadcast select returns a stale
+       value for a far port read after a near one, the OR of two ports' values for a near port read after a
+       far one, and a mixed value on the first read after ``rst_cfg_n`` interrupts a far read.
+     - medium
+     - Each read is sent east as a one-cycle tagged request, so that only the named column drives, once, and
+       the slave waits for the tagged reply and rejects one from a read abandoned by a reset. Open: the
+       counters move to the chained bus only if the top's congestion map shows that they matter, and the
+       frozen RTL keeps the relayed read with a fixed wait.
+     - planned: bench reads of a far port after a near one, of a near port after a far one, and a read after
+       ``rst_cfg_n``

@@ -788,6 +788,117 @@ the earlier cfg branch, so the top's chain passes the core registers first. Its 
 hop between the branches then runs from the later clock to the earlier one and needs no hold repair. Until scan
 insertion the RTL ties the scan outputs low.
 
+Design rules
+============
+
+Both levels keep the design rules of the table below. ``make checks-rules`` (``checks/design_rules.tcl``) judges
+the first five on the partition's signed-off database (``build/port/eco/6_eco.odb``, second ECO round) and on the
+top's final database (``build/top/final/6_final.odb``), and it fails when any of them is broken. ``make
+checks-slvt`` gives the SLVT share. The figures are from one run of each target on these two databases with the
+scripts of commit ``4f5aed5``. The databases were built by the stages of commit ``9fd4a99`` from the RTL frozen at
+``b8d1eb0``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 27 27
+
+   * - rule
+     - how it is judged
+     - ``bpp_port``
+     - ``antalya_bpp``
+   * - full scan
+     - Each chain is traced from its scan input through buffers, inverters and lockup latches to its scan
+       output. Every flip-flop must stand on exactly one chain of one clock, unless it has an asynchronous
+       clear, for which the kit has no scan flip-flop.
+     - 6,590 of 6,597 flip-flops (99.89%) on two chains, 4,258 on ``clk_core`` and 2,332 on ``clk_port``.
+       7 left off.
+     - 6,342 of 6,348 flip-flops (99.91%) on one chain on ``clk_core``, 6 left off. The 16 partition chains
+       reach their pins.
+   * - clock gating through library gates from RTL enables
+     - Every clock pin is traced back to a clock port through buffers, inverters and the kit's ICG cells only.
+       Every ICG must be the cell of a ``bpp_clock_gate`` wrapper, with its enable from logic and its test
+       enable from ``test_mode`` and ``scan_en`` only.
+     - 44 ICG cells. 6,101 of 6,597 flip-flops (92.5%) are behind one.
+     - 35 ICG cells, one of them the divider. 3,868 of 6,348 flip-flops (60.9%) are behind an enable gate
+       other than the divider.
+   * - one edge per clock
+     - The inversions from the clock port to every flip-flop, latch, clock gate, memory and partition clock
+       pin are counted. A latch that is open while its clock is low counts as a falling-edge element. Only a
+       lockup latch on a chain may take the falling edge.
+     - every element on the rising edge
+     - one falling-edge element, the lockup latch ``u_scan_lockup_root``
+   * - synchronous resets, each domain through its own synchronizer
+     - A flip-flop with an asynchronous clear must have its set tied high and its clear taken only from reset
+       pins, through logic, the test-mode bypass or another synchronizer stage. Every clock domain with
+       flip-flops must have a synchronizer of its own.
+     - ``clk_port``: ``u_port_reset_sync`` and ``u_port_ack``. ``clk_core``: ``u_core_port_reset_sync``, and
+       ``core_rst`` from the top's core chain, registered at the boundary.
+     - ``clk_core``: ``u_clkrst.u_divider_reset_sync`` and ``u_clkrst.u_core_reset_sync``. ``clk_cfg``:
+       ``u_clkrst.u_cfg_reset_sync`` and ``u_clkrst.cfg_chain``.
+   * - routing layers
+     - The highest routing layer of any signal wire, via or supply shape, at most M5 in the partition and M7 in
+       the top.
+     - M5
+     - M7
+   * - SLVT at most 25% of instances
+     - SLVT instances over all instances with a signal pin, each level on its own and the whole design
+     - 0%
+     - 0% of the top's own cells, 0% of the whole design
+
+Flip-flops left off the chains
+------------------------------
+
+Every flip-flop left off a chain is a stage of a reset synchronizer with an asynchronous clear. In shift mode
+``test_mode`` takes the reset pins past these stages, so the logic they feed stays controlled from the pins. The
+whole design holds 59,062 of its 59,124 flip-flops on chains (99.90%), and the 62 left off are these, 7 in each
+partition and 6 in the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 16 20
+
+   * - level
+     - flip-flops
+     - clock
+     - reset pin
+   * - ``bpp_port``
+     - ``u_port_reset_sync`` stages 0 to 3, ``u_port_ack``
+     - ``clk_port``
+     - ``port_rst_n``
+   * - ``bpp_port``
+     - ``u_core_port_reset_sync`` stages 0 and 1
+     - ``clk_core``
+     - ``port_rst_n``
+   * - ``antalya_bpp``
+     - ``u_clkrst.u_divider_reset_sync`` stage 0, ``u_clkrst.u_core_reset_sync`` stage 1
+     - ``clk_core`` root
+     - ``rst_n``
+   * - ``antalya_bpp``
+     - ``u_clkrst.u_cfg_reset_sync`` stages 0 and 1
+     - ``clk_cfg``
+     - ``rst_n`` and ``rst_cfg_n``
+   * - ``antalya_bpp``
+     - ``u_clkrst.cfg_chain`` 0 and 1
+     - ``clk_cfg``
+     - ``rst_n``
+
+Note that synthesis merged the divider's and the core's synchronizers, which have the same input, clock and
+clear. Their two first stages became ``u_divider_reset_sync`` stage 0 and their two second stages
+``u_core_reset_sync`` stage 1, so the netlist has two flip-flops where the RTL has four. The stages that follow
+on the core chain (at the band centre, the west end and each column) have no asynchronous clear and are on the
+chain.
+
+Falling-edge elements
+---------------------
+
+``u_scan_lockup_root`` (``DLLx1_ASAP7_75t_L``, open while ``clk_core`` is low) is the only element of either
+level that acts on a falling edge. It sits on the top's chain on the clock root, after ``cfg_phase``, the last of
+the root's flip-flops, where the chain passes on to the core registers. The root's flip-flops are clocked more
+than 1 ns ahead of the core registers on the routed top, so the latch holds the root's last bit until the
+falling edge and gives the next scan input half a shift cycle of hold margin. Its output feeds only that scan
+input, through hold buffers, so functional data never passes it. Half of a functional cycle is not enough, and
+the top's sign-off reads a functional hold miss of 720.1 ps on this hop, which is listed as pending.
+
 Verification
 ============
 
@@ -844,8 +955,7 @@ tests the partitions where they stand in the top and checks every beat against t
 All runs together stay under 40 seconds. The project's own scripts add a scan shift simulation through every
 chain, a short four-state simulation in which no control output is unknown after reset, flat timing across both
 levels, the capture band of each port, core-clock insertion and skew over both levels, utilization and the SLVT
-share. Of these figures only the partition's utilization has been measured so far, at placement
-(``runs/bpp_port_place.rst``).
+share. Their figures are given in section Exit figures and section Design rules.
 
 Sign-off
 ========
@@ -858,3 +968,228 @@ the bench's slot and latency figures scaled to 32 lanes, that is multiplied by L
 scripts cover what the command does not measure.
 Until every level passes, each miss is listed as pending with its figure. Every timing exception carries a
 written reason, and no target is relaxed.
+
+Exit figures
+============
+
+The block is released when every level passes sign-off and the figures below meet their limits. Today the
+partition passes and the top does not, so the table gives the figures of the existing runs, and a missed limit
+stays listed as pending in the sign-off configuration until a run meets it.
+
+The figures come from the routed partition of the second ECO round and the routed top, both built by the stages
+of commit ``9fd4a99`` (the top with the constraints of ``aafb135``) from the RTL frozen at ``b8d1eb0``. The runs
+are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - what was run
+   * - A
+     - ``make -k checks-capture checks-clock checks-slvt CHECKS_TOP_RUN=build/signoff_top_timing
+       CHECKS_PORT_RUN=build/signoff_port_full`` with the scripts of commit ``f96e9e8``, 2 threads. The inputs
+       are the netlist and extracted parasitics of the top's ``signoff run --only timing`` and of the
+       partition's whole run on the second ECO round, the run that ends SIGNOFF PASS.
+   * - B
+     - ``make -k checks`` with the scripts of commit ``aafb135``, recorded in the run record *Figures outside
+       sign-off*, section Final netlists, on the same top and a copy of the partition's whole run taken before
+       that run was repeated on the same database
+   * - C
+     - the top's whole sign-off run in both modes (``build/signoff_top_full``), whose bench runs the RTL of
+       ``b8d1eb0``
+   * - D
+     - ``make checks-rules`` with the scripts of commit ``4f5aed5``, section Design rules
+
+Capture band and forwarded clock
+--------------------------------
+
+For each of the 257 sample pins of a port, the offset is the delay from the pin to its capture register's data
+input less the delay from the ``clk_portN`` pin to that register's clock pin. The setup side takes late data
+against the early clock and the hold side early data against the late clock. The band of a port is the wider
+spread of the two sides over its 257 bits, and the forwarded-clock insertion is the latest clock delay to the
+257 registers. Both are taken at the top's pins, with the top's netlist linked to the partition's for all eight
+copies, at SS and FF with the extracted parasitics of both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - port
+     - band at SS, ps
+     - band at FF, ps
+     - insertion at SS, ps
+     - insertion at FF, ps
+   * - 0
+     - 35.5
+     - 19.1
+     - 194.8
+     - 117.6
+   * - 1
+     - 34.0
+     - 18.4
+     - 194.7
+     - 117.5
+   * - 2
+     - 35.3
+     - 19.0
+     - 193.3
+     - 116.9
+   * - 3
+     - 35.5
+     - 19.1
+     - 193.3
+     - 116.9
+   * - 4
+     - 35.5
+     - 19.1
+     - 193.3
+     - 116.9
+   * - 5
+     - 35.7
+     - 19.1
+     - 193.3
+     - 116.9
+   * - 6
+     - 35.6
+     - 19.1
+     - 193.3
+     - 116.9
+   * - 7
+     - 35.7
+     - 19.1
+     - 193.3
+     - 116.9
+   * - limit
+     - 80
+     - 80
+     - 300
+     - 300
+
+At SS the hold side is the wider one on every port (33.9 to 35.7 ps, against 31.9 to 33.2 ps on the setup side),
+and at FF the two sides lie within 0.2 ps of each other. The partition alone, at its own pins, gives 34.8 and
+18.8 ps of band and 189.2 and 114.6 ps of insertion at SS and FF, so the top's pin buffers and wires add about
+1 ps of band and 5 ps of insertion.
+
+Core and cfg clocks
+-------------------
+
+Insertion and skew of ``clk_core`` are measured flat over both levels, from the ``clk_core`` pin to the clock pin
+of every flip-flop and memory of the top and of the eight partitions, as late arrivals of the rising edge at SS
+with the 5% derates. Clock gates and the lockup latch are not sinks. Insertion is the latest arrival. Skew is the
+latest less the earliest arrival, leaving out the three flip-flops that the specification clocks from the root
+ahead of the trunk. These are the two stages of the merged divider and core synchronizers (section Design rules)
+and ``cfg_phase``, whose register the netlist also uses as the divider's toggle, since the two always hold the
+same value. The ``clk_cfg`` insertion is the latest arrival at a ``clk_cfg`` register, from the same pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 26 18
+
+   * - sinks, run A
+     - count
+     - arrival at SS, ps
+     - limit
+   * - top's registers
+     - 6,232
+     - 1,179.9 to 1,782.3
+     -
+   * - partitions' registers
+     - 34,080
+     - 1,212.6 to 1,513.5
+     -
+   * - memories
+     - 10
+     - 1,216.8 to 1,484.0
+     -
+   * - ``clk_core`` insertion
+     -
+     - 1,782.3 (missed)
+     - 600
+   * - ``clk_core`` skew
+     -
+     - 602.4 (missed)
+     - 100
+   * - root's flip-flops, outside the skew
+     - 3
+     - 112.9 to 120.9
+     -
+   * - ``clk_cfg`` registers, insertion
+     - 113
+     - 361.1 to 379.1
+     - 420
+
+The core clock misses both limits because the detailed route took several stages of the trunk two to six
+times their span around partitions 0 and 1, where the top's global route left 724 overflow. The latest sink,
+``u_band0.entry_chunk[31]``, is behind such a stage.
+
+Summary
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 30 10 12
+
+   * - exit figure
+     - limit
+     - measured
+     - run
+     - commit of the figure
+   * - capture band, each port at the top's pins, setup and hold sides at SS and FF
+     - 80 ps
+     - 35.7 ps at SS and 19.1 ps at FF on the worst port
+     - A
+     - ``f96e9e8``
+   * - forwarded-clock insertion, each port
+     - 300 ps
+     - 194.8 ps at SS, port 0
+     - A
+     - ``f96e9e8``
+   * - ``clk_core`` insertion over both levels
+     - 600 ps
+     - 1,782.3 ps at SS (missed)
+     - A, B
+     - ``f96e9e8``, ``aafb135``
+   * - ``clk_core`` skew over both levels
+     - 100 ps
+     - 602.4 ps at SS (missed)
+     - A, B
+     - ``f96e9e8``, ``aafb135``
+   * - ``clk_cfg`` insertion
+     - 420 ps
+     - 379.1 ps at SS
+     - A, B
+     - ``f96e9e8``, ``aafb135``
+   * - slot, scaled to 32 lanes
+     - 4,160 cycles
+     - 8,320 x 16 / 32 = 4,160 cycles
+     - C
+     - ``b8d1eb0``
+   * - latency from the window flag to the result, without contention, scaled to 32 lanes
+     - 8,400 cycles
+     - 16,585 x 16 / 32 = 8,292.5 cycles
+     - C
+     - ``b8d1eb0``
+   * - flat timing, both levels, every mode at SS and FF
+     - 0 ps
+     - functional setup -1,232.5 ps and hold -720.1 ps at SS (missed)
+     - B
+     - ``aafb135``
+   * - SLVT share, partition, top and whole design
+     - 25%
+     - 0%, 0% and 0%
+     - A
+     - ``f96e9e8``
+   * - design rules of section Design rules
+     - no fault
+     - no fault at either level
+     - D
+     - ``4f5aed5``
+
+The slot and latency come from the bench's ``workload`` and ``latency`` runs in the top's whole sign-off run,
+which also check them against the specification's limits as goals. Flat timing includes paths through the
+memories, whose typical-only model makes those paths estimates. The hand-off views (GDS, LEF, Liberty, netlist,
+SPEF and SDC per mode and corner) exist for both levels, but the top's were written from a top built on the
+partition's abstract from before its ECO, and they change when the top is rebuilt. Not measured: the TT corner
+of the capture band and clock figures, and every figure of a top that passes sign-off, since no such top exists
+yet.
