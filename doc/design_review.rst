@@ -76,13 +76,13 @@ that is not yet shown by its run, and says why.
      - The partition's insertion is a fixed target taken from its timing model, and every top sink is delayed
        to arrive with the partition registers. Open: on the routed top the trunk is detoured around partitions 0
        and 1, and the skew over both levels is 602.4 ps at SS against 100 ps.
-     - ``make checks-clock`` (``checks/core_clock.tcl``), flat over both levels; on the clock tree databases
-       the skew was 91.6 ps
+     - ``make checks-clock`` (``checks/core_clock.tcl``), flat over both levels; on the clock tree databases,
+       with estimated parasitics, the skew was 91.6 ps
    * - A repeated RVT clock path of about 1,000 um to the far columns, with a partition's own insertion and
        OCV, puts the far registers over the insertion limit.
      - serious
      - A placed LVT inverter trunk on M6 and M7, with the limit judged at the slow corner with OCV. Open: the
-       trunk did not reach the limit even before routing (863.7 ps on the tree databases), and the routed top
+       trunk missed the limit even before routing (863.7 ps estimated on the tree databases), and the routed top
        reads 1,782.3 ps. The budget is to be set again from measured segments, as the core clock budget row
        below states.
      - top clock tree and global route run (``runs/antalya_bpp_route.rst``), ``make checks-clock``
