@@ -2065,6 +2065,60 @@ module antalya_bpp_tb;
     set_run(1'b0);
   endtask
 
+  // test: counters
+  //
+  // Port 0 alone, with no slot run, so that every window stays queued and only the counters move. The FIFO
+  // fills only above the specified row rate, so the overflow comes from nine rows sent at eight times the core
+  // clock, which arrive before a freed entry can reach the write side (see the bursts of the overflow run).
+
+  task automatic start_port_clock(int p, realtime period, realtime offset);
+    port_period = period;
+    @(negedge clk_core);
+    #(offset);
+    port_clock_run[p] = 1'b1;
+  endtask
+
+  task automatic test_counters();
+    longint flag_cycle;
+    watchdog_slots = 1;
+    power_on();
+    read_id();
+    for (int p = 1; p < PORTS; p++) port_clock_run[p] = 1'b0;
+
+    // a short window, counted once when the next window starts
+    send_short(0, 5, 3);
+    port_falls(0, 4);
+    core_cycles(20);
+    expect_port_counters(0, 1, 0, 0, 0, 0);
+    send_window(0, 6);
+    core_cycles(20);
+    expect_port_counters(0, 2, 1, 0, 0, 1);
+
+    // nine rows at eight times the core clock: eight make a window, the ninth is a start and is lost
+    pause_port_clocks();
+    start_port_clock(0, core_period / 8.0, 0.010);
+    send_rows(0, 7, ROWS + 1, 1'b0, 1'b0, flag_cycle);
+    pause_port_clocks();
+    core_cycles(20);
+    expect_port_counters(0, 3, 1, 0, 1, 2);
+
+    // CLEAR of the other ports leaves port 0 alone, and its own bit clears all four counters
+    start_port_clock(0, core_period * 4.0 / 3.0, safe_phase());
+    ports_paused = 1'b0;
+    reg_write(CLEAR_ADDRESS, 32'h0000_00FE);
+    expect_port_counters(0, 3, 1, 0, 1, 2);
+    reg_write(CLEAR_ADDRESS, 32'h0000_0001);
+    expect_port_counters(0, 0, 0, 0, 0, 2);
+
+    // counting starts again from 0
+    send_short(0, 8, 2);
+    port_falls(0, 3);
+    send_window(0, 9);
+    core_cycles(20);
+    expect_port_counters(0, 2, 1, 0, 0, 3);
+    clear_expectations();
+  endtask
+
   // watchdog
 
   initial begin
@@ -2108,6 +2162,7 @@ module antalya_bpp_tb;
       "axil": test_axil();
       "overflow": test_overflow();
       "backpressure": test_backpressure();
+      "counters": test_counters();
       default: fail($sformatf("known test name (got %s)", test_name));
     endcase
     core_cycles(100);
