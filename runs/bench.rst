@@ -159,3 +159,151 @@ lock,design,bench -j 2``: ``PASS bench 21 of 21 items passed``, figures ``bench_
 bench_latency_cycles=16582``). The bursts add about 2.3 s to ``overflow``, which took 6.8 s against
 4.5 s before, and the ten runs took 22.2 s of simulation together. The mutants check was not run
 again, so the mutant counts in the table above are still those of the earlier bench.
+
+Survivors of the partition's draw
+---------------------------------
+
+The partition's mutants check draws its mutants in ``u_port0`` and, until now, ran only the ``workload``
+run, the one run that the partition's design file names. That run reads every counter once, when all of
+them should be 0 but WINDOWS, and never writes CLEAR or fills a FIFO. Four of the seven survivors of the
+partition's whole sign-off run were counter faults of this kind.
+
+The run ``counters`` was added for them. It drives port 0 alone, with every other port clock stopped and
+no slot run, so windows stay queued and only the counters move. It takes 742 core cycles and well under a
+second. The partition's sign-off configuration lists it as an extra bench, so the partition's mutants check
+runs it beside ``workload``. The design files, which hold the run lists of both levels, were not changed, so
+``make bench`` and the top's mutants do not run it, and at a release, where the command counts only the
+design's own bench, the partition's figures stay at those of ``workload`` alone.
+
+==========================================================  ==============================
+step on port 0                                              WINDOWS/SHORT/FULL/OVERFLOW/QUEUE
+==========================================================  ==============================
+3 flagged rows, flag low                                    1/0/0/0/0
+a whole window, whose start closes the short one            2/1/0/0/1
+9 flagged rows at eight times the core clock                3/1/0/1/2
+CLEAR with bits 1 to 7 set                                  3/1/0/1/2
+CLEAR with bit 0 set                                        0/0/0/0/2
+2 flagged rows, then a whole window                         2/1/0/0/3
+==========================================================  ==============================
+
+The nine fast rows arrive within 1.1 ns, before a freed entry can cross both pointer synchronizers back to
+the write side, so rows 0 to 7 fill the FIFO as one window and the ninth, a window start, is lost and
+counted, as in the bursts of ``overflow``.
+
+Each fault was put into a scratch copy of the RTL outside the repository, behind a plusarg so that one
+Verilator build serves them all, in every port rather than in port 0 only. The bench was built from that
+copy and from the RTL as written, with the kit's clock gate replaced by a latch model.
+
+==========================================  ===========================================  ====================
+survivor                                    what port 0 shows                            ``counters``
+==========================================  ===========================================  ====================
+6, overflow synchronizer stage stuck at 0   OVERFLOW stays 0                             fails, 2 checks
+91, SHORT's clear term stuck at 1           SHORT stays 0                                fails, 4 checks
+102, registered CLEAR stuck at 0            CLEAR has no effect                          fails, 2 checks
+104, bit 7 of SHORT's increment stuck at 1  SHORT reads 129 after one short window       fails, 4 checks
+none, RTL as written                        as in the table above                        passes
+==========================================  ===========================================  ====================
+
+The run failed in each of the four faults, and passed on the RTL as written, for 8 and 20 seeds of the port
+clock phases respectively. The partition's mutants check, with each fault in ``u_port0`` alone, later
+printed the same first failing lines::
+
+    check port 0 counters windows/short/full/overflow/queue 3/1/0/1/2, got 3/1/0/0/2: FAILED at 359000 ps, core cycle 374
+    check port 0 counters windows/short/full/overflow/queue 2/1/0/0/1, got 2/0/0/0/1: FAILED at 234000 ps, core cycle 244
+    check port 0 counters windows/short/full/overflow/queue 0/0/0/0/2, got 3/1/0/1/2: FAILED at 511000 ps, core cycle 532
+    check port 0 counters windows/short/full/overflow/queue 2/1/0/0/1, got 2/129/0/0/1: FAILED at 234000 ps, core cycle 244
+
+Survivors that no specified input shows at the top's pins
+---------------------------------------------------------
+
+The other three survivors of the partition's draw, and the one of the top's draw, change no pin of
+``antalya_bpp`` under any input that the specification allows. The same scratch build ran all eleven runs
+with each of them applied, and every run passed. The arguments follow. The bench instantiates the top and
+reaches nothing inside it, so a fault that shows only at the partition's own pins would need a bench of the
+partition alone.
+
+Survivor 11, ``u_result.offered`` stuck at 1
+  ``offered`` records that ``res_valid`` was high in the cycle whose ``res_ready`` the partition has just
+  registered, so that ``res_valid`` stays high for one cycle after a transfer, as *Antalya-BPP Interface*
+  gives it. Stuck at 1, ``res_valid`` falls one cycle earlier, and only when ``result_done`` raises it at an
+  edge E after a cycle with ``res_ready`` high. Otherwise ``res_valid`` has been high for a cycle already
+  and ``offered`` is 1 anyway. The top drives ``res_ready`` as its entry being empty, and only this
+  partition fills that entry, so the entry takes the result at E + 1 in both designs, with the same data.
+  The RTL's extra cycle of ``res_valid`` reaches two places. The entry is already full and ignores it. The
+  column's blocked flag takes a one-cycle pulse from it, which reaches the sequencer's landing register at
+  E + 3. The sequencer looks at that register only between slots or at the final step, and ``result_done``
+  comes from the last pass, about 8,242 cycles into the slot and some 70 cycles before the final step, so
+  the pulse is never read. A core reset in these cycles clears the top's entry and, one cycle later, the
+  partition's ``res_valid`` in both designs alike.
+
+Survivor 105, ``u_fetch.column_valid`` stuck at 1, and the top's ``u_port0.u_lanes.product_valid`` stuck at 1
+  ``pair_valid`` and ``product_valid`` feed only the lanes' clock gate, so both faults keep the lanes
+  clocked between passes. The lanes are seen only through the snapshot, which takes the sums on the edge
+  after ``sums_ready``. A snapshot at the end of cycle c follows ``pair_last`` in cycle c - 2, and the
+  sequencer makes every pass a run of 64 cycles with ``pair_valid`` high throughout, ``pair_first`` in its
+  first cycle and ``pair_last`` in its last. Its step counter advances by one in every cycle of a slot,
+  ``seq_valid`` covers steps 0 to 8,191 without a gap, and the band and partition registers delay the
+  controls and the template row alike. ``search_active`` does not change between ``seq_start`` and
+  ``seq_end``. The RTL's own enable is high in those 64 cycles and the one after, so both designs clock the
+  lanes on the same edges from the pass's first symbol to its snapshot, and that first symbol restarts every
+  accumulator from 0, which discards whatever the extra edges added before. The snapshot
+  therefore takes the same sums in both designs. A core reset clears the pass controls for at least three
+  cycles, longer than the band's one register, so no ``pair_last`` reaches the lanes without a whole pass
+  ahead of it. The partition's own proof cannot use the sequencer's pattern, because the partition's pins
+  allow gaps inside a pass, and there the faults do show.
+
+Survivor 93, ``u_fifo.ack_seen_low`` stuck at 1 in ``read_open``
+  The read side then opens whenever the synchronized ``ack`` is high, without waiting to see it low after
+  the core-side port reset. The two differ only if the synchronized ``ack`` is still high in the first cycle
+  after that reset ends. A port reset clears ``ack`` at once, so the synchronized ``ack`` falls on the same
+  core edge on which the core-side port reset takes effect, the second after the pin falls. The core side
+  releases on the fourth core edge after the pin rises, and ``ack`` rises on the fifth port edge, at least
+  5.12 ns after the pin rises, and reaches the read side two core edges later. At the specified port clock
+  the synchronized ``ack`` is therefore low for at least three cycles after the release, and the read side
+  sees it low in both designs. After ``rst_n``, which resets the port too, the partition's core logic runs
+  from the sixth edge, which needs ``ack`` low at the fourth core edge after the pin rises, at most 3.84 ns,
+  still 1.28 ns ahead of ``ack``. A port clock stopped through the reset keeps ``ack`` low until it returns.
+  The fault shows only with a port clock faster than specified. A port reset alone needs the port clock at
+  about twice the core clock in the worst phase, and ``rst_n`` needs it at least as fast as the core clock.
+
+  A scratch run of the bench, not committed, measured the point where the two part. Port 0's clock was run
+  at a given period, a reset was pulsed at seven offsets within a core period, the clock went back to the
+  specified period, and a window was sent. The RTL as written did not take that window (WINDOWS 0) at port
+  periods of 400 ps and below after a port reset alone, and at 600 ps and below after ``rst_n``, and at some
+  offsets also at 480 ps and 720 ps respectively. At 900 ps and slower every offset took it. With the fault
+  applied, every period from 120 ps to 1,280 ps took it at four offsets. A test here would have to require
+  that an overclocked port stays closed after its reset, which the specification does not ask, so none was
+  added. The closed read side is a weakness of the RTL outside the specified clocks.
+
+Figures
+-------
+
+These runs were made on the RTL of the freeze, each into its own folder under ``build/`` on 3 threads.
+``signoff run signoff/bpp_port.toml --only mutants`` drew the same mutants in ``u_port0`` as the whole
+sign-off run, 30 over all modules and 20 in control logic, after replacing three that a proof showed
+equivalent. Run ``build/signoff_mutants_port_before``, on commit ``f96e9e8``, had ``workload`` alone
+(455 s), and ``build/signoff_mutants_port``, on commit ``b104f45``, had ``counters`` beside it (829 s)::
+
+    note: survivor 11 (all): rtl/bpp_port_result.sv:32: u_result.offered stuck at 1
+    note: survivor 93 (control): rtl/bpp_fifo.sv:108: u_fifo.ack_seen_low stuck at 1 in 'ack_seen_low && ack_synced', in the logic of u_fifo.read_open
+    note: survivor 105 (control): rtl/bpp_fetch.sv:167: u_fetch.column_valid stuck at 1
+
+======================================  ======================  ======================
+partition's mutants                     all (bar 85%)           control (bar 70%)
+======================================  ======================  ======================
+``workload`` alone                      28 of 30, 93.3%         15 of 20, 75.0%
+``workload`` and ``counters``           29 of 30, 96.7%         18 of 20, 90.0%
+======================================  ======================  ======================
+
+The command's note gives 93.3% and 75.0% for the design's own bench alone, which is what binds at a
+release. ``make mutants-top`` (``build/signoff_mutants_top``, 878 s) caught 29 of 30 and 20 of 20, with
+``u_port0.u_lanes.product_valid`` stuck at 1 as the one survivor, as before. ``make bench``
+(``build/signoff_bench_top`` and ``build/signoff_bench_port``) passed 21 of 21 and 5 of 5 items, with
+figures ``bench_slot_cycles=8320 bench_latency_cycles=16585``. Its ten runs took 20.3 s of simulation
+together, and ``counters`` adds well under a second where it runs. The lock check had nothing to compare in
+this worktree and was not applicable.
+
+``make coverage-port`` (``build/signoff_coverage_port``, 632 s) counts ``counters`` too. The partition's
+lines rose from 97.7% to 99.4% (340 of 342) and its branches from 95.4% to 98.9% (86 of 87). What is left
+is FULL's increment in ``bpp_window.sv``, which neither of the partition's two runs reaches, since neither
+fills port 0's queue. The top's ``axil`` and ``overflow`` runs do.
