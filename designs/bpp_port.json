@@ -64,7 +64,8 @@
     "seconds": 7,
     "instance": "dut.u_port0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=counters"
     ]
   },
   "spec": "doc/specification.rst",

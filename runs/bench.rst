@@ -170,10 +170,8 @@ partition's whole sign-off run were counter faults of this kind.
 
 The run ``counters`` was added for them. It drives port 0 alone, with every other port clock stopped and
 no slot run, so windows stay queued and only the counters move. It takes 742 core cycles and well under a
-second. The partition's sign-off configuration lists it as an extra bench, so the partition's mutants check
-runs it beside ``workload``. The design files, which hold the run lists of both levels, were not changed, so
-``make bench`` and the top's mutants do not run it, and at a release, where the command counts only the
-design's own bench, the partition's figures stay at those of ``workload`` alone.
+second. The partition's design file lists it beside ``workload``, so the partition's bench, mutants and
+coverage checks run both. The top's mutants are drawn in the top's own RTL and do not need it.
 
 ==========================================================  ==============================
 step on port 0                                              WINDOWS/SHORT/FULL/OVERFLOW/QUEUE

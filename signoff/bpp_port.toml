@@ -72,24 +72,3 @@ reason = "test_mode bypasses the reset synchronizers so that scan controls the r
 module = "bpp_reset_sync"
 text = ["assign reset_n = test_mode ? async_reset_n"]
 reason = "the functional bench holds test_mode low; the bypass to the reset pin is used in shift mode only"
-
-# port 0's counters, CLEAR and a FIFO overflow, where the mutants are drawn
-[[extra_bench]]
-top = "antalya_bpp_tb"
-files = [
-  "rtl/antalya_bpp.sv",
-  "rtl/bpp_axil.sv",
-  "rtl/bpp_axis_slice.sv",
-  "rtl/bpp_band.sv",
-  "rtl/bpp_clkrst.sv",
-  "rtl/bpp_regs.sv",
-  "rtl/bpp_result_arb.sv",
-  "rtl/bpp_sequencer.sv",
-  "rtl/bpp_sram_128x64.sv",
-  "rtl/bpp_sram_64x256.sv",
-  "rtl/bpp_tmpl_store.sv",
-  "tb/models/fakeram7_64x256.sv",
-  "tb/models/fakeram7_128x64.sv",
-  "tb/antalya_bpp_tb.sv"
-]
-plusargs = ["+test=counters"]
