@@ -160,12 +160,15 @@ module antalya_bpp
   logic [PORTS-1:0] result_valid;
   logic [PORTS-1:0] result_ready;
   logic [PORTS-1:0][174:0] result_data;
-  logic [PORTS-1:0] entry_full;
-  logic [PORTS-1:0][43:0] entry_chunk;
-  logic [PORTS-1:0] entry_release;
-  logic [PORTS-1:0] arrival_full;
-  logic [PORTS-1:0][43:0] arrival_chunk;
-  logic [PORTS-1:0] release_west;
+  logic [PORTS:0][PORTS-1:0] request;
+  logic [PORTS:0] bus_valid;
+  logic [PORTS:0][2:0] bus_port;
+  logic [PORTS:0][43:0] bus_chunk;
+  // column 7 passes its grant register east to nothing
+  // verilator lint_off UNUSEDSIGNAL
+  logic [PORTS:0] grant_valid;
+  logic [PORTS:0][2:0] grant_port;
+  // verilator lint_on UNUSEDSIGNAL
   logic [PORTS-1:0] blocked;
   logic beat_valid;
   logic beat_ready;
@@ -258,10 +261,12 @@ module antalya_bpp
     .stat_band            (stat_centre)
   );
 
-  // the west half's result entries reach the arbiter directly, the east half's through the band centre
-  assign arrival_full[PORTS/2-1:0] = entry_full[PORTS/2-1:0];
-  assign arrival_chunk[PORTS/2-1:0] = entry_chunk[PORTS/2-1:0];
-  assign entry_release[PORTS/2-1:0] = release_west[PORTS/2-1:0];
+  // Results travel west on one bus that every column registers, and grants travel east the same way. Bus
+  // index c is the value that leaves column c, and index PORTS the idle input of the east end.
+  assign request[PORTS] = '0;
+  assign bus_valid[PORTS] = 1'b0;
+  assign bus_port[PORTS] = '0;
+  assign bus_chunk[PORTS] = '0;
 
   bpp_result_arb #(
     .PORTS (PORTS)
@@ -269,9 +274,12 @@ module antalya_bpp
     .clock         (clk_core),
     .reset         (core_reset),
     .test_enable   (gate_test_enable),
-    .entry_full    (arrival_full),
-    .entry_chunk   (arrival_chunk),
-    .entry_release (release_west),
+    .request       (request[0]),
+    .bus_valid     (bus_valid[0]),
+    .bus_port      (bus_port[0]),
+    .bus_chunk     (bus_chunk[0]),
+    .grant_valid   (grant_valid[0]),
+    .grant_port    (grant_port[0]),
     .beat_valid    (beat_valid),
     .beat_ready    (beat_ready),
     .beat_data     (beat_data)
@@ -313,7 +321,6 @@ module antalya_bpp
     .PORTS (PORTS)
   ) u_tmpl_store (
     .clock              (clk_core),
-    .test_enable        (gate_test_enable),
     .core_sync_n        (core_sync_n),
     .core_chain_n       (core_chain_n),
     .centre_reset       (centre_reset),
@@ -338,49 +345,55 @@ module antalya_bpp
     .stat_select        (stat_select),
     .stat_band          (stat_band),
     .stat_centre        (stat_centre),
-    .entry_full_east    (entry_full[PORTS-1:PORTS/2]),
-    .entry_chunk_east   (entry_chunk[PORTS-1:PORTS/2]),
-    .entry_release_east (entry_release[PORTS-1:PORTS/2]),
-    .entry_full_relay   (arrival_full[PORTS-1:PORTS/2]),
-    .entry_chunk_relay  (arrival_chunk[PORTS-1:PORTS/2]),
-    .entry_release_west (release_west[PORTS-1:PORTS/2]),
     .control            (broadcast_control),
     .template_row       (broadcast_template)
   );
 
   // column 0
-  bpp_band u_band0 (
-    .clock         (clk_core),
-    .core_chain_n  (core_chain_n),
-    .test_enable   (gate_test_enable),
-    .control       (broadcast_control),
-    .template_row  (broadcast_template),
-    .clear         (clear_centre[0]),
-    .stat_select   (stat_select),
-    .core_rst      (column_rst[0]),
-    .seq_start     (seq_start[0]),
-    .seq_end       (seq_end[0]),
-    .seq_valid     (seq_valid[0]),
-    .seq_first     (seq_first[0]),
-    .seq_last      (seq_last[0]),
-    .seq_group     (seq_group[0]),
-    .seq_offset    (seq_offset[0]),
-    .seq_symbol    (seq_symbol[0]),
-    .tmpl_data     (tmpl_data[0]),
-    .cfg_clear     (cfg_clear[0]),
-    .stat_windows  (stat_windows[0]),
-    .stat_short    (stat_short[0]),
-    .stat_full     (stat_full[0]),
-    .stat_overflow (stat_overflow[0]),
-    .stat_queue    (stat_queue[0]),
-    .res_valid     (result_valid[0]),
-    .res_data      (result_data[0]),
-    .res_ready     (result_ready[0]),
-    .stat_value    (stat_band[0]),
-    .entry_full    (entry_full[0]),
-    .entry_chunk   (entry_chunk[0]),
-    .entry_release (entry_release[0]),
-    .blocked       (blocked[0])
+  bpp_band #(
+    .PORTS  (PORTS),
+    .COLUMN (0)
+  ) u_band0 (
+    .clock            (clk_core),
+    .core_chain_n     (core_chain_n),
+    .test_enable      (gate_test_enable),
+    .control          (broadcast_control),
+    .template_row     (broadcast_template),
+    .clear            (clear_centre[0]),
+    .stat_select      (stat_select),
+    .core_rst         (column_rst[0]),
+    .seq_start        (seq_start[0]),
+    .seq_end          (seq_end[0]),
+    .seq_valid        (seq_valid[0]),
+    .seq_first        (seq_first[0]),
+    .seq_last         (seq_last[0]),
+    .seq_group        (seq_group[0]),
+    .seq_offset       (seq_offset[0]),
+    .seq_symbol       (seq_symbol[0]),
+    .tmpl_data        (tmpl_data[0]),
+    .cfg_clear        (cfg_clear[0]),
+    .stat_windows     (stat_windows[0]),
+    .stat_short       (stat_short[0]),
+    .stat_full        (stat_full[0]),
+    .stat_overflow    (stat_overflow[0]),
+    .stat_queue       (stat_queue[0]),
+    .res_valid        (result_valid[0]),
+    .res_data         (result_data[0]),
+    .res_ready        (result_ready[0]),
+    .stat_value       (stat_band[0]),
+    .request_east     (request[1]),
+    .bus_valid_east   (bus_valid[1]),
+    .bus_port_east    (bus_port[1]),
+    .bus_chunk_east   (bus_chunk[1]),
+    .request_west     (request[0]),
+    .bus_valid_west   (bus_valid[0]),
+    .bus_port_west    (bus_port[0]),
+    .bus_chunk_west   (bus_chunk[0]),
+    .grant_valid_west (grant_valid[0]),
+    .grant_port_west  (grant_port[0]),
+    .grant_valid_east (grant_valid[1]),
+    .grant_port_east  (grant_port[1]),
+    .blocked          (blocked[0])
   );
 
   bpp_port u_port0 (
@@ -429,38 +442,50 @@ module antalya_bpp
   );
 
   // column 1
-  bpp_band u_band1 (
-    .clock         (clk_core),
-    .core_chain_n  (core_chain_n),
-    .test_enable   (gate_test_enable),
-    .control       (broadcast_control),
-    .template_row  (broadcast_template),
-    .clear         (clear_centre[1]),
-    .stat_select   (stat_select),
-    .core_rst      (column_rst[1]),
-    .seq_start     (seq_start[1]),
-    .seq_end       (seq_end[1]),
-    .seq_valid     (seq_valid[1]),
-    .seq_first     (seq_first[1]),
-    .seq_last      (seq_last[1]),
-    .seq_group     (seq_group[1]),
-    .seq_offset    (seq_offset[1]),
-    .seq_symbol    (seq_symbol[1]),
-    .tmpl_data     (tmpl_data[1]),
-    .cfg_clear     (cfg_clear[1]),
-    .stat_windows  (stat_windows[1]),
-    .stat_short    (stat_short[1]),
-    .stat_full     (stat_full[1]),
-    .stat_overflow (stat_overflow[1]),
-    .stat_queue    (stat_queue[1]),
-    .res_valid     (result_valid[1]),
-    .res_data      (result_data[1]),
-    .res_ready     (result_ready[1]),
-    .stat_value    (stat_band[1]),
-    .entry_full    (entry_full[1]),
-    .entry_chunk   (entry_chunk[1]),
-    .entry_release (entry_release[1]),
-    .blocked       (blocked[1])
+  bpp_band #(
+    .PORTS  (PORTS),
+    .COLUMN (1)
+  ) u_band1 (
+    .clock            (clk_core),
+    .core_chain_n     (core_chain_n),
+    .test_enable      (gate_test_enable),
+    .control          (broadcast_control),
+    .template_row     (broadcast_template),
+    .clear            (clear_centre[1]),
+    .stat_select      (stat_select),
+    .core_rst         (column_rst[1]),
+    .seq_start        (seq_start[1]),
+    .seq_end          (seq_end[1]),
+    .seq_valid        (seq_valid[1]),
+    .seq_first        (seq_first[1]),
+    .seq_last         (seq_last[1]),
+    .seq_group        (seq_group[1]),
+    .seq_offset       (seq_offset[1]),
+    .seq_symbol       (seq_symbol[1]),
+    .tmpl_data        (tmpl_data[1]),
+    .cfg_clear        (cfg_clear[1]),
+    .stat_windows     (stat_windows[1]),
+    .stat_short       (stat_short[1]),
+    .stat_full        (stat_full[1]),
+    .stat_overflow    (stat_overflow[1]),
+    .stat_queue       (stat_queue[1]),
+    .res_valid        (result_valid[1]),
+    .res_data         (result_data[1]),
+    .res_ready        (result_ready[1]),
+    .stat_value       (stat_band[1]),
+    .request_east     (request[2]),
+    .bus_valid_east   (bus_valid[2]),
+    .bus_port_east    (bus_port[2]),
+    .bus_chunk_east   (bus_chunk[2]),
+    .request_west     (request[1]),
+    .bus_valid_west   (bus_valid[1]),
+    .bus_port_west    (bus_port[1]),
+    .bus_chunk_west   (bus_chunk[1]),
+    .grant_valid_west (grant_valid[1]),
+    .grant_port_west  (grant_port[1]),
+    .grant_valid_east (grant_valid[2]),
+    .grant_port_east  (grant_port[2]),
+    .blocked          (blocked[1])
   );
 
   bpp_port u_port1 (
@@ -509,38 +534,50 @@ module antalya_bpp
   );
 
   // column 2
-  bpp_band u_band2 (
-    .clock         (clk_core),
-    .core_chain_n  (core_chain_n),
-    .test_enable   (gate_test_enable),
-    .control       (broadcast_control),
-    .template_row  (broadcast_template),
-    .clear         (clear_centre[2]),
-    .stat_select   (stat_select),
-    .core_rst      (column_rst[2]),
-    .seq_start     (seq_start[2]),
-    .seq_end       (seq_end[2]),
-    .seq_valid     (seq_valid[2]),
-    .seq_first     (seq_first[2]),
-    .seq_last      (seq_last[2]),
-    .seq_group     (seq_group[2]),
-    .seq_offset    (seq_offset[2]),
-    .seq_symbol    (seq_symbol[2]),
-    .tmpl_data     (tmpl_data[2]),
-    .cfg_clear     (cfg_clear[2]),
-    .stat_windows  (stat_windows[2]),
-    .stat_short    (stat_short[2]),
-    .stat_full     (stat_full[2]),
-    .stat_overflow (stat_overflow[2]),
-    .stat_queue    (stat_queue[2]),
-    .res_valid     (result_valid[2]),
-    .res_data      (result_data[2]),
-    .res_ready     (result_ready[2]),
-    .stat_value    (stat_band[2]),
-    .entry_full    (entry_full[2]),
-    .entry_chunk   (entry_chunk[2]),
-    .entry_release (entry_release[2]),
-    .blocked       (blocked[2])
+  bpp_band #(
+    .PORTS  (PORTS),
+    .COLUMN (2)
+  ) u_band2 (
+    .clock            (clk_core),
+    .core_chain_n     (core_chain_n),
+    .test_enable      (gate_test_enable),
+    .control          (broadcast_control),
+    .template_row     (broadcast_template),
+    .clear            (clear_centre[2]),
+    .stat_select      (stat_select),
+    .core_rst         (column_rst[2]),
+    .seq_start        (seq_start[2]),
+    .seq_end          (seq_end[2]),
+    .seq_valid        (seq_valid[2]),
+    .seq_first        (seq_first[2]),
+    .seq_last         (seq_last[2]),
+    .seq_group        (seq_group[2]),
+    .seq_offset       (seq_offset[2]),
+    .seq_symbol       (seq_symbol[2]),
+    .tmpl_data        (tmpl_data[2]),
+    .cfg_clear        (cfg_clear[2]),
+    .stat_windows     (stat_windows[2]),
+    .stat_short       (stat_short[2]),
+    .stat_full        (stat_full[2]),
+    .stat_overflow    (stat_overflow[2]),
+    .stat_queue       (stat_queue[2]),
+    .res_valid        (result_valid[2]),
+    .res_data         (result_data[2]),
+    .res_ready        (result_ready[2]),
+    .stat_value       (stat_band[2]),
+    .request_east     (request[3]),
+    .bus_valid_east   (bus_valid[3]),
+    .bus_port_east    (bus_port[3]),
+    .bus_chunk_east   (bus_chunk[3]),
+    .request_west     (request[2]),
+    .bus_valid_west   (bus_valid[2]),
+    .bus_port_west    (bus_port[2]),
+    .bus_chunk_west   (bus_chunk[2]),
+    .grant_valid_west (grant_valid[2]),
+    .grant_port_west  (grant_port[2]),
+    .grant_valid_east (grant_valid[3]),
+    .grant_port_east  (grant_port[3]),
+    .blocked          (blocked[2])
   );
 
   bpp_port u_port2 (
@@ -589,38 +626,50 @@ module antalya_bpp
   );
 
   // column 3
-  bpp_band u_band3 (
-    .clock         (clk_core),
-    .core_chain_n  (core_chain_n),
-    .test_enable   (gate_test_enable),
-    .control       (broadcast_control),
-    .template_row  (broadcast_template),
-    .clear         (clear_centre[3]),
-    .stat_select   (stat_select),
-    .core_rst      (column_rst[3]),
-    .seq_start     (seq_start[3]),
-    .seq_end       (seq_end[3]),
-    .seq_valid     (seq_valid[3]),
-    .seq_first     (seq_first[3]),
-    .seq_last      (seq_last[3]),
-    .seq_group     (seq_group[3]),
-    .seq_offset    (seq_offset[3]),
-    .seq_symbol    (seq_symbol[3]),
-    .tmpl_data     (tmpl_data[3]),
-    .cfg_clear     (cfg_clear[3]),
-    .stat_windows  (stat_windows[3]),
-    .stat_short    (stat_short[3]),
-    .stat_full     (stat_full[3]),
-    .stat_overflow (stat_overflow[3]),
-    .stat_queue    (stat_queue[3]),
-    .res_valid     (result_valid[3]),
-    .res_data      (result_data[3]),
-    .res_ready     (result_ready[3]),
-    .stat_value    (stat_band[3]),
-    .entry_full    (entry_full[3]),
-    .entry_chunk   (entry_chunk[3]),
-    .entry_release (entry_release[3]),
-    .blocked       (blocked[3])
+  bpp_band #(
+    .PORTS  (PORTS),
+    .COLUMN (3)
+  ) u_band3 (
+    .clock            (clk_core),
+    .core_chain_n     (core_chain_n),
+    .test_enable      (gate_test_enable),
+    .control          (broadcast_control),
+    .template_row     (broadcast_template),
+    .clear            (clear_centre[3]),
+    .stat_select      (stat_select),
+    .core_rst         (column_rst[3]),
+    .seq_start        (seq_start[3]),
+    .seq_end          (seq_end[3]),
+    .seq_valid        (seq_valid[3]),
+    .seq_first        (seq_first[3]),
+    .seq_last         (seq_last[3]),
+    .seq_group        (seq_group[3]),
+    .seq_offset       (seq_offset[3]),
+    .seq_symbol       (seq_symbol[3]),
+    .tmpl_data        (tmpl_data[3]),
+    .cfg_clear        (cfg_clear[3]),
+    .stat_windows     (stat_windows[3]),
+    .stat_short       (stat_short[3]),
+    .stat_full        (stat_full[3]),
+    .stat_overflow    (stat_overflow[3]),
+    .stat_queue       (stat_queue[3]),
+    .res_valid        (result_valid[3]),
+    .res_data         (result_data[3]),
+    .res_ready        (result_ready[3]),
+    .stat_value       (stat_band[3]),
+    .request_east     (request[4]),
+    .bus_valid_east   (bus_valid[4]),
+    .bus_port_east    (bus_port[4]),
+    .bus_chunk_east   (bus_chunk[4]),
+    .request_west     (request[3]),
+    .bus_valid_west   (bus_valid[3]),
+    .bus_port_west    (bus_port[3]),
+    .bus_chunk_west   (bus_chunk[3]),
+    .grant_valid_west (grant_valid[3]),
+    .grant_port_west  (grant_port[3]),
+    .grant_valid_east (grant_valid[4]),
+    .grant_port_east  (grant_port[4]),
+    .blocked          (blocked[3])
   );
 
   bpp_port u_port3 (
@@ -669,38 +718,50 @@ module antalya_bpp
   );
 
   // column 4
-  bpp_band u_band4 (
-    .clock         (clk_core),
-    .core_chain_n  (core_chain_n),
-    .test_enable   (gate_test_enable),
-    .control       (broadcast_control),
-    .template_row  (broadcast_template),
-    .clear         (clear_centre[4]),
-    .stat_select   (stat_select),
-    .core_rst      (column_rst[4]),
-    .seq_start     (seq_start[4]),
-    .seq_end       (seq_end[4]),
-    .seq_valid     (seq_valid[4]),
-    .seq_first     (seq_first[4]),
-    .seq_last      (seq_last[4]),
-    .seq_group     (seq_group[4]),
-    .seq_offset    (seq_offset[4]),
-    .seq_symbol    (seq_symbol[4]),
-    .tmpl_data     (tmpl_data[4]),
-    .cfg_clear     (cfg_clear[4]),
-    .stat_windows  (stat_windows[4]),
-    .stat_short    (stat_short[4]),
-    .stat_full     (stat_full[4]),
-    .stat_overflow (stat_overflow[4]),
-    .stat_queue    (stat_queue[4]),
-    .res_valid     (result_valid[4]),
-    .res_data      (result_data[4]),
-    .res_ready     (result_ready[4]),
-    .stat_value    (stat_band[4]),
-    .entry_full    (entry_full[4]),
-    .entry_chunk   (entry_chunk[4]),
-    .entry_release (entry_release[4]),
-    .blocked       (blocked[4])
+  bpp_band #(
+    .PORTS  (PORTS),
+    .COLUMN (4)
+  ) u_band4 (
+    .clock            (clk_core),
+    .core_chain_n     (core_chain_n),
+    .test_enable      (gate_test_enable),
+    .control          (broadcast_control),
+    .template_row     (broadcast_template),
+    .clear            (clear_centre[4]),
+    .stat_select      (stat_select),
+    .core_rst         (column_rst[4]),
+    .seq_start        (seq_start[4]),
+    .seq_end          (seq_end[4]),
+    .seq_valid        (seq_valid[4]),
+    .seq_first        (seq_first[4]),
+    .seq_last         (seq_last[4]),
+    .seq_group        (seq_group[4]),
+    .seq_offset       (seq_offset[4]),
+    .seq_symbol       (seq_symbol[4]),
+    .tmpl_data        (tmpl_data[4]),
+    .cfg_clear        (cfg_clear[4]),
+    .stat_windows     (stat_windows[4]),
+    .stat_short       (stat_short[4]),
+    .stat_full        (stat_full[4]),
+    .stat_overflow    (stat_overflow[4]),
+    .stat_queue       (stat_queue[4]),
+    .res_valid        (result_valid[4]),
+    .res_data         (result_data[4]),
+    .res_ready        (result_ready[4]),
+    .stat_value       (stat_band[4]),
+    .request_east     (request[5]),
+    .bus_valid_east   (bus_valid[5]),
+    .bus_port_east    (bus_port[5]),
+    .bus_chunk_east   (bus_chunk[5]),
+    .request_west     (request[4]),
+    .bus_valid_west   (bus_valid[4]),
+    .bus_port_west    (bus_port[4]),
+    .bus_chunk_west   (bus_chunk[4]),
+    .grant_valid_west (grant_valid[4]),
+    .grant_port_west  (grant_port[4]),
+    .grant_valid_east (grant_valid[5]),
+    .grant_port_east  (grant_port[5]),
+    .blocked          (blocked[4])
   );
 
   bpp_port u_port4 (
@@ -749,38 +810,50 @@ module antalya_bpp
   );
 
   // column 5
-  bpp_band u_band5 (
-    .clock         (clk_core),
-    .core_chain_n  (core_chain_n),
-    .test_enable   (gate_test_enable),
-    .control       (broadcast_control),
-    .template_row  (broadcast_template),
-    .clear         (clear_centre[5]),
-    .stat_select   (stat_select),
-    .core_rst      (column_rst[5]),
-    .seq_start     (seq_start[5]),
-    .seq_end       (seq_end[5]),
-    .seq_valid     (seq_valid[5]),
-    .seq_first     (seq_first[5]),
-    .seq_last      (seq_last[5]),
-    .seq_group     (seq_group[5]),
-    .seq_offset    (seq_offset[5]),
-    .seq_symbol    (seq_symbol[5]),
-    .tmpl_data     (tmpl_data[5]),
-    .cfg_clear     (cfg_clear[5]),
-    .stat_windows  (stat_windows[5]),
-    .stat_short    (stat_short[5]),
-    .stat_full     (stat_full[5]),
-    .stat_overflow (stat_overflow[5]),
-    .stat_queue    (stat_queue[5]),
-    .res_valid     (result_valid[5]),
-    .res_data      (result_data[5]),
-    .res_ready     (result_ready[5]),
-    .stat_value    (stat_band[5]),
-    .entry_full    (entry_full[5]),
-    .entry_chunk   (entry_chunk[5]),
-    .entry_release (entry_release[5]),
-    .blocked       (blocked[5])
+  bpp_band #(
+    .PORTS  (PORTS),
+    .COLUMN (5)
+  ) u_band5 (
+    .clock            (clk_core),
+    .core_chain_n     (core_chain_n),
+    .test_enable      (gate_test_enable),
+    .control          (broadcast_control),
+    .template_row     (broadcast_template),
+    .clear            (clear_centre[5]),
+    .stat_select      (stat_select),
+    .core_rst         (column_rst[5]),
+    .seq_start        (seq_start[5]),
+    .seq_end          (seq_end[5]),
+    .seq_valid        (seq_valid[5]),
+    .seq_first        (seq_first[5]),
+    .seq_last         (seq_last[5]),
+    .seq_group        (seq_group[5]),
+    .seq_offset       (seq_offset[5]),
+    .seq_symbol       (seq_symbol[5]),
+    .tmpl_data        (tmpl_data[5]),
+    .cfg_clear        (cfg_clear[5]),
+    .stat_windows     (stat_windows[5]),
+    .stat_short       (stat_short[5]),
+    .stat_full        (stat_full[5]),
+    .stat_overflow    (stat_overflow[5]),
+    .stat_queue       (stat_queue[5]),
+    .res_valid        (result_valid[5]),
+    .res_data         (result_data[5]),
+    .res_ready        (result_ready[5]),
+    .stat_value       (stat_band[5]),
+    .request_east     (request[6]),
+    .bus_valid_east   (bus_valid[6]),
+    .bus_port_east    (bus_port[6]),
+    .bus_chunk_east   (bus_chunk[6]),
+    .request_west     (request[5]),
+    .bus_valid_west   (bus_valid[5]),
+    .bus_port_west    (bus_port[5]),
+    .bus_chunk_west   (bus_chunk[5]),
+    .grant_valid_west (grant_valid[5]),
+    .grant_port_west  (grant_port[5]),
+    .grant_valid_east (grant_valid[6]),
+    .grant_port_east  (grant_port[6]),
+    .blocked          (blocked[5])
   );
 
   bpp_port u_port5 (
@@ -829,38 +902,50 @@ module antalya_bpp
   );
 
   // column 6
-  bpp_band u_band6 (
-    .clock         (clk_core),
-    .core_chain_n  (core_chain_n),
-    .test_enable   (gate_test_enable),
-    .control       (broadcast_control),
-    .template_row  (broadcast_template),
-    .clear         (clear_centre[6]),
-    .stat_select   (stat_select),
-    .core_rst      (column_rst[6]),
-    .seq_start     (seq_start[6]),
-    .seq_end       (seq_end[6]),
-    .seq_valid     (seq_valid[6]),
-    .seq_first     (seq_first[6]),
-    .seq_last      (seq_last[6]),
-    .seq_group     (seq_group[6]),
-    .seq_offset    (seq_offset[6]),
-    .seq_symbol    (seq_symbol[6]),
-    .tmpl_data     (tmpl_data[6]),
-    .cfg_clear     (cfg_clear[6]),
-    .stat_windows  (stat_windows[6]),
-    .stat_short    (stat_short[6]),
-    .stat_full     (stat_full[6]),
-    .stat_overflow (stat_overflow[6]),
-    .stat_queue    (stat_queue[6]),
-    .res_valid     (result_valid[6]),
-    .res_data      (result_data[6]),
-    .res_ready     (result_ready[6]),
-    .stat_value    (stat_band[6]),
-    .entry_full    (entry_full[6]),
-    .entry_chunk   (entry_chunk[6]),
-    .entry_release (entry_release[6]),
-    .blocked       (blocked[6])
+  bpp_band #(
+    .PORTS  (PORTS),
+    .COLUMN (6)
+  ) u_band6 (
+    .clock            (clk_core),
+    .core_chain_n     (core_chain_n),
+    .test_enable      (gate_test_enable),
+    .control          (broadcast_control),
+    .template_row     (broadcast_template),
+    .clear            (clear_centre[6]),
+    .stat_select      (stat_select),
+    .core_rst         (column_rst[6]),
+    .seq_start        (seq_start[6]),
+    .seq_end          (seq_end[6]),
+    .seq_valid        (seq_valid[6]),
+    .seq_first        (seq_first[6]),
+    .seq_last         (seq_last[6]),
+    .seq_group        (seq_group[6]),
+    .seq_offset       (seq_offset[6]),
+    .seq_symbol       (seq_symbol[6]),
+    .tmpl_data        (tmpl_data[6]),
+    .cfg_clear        (cfg_clear[6]),
+    .stat_windows     (stat_windows[6]),
+    .stat_short       (stat_short[6]),
+    .stat_full        (stat_full[6]),
+    .stat_overflow    (stat_overflow[6]),
+    .stat_queue       (stat_queue[6]),
+    .res_valid        (result_valid[6]),
+    .res_data         (result_data[6]),
+    .res_ready        (result_ready[6]),
+    .stat_value       (stat_band[6]),
+    .request_east     (request[7]),
+    .bus_valid_east   (bus_valid[7]),
+    .bus_port_east    (bus_port[7]),
+    .bus_chunk_east   (bus_chunk[7]),
+    .request_west     (request[6]),
+    .bus_valid_west   (bus_valid[6]),
+    .bus_port_west    (bus_port[6]),
+    .bus_chunk_west   (bus_chunk[6]),
+    .grant_valid_west (grant_valid[6]),
+    .grant_port_west  (grant_port[6]),
+    .grant_valid_east (grant_valid[7]),
+    .grant_port_east  (grant_port[7]),
+    .blocked          (blocked[6])
   );
 
   bpp_port u_port6 (
@@ -909,38 +994,50 @@ module antalya_bpp
   );
 
   // column 7
-  bpp_band u_band7 (
-    .clock         (clk_core),
-    .core_chain_n  (core_chain_n),
-    .test_enable   (gate_test_enable),
-    .control       (broadcast_control),
-    .template_row  (broadcast_template),
-    .clear         (clear_centre[7]),
-    .stat_select   (stat_select),
-    .core_rst      (column_rst[7]),
-    .seq_start     (seq_start[7]),
-    .seq_end       (seq_end[7]),
-    .seq_valid     (seq_valid[7]),
-    .seq_first     (seq_first[7]),
-    .seq_last      (seq_last[7]),
-    .seq_group     (seq_group[7]),
-    .seq_offset    (seq_offset[7]),
-    .seq_symbol    (seq_symbol[7]),
-    .tmpl_data     (tmpl_data[7]),
-    .cfg_clear     (cfg_clear[7]),
-    .stat_windows  (stat_windows[7]),
-    .stat_short    (stat_short[7]),
-    .stat_full     (stat_full[7]),
-    .stat_overflow (stat_overflow[7]),
-    .stat_queue    (stat_queue[7]),
-    .res_valid     (result_valid[7]),
-    .res_data      (result_data[7]),
-    .res_ready     (result_ready[7]),
-    .stat_value    (stat_band[7]),
-    .entry_full    (entry_full[7]),
-    .entry_chunk   (entry_chunk[7]),
-    .entry_release (entry_release[7]),
-    .blocked       (blocked[7])
+  bpp_band #(
+    .PORTS  (PORTS),
+    .COLUMN (7)
+  ) u_band7 (
+    .clock            (clk_core),
+    .core_chain_n     (core_chain_n),
+    .test_enable      (gate_test_enable),
+    .control          (broadcast_control),
+    .template_row     (broadcast_template),
+    .clear            (clear_centre[7]),
+    .stat_select      (stat_select),
+    .core_rst         (column_rst[7]),
+    .seq_start        (seq_start[7]),
+    .seq_end          (seq_end[7]),
+    .seq_valid        (seq_valid[7]),
+    .seq_first        (seq_first[7]),
+    .seq_last         (seq_last[7]),
+    .seq_group        (seq_group[7]),
+    .seq_offset       (seq_offset[7]),
+    .seq_symbol       (seq_symbol[7]),
+    .tmpl_data        (tmpl_data[7]),
+    .cfg_clear        (cfg_clear[7]),
+    .stat_windows     (stat_windows[7]),
+    .stat_short       (stat_short[7]),
+    .stat_full        (stat_full[7]),
+    .stat_overflow    (stat_overflow[7]),
+    .stat_queue       (stat_queue[7]),
+    .res_valid        (result_valid[7]),
+    .res_data         (result_data[7]),
+    .res_ready        (result_ready[7]),
+    .stat_value       (stat_band[7]),
+    .request_east     (request[8]),
+    .bus_valid_east   (bus_valid[8]),
+    .bus_port_east    (bus_port[8]),
+    .bus_chunk_east   (bus_chunk[8]),
+    .request_west     (request[7]),
+    .bus_valid_west   (bus_valid[7]),
+    .bus_port_west    (bus_port[7]),
+    .bus_chunk_west   (bus_chunk[7]),
+    .grant_valid_west (grant_valid[7]),
+    .grant_port_west  (grant_port[7]),
+    .grant_valid_east (grant_valid[8]),
+    .grant_port_east  (grant_port[8]),
+    .blocked          (blocked[7])
   );
 
   bpp_port u_port7 (

@@ -1,6 +1,9 @@
 module bpp_band
   import bpp_pkg::*;
-(
+#(
+  parameter int PORTS = 8,
+  parameter int COLUMN = 0
+) (
   input  logic         clock,
   input  logic         core_chain_n,
   input  logic         test_enable,
@@ -32,11 +35,24 @@ module bpp_band
   input  logic [RESULT_BITS-1:0] res_data,
   output logic         res_ready,
 
-  // to and from the west end
+  // to the west end
   output logic [15:0]  stat_value,
-  output logic         entry_full,
-  output logic [43:0]  entry_chunk,
-  input  logic         entry_release,
+
+  // shared result bus, from the east neighbour and to the west
+  input  logic [PORTS-1:0] request_east,
+  input  logic         bus_valid_east,
+  input  logic [$clog2(PORTS)-1:0] bus_port_east,
+  input  logic [43:0]  bus_chunk_east,
+  output logic [PORTS-1:0] request_west,
+  output logic         bus_valid_west,
+  output logic [$clog2(PORTS)-1:0] bus_port_west,
+  output logic [43:0]  bus_chunk_west,
+
+  // grants, from the west neighbour and to the east
+  input  logic         grant_valid_west,
+  input  logic [$clog2(PORTS)-1:0] grant_port_west,
+  output logic         grant_valid_east,
+  output logic [$clog2(PORTS)-1:0] grant_port_east,
 
   // to the band centre
   output logic         blocked
@@ -46,15 +62,22 @@ module bpp_band
   localparam int CONTROL_BITS = 16 + GROUP_BITS;
   localparam int CHUNKS = 4;
   localparam int CHUNK_BITS = 44;
+  localparam int PORT_BITS = $clog2(PORTS);
+  localparam int FLAG_DELAY = PORTS - 1 - COLUMN;
 
   logic [2:0] stat_select_band;
+  logic entry_full;
   logic entry_take;
   logic entry_clock;
   logic [RESULT_BITS-1:0] entry_data;
   logic [CHUNKS*CHUNK_BITS-1:0] entry_padded;
+  logic own_grant;
   logic sending;
+  logic chunk_send;
   logic [1:0] chunk_index;
-  logic chunk_clock;
+  logic [CHUNK_BITS-1:0] own_chunk;
+  logic waiting;
+  logic flag_landed;
 
   // second broadcast stage; every column holds the same values, and keep
   // stops synthesis from merging the eight copies into one
@@ -109,44 +132,90 @@ module bpp_band
     entry_data <= res_data;
   end
 
+  // the entry frees with its last chunk, so a new take cannot overwrite a chunk still to be sent
   always_ff @(posedge clock) begin
     if (core_rst) begin
       entry_full <= 1'b0;
     end else if (entry_take) begin
       entry_full <= 1'b1;
-    end else if (entry_release) begin
+    end else if (chunk_send && chunk_index == 2'(CHUNKS - 1)) begin
       entry_full <= 1'b0;
     end
   end
 
-  // result to the west end in four chunks, one a cycle over a 44-bit bus
-  // The full flag leads the first chunk by one cycle, so that the west end can take each chunk on a flag that
-  // has already landed. The entry keeps its data until the release clears the flag, so no take can cut a
-  // transfer short.
+  // grant relay
+  always_ff @(posedge clock) begin
+    if (core_rst) begin
+      grant_valid_east <= 1'b0;
+    end else begin
+      grant_valid_east <= grant_valid_west;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    grant_port_east <= grant_port_west;
+  end
+
+  assign own_grant = grant_valid_east && grant_port_east == PORT_BITS'(COLUMN);
+
+  // four chunks in the cycles from the grant on; chunk_index rests at zero between trains
+  assign chunk_send = own_grant || sending;
+
   always_ff @(posedge clock) begin
     if (core_rst) begin
       sending <= 1'b0;
       chunk_index <= '0;
-    end else if (entry_take) begin
-      sending <= 1'b1;
-      chunk_index <= '0;
-    end else if (sending) begin
+    end else if (chunk_send) begin
       sending <= chunk_index != 2'(CHUNKS - 1);
       chunk_index <= chunk_index + 2'd1;
     end
   end
 
   assign entry_padded = (CHUNKS*CHUNK_BITS)'(entry_data);
+  assign own_chunk = chunk_send ? entry_padded[CHUNK_BITS*chunk_index +: CHUNK_BITS] : '0;
 
-  bpp_clock_gate u_chunk_gate (
-    .clock       (clock),
-    .enable      (sending),
-    .test_enable (test_enable),
-    .gated_clock (chunk_clock)
-  );
+  // westbound bus stage
+  // The chunk register takes a value every cycle, and the column adds zero unless it sends, so nothing
+  // stale from an earlier train or from before a reset can be ORed into a later one.
+  always_ff @(posedge clock) begin
+    if (core_rst) begin
+      bus_valid_west <= 1'b0;
+      bus_port_west <= '0;
+    end else begin
+      bus_valid_west <= bus_valid_east || chunk_send;
+      bus_port_west <= bus_port_east | (chunk_send ? PORT_BITS'(COLUMN) : '0);
+    end
+  end
 
-  always_ff @(posedge chunk_clock) begin
-    entry_chunk <= entry_padded[CHUNK_BITS*chunk_index +: CHUNK_BITS];
+  always_ff @(posedge clock) begin
+    bus_chunk_west <= bus_chunk_east | own_chunk;
+  end
+
+  // request flag, delayed so that every column's flag reaches the west end PORTS cycles after it is set
+  assign waiting = entry_full && !chunk_send;
+
+  if (FLAG_DELAY > 0) begin : g_flag_delay
+    logic [FLAG_DELAY-1:0] flag_line;
+
+    always_ff @(posedge clock) begin
+      if (core_rst) begin
+        flag_line <= '0;
+      end else begin
+        flag_line <= FLAG_DELAY'({flag_line, waiting});
+      end
+    end
+
+    assign flag_landed = flag_line[FLAG_DELAY-1];
+  end else begin : g_flag_direct
+    assign flag_landed = waiting;
+  end
+
+  always_ff @(posedge clock) begin
+    if (core_rst) begin
+      request_west <= '0;
+    end else begin
+      request_west <= request_east | (PORTS'(flag_landed) << COLUMN);
+    end
   end
 
   // both entries of the port hold a result

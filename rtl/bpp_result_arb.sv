@@ -1,196 +1,188 @@
 module bpp_result_arb #(
-  parameter int PORTS = 8
+  parameter int PORTS = 8,
+  parameter int ENTRIES = 4
 ) (
-  input  logic                    clock,
-  input  logic                    reset,
-  input  logic                    test_enable,
+  input  logic                     clock,
+  input  logic                     reset,
+  input  logic                     test_enable,
 
-  // top result entries in the columns
-  input  logic [PORTS-1:0]        entry_full,
-  input  logic [PORTS-1:0][43:0]  entry_chunk,
-  output logic [PORTS-1:0]        entry_release,
+  // shared result bus from column 0
+  input  logic [PORTS-1:0]         request,
+  input  logic                     bus_valid,
+  input  logic [$clog2(PORTS)-1:0] bus_port,
+  input  logic [43:0]              bus_chunk,
+
+  // grants to column 0
+  output logic                     grant_valid,
+  output logic [$clog2(PORTS)-1:0] grant_port,
 
   // stream beats
-  output logic                    beat_valid,
-  input  logic                    beat_ready,
-  output logic [255:0]            beat_data
+  output logic                     beat_valid,
+  input  logic                     beat_ready,
+  output logic [255:0]             beat_data
 );
 
-  localparam int INDEX_BITS = $clog2(PORTS);
-  localparam int SLICES = 25;
-  localparam int SLICE_BITS = 7;
+  localparam int PORT_BITS = $clog2(PORTS);
+  localparam int ENTRY_BITS = $clog2(ENTRIES);
+  localparam int COUNT_BITS = $clog2(ENTRIES + 1);
   localparam int CHUNKS = 4;
   localparam int CHUNK_BITS = 44;
 
-  logic [PORTS/2-1:0] full_near;
-  logic [PORTS/2-1:0][CHUNK_BITS-1:0] chunk_near;
-  logic [PORTS-1:0][CHUNK_BITS-1:0] chunk_west;
-  logic [PORTS-1:0] full_west;
-  logic [PORTS-1:0] held;
-  logic [PORTS-1:0] releasing;
-  logic [PORTS-1:0] shift;
-  logic [174:0] entries [PORTS];
-  logic [INDEX_BITS-1:0] pointer;
-  logic [INDEX_BITS-1:0] candidate;
-  logic [PORTS-1:0] choice;
-  logic [PORTS-1:0] grant;
-  logic [SLICES-1:0][PORTS-1:0] select;
-  logic granted;
-  logic [INDEX_BITS-1:0] grant_index;
-  logic [SLICE_BITS-1:0] masked;
-  logic [174:0] result;
+  // Column c's first chunk reaches this block 3 + 2c cycles after the cycle in which its grant is chosen:
+  // one cycle to the grant register, c + 1 hops east, one cycle to load the chunk and c + 1 hops west.
+  localparam int FIRST_LANDING = 3;
+  localparam int LANDING_STEP = 2;
+  localparam int BUSY_BITS = $clog2(FIRST_LANDING + LANDING_STEP * (PORTS - 1) + CHUNKS);
+
+  logic [PORTS-1:0] outstanding;
+  logic [PORT_BITS-1:0] pointer;
+  logic [PORT_BITS-1:0] candidate;
+  logic [PORT_BITS-1:0] choice;
+  logic found;
+  logic [BUSY_BITS-1:0] landing_start;
+  logic [BUSY_BITS-1:0] landing_busy;
+  logic [COUNT_BITS-1:0] reserved;
+  logic [COUNT_BITS-1:0] complete;
+  logic grant;
   logic send;
+  logic [ENTRY_BITS-1:0] write_entry;
+  logic [1:0] landing_chunk;
+  logic landing_last;
+  logic [ENTRIES-1:0] head;
+  logic [CHUNKS*CHUNK_BITS-1:0] entries [ENTRIES];
+  logic [PORT_BITS-1:0] entry_ports [ENTRIES];
+  logic [CHUNKS*CHUNK_BITS-1:0] result;
+  logic [PORT_BITS-1:0] result_port;
 
-  // landing registers of the entry flags
-  // The west half's flags take one more register, so that every port's flag lands with the same delay as
-  // the east half's through the relay at the band centre and round robin sees ports that fill together
-  // at once. The reset keeps a flag from before a core reset out of the copies.
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      full_near <= '0;
-      full_west <= '0;
-    end else begin
-      full_near <= entry_full[PORTS/2-1:0];
-      full_west <= {entry_full[PORTS-1:PORTS/2], full_near};
-    end
-  end
-
-  // the west half's chunks take the same extra register as their flags
-  for (genvar i = 0; i < PORTS / 2; i++) begin : g_chunk_near
-    logic near_clock;
-    logic [CHUNK_BITS-1:0] near;
-
-    bpp_clock_gate u_near_gate (
-      .clock       (clock),
-      .enable      (full_near[i]),
-      .test_enable (test_enable),
-      .gated_clock (near_clock)
-    );
-
-    always_ff @(posedge near_clock) begin
-      near <= entry_chunk[i];
-    end
-
-    assign chunk_near[i] = near;
-  end
-
-  assign chunk_west = {entry_chunk[PORTS-1:PORTS/2], chunk_near};
-
-  // copy of each column entry, assembled from four chunks that follow its flag one a cycle and held until
-  // its beat is sent; after a release the flag still reads full until the release has reached the column
-  // and come back, so no chunk is taken before the flag has been seen empty
-  for (genvar i = 0; i < PORTS; i++) begin : g_entry
-    logic entry_clock;
-    logic [CHUNKS*CHUNK_BITS-1:0] entry;
-    logic [1:0] chunk_count;
-
-    assign shift[i] = full_west[i] && !held[i] && !releasing[i];
-
-    bpp_clock_gate u_entry_gate (
-      .clock       (clock),
-      .enable      (shift[i]),
-      .test_enable (test_enable),
-      .gated_clock (entry_clock)
-    );
-
-    always_ff @(posedge entry_clock) begin
-      entry <= {chunk_west[i], entry[CHUNKS*CHUNK_BITS-1:CHUNK_BITS]};
-    end
-
-    assign entries[i] = entry[174:0];
-
-    always_ff @(posedge clock) begin
-      if (reset) begin
-        chunk_count <= '0;
-        held[i] <= 1'b0;
-        releasing[i] <= 1'b0;
-        entry_release[i] <= 1'b0;
-      end else begin
-        if (shift[i]) begin
-          chunk_count <= chunk_count + 2'd1;
-        end
-        if (shift[i] && chunk_count == 2'(CHUNKS - 1)) begin
-          held[i] <= 1'b1;
-        end else if (send && grant[i]) begin
-          held[i] <= 1'b0;
-        end
-        releasing[i] <= (send && grant[i]) || (releasing[i] && full_west[i]);
-        entry_release[i] <= send && grant[i];
-      end
-    end
-  end
-
-  // round robin from the port after the last one sent
+  // round robin from the port after the last one granted, over ports whose flag is up and not yet granted
   always_comb begin
     choice = '0;
+    found = 1'b0;
     for (int k = PORTS; k >= 1; k--) begin
-      candidate = pointer + INDEX_BITS'(k);
-      if (held[candidate]) begin
-        choice = '0;
-        choice[candidate] = 1'b1;
+      candidate = pointer + PORT_BITS'(k);
+      if (request[candidate] && !outstanding[candidate]) begin
+        choice = candidate;
+        found = 1'b1;
       end
     end
   end
 
-  // the grant is chosen a cycle ahead from registered state, so the beat is a one-hot select of the
-  // entries; it is dropped for one cycle after each beat while the sent entry empties
+  // A grant needs a free landing entry, and its train must start landing after the last reserved train has
+  // landed. Trains then never meet on the bus and land in grant order, so the entries fill and empty as a
+  // queue. A candidate that must wait is not passed over, to keep the round-robin order.
+  assign landing_start = BUSY_BITS'(FIRST_LANDING) + BUSY_BITS'(LANDING_STEP) * BUSY_BITS'(choice);
+  assign grant = found && reserved != COUNT_BITS'(ENTRIES) && landing_busy < landing_start;
+  assign send = beat_valid && beat_ready;
+
   always_ff @(posedge clock) begin
     if (reset) begin
-      grant <= '0;
-      granted <= 1'b0;
-    end else if (send) begin
-      grant <= '0;
-      granted <= 1'b0;
+      grant_valid <= 1'b0;
+      pointer <= PORT_BITS'(PORTS - 1);
+      landing_busy <= '0;
+      reserved <= '0;
     end else begin
-      grant <= choice;
-      granted <= |held;
+      grant_valid <= grant;
+      if (grant) begin
+        pointer <= choice;
+        landing_busy <= landing_start + BUSY_BITS'(CHUNKS - 2);
+      end else if (landing_busy != '0) begin
+        landing_busy <= landing_busy - 1'b1;
+      end
+      reserved <= reserved + COUNT_BITS'(grant) - COUNT_BITS'(send);
     end
   end
 
-  // one copy of the grant per slice of the result, to keep the select fanout low; keep stops
-  // synthesis from merging the copies
-  (* keep *)
   always_ff @(posedge clock) begin
-    for (int s = 0; s < SLICES; s++) begin
-      if (reset || send) begin
-        select[s] <= '0;
-      end else begin
-        select[s] <= choice;
+    if (grant) begin
+      grant_port <= choice;
+    end
+  end
+
+  // A granted port is not granted again until its flag has been seen low, which the column does once its
+  // train has left. The flag arrives with a fixed delay, so a flag still high from before the grant cannot
+  // start a second train.
+  always_ff @(posedge clock) begin
+    for (int i = 0; i < PORTS; i++) begin
+      if (reset) begin
+        outstanding[i] <= 1'b0;
+      end else if (grant && choice == PORT_BITS'(i)) begin
+        outstanding[i] <= 1'b1;
+      end else if (!request[i]) begin
+        outstanding[i] <= 1'b0;
       end
     end
   end
 
-  assign beat_valid = granted;
-  assign send = granted && beat_ready;
+  // landing entries
+  assign landing_last = bus_valid && landing_chunk == 2'(CHUNKS - 1);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      write_entry <= '0;
+      landing_chunk <= '0;
+      complete <= '0;
+    end else begin
+      if (bus_valid) begin
+        landing_chunk <= landing_chunk + 2'd1;
+      end
+      if (landing_last) begin
+        write_entry <= write_entry + 1'b1;
+      end
+      complete <= complete + COUNT_BITS'(landing_last) - COUNT_BITS'(send);
+    end
+  end
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    for (genvar k = 0; k < CHUNKS; k++) begin : g_chunk
+      logic chunk_clock;
+      logic [CHUNK_BITS-1:0] chunk;
+
+      bpp_clock_gate u_chunk_gate (
+        .clock       (clock),
+        .enable      (bus_valid && write_entry == ENTRY_BITS'(e) && landing_chunk == 2'(k)),
+        .test_enable (test_enable),
+        .gated_clock (chunk_clock)
+      );
+
+      always_ff @(posedge chunk_clock) begin
+        chunk <= bus_chunk;
+      end
+
+      assign entries[e][CHUNK_BITS*k +: CHUNK_BITS] = chunk;
+
+      if (k == 0) begin : g_port
+        logic [PORT_BITS-1:0] port;
+
+        always_ff @(posedge chunk_clock) begin
+          port <= bus_port;
+        end
+
+        assign entry_ports[e] = port;
+      end
+    end
+  end
+
+  // stream side, oldest complete entry first
+  assign beat_valid = complete != '0;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      head <= ENTRIES'(1);
+    end else if (send) begin
+      head <= {head[ENTRIES-2:0], head[ENTRIES-1]};
+    end
+  end
 
   always_comb begin
-    grant_index = '0;
-    for (int i = 0; i < PORTS; i++) begin
-      if (grant[i]) begin
-        grant_index = grant_index | INDEX_BITS'(i);
-      end
-    end
-  end
-
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      pointer <= INDEX_BITS'(PORTS - 1);
-    end else if (send) begin
-      pointer <= grant_index;
+    result = '0;
+    result_port = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      result = result | (entries[e] & {CHUNKS*CHUNK_BITS{head[e]}});
+      result_port = result_port | (entry_ports[e] & {PORT_BITS{head[e]}});
     end
   end
 
   // beat packing
-  always_comb begin
-    result = '0;
-    for (int s = 0; s < SLICES; s++) begin
-      for (int i = 0; i < PORTS; i++) begin
-        masked = entries[i][SLICE_BITS*s +: SLICE_BITS] & {SLICE_BITS{select[s][i]}};
-        result[SLICE_BITS*s +: SLICE_BITS] = result[SLICE_BITS*s +: SLICE_BITS] | masked;
-      end
-    end
-  end
-
   for (genvar c = 0; c < 8; c++) begin : g_sum
     assign beat_data[16*c +: 16] = {result[15*c + 14], result[15*c +: 15]};
   end
@@ -198,7 +190,7 @@ module bpp_result_arb #(
   assign beat_data[159:128] = {2'd0, result[149:120]};
   assign beat_data[167:160] = {3'd0, result[154:150]};
   assign beat_data[175:168] = {4'd0, result[158:155]};
-  assign beat_data[183:176] = 8'(grant_index);
+  assign beat_data[183:176] = 8'(result_port);
   assign beat_data[199:184] = result[174:159];
   assign beat_data[255:200] = '0;
 

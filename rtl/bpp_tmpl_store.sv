@@ -4,7 +4,6 @@ module bpp_tmpl_store
   parameter int PORTS = 8
 ) (
   input  logic         clock,
-  input  logic         test_enable,
   input  logic         core_sync_n,
   output logic         core_chain_n,
   output logic         centre_reset,
@@ -35,14 +34,6 @@ module bpp_tmpl_store
   output logic [2:0]   stat_select,
   input  logic [PORTS-1:0][15:0] stat_band,
   output logic [PORTS-1:0][15:0] stat_centre,
-
-  // top result entries of the east half, between their columns and the west end
-  input  logic [PORTS/2-1:0] entry_full_east,
-  input  logic [PORTS/2-1:0][43:0] entry_chunk_east,
-  output logic [PORTS/2-1:0] entry_release_east,
-  output logic [PORTS/2-1:0] entry_full_relay,
-  output logic [PORTS/2-1:0][43:0] entry_chunk_relay,
-  input  logic [PORTS/2-1:0] entry_release_west,
 
   // first broadcast stage
   output logic [15+$clog2(GROUPS):0] control,
@@ -108,31 +99,6 @@ module bpp_tmpl_store
     clear <= clear_west;
     stat_select <= stat_select_west;
     stat_centre <= stat_band;
-  end
-
-  // result relays of the east half; a column sends its chunks only while its flag is up, so the chunk
-  // register is loaded while the relayed flag is up
-  always_ff @(posedge clock) begin
-    entry_full_relay <= entry_full_east;
-    entry_release_east <= entry_release_west;
-  end
-
-  for (genvar i = 0; i < PORTS / 2; i++) begin : g_result_relay
-    logic relay_clock;
-    logic [43:0] relay;
-
-    bpp_clock_gate u_relay_gate (
-      .clock       (clock),
-      .enable      (entry_full_relay[i]),
-      .test_enable (test_enable),
-      .gated_clock (relay_clock)
-    );
-
-    always_ff @(posedge relay_clock) begin
-      relay <= entry_chunk_east[i];
-    end
-
-    assign entry_chunk_relay[i] = relay;
   end
 
   // template memories, q = 0 and q = 1
