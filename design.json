@@ -137,7 +137,9 @@
       "+test=port_clock_stop",
       "+test=axil",
       "+test=overflow",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=result_bus",
+      "+test=result_reset"
     ]
   },
   "spec": "doc/specification.rst",

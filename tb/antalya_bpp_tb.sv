@@ -420,8 +420,14 @@ module antalya_bpp_tb;
   // the beat.
   int ready_percent = 100;
 
+  // a periodic TREADY: low for the first ready_low cycles of every ready_period, counted from ready_origin
+  int ready_period = 0;
+  int ready_low = 0;
+  longint ready_origin = 0;
+
   always @(negedge clk_core) begin
-    if (ready_percent >= 100) m_axis_tready = 1'b1;
+    if (ready_period > 0) m_axis_tready = ((cycle_count - ready_origin) % longint'(ready_period)) >= ready_low;
+    else if (ready_percent >= 100) m_axis_tready = 1'b1;
     else if (ready_percent <= 0) m_axis_tready = 1'b0;
     else m_axis_tready = (random_range(0, 99) < ready_percent);
     if (monitor_on && rst_n === 1'b1) begin
@@ -1119,6 +1125,184 @@ module antalya_bpp_tb;
     set_run(1'b0);
   endtask
 
+  // test: result_bus
+  //
+  // Rounds of windows on chosen ports, each queued while the slot before it runs, so that every round's
+  // ports finish in one slot. From the reset the pointer is at port 7, so the rounds give grant pairs that
+  // land out of order or on top of each other if the west end does not space them: port 6 alone moves the
+  // pointer to 6, then ports 7 and 5 are granted in that order (5 lands first unless held back), then
+  // ports 7 and 0 (0 likewise). Four rounds on all ports follow under a periodic TREADY: low every other
+  // cycle in both phases, so that it falls in every cycle of every train's grant-to-landing span, and then
+  // one cycle high in 64, which fills the skid buffer and every landing entry while grants are still due.
+
+  int bus_rounds [$][$];
+  int bus_order [$];
+
+  task automatic bus_round_windows(int round, int first_window);
+    spawned_done = 0;
+    foreach (bus_rounds[round][i]) spawn_windows(bus_rounds[round][i], (first_window + 3 * i) % CASES, 1, 0);
+    wait (spawned_done == bus_rounds[round].size());
+    core_cycles(40);
+  endtask
+
+  task automatic counter_pair(int first, int second, string what);
+    logic [31:0] first_value;
+    logic [31:0] second_value;
+    reg_read(port_register(first, WINDOWS_OFFSET), first_value);
+    reg_read(port_register(second, WINDOWS_OFFSET), second_value);
+    check(first_value == 32'(next_sequence[first]) && second_value == 32'(next_sequence[second]),
+          $sformatf("%s: WINDOWS of port %0d then port %0d read %0d, %0d (got %0d, %0d)", what, first, second,
+                    next_sequence[first], next_sequence[second], first_value, second_value));
+  endtask
+
+  task automatic test_result_bus();
+    longint started;
+    int all_ports [$];
+    int periods [4];
+    int lows [4];
+    int origins [4];
+    int mismatches;
+    logic [31:0] data;
+    watchdog_slots = 12;
+    power_on();
+    read_id();
+    load_templates();
+    all_ports = '{0, 1, 2, 3, 4, 5, 6, 7};
+    bus_rounds = '{'{6}, '{7, 5}, '{7, 0}, all_ports, all_ports, all_ports, all_ports};
+    bus_order = '{6, 7, 5, 7, 0};
+    for (int r = 3; r < 7; r++) bus_order = {bus_order, '{1, 2, 3, 4, 5, 6, 7, 0}};
+    periods = '{2, 2, 64, 64};
+    lows = '{1, 1, 63, 63};
+    origins = '{0, 1, 0, 31};
+    bus_round_windows(0, 0);
+    pause_port_clocks();
+    set_run(1'b1);
+    for (int r = 0; r < bus_rounds.size(); r++) begin
+      wait_slots(r + 1, started);
+      if (r + 1 < bus_rounds.size()) begin
+        resume_port_clocks();
+        bus_round_windows(r + 1, 8 * (r + 1));
+        pause_port_clocks();
+      end
+      if (r >= 3) begin
+        ready_period = periods[r - 3];
+        ready_low = lows[r - 3];
+        ready_origin = started + origins[r - 3];
+      end
+    end
+    wait_results(2 * slot_length, "result_bus");
+    ready_period = 0;
+    set_run(1'b0);
+    mismatches = 0;
+    for (int i = 0; i < bus_order.size(); i++)
+      if (i >= stream_ports.size() || stream_ports[i] != bus_order[i]) mismatches++;
+    check(stream_ports.size() == bus_order.size() && mismatches == 0,
+          $sformatf("result_bus: %0d beats in grant order 6, 7 5, 7 0, then four rotations from port 1 (%0d out of place)",
+                    stream_ports.size(), mismatches));
+    for (int p = 0; p < PORTS; p++) expect_port_counters(p, next_sequence[p], 0, 0, 0, 0);
+
+    // counter reads: far after near, near after far, and a read after one cut by rst_cfg_n
+    counter_pair(0, 7, "far after near");
+    counter_pair(7, 0, "near after far");
+    counter_pair(1, 6, "far after near");
+    cfg_drive();
+    s_axil_araddr = port_register(7, WINDOWS_OFFSET);
+    s_axil_arvalid = 1'b1;
+    axil_read_open = 1'b1;
+    do cfg_sample(); while (s_axil_arready !== 1'b1);
+    cfg_drive();
+    s_axil_arvalid = 1'b0;
+    pulse_cfg_reset();
+    core_cycles(48);
+    check(s_axil_rvalid === 1'b0, "counter read cut by rst_cfg_n gives no response");
+    counter_pair(0, 5, "after a read cut by rst_cfg_n");
+    reg_read(port_register(7, QUEUE_OFFSET), data);
+    check(data == 32'd0, $sformatf("port 7 QUEUE reads 0 after the cut read (got %0d)", data));
+  endtask
+
+  // test: result_reset
+  //
+  // rst_n in each cycle of a transfer. Ports 3 and 7 hold results, so port 3 is granted first and port 7
+  // in the next cycle, and port 7's train passes every column on the way west. A first pass without a
+  // reset measures when each beat is accepted, counted from the end of the RUN write, which fixes the slot
+  // start. The passes after it assert rst_n one cycle earlier each time, from port 7's beat back to before
+  // port 3's grant, and every pass must deliver its own results intact and nothing from the pass before.
+
+  localparam int TRANSFER_SPAN = 28;
+
+  task automatic result_reset_pass(int pass_index, bit with_reset, longint lead, longint reference_three,
+                                   output longint beat_three, output longint beat_seven);
+    longint run_done;
+    int earlier_count [PORTS];
+    bit low_in_reset;
+    bus_rounds = '{'{3, 7}};
+    resume_port_clocks();
+    core_cycles(16);
+    bus_round_windows(0, (pass_index * 5) % CASES);
+    pause_port_clocks();
+    earlier_count[3] = delivered[3].size();
+    earlier_count[7] = delivered[7].size();
+    set_run(1'b1);
+    run_done = cycle_count;
+    beat_three = -1;
+    beat_seven = -1;
+    if (!with_reset) begin
+      wait_results(2 * slot_length, $sformatf("result_reset pass %0d", pass_index), 1'b0);
+    end else begin
+      wait_until_cycle(run_done + reference_three + lead - 1);
+      @(negedge clk_core);
+      #(core_period * 0.1);
+      rst_n = 1'b0;
+      axil_grace = 1'b1;
+      #(core_period * 0.05);
+      low_in_reset = handshakes_low(1'b1, 1'b0);
+      #(core_period * (RESET_PERIODS - 0.05));
+      low_in_reset &= handshakes_low(1'b1, 1'b0);
+      rst_n = 1'b1;
+      clear_expectations();
+      check(low_in_reset, $sformatf("result_reset pass %0d: TVALID low while rst_n is low", pass_index));
+      core_cycles(60);
+      axil_grace = 1'b0;
+      check(m_axis_tvalid === 1'b0, $sformatf("result_reset pass %0d: no beat after the reset", pass_index));
+    end
+    if (delivered[3].size() > earlier_count[3]) beat_three = delivered[3][earlier_count[3]].result_cycle - run_done;
+    if (delivered[7].size() > earlier_count[7]) beat_seven = delivered[7][earlier_count[7]].result_cycle - run_done;
+    set_run(1'b0);
+  endtask
+
+  task automatic test_result_reset();
+    longint beat_three;
+    longint beat_seven;
+    longint reference_three;
+    longint reference_seven;
+    longint lead;
+    int started_beats;
+    watchdog_slots = TRANSFER_SPAN + 8;
+    power_on();
+    read_id();
+    load_templates();
+    started_beats = stream_ports.size();
+    result_reset_pass(0, 1'b0, 0, 0, reference_three, reference_seven);
+    check(reference_three > 0 && reference_seven > reference_three && stream_ports.size() == started_beats + 2 &&
+          stream_ports[started_beats] == 3,
+          $sformatf("result_reset: port 3 then port 7, %0d and %0d cycles after RUN", reference_three, reference_seven));
+
+    // from port 7's beat back to before port 3's grant, one cycle a pass
+    for (int k = 0; k < TRANSFER_SPAN; k++) begin
+      lead = reference_seven - reference_three - k;
+      result_reset_pass(k + 1, 1'b1, lead, reference_three, beat_three, beat_seven);
+      check((beat_three < 0 || beat_three == reference_three) && (beat_seven < 0 || beat_seven == reference_seven),
+            $sformatf("result_reset pass %0d: beats that left before the reset kept their cycles", k + 1));
+    end
+
+    // and the block still delivers afterwards
+    started_beats = stream_ports.size();
+    result_reset_pass(TRANSFER_SPAN + 1, 1'b0, 0, 0, beat_three, beat_seven);
+    check(beat_three == reference_three && beat_seven == reference_seven &&
+          stream_ports.size() == started_beats + 2 && stream_ports[started_beats] == 3,
+          $sformatf("result_reset: after the passes, port 3 and 7 again at %0d and %0d cycles", beat_three, beat_seven));
+  endtask
+
   // test: axil
 
   task automatic expect_response(input bit write, input logic [15:0] address, input logic [1:0] want,
@@ -1687,10 +1871,10 @@ module antalya_bpp_tb;
   // in that one, and rst_n comes while their last pass is reduced. The reduction must restart cleared:
   // no beat may follow the reset.
   //
-  // The first beat leaves about 12 cycles after the result enters its partition entry, and the last
-  // hypothesis is reduced in the 8 cycles before that, so rst_n 19 cycles ahead of the beat falls in the
+  // The first beat leaves about 20 cycles after the result enters its partition entry, and the last
+  // hypothesis is reduced in the 8 cycles before that, so rst_n 27 cycles ahead of the beat falls in the
   // middle of them. A change of the result path's depth moves this point.
-  localparam int REDUCTION_LEAD = 19;
+  localparam int REDUCTION_LEAD = 27;
 
   task automatic reset_in_reduction();
     longint reference;
@@ -2108,6 +2292,8 @@ module antalya_bpp_tb;
       "axil": test_axil();
       "overflow": test_overflow();
       "backpressure": test_backpressure();
+      "result_bus": test_result_bus();
+      "result_reset": test_result_reset();
       default: fail($sformatf("known test name (got %s)", test_name));
     endcase
     core_cycles(100);
