@@ -168,3 +168,22 @@ Verification, and "planned" marks a script or run that does not exist yet.
        and the reset of the landing registers are kept. The first beat leaves three cycles later.
      - top placement 4 and a global route pass (``runs/antalya_bpp_place.rst``), ``backpressure``,
        ``workload``, ``latency``, the review simulation with stub partitions
+   * - Found by the routed top: the global route left an overflow of 724 beside column 1, and 520 nets detoured
+       around partitions 0 and 1, because eight 44-bit buses and their flags ran to the west end and the arbiter
+       held a copy of all eight entries. A shared bus registered in every column fails in four ways unless it is
+       designed for them. Port 7 granted at t and port 0 at t + 2 land in reverse order and leave under each
+       other's port numbers. Ports 7 and 5 granted four cycles apart land in the same cycles and OR into one
+       beat. A grant made with one free landing entry loses the result that lands second. A clock-gated chunk
+       register with no reset is ORed into every later beat that passes its column. Counter reads share the
+       relays and need the same care: a far port read after a near one, a near port after a far one, and a
+       read after ``rst_cfg_n`` cuts a read must each return their own counter.
+     - serious
+     - Fixed. One westbound bus carries a valid bit, the port number and a chunk, and each column ORs in its
+       chunk or zero. Valid and port are cleared by the core reset, and the chunk register loads in every
+       cycle. One tagged grant bus runs east. The arbiter grants only with a landing entry reserved and
+       spaces the grants by each column's landing delay, so trains never overlap and land in grant order. A
+       column frees its entry after its last chunk. The copies at the west end and the relays at the centre
+       are removed, and the top's own cells fall from 16,513 to 13,321 at synthesis.
+     - ``result_bus`` (the grant pairs, ``m_axis_tready`` falling in every cycle from grant to landing, every
+       landing entry full, the counter reads), ``result_reset`` (``rst_n`` in each cycle of a transfer),
+       ``backpressure``, ``latency`` at 16 and 32 lanes

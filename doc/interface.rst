@@ -639,8 +639,10 @@ Outcomes of meeting requests
        every port has a free entry, so no result is lost and windows wait in the burst buffers, up to the
        queue's eight.
    * - Several ports with results waiting
-     - Beats are sent round robin, starting from the port after the last one sent. The results of one port
-       leave in window order.
+     - Beats are sent round robin in the order in which the ports are granted, starting from the port after the
+       last one granted. A port is granted when its request reaches the arbiter, 9 cycles after its result
+       reaches its partition entry, so a result that arrives after a later port has been granted leaves after
+       it. The results of one port leave in window order.
 
 Resets
 ======

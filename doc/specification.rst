@@ -99,15 +99,18 @@ cycles.
    * - Slot start to the result in the partition's result entry, from the slot schedule.
      - 8,242
      - derived
-   * - Partition result entry to the stream, with all eight ports finishing together. The first beat leaves 9
-       cycles after the result, and each further beat 2 cycles after the one before.
-     - 23
+   * - Partition result entry to the stream, with all eight ports finishing together. The requests reach the
+       west end 9 cycles after the result, and the last beat leaves 50 cycles after that when the pointer stands
+       at port 6, the worst case, because port 0 then waits for port 7's train to land.
+     - 59
      - derived
    * - Total
-     - 16,607
+     - 16,643
      -
 
-The margin is 193 cycles.
+The margin is 157 cycles. At 32 lanes the passes take half as long while the result path keeps its 59 cycles.
+The ``latency`` run built with ``LANES`` = 32 measures 8,351 cycles against 8,400, with ports 6 and 7 alone in
+the last slot and a result path of 33 cycles, so the worst pointer adds 26 cycles and gives about 8,377.
 
 Levels, units and sizes
 =======================
@@ -132,14 +135,14 @@ Levels, units and sizes
      - ``antalya_bpp``
      - one
      - 14,000
-     - 8,083
+     - 13,321
      - clocks and resets, AXI4-Lite and registers, template store, sequencer, broadcast, burst buffers, result
        entries, result arbiter and stream
 
 The cells at synthesis are measured with the flow's own synthesis settings. The partition's count is recorded in
 ``runs/lanes.rst`` and ``runs/bpp_port_synth_cells.txt``. The top's count is of its own standard cells, without
 the SRAMs and the partitions, and is recorded in ``runs/antalya_bpp_synth_cells.txt``. The block comes to about
-220,000 cells against the 214,000 planned. These measured sizes replace the planned ones, and no logic is added
+226,000 cells against the 214,000 planned. These measured sizes replace the planned ones, and no logic is added
 to reach a size.
 
 The sizing parameter is ``LANES`` in the package ``bpp_pkg``. It is 16 as built, and 32 is the only other legal
@@ -273,19 +276,33 @@ as read-modify-writes of a whole 64-bit row. The band holds one burst buffer per
 by its partition's registered ports, and the port's top result entry, which takes the result from the partition
 entry below it.
 
-The result arbiter at the west end works from registered copies of the entries. Each column sends its entry's
-full flag and, over its own 44-bit bus, the 175-bit result as four chunks, one a cycle. Chunk k carries result
-bits 44k to 44k + 43, and the last chunk's top bit is zero. The flag leads the first chunk by one cycle, and the
-entry keeps its data until the flag falls. Flag and chunks travel to the west end from register to register,
-through relay registers at the band centre for the east half (columns 4 to 7), and the west half's pass one
-more register at the west end, so that every port's flag and chunks land with the same delay. The arbiter
-shifts the four chunks that follow a landed flag into its copy, and the copy counts as loaded only when the
-fourth has arrived, so its data is complete before it can be granted. The arbiter takes the loaded results
-round robin and sends each as one stream beat through a two-entry skid buffer, so ``m_axis_tready`` reaches no
-arbiter logic. The grant is registered one cycle ahead of the data, so the stream carries at most one beat every
-two cycles, far more than the eight results a slot can give. A sent result releases its entry through a register at
-the west end, relayed at the centre for the east half, and the arbiter takes no chunk into that port's copy again
-until the entry's flag has returned empty.
+Results reach the west end over one westbound bus that runs along the band and is registered once in every
+column. A column ORs its own chunk, or zero while it is not sending, into the value that it registers from its
+east neighbour and passes the sum west. The bus carries a valid bit, the port number and a 44-bit chunk. A
+result is sent as four chunks in consecutive cycles, chunk k carrying result bits 44k to 44k + 43, and the last
+chunk's top bit is zero. The valid bit and the port number are cleared by the core reset. The chunk register
+takes a new value in every cycle, so nothing left from an earlier train or from before a reset is ORed into a
+later one.
+
+Each column also raises a request flag while its top entry holds a result that has not been sent. The flags
+travel west as an 8-bit vector beside the bus, and column c delays its own flag by 7 - c registers before it
+adds it, so every flag reaches the west end 8 cycles after it is set and the arbiter sees ports that fill
+together at once. The arbiter takes the requests round robin from the port after the last one granted and sends
+the grant east on one tagged bus, a valid bit and the port number, which every column registers. Column c sees
+its grant c + 1 cycles after the arbiter's grant register, sends its four chunks from the next cycle, and frees
+its entry only when the last chunk has left. The first chunk of column c lands at the west end 3 + 2c cycles
+after the cycle in which its grant is chosen.
+
+The arbiter grants a port only when one of its four landing entries is free, and the grant reserves it. It also
+spaces the grants by the landing delay of each column, so that a train starts to land only after the one before
+it has landed. Trains therefore never overlap on the bus and land in grant order, the entries fill and empty as
+a queue, and the beats leave in grant order. A candidate that must wait for the bus is not passed over, which
+keeps the round-robin order. In rising port order the grants follow each other every two cycles and the trains
+land back to back, but a nearer port granted after a farther one waits until the farther train has landed (port
+0 after port 7 waits 18 cycles). A granted port is not granted again until the arbiter has seen its flag low,
+so a flag still in flight from before the grant cannot start a second train. Each complete entry is sent as one
+stream beat through a two-entry skid buffer, so ``m_axis_tready`` reaches no arbiter logic, and the stream can
+carry one beat per cycle.
 
 Each column registers a blocked flag, which is set while both of its port's entries hold a result, and the
 sequencer ORs the eight flags into its own landing register, so it sees each port two cycles late. The lag
@@ -542,7 +559,7 @@ The die outline follows from the partitions at 58% utilization and the contents 
 west end of 50.112 um, then eight partitions side by side and seven channels. The partitions stand at a pitch of
 127.872 um, the partition's width plus 10 um rounded up to 1.728 um, so that every partition's pins land on the
 top's site and track grid, which leaves channels of 10.152 um. The west end holds the clocks and resets, the
-AXI4-Lite slave, the registers, the arbiter with its copies of the eight result entries and the stream slice,
+AXI4-Lite slave, the registers, the arbiter with its four landing entries and the stream slice,
 about 1,500 um\ :sup:`2` of cells with the densest wiring of the top. Above column 0 the band west of the first
 burst buffer is taken by that column's buffer registers, so without the west end this logic had only the 36 um
 between the first burst buffer and column 1, and global routing overflowed there. The west end's 48 um of band
@@ -590,7 +607,9 @@ pitch of 0.27 um.
 
 The top's own logic came out at 16,513 cells against the 14,000 planned, because the result path crosses the
 strip through registered entries, relays and copies (about 2,100 flip-flops) where the plan assumed a single hop,
-and each column selects its result's chunks through a 44-bit four-way multiplexer.
+and each column selects its result's chunks through a 44-bit four-way multiplexer. The shared westbound bus
+that replaced the copies and relays after the freeze brings the top's own logic to 13,321 cells at synthesis,
+with the outline unchanged.
 
 RTL freeze
 ----------
@@ -599,6 +618,12 @@ The RTL of both levels is frozen as it stands at commit ``b8d1eb0``, the last co
 outline above is the outline at this freeze: 1,062.936 x 136.89 um, 145,505 um\ :sup:`2`. Coverage, the mutants
 and the bench figures were measured on this RTL. After the freeze an RTL change needs a reason from a report, a
 review or a failing test.
+
+One such change has been made. The routed top's global route left an overflow of 724 beside column 1, and 520 nets detoured
+around partitions 0 and 1 (``runs/antalya_bpp_route.rst``), because eight 44-bit buses and their flags ran to
+the west end and the arbiter there held a copy of every entry. The results now share one westbound bus, as
+described in section Top. The partition is unchanged, and the bench, coverage and mutant figures were measured
+again on the new top (``runs/bench.rst``, ``runs/coverage.rst``).
 
 Placement
 ---------
@@ -840,6 +865,14 @@ tests the partitions where they stand in the top and checks every beat against t
    * - ``backpressure``
      - ``m_axis_tready`` low across several slot boundaries
      - no result lost, order kept, slots wait
+   * - ``result_bus``
+     - rounds that give grant pairs of a far and a nearer port (7 then 5, 7 then 0), rounds on every port with
+       ``m_axis_tready`` falling in every cycle from grant to landing and with every landing entry full,
+       counter reads far after near, near after far and after a read cut by ``rst_cfg_n``
+     - exact beat order and contents, counter values
+   * - ``result_reset``
+     - ``rst_n`` in each cycle of a transfer of ports 3 and 7, from before the first grant to the last beat
+     - nothing delivered after the reset, beats before it on time, every later result intact
 
 All runs together stay under 40 seconds. The project's own scripts add a scan shift simulation through every
 chain, a short four-state simulation in which no control output is unknown after reset, flat timing across both

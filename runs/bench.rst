@@ -159,3 +159,95 @@ lock,design,bench -j 2``: ``PASS bench 21 of 21 items passed``, figures ``bench_
 bench_latency_cycles=16582``). The bursts add about 2.3 s to ``overflow``, which took 6.8 s against
 4.5 s before, and the ten runs took 22.2 s of simulation together. The mutants check was not run
 again, so the mutant counts in the table above are still those of the earlier bench.
+
+Shared westbound result bus
+---------------------------
+
+The routed top left a global-route overflow of 724 beside column 1, and 520 nets detoured around
+partitions 0 and 1 (``runs/antalya_bpp_route.rst``). Eight 44-bit buses and their flags ran to the
+west end, and the arbiter there held registered copies of all eight entries. The results now share
+one westbound bus that every column registers (commit ``3608f4e``), with a valid bit and the port
+number, and one tagged grant bus runs east. The arbiter grants only with one of its four landing
+entries free and spaces the grants by each column's landing delay, so trains land in grant order and
+never overlap. The relays at the band centre and the copies at the west end are gone.
+
+Such a bus fails in four ways unless it is built against them, and two runs were added to show that
+none happens: ``result_bus`` and ``result_reset`` (commit ``74e296f``). ``result_bus`` queues each
+round of windows while the slot before it runs, so that every round's ports finish in one slot. Port
+6 alone moves the pointer to 6, then ports 7 and 5 are granted four cycles apart, then ports 7 and 0
+two cycles apart. Four rounds on all ports follow, with TREADY low every other cycle in both phases,
+so that it falls in every cycle of every train from grant to landing, and then high one cycle in 64,
+which fills the skid buffer and the landing entries while grants are still due. The run checks the
+exact beat order (37 beats) and every beat against the model, and ends with counter reads of a far
+port after a near one, a near port after a far one, and a read after ``rst_cfg_n`` cuts a read.
+``result_reset`` has ports 3 and 7 finish together, measures the cycles of their beats from the end
+of the RUN write, and then asserts ``rst_n`` one cycle earlier in each of 28 passes, from port 7's
+beat back to before port 3's grant. Each pass must deliver nothing after its reset, beats that left
+before it must have kept their cycles, and the next pass must give its own results intact.
+
+``reset_core`` ends with ``rst_n`` while the last pass is reduced. The result path is now about
+8 cycles deeper, from the request delay that equalizes the columns, so the pulse moved from 19 to 27
+cycles ahead of the slot's first beat.
+
+::
+
+    PASS  design       14 of 14 items passed, 16 s
+    PASS  bench        23 of 23 items passed, 510 s
+    figures: bench_lanes=16 bench_slot_cycles=8320 bench_latency_cycles=16607
+
+The twelve runs took 29.6 s of simulation together (``rtl_simulation_s``), of which
+``result_bus`` takes about 4 s and ``result_reset`` about 7.6 s. ``make bench-port`` passes as
+before (``bench_lanes=16 bench_slot_cycles=8320``).
+
+==================================  ==================  ==================
+figure                              before (b8d1eb0)    shared bus
+==================================  ==================  ==================
+slot, 16 lanes                      8,320 cycles        8,320 cycles
+latency, 16 lanes (bound 16,800)    16,582 cycles       16,607 cycles
+latency, 32 lanes (bound 8,400)     not measured        8,351 cycles
+top's own cells at synthesis        16,513              13,321
+==================================  ==================  ==================
+
+The 32-lane figure comes from the same ``latency`` run, built locally with Verilator from a copy of
+``bpp_pkg`` with ``LANES`` = 32 (the top and the bench elaborate and ``workload``, ``latency`` and
+``backpressure`` pass, ``FIGURE slot_cycles 4160``). It is not a sign-off run. In that run ports 6
+and 7 were alone in the last slot, with a result path of 33 cycles, while the worst pointer gives 59
+(*Antalya-BPP Specification*, section Throughput and latency), so the worst case is about 8,377
+cycles. The latency run does not reach that pointer.
+
+Each new check was seen to fail once on a broken copy of the RTL. The copies were built with
+Verilator outside the sign-off command, with each fault switched on by a plusarg, and are not kept.
+
+===================================================  ================  ================================
+fault in the copy                                    run               result
+===================================================  ================  ================================
+no spacing of the grants                             ``result_bus``    ``BENCH FAIL``, 32 failed checks
+landing entries not reserved at the grant            ``result_bus``    ``BENCH FAIL``, 7 failed checks
+arbiter sends whatever the skid buffer's ready says  ``result_bus``    ``BENCH FAIL``, 3 failed checks
+clock-gated chunk register ORed in without a reset   ``result_bus``    ``BENCH FAIL``, 36 failed checks
+counter read one cfg cycle short                     ``result_bus``    ``BENCH FAIL``, 10 failed checks
+counter response takes the previous read's port      ``result_bus``    ``BENCH FAIL``, 7 failed checks
+bus valid and port not cleared by the core reset     ``result_reset``  ``BENCH FAIL``, 10 failed checks
+===================================================  ================  ================================
+
+Without the spacing, ports 7 and 5 landed together and port 0 came back ahead of port 7::
+
+    check port 5 result seq 0 (peak_h15_o0): got port 5 seq 61719 h 15 o 14 M 266451571 ...: FAILED
+    check result_bus: 34 beats in grant order 6, 7 5, 7 0, then four rotations from port 1 (28 out of place): FAILED
+
+The counter faults failed these lines, the first of the three pairs with the short wait and all
+three and the read after ``rst_cfg_n`` with the stale port::
+
+    check far after near: WINDOWS of port 0 then port 7 read 5, 6 (got 0, 6): FAILED
+    check near after far: WINDOWS of port 7 then port 0 read 6, 5 (got 6, 6): FAILED
+    check after a read cut by rst_cfg_n: WINDOWS of port 0 then port 5 read 5, 5 (got 6, 5): FAILED
+
+With the bus flags kept through the reset, a train cut by ``rst_n`` landed after it and shifted the
+landing entries::
+
+    check port 7 result seq 0 (preamble_h9_o27): got port 7 seq 62176 h 2 o 30 M 532645076 ...: FAILED
+    check result_reset pass 10: beats that left before the reset kept their cycles: FAILED
+
+A fault that keeps the counter read's state through ``rst_cfg_n`` was meant to test the cut read
+alone, but its plusarg also switched on the short wait, so that copy shows only the short wait's
+failures. Placement and routing were not run on the new top.

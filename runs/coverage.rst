@@ -44,3 +44,19 @@ CI run of ``make test`` gave::
     bpp_port     lines 97.661 %, branches 95.402 %
 
 The partition's figures are unchanged, since its bench is still the ``workload`` run alone.
+
+With the shared westbound result bus (commit ``3608f4e``) and the twelve runs of the bench (commit
+``74e296f``), ``make coverage-top`` and ``make coverage-port`` (4 cores each) gave::
+
+    antalya_bpp  lines 99.189 % (at least 90), 734 of 740 covered; not rtl/bpp_regs.sv:243,
+                 rtl/bpp_regs.sv:244, rtl/bpp_regs.sv:246, rtl/bpp_regs.sv:247 and 2 more
+                 branches 98.776 % (at least 90), 242 of 245 covered; not rtl/bpp_regs.sv:243 (if),
+                 rtl/bpp_regs.sv:246 (if), rtl/bpp_regs.sv:249 (if)
+    bpp_port     lines 97.661 % (at least 90), 334 of 342 covered; not rtl/bpp_fifo.sv:56,
+                 rtl/bpp_fifo.sv:57, rtl/bpp_window.sv:250, rtl/bpp_window.sv:251 and 4 more
+                 branches 95.402 % (at least 90), 83 of 87 covered; not rtl/bpp_fifo.sv:56 (if),
+                 rtl/bpp_window.sv:250 (if), rtl/bpp_window.sv:253 (if), rtl/bpp_window.sv:256 (if)
+
+Every line and branch of the new bus, the grant relay, the request delay and the landing entries is
+reached. What the top leaves uncovered is still the carry of the SLOTS counter, and the partition's
+figures are unchanged because its RTL and its bench are.
