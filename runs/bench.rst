@@ -185,9 +185,12 @@ of the RUN write, and then asserts ``rst_n`` one cycle earlier in each of 28 pas
 beat back to before port 3's grant. Each pass must deliver nothing after its reset, beats that left
 before it must have kept their cycles, and the next pass must give its own results intact.
 
-``reset_core`` ends with ``rst_n`` while the last pass is reduced. The result path is now about
-8 cycles deeper, from the request delay that equalizes the columns, so the pulse moved from 19 to 27
-cycles ahead of the slot's first beat.
+``reset_core`` ends with ``rst_n`` while the last pass is reduced. The result path is now deeper,
+mostly from the request delay that equalizes the columns, so the pulse had to move. With
+``power_done`` reset to 1 in a copy of the RTL, and the lead taken from a plusarg in a copy of the
+bench, every partition sent a result after the reset when the pulse came 27 to 34 cycles ahead of
+the slot's first beat, and none at 15 to 26, 35 or 37 cycles. The pulse now comes 31 cycles ahead
+(commit ``74e296f`` had 27, at the edge of that range).
 
 ::
 

@@ -1871,10 +1871,10 @@ module antalya_bpp_tb;
   // in that one, and rst_n comes while their last pass is reduced. The reduction must restart cleared:
   // no beat may follow the reset.
   //
-  // The first beat leaves about 20 cycles after the result enters its partition entry, and the last
-  // hypothesis is reduced in the 8 cycles before that, so rst_n 27 cycles ahead of the beat falls in the
+  // The first beat leaves about 24 cycles after the result enters its partition entry, and the last
+  // hypothesis is reduced in the 8 cycles before that, so rst_n 31 cycles ahead of the beat falls in the
   // middle of them. A change of the result path's depth moves this point.
-  localparam int REDUCTION_LEAD = 27;
+  localparam int REDUCTION_LEAD = 31;
 
   task automatic reset_in_reduction();
     longint reference;
