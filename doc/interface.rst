@@ -640,9 +640,9 @@ Outcomes of meeting requests
        queue's eight.
    * - Several ports with results waiting
      - Beats are sent round robin in the order in which the ports are granted, starting from the port after the
-       last one granted. A port is granted when its request reaches the arbiter, 9 cycles after its result
-       reaches its partition entry, so a result that arrives after a later port has been granted leaves after
-       it. The results of one port leave in window order.
+       last one granted. A port can be granted once its request has reached the arbiter, 9 cycles after its
+       result reaches its partition entry, so a result whose request arrives after a later port has been
+       granted leaves after that port. The results of one port leave in window order.
 
 Resets
 ======
