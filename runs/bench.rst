@@ -254,3 +254,27 @@ landing entries::
 A fault that keeps the counter read's state through ``rst_cfg_n`` was meant to test the cut read
 alone, but its plusarg also switched on the short wait, so that copy shows only the short wait's
 failures. Placement and routing were not run on the new top.
+
+After the move of the reduction pulse to 31 cycles (commit ``bdd850b``) the bench passes again
+(``PASS bench 23 of 23 items passed``, 29.3 s of simulation, the same figures). Coverage above and
+the mutants below were run on commit ``74e296f``, with the pulse at 27 cycles.
+
+``make mutants-top`` (``signoff run signoff/antalya_bpp.toml --only mutants -j 4``, 1,107 s)::
+
+    PASS  mutants      2 of 2 items passed, 1107 s
+          note: survivor 16 (all): rtl/bpp_lanes.sv:18: u_port0.u_lanes.product_valid stuck at 1
+          note: survivor 108 (control): rtl/bpp_band.sv:149: u_band1.core_rst stuck at 0 as the condition
+          of 'grant_valid_east <= 1'b0;', in the logic of u_band1.grant_valid_east
+
+==========================================  ==============  ================
+bench                                       all (bar 26)    control (bar 14)
+==========================================  ==============  ================
+twelve runs, shared result bus              29 of 30        19 of 20
+==========================================  ==============  ================
+
+The draw moved with the new text of the band and the arbiter, so these counts are not comparable
+one for one with the table above. ``product_valid`` stuck at 1 is the survivor explained earlier.
+Column 1's grant register without its reset is reached by no legal reset. ``rst_n`` at its minimum
+length of one core period holds the column reset for two cycles, and in the second the register
+takes column 0's cleared grant, so a grant in flight is gone before the reset ends. Only a pulse
+shorter than the minimum, which gives a one-cycle column reset, would let the grant through.
