@@ -100,17 +100,18 @@ cycles.
      - 8,242
      - derived
    * - Partition result entry to the stream, with all eight ports finishing together. The requests reach the
-       west end 9 cycles after the result, and the last beat leaves 50 cycles after that when the pointer stands
-       at port 6, the worst case, because port 0 then waits for port 7's train to land.
-     - 59
+       west end 9 cycles after the result, and the last beat leaves 54 cycles after that when the pointer stands
+       at port 6, the worst case. Port 0 then waits 18 cycles for port 7's train to land, and ports 5 and 6
+       also wait for a landing entry to free.
+     - 63
      - derived
    * - Total
-     - 16,643
+     - 16,647
      -
 
-The margin is 157 cycles. At 32 lanes the passes take half as long while the result path keeps its 59 cycles.
+The margin is 153 cycles. At 32 lanes the passes take half as long while the result path keeps its 63 cycles.
 The ``latency`` run built with ``LANES`` = 32 measures 8,351 cycles against 8,400, with ports 6 and 7 alone in
-the last slot and a result path of 33 cycles, so the worst pointer adds 26 cycles and gives about 8,377.
+the last slot and a result path of 33 cycles, so the worst pointer adds 30 cycles and gives about 8,381.
 
 Levels, units and sizes
 =======================

@@ -214,9 +214,10 @@ top's own cells at synthesis        16,513              13,321
 The 32-lane figure comes from the same ``latency`` run, built locally with Verilator from a copy of
 ``bpp_pkg`` with ``LANES`` = 32 (the top and the bench elaborate and ``workload``, ``latency`` and
 ``backpressure`` pass, ``FIGURE slot_cycles 4160``). It is not a sign-off run. In that run ports 6
-and 7 were alone in the last slot, with a result path of 33 cycles, while the worst pointer gives 59
-(*Antalya-BPP Specification*, section Throughput and latency), so the worst case is about 8,377
-cycles. The latency run does not reach that pointer.
+and 7 were alone in the last slot, with a result path of 33 cycles, while the worst pointer gives 63
+(*Antalya-BPP Specification*, section Throughput and latency), so the worst case is about 8,381
+cycles. The latency run does not reach that pointer, and the 63 cycles come from a cycle count of the
+arbiter's grant rules, not from a simulation of the RTL.
 
 Each new check was seen to fail once on a broken copy of the RTL. The copies were built with
 Verilator outside the sign-off command, with each fault switched on by a plusarg, and are not kept.
