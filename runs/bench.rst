@@ -218,8 +218,8 @@ and 7 were alone in the last slot, with a result path of 33 cycles, while the wo
 (*Antalya-BPP Specification*, section Throughput and latency), so the worst case is about 8,381
 cycles. The latency run does not reach that pointer, and the 63 cycles come from a cycle count of the
 arbiter's grant rules, not from a simulation of the RTL. The same count gives the beat spacings that
-``result_bus`` shows in its first three rounds: port 7 two cycles after port 6's slot offset of the
-round before, port 5 four cycles after port 7, and port 0 four cycles after port 7.
+``result_bus`` shows in its first three rounds: port 7 leaves two cycles later in its slot than port 6
+alone in the slot before, and ports 5 and 0 each leave four cycles after port 7.
 
 Each new check was seen to fail once on a broken copy of the RTL. The copies were built with
 Verilator outside the sign-off command, with each fault switched on by a plusarg, and are not kept.
