@@ -192,27 +192,22 @@ that is not yet shown by its run, and says why.
        spine nor the rebuilt partition tree has been built, and the committed flow still builds the first
        pass's LVT trunk.
      - planned: the tree stage's budget table per segment, then ``make checks-clock`` on the routed top
-   * - Found by the same review: on a shared westbound result bus the arrival time depends on the column.
-       Port 7 granted at cycle t and port 0 at t + 2 land in reverse order and leave under each other's port
-       numbers, grants four cycles apart to ports 7 and 5 land together and OR into one beat, a grant made
-       with one free skid entry loses the later result, and a clock-gated chunk register without reset
-       corrupts every later beat. Sending one transfer at a time instead costs about 130 cycles for eight
-       ports and breaks the latency bound at 32 lanes.
+   * - Found by the routed top: the global route left an overflow of 724 beside column 1, and 520 nets detoured
+       around partitions 0 and 1, because eight 44-bit buses and their flags ran to the west end and the arbiter
+       held a copy of all eight entries. A shared bus registered in every column fails in four ways unless it is
+       designed for them. Port 7 granted at t and port 0 at t + 2 land in reverse order and leave under each
+       other's port numbers. Ports 7 and 5 granted four cycles apart land in the same cycles and OR into one
+       beat. A grant made with one free landing entry loses the result that lands second. A clock-gated chunk
+       register with no reset is ORed into every later beat that passes its column. Counter reads share the
+       relays and need the same care: a far port read after a near one, a near port after a far one, and a
+       read after ``rst_cfg_n`` cuts a read must each return their own counter.
      - serious
-     - The bus carries a valid bit and the port number, cleared by the core reset. Each column drives zero
-       unless it is sending, a grant is made only with a landing entry reserved, grants are spaced so that
-       trains never overlap, and a column frees its entry only after its last chunk has left. The latency
-       bound holds at both legal lane counts. Open: the frozen RTL keeps one 44-bit chunk bus per column, and
-       the shared bus is not yet written.
-     - planned: bench cases for the three grant pairs, ``m_axis_tready`` falling in each cycle between a
-       grant and its landing, and ``rst_n`` in each cycle of a transfer
-   * - Found by the same review: a counter read over a chained bus with a broadcast select returns a stale
-       value for a far port read after a near one, the OR of two ports' values for a near port read after a
-       far one, and a mixed value on the first read after ``rst_cfg_n`` interrupts a far read.
-     - medium
-     - Each read is sent east as a one-cycle tagged request, so that only the named column drives, once, and
-       the slave waits for the tagged reply and rejects one from a read abandoned by a reset. Open: the
-       counters move to the chained bus only if the top's congestion map shows that they matter, and the
-       frozen RTL keeps the relayed read with a fixed wait.
-     - planned: bench reads of a far port after a near one, of a near port after a far one, and a read after
-       ``rst_cfg_n``
+     - Fixed. One westbound bus carries a valid bit, the port number and a chunk, and each column ORs in its
+       chunk or zero. Valid and port are cleared by the core reset, and the chunk register loads in every
+       cycle. One tagged grant bus runs east. The arbiter grants only with a landing entry reserved and
+       spaces the grants by each column's landing delay, so trains never overlap and land in grant order. A
+       column frees its entry after its last chunk. The copies at the west end and the relays at the centre
+       are removed, and the top's own cells fall from 16,513 to 13,321 at synthesis.
+     - ``result_bus`` (the grant pairs, ``m_axis_tready`` falling in every cycle from grant to landing, every
+       landing entry full, the counter reads), ``result_reset`` (``rst_n`` in each cycle of a transfer),
+       ``backpressure``, ``latency`` at 16 and 32 lanes
