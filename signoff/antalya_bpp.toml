@@ -14,6 +14,15 @@ modes = ["func"]
 input_ns = [0.0, 0.48]
 output_ns = [0.0, 0.48]
 
+# sample pins and chain 1 of each partition in shift, at the clk_portN pin, since the top has no register
+# on a port clock
+[[timing.port]]
+name = ["port*_data", "port*_window", "port*_scan_in[1]", "port*_scan_out[1]"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+against = "pin"
+
 # every pin in shift, where the tester takes the first 40% of the 10 ns period
 [[timing.port]]
 name = ["*"]
@@ -68,12 +77,6 @@ scheme = "reset"
 from = ["rst_n", "rst_cfg_n"]
 modes = ["func"]
 reason = "asynchronous reset pins; rst_n and rst_cfg_n enter the core and cfg synchronizers in the top"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "rst_cfg_n", "port*_rst_n"]
-modes = ["shift"]
-reason = "test mode takes the reset pins past their synchronizers, so that the tester drives the resets directly"
 
 [[allow]]
 what = "latch"

@@ -1,6 +1,8 @@
 #!/bin/bash
 # usage: verify/shift.sh OUT_DIR [POSITION]
 # With POSITION, the scan input of the flop at that position of the partition's chain 0 is left open.
+# With SHIFT_RESET_PULSE=K in the environment, the top's reset pin K (0 rst_n, 1 rst_cfg_n, 2 + N
+# portN_rst_n) is pulsed low in mid-shift.
 set -euo pipefail
 
 out=$1
@@ -66,7 +68,11 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 -GCYCLES=$cycle
   "$out/top/netlist.v" "$out/port/netlist.v" tb/models/fakeram7_64x256.sv tb/models/fakeram7_128x64.sv \
   "$out/cells.v" verify/icg_model.v verify/scan_chain_check.v verify/shift_top_tb.v \
   > "$out/top/verilator.log" 2>&1
-"$out/top/obj/Vshift_top_tb" "${top_names[@]}" "${top_args[@]}" > "$out/top/shift.log"
+top_pulse=()
+if [ -n "${SHIFT_RESET_PULSE:-}" ]; then
+  top_pulse=(+reset_pulse=$SHIFT_RESET_PULSE)
+fi
+"$out/top/obj/Vshift_top_tb" "${top_names[@]}" "${top_args[@]}" "${top_pulse[@]}" > "$out/top/shift.log"
 
-grep -h -E '^(chain|SHIFT)' "$out/port/shift.log" "$out/top/shift.log"
+grep -h -E '^(chain|reset|SHIFT)' "$out/port/shift.log" "$out/top/shift.log"
 grep -q '^SHIFT PASS' "$out/port/shift.log" && grep -q '^SHIFT PASS' "$out/top/shift.log"

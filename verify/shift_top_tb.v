@@ -9,13 +9,37 @@ module shift_top_tb;
   wire [16:0] scan_in;
   wire [16:0] scan_out;
 
+  // rst_n, rst_cfg_n, then port0_rst_n to port7_rst_n
+  reg [9:0] reset_pins = 10'h3ff;
+  reg resets_held = 1'b1;
+  integer pulsed;
+
   always #5 clock = ~clock;
+
+  // The shift constraints hold every reset pin at 1, which leaves the reset paths untimed in this
+  // mode. A reset pin that leaves 1 while the chains shift fails the run.
+  always @(reset_pins or posedge clock) begin
+    if (reset_pins !== 10'h3ff) begin
+      if (resets_held) $display("reset pins %b during shift at %0.1f ns: FAILED", reset_pins, $realtime);
+      resets_held = 1'b0;
+    end
+  end
+
+  // with +reset_pulse=K, reset pin K is pulsed low for one cycle in mid-shift, which must fail the run
+  initial begin
+    if ($value$plusargs("reset_pulse=%d", pulsed)) begin
+      #(10.0 * (CYCLES / 2));
+      reset_pins[pulsed] = 1'b0;
+      #10;
+      reset_pins[pulsed] = 1'b1;
+    end
+  end
 
   // chain 0 is the top's own, chains 2N+1 and 2N+2 those of partition N
   antalya_bpp dut (
     .clk_core (clock),
-    .rst_n (1'b1),
-    .rst_cfg_n (1'b1),
+    .rst_n (reset_pins[0]),
+    .rst_cfg_n (reset_pins[1]),
     .cfg_phase (),
     .s_axil_awvalid (1'b0),
     .s_axil_awready (),
@@ -39,49 +63,49 @@ module shift_top_tb;
     .m_axis_tlast (),
     .m_axis_tready (1'b0),
     .clk_port0 (clock),
-    .port0_rst_n (1'b1),
+    .port0_rst_n (reset_pins[2]),
     .port0_data (256'd0),
     .port0_window (1'b0),
     .port0_scan_in (scan_in[2:1]),
     .port0_scan_out (scan_out[2:1]),
     .clk_port1 (clock),
-    .port1_rst_n (1'b1),
+    .port1_rst_n (reset_pins[3]),
     .port1_data (256'd0),
     .port1_window (1'b0),
     .port1_scan_in (scan_in[4:3]),
     .port1_scan_out (scan_out[4:3]),
     .clk_port2 (clock),
-    .port2_rst_n (1'b1),
+    .port2_rst_n (reset_pins[4]),
     .port2_data (256'd0),
     .port2_window (1'b0),
     .port2_scan_in (scan_in[6:5]),
     .port2_scan_out (scan_out[6:5]),
     .clk_port3 (clock),
-    .port3_rst_n (1'b1),
+    .port3_rst_n (reset_pins[5]),
     .port3_data (256'd0),
     .port3_window (1'b0),
     .port3_scan_in (scan_in[8:7]),
     .port3_scan_out (scan_out[8:7]),
     .clk_port4 (clock),
-    .port4_rst_n (1'b1),
+    .port4_rst_n (reset_pins[6]),
     .port4_data (256'd0),
     .port4_window (1'b0),
     .port4_scan_in (scan_in[10:9]),
     .port4_scan_out (scan_out[10:9]),
     .clk_port5 (clock),
-    .port5_rst_n (1'b1),
+    .port5_rst_n (reset_pins[7]),
     .port5_data (256'd0),
     .port5_window (1'b0),
     .port5_scan_in (scan_in[12:11]),
     .port5_scan_out (scan_out[12:11]),
     .clk_port6 (clock),
-    .port6_rst_n (1'b1),
+    .port6_rst_n (reset_pins[8]),
     .port6_data (256'd0),
     .port6_window (1'b0),
     .port6_scan_in (scan_in[14:13]),
     .port6_scan_out (scan_out[14:13]),
     .clk_port7 (clock),
-    .port7_rst_n (1'b1),
+    .port7_rst_n (reset_pins[9]),
     .port7_data (256'd0),
     .port7_window (1'b0),
     .port7_scan_in (scan_in[16:15]),
@@ -114,7 +138,7 @@ module shift_top_tb;
     #(10.0 * CYCLES + 20.0);
     finish = 1'b1;
     #1;
-    if (u_chain0.passed && u_chain1.passed && u_chain2.passed && u_chain3.passed && u_chain4.passed && u_chain5.passed && u_chain6.passed && u_chain7.passed && u_chain8.passed && u_chain9.passed && u_chain10.passed && u_chain11.passed && u_chain12.passed && u_chain13.passed && u_chain14.passed && u_chain15.passed && u_chain16.passed) $display("SHIFT PASS");
+    if (u_chain0.passed && u_chain1.passed && u_chain2.passed && u_chain3.passed && u_chain4.passed && u_chain5.passed && u_chain6.passed && u_chain7.passed && u_chain8.passed && u_chain9.passed && u_chain10.passed && u_chain11.passed && u_chain12.passed && u_chain13.passed && u_chain14.passed && u_chain15.passed && u_chain16.passed && resets_held) $display("SHIFT PASS");
     else $display("SHIFT FAIL");
     $finish;
   end

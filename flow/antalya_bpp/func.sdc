@@ -60,9 +60,17 @@ set_input_delay {*}$cfg_outside -min 0 $axil_inputs
 set_output_delay {*}$cfg_outside -max 860 $axil_outputs
 set_output_delay {*}$cfg_outside -min 0 $axil_outputs
 
-# result stream and divider phase
+# divider phase
+# cfg_phase leaves the divider's register at the clock root and is read on every core edge by the
+# AXI4-Lite master, which the chip clocks at the mean arrival of clk_cfg. Its budget therefore counts
+# from that arrival. Against clk_cfg the tightest launch is the core edge one core period ahead of a
+# cfg edge, and hold is the same edge, so every core edge is covered.
+set_output_delay {*}$cfg_outside -max 400 [get_ports cfg_phase]
+set_output_delay {*}$cfg_outside -min 0 [get_ports cfg_phase]
+
+# result stream
 set core_outside [at_mean_arrival clk_core]
-set stream_outputs [get_ports [list m_axis_tdata* m_axis_tvalid m_axis_tlast cfg_phase]]
+set stream_outputs [get_ports [list m_axis_tdata* m_axis_tvalid m_axis_tlast]]
 set_input_delay {*}$core_outside -max 400 [get_ports m_axis_tready]
 set_input_delay {*}$core_outside -min 0 [get_ports m_axis_tready]
 set_output_delay {*}$core_outside -max 400 $stream_outputs

@@ -38,6 +38,10 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_*]
 # scan enable selects the chains, and test mode bypasses the divider and the reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
+# The tester holds every reset pin high for the whole shift, so the pins are constant here and their
+# paths, which pass the bypassed synchronizers, are left untimed. The scan shift simulation asserts
+# that no reset pin leaves 1 while the chains shift.
+set_case_analysis 1 [get_ports [list rst_n rst_cfg_n port*_rst_n]]
 
 # pin environment
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -51,12 +55,13 @@ set_input_delay {*}$core_outside -max 4000 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_output_delay {*}$core_outside -max 4000 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+# the top has no register on a port clock, so chain 1 counts from the clk_portN pin, as the samples do,
+# and the partition's view carries the clock's insertion behind that pin
 for {set n 0} {$n < 8} {incr n} {
-    set port_outside [at_mean_arrival clk_port$n]
-    set_input_delay {*}$port_outside -max 4000 [get_ports port${n}_scan_in\[1\]]
-    set_input_delay {*}$port_outside -min 0 [get_ports port${n}_scan_in\[1\]]
-    set_output_delay {*}$port_outside -max 4000 [get_ports port${n}_scan_out\[1\]]
-    set_output_delay {*}$port_outside -min 0 [get_ports port${n}_scan_out\[1\]]
+    set_input_delay -clock clk_port$n -max 4000 [get_ports port${n}_scan_in\[1\]]
+    set_input_delay -clock clk_port$n -min 0 [get_ports port${n}_scan_in\[1\]]
+    set_output_delay -clock clk_port$n -max 4000 [get_ports port${n}_scan_out\[1\]]
+    set_output_delay -clock clk_port$n -min 0 [get_ports port${n}_scan_out\[1\]]
 }
 
 # functional pins, driven and read by the tester during shift
@@ -67,25 +72,14 @@ for {set n 0} {$n < 8} {incr n} {
 }
 set cfg_outside [at_mean_arrival clk_cfg]
 set axil_inputs [get_ports -filter "direction == input" s_axil_*]
-set axil_outputs [get_ports -filter "direction == output" s_axil_*]
+# cfg_phase is timed with the AXI4-Lite pins, since its user is the AXI4-Lite master
+set axil_outputs [get_ports -filter "direction == output" [list s_axil_* cfg_phase]]
 set_input_delay {*}$cfg_outside -max 4000 $axil_inputs
 set_input_delay {*}$cfg_outside -min 0 $axil_inputs
 set_output_delay {*}$cfg_outside -max 4000 $axil_outputs
 set_output_delay {*}$cfg_outside -min 0 $axil_outputs
-set stream_outputs [get_ports [list m_axis_tdata* m_axis_tvalid m_axis_tlast cfg_phase]]
+set stream_outputs [get_ports [list m_axis_tdata* m_axis_tvalid m_axis_tlast]]
 set_input_delay {*}$core_outside -max 4000 [get_ports m_axis_tready]
 set_input_delay {*}$core_outside -min 0 [get_ports m_axis_tready]
 set_output_delay {*}$core_outside -max 4000 $stream_outputs
 set_output_delay {*}$core_outside -min 0 $stream_outputs
-
-# resets
-# test mode takes the reset pins past the synchronizers, so in shift the tester drives them as it
-# drives every other pin, in the first 40% of the period against the mean arrival of the clock
-# whose registers each one resets
-set_input_delay {*}$core_outside -max 4000 [get_ports {rst_n rst_cfg_n}]
-set_input_delay {*}$core_outside -min 0 [get_ports {rst_n rst_cfg_n}]
-for {set n 0} {$n < 8} {incr n} {
-    set port_outside [at_mean_arrival clk_port$n]
-    set_input_delay {*}$port_outside -max 4000 [get_ports port${n}_rst_n]
-    set_input_delay {*}$port_outside -min 0 [get_ports port${n}_rst_n]
-}
