@@ -168,3 +168,33 @@ Verification, and "planned" marks a script or run that does not exist yet.
        and the reset of the landing registers are kept. The first beat leaves three cycles later.
      - top placement 4 and a global route pass (``runs/antalya_bpp_place.rst``), ``backpressure``,
        ``workload``, ``latency``, the review simulation with stub partitions
+   * - Found by the routed top's sign-off: in shift the sample inputs, the partitions' ``clk_portN`` scan pins
+       and the port reset pins read 1.278 ns off their clock's mean arrival. The configuration held every
+       shift pin to the mean, while the constraints timed these pins from the ``clk_portN`` pin, and the top
+       has no register on a port clock whose mean could stand for them.
+     - minor
+     - Fixed. The sample pins and ``portN_scan_in[1]`` and ``portN_scan_out[1]`` are judged in shift against
+       the ``clk_portN`` pin, and the shift constraints name that pin for chain 1 as they do for the samples.
+       The port reset pins are held in shift, as the next row says.
+     - sign-off timing run on the routed top, item ``sdc`` (``runs/antalya_bpp_constraints.rst``)
+   * - Found by flat timing of the routed top: in shift, removal of ``port0_rst_n`` at the partition's
+       ``clk_core`` reset synchronizer missed by 1,239.0 ps at SS. The shift constraints drove the reset pins
+       like any tester input, from 0 ns against their clock, while ``test_mode`` takes them past the
+       synchronizers to registers clocked behind the whole trunk.
+     - medium
+     - Fixed. The tester holds every reset pin high for the whole shift, as *Antalya-BPP Specification*,
+       section Scan, states, and the shift constraints hold the pins at 1. The scan shift simulation fails if
+       a reset pin leaves 1 while the chains shift.
+     - scan shift simulation (``make verify-shift``), its run with ``port0_rst_n`` pulsed in mid-shift
+       (``SHIFT_RESET_PULSE=2``), flat timing in shift (``runs/antalya_bpp_constraints.rst``)
+   * - Found by the routed top's sign-off: output hold on ``cfg_phase`` missed by 283.4 ps at SS. Its register is
+       the divider's, clocked at the root (0.11 ns), and its budget counted from the mean ``clk_core`` arrival
+       (1.22 ns), although its user, the AXI4-Lite master, is clocked at the ``clk_cfg`` arrival (0.34 ns) that
+       the AXI4-Lite pins count from. The flow had put 22 hold buffers on the path for the old reference.
+     - medium
+     - Fixed in the constraints. ``cfg_phase`` keeps 400 ps and 0 ps, counted from the mean ``clk_cfg``
+       arrival. On the routed database the old hold buffers now cost 137.7 ps of output setup at SS. Without
+       them the path would be about 30 ps short of hold (an estimate from the routed path), which the next
+       build's hold repair has to add. That build has not been made.
+     - sign-off timing run on the routed top, items ``output_hold`` and ``output_setup``
+       (``runs/antalya_bpp_constraints.rst``)

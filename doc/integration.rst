@@ -130,6 +130,10 @@ The block has 17 scan chains, one in the top (``scan_in`` to ``scan_out``) and t
 ``clk_portN`` are driven at 10 ns. In functional mode both are low. Until scan insertion the scan outputs are
 tied low.
 
+During shift the tester holds ``rst_n``, ``rst_cfg_n`` and every ``portN_rst_n`` high, from before ``scan_en``
+rises until after it falls. ``test_mode`` takes the reset pins past their synchronizers, and the shift
+constraints leave their paths untimed, so the block's timing does not cover a reset edge during shift.
+
 Views
 =====
 

@@ -734,8 +734,27 @@ buffer, the wire and the register's setup time or clock-to-output delay.
 Chip ports
 ----------
 
-AXI4-Lite inputs and outputs have 860 ps of input and output delay against ``clk_cfg``, and the stream and
-``cfg_phase`` have 400 ps against ``clk_core``.
+AXI4-Lite inputs and outputs have 860 ps of input and output delay against ``clk_cfg``, and the stream has
+400 ps against ``clk_core``.
+
+``cfg_phase`` has 400 ps of output delay (0 ps minimum) counted from the mean arrival of ``clk_cfg``. Its
+user is the chip's AXI4-Lite master, which runs on ``clk_core`` with ``cfg_phase`` as its enable and is
+clocked at the arrival that its AXI4-Lite pins count from. ``cfg_phase`` leaves the divider's register, which
+is clocked at the root ahead of the trunk. Counted from the mean ``clk_core`` arrival, its hold check would
+ask that register's output path for as much delay as the core registers' insertion, 570 ps in the clock tree
+budget. The constraints time it against ``clk_cfg``, whose rising edges fall on every second core edge. The
+tightest setup launch is then the core edge one core period before a ``clk_cfg`` edge, and hold is checked on
+the same edge, so every core edge at which the master samples it is covered.
+
+Shift mode
+----------
+
+In shift every clock runs at 10 ns and the tester takes the first 40% of the period, so every input and
+output has a delay of 0 to 4 ns against the mean arrival of its clock. The sample pins and each partition's
+``clk_portN`` chain (``portN_scan_in[1]`` and ``portN_scan_out[1]``) count from the ``clk_portN`` pin
+instead, because the top has no register on a port clock and the partition's timing view carries the port
+clock's insertion behind its pin. The reset pins are held high for the whole shift (section Scan) and are
+not timed in this mode.
 
 Power
 =====
@@ -787,6 +806,13 @@ A partition's chains leave through its own scan ports, which the top connects st
 the earlier cfg branch, so the top's chain passes the core registers first. Its one
 hop between the branches then runs from the later clock to the earlier one and needs no hold repair. Until scan
 insertion the RTL ties the scan outputs low.
+
+The tester holds every reset pin (``rst_n``, ``rst_cfg_n`` and ``port0_rst_n`` to ``port7_rst_n``) high for
+the whole shift, from before ``scan_en`` rises until after it falls. With ``test_mode`` high the pins pass the
+synchronizers and reach the registers' reset logic directly, so a reset edge in shift would have to be timed
+against every clock that it reaches, including a partition's ``clk_core`` synchronizer behind the whole trunk.
+The shift constraints instead hold the reset pins at 1, which leaves their paths untimed in that mode, and the
+scan shift simulation fails if a reset pin leaves 1 while the chains shift.
 
 Verification
 ============
