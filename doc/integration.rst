@@ -357,6 +357,10 @@ Layers and blockages
 The chip places no cell inside the outline. The partitions route on M1 to M5 and the top on M1 to M7, as the
 specification's section Design rules measures.
 
+During shift the tester holds ``rst_n``, ``rst_cfg_n`` and every ``portN_rst_n`` high, from before ``scan_en``
+rises until after it falls. ``test_mode`` takes the reset pins past their synchronizers, and the shift
+constraints leave their paths untimed, so the block's timing does not cover a reset edge during shift.
+
 Views
 =====
 
