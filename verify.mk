@@ -1,10 +1,10 @@
 VERIFY_BUILD ?= build/verify
 
-.PHONY: verify verify-selftest verify-fourstate verify-fourstate-selftest verify-shift verify-shift-selftest
+.PHONY: verify verify-selftest verify-fourstate verify-fourstate-selftest verify-shift verify-shift-selftest verify-shift-reset-selftest
 
 verify: verify-fourstate verify-shift
 
-verify-selftest: verify-fourstate-selftest verify-shift-selftest
+verify-selftest: verify-fourstate-selftest verify-shift-selftest verify-shift-reset-selftest
 
 verify-fourstate:
 	verify/fourstate.sh $(VERIFY_BUILD)/fourstate
@@ -27,3 +27,10 @@ verify-shift-selftest:
 	  echo "verify-shift-selftest: the check passed on a broken chain"; exit 1; fi
 	grep '^chain partition_chain0: .*FAILED' $(VERIFY_BUILD)/shift_selftest.log
 	grep '^chain port0_chain0: .*FAILED' $(VERIFY_BUILD)/shift_selftest.log
+
+# port0_rst_n pulsed low in mid-shift must fail the top's reset-pin assertion
+verify-shift-reset-selftest:
+	mkdir -p $(VERIFY_BUILD)
+	if SHIFT_RESET_PULSE=2 verify/shift.sh $(VERIFY_BUILD)/shift_reset_selftest > $(VERIFY_BUILD)/shift_reset_selftest.log 2>&1; then \
+	  echo "verify-shift-reset-selftest: the check passed with a reset pin pulsed in shift"; exit 1; fi
+	grep '^reset pins .* FAILED' $(VERIFY_BUILD)/shift_reset_selftest.log

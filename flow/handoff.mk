@@ -124,7 +124,7 @@ signoff:
 	$(call signoff_part,antalya_bpp sign-off run,signoff-run-top,$(CHECKS_TOP_RUN)/report.json); \
 	$(call signoff_part,checks,checks $(SIGNOFF_PORT_OWN)); \
 	$(call signoff_part,checks-selftest,checks-selftest $(SIGNOFF_PORT_OWN)); \
-	$(call signoff_part,verify-shift,verify-shift verify-shift-selftest $(SIGNOFF_SHIFT)); \
+	$(call signoff_part,verify-shift,verify-shift verify-shift-selftest verify-shift-reset-selftest $(SIGNOFF_SHIFT)); \
 	$(call signoff_part,verify-fourstate,verify-fourstate verify-fourstate-selftest); \
 	printf "%s" "$$summary"; \
 	exit $$failed
