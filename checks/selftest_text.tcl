@@ -1,19 +1,28 @@
-lassign $argv fault input output
+lassign $argv change input output
 set file [open $input]
 set text [read $file]
 close $file
 
-switch $fault {
+switch $change {
     clock {
         # Every buffer of the partition's clk_core tree, named after the clock by the tree builder,
-        # becomes a hold buffer of the same Vt. The core registers of all eight copies then arrive
-        # late and unevenly against the top's own sinks.
+        # becomes the slowest hold buffer of the same Vt. The core registers of all eight copies then
+        # arrive late and unevenly against the top's own sinks.
         set count [regsub -all {(\n\s*)BUF\w+_ASAP7_75t_(L|R|SL)(\s+\\?\S*clk_core\S*\s+\()} $text \
-            {\1HB1xp67_ASAP7_75t_\2\3} text]
+            {\1HB4xp67_ASAP7_75t_\2\3} text]
         if {!$count} {
             error "no buffer of the clk_core tree in $input"
         }
-        puts "$count buffers of the clk_core tree replaced by HB1xp67"
+        puts "$count buffers of the clk_core tree replaced by HB4xp67"
+    }
+    ideal {
+        # Every resistance and capacitance becomes zero, so that the clock reaches its sinks through
+        # the cells alone. The routed top's detoured trunk misses every clock figure by far, and with
+        # ideal wires all three pass at FF (at SS the skew still misses by about 10 ps), so this is the
+        # clean input of the clock self-test.
+        set count [regsub -all -line {^(\d+ \S+ (?:\S+ )?)\S+[ \t]*$} $text {\10} text]
+        regsub -all -line {^(\*D_NET \S+ )\S+$} $text {\10} text
+        puts "$count resistances and capacitances set to zero"
     }
     load {
         # The net into the D pin of the register that takes core_rst carries a thousand times its

@@ -1,4 +1,4 @@
-HANDOFF := build/handoff
+HANDOFF ?= build/handoff
 HANDOFF_PORT := $(HANDOFF)/bpp_port
 HANDOFF_TOP := $(HANDOFF)/antalya_bpp
 HANDOFF_LOGS := $(HANDOFF)/logs
@@ -17,9 +17,19 @@ handoff:
 	$(MAKE) $(TOP_ON_ROUTED_PORT) handoff-top
 
 # partition, from the ECO database and its views
-handoff-port: $(HANDOFF_PORT)/bpp_port.gds $(HANDOFF_PORT)/bpp_port.lef $(HANDOFF_PORT)/bpp_port.v \
+HANDOFF_PORT_VIEWS := $(HANDOFF_PORT)/bpp_port.gds $(HANDOFF_PORT)/bpp_port.lef $(HANDOFF_PORT)/bpp_port.v \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PORT)/bpp_port_$(corner).lib $(HANDOFF_PORT)/bpp_port_$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PORT)/bpp_port_$(mode)_$(corner).sdc))
+
+handoff-port: $(HANDOFF_PORT)/manifest.sha256
+
+# The manifest holds the sha256 of the database and GDS that the views were written from, and of
+# every view, so that checks-handoff can tie each view to the database of the whole sign-off run.
+# The views depend on that database, so make writes them again before a new manifest.
+handoff_manifest = sha256sum $(1) > $(2).new && mv $(2).new $(2)
+
+$(HANDOFF_PORT)/manifest.sha256: $(HANDOFF_PORT_VIEWS) $(PORT_BUILD)/eco/6_eco.odb $(PORT_BUILD)/eco/6_eco.gds
+	$(call handoff_manifest,$(PORT_BUILD)/eco/6_eco.odb $(PORT_BUILD)/eco/6_eco.gds $(HANDOFF_PORT_VIEWS),$@)
 
 $(HANDOFF_PORT)/bpp_port.gds: $(PORT_BUILD)/eco/6_eco.gds
 	mkdir -p $(@D)
@@ -63,9 +73,14 @@ $(HANDOFF_PORT)/bpp_port_%_slow.sdc $(HANDOFF_PORT)/bpp_port_%_typical.sdc $(HAN
 # top, from the final database, with its timing views, abstract and parasitics from views.tcl
 HANDOFF_TOP_DATABASE := $(TOP_BUILD)/final/6_final.odb
 
-handoff-top: $(HANDOFF_TOP)/antalya_bpp.gds $(HANDOFF_TOP)/antalya_bpp.lef $(HANDOFF_TOP)/antalya_bpp.v \
+HANDOFF_TOP_VIEWS := $(HANDOFF_TOP)/antalya_bpp.gds $(HANDOFF_TOP)/antalya_bpp.lef $(HANDOFF_TOP)/antalya_bpp.v \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/antalya_bpp_$(corner).lib $(HANDOFF_TOP)/antalya_bpp_$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/antalya_bpp_$(mode)_$(corner).sdc))
+
+handoff-top: $(HANDOFF_TOP)/manifest.sha256
+
+$(HANDOFF_TOP)/manifest.sha256: $(HANDOFF_TOP_VIEWS) $(HANDOFF_TOP_DATABASE) $(TOP_BUILD)/final/6_final.gds
+	$(call handoff_manifest,$(HANDOFF_TOP_DATABASE) $(TOP_BUILD)/final/6_final.gds $(HANDOFF_TOP_VIEWS),$@)
 
 $(HANDOFF_TOP)/antalya_bpp.gds: $(HANDOFF_TOP_DATABASE)
 	mkdir -p $(@D)
@@ -106,10 +121,10 @@ $(HANDOFF_TOP)/antalya_bpp_%.lib: $(HANDOFF_TOP)/antalya_bpp.lef
 $(HANDOFF_TOP)/antalya_bpp_%.spef: $(HANDOFF_TOP)/antalya_bpp.lef
 	@test -s $@ || { echo "$@ was not written, see $(HANDOFF_LOGS)/antalya_bpp_$*.log"; exit 1; }
 
-# Both levels from synthesis to GDS, their whole sign-off runs and the own scripts. Every part is a
-# make of its own and runs even when an earlier one failed. The summary gives one line a part, and
-# the exit status is non-zero if any part failed. The recipe runs under make -n too (+), so that the
-# parts show their own commands.
+# Both levels from synthesis to GDS, their whole sign-off runs, the hand-off views and the own
+# scripts. Every part is a make of its own and runs even when an earlier one failed. The summary gives
+# one line a part, and the exit status is non-zero if any part failed. The recipe runs under make -n
+# too (+), so that the parts show their own commands.
 signoff_part = if $(MAKE) $(2); then summary+="signoff: $(1) passed"; else summary+="signoff: $(1) FAILED"; failed=1; fi; \
     $(if $(3),test -f $(3) && summary+=" (SIGNOFF $$(grep -o '"verdict": "[A-Z]*"' $(3) | head -n 1 | cut -d'"' -f4))";) \
     summary+=$$'\n'
@@ -122,6 +137,7 @@ signoff:
 	$(call signoff_part,antalya_bpp to GDS,$(TOP_ON_ROUTED_PORT) top-final); \
 	$(call signoff_part,bpp_port sign-off run,signoff-run-port,$(CHECKS_PORT_RUN)/report.json); \
 	$(call signoff_part,antalya_bpp sign-off run,signoff-run-top,$(CHECKS_TOP_RUN)/report.json); \
+	$(call signoff_part,hand-off views,handoff); \
 	$(call signoff_part,checks,checks $(SIGNOFF_PORT_OWN)); \
 	$(call signoff_part,checks-selftest,checks-selftest $(SIGNOFF_PORT_OWN)); \
 	$(call signoff_part,verify-shift,verify-shift verify-shift-selftest $(SIGNOFF_SHIFT)); \
