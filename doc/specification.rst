@@ -745,6 +745,13 @@ drops of the two levels add. The grid analysis assumes 2.5 mW for each 64x256 me
 memory. Cell power is taken from the workload run's activity. SLVT cells stay under 25% of instances at each
 level.
 
+The top's grid analysis counts each partition at the power of the partition's own whole run, and adds the
+assumed memory power to the power that the memory's Liberty view gives. The kit's memory views carry power of
+their own (1.345 pJ on each clock edge and 128.9 uW of leakage, about 2.9 mW per memory at TT with the clock
+running), so the views that the top's analysis reads must carry no internal or leakage power for the assumed
+figures to stand alone. With the kit's views, the whole run of the routed top counts 51.8 mW in the ten memories
+instead of 22.4 mW (*Power of the routed top*).
+
 Scan
 ====
 
@@ -856,5 +863,13 @@ coverage and mutants, equivalence, clock-domain crossings, timing in both modes 
 electrical rules, the layout, the power grid and IR drop, DRC and LVS. The throughput and latency goals take
 the bench's slot and latency figures scaled to 32 lanes, that is multiplied by LANES / 32. The project's own
 scripts cover what the command does not measure.
+
+Two of those scripts tie the levels together. The top's GDS must carry the ``bpp_port`` cell exactly as the
+partition's signed-off GDS holds it, compared layer by layer as the set of shapes of the flattened cell with its
+subcells, because the top's LVS traces the partitions only to their pins and the partition's own run stands in
+for their insides. Each level's hand-off views carry a manifest with the sha256 of every view and of the database
+and GDS that they were written from, and these must equal the files that the level's configuration names and
+that its whole sign-off run read.
+
 Until every level passes, each miss is listed as pending with its figure. Every timing exception carries a
 written reason, and no target is relaxed.

@@ -3,7 +3,8 @@ Figures outside sign-off
 
 The sign-off command judges each level on its own. Timing across both levels, the capture band
 of each port, the insertion and skew of ``clk_core`` over both levels, the partition's utilization,
-the channels and the SLVT share are measured by the scripts in ``checks/``. Each prints one line
+the channels, the SLVT share, the partition cell in the top's GDS and the source of the hand-off
+views are measured by the scripts in ``checks/``. Each prints one line
 per figure (``FIGURE name value PASS`` or ``FAIL``) and exits non-zero on a miss or on an input it
 cannot read. ``make checks`` runs them and ``make checks-selftest`` shows each one failing on a
 planted fault. The limits are the specification's.
@@ -60,6 +61,18 @@ check). A loaded net without parasitics, unless it is held constant, stops the s
      - ``slvt_share.tcl``
      - SLVT instances over all instances with a signal pin, for the partition, the top's own cells
        and the whole design (eight partitions and the top).
+   * - partition cell in the top's GDS
+     - ``gds_identity.py``
+     - the ``bpp_port`` cell of ``build/top/final/6_final.gds``, flattened with its subcells, against
+       the same cell of ``build/port/eco/6_eco.gds``. Each layer is compared as the set of its distinct
+       shapes, and one layer that differs fails. The top must also place exactly eight copies of that
+       one cell and hold no other cell named like it.
+   * - hand-off sources
+     - ``handoff_sources.tcl``
+     - for each level, the sha256 that ``manifest.sha256`` beside the views records for the database
+       and GDS named under ``[files]`` must equal those that the level's whole run lists among its
+       inputs and those of the files now. Each view must equal its recorded sum, and the folder
+       must hold nothing else. The run's verdict is printed and not judged.
 
 Note that the clock gates' arc condition in the kit's sequential Liberty (``ENA`` or ``SE``)
 passes no edge in OpenSTA once the test enable is held, as it is in the shift mode. The sessions
@@ -130,6 +143,95 @@ setup in shift at SS against a bound of one core period.
 The top's own figures agree with its sign-off timing run, since the slowest and the fastest paths lie in
 the top; the flat sessions add the partitions' insides. The clock figures are those of the detoured
 trunk described in ``antalya_bpp_route.rst``.
+
+Partition cell and hand-off views
+---------------------------------
+
+``make checks-gds`` on ``build/top/final/6_final.gds`` and ``build/port/eco/6_eco.gds`` passes. The
+top's GDS was streamed after the partition's second ECO round and lists ``build/port/eco/6_eco.gds``
+among its inputs (``6_gds.log``), so the top carries the signed-off partition cell even though the top
+was placed and routed on the abstract from before the ECO::
+
+    bpp_port: 8630782 distinct shapes on 32 layers in build/port/eco/6_eco.gds
+    shapes drawn again on the same spot, which leaves the geometry unchanged: 8554620 in the top, 512797 in the partition
+    FIGURE gds_bpp_port_layers_differing 0.00 PASS
+
+Note that the kit cells in the top's GDS hold each of their shapes twice (``INVx1_ASAP7_75t_R`` has
+102 shapes there and 51 in the partition's GDS). The top's stream reads the kit's GDS and then the
+partition's, which carries the same cells, and KLayout adds the second copy's shapes to the cell of
+that name. The geometry and the sign-off DRC are unaffected, and the check counts each distinct shape
+once. Where the partition's own 512,797 repeated shapes come from was not traced.
+
+``make checks-handoff`` fails on ``build/handoff``, whose views were written before the hand-off
+recorded a manifest (``FAIL missing input build/handoff/bpp_port/manifest.sha256``, the same for the
+top). With the hand-off written again into a folder of its own
+(``make handoff HANDOFF=build/handoff_own``, with the databases and the partition's views marked old so
+that nothing upstream was rebuilt), both levels pass: 15 views each, from
+``build/port/eco/6_eco.odb`` and ``6_eco.gds``, and from ``build/top/final/6_final.odb`` and
+``6_final.gds``, the files that the whole runs ``build/signoff_port_full`` (PASS) and
+``build/signoff_top_full`` (FAIL) read.
+
+Self-test
+---------
+
+``make checks-selftest HANDOFF=build/handoff_own`` plants one fault in a copy of an input on which the
+same check passes. Each check first runs on that clean input and must pass every figure, then on the
+planted copy, where it must exit non-zero with the line expected. The routed top misses the clock and
+flat timing figures, so those faults are planted elsewhere: the flat timing faults in the partition
+alone, timed from its whole run's netlist and parasitics, and the clock fault in the routed top timed
+at FF with ideal wires (every resistance and capacitance of both levels' parasitics set to zero). With
+ideal wires at SS the skew still reads 110.1 ps, which is why the clock self-test runs at FF. The
+utilization fault goes into the placed partition, because the routed one misses 58%. The channel
+fault shares the clean run of the utilization fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 16 20
+
+   * - fault
+     - clean input
+     - clean figure
+     - line caught
+   * - every second cell of the partition with an SLVT twin swapped for it
+     - ``build/port/eco/6_eco.odb`` and the routed top
+     - 0.00%
+     - ``slvt_share_bpp_port_pct 49.99 FAIL``
+   * - 1,000 buffers added to the partition
+     - ``build/port/place/3_place.odb`` and the routed top
+     - 58.00%
+     - ``utilization_bpp_port_pct 59.33 FAIL``
+   * - ``u_port7`` moved 20 um east in the top
+     - the same
+     - 10.15 um
+     - ``channel_u_port6_u_port7_um 30.15 FAIL``
+   * - the port buffer of ``sample_data[0]`` moved to the partition's north-east corner
+     - ``build/port/eco/6_eco.odb``, parasitics estimated from placement
+     - 37.77 ps
+     - ``capture_band_bpp_port_SS_ps 332.06 FAIL``
+   * - the 42 buffers of the partition's ``clk_core`` tree replaced by ``HB4xp67``
+     - both final netlists with ideal wires, FF
+     - skew 56.85 ps, insertion 218.80 ps
+     - ``clk_core_skew_FF_ps 335.75 FAIL``
+   * - a thousand times the load on the net into ``core_reset``
+     - the partition alone, func, SS
+     - setup +5.16 ps, hold +24.08 ps
+     - ``flat_setup_wns_func_SS_ps -849.09 FAIL``
+   * - the partition's parasitics missing
+     - the same
+     - 
+     - ``FAIL missing input``
+   * - one wire of the partition (a VDD rail on M2) moved 0.1 um east
+     - a top of eight copies of ``6_eco.gds``'s cell
+     - 0 layers
+     - ``gds_bpp_port_layers_differing 1.00 FAIL``
+   * - the partition's LEF replaced by the abstract from before the ECO
+     - ``build/handoff_own/bpp_port``
+     - 0 files
+     - ``FAIL .../handoff/bpp_port.lef differs from the view that the manifest recorded``
+
+The clean inputs of the clock and flat timing faults are not the inputs of ``make checks``, so these
+self-tests show that the scripts catch the faults on a design that otherwise meets the figures, and
+say nothing more about the routed top.
 
 Inputs of the earlier figures
 -----------------------------
@@ -262,10 +364,10 @@ through the other's model. In the shift mode setup fails by -3,818.2 ps from ``r
 pin to 960 ps and put 4 ns of output delay on the stream, so the path is required 3,040 ps before
 the reset edge. The same path is in the top's own sign-off timing.
 
-Self-test
----------
+Self-test on the tree databases
+-------------------------------
 
-``make checks-selftest`` plants one fault in a copy of a real input and expects the line shown.
+The self-test of that time planted each fault in a copy of a real input and expected the line shown.
 It was run with its inputs set to the clock tree stand-ins above, and every fault was caught. The
 figure before the fault is that of the same input and script.
 
@@ -303,9 +405,9 @@ placement, since a moved cell has no extracted wiring. The utilization of the pa
 misses its target after the tree, so that fault was also planted in the placed partition, where
 it took the figure from 58.00% to 59.33%.
 
-Not run
--------
+Not run at the tree stage
+-------------------------
 
-No figure above is a sign-off figure: nothing is routed or extracted yet, and the parasitics were
-estimated. ``make checks`` has not run on its own inputs, which do not exist yet. Its targets ran
+No figure of the tree stage is a sign-off figure: nothing was routed or extracted then, and the
+parasitics were estimated. ``make checks`` has not run on its own inputs, which do not exist yet. Its targets ran
 with the inputs set to the stand-ins. The TT corner is not measured.
