@@ -171,6 +171,11 @@ that nothing upstream was rebuilt), both levels pass: 15 views each, from
 ``6_final.gds``, the files that the whole runs ``build/signoff_port_full`` (PASS) and
 ``build/signoff_top_full`` (FAIL) read.
 
+``make -k checks HANDOFF=build/handoff_own`` with the scripts of commit ``e29fba4`` ran every target on
+these inputs. The flat timing, capture, clock, utilization and SLVT figures are line for line those of
+the table above, and the GDS and hand-off figures pass, so the make ends in error on the misses already
+listed there and on nothing else.
+
 Self-test
 ---------
 
