@@ -14,6 +14,9 @@ if {[info exists ::env(CLOCK_SPEF)]} {
     read_spef $::env(CLOCK_SPEF)
 } else {
     estimate_parasitics -placement
+    if {[info exists ::env(SPINE_SPEF)]} {
+        read_spef $::env(SPINE_SPEF)
+    }
 }
 
 # partition insertion, from its timing model

@@ -131,10 +131,11 @@ proc add_net {name} {
     return $net
 }
 
-# trunk
-# LVT inverters at most 90 um apart, from the pin along the strip above the memories to the centre of
-# the columns, and from there in balanced halves to each column's tap
-set trunk_master INVx11_ASAP7_75t_L
+# spine
+# SLVT inverters at most 90 um apart, from the pin along the strip between the partitions and the
+# memories to the centre of the columns, and from there in balanced halves to each column's tap. Routed
+# and extracted, spacings of 130 and 180 um gave the same insertion within 7 ps and twice the spread.
+set trunk_master INVx13_ASAP7_75t_SL
 set trunk_spacing [dbu 90]
 set trunk_count 0
 proc segment {input x0 y0 x1 y1 name} {
@@ -205,11 +206,11 @@ puts "cts: trunk of $trunk_count inverters, $tap_stages from the pin to each tap
 
 # the drops invert where the trunk does, so that every sink sees the pin's edge
 if {$tap_stages % 2} {
-    set port_master INVx11_ASAP7_75t_L
+    set port_master INVx13_ASAP7_75t_SL
     set drop_master INVx8_ASAP7_75t_L
     set band_master INVx4_ASAP7_75t_L
 } else {
-    set port_master BUFx12f_ASAP7_75t_L
+    set port_master BUFx16f_ASAP7_75t_SL
     set drop_master BUFx12f_ASAP7_75t_L
     set band_master BUFx4_ASAP7_75t_L
 }
@@ -263,6 +264,19 @@ for {set n 0} {$n < $columns} {incr n} {
         }
     }
 }
+
+# spine wiring rule
+# The kit's rules take no even multiple of the 32 nm width on M6 and M7 (M6.W.3 and M7.W.3), so the spine is
+# three tracks wide there, at twice the spacing. The pin's net, the trunk and the partition drops take it.
+create_ndr -name clock_spine -width {M6:M7 0.096} -spacing {M6:M7 *2}
+set spine_nets {}
+foreach net [$block getNets] {
+    if {[regexp {^(clk_core|clock_trunk_.*|clk_core_port_[0-9]+)$} [$net getName]]} {
+        assign_ndr -ndr clock_spine -net [$net getName]
+        lappend spine_nets [$net getName]
+    }
+}
+puts "cts: [llength $spine_nets] spine nets"
 
 # gated nets and clk_cfg get trees of their own
 foreach inst [$block getInsts] {

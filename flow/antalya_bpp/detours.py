@@ -1,10 +1,11 @@
 """Nets whose routed wires run far beyond their pins' spread, from a routed DEF.
 
-usage: detours.py DEF OUT
+usage: detours.py DEF OUT [LENGTHS]
 
 A net counts as detoured when its wire length is more than twice the half-perimeter of its
 instances' origins plus 40 um. Writes one line a detoured net (length, spread, name) to OUT, worst
-first, and prints the totals.
+first, and prints the totals. With LENGTHS, the global router's lengths in um (report_wire_length
+-global_route -file) stand in for the DEF's wires, so that a placed DEF can be judged at global route.
 """
 import re
 import sys
@@ -13,7 +14,19 @@ SEGMENT = re.compile(r'(?:ROUTED|NEW) M\d+ (?:\S+ )?\( (-?\d+) (-?\d+)(?: \S+)? 
 PIN = re.compile(r'\( (\S+) \S+ \)')
 
 
-def main(def_path, out_path):
+def read_lengths(path, units):
+    lengths = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 4 and fields[0] == 'grt:':
+                lengths[fields[1]] = round(float(fields[2]) * units)
+    if not lengths:
+        sys.exit(f'detours: no net lengths read from {path}')
+    return lengths
+
+
+def main(def_path, out_path, lengths_path=None):
     units = 1000
     places = {}
     nets = {}
@@ -50,6 +63,9 @@ def main(def_path, out_path):
                     nets[name][0] += abs(x2 - x1) + abs(y2 - y1)
     if not nets or not places:
         sys.exit(f'detours: no nets or no components read from {def_path}')
+    if lengths_path:
+        lengths = read_lengths(lengths_path, units)
+        nets = {net: [lengths[net], pins] for net, (_, pins) in nets.items() if net in lengths}
     measured = []
     for net, (length, pins) in nets.items():
         points = [places[pin] for pin in pins if pin in places]
@@ -70,4 +86,4 @@ def main(def_path, out_path):
 
 
 if __name__ == '__main__':
-    main(sys.argv[1], sys.argv[2])
+    main(*sys.argv[1:4])

@@ -17,7 +17,9 @@ set_dont_use $::env(TOP_DONT_USE)
 # scan enable and test mode stay free, so that the shift paths are repaired with the others
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
+# the spine's nets take their extracted wires, the others estimates
 estimate_parasitics -placement
+read_spef $::env(TOP_BUILD)/spine/spine.spef
 
 # electrical limits, then setup and hold at both corners
 # Hold is repaired with plain buffers and never at the cost of setup. The cfg registers are clocked
@@ -36,6 +38,7 @@ write_db $::env(TOP_BUILD)/cts/4_cts.odb
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
+read_spef $::env(TOP_BUILD)/spine/spine.spef
 set report $::env(TOP_BUILD)/cts/timing.rpt
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} \
     -digits 1 > $report

@@ -18,4 +18,5 @@ check_antennas -report_file $route/antennas.rpt
 if {![design_is_routed]} {
     error "route: the design has unrouted nets"
 }
-write_db $route/5_route.odb
+# the spine goes back to ordinary wiring outside this session, from this DEF
+write_def $route/5_2_special.def

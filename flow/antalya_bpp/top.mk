@@ -1,7 +1,7 @@
 TOP_FLOW := flow/antalya_bpp
 TOP_BUILD := build/top
 TOP_STAMP := flow/common/stamp.sh
-TOP_CORES := 4
+TOP_CORES := 5
 TOP_ROUTING_LAYER := M7
 PORT_PLACED := build/port/place/3_place.odb
 # The partition's clk_core insertion is 150 ps at the slow corner. Until its own tree gives the other
@@ -22,6 +22,7 @@ TOP_VTS := L R
 # kit views
 TOP_LEFS := $(TOP_KIT)/lef/asap7_tech_1x_201209.lef \
             $(foreach vt,$(TOP_VTS),$(TOP_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(TOP_KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
             $(TOP_KIT)/lef/fakeram7_64x256.lef \
             $(TOP_KIT)/lef/fakeram7_128x64.lef \
             $(TOP_BUILD)/views/bpp_port.lef
@@ -31,6 +32,7 @@ top_libs = $(foreach vt,$(TOP_VTS), \
              $(TOP_KIT)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
              $(TOP_KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
              $(TOP_KIT)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz) \
+           $(TOP_KIT)/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_$(1)_nldm_220122.lib.gz \
            $(TOP_KIT)/lib/NLDM/fakeram7_64x256.lib \
            $(TOP_KIT)/lib/NLDM/fakeram7_128x64.lib
 TOP_SLOW_LIBS := $(call top_libs,SS) $(TOP_BUILD)/views/bpp_port_slow.lib
@@ -44,7 +46,8 @@ top_port_libs = $(foreach vt,L R SL, \
               $(TOP_KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
               $(TOP_KIT)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
 
-TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# SLVT cells drive the clock spine only, so repair never takes them
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_SL
 
 export TOP_BUILD TOP_ROUTING_LAYER TOP_DONT_USE
 export TOP_LEFS := $(TOP_LEFS)
@@ -54,7 +57,7 @@ export TOP_FAST_LIBS := $(TOP_FAST_LIBS)
 TOP_OPENROAD = openroad -threads $(TOP_CORES) -no_init -exit
 
 .PHONY: top-views top-synth top-floorplan top-place top-early top-check top-check-selftest top-image \
-    top-power-sources top-force top-cts top-scan top-grt top-route top-final top-route-image top-final-image top-signoff
+    top-power-sources top-force top-cts top-scan top-spine top-grt top-route top-final top-route-image top-final-image top-signoff
 
 top-force:
 
@@ -152,15 +155,29 @@ $(TOP_BUILD)/scan/4_2_scan.odb: $(TOP_BUILD)/scan/inputs.stamp
 
 top-scan: $(TOP_BUILD)/scan/4_2_scan.odb
 
-# setup and hold repair at both corners, and the clock figures
-$(TOP_BUILD)/cts/repair.stamp: $(TOP_BUILD)/scan/4_2_scan.odb top-force
-	@$(TOP_STAMP) $@ $(TOP_BUILD)/scan/4_2_scan.odb $(TOP_FLOW)/repair.tcl $(TOP_FLOW)/clock_report.tcl \
+# clock spine, routed on its own ahead of every signal net and reported segment by segment
+$(TOP_BUILD)/spine/inputs.stamp: $(TOP_BUILD)/scan/4_2_scan.odb top-force
+	@$(TOP_STAMP) $@ $(TOP_BUILD)/scan/4_2_scan.odb $(TOP_FLOW)/spine.tcl
+
+$(TOP_BUILD)/spine/spine.odb: $(TOP_BUILD)/spine/inputs.stamp
+	mkdir -p $(@D)
+	SPINE_DATABASE=$(TOP_BUILD)/scan/4_2_scan.odb SPINE_OUT=$(@D) $(TOP_OPENROAD) $(TOP_FLOW)/spine.tcl \
+	    > $(@D)/spine.log 2>&1
+	sed -n '/^spine segments/,/^spine: latest/p' $(@D)/spine.log
+
+top-spine: $(TOP_BUILD)/spine/spine.odb
+
+# setup and hold repair at both corners, with the spine's extracted wires, and the clock figures
+$(TOP_BUILD)/cts/repair.stamp: $(TOP_BUILD)/spine/spine.odb top-force
+	@$(TOP_STAMP) $@ $(TOP_BUILD)/scan/4_2_scan.odb $(TOP_BUILD)/spine/spine.odb $(TOP_FLOW)/repair.tcl \
+	    $(TOP_FLOW)/clock_report.tcl \
 	    $(TOP_FLOW)/func.sdc $(TOP_BUILD)/views/bpp_port_slow.lib $(TOP_BUILD)/views/bpp_port_fast.lib
 
 $(TOP_BUILD)/cts/4_cts.odb: $(TOP_BUILD)/cts/repair.stamp
 	$(TOP_OPENROAD) $(TOP_FLOW)/repair.tcl > $(@D)/4_3_repair.log 2>&1
 	for corner in slow fast; do \
-	    CLOCK_DATABASE=$@ CLOCK_CORNER=$$corner $(TOP_OPENROAD) $(TOP_FLOW)/clock_report.tcl \
+	    CLOCK_DATABASE=$@ CLOCK_CORNER=$$corner SPINE_SPEF=$(TOP_BUILD)/spine/spine.spef \
+	        $(TOP_OPENROAD) $(TOP_FLOW)/clock_report.tcl \
 	        > $(@D)/clock_$$corner.rpt 2>&1 || exit 1; \
 	done
 	grep -A22 "^worst slack by clock" $(@D)/4_3_repair.log
@@ -168,15 +185,17 @@ $(TOP_BUILD)/cts/4_cts.odb: $(TOP_BUILD)/cts/repair.stamp
 
 top-cts: $(TOP_BUILD)/cts/4_cts.odb
 
-# global route
+# global route, with the spine as special wiring
 $(TOP_BUILD)/route/grt.stamp: $(TOP_BUILD)/cts/4_cts.odb top-force
-	@$(TOP_STAMP) $@ $(TOP_BUILD)/cts/4_cts.odb $(TOP_FLOW)/grt.tcl
+	@$(TOP_STAMP) $@ $(TOP_BUILD)/cts/4_cts.odb $(TOP_BUILD)/spine/spine.odb $(TOP_FLOW)/grt.tcl \
+	    $(TOP_FLOW)/spine_splice.tcl
 
 $(TOP_BUILD)/route/5_1_global.odb: $(TOP_BUILD)/route/grt.stamp
 	mkdir -p $(@D)
 	$(TOP_OPENROAD) $(TOP_FLOW)/grt.tcl > $(@D)/5_1_global.log 2>&1
 	grep -A10 "GRT-0096" $(@D)/5_1_global.log | tail -2
 	grep "^global route:" $(@D)/5_1_global.log
+	python3 $(TOP_FLOW)/detours.py $(@D)/5_1_global.def $(@D)/global_detours.txt $(@D)/global_lengths.csv
 
 top-grt: $(TOP_BUILD)/route/5_1_global.odb
 
@@ -188,6 +207,9 @@ $(TOP_BUILD)/route/5_route.odb: $(TOP_BUILD)/route/inputs.stamp
 	mkdir -p $(@D)
 	$(TOP_OPENROAD) $(TOP_FLOW)/route.tcl > $(@D)/5_route.log 2>&1
 	grep "DRT-0199\|violations" $(@D)/5_route.log | tail -8
+	python3 $(TOP_FLOW)/spine_def.py $(@D)/5_2_special.def $(TOP_BUILD)/spine/spine.def $(@D)/5_3_route.def
+	SPINE_MERGED=$(@D)/5_3_route.def SPINE_RESTORED=$@ $(TOP_OPENROAD) $(TOP_FLOW)/spine_read.tcl \
+	    > $(@D)/5_3_restore.log 2>&1
 
 top-route: $(TOP_BUILD)/route/5_route.odb
 
@@ -195,6 +217,7 @@ top-route: $(TOP_BUILD)/route/5_route.odb
 # The kit ships no layout for the fakeram memories, so they stay empty cells in the GDS, as does the
 # partition until its own GDS exists.
 TOP_GDS := $(TOP_KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(TOP_KIT)/gds/asap7sc7p5t_28_R_220121a.gds \
+           $(TOP_KIT)/gds/asap7sc7p5t_28_SL_220121a.gds \
            $(wildcard $(PORT_GDS))
 TOP_EMPTY_CELLS := fakeram7_.*$(if $(wildcard $(PORT_GDS)),,|bpp_port)
 
