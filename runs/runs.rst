@@ -37,6 +37,7 @@ top        routed        n/a        not run     not run     not run    724 [9]_ 
 bpp_port   ECO 2         clk_core   +5.7        0           +5.0 [7]_  0         0      n/a           bpp_port_route.rst
 bpp_port   sign-off      all [10]_  +5.2        0           +5.1       0         pass   5,081         bpp_port_route.rst
 top        sign-off      all [10]_  -1,232.5    -174,201    -720.1     724 [9]_  pass   81,823 [3]_   antalya_bpp_route.rst
+top        spine [11]_   clk_core   n/a         n/a         n/a        n/a       0      n/a           antalya_bpp_spine.rst
 =========  ============  =========  ==========  ==========  =========  ========  =====  ============  ======================
 
 .. [1] A global route outside the flow, M2 to M5 with an adjustment of 0.25, on the placed
@@ -56,3 +57,5 @@ top        sign-off      all [10]_  -1,232.5    -174,201    -720.1     724 [9]_ 
 .. [10] The whole sign-off run's timing, with sign-off's own extraction, every mode and corner;
    the worst setup is at SS in the functional mode, the worst hold too. The area of the partition's row
    is the run's cell area.
+.. [11] The clock spine's 39 nets routed alone on floorplan W4's placement and extracted: the partition
+   pins at 422.6 to 435.3 ps at SS, against 570.9 to 600.1 ps for the LVT trunk.
