@@ -4,10 +4,11 @@ Antalya-BPP Design Review
 
 The plan was reviewed against the requirements before design work began, by working concrete cases through
 normal traffic, limits, errors, resets, mode changes and the area, timing, clock and latency budgets. Later
-changes to the architecture were reviewed the same way, and the last row was found by the partition's placement
-timing. Each row gives the failing case, its severity, the fix made in the design or the reason for none, and the
+changes to the architecture were reviewed the same way, and some rows were found by the flow's own runs, as each
+says. Each row gives the failing case, its severity, the fix made in the design or the reason for none, and the
 bench run, script or flow run that covers it. Bench runs are named as in *Antalya-BPP Specification*, section
-Verification, and "planned" marks a script or run that does not exist yet.
+Verification, and the figures that the scripts give are in its section Exit figures. A row marked open has a fix
+that is not yet shown by its run, and says why.
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +56,7 @@ Verification, and "planned" marks a script or run that does not exist yet.
      - serious
      - Every handshake output is forced low while its domain's reset is asserted, and the first ``clk_cfg``
        edges after release clear the cfg registers before the cfg domain releases.
-     - ``reset_core``, ``reset_cfg``, ``reset_all``, four-state simulation (planned)
+     - ``reset_core``, ``reset_cfg``, ``reset_all``, four-state simulation (``make verify-fourstate``)
    * - A port reset clears the queue's tail in window capture but not the head in row fetch, so the next
        window overwrites the one in search and head and tail never agree again.
      - serious
@@ -73,31 +74,42 @@ Verification, and "planned" marks a script or run that does not exist yet.
        registers, which breaks the skew limit and needs thousands of hold buffers on the broadcast hop.
      - serious
      - The partition's insertion is a fixed target taken from its timing model, and every top sink is delayed
-       to arrive with the partition registers.
-     - insertion and skew script over both levels (planned)
+       to arrive with the partition registers. Open: on the routed top the trunk is detoured around partitions 0
+       and 1, and the skew over both levels is 602.4 ps at SS against 100 ps.
+     - ``make checks-clock`` (``checks/core_clock.tcl``), flat over both levels; on the clock tree databases,
+       with estimated parasitics, the skew was 91.6 ps
    * - A repeated RVT clock path of about 1,000 um to the far columns, with a partition's own insertion and
        OCV, puts the far registers over the insertion limit.
      - serious
-     - A placed LVT inverter trunk on M6 and M7, with the limit judged at the slow corner with OCV.
-     - clock tree run (planned), insertion and skew script (planned)
+     - A placed LVT inverter trunk on M6 and M7, with the limit judged at the slow corner with OCV. Open: the
+       trunk missed the limit even before routing (863.7 ps estimated on the tree databases), and the routed top
+       reads 1,782.3 ps. The budget is to be set again from measured segments, as the core clock budget row
+       below states.
+     - top clock tree and global route run (``runs/antalya_bpp_route.rst``), ``make checks-clock``
    * - A divider behind the delayed west-end clock puts ``clk_cfg`` over its insertion limit, and clocking it
        from the root puts the cfg registers well ahead of the core registers they exchange data with.
      - serious
      - The divider is clocked from the root. The cfg-to-core bits are few and registered at the west end, and
-       their hold offset is budgeted.
-     - insertion script for ``clk_cfg`` (planned), hold at the fast corner in sign-off (planned)
+       their hold offset is budgeted. Open for hold: ``clk_cfg`` meets its limit at 379.1 ps, but the core
+       registers are reached 1.28 ns late on average, so the cfg-to-core paths miss hold (479.6 ps in the shift
+       mode at SS) until the core clock is rebuilt.
+     - ``make checks-clock`` for ``clk_cfg``, hold at SS and FF in the top's whole sign-off run
+       (``build/signoff_top_full``)
    * - West-end registers balanced to the partitions' late clock would leave the stream outputs short of their
        output delay if it counted from the clock pin.
      - none
-     - No fault. Port budgets count from the mean clock arrival at the registers, and the chip clocks its
-       neighbouring logic at that arrival.
-     - sign-off timing of ``m_axis_*`` and ``cfg_phase`` (planned)
+     - No fault in the plan. Port budgets count from the mean clock arrival at the registers, and the chip
+       clocks its neighbouring logic at that arrival. Open in the routed top: ``cfg_phase`` misses output hold
+       by 283.4 ps at SS, because ``clk_core`` reaches its register well before the core mean from which the
+       budget counts.
+     - output setup and hold of ``m_axis_*`` and ``cfg_phase`` in the top's whole sign-off run
+       (``build/signoff_top_full``)
    * - A port or cfg reset asserted asynchronously into running synchronous logic lets the FIFO tail advance
        without its count, and catches cfg bits in mid-update at the edge.
      - serious
      - Two flops of the domain's own clock follow each such synchronizer, so the reset reaches the logic on a
        clock edge.
-     - ``reset_port``, ``reset_cfg``, four-state simulation (planned)
+     - ``reset_port``, ``reset_cfg``, four-state simulation (``make verify-fourstate``)
    * - The FIFO's reset flag left high by an earlier reset lets the read side open on stale rows.
      - serious
      - The flag (``ack``) continues the port reset chain, and the read side must see it low and then high
@@ -168,3 +180,34 @@ Verification, and "planned" marks a script or run that does not exist yet.
        and the reset of the landing registers are kept. The first beat leaves three cycles later.
      - top placement 4 and a global route pass (``runs/antalya_bpp_place.rst``), ``backpressure``,
        ``workload``, ``latency``, the review simulation with stub partitions
+   * - Found by review of the revision after the first full pass: the core clock budget of 520 ps in the top
+       needs a partition tree of 130 ps, which no run has built (the trials reached 231 to 300 ps at the latest
+       register). With the trunk's levers at full value and the partition at its signed-off 228.5 ps,
+       insertion is 623.5 ps, and with the estimated SLVT and wide-wire gains it is 565 to 600 ps with no
+       reserve. Aiming ``clk_cfg`` within 100 ps of the core mean would then put it over 420 ps.
+     - serious
+     - The partition's SLVT tree and the routed wide-wire spine are measured first, the budget is set from
+       those figures with at least 30 ps in reserve, and the partition gets what remains. ``clk_cfg`` stays at
+       about 400 ps, and the cfg-to-core hold is budgeted from the measured core mean. Open: neither the
+       spine nor the rebuilt partition tree has been built, and the committed flow still builds the first
+       pass's LVT trunk.
+     - planned: the tree stage's budget table per segment, then ``make checks-clock`` on the routed top
+   * - Found by the routed top: the global route left an overflow of 724 beside column 1, and 520 nets detoured
+       around partitions 0 and 1, because eight 44-bit buses and their flags ran to the west end and the arbiter
+       held a copy of all eight entries. A shared bus registered in every column fails in four ways unless it is
+       designed for them. Port 7 granted at t and port 0 at t + 2 land in reverse order and leave under each
+       other's port numbers. Ports 7 and 5 granted four cycles apart land in the same cycles and OR into one
+       beat. A grant made with one free landing entry loses the result that lands second. A clock-gated chunk
+       register with no reset is ORed into every later beat that passes its column. Counter reads share the
+       relays and need the same care: a far port read after a near one, a near port after a far one, and a
+       read after ``rst_cfg_n`` cuts a read must each return their own counter.
+     - serious
+     - Fixed. One westbound bus carries a valid bit, the port number and a chunk, and each column ORs in its
+       chunk or zero. Valid and port are cleared by the core reset, and the chunk register loads in every
+       cycle. One tagged grant bus runs east. The arbiter grants only with a landing entry reserved and
+       spaces the grants by each column's landing delay, so trains never overlap and land in grant order. A
+       column frees its entry after its last chunk. The copies at the west end and the relays at the centre
+       are removed, and the top's own cells fall from 16,513 to 13,321 at synthesis.
+     - ``result_bus`` (the grant pairs, ``m_axis_tready`` falling in every cycle from grant to landing, every
+       landing entry full, the counter reads), ``result_reset`` (``rst_n`` in each cycle of a transfer),
+       ``backpressure``, ``latency`` at 16 and 32 lanes

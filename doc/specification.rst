@@ -99,15 +99,19 @@ cycles.
    * - Slot start to the result in the partition's result entry, from the slot schedule.
      - 8,242
      - derived
-   * - Partition result entry to the stream, with all eight ports finishing together. The first beat leaves 9
-       cycles after the result, and each further beat 2 cycles after the one before.
-     - 23
+   * - Partition result entry to the stream, with all eight ports finishing together. The requests reach the
+       west end 9 cycles after the result, and the last beat leaves 54 cycles after that when the pointer stands
+       at port 6, the worst case. Port 0 then waits 18 cycles for port 7's train to land, and ports 5 and 6
+       also wait for a landing entry to free.
+     - 63
      - derived
    * - Total
-     - 16,607
+     - 16,647
      -
 
-The margin is 193 cycles.
+The margin is 153 cycles. At 32 lanes the passes take half as long while the result path keeps its 63 cycles.
+The ``latency`` run built with ``LANES`` = 32 measures 8,351 cycles against 8,400, with ports 6 and 7 alone in
+the last slot and a result path of 33 cycles, so the worst pointer adds 30 cycles and gives about 8,381.
 
 Levels, units and sizes
 =======================
@@ -132,14 +136,14 @@ Levels, units and sizes
      - ``antalya_bpp``
      - one
      - 14,000
-     - 8,083
+     - 13,321
      - clocks and resets, AXI4-Lite and registers, template store, sequencer, broadcast, burst buffers, result
        entries, result arbiter and stream
 
 The cells at synthesis are measured with the flow's own synthesis settings. The partition's count is recorded in
 ``runs/lanes.rst`` and ``runs/bpp_port_synth_cells.txt``. The top's count is of its own standard cells, without
 the SRAMs and the partitions, and is recorded in ``runs/antalya_bpp_synth_cells.txt``. The block comes to about
-220,000 cells against the 214,000 planned. These measured sizes replace the planned ones, and no logic is added
+226,000 cells against the 214,000 planned. These measured sizes replace the planned ones, and no logic is added
 to reach a size.
 
 The sizing parameter is ``LANES`` in the package ``bpp_pkg``. It is 16 as built, and 32 is the only other legal
@@ -273,19 +277,33 @@ as read-modify-writes of a whole 64-bit row. The band holds one burst buffer per
 by its partition's registered ports, and the port's top result entry, which takes the result from the partition
 entry below it.
 
-The result arbiter at the west end works from registered copies of the entries. Each column sends its entry's
-full flag and, over its own 44-bit bus, the 175-bit result as four chunks, one a cycle. Chunk k carries result
-bits 44k to 44k + 43, and the last chunk's top bit is zero. The flag leads the first chunk by one cycle, and the
-entry keeps its data until the flag falls. Flag and chunks travel to the west end from register to register,
-through relay registers at the band centre for the east half (columns 4 to 7), and the west half's pass one
-more register at the west end, so that every port's flag and chunks land with the same delay. The arbiter
-shifts the four chunks that follow a landed flag into its copy, and the copy counts as loaded only when the
-fourth has arrived, so its data is complete before it can be granted. The arbiter takes the loaded results
-round robin and sends each as one stream beat through a two-entry skid buffer, so ``m_axis_tready`` reaches no
-arbiter logic. The grant is registered one cycle ahead of the data, so the stream carries at most one beat every
-two cycles, far more than the eight results a slot can give. A sent result releases its entry through a register at
-the west end, relayed at the centre for the east half, and the arbiter takes no chunk into that port's copy again
-until the entry's flag has returned empty.
+Results reach the west end over one westbound bus that runs along the band and is registered once in every
+column. A column ORs its own chunk, or zero while it is not sending, into the value that it registers from its
+east neighbour and passes the sum west. The bus carries a valid bit, the port number and a 44-bit chunk. A
+result is sent as four chunks in consecutive cycles, chunk k carrying result bits 44k to 44k + 43, and the last
+chunk's top bit is zero. The valid bit and the port number are cleared by the core reset. The chunk register
+takes a new value in every cycle, so nothing left from an earlier train or from before a reset is ORed into a
+later one.
+
+Each column also raises a request flag while its top entry holds a result that has not been sent. The flags
+travel west as an 8-bit vector beside the bus, and column c delays its own flag by 7 - c registers before it
+adds it, so every flag reaches the west end 8 cycles after it is set and the arbiter sees ports that fill
+together at once. The arbiter takes the requests round robin from the port after the last one granted and sends
+the grant east on one tagged bus, a valid bit and the port number, which every column registers. Column c sees
+its grant c + 1 cycles after the arbiter's grant register, sends its four chunks from the next cycle, and frees
+its entry only when the last chunk has left. The first chunk of column c lands at the west end 3 + 2c cycles
+after the cycle in which its grant is chosen.
+
+The arbiter grants a port only when one of its four landing entries is free, and the grant reserves it. It also
+spaces the grants by the landing delay of each column, so that a train starts to land only after the one before
+it has landed. Trains therefore never overlap on the bus and land in grant order, the entries fill and empty as
+a queue, and the beats leave in grant order. A candidate that must wait for the bus is not passed over, which
+keeps the round-robin order. In rising port order the grants follow each other every two cycles and the trains
+land back to back, but a nearer port granted after a farther one waits until the farther train has landed (port
+0 after port 7 waits 18 cycles). A granted port is not granted again until the arbiter has seen its flag low,
+so a flag still in flight from before the grant cannot start a second train. Each complete entry is sent as one
+stream beat through a two-entry skid buffer, so ``m_axis_tready`` reaches no arbiter logic, and the stream can
+carry one beat per cycle.
 
 Each column registers a blocked flag, which is set while both of its port's entries hold a result, and the
 sequencer ORs the eight flags into its own landing register, so it sees each port two cycles late. The lag
@@ -542,7 +560,7 @@ The die outline follows from the partitions at 58% utilization and the contents 
 west end of 50.112 um, then eight partitions side by side and seven channels. The partitions stand at a pitch of
 127.872 um, the partition's width plus 10 um rounded up to 1.728 um, so that every partition's pins land on the
 top's site and track grid, which leaves channels of 10.152 um. The west end holds the clocks and resets, the
-AXI4-Lite slave, the registers, the arbiter with its copies of the eight result entries and the stream slice,
+AXI4-Lite slave, the registers, the arbiter with its four landing entries and the stream slice,
 about 1,500 um\ :sup:`2` of cells with the densest wiring of the top. Above column 0 the band west of the first
 burst buffer is taken by that column's buffer registers, so without the west end this logic had only the 36 um
 between the first burst buffer and column 1, and global routing overflowed there. The west end's 48 um of band
@@ -590,7 +608,9 @@ pitch of 0.27 um.
 
 The top's own logic came out at 16,513 cells against the 14,000 planned, because the result path crosses the
 strip through registered entries, relays and copies (about 2,100 flip-flops) where the plan assumed a single hop,
-and each column selects its result's chunks through a 44-bit four-way multiplexer.
+and each column selects its result's chunks through a 44-bit four-way multiplexer. The shared westbound bus
+that replaced the copies and relays after the freeze brings the top's own logic to 13,321 cells at synthesis,
+with the outline unchanged.
 
 RTL freeze
 ----------
@@ -599,6 +619,12 @@ The RTL of both levels is frozen as it stands at commit ``b8d1eb0``, the last co
 outline above is the outline at this freeze: 1,062.936 x 136.89 um, 145,505 um\ :sup:`2`. Coverage, the mutants
 and the bench figures were measured on this RTL. After the freeze an RTL change needs a reason from a report, a
 review or a failing test.
+
+One such change has been made. The routed top's global route left an overflow of 724 beside column 1, and 520 nets detoured
+around partitions 0 and 1 (``runs/antalya_bpp_route.rst``), because eight 44-bit buses and their flags ran to
+the west end and the arbiter there held a copy of every entry. The results now share one westbound bus, as
+described in section Top. The partition is unchanged, and the bench, coverage and mutant figures were measured
+again on the new top (``runs/bench.rst``, ``runs/coverage.rst``).
 
 Placement
 ---------
@@ -788,6 +814,117 @@ the earlier cfg branch, so the top's chain passes the core registers first. Its 
 hop between the branches then runs from the later clock to the earlier one and needs no hold repair. Until scan
 insertion the RTL ties the scan outputs low.
 
+Design rules
+============
+
+Both levels keep the design rules of the table below. ``make checks-rules`` (``checks/design_rules.tcl``) judges
+the first five on the partition's signed-off database (``build/port/eco/6_eco.odb``, second ECO round) and on the
+top's final database (``build/top/final/6_final.odb``), and it fails when any of them is broken. ``make
+checks-slvt`` gives the SLVT share. The figures are from one run of each target on these two databases with the
+scripts of commit ``4f5aed5``. The databases were built by the stages of commit ``9fd4a99`` from the RTL frozen at
+``b8d1eb0``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 27 27
+
+   * - rule
+     - how it is judged
+     - ``bpp_port``
+     - ``antalya_bpp``
+   * - full scan
+     - Each chain is traced from its scan input through buffers, inverters and lockup latches to its scan
+       output. Every flip-flop must stand on exactly one chain of one clock, unless it has an asynchronous
+       clear, for which the kit has no scan flip-flop.
+     - 6,590 of 6,597 flip-flops (99.89%) on two chains, 4,258 on ``clk_core`` and 2,332 on ``clk_port``.
+       7 left off.
+     - 6,342 of 6,348 flip-flops (99.91%) on one chain on ``clk_core``, 6 left off. The 16 partition chains
+       reach their pins.
+   * - clock gating through library gates from RTL enables
+     - Every clock pin is traced back to a clock port through buffers, inverters and the kit's ICG cells only.
+       Every ICG must be the cell of a ``bpp_clock_gate`` wrapper, with its enable from logic and its test
+       enable from ``test_mode`` and ``scan_en`` only.
+     - 44 ICG cells. 6,101 of 6,597 flip-flops (92.5%) are behind one.
+     - 35 ICG cells, one of them the divider. 3,868 of 6,348 flip-flops (60.9%) are behind an enable gate
+       other than the divider.
+   * - one edge per clock
+     - The inversions from the clock port to every flip-flop, latch, clock gate, memory and partition clock
+       pin are counted. A latch that is open while its clock is low counts as a falling-edge element. Only a
+       lockup latch on a chain may take the falling edge.
+     - every element on the rising edge
+     - one falling-edge element, the lockup latch ``u_scan_lockup_root``
+   * - synchronous resets, each domain through its own synchronizer
+     - A flip-flop with an asynchronous clear must have its set tied high and its clear taken only from reset
+       pins, through logic, the test-mode bypass or another synchronizer stage. Every clock domain with
+       flip-flops must have a synchronizer of its own.
+     - ``clk_port``: ``u_port_reset_sync`` and ``u_port_ack``. ``clk_core``: ``u_core_port_reset_sync``, and
+       ``core_rst`` from the top's core chain, registered at the boundary.
+     - ``clk_core``: ``u_clkrst.u_divider_reset_sync`` and ``u_clkrst.u_core_reset_sync``. ``clk_cfg``:
+       ``u_clkrst.u_cfg_reset_sync`` and ``u_clkrst.cfg_chain``.
+   * - routing layers
+     - The highest routing layer of any signal wire, via or supply shape, at most M5 in the partition and M7 in
+       the top.
+     - M5
+     - M7
+   * - SLVT at most 25% of instances
+     - SLVT instances over all instances with a signal pin, each level on its own and the whole design
+     - 0%
+     - 0% of the top's own cells, 0% of the whole design
+
+Flip-flops left off the chains
+------------------------------
+
+Every flip-flop left off a chain is a stage of a reset synchronizer with an asynchronous clear. In shift mode
+``test_mode`` takes the reset pins past these stages, so the logic they feed stays controlled from the pins. The
+whole design holds 59,062 of its 59,124 flip-flops on chains (99.90%), and the 62 left off are these, 7 in each
+partition and 6 in the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 16 20
+
+   * - level
+     - flip-flops
+     - clock
+     - reset pin
+   * - ``bpp_port``
+     - ``u_port_reset_sync`` stages 0 to 3, ``u_port_ack``
+     - ``clk_port``
+     - ``port_rst_n``
+   * - ``bpp_port``
+     - ``u_core_port_reset_sync`` stages 0 and 1
+     - ``clk_core``
+     - ``port_rst_n``
+   * - ``antalya_bpp``
+     - ``u_clkrst.u_divider_reset_sync`` stage 0, ``u_clkrst.u_core_reset_sync`` stage 1
+     - ``clk_core`` root
+     - ``rst_n``
+   * - ``antalya_bpp``
+     - ``u_clkrst.u_cfg_reset_sync`` stages 0 and 1
+     - ``clk_cfg``
+     - ``rst_n`` and ``rst_cfg_n``
+   * - ``antalya_bpp``
+     - ``u_clkrst.cfg_chain`` 0 and 1
+     - ``clk_cfg``
+     - ``rst_n``
+
+Note that synthesis merged the divider's and the core's synchronizers, which have the same input, clock and
+clear. Their two first stages became ``u_divider_reset_sync`` stage 0 and their two second stages
+``u_core_reset_sync`` stage 1, so the netlist has two flip-flops where the RTL has four. The stages that follow
+on the core chain (at the band centre, the west end and each column) have no asynchronous clear and are on the
+chain.
+
+Falling-edge elements
+---------------------
+
+``u_scan_lockup_root`` (``DLLx1_ASAP7_75t_L``, open while ``clk_core`` is low) is the only element of either
+level that acts on a falling edge. It sits on the top's chain on the clock root, after ``cfg_phase``, the last of
+the root's flip-flops, where the chain passes on to the core registers. The root's flip-flops are clocked more
+than 1 ns ahead of the core registers on the routed top, so the latch holds the root's last bit until the
+falling edge and gives the next scan input half a shift cycle of hold margin. Its output feeds only that scan
+input, through hold buffers, so functional data never passes it. Half of a functional cycle is not enough, and
+the top's sign-off reads a functional hold miss of 720.1 ps on this hop, which is listed as pending.
+
 Verification
 ============
 
@@ -840,12 +977,19 @@ tests the partitions where they stand in the top and checks every beat against t
    * - ``backpressure``
      - ``m_axis_tready`` low across several slot boundaries
      - no result lost, order kept, slots wait
+   * - ``result_bus``
+     - rounds that give grant pairs of a far and a nearer port (7 then 5, 7 then 0), rounds on every port with
+       ``m_axis_tready`` falling in every cycle from grant to landing and with every landing entry full,
+       counter reads far after near, near after far and after a read cut by ``rst_cfg_n``
+     - exact beat order and contents, counter values
+   * - ``result_reset``
+     - ``rst_n`` in each cycle of a transfer of ports 3 and 7, from before the first grant to the last beat
+     - nothing delivered after the reset, beats before it on time, every later result intact
 
 All runs together stay under 40 seconds. The project's own scripts add a scan shift simulation through every
 chain, a short four-state simulation in which no control output is unknown after reset, flat timing across both
 levels, the capture band of each port, core-clock insertion and skew over both levels, utilization and the SLVT
-share. Of these figures only the partition's utilization has been measured so far, at placement
-(``runs/bpp_port_place.rst``).
+share. Their figures are given in section Exit figures and section Design rules.
 
 Sign-off
 ========
@@ -858,3 +1002,228 @@ the bench's slot and latency figures scaled to 32 lanes, that is multiplied by L
 scripts cover what the command does not measure.
 Until every level passes, each miss is listed as pending with its figure. Every timing exception carries a
 written reason, and no target is relaxed.
+
+Exit figures
+============
+
+The block is released when every level passes sign-off and the figures below meet their limits. Today the
+partition passes and the top does not, so the table gives the figures of the existing runs, and a missed limit
+stays listed as pending in the sign-off configuration until a run meets it.
+
+The figures come from the routed partition of the second ECO round and the routed top, both built by the stages
+of commit ``9fd4a99`` (the top with the constraints of ``aafb135``) from the RTL frozen at ``b8d1eb0``. The runs
+are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - what was run
+   * - A
+     - ``make -k checks-capture checks-clock checks-slvt CHECKS_TOP_RUN=build/signoff_top_timing
+       CHECKS_PORT_RUN=build/signoff_port_full`` with the scripts of commit ``f96e9e8``, 2 threads. The inputs
+       are the netlist and extracted parasitics of the top's ``signoff run --only timing`` and of the
+       partition's whole run on the second ECO round, the run that ends SIGNOFF PASS.
+   * - B
+     - ``make -k checks`` with the scripts of commit ``aafb135``, recorded in the run record *Figures outside
+       sign-off*, section Final netlists, on the same top and a copy of the partition's whole run taken before
+       that run was repeated on the same database
+   * - C
+     - the top's whole sign-off run in both modes (``build/signoff_top_full``), whose bench runs the RTL of
+       ``b8d1eb0``
+   * - D
+     - ``make checks-rules`` with the scripts of commit ``4f5aed5``, section Design rules
+
+Capture band and forwarded clock
+--------------------------------
+
+For each of the 257 sample pins of a port, the offset is the delay from the pin to its capture register's data
+input less the delay from the ``clk_portN`` pin to that register's clock pin. The setup side takes late data
+against the early clock and the hold side early data against the late clock. The band of a port is the wider
+spread of the two sides over its 257 bits, and the forwarded-clock insertion is the latest clock delay to the
+257 registers. Both are taken at the top's pins, with the top's netlist linked to the partition's for all eight
+copies, at SS and FF with the extracted parasitics of both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - port
+     - band at SS, ps
+     - band at FF, ps
+     - insertion at SS, ps
+     - insertion at FF, ps
+   * - 0
+     - 35.5
+     - 19.1
+     - 194.8
+     - 117.6
+   * - 1
+     - 34.0
+     - 18.4
+     - 194.7
+     - 117.5
+   * - 2
+     - 35.3
+     - 19.0
+     - 193.3
+     - 116.9
+   * - 3
+     - 35.5
+     - 19.1
+     - 193.3
+     - 116.9
+   * - 4
+     - 35.5
+     - 19.1
+     - 193.3
+     - 116.9
+   * - 5
+     - 35.7
+     - 19.1
+     - 193.3
+     - 116.9
+   * - 6
+     - 35.6
+     - 19.1
+     - 193.3
+     - 116.9
+   * - 7
+     - 35.7
+     - 19.1
+     - 193.3
+     - 116.9
+   * - limit
+     - 80
+     - 80
+     - 300
+     - 300
+
+At SS the hold side is the wider one on every port (33.9 to 35.7 ps, against 31.9 to 33.2 ps on the setup side),
+and at FF the two sides lie within 0.2 ps of each other. The partition alone, at its own pins, gives 34.8 and
+18.8 ps of band and 189.2 and 114.6 ps of insertion at SS and FF, so the top's pin buffers and wires add about
+1 ps of band and 5 ps of insertion.
+
+Core and cfg clocks
+-------------------
+
+Insertion and skew of ``clk_core`` are measured flat over both levels, from the ``clk_core`` pin to the clock pin
+of every flip-flop and memory of the top and of the eight partitions, as late arrivals of the rising edge at SS
+with the 5% derates. Clock gates and the lockup latch are not sinks. Insertion is the latest arrival. Skew is the
+latest less the earliest arrival, leaving out the three flip-flops that the specification clocks from the root
+ahead of the trunk. These are the two stages of the merged divider and core synchronizers (section Design rules)
+and ``cfg_phase``, whose register the netlist also uses as the divider's toggle, since the two always hold the
+same value. The ``clk_cfg`` insertion is the latest arrival at a ``clk_cfg`` register, from the same pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 26 18
+
+   * - sinks, run A
+     - count
+     - arrival at SS, ps
+     - limit
+   * - top's registers
+     - 6,232
+     - 1,179.9 to 1,782.3
+     -
+   * - partitions' registers
+     - 34,080
+     - 1,212.6 to 1,513.5
+     -
+   * - memories
+     - 10
+     - 1,216.8 to 1,484.0
+     -
+   * - ``clk_core`` insertion
+     -
+     - 1,782.3 (missed)
+     - 600
+   * - ``clk_core`` skew
+     -
+     - 602.4 (missed)
+     - 100
+   * - root's flip-flops, outside the skew
+     - 3
+     - 112.9 to 120.9
+     -
+   * - ``clk_cfg`` registers, insertion
+     - 113
+     - 361.1 to 379.1
+     - 420
+
+The core clock misses both limits because the detailed route took several stages of the trunk two to six
+times their span around partitions 0 and 1, where the top's global route left 724 overflow. The latest sink,
+``u_band0.entry_chunk[31]``, is behind such a stage.
+
+Summary
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 30 10 12
+
+   * - exit figure
+     - limit
+     - measured
+     - run
+     - commit of the figure
+   * - capture band, each port at the top's pins, setup and hold sides at SS and FF
+     - 80 ps
+     - 35.7 ps at SS and 19.1 ps at FF on the worst port
+     - A
+     - ``f96e9e8``
+   * - forwarded-clock insertion, each port
+     - 300 ps
+     - 194.8 ps at SS, port 0
+     - A
+     - ``f96e9e8``
+   * - ``clk_core`` insertion over both levels
+     - 600 ps
+     - 1,782.3 ps at SS (missed)
+     - A, B
+     - ``f96e9e8``, ``aafb135``
+   * - ``clk_core`` skew over both levels
+     - 100 ps
+     - 602.4 ps at SS (missed)
+     - A, B
+     - ``f96e9e8``, ``aafb135``
+   * - ``clk_cfg`` insertion
+     - 420 ps
+     - 379.1 ps at SS
+     - A, B
+     - ``f96e9e8``, ``aafb135``
+   * - slot, scaled to 32 lanes
+     - 4,160 cycles
+     - 8,320 x 16 / 32 = 4,160 cycles
+     - C
+     - ``b8d1eb0``
+   * - latency from the window flag to the result, without contention, scaled to 32 lanes
+     - 8,400 cycles
+     - 16,585 x 16 / 32 = 8,292.5 cycles
+     - C
+     - ``b8d1eb0``
+   * - flat timing, both levels, every mode at SS and FF
+     - 0 ps
+     - functional setup -1,232.5 ps and hold -720.1 ps at SS (missed)
+     - B
+     - ``aafb135``
+   * - SLVT share, partition, top and whole design
+     - 25%
+     - 0%, 0% and 0%
+     - A
+     - ``f96e9e8``
+   * - design rules of section Design rules
+     - no fault
+     - no fault at either level
+     - D
+     - ``4f5aed5``
+
+The slot and latency come from the bench's ``workload`` and ``latency`` runs in the top's whole sign-off run,
+which also check them against the specification's limits as goals. Flat timing includes paths through the
+memories, whose typical-only model makes those paths estimates. The hand-off views (GDS, LEF, Liberty, netlist,
+SPEF and SDC per mode and corner) exist for both levels, but the top's were written from a top built on the
+partition's abstract from before its ECO, and they change when the top is rebuilt. Not measured: the TT corner
+of the capture band and clock figures, and every figure of a top that passes sign-off, since no such top exists
+yet.
