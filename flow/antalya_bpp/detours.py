@@ -2,8 +2,9 @@
 
 usage: detours.py DEF OUT [LENGTHS]
 
-A net counts as detoured when its wire length is more than twice the half-perimeter of its
-instances' origins plus 40 um. Writes one line a detoured net (length, spread, name) to OUT, worst
+A net counts as detoured when its wire length is more than twice the rectilinear spanning tree of
+its instances' origins plus 40 um. The spanning tree, not the half-perimeter, is the net's span, since
+a net of many pins needs a tree several times its half-perimeter without any detour. Writes one line a detoured net (length, spread, name) to OUT, worst
 first, and prints the totals. With LENGTHS, the global router's lengths in um (report_wire_length
 -global_route -file) stand in for the DEF's wires, so that a placed DEF can be judged at global route.
 """
@@ -12,6 +13,26 @@ import sys
 
 SEGMENT = re.compile(r'(?:ROUTED|NEW) M\d+ (?:\S+ )?\( (-?\d+) (-?\d+)(?: \S+)? \) \( (\S+) (\S+)(?: \S+)? \)')
 PIN = re.compile(r'\( (\S+) \S+ \)')
+
+
+def spanning_tree(points):
+    """Length of the rectilinear minimum spanning tree over the points (Prim)."""
+    points = list(set(points))
+    if len(points) < 2:
+        return 0
+    distance = [abs(x - points[0][0]) + abs(y - points[0][1]) for x, y in points]
+    joined = [False] * len(points)
+    joined[0] = True
+    total = 0
+    for _ in range(len(points) - 1):
+        nearest = min((d, i) for i, d in enumerate(distance) if not joined[i])[1]
+        joined[nearest] = True
+        total += distance[nearest]
+        nx, ny = points[nearest]
+        for i, (x, y) in enumerate(points):
+            if not joined[i]:
+                distance[i] = min(distance[i], abs(x - nx) + abs(y - ny))
+    return total
 
 
 def read_lengths(path, units):
@@ -71,10 +92,7 @@ def main(def_path, out_path, lengths_path=None):
         points = [places[pin] for pin in pins if pin in places]
         if len(points) < 2:
             continue
-        xs = [x for x, _ in points]
-        ys = [y for _, y in points]
-        spread = max(xs) - min(xs) + max(ys) - min(ys)
-        measured.append((length / units, spread / units, net))
+        measured.append((length / units, spanning_tree(points) / units, net))
     detoured = sorted((item for item in measured if item[0] > 2 * item[1] + 40),
                       key=lambda item: item[0] - item[1], reverse=True)
     with open(out_path, 'w') as out:
