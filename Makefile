@@ -29,7 +29,7 @@ cases:
 lock:
 	signoff lock
 
-bench-top:
+bench-top: $(TOP_MEMORY_VIEWS)
 	signoff run signoff/antalya_bpp.toml --only lock,design,bench --out build/signoff_bench_top -j $(SIGNOFF_CORES)
 
 bench-port:
@@ -37,10 +37,10 @@ bench-port:
 
 bench: bench-top bench-port
 
-mutants-top:
+mutants-top: $(TOP_MEMORY_VIEWS)
 	signoff run signoff/antalya_bpp.toml --only mutants --out build/signoff_mutants_top -j $(SIGNOFF_CORES)
 
-coverage-top:
+coverage-top: $(TOP_MEMORY_VIEWS)
 	signoff run signoff/antalya_bpp.toml --only coverage --out build/signoff_coverage_top -j $(SIGNOFF_CORES)
 
 coverage-port:

@@ -151,6 +151,6 @@ signoff-run-port:
 	rm -f $(CHECKS_PORT_RUN)/report.json
 	signoff run signoff/bpp_port.toml --out $(CHECKS_PORT_RUN) --record -j $(SIGNOFF_CORES)
 
-signoff-run-top:
+signoff-run-top: $(TOP_MEMORY_VIEWS)
 	rm -f $(CHECKS_TOP_RUN)/report.json
 	signoff run signoff/antalya_bpp.toml --out $(CHECKS_TOP_RUN) --record -j $(TOP_CORES)

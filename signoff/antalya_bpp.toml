@@ -38,13 +38,17 @@ sdc = ["flow/antalya_bpp/func.sdc"]
 name = "shift"
 sdc = ["flow/antalya_bpp/shift.sdc"]
 
+# the memories by the kit's views less their own power, which flow/antalya_bpp/top.mk writes, so that
+# [power] macro_mw is each memory's whole power
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
+lib = { typical = "build/memories/fakeram7_64x256.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
+lib = { typical = "build/memories/fakeram7_128x64.lib" }
 
 # the partition, by the views in build/top/views, which flow/antalya_bpp/top.mk writes from the placed
 # partition or copies from the routed one

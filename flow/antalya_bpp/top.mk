@@ -54,7 +54,7 @@ export TOP_FAST_LIBS := $(TOP_FAST_LIBS)
 TOP_OPENROAD = openroad -threads $(TOP_CORES) -no_init -exit
 
 .PHONY: top-views top-synth top-floorplan top-place top-early top-check top-check-selftest top-image \
-    top-power-sources top-force top-cts top-scan top-grt top-route top-final top-route-image top-final-image top-signoff
+    top-power-sources top-memory-views top-force top-cts top-scan top-grt top-route top-final top-route-image top-final-image top-signoff
 
 top-force:
 
@@ -229,12 +229,21 @@ top-final-image: $(TOP_BUILD)/final/6_final.odb
 	grep "^final_image" $(TOP_BUILD)/final/image.log
 	test -s runs/antalya_bpp_final.png
 
+# The memories' Liberty views for sign-off carry no power of their own, since sign-off adds the
+# specification's figures ([power] macro_mw) to what Liberty gives. The flow keeps the kit's views.
+TOP_MEMORY_VIEWS := build/memories/fakeram7_64x256.lib build/memories/fakeram7_128x64.lib
+
+build/memories/%.lib: $(TOP_KIT)/lib/NLDM/%.lib $(TOP_FLOW)/memory_views.tcl
+	tclsh $(TOP_FLOW)/memory_views.tcl $< $@
+
+top-memory-views: $(TOP_MEMORY_VIEWS)
+
 # whole sign-off of the routed top
-top-signoff: $(TOP_BUILD)/final/6_final.odb
+top-signoff: $(TOP_BUILD)/final/6_final.odb $(TOP_MEMORY_VIEWS)
 	signoff run signoff/antalya_bpp.toml --out build/signoff_top_full -j $(TOP_CORES)
 
 # checks
-top-early: $(TOP_BUILD)/place/3_place.odb
+top-early: $(TOP_BUILD)/place/3_place.odb $(TOP_MEMORY_VIEWS)
 	signoff run signoff/antalya_bpp.toml --early $< --out build/signoff_top_early -j $(TOP_CORES)
 
 top-check: $(TOP_BUILD)/place/3_place.odb
