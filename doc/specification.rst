@@ -790,12 +790,13 @@ drops of the two levels add. The grid analysis assumes 2.5 mW for each 64x256 me
 memory. Cell power is taken from the workload run's activity. SLVT cells stay under 25% of instances at each
 level.
 
-The top's grid analysis counts each partition at the power of the partition's own whole run, and adds the
-assumed memory power to the power that the memory's Liberty view gives. The kit's memory views carry power of
-their own (1.345 pJ on each clock edge and 128.9 uW of leakage, about 2.9 mW per memory at TT with the clock
-running), so the views that the top's analysis reads must carry no internal or leakage power for the assumed
-figures to stand alone. With the kit's views, the whole run of the routed top counts 51.8 mW in the ten memories
-instead of 22.4 mW (*Power of the routed top*).
+The top's grid analysis counts each partition at the power of the partition's own whole run, and each
+memory at the assumed figure. Sign-off adds the assumed figure to the power that a memory's Liberty view
+gives, and the kit's memory views carry power of their own (1.345 pJ on each clock edge and 128.9 uW of
+leakage, about 2.9 mW per memory at TT with the clock running). The top's sign-off therefore reads copies
+of the kit's memory views that make writes at run time with the internal and leakage power removed and
+every timing line kept. Only the switching power of the nets that a memory's outputs drive stays with the
+memory, as for any driving cell (0.12 mW for the ten memories on the workload, *Power of the routed top*).
 
 Scan
 ====

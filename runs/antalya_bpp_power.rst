@@ -65,8 +65,9 @@ assumes for the ten of them.
 Memory power in the grid analysis
 ---------------------------------
 
-The static IR analysis does not use the specified memory powers alone. ``ir/VDD.tcl`` and
-``ir/VSS.tcl`` give the solver the same per-instance powers as the total above::
+With the kit's memory views, the static IR analysis does not use the specified memory powers alone.
+``ir/VDD.tcl`` and ``ir/VSS.tcl`` of the whole run give the solver the same per-instance powers as the
+total above::
 
     u_buf0.u_macro                 5.431 mW   (2.931 from Liberty + 2.5)
     u_tmpl_store.u_sram0.u_macro   4.194 mW   (2.994 from Liberty + 1.2)
@@ -80,16 +81,67 @@ pin alone gives 2 x 1.345 pJ x 1.0417 GHz = 2.80 mW per memory, and the leakage 
 the run (1.31% on VDD and 1.61% on VSS, against 2% for the top) therefore rests on 29.4 mW more memory
 power than specified and is pessimistic.
 
-For the analysis to use 2.5 and 1.2 mW exactly, the memories' Liberty view must carry no power, so
-that ``macro_mw`` is each memory's whole power. The configuration would name, for both memories, a
-``[[macro]] lib`` that is a copy of the kit's view written under ``build/`` at run time, in the way that
-the partition's views are fed from ``build/port/eco_views``, with the ``internal_power`` groups and
-``cell_leakage_power`` removed and the timing unchanged. The total would then be 135.7 - 29.4 = 106.2 mW.
+Specified memory powers
+-----------------------
+
+For the analysis to use 2.5 and 1.2 mW exactly, the memories' Liberty views must carry no power, so
+that ``macro_mw`` is each memory's whole power. The top's configuration now names, for both memories, a
+``[[macro]] lib`` that make writes under ``build/memories`` from the kit's view, with its six
+``internal_power`` groups and its ``cell_leakage_power`` removed (``make top-memory-views``). Every
+other line is the kit's, so the timing arcs are unchanged, and the views still count as typical only
+and keep their 10% derate at every corner.
+
+``signoff run signoff/antalya_bpp.toml --only power,ir --out build/signoff_top_ir -j 3`` on the same
+final database gives the solver::
+
+    u_buf0.u_macro                 2.500 mW   (0.0003 from Liberty + 2.5)
+    u_tmpl_store.u_sram0.u_macro   1.262 mW   (0.062 from Liberty + 1.2)
+    u_tmpl_store.u_sram1.u_macro   1.253 mW   (0.053 from Liberty + 1.2)
+    u_port0                        8.693 mW   (partition's whole run)
+
+What Liberty still gives a memory is the switching power of the nets that its outputs drive, which
+OpenSTA counts at the driver as for any cell. It is 0.12 mW for the ten memories, 0.115 mW of it on the
+two template memories.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - kit's views (``build/signoff_top_full``)
+     - copies (``build/signoff_top_ir``)
+     - limit
+   * - ten memories
+     - 51.83 mW
+     - 22.52 mW
+     - 
+   * - total power (``power_mw``)
+     - 135.67 mW
+     - 106.36 mW
+     - 
+   * - drop on VDD
+     - 1.31% (9.18 mV)
+     - 0.95% (6.62 mV)
+     - 2%
+   * - drop on VSS
+     - 1.61% (11.28 mV)
+     - 1.02% (7.17 mV)
+     - 2%
+
+The run's ``macro_power_mw`` is 92.06 mW (the partitions' 69.55 and the memories' 22.52), and the
+top's own cells (14.29 mW) are the same as in the whole run. The worst point on VSS stays at
+``clk_memory_drive_2`` (553.3, 135.5 um). On VDD it moves from there to ``u_port1`` (235.7, 42.7 um),
+now that the memories near the clock drive draw less::
+
+    drop/VDD pass 0.94614 % (at most 2), 6.62 mV at u_port1 (235.716, 42.66)
+    drop/VSS pass 1.0236 % (at most 2), 7.17 mV at clk_memory_drive_2 (553.284, 135.54)
 
 Not run
 -------
 
-No configuration or view copy of that kind exists yet, so the grid analysis with the specified memory
-powers alone has not been run and its drop is not known. The breakdown is that of one workload at TT,
-and the memory figures rest on the kit's abstract memory views, so they are estimates. Glitch power
-is not counted, because the workload's activity comes from a simulation without cell delays.
+Only the power and IR groups of a whole run were made with the copies. The early run on the placed top
+(``build/signoff_top_early_mem``) read them at every corner and passed its sdc, constrained and
+exceptions checks. Slack, electrical and macros have not been run on them, although their timing lines
+are the kit's. The breakdown is that of one workload at TT, and the memory figures rest on the kit's
+abstract memory views and the specification's assumed powers, so they are estimates. Glitch power is
+not counted, because the workload's activity comes from a simulation without cell delays.
