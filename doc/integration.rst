@@ -328,7 +328,7 @@ none.
    * - top, VDD and VSS
      -
      - 2%
-     - 1.31% and 1.61%
+     - 0.95% and 1.02%
    * - each partition, VDD and VSS
      -
      - 1%
