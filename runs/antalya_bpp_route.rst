@@ -349,7 +349,10 @@ The three failures:
   the centre of ``u_port7``, one on each of its rows, and 976 is about the row pairs of the eight
   partitions; the same item passes on the partition's own GDS in its whole run, and the top's run says it
   does not check inside ``bpp_port``. It is listed as a tool item in ``signoff/pending``, with the
-  partition's wells check standing in.
+  partition's wells check standing in. A run of ``--only lvs`` alone with signoff 1.6d on the same
+  database (``build/signoff_top_lvs``, 733 s) gave the same 976 n-wells. ``make checks-gds``
+  (``checks/gds_identity.py``) shows that the ``bpp_port`` cell in the top's GDS has the same shapes, layer
+  by layer, as the signed-off partition GDS, which is what lets the partition's own wells check stand in.
 - ``macros``: the top was built on the partition's abstract from before its ECO, and the configuration
   names the signed-off one. The two have the same 1,181 pins; the ECO's obstructions start 0.072 um
   further east. The next build of the top takes the ECO's views.
