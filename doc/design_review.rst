@@ -216,9 +216,11 @@ that is not yet shown by its run, and says why.
        shift pin to the mean, while the constraints timed these pins from the ``clk_portN`` pin, and the top
        has no register on a port clock whose mean could stand for them.
      - minor
-     - Fixed. The sample pins and ``portN_scan_in[1]`` and ``portN_scan_out[1]`` are judged in shift against
-       the ``clk_portN`` pin, and the shift constraints name that pin for chain 1 as they do for the samples.
-       The port reset pins are held in shift, as the next row says.
+     - Open. The shift constraints name the ``clk_portN`` pin for chain 1 as they do for the samples, and the
+       port reset pins are held in shift, as the next row says. A configuration entry that judged these pins
+       against the pin in shift made the item pass, but the lock refuses ``against`` outside the locked
+       limits, which set it for the sample ports in ``func`` only, so the entry was removed and the item is
+       listed as pending.
      - sign-off timing run on the routed top, item ``sdc`` (``runs/antalya_bpp_constraints.rst``)
    * - Found by flat timing of the routed top: in shift, removal of ``port0_rst_n`` at the partition's
        ``clk_core`` reset synchronizer missed by 1,239.0 ps at SS. The shift constraints drove the reset pins

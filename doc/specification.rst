@@ -779,7 +779,8 @@ In shift every clock runs at 10 ns and the tester takes the first 40% of the per
 output has a delay of 0 to 4 ns against the mean arrival of its clock. The sample pins and each partition's
 ``clk_portN`` chain (``portN_scan_in[1]`` and ``portN_scan_out[1]``) count from the ``clk_portN`` pin
 instead, because the top has no register on a port clock and the partition's timing view carries the port
-clock's insertion behind its pin. The reset pins are held high for the whole shift (section Scan) and are
+clock's insertion behind its pin. The limits give that reference for the sample pins in the functional
+mode only, so sign-off still judges these pins in shift from the port clock's mean arrival. The reset pins are held high for the whole shift (section Scan) and are
 not timed in this mode.
 
 Power

@@ -31,6 +31,14 @@ are now held (next section). After the change::
     output_delay/shift pass holds at 3 corners
     pending/* fail nothing fails under the pending row antalya_bpp:sdc: remove the row
 
+That configuration could not stay. The lock check refuses ``against`` in any file that is not locked
+(``fail against: 1 files that are not locked set timing.port.against, which moves the locked budgets``,
+seen in a clean-clone run of the test command), and the locked limits set ``against = "pin"`` for the sample
+ports in ``func`` only. The entry was taken out again, so in shift sign-off still judges these pins from the
+port clock's mean arrival, which the top cannot give, and the ``sdc`` item stays open in
+``signoff/pending`` as a limit that does not state the shift reference. ``shift.sdc`` keeps the pin as its
+reference, which is what the partition's view needs. No run was made after the entry was removed.
+
 Every other ``sdc`` item passes, so the check now fails only on the stale pending row.
 
 Reset pins in shift

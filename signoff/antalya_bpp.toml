@@ -14,15 +14,6 @@ modes = ["func"]
 input_ns = [0.0, 0.48]
 output_ns = [0.0, 0.48]
 
-# sample pins and chain 1 of each partition in shift, at the clk_portN pin, since the top has no register
-# on a port clock
-[[timing.port]]
-name = ["port*_data", "port*_window", "port*_scan_in[1]", "port*_scan_out[1]"]
-modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-against = "pin"
-
 # every pin in shift, where the tester takes the first 40% of the 10 ns period
 [[timing.port]]
 name = ["*"]
