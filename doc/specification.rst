@@ -624,7 +624,8 @@ One such change has been made. The routed top's global route left an overflow of
 around partitions 0 and 1 (``runs/antalya_bpp_route.rst``), because eight 44-bit buses and their flags ran to
 the west end and the arbiter there held a copy of every entry. The results now share one westbound bus, as
 described in section Top. The partition is unchanged, and the bench, coverage and mutant figures were measured
-again on the new top (``runs/bench.rst``, ``runs/coverage.rst``).
+again on the new top (``runs/bench.rst``, ``runs/coverage.rst``). The RTL is frozen again at commit
+``3608f4e``, which made this change, and the outline stays the one above.
 
 Placement
 ---------
