@@ -2,7 +2,9 @@ set corners {slow fast}
 source flow/bpp_port/setup.tcl
 source flow/bpp_port/measure.tcl
 source flow/bpp_port/hold.tcl
+source flow/bpp_port/clock_cells.tcl
 read_db build/port/stitch/3_1_stitch.odb
+read_lef -library $kit/lef/asap7sc7p5t_28_${clock_vt}_1x_220121a.lef
 set ::scan_free 1
 read_constraints flow/bpp_port/func.sdc
 set_dont_use $dont_use
@@ -14,9 +16,9 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M5 -clock M4-M5
 
-# The RTL's clock gates are the kit's ICGx1 in RVT. Sized up to ICGx4 in LVT, each drives its
-# branch's first buffer in 30 ps instead of 41.
-set gate_master [$db findMaster ICGx4_ASAP7_75t_[lindex $vt_tags 0]]
+# The RTL's clock gates are the kit's ICGx1 in RVT. Sized up to ICGx4 in SLVT, each drives its
+# branch's first buffer in about 20 ps instead of 41.
+set gate_master [$db findMaster ICGx4_ASAP7_75t_$clock_vt]
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
         $inst swapMaster $gate_master
@@ -24,10 +26,33 @@ foreach inst [$block getInsts] {
 }
 
 # Clock trees. Clusters of up to 30 sinks on BUFx12f and BUFx16f keep every branch below a
-# clock gate to three buffers.
-set clock_buffers [lmap size {12f 16f} {set name BUFx${size}_ASAP7_75t_[lindex $vt_tags 0]}]
+# clock gate to three buffers. SLVT takes about 35 ps off the latest clk_core register.
+set clock_buffers [lmap size {12f 16f} {set name BUFx${size}_ASAP7_75t_$clock_vt}]
+unset_dont_use $clock_buffers
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 40 \
     -buf_list $clock_buffers -repair_clock_nets
+set_dont_use $dont_use
+
+# The cache rows take buf_rdata straight from an input, whose hold counts from the early mean clock
+# arrival while the rows capture on the late one. Their six gates are therefore fed one tree level
+# up, which clocks the rows about 11 ps ahead of the mean, and a leaf buffer left without loads goes.
+set cache_gates {}
+foreach inst [$block getInsts] {
+    if {[string match "u_fetch/g_cache*u_gate/u_cell" [$inst getName]]} {
+        lappend cache_gates $inst
+    }
+}
+foreach inst $cache_gates {
+    set clock_pin [$inst findITerm CLK]
+    set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
+    $clock_pin disconnect
+    $clock_pin connect [[$leaf findITerm A] getNet]
+    set leaf_net [[$leaf findITerm Y] getNet]
+    if {[llength [$leaf_net getITerms]] == 1} {
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $leaf_net
+    }
+}
 
 file mkdir build/port/cts
 write_db build/port/cts/4_1_tree.odb
@@ -45,13 +70,14 @@ report_worst_slack -min -digits 1
 
 # Timing repair at both corners. With scan_en and test_mode free, the chains' links are timed
 # as well. The hold margin covers flat timing at the top, which reads hold up to 6 ps worse.
-# Inputs into registers need about 60 ps of hold delay at the slow corner, because their data
-# counts from the mean clock arrival and the registers' late clocks come after it. The kit's hold
-# buffers (HB1 to HB4), barred with the other weakest cells, give that delay in fewer cells. The
-# inputs keep 15 ps, since routing moved them by up to 12 ps.
-unset_dont_use [get_lib_cells HB*]
+# An input into a register launches from the mean clock arrival taken early and is captured on
+# the register's late clock, so even a register at the mean needs about 30 ps of data delay at
+# FF. The kit's hold buffers (HB1 to HB4), barred with the other weakest cells, give that delay
+# in fewer cells. The inputs keep 15 ps, since routing moved them by up to 12 ps, and the hold
+# repair keeps 10 ps of setup, because global route took back up to 15 ps of it.
+unset_dont_use [get_lib_cells $hold_buffers]
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 8 -setup_margin 10
 repair_input_hold 15 -placement
 detailed_placement
 optimize_mirroring

@@ -1,4 +1,5 @@
 source flow/bpp_port/setup.tcl
+source flow/bpp_port/clock_cells.tcl
 read_db build/port/route/5_1_grt.odb
 set ::clock_tree_built 1
 read_constraints flow/bpp_port/func.sdc

@@ -6,6 +6,7 @@ if {[info exists ::env(PORT_CORNER)]} {
 source flow/bpp_port/setup.tcl
 source flow/bpp_port/measure.tcl
 source flow/bpp_port/chains.tcl
+source flow/bpp_port/clock_cells.tcl
 
 # folders, which a run on a copy of the final database can move
 set final build/port/final
@@ -179,9 +180,9 @@ dict for {name setup} $no_room {
 
 # Register paths go to repair_timing, which keeps setup slack. No parasitics are estimated,
 # since that would replace the extracted ones, so the new nets are timed without wires.
-unset_dont_use [get_lib_cells HB*]
+unset_dont_use [get_lib_cells $hold_buffers]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 10
-set_dont_use [get_lib_cells HB*]
+set_dont_use [get_lib_cells $hold_buffers]
 foreach corner $corners {
     report_corner_slack $corner
     lassign [hold_endpoints $corner $hold_margin] inputs registers
@@ -301,7 +302,7 @@ if {![design_is_routed]} {
 
 # fill, as final.tcl places it
 set fillers {}
-foreach tag $vt_tags {
+foreach tag [concat $vt_tags $clock_vt] {
     lappend fillers FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag
 }
 filler_placement $fillers

@@ -2,6 +2,7 @@ set corners {slow fast}
 source flow/bpp_port/setup.tcl
 source flow/bpp_port/measure.tcl
 source flow/bpp_port/hold.tcl
+source flow/bpp_port/clock_cells.tcl
 read_db build/port/cts/4_cts.odb
 set ::clock_tree_built 1
 set ::scan_free 1
@@ -23,9 +24,9 @@ foreach corner $corners {
 # and load were repaired at placement and after stitching, and a repair_design here ran for minutes
 # without a change. The router's incremental mode crashes on the nets that repair_input_hold makes
 # by odb, so the second route is a whole one.
-unset_dont_use [get_lib_cells HB*]
+unset_dont_use [get_lib_cells $hold_buffers]
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 8 -setup_margin 10
 repair_input_hold 15 -global_routing
 detailed_placement
 global_route -congestion_report_file build/port/route/congestion_repair.rpt -verbose

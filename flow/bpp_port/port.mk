@@ -45,29 +45,29 @@ $(PORT_STAMPS)/stitch: $(PORT_BUILD)/place/3_place.odb port-force
 	@flow/common/stamp.sh $@ $< flow/bpp_port/stitch.tcl flow/bpp_port/chains.tcl flow/bpp_port/setup.tcl flow/bpp_port/func.sdc
 
 $(PORT_STAMPS)/cts: $(PORT_BUILD)/stitch/3_1_stitch.odb port-force
-	@flow/common/stamp.sh $@ $< flow/bpp_port/cts.tcl flow/bpp_port/hold.tcl flow/bpp_port/measure.tcl flow/bpp_port/setup.tcl flow/bpp_port/func.sdc
+	@flow/common/stamp.sh $@ $< flow/bpp_port/cts.tcl flow/bpp_port/hold.tcl flow/bpp_port/clock_cells.tcl flow/bpp_port/measure.tcl flow/bpp_port/setup.tcl flow/bpp_port/func.sdc
 
 $(PORT_STAMPS)/grt: $(PORT_BUILD)/cts/4_cts.odb port-force
-	@flow/common/stamp.sh $@ $< flow/bpp_port/grt.tcl flow/bpp_port/hold.tcl flow/bpp_port/measure.tcl flow/bpp_port/setup.tcl flow/bpp_port/func.sdc
+	@flow/common/stamp.sh $@ $< flow/bpp_port/grt.tcl flow/bpp_port/hold.tcl flow/bpp_port/clock_cells.tcl flow/bpp_port/measure.tcl flow/bpp_port/setup.tcl flow/bpp_port/func.sdc
 
 $(PORT_STAMPS)/route: $(PORT_BUILD)/route/5_1_grt.odb port-force
-	@flow/common/stamp.sh $@ $< flow/bpp_port/drt.tcl flow/bpp_port/setup.tcl flow/bpp_port/func.sdc
+	@flow/common/stamp.sh $@ $< flow/bpp_port/drt.tcl flow/bpp_port/clock_cells.tcl flow/bpp_port/setup.tcl flow/bpp_port/func.sdc
 
 $(PORT_STAMPS)/final: $(PORT_BUILD)/route/5_2_route.odb port-force
-	@flow/common/stamp.sh $@ $< flow/bpp_port/final.tcl flow/bpp_port/measure.tcl flow/bpp_port/chains.tcl \
+	@flow/common/stamp.sh $@ $< flow/bpp_port/final.tcl flow/bpp_port/clock_cells.tcl flow/bpp_port/measure.tcl flow/bpp_port/chains.tcl \
 		flow/bpp_port/setup.tcl flow/bpp_port/func.sdc
 
 $(PORT_STAMPS)/views: $(PORT_BUILD)/final/6_final.odb port-force
 	@flow/common/stamp.sh $@ $< $(PORT_BUILD)/final/6_final.spef $(PORT_BUILD)/final/6_final.v flow/bpp_port/views.tcl \
-		flow/bpp_port/measure.tcl flow/bpp_port/setup.tcl flow/bpp_port/func.sdc
+		flow/bpp_port/clock_cells.tcl flow/bpp_port/measure.tcl flow/bpp_port/setup.tcl flow/bpp_port/func.sdc
 
 $(PORT_STAMPS)/eco: $(PORT_BUILD)/final/6_final.odb port-force
 	@flow/common/stamp.sh $@ $< $(PORT_BUILD)/final/6_final.spef $(PORT_BUILD)/final/6_final.v flow/bpp_port/eco.tcl \
-		flow/bpp_port/measure.tcl flow/bpp_port/chains.tcl flow/bpp_port/setup.tcl flow/bpp_port/func.sdc
+		flow/bpp_port/clock_cells.tcl flow/bpp_port/measure.tcl flow/bpp_port/chains.tcl flow/bpp_port/setup.tcl flow/bpp_port/func.sdc
 
 $(PORT_STAMPS)/eco_views: $(PORT_BUILD)/eco/6_eco.odb port-force
 	@flow/common/stamp.sh $@ $< $(PORT_BUILD)/eco/6_eco.spef $(PORT_BUILD)/eco/6_eco.v flow/bpp_port/eco.tcl \
-		flow/bpp_port/measure.tcl flow/bpp_port/setup.tcl flow/bpp_port/func.sdc
+		flow/bpp_port/clock_cells.tcl flow/bpp_port/measure.tcl flow/bpp_port/setup.tcl flow/bpp_port/func.sdc
 
 # synthesis
 $(PORT_BUILD)/synth/1_synth.v: $(PORT_STAMPS)/synth
@@ -147,7 +147,7 @@ $(PORT_BUILD)/eco/6_eco.odb: $(PORT_STAMPS)/eco
 # GDS from the kit's cell layouts. The KLayout technology is written beside the DEF, because it
 # finds its LEF files relative to the DEF's folder and a GDS streamed without them loses its vias.
 PORT_KIT := $(FLOW_HOME)/platforms/asap7
-PORT_VT_TAGS := $(patsubst %VT,%,$(PORT_VT))
+PORT_VT_TAGS := $(patsubst %VT,%,$(PORT_VT)) SL
 
 $(PORT_BUILD)/final/6_final.gds $(PORT_BUILD)/eco/6_eco.gds: %.gds: %.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PORT_KIT)/KLayout/asap7.lyt \

@@ -2,6 +2,7 @@ set corner $::env(PORT_CORNER)
 set corners [list $corner]
 source flow/bpp_port/setup.tcl
 source flow/bpp_port/measure.tcl
+source flow/bpp_port/clock_cells.tcl
 read_db build/port/final/6_final.odb
 set ::clock_tree_built 1
 set ::timing_view 1
