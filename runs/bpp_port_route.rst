@@ -409,3 +409,232 @@ pin)::
                                   0.0100    0.1688   clock uncertainty
                                   0.0067    0.1659   library hold time
                                             0.0051   slack (MET)
+
+SLVT clock tree on the signed-off placement
+-------------------------------------------
+
+The stages from the tree on were run again on the stitched database of the signed-off partition. The
+stamps of synthesis, scan, floorplan, grid, placement and stitching matched their inputs, so those stages
+were not run, and the placement stays at 58.00%. Every OpenROAD stage ran on 6 threads.
+
+Tree attempts
+~~~~~~~~~~~~~
+
+Each idea was built on the stitched database and judged before any repair, with placement parasitics,
+clock wires at the M5 resistance and the constraints read without the driving cell, so that insertion
+counts from the ``clk_core`` pin as in the views. Late arrival is at SS, early at FF:
+
+==============================================  ==========================  ==========================  =================  ========
+tree                                            clk_core late, SS (ps)      clk_core early, FF (ps)     clk_port late, SS  SS setup
+==============================================  ==========================  ==========================  =================  ========
+signed-off tree: ICGx4, BUFx12f and 16f, LVT    207.4 to 234.1, mean 218.6  112.4 to 128.2, mean 119.6  146.3 to 167.1     +7.1
+same tree, clock wires at the M4 and M5 mean    209.0 to 236.9, mean 220.6  113.1 to 129.7, mean 120.6  146.7 to 167.9     +6.9
+SLVT gates and buffers                          174.2 to 199.1, mean 185.9  104.3 to 118.8, mean 110.9  124.6 to 144.3     +11.7
+SLVT, gates moved to the pin before the tree    174.2 to 199.1, mean 185.9  104.3 to 118.8, mean 110.9  124.6 to 144.3     +11.7
+SLVT, every gate locked beside the pin          188.4 to 212.4, mean 199.1  107.3 to 124.5, mean 116.2  209.9 to 229.6     +9.7
+SLVT, clusters of 20 sinks within 30 um         176.6 to 204.0, mean 187.7  104.3 to 121.5, mean 111.8  127.2 to 142.0     +11.1
+SLVT, clusters of 50 within 60 um, BUFx16f, 24  187.1 to 226.9, mean 209.6  115.4 to 141.4, mean 129.2  144.4 to 170.8     +1.4
+SLVT, clusters of 80 within 80 um               198.1 to 237.3, mean 212.5  121.8 to 148.8, mean 130.9  148.0 to 181.0     -14.2
+SLVT, BUFx24 root buffer                        177.8 to 214.1, mean 199.1  109.1 to 131.2, mean 121.9  146.5 to 166.5     +11.0
+SLVT, cache-row gates one level up (kept)       166.8 to 201.8, mean 182.6  99.2 to 120.1, mean 108.9   124.6 to 144.3     +13.2
+==============================================  ==========================  ==========================  =================  ========
+
+The estimate of the signed-off tree at the M5 resistance (234.1 ps at the latest register) lies closest
+to its extracted view (228.5 ps), and the mean of M4 and M5 lies further off, so the stage keeps M5.
+SLVT takes 35 ps off the latest register and 33 ps off the mean, and is the one lever that helped. The
+latest path has seven stages of about 27 ps each at SS: three levels to the clock gate, the gate, and
+three levels below it. The tree builder puts a gate that is moved towards the pin back where it was
+placed. Locked beside the pin, a gate drives its branch's whole wire, which costs 13 ps, and the FIFO's
+clock gates went with it in that attempt, which is why ``clk_port`` rose there. Larger clusters load
+the leaf buffers more than they save in levels. Feeding every ``clk_core`` gate one level up made
+the ungated registers the latest (4.7 ps gained at the latest register), and removing the tree's
+delay buffers as well spread the registers over 85 ps. No attempt reached the 160 to 180 ps that the
+plan's revision estimates, and the partition stays about 50 ps over its 150 ps target.
+
+Hold on the burst buffer's read data
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cache rows are not late: on the SLVT tree their clocks arrive at the mean (256.1 ps against 257.2 ps
+with the driving cell), yet ``buf_rdata`` misses hold by 30 ps at FF before repair. The input's delay
+counts from the reference register at the mean, whose clock is taken early (derate 0.95) on the launch
+side, while the row captures on its late clock (1.05), with no common path credited between them::
+
+    0.0  132.1 ^ u_peak/result_sums[105]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    0.0  132.1   input external delay
+   13.8  147.1 v input78/Y (BUFx2_ASAP7_75t_L)
+         147.4   data arrival time
+    4.3  161.4 ^ u_fetch/g_cache[5].row[16]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+   10.0  171.4   clock uncertainty
+    6.1  177.4   library hold time
+         -30.0   slack (VIOLATED)
+
+The derates alone put a register at the mean about 10% of its insertion behind the reference, and the
+10 ps uncertainty and the hold time come on top. The 0 ns minimum delay outside the partition is the
+specification's budget and the sign-off's bound, so the fix is on the clock side. ``cts.tcl`` feeds the
+six cache-row gates from the net one level up the tree and removes the leaf buffer that this leaves
+without loads. The rows then arrive 10.7 ps ahead of the mean at SS, the tree's spread grows from
+24.9 to 35.0 ps and its latest register by 2.7 ps, and the worst ``buf_rdata`` hold at FF before repair
+goes from -30.0 to -18.3 ps. Two levels up gave -1.9 ps, but put rows up to 33 ps ahead of the mean and
+spread the tree over 59 ps, beyond the 50 ps share of a partition.
+
+Input hold margin and the final report
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``find_timing_paths`` converts ``-slack_max`` from the constraints' unit (ps) itself, so the
+``sta::time_ui_sta`` in ``repair_input_hold`` turned 15 ps into 1.5e-11 ps. On the tree stage of the
+signed-off build the old call found 6 input endpoints, as many as ``-slack_max 0``, while 1,116 were
+under 15 ps. The margin is now passed as it is. Because a real 15 ps margin asks for two HB2 cells on
+some nets, each net is checked for 65 ps of setup first (an HB2xp67 adds about 50 ps at SS), and the
+stock hold repair keeps 10 ps of setup, because it had put HB4 cells ahead of port buffers that global
+route then left 5.8 ps short. The tree stage, in its three runs:
+
+==========================================  ==================  =============  ============
+tree stage                                  input hold buffers  SS setup (ps)  FF hold (ps)
+==========================================  ==================  =============  ============
+signed-off build, margin acting as 0 ps     260                 -7.8           +1.0
+15 ps, 50 ps setup room                     368                 -21.4          +4.4
+15 ps, 65 ps setup room                     229                 -2.8           +2.2
+15 ps, 65 ps room, hold repair keeps 10 ps  289                 -2.8           +2.2
+==========================================  ==================  =============  ============
+
+The last row is the committed stage::
+
+    input hold: 1677 endpoints under 15 ps before, 659 after, 289 hold buffers, 282 nets without setup room
+
+``final.tcl`` now reads the constraints after the parasitics. Its report of the new final database
+matches the ECO stage's reading of the same database line for line::
+
+    slow setup: worst slack 7.7 ps, total 0.0 ps over 0 failing endpoints
+    slow hold: worst slack 21.1 ps, total 0.0 ps over 0 failing endpoints
+    fast setup: worst slack 113.9 ps, total 0.0 ps over 0 failing endpoints
+    fast hold: worst slack 1.5 ps, total 0.0 ps over 0 failing endpoints
+
+Route, ECO and views
+~~~~~~~~~~~~~~~~~~~~
+
+Global route had no overflow in either pass, and the detailed route (1 h 5 min) ended clean::
+
+    Total           868043        247241           28.48%             0 /  0 /  0
+    Total           867741        253388           29.20%             0 /  0 /  0
+    slow setup: worst slack -2.6 ps, total -6.7 ps over 11 failing endpoints
+    fast hold: worst slack 4.1 ps, total 0.0 ps over 0 failing endpoints
+    [INFO DRT-0199]   Number of violations = 0.
+
+The final database has setup +7.7 ps at SS and hold +1.5 ps at FF, and no endpoint from an input under
+the ECO's 5 ps margin (the signed-off build had 110). The first ECO round added 9 hold buffers at
+register endpoints and routed 83 nets again. Its detailed route stopped once on ``DRT-1231`` at
+``u_peak/snapshot[91]$_DFF_P_/SI``, started again without that net's wire, and then ended its 65
+iterations with 275 violations, 207 of them on clock nets beside the cache-row gates and the FIFO's
+leaf buffers. ``eco.tcl`` checks only that every net is routed, so the round passed. The second round
+added 1 hold buffer, and its route of 8 nets cleared all 275 (215, 176, 171, 2, 0)::
+
+    eco: 1 new cells, 3 cells beside them, 8 nets to route
+    eco detailed route: 35.5 min, 1 attempts
+    slew violations: 0, capacitance violations: 0
+    slow setup: worst slack 7.8 ps, total 0.0 ps over 0 failing endpoints
+    fast hold: worst slack 4.9 ps, total 0.0 ps over 0 failing endpoints
+
+The views, one corner a session from the ECO database, from the pin:
+
+=========  =============================  =============================  ===============
+corner     clk_core, late (ps)            clk_port, late (ps)            capture band
+=========  =============================  =============================  ===============
+slow       164.4 to 200.6, mean 180.2     120.8 to 143.8, mean 136.0     11.5 ps
+typical    132.3 to 161.5, mean 144.6     95.1 to 114.6, mean 107.6      9.4 ps
+fast       116.2 to 142.3, mean 126.8     81.9 to 100.0, mean 93.1       8.5 ps
+=========  =============================  =============================  ===============
+
+Against the signed-off views, the latest ``clk_core`` register moves from 228.5 to 200.6 ps at SS and
+the mean from 214.1 to 180.2 ps, so the partition is still 30 ps over its 150 ps target. The spread is
+36.2 ps at SS, the forwarded clock stays under 300 ps and the capture band under 80 ps.
+
+Hold cells and utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold cells (named ``hold*`` by the repairs) by the path they serve, traced through chains of hold cells
+to the driver and the loads:
+
+=================================  ================  ==========
+path class                         signed-off build  this build
+=================================  ================  ==========
+``buf_rdata`` into the cache rows  638               270
+``tmpl_data``                      128               128
+other core inputs and ``scan_in``  17                23
+register to register               50                27
+scan chain links (SI)              3,648             3,478
+total                              4,481             3,926
+=================================  ================  ==========
+
+The ``buf_rdata`` cells fell by 368 because the ECO needed no delay cells at the rows (343 and 19 in
+the signed-off build). The 270 left are the HB2 cells that the tree and global-route stages put behind
+the port buffers. The scan chain links keep most of the hold cells, because ``scan_en`` is left free
+in the repair.
+
+Utilization of the core (7,684.2 um2) by cell class, fill aside:
+
+=============================  ======  ======  ================
+class                          placed  routed  signed-off build
+=============================  ======  ======  ================
+logic                          55.76%  55.83%  55.85%
+port buffers                   1.11%   1.11%   1.11%
+repair buffers                 0.61%   0.63%   0.63%
+scan_en and test_mode buffers  0       0.60%   0.60%
+clock gates and buffers        0.15%   2.34%   2.35%
+hold cells                     0       5.08%   5.59%
+taps                           0.37%   0.37%   0.37%
+total                          58.00%  65.96%  66.50%
+=============================  ======  ======  ================
+
+SLVT is 505 of 31,386 signal instances (1.61%), all of them clock cells.
+
+Whole sign-off run
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/bpp_port.toml --out build/signoff_port_full -j 4 --record`` on the second ECO
+round's database and GDS (commit ``b8ea156``'s stages) took 40 minutes and ended::
+
+    PASS  slack        39 of 39 items passed, 395 s
+    PASS  clocks       16 of 16 items passed, 861 s
+    PASS  drc          3 of 3 items passed, 2289 s
+        note: the deck ran on 36 of the die's 84 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 2401 s
+    figures: ... cell_area_um2=5039.6 ... power_mw=9.0502 ... setup_slack_ns=0.006441 hold_slack_ns=0.004878 ...
+    SIGNOFF PASS bpp_port: 25 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The worst setup (+6.4 ps at SS) and the worst hold (+4.9 ps at FF) are both ``buf_rdata`` into cache
+rows (``buf_rdata[214]`` to ``u_fetch/g_cache[0].row[214]``, ``buf_rdata[134]`` to
+``u_fetch/g_cache[3].row[134]``), so those inputs are squeezed from both sides. The lock check was
+not applicable, because the run had no lock beside the checkout, and the DRC covered 36 of 84 windows.
+The mutants check kept the same seven survivors. Power rose from 8.69 to 9.05 mW with the SLVT cells.
+
+The final database was also run through the same configuration with its own files named, into
+``build/signoff_port_final``, and stopped once the ECO database was ready. Its timing items read setup
++6.5 ps at SS and hold +1.5 ps at FF in the functional mode, against +7.7 and +1.5 ps in
+``final.tcl``'s report of that database.
+
+==================================  ================  ================
+figure                              signed-off build  this build
+==================================  ================  ================
+clk_core latest register, SS, view  228.5 ps          200.6 ps
+clk_core mean, SS, view             214.1 ps          180.2 ps
+clk_core latest, FF, view           148.3 ps          142.3 ps
+clk_core mean, FF, view             137.5 ps          126.8 ps
+clk_core spread, SS                 27.2 ps           36.2 ps
+clk_port latest, SS, view           168.6 ps          143.8 ps
+capture band, SS                    13.8 ps           11.5 ps
+hold cells                          4,481             3,926
+routed utilization                  66.50%            65.96%
+sign-off setup, hold                +5.2 ps, +5.1 ps  +6.4 ps, +4.9 ps
+==================================  ================  ================
+
+Run times on 6 threads: tree and global route 3.6 min together, detailed route 1 h 5 min, final 1 min, the
+two ECO rounds with GDS 1 h 27 min (47.5 and 35.5 min of detailed route), views 1.6 min, sign-off
+40 min on 4 threads.
+
+Open
+~~~~
+
+The partition misses its 150 ps target at SS by 30 ps, and no tree tried here reached the 160 to
+180 ps at the latest register that the plan's revision estimates. ``eco.tcl`` does not fail a detailed
+route that ends with violations, which let the first round pass with 275 of them. The ``buf_rdata``
+inputs keep 270 HB2 cells, and 282 of their nets had no setup room for a second one at the tree stage.

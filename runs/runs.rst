@@ -37,6 +37,11 @@ top        routed        n/a        not run     not run     not run    724 [9]_ 
 bpp_port   ECO 2         clk_core   +5.7        0           +5.0 [7]_  0         0      n/a           bpp_port_route.rst
 bpp_port   sign-off      all [10]_  +5.2        0           +5.1       0         pass   5,081         bpp_port_route.rst
 top        sign-off      all [10]_  -1,232.5    -174,201    -720.1     724 [9]_  pass   81,823 [3]_   antalya_bpp_route.rst
+bpp_port   tree 2 [11]_  clk_core   -2.8        -2.8        +2.2       n/a       n/a    5,054         bpp_port_route.rst
+bpp_port   grt 3 [11]_   clk_core   -2.6        -6.7        +4.1       0         n/a    5,067         bpp_port_route.rst
+bpp_port   routed 4      clk_core   +7.7        0           +1.5 [7]_  0         0      5,067         bpp_port_route.rst
+bpp_port   ECO 3         clk_core   +7.8        0           +4.9 [7]_  0         0      5,068         bpp_port_route.rst
+bpp_port   sign-off 2    all [10]_  +6.4        0           +4.9       0         pass   5,040         bpp_port_route.rst
 =========  ============  =========  ==========  ==========  =========  ========  =====  ============  ======================
 
 .. [1] A global route outside the flow, M2 to M5 with an adjustment of 0.25, on the placed
@@ -50,9 +55,11 @@ top        sign-off      all [10]_  -1,232.5    -174,201    -720.1     724 [9]_ 
    pass; the route was stopped.
 .. [7] Hold at FF with extracted parasitics, as the flow's stage reports it: ``final.tcl`` reads the
    constraints ahead of the parasitics (-2.0 ps, 24 endpoints), ``eco.tcl`` after them (+0.9 ps on the
-   same database before its repair).
+   same database before its repair). From routed 4 on, ``final.tcl`` reads them after the parasitics too.
 .. [8] Floorplan W4, estimated parasitics and the routed partition's views of the second pass.
 .. [9] After 30 congestion iterations of the global route; the first pass gave 3,461.
 .. [10] The whole sign-off run's timing, with sign-off's own extraction, every mode and corner;
    the worst setup is at SS in the functional mode, the worst hold too. The area of the partition's row
    is the run's cell area.
+.. [11] SLVT clock gates and buffers on the signed-off stitched placement, the cache-row gates fed one
+   tree level up, and the input hold margin of 15 ps acting as 15 ps.
