@@ -17,7 +17,7 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M5 -clock M4-M5
 
 # The RTL's clock gates are the kit's ICGx1 in RVT. Sized up to ICGx4 in SLVT, each drives its
-# branch's first buffer in about 20 ps instead of 41.
+# branch's first buffer in about 24 ps at SS instead of 41.
 set gate_master [$db findMaster ICGx4_ASAP7_75t_$clock_vt]
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -73,8 +73,9 @@ report_worst_slack -min -digits 1
 # An input into a register launches from the mean clock arrival taken early and is captured on
 # the register's late clock, so even a register at the mean needs about 30 ps of data delay at
 # FF. The kit's hold buffers (HB1 to HB4), barred with the other weakest cells, give that delay
-# in fewer cells. The inputs keep 15 ps, since routing moved them by up to 12 ps, and the hold
-# repair keeps 10 ps of setup, because global route took back up to 15 ps of it.
+# in fewer cells. The inputs keep 15 ps, since routing moved them by up to 12 ps. The hold repair
+# keeps 10 ps of setup, because the HB4 cells that it put ahead of port buffers without that margin
+# left buf_rdata 5.8 ps short of setup after global route.
 unset_dont_use [get_lib_cells $hold_buffers]
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 8 -setup_margin 10
