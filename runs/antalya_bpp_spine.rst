@@ -215,7 +215,10 @@ copies its wires and vias, shape by shape, onto the same nets of the full block 
 global route. Extraction skips special nets (``RCX-0107 Nothing is extracted out of 39 nets!``), so after the
 detailed route ``spine_def.py`` replaces the spine's special entries in the routed DEF by its ordinary wiring
 from the scratch route, and ``spine_read.tcl`` reads that DEF back. On this placement the extracted
-parasitics of all 39 nets after splice, DEF and read were the same as the scratch route's. Copying the wiring
+parasitics of all 39 nets after splice, DEF and read were the same as the scratch route's. The whole round
+was tried once on the spine's tree database, without repair: ``grt.tcl`` (611 overflow, the old RTL's
+congestion), ``route.tcl``, which took the signal nets from 16,505 violations after the first pass to 0 in 43
+minutes around the special spine, then ``spine_def.py`` and ``spine_read.tcl``. Copying the wiring
 back through odb's wire decoder in Tcl failed instead: the 223 patch rectangles of the spine cannot be read
 through that binding.
 

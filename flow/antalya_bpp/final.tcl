@@ -7,8 +7,9 @@ foreach lib $::env(TOP_SLOW_LIBS) {
 set ::clock_tree_built 1
 read_sdc flow/antalya_bpp/func.sdc
 
-# fill every row, in both threshold flavours
-set fillers {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+# fill every row, in each threshold flavour that it holds
+set fillers {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+             FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 filler_placement $fillers
 global_connect
 check_placement -verbose

@@ -9,7 +9,7 @@ set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die 
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
-save_image -area $area -width 3000 [file normalize runs/antalya_bpp_final.png]
+save_image -area $area -width 3000 [file normalize $::env(FINAL_IMAGE)]
 
 # the detoured nets that detours.py lists, in a second picture
 set detoured {}
@@ -26,7 +26,7 @@ gui::set_display_controls "Instances/StdCells/*" visible false
 foreach name $detoured {
     select -type Net -name $name -highlight 0
 }
-save_image -area $area -width 3000 [file normalize runs/antalya_bpp_detours.png]
+save_image -area $area -width 3000 [file normalize $::env(DETOUR_IMAGE)]
 } error]} {
     puts "final_image: $error"
     exit 1

@@ -245,12 +245,15 @@ top-route-image: $(TOP_BUILD)/cts/4_cts.odb
 	test -s runs/antalya_bpp_route.png
 
 # pictures of the routed top, and of its detoured nets
+TOP_FINAL_IMAGE ?= runs/antalya_bpp_final.png
+TOP_DETOUR_IMAGE ?= runs/antalya_bpp_detours.png
 top-final-image: $(TOP_BUILD)/final/6_final.odb
 	python3 $(TOP_FLOW)/detours.py $(TOP_BUILD)/final/6_final.def $(TOP_BUILD)/final/detours.txt
-	DETOURS=$(TOP_BUILD)/final/detours.txt xvfb-run -a openroad -threads $(TOP_CORES) -no_init -gui $(TOP_FLOW)/final_image.tcl \
-	    > $(TOP_BUILD)/final/image.log 2>&1
+	rm -f $(TOP_FINAL_IMAGE) $(TOP_DETOUR_IMAGE)
+	DETOURS=$(TOP_BUILD)/final/detours.txt FINAL_IMAGE=$(TOP_FINAL_IMAGE) DETOUR_IMAGE=$(TOP_DETOUR_IMAGE) \
+	    xvfb-run -a openroad -threads $(TOP_CORES) -no_init -gui $(TOP_FLOW)/final_image.tcl > $(TOP_BUILD)/final/image.log 2>&1
 	grep "^final_image" $(TOP_BUILD)/final/image.log
-	test -s runs/antalya_bpp_final.png
+	test -s $(TOP_FINAL_IMAGE)
 
 # whole sign-off of the routed top
 top-signoff: $(TOP_BUILD)/final/6_final.odb
