@@ -39,6 +39,11 @@ bpp_port   sign-off      all [10]_  +5.2        0           +5.1       0        
 top        sign-off      all [10]_  -1,232.5    -174,201    -720.1     724 [9]_  pass   81,823 [3]_   antalya_bpp_route.rst
 top        spine [12]_   clk_core   n/a         n/a         n/a        n/a       0      n/a           antalya_bpp_spine.rst
 top        synthesis 2   n/a        n/a         n/a         n/a        n/a       n/a    2,187 [11]_   antalya_bpp_synth_cells.txt
+top        placement 6   clk_core   -2.3        -2.3        not run    0 [13]_   n/a    80,652 [3]_   antalya_bpp_bus_route.rst
+top        tree 3 [14]_  clk_core   +68.8       0           -72.0      n/a       n/a    81,015 [3]_   antalya_bpp_bus_route.rst
+top        grt 3 [14]_   clk_core   -53.8       n/a         n/a        0         n/a    81,015 [3]_   antalya_bpp_bus_route.rst
+top        grt 4 [14]_   clk_core   +92.3       0           -81.0      0         n/a    81,020 [3]_   antalya_bpp_bus_route.rst
+top        routed 2      n/a        not run     not run     not run    0         0      81,020 [3]_   antalya_bpp_bus_route.rst
 =========  ============  =========  ==========  ==========  =========  ========  =====  ============  ======================
 
 .. [1] A global route outside the flow, M2 to M5 with an adjustment of 0.25, on the placed
@@ -62,3 +67,6 @@ top        synthesis 2   n/a        n/a         n/a         n/a        n/a      
    16,513 at the RTL freeze. Placement and routing were not run on it.
 .. [12] The clock spine's 39 nets routed alone on floorplan W4's placement and extracted: the partition
    pins at 422.6 to 435.3 ps at SS, against 570.9 to 600.1 ps for the LVT trunk.
+.. [13] One global route of the placed database outside the flow, with the flow's layer adjustments.
+.. [14] The shared result bus, floorplan W4 and the clock spine. Setup at SS with the spine's extracted wires and
+   the other nets estimated; hold is the worst at FF. Grt 4 repairs on the global route's wires, grt 3 does not.
