@@ -246,3 +246,80 @@ stage's own clock report and SPEF, since the own checks need a whole sign-off ru
 
 The picture ``antalya_bpp_bus_final.png`` is this run's final database without the power grid and the fill, drawn
 by ``final_image.tcl`` (``make top-final-image TOP_FINAL_IMAGE=runs/antalya_bpp_bus_final.png``).
+
+Sign-off without DRC
+--------------------
+
+``signoff run signoff/antalya_bpp.toml --only <every block check but drc> --out build/signoff_top_nodrc -j 5``
+on this final database and GDS, started at 21:23 UTC. Lines of the run as they came::
+
+    PASS  size, structure, design, equiv, bench, coverage, gatesim, placement, rtl, crossings, mutants
+    N/A   frozen, lock, rebuilt, antenna
+    FAIL  grid         6 of 7 items passed, 1692 s
+            fail pins: 3647712 supply pins are on no net of their kind (global_connect ties cells that were added late)
+    OPEN  lvs          6 of 7 items passed, 2287 s
+            fail wells: 976 n-wells reach no tap (fill every row) [open: tool: ... the partition's own wells check stands in]
+    PASS  corners      11 of 11 items passed, 2768 s
+    OPEN  slack        36 of 45 items passed, 2768 s
+            fail setup/func/SS: -0.036645 ns, u_band7.blocked to u_sequencer.free_centre; 3 of 17966 endpoints miss
+            fail hold/func/SS: -0.028285 ns, u_scan_lockup_root/Q to u_band0.entry_data[131]/SI; 4 of 17956 endpoints miss
+            fail hold/func/TT: -0.010488 ns; 134 of 17956 endpoints miss
+            fail hold/func/FF: -0.067411 ns, u_clkrst.u_core_reset_sync.stages[1] to u_axis_slice.skid_valid; 334 of 17956
+            fail output_hold/func/FF: -0.034489 ns, cfg_phase; 3 of 247 endpoints miss
+            fail hold/shift/SS: -0.14217 ns, port3_data[19] to u_port3/sample_data[19]; 2059 of 17956 endpoints miss
+    FAIL  macros       15 of 16 items passed, 2821 s
+            fail pending/*: nothing fails under the pending row antalya_bpp:macros: remove the row
+
+``macros`` now passes on the signed-off partition's abstract, so its row is gone from ``signoff/pending``.
+
+The ``grid`` failure is a fault of this flow, not of the layout: ``spine_read.tcl`` read the routed DEF into a
+fresh database, which keeps neither the supply connections nor the rules that ``pdn.tcl`` set, so the final
+stage's ``global_connect`` tied nothing. A count of open supply pins on the final database gives the same
+3,647,712 of 3,696,090. ``spine_read.tcl`` now sets the two rules again and connects; on this run's DEF it left
+no open supply pin before fill, and ``final.tcl`` on that database (``build/p2/fixed``, outside ``build/top``)
+none of 3,696,090. The sign-off run was not repeated on it.
+
+The timing reports of the run (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``), worst slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+     - first routed top, setup and hold
+   * - func, SS
+     - -36.6
+     - -28.3
+     - -1,232.5 and -720.1
+   * - func, TT
+     - +139.6
+     - -10.5
+     - -857.8 and -577.0
+   * - func, FF
+     - +220.3
+     - -67.4
+     - -720.9 and -638.7
+   * - shift, SS
+     - +1,266.9
+     - -142.2
+     - met and -479.6
+   * - shift, FF
+     - +1,455.0
+     - -100.6
+     - met and -638.7
+
+Worst paths::
+
+    func SS setup  -36.6  u_band7.blocked to u_sequencer.free_centre
+    func SS setup   -8.8  m_axis_tready to u_axis_slice.u_skid_gate
+    func SS hold   -28.3  u_scan_lockup_root to u_band0.entry_data[131]
+    func FF hold   -67.4  u_clkrst.u_core_reset_sync.stages[1] to u_axis_slice.skid_valid
+    func FF hold   -34.5  u_clkrst.cfg_phase to cfg_phase
+    shift SS hold -142.2  port0_data[19] to u_port0
+
+The cfg-to-core paths that the global route's estimate put at -81.0 ps at FF are not among the worst on
+extracted wires. The func slew report at SS lists pins up to 499 ps against the 320 ps limit
+(``_18776_/Y``). The remaining misses are a few paths each: the blocked flag of column 7 to the centre, the
+root-clocked reset synchronizer and the lockup latch into tree-clocked registers, ``cfg_phase``'s output hold,
+and the shift-mode port data hold that ``signoff/pending`` already lists.
