@@ -44,7 +44,7 @@ top        tree 3 [14]_  clk_core   +68.8       0           -72.0      n/a      
 top        grt 3 [14]_   clk_core   -53.8       n/a         n/a        0         n/a    81,015 [3]_   antalya_bpp_bus_route.rst
 top        grt 4 [14]_   clk_core   +92.3       0           -81.0      0         n/a    81,020 [3]_   antalya_bpp_bus_route.rst
 top        routed 2      n/a        not run     not run     not run    0         0      81,020 [3]_   antalya_bpp_bus_route.rst
-top        sign-off 2    all [15]_  -36.6       -53.7       -67.4      0         not run 81,020 [3]_  antalya_bpp_bus_route.rst
+top        sign-off 2    all [15]_  -36.6       -53.7       -67.4      0         n/a    81,020 [3]_   antalya_bpp_bus_route.rst
 =========  ============  =========  ==========  ==========  =========  ========  =====  ============  ======================
 
 .. [1] A global route outside the flow, M2 to M5 with an adjustment of 0.25, on the placed
@@ -71,5 +71,5 @@ top        sign-off 2    all [15]_  -36.6       -53.7       -67.4      0        
 .. [13] One global route of the placed database outside the flow, with the flow's layer adjustments.
 .. [14] The shared result bus, floorplan W4 and the clock spine. Setup at SS with the spine's extracted wires and
    the other nets estimated; hold is the worst at FF. Grt 4 repairs on the global route's wires, grt 3 does not.
-.. [15] Sign-off's timing with its own extraction, every mode and corner, in a run of every check but drc;
+.. [15] Sign-off's timing with its own extraction, every mode and corner, in a run of every check but drc, so DRC is n/a;
    setup at SS in the functional mode, hold the worst of the functional mode (FF).
