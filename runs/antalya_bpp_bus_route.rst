@@ -259,6 +259,10 @@ on this final database and GDS, started at 21:23 UTC. Lines of the run as they c
             fail pins: 3647712 supply pins are on no net of their kind (global_connect ties cells that were added late)
     OPEN  lvs          6 of 7 items passed, 2287 s
             fail wells: 976 n-wells reach no tap (fill every row) [open: tool: ... the partition's own wells check stands in]
+    OPEN  electrical   9 of 13 items passed, 2767 s
+            fail slew/func/SS: 179 pins over; worst _18776_/Y 0.499 ns (at most 0.32)
+            fail capacitance/func/FF: 1 pins over; worst _18238_/Y 23.07 fF (at most 23.04)
+    PASS  parasitics   3 of 3 items passed, 2768 s
     PASS  corners      11 of 11 items passed, 2768 s
     OPEN  slack        36 of 45 items passed, 2768 s
             fail setup/func/SS: -0.036645 ns, u_band7.blocked to u_sequencer.free_centre; 3 of 17966 endpoints miss
@@ -271,6 +275,10 @@ on this final database and GDS, started at 21:23 UTC. Lines of the run as they c
             fail pending/*: nothing fails under the pending row antalya_bpp:macros: remove the row
 
 ``macros`` now passes on the signed-off partition's abstract, so its row is gone from ``signoff/pending``.
+
+The run was stopped at 22:20 UTC (57 minutes in), before the deadline of this work, so ``clocks``, ``sdc``, ``constrained``,
+``exceptions``, ``routing``, ``power``, ``ir``, ``levels``, ``goals``, ``faults`` and ``record`` gave no verdict,
+and the run wrote no final line. Their figures are not known for this database, and ``drc`` was left out.
 
 The ``grid`` failure is a fault of this flow, not of the layout: ``spine_read.tcl`` read the routed DEF into a
 fresh database, which keeps neither the supply connections nor the rules that ``pdn.tcl`` set, so the final
@@ -319,7 +327,6 @@ Worst paths::
     shift SS hold -142.2  port0_data[19] to u_port0
 
 The cfg-to-core paths that the global route's estimate put at -81.0 ps at FF are not among the worst on
-extracted wires. The func slew report at SS lists pins up to 499 ps against the 320 ps limit
-(``_18776_/Y``). The remaining misses are a few paths each: the blocked flag of column 7 to the centre, the
+extracted wires. The slew limit is missed on 179 pins at SS, up to 499 ps against 320 ps (``_18776_/Y``). The remaining misses are a few paths each: the blocked flag of column 7 to the centre, the
 root-clocked reset synchronizer and the lockup latch into tree-clocked registers, ``cfg_phase``'s output hold,
 and the shift-mode port data hold that ``signoff/pending`` already lists.
