@@ -188,10 +188,13 @@ that is not yet shown by its run, and says why.
      - serious
      - The partition's SLVT tree and the routed wide-wire spine are measured first, the budget is set from
        those figures with at least 30 ps in reserve, and the partition gets what remains. ``clk_cfg`` stays at
-       about 400 ps, and the cfg-to-core hold is budgeted from the measured core mean. Open: neither the
-       spine nor the rebuilt partition tree has been built, and the committed flow still builds the first
-       pass's LVT trunk.
-     - planned: the tree stage's budget table per segment, then ``make checks-clock`` on the routed top
+       about 400 ps, and the cfg-to-core hold is budgeted from the measured core mean. Open: the spine (SLVT
+       inverters under a three-track, double-spacing rule, routed ahead of the signals) brings the routed
+       top to 701.5 ps and the partition's SLVT tree reaches 200.6 ps at its latest register, against the
+       134.7 ps that the spine leaves with a 30 ps reserve. ``clk_cfg`` is at 343.2 ps, and its paths into
+       the core still take most of the hold buffers.
+     - spine record per segment (``runs/antalya_bpp_spine.rst``), partition tree attempts
+       (``runs/bpp_port_route.rst``), routed top's clock report (``runs/antalya_bpp_bus_route.rst``)
    * - Found by the routed top: the global route left an overflow of 724 beside column 1, and 520 nets detoured
        around partitions 0 and 1, because eight 44-bit buses and their flags ran to the west end and the arbiter
        held a copy of all eight entries. A shared bus registered in every column fails in four ways unless it is

@@ -674,12 +674,20 @@ the top where its M8 straps cross the top's M7 straps.
 Clock tree
 ==========
 
-``clk_core`` runs from its pin along the band to the centre on a placed trunk of LVT inverters on M6 and M7,
-then in balanced branches east and west, so that every column's drop is about 1,000 um from the pin. Each drop
+``clk_core`` runs from its pin along the band to the centre on a spine of SLVT inverters (INVx13, at most
+90 um apart) on M6 and M7, then in balanced branches east and west, so that every column's drop is about
+1,000 um from the pin. The spine's nets carry a non-default rule of three tracks' width (0.096 um, since the
+kit's deck rejects even multiples of the 32 nm width on M6 and M7) at twice the spacing, and they are routed
+before any signal net and held as special wiring through the signal route. Each drop
 feeds the partition's clock pin, the burst buffer and the column's band registers. A partition's own insertion is
 a fixed target of 150 ps within 25 ps, taken from its timing model, and every top sink, the west-end logic
 included, is delayed to arrive with the partition registers. The SRAM clock pins hang on the register tree, not
 on a separate macro tree.
+
+The table below is the plan's budget. Measured on the routed spine (``runs/antalya_bpp_spine.rst``), the pin to
+the band centre takes about 250 ps, the centre to each tap 146 to 156 ps and the tap to the partition pin about
+26 ps, so the partition pins are reached at 422 to 435 ps and the limit leaves a partition 134.7 ps with a 30 ps
+reserve, against 200.6 ps on its SLVT tree.
 
 .. list-table::
    :header-rows: 1

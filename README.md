@@ -9,83 +9,103 @@ offset with the largest summed correlation power, together with the 2x2 channel 
 levels: eight hardened port partitions (`bpp_port`, `u_port0` to `u_port7`) under the top
 (`antalya_bpp`), with eight 64x256 burst buffers and two 128x64 template memories.
 
-![Routed bpp_port partition](runs/bpp_port_route.png)
+![Routed bpp_port partition, from its build before the SLVT tree](runs/bpp_port_route.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`,
 the review table is `doc/design_review.rst`, and the integration notes are `doc/integration.rst`.
 
 ## Status
 
-The design is not signed off. The RTL of both levels is frozen at commit `b8d1eb0` (specification,
-RTL freeze), and the outline at the freeze is 1,062.936 x 136.89 um, 145,505 um2.
+The design is not signed off. The RTL of both levels is frozen again at commit `3608f4e`, which
+replaced the eight result buses to the west end by one shared westbound bus after the first routed
+top (specification, RTL freeze). The outline is unchanged: 1,062.936 x 136.89 um, 145,505 um2,
+within the goal of 145,506 um2.
 
-The partition `bpp_port` is routed, filled, repaired for hold by two ECO rounds on the routed database
-and streamed to GDS, with per-corner views. Its whole sign-off run on the second round ends
-**SIGNOFF PASS** (`build/signoff_port_full`, setup +5.2 ps, hold +5.1 ps, `runs/bpp_port_route.rst`).
+The partition `bpp_port` was rebuilt from its signed-off placement on an SLVT clock tree with the
+cache-row gates one level up, routed, repaired by two ECO rounds and streamed to GDS with per-corner
+views. Its whole sign-off run ends **SIGNOFF PASS** (setup +6.4 ps, hold +4.9 ps; `clk_core` mean
+insertion 180.2 ps against 214.1 ps before; `runs/bpp_port_route.rst`), made by the stages of
+`b8ea156` (`37ab575` after it changes comments of `cts.tcl` only, which make takes as a change).
 
-The top `antalya_bpp` is routed (0 detailed-route violations), filled and streamed to GDS with the
-partition's cells, and has had a whole sign-off run in both modes (`build/signoff_top_full`), which ends SIGNOFF FAIL:
-22 checks pass, among them DRC, IR drop, routing, power, gate-level simulation, equivalence and levels;
-`crossings` failed on the reset pins into the partitions and passes since with their crossing listed
-(a run of that check alone), `lvs` fails on a wells count that the tool takes inside the partitions
-(a `tool:` item), `macros` on the top being built with the partition's abstract from before its ECO,
-and slack, clocks, electrical and sdc are open. Its timing misses
-by about a nanosecond: sign-off reads setup -1,232.5 ps and hold -720.1 ps at SS in the functional mode,
-clk_core reaches the band's registers at 1.28 ns on average, and 1,528 pins miss the slew limit. The
-cause is the route around the west end: 520 nets, and several stages of the clock trunk, run two to six
-times their pins' spread around partitions 0 and 1, where the global route left 724 overflow
-(`runs/antalya_bpp_route.rst`, `runs/antalya_bpp_detours.png`). The open items are in
+The top `antalya_bpp` was rebuilt on the shared result bus with the core clock as a spine (SLVT
+inverters under a three-track, double-spacing rule on M6 and M7, routed ahead of every signal net
+and held as special wiring; `runs/antalya_bpp_spine.rst`). Its global route ends with no overflow and
+no detoured net (724 overflow and 520 detoured nets before), the detailed route is clean, and the
+routed `clk_core` insertion over both levels is 701.5 ps with 104.5 ps of skew, against 1,782.3 ps
+and 602.4 ps on the first routed top (`runs/antalya_bpp_bus_route.rst`, from the stage's own clock
+report and SPEF). It was built on the partition's views from before the rebuild, so it must be built
+once more on the new views.
+A sign-off run of every check but DRC on it (`build/signoff_top_nodrc`) was stopped after 57 minutes:
+size, structure, design, equivalence, bench, coverage, gate-level simulation, placement, RTL,
+crossings, mutants, corners, parasitics and macros pass, `lvs` is open only on the `tool:` wells item,
+and timing misses by a few paths (func setup -36.6 ps at SS on 3 endpoints, hold -67.4 ps at FF, shift
+hold -142.2 ps). Its `grid` check failed on 3,647,712 open supply pins, because reading the routed DEF
+back to restore the spine lost the supply connections; the flow sets them again since `4aece59`,
+which a final stage run outside the flow's folders confirmed (no open pin), but the sign-off run was
+not repeated. Clocks, sdc, electrical, routing, power, IR drop and DRC have no result on this top.
+
+The first routed top's whole sign-off run (`build/signoff_top_full`, RTL `b8d1eb0`) ended SIGNOFF
+FAIL with 22 checks passing; its records stay in `runs/antalya_bpp_route.rst`. Later runs of single
+checks on that database: `lvs` alone with signoff 1.6d gives the same wells count (a `tool:` item, with
+the partition's own wells check standing in and `make checks-gds` showing that the top's GDS holds
+exactly the signed-off partition cell); power and IR drop on the specified memory powers give
+106.4 mW and 0.95% / 1.02% (`build/signoff_top_ir`, `runs/antalya_bpp_power.rst`); the constraint
+fixes for `cfg_phase` and the reset pins in shift were judged by a timing run
+(`build/signoff_top_sdc`, `runs/antalya_bpp_constraints.rst`). The open items are in
 `signoff/pending`, the runs in `runs/runs.rst` with a record for each.
 
-Figures come from these commits: the bench, mutants and coverage from `b8d1eb0`; the partition's
-routed, ECO and sign-off figures from the stages of `9fd4a99` (`runs/bpp_port_route.rst`); the top's
-placement and tree from `03b627c`'s scripts and its route, final stage, sign-off runs and the own
-checks from `9fd4a99`'s stages with `aafb135`'s constraints and checks (the crossings run alone with
-`474aa93`'s crossing list), all on `b8d1eb0`'s RTL
-(`runs/antalya_bpp_place.rst`, `runs/antalya_bpp_route.rst`, `runs/figures.rst`). The top was built on
-the partition's views of its routed database before the ECO and is signed off against those of the
-second ECO round: the two abstracts have the same pins, and the ECO's obstructions start 0.072 um
-further east.
+The `clk_core` insertion limit of 600 ps has now been missed by three different trees: the LVT
+inverter trunk (839.5 ps estimated, 1,782.3 ps routed with detours), the LVT trunk under the wide rule
+(686.9 ps, spine alone), and the SLVT spine (701.5 ps routed). The spine costs about 0.40 ps/um over
+the 1,050 um from the corner pin to the far taps, so about 435 ps reach the partition pins and the
+partition's latest register may be at most 134.7 ps behind its pin, against 200.6 ps on its SLVT tree.
 
-Known weaknesses, each written down where it was found: the `tool:` item above, where the
-partition's own wells check (0 untapped n-wells on the same GDS) stands in for the top's; seven
-mutant survivors in the partition's draw and one in the top's (`runs/bpp_port_route.rst`,
-`runs/bench.rst`), which still want tests that catch them; the self-tests of `make checks-selftest`
-still fail each check on its planted fault, but with the routed top's real figures failing too, the
-utilization, clock and flat-timing faults no longer stand apart from them; `hold.tcl`'s input-hold
-margin acts as 0 ps and `final.tcl` reports timing without reading its parasitics back, both left for
-the next rebuild; and the shift-mode budgets of the port pins, which sign-off reads 1.278 ns off
-(cause not found, in `signoff/pending`).
+Figures come from these commits: the bench, mutants and coverage of the top from `74e296f` and
+`bdd850b` (RTL `3608f4e`, `runs/bench.rst`, `runs/coverage.rst`); the partition's counter run and
+mutants from `b104f45`; the partition's rebuild and sign-off from `b8ea156`; the spine measurements
+from `8dcd764`, the top rebuilt on the shared bus from `c173ca3` and `4aa8408`; the constraint runs
+from `7ab0d30`; the power and IR run from `6335409`; the checks on the first routed top from `e29fba4`
+and `4f5aed5` (`runs/figures.rst`, specification, Design rules and Exit figures).
 
-![Routed antalya_bpp top](runs/antalya_bpp_final.png)
+Known weaknesses, each written down where it was found: the `tool:` item above; the partition's
+ECO stage checks only that every net is routed, so its first round passed with 275 routing
+violations that the second round cleared; three partition mutant survivors and one top survivor that
+no legal input shows (argued in `runs/bench.rst`), and the partition's whole run drew its mutants
+before the `counters` run joined its bench, so it still lists seven; the worst-pointer latency of the
+shared bus (63 cycles of result path) is counted from the grant rules, not simulated; the top's GDS
+holds every kit shape twice, once from the kit's GDS and once from the partition's, which leaves the
+geometry unchanged; and the shift reference of the sample pins, which the locked limits give for the
+functional mode only (the `sdc` item in `signoff/pending`).
+
+![Top rebuilt on the shared result bus](runs/antalya_bpp_bus_final.png)
 
 | target | specification | measured | run |
 |---|---|---|---|
 | partition size | 25,000 cells planned | 26,513 cells at synthesis, `LANES` = 16 | `runs/lanes.rst`, sign-off `size` |
-| top size | 14,000 cells planned | 16,513 cells of its own logic | `runs/antalya_bpp_place.rst` |
+| top size | 14,000 cells planned | 13,339 cells of its own logic at synthesis of the shared-bus RTL (16,513 before) | `runs/antalya_bpp_synth_cells.txt`, `runs/antalya_bpp_bus_route.rst` |
 | slot, scaled to 32 lanes | at most 4,160 cycles | 8,320 x 16 / 32 = 4,160 | bench `workload` |
-| latency, scaled to 32 lanes | at most 8,400 cycles | 16,585 x 16 / 32 = 8,292.5 | bench `latency` |
-| bench on the RTL | every run passes | 10 of 10 runs pass | `make bench` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (survivor in `runs/bench.rst`) | `make mutants-top` |
-| coverage | 90% of lines and branches | top 99.2% and 98.7%, partition 97.7% and 95.4% | `runs/coverage.rst`, `make test` |
+| latency, scaled to 32 lanes | at most 8,400 cycles | 16,607 x 16 / 32 = 8,303.5; 8,351 in a build with `LANES` = 32 | bench `latency`, `runs/bench.rst` |
+| bench on the RTL | every run passes | 12 of 12 top runs and the partition's 2 pass | `make bench` |
+| mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 19 of 20; partition 29 of 30, 18 of 20 with `counters` (survivors in `runs/bench.rst`) | `make mutants-top`, partition `--only mutants` |
+| coverage | 90% of lines and branches | top 99.2% and 98.8%, partition 99.4% and 98.9% | `runs/coverage.rst`, `runs/bench.rst`, `make test` |
 | four-state reset simulation | no unknown control output | none unknown | `make verify-fourstate` |
 | scan shift through every chain | every chain shifts | 19 of 19 chains on both levels' final netlists | `runs/scan_shift.rst`, `make verify-shift` |
-| partition setup and hold, routed | met at SS and FF | setup +5.2 ps, hold +5.1 ps (SIGNOFF PASS) | sign-off `slack`, `build/signoff_port_full`, `runs/bpp_port_route.rst` |
+| partition setup and hold, routed | met at SS and FF | setup +6.4 ps, hold +4.9 ps (SIGNOFF PASS) | sign-off `slack`, `build/signoff_port_full`, `runs/bpp_port_route.rst` |
 | partition DRC, LVS, IR drop, electrical | clean, within 1% | pass (DRC on the 36 of 84 windows that the run drew) | sign-off `drc`, `lvs`, `ir`, `electrical` |
-| partition utilization | 58% | 58.00% placed, 66.5% routed (missed) | `make checks` (`checks/utilization.tcl`), `runs/bpp_port_route.rst` |
-| partition clk_core insertion | 150 ps within 25 ps | 214.1 ps mean at SS (missed) | `runs/bpp_port_route.rst` |
+| partition utilization | 58% | 58.00% placed, 65.96% routed (missed: hold cells 5.08 points, clock cells 2.19) | `runs/bpp_port_route.rst` |
+| partition clk_core insertion | 150 ps within 25 ps | 180.2 ps mean, 200.6 ps latest at SS (missed) | `runs/bpp_port_route.rst` |
 | capture band per port | at most 80 ps | 35.7 ps at SS and 19.1 ps at FF at the top's pins (worst port), 34.8 ps partition alone | `make checks` on the routed top, `runs/figures.rst` |
 | forwarded-clock insertion | at most 300 ps | 194.8 ps at SS at the top's pins, 189.2 ps partition alone | `make checks`, `runs/figures.rst` |
 | channels | at most 12 um | 10.152 um | `doc/specification.rst`, Outline |
 | outline | strip about 8:1 | 1,062.936 x 136.89 um, 7.8:1 | `doc/specification.rst`, Outline |
 | top setup at placement, SS | within 5% of each period | clk_core +2.9 ps, clk_cfg +193.3 ps, clk_port7 -2.1 ps | `runs/antalya_bpp_place.rst` |
-| top setup and hold, routed | met | func: setup -1,232.5 ps, hold -720.1 ps at SS; shift: setup met, hold -479.6 ps at SS (missed) | sign-off `slack`, `build/signoff_top_full`, `runs/antalya_bpp_route.rst` |
-| clk_core insertion and skew, both levels | 600 ps and 100 ps | 1,782.3 ps and 602.4 ps at SS, flat (missed) | `make checks` (`checks/core_clock.tcl`), `runs/figures.rst` |
-| clk_cfg insertion | at most 420 ps | 379.1 ps at SS, flat | `make checks`, `runs/figures.rst` |
-| top global route | no overflow | 724 after 30 congestion iterations (missed); 520 nets detoured in the detailed route | `runs/antalya_bpp_route.rst`, `runs/runs.rst` |
-| SLVT share | at most 25% of instances | 0% at both levels | `make checks` (`checks/slvt_share.tcl`) |
-| static IR drop, top | at most 2% | 1.31% on VDD, 1.61% on VSS | sign-off `ir`, `build/signoff_top_full` |
-| flat timing across the hierarchy | met in every mode and corner | func setup -1,232.5 / -720.9 ps and hold -720.1 / -638.7 ps at SS / FF; shift setup +237.3 / +605.9 ps, hold -1,239.0 / -1,018.5 ps (missed) | `make checks` (`checks/flat_timing.tcl`), `runs/figures.rst` |
+| top setup and hold, routed | met | rebuilt top: func setup -36.6 ps at SS, hold -28.3 ps at SS and -67.4 ps at FF, shift hold -142.2 ps (missed); first routed top -1,232.5 and -720.1 ps | sign-off `slack`, `build/signoff_top_nodrc`, `runs/antalya_bpp_bus_route.rst` |
+| clk_core insertion and skew, both levels | 600 ps and 100 ps | 701.5 ps and 104.5 ps at SS on the rebuilt top, from its clock report (missed); 1,782.3 ps and 602.4 ps flat on the first routed top | `runs/antalya_bpp_bus_route.rst`, `runs/figures.rst` |
+| clk_cfg insertion | at most 420 ps | 343.2 ps at SS on the rebuilt top; 379.1 ps flat on the first | `runs/antalya_bpp_bus_route.rst`, `runs/figures.rst` |
+| top global route | no overflow | 0 overflow and 0 detoured nets on the shared bus (724 and 520 on the first routed top) | `runs/antalya_bpp_bus_route.rst` |
+| SLVT share | at most 25% of instances | partition 1.61% (its clock cells); 0% on the first routed top | `runs/bpp_port_route.rst`, `make checks` |
+| static IR drop, top | at most 2% | 0.95% on VDD, 1.02% on VSS with the specified memory powers (first routed top) | sign-off `ir`, `build/signoff_top_ir`, `runs/antalya_bpp_power.rst` |
+| flat timing across the hierarchy | met in every mode and corner | first routed top: func setup -1,232.5 / -720.9 ps and hold -720.1 / -638.7 ps at SS / FF; shift hold -479.6 / -638.7 ps with the reset pins held (missed) | `checks/flat_timing.tcl`, `runs/antalya_bpp_constraints.rst` |
 
 ## Tools
 
@@ -107,7 +127,10 @@ calls it.
 
 Outside CI, `make verify` runs the scan shift simulation through every chain, and `make checks`
 the project's own figure scripts (flat timing, capture band, clock insertion and skew, utilization,
-channels, SLVT share) once both levels have a whole sign-off run.
+channels, SLVT share, the partition cell in the top's GDS against the signed-off partition GDS, the
+hand-off views against the databases that signed off, and the design rules of the specification)
+once both levels have a whole sign-off run and a hand-off. `make verify-selftest` and `make
+checks-selftest` plant a fault into an input that otherwise passes, for each check.
 
 ## Sign-off and hand-off
 
@@ -127,7 +150,7 @@ a Liberty view and a SPEF for each of the slow, typical and fast corners, and an
 corner, written from the routed database with the budgets as numbers.
 Each timing view is written in a session with only its corner loaded, from constraints without
 the driving cell. The kit's extraction rules hold one process corner, so the three SPEF files of a
-level carry the same parasitics. A copy stops the build when its source is missing.
+level carry the same parasitics. A copy stops the build when its source is missing. Each level's folder holds `manifest.sha256`, the checksums of its source database, its GDS and every view, which `make checks-handoff` compares with the files that the sign-off configuration names.
 
 | part | threads | time |
 |---|---|---|
