@@ -284,7 +284,7 @@ The ``grid`` failure is a fault of this flow, not of the layout: ``spine_read.tc
 fresh database, which keeps neither the supply connections nor the rules that ``pdn.tcl`` set, so the final
 stage's ``global_connect`` tied nothing. A count of open supply pins on the final database gives the same
 3,647,712 of 3,696,090. ``spine_read.tcl`` now sets the two rules again and connects; on this run's DEF it left
-no open supply pin before fill, and ``final.tcl`` on that database (``build/p2/fixed``, outside ``build/top``)
+no open supply pin before fill, and ``final.tcl`` on that database (``build/top_p2/fixed``, outside ``build/top``)
 none of 3,696,090. The sign-off run was not repeated on it.
 
 The timing reports of the run (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``), worst slack in ps:
