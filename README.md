@@ -75,7 +75,12 @@ before the `counters` run joined its bench, so it still lists seven; the worst-p
 shared bus (63 cycles of result path) is counted from the grant rules, not simulated; the top's GDS
 holds every kit shape twice, once from the kit's GDS and once from the partition's, which leaves the
 geometry unchanged; and the shift reference of the sample pins, which the locked limits give for the
-functional mode only (the `sdc` item in `signoff/pending`).
+functional mode only (the `sdc` item in `signoff/pending`). At the top, `grt.tcl` catches the
+placement check, which fails only where the spine's wire lands on each partition's clock pin, and the
+hold repair's own last figure (+0.4 ps) disagrees with the report that follows it (-72 to -81 ps),
+cause not found. The hand-off in `build/handoff` predates its manifests and both rebuilds, so `make
+checks-handoff` fails until `make handoff` writes it again, and the second DRC seed draw on the top
+was started and stopped, so its windows are not recorded.
 
 ![Top rebuilt on the shared result bus](runs/antalya_bpp_bus_final.png)
 
