@@ -1,10 +1,10 @@
 VERIFY_BUILD ?= build/verify
 
-.PHONY: verify verify-selftest verify-fourstate verify-fourstate-selftest verify-shift verify-shift-selftest verify-shift-reset-selftest
+.PHONY: verify verify-selftest verify-fourstate verify-fourstate-selftest verify-shift verify-shift-selftest verify-shift-reset-selftest verify-shift-sample-selftest
 
 verify: verify-fourstate verify-shift
 
-verify-selftest: verify-fourstate-selftest verify-shift-selftest verify-shift-reset-selftest
+verify-selftest: verify-fourstate-selftest verify-shift-selftest verify-shift-reset-selftest verify-shift-sample-selftest
 
 verify-fourstate:
 	verify/fourstate.sh $(VERIFY_BUILD)/fourstate
@@ -34,3 +34,10 @@ verify-shift-reset-selftest:
 	if SHIFT_RESET_PULSE=2 verify/shift.sh $(VERIFY_BUILD)/shift_reset_selftest > $(VERIFY_BUILD)/shift_reset_selftest.log 2>&1; then \
 	  echo "verify-shift-reset-selftest: the check passed with a reset pin pulsed in shift"; exit 1; fi
 	grep '^reset pins .* FAILED' $(VERIFY_BUILD)/shift_reset_selftest.log
+
+# port3_data[19] raised in mid-shift must fail the top's sample-pin assertion
+verify-shift-sample-selftest:
+	mkdir -p $(VERIFY_BUILD)
+	if SHIFT_SAMPLE_PULSE=790 verify/shift.sh $(VERIFY_BUILD)/shift_sample_selftest > $(VERIFY_BUILD)/shift_sample_selftest.log 2>&1; then \
+	  echo "verify-shift-sample-selftest: the check passed with a sample pin raised in shift"; exit 1; fi
+	grep '^sample pin 790 .* FAILED' $(VERIFY_BUILD)/shift_sample_selftest.log

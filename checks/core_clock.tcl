@@ -11,16 +11,9 @@ foreach memory $memories {
     lappend sinks {*}[get_pins -of_objects $memory -filter "direction == input && is_clock == 1"]
 }
 
-# The divider's toggle register and the first stages of the core reset synchronizer, the flops of
-# the top that rst_n clears at once, are clocked from the root of clk_core ahead of the trunk. They
-# count for insertion but are left out of the skew, which is that of the tree's leaves.
-set divider_gate [get_cells -of_objects [get_property [get_clocks clk_cfg] sources]]
-set divider_enable [get_pins -of_objects $divider_gate -filter "direction == input && is_clock == 0"]
-set root_registers [lmap cell [sta::get_fanin -to $divider_enable -startpoints_only -only_cells -flat] {get_full_name $cell}]
-
 # latest arrival of each clock's rising edge, from the clk_core pin, at the slow corner with variation
 set core_source [arrival [sta::get_port_pin [get_ports clk_core]] max clk_core]
-set groups [dict create root {} top {} memories {} partitions {} clk_cfg {}]
+set groups [dict create top {} memories {} partitions {} clk_cfg {}]
 set seen {}
 foreach pin $sinks {
     set name [get_full_name $pin]
@@ -38,9 +31,7 @@ foreach pin $sinks {
     set core [arrival $pin max clk_core]
     if {$core eq ""} continue
     set in_top [expr {[string first / $cell_name] < 0}]
-    if {$cell_name in $root_registers || $in_top && [string match DFFASR* $master]} {
-        set group root
-    } elseif {[string match fakeram7_* $master]} {
+    if {[string match fakeram7_* $master]} {
         set group memories
     } elseif {$in_top} {
         set group top
@@ -72,7 +63,7 @@ if {[llength [dict get $groups memories]] != 10} {
 }
 
 set leaves [lmap entry [concat [dict get $groups top] [dict get $groups memories] [dict get $groups partitions]] {lindex $entry 0}]
-set insertion [tcl::mathfunc::max {*}$leaves {*}[lmap entry [dict get $groups root] {lindex $entry 0}]]
+set insertion [tcl::mathfunc::max {*}$leaves]
 set skew [expr {[tcl::mathfunc::max {*}$leaves] - [tcl::mathfunc::min {*}$leaves]}]
 set config_insertion [tcl::mathfunc::max {*}[lmap entry [dict get $groups clk_cfg] {lindex $entry 0}]]
 figure clk_core_insertion_${corner}_ps $insertion [expr {$insertion <= 600}]

@@ -234,8 +234,9 @@ The block has 17 scan chains, one in the top (``scan_in`` to ``scan_out``) and t
 
 While the chains shift the tester holds ``test_mode`` and ``scan_en`` high, drives ``clk_core`` and every
 ``clk_portN`` at 10 ns, drives the scan inputs and strobes the scan outputs within the budgets above, and holds
-the reset pins as the previous section states. Every other input can take any value, because every flip-flop on
-a chain takes its scan input and the clock gates pass their clocks. In functional mode ``test_mode`` and
+the reset pins as the previous section states and every ``portN_data`` and ``portN_window`` pin low. Every other
+input can take any value, because every flip-flop on a chain takes its scan input and the clock gates pass their
+clocks. In functional mode ``test_mode`` and
 ``scan_en`` are low.
 
 Supply
@@ -357,9 +358,10 @@ Layers and blockages
 The chip places no cell inside the outline. The partitions route on M1 to M5 and the top on M1 to M7, as the
 specification's section Design rules measures.
 
-During shift the tester holds ``rst_n``, ``rst_cfg_n`` and every ``portN_rst_n`` high, from before ``scan_en``
-rises until after it falls. ``test_mode`` takes the reset pins past their synchronizers, and the shift
-constraints leave their paths untimed, so the block's timing does not cover a reset edge during shift.
+During shift the tester holds ``rst_n``, ``rst_cfg_n`` and every ``portN_rst_n`` high, and every ``portN_data``
+and ``portN_window`` pin low, from before ``scan_en`` rises until after it falls. ``test_mode`` takes the reset
+pins past their synchronizers, and the shift constraints leave the paths of all these pins untimed, so the
+block's timing does not cover an edge on any of them during shift.
 
 Views
 =====

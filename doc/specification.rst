@@ -785,12 +785,12 @@ Shift mode
 ----------
 
 In shift every clock runs at 10 ns and the tester takes the first 40% of the period, so every input and
-output has a delay of 0 to 4 ns against the mean arrival of its clock. The sample pins and each partition's
-``clk_portN`` chain (``portN_scan_in[1]`` and ``portN_scan_out[1]``) count from the ``clk_portN`` pin
-instead, because the top has no register on a port clock and the partition's timing view carries the port
-clock's insertion behind its pin. The limits give that reference for the sample pins in the functional
-mode only, so sign-off still judges these pins in shift from the port clock's mean arrival. The reset pins are held high for the whole shift (section Scan) and are
-not timed in this mode.
+output has a delay of 0 to 4 ns against the mean arrival of its clock. Each partition's ``clk_portN`` chain
+(``portN_scan_in[1]`` and ``portN_scan_out[1]``) counts from the ``clk_portN`` pin instead, because the top
+has no register on a port clock and the partition's timing view carries the port clock's insertion behind its
+pin. The limits give that reference for the sample pins in the functional mode only, so sign-off judges these
+chain pins in shift from the port clock's mean arrival. The reset pins are held high and the sample and window
+pins low for the whole shift (section Scan), and none of them is timed in this mode.
 
 Power
 =====
@@ -857,6 +857,13 @@ synchronizers and reach the registers' reset logic directly, so a reset edge in 
 against every clock that it reaches, including a partition's ``clk_core`` synchronizer behind the whole trunk.
 The shift constraints instead hold the reset pins at 1, which leaves their paths untimed in that mode, and the
 scan shift simulation fails if a reset pin leaves 1 while the chains shift.
+
+The tester also holds every ``portN_data`` and ``portN_window`` pin low for the whole shift. In shift each
+capture register takes its scan input, so the sample pins carry nothing that the chains need. Timed from the
+``clk_portN`` pin with no input delay, they would miss hold at the capture registers by about the port clock's
+insertion (142.2 ps at SS on the top rebuilt on the shared bus), and delay on these paths would widen the
+functional capture band. The shift constraints hold them at 0, and the scan shift simulation fails if one of
+them leaves 0 while the chains shift.
 
 Design rules
 ============

@@ -140,7 +140,7 @@ signoff:
 	$(call signoff_part,hand-off views,handoff); \
 	$(call signoff_part,checks,checks $(SIGNOFF_PORT_OWN)); \
 	$(call signoff_part,checks-selftest,checks-selftest $(SIGNOFF_PORT_OWN)); \
-	$(call signoff_part,verify-shift,verify-shift verify-shift-selftest verify-shift-reset-selftest $(SIGNOFF_SHIFT)); \
+	$(call signoff_part,verify-shift,verify-shift verify-shift-selftest verify-shift-reset-selftest verify-shift-sample-selftest $(SIGNOFF_SHIFT)); \
 	$(call signoff_part,verify-fourstate,verify-fourstate verify-fourstate-selftest); \
 	printf "%s" "$$summary"; \
 	exit $$failed

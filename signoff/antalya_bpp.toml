@@ -75,8 +75,8 @@ reason = "asynchronous reset pins; rst_n and rst_cfg_n enter the core and cfg sy
 
 [[allow]]
 what = "latch"
-names = ["u_scan_lockup_root"]
-reason = "lockup latch of the top's scan chain, where it passes from the divider's register at the clock root, clocked about 750 ps ahead, to the core registers"
+names = ["u_scan_lockup_cfg"]
+reason = "lockup latch of the top's scan chain, where it passes from the cfg registers, clocked about 300 ps ahead in shift, to the core registers"
 
 [[allow]]
 what = "constant_output"

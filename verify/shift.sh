@@ -2,7 +2,8 @@
 # usage: verify/shift.sh OUT_DIR [POSITION]
 # With POSITION, the scan input of the flop at that position of the partition's chain 0 is left open.
 # With SHIFT_RESET_PULSE=K in the environment, the top's reset pin K (0 rst_n, 1 rst_cfg_n, 2 + N
-# portN_rst_n) is pulsed low in mid-shift.
+# portN_rst_n) is pulsed low in mid-shift, and with SHIFT_SAMPLE_PULSE=K sample pin K (257 N + bit, the
+# window as bit 256 of port N) is raised.
 set -euo pipefail
 
 out=$1
@@ -72,7 +73,10 @@ top_pulse=()
 if [ -n "${SHIFT_RESET_PULSE:-}" ]; then
   top_pulse=(+reset_pulse=$SHIFT_RESET_PULSE)
 fi
+if [ -n "${SHIFT_SAMPLE_PULSE:-}" ]; then
+  top_pulse+=(+sample_pulse=$SHIFT_SAMPLE_PULSE)
+fi
 "$out/top/obj/Vshift_top_tb" "${top_names[@]}" "${top_args[@]}" "${top_pulse[@]}" > "$out/top/shift.log"
 
-grep -h -E '^(chain|reset|SHIFT)' "$out/port/shift.log" "$out/top/shift.log"
+grep -h -E '^(chain|reset|sample|SHIFT)' "$out/port/shift.log" "$out/top/shift.log"
 grep -q '^SHIFT PASS' "$out/port/shift.log" && grep -q '^SHIFT PASS' "$out/top/shift.log"

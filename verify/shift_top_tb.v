@@ -35,6 +35,31 @@ module shift_top_tb;
     end
   end
 
+  // port N's data and window pins, 257 bits a port
+  reg [8 * 257 - 1:0] sample_pins = 0;
+  reg samples_held = 1'b1;
+  integer toggled;
+
+  // The shift constraints hold the sample and window pins at 0 as well, so a sample pin that leaves 0
+  // while the chains shift fails the run.
+  always @(sample_pins or posedge clock) begin
+    if (sample_pins !== 0) begin
+      if (samples_held) $display("sample pin %0d during shift at %0.1f ns: FAILED", toggled, $realtime);
+      samples_held = 1'b0;
+    end
+  end
+
+  // with +sample_pulse=K, sample pin K is raised for one cycle in mid-shift, which must fail the run
+  initial begin
+    toggled = -1;
+    if ($value$plusargs("sample_pulse=%d", toggled)) begin
+      #(10.0 * (CYCLES / 2));
+      sample_pins[toggled] = 1'b1;
+      #10;
+      sample_pins[toggled] = 1'b0;
+    end
+  end
+
   // chain 0 is the top's own, chains 2N+1 and 2N+2 those of partition N
   antalya_bpp dut (
     .clk_core (clock),
@@ -64,50 +89,50 @@ module shift_top_tb;
     .m_axis_tready (1'b0),
     .clk_port0 (clock),
     .port0_rst_n (reset_pins[2]),
-    .port0_data (256'd0),
-    .port0_window (1'b0),
+    .port0_data (sample_pins[0 * 257 +: 256]),
+    .port0_window (sample_pins[0 * 257 + 256]),
     .port0_scan_in (scan_in[2:1]),
     .port0_scan_out (scan_out[2:1]),
     .clk_port1 (clock),
     .port1_rst_n (reset_pins[3]),
-    .port1_data (256'd0),
-    .port1_window (1'b0),
+    .port1_data (sample_pins[1 * 257 +: 256]),
+    .port1_window (sample_pins[1 * 257 + 256]),
     .port1_scan_in (scan_in[4:3]),
     .port1_scan_out (scan_out[4:3]),
     .clk_port2 (clock),
     .port2_rst_n (reset_pins[4]),
-    .port2_data (256'd0),
-    .port2_window (1'b0),
+    .port2_data (sample_pins[2 * 257 +: 256]),
+    .port2_window (sample_pins[2 * 257 + 256]),
     .port2_scan_in (scan_in[6:5]),
     .port2_scan_out (scan_out[6:5]),
     .clk_port3 (clock),
     .port3_rst_n (reset_pins[5]),
-    .port3_data (256'd0),
-    .port3_window (1'b0),
+    .port3_data (sample_pins[3 * 257 +: 256]),
+    .port3_window (sample_pins[3 * 257 + 256]),
     .port3_scan_in (scan_in[8:7]),
     .port3_scan_out (scan_out[8:7]),
     .clk_port4 (clock),
     .port4_rst_n (reset_pins[6]),
-    .port4_data (256'd0),
-    .port4_window (1'b0),
+    .port4_data (sample_pins[4 * 257 +: 256]),
+    .port4_window (sample_pins[4 * 257 + 256]),
     .port4_scan_in (scan_in[10:9]),
     .port4_scan_out (scan_out[10:9]),
     .clk_port5 (clock),
     .port5_rst_n (reset_pins[7]),
-    .port5_data (256'd0),
-    .port5_window (1'b0),
+    .port5_data (sample_pins[5 * 257 +: 256]),
+    .port5_window (sample_pins[5 * 257 + 256]),
     .port5_scan_in (scan_in[12:11]),
     .port5_scan_out (scan_out[12:11]),
     .clk_port6 (clock),
     .port6_rst_n (reset_pins[8]),
-    .port6_data (256'd0),
-    .port6_window (1'b0),
+    .port6_data (sample_pins[6 * 257 +: 256]),
+    .port6_window (sample_pins[6 * 257 + 256]),
     .port6_scan_in (scan_in[14:13]),
     .port6_scan_out (scan_out[14:13]),
     .clk_port7 (clock),
     .port7_rst_n (reset_pins[9]),
-    .port7_data (256'd0),
-    .port7_window (1'b0),
+    .port7_data (sample_pins[7 * 257 +: 256]),
+    .port7_window (sample_pins[7 * 257 + 256]),
     .port7_scan_in (scan_in[16:15]),
     .port7_scan_out (scan_out[16:15]),
     .test_mode (1'b1),
@@ -138,7 +163,7 @@ module shift_top_tb;
     #(10.0 * CYCLES + 20.0);
     finish = 1'b1;
     #1;
-    if (u_chain0.passed && u_chain1.passed && u_chain2.passed && u_chain3.passed && u_chain4.passed && u_chain5.passed && u_chain6.passed && u_chain7.passed && u_chain8.passed && u_chain9.passed && u_chain10.passed && u_chain11.passed && u_chain12.passed && u_chain13.passed && u_chain14.passed && u_chain15.passed && u_chain16.passed && resets_held) $display("SHIFT PASS");
+    if (u_chain0.passed && u_chain1.passed && u_chain2.passed && u_chain3.passed && u_chain4.passed && u_chain5.passed && u_chain6.passed && u_chain7.passed && u_chain8.passed && u_chain9.passed && u_chain10.passed && u_chain11.passed && u_chain12.passed && u_chain13.passed && u_chain14.passed && u_chain15.passed && u_chain16.passed && resets_held && samples_held) $display("SHIFT PASS");
     else $display("SHIFT FAIL");
     $finish;
   end

@@ -52,19 +52,11 @@ proc spread_late {pins} {
 
 # clock pins of the top's registers, latches and memories, and of the partitions
 set cfg_pins [get_pins -of_objects [all_registers -clock clk_cfg] -filter "is_clock"]
-# the divider and the reset synchronizers are clocked at the root, ahead of the trunk
 set core_pins {}
-set root_pins {}
 foreach pin [get_pins -of_objects [all_registers -clock clk_core] -filter "is_clock"] {
     set cell [get_cells -of_objects $pin]
-    if {[lsearch -exact $cfg_pins $pin] >= 0 || [string match fakeram* [get_property $cell ref_name]]
-        || [get_property $cell ref_name] eq "bpp_port"} {
-        continue
-    }
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    if {[get_full_name $driver] eq "clk_root_drive/Y"} {
-        lappend root_pins $pin
-    } else {
+    if {[lsearch -exact $cfg_pins $pin] < 0 && ![string match fakeram* [get_property $cell ref_name]]
+        && [get_property $cell ref_name] ne "bpp_port"} {
         lappend core_pins $pin
     }
 }
@@ -73,7 +65,6 @@ set port_pins [get_pins u_port*/clk_core]
 
 puts "clock arrival at $corner, ps (early minimum, late minimum, late mean, late maximum)"
 puts [format "%-34s %5s %9s %9s %9s %9s" sinks count early late mean "late max"]
-spread "clk_core, root registers" $root_pins
 lassign [spread "clk_core, top registers" $core_pins] core_early core_late
 lassign [spread "clk_core, top memories" $memory_pins] memory_early memory_late
 lassign [spread "clk_core, partition pins" $port_pins] port_early port_late

@@ -76,19 +76,12 @@ proc column_of {x} {
 }
 
 # clock root
-# the divider's gate, its toggle register and the reset synchronizers are clocked at the pin, ahead of
-# the trunk, so that clk_cfg can reach its registers well before the core registers
+# Only the divider's gate is clocked at the pin, ahead of the trunk, so that clk_cfg stays within its
+# limit. Its toggle register, cfg_phase and the reset synchronizers are on the tree, because they are
+# timed against the pins and the core registers.
 set root_net [[$block findBTerm clk_core] getNet]
 set divider [sta::sta_to_db_inst [get_cells -of_objects [get_property [get_clocks clk_cfg] sources]]]
 set root_sinks [list $divider]
-foreach register [get_fanin -to [get_pins [$divider getName]/ENA] -startpoints_only -only_cells -flat] {
-    lappend root_sinks [sta::sta_to_db_inst $register]
-}
-foreach iterm [$root_net getITerms] {
-    if {[string match DFFASRHQN* [[[$iterm getInst] getMaster] getName]]} {
-        lappend root_sinks [$iterm getInst]
-    }
-}
 puts "cts: on the root: [lmap inst $root_sinks {$inst getName}]"
 
 # sinks of each column
@@ -363,8 +356,10 @@ detailed_placement
 # The cfg registers have a target of their own.
 set ::clock_tree_built 1
 read_sdc flow/antalya_bpp/func.sdc
-# clk_cfg is held 30 ps under its 420 ps limit
-set cfg_target 390.0
+# clk_cfg is held 10 ps under its 420 ps limit by the placement's estimate, which read its routed
+# registers 30 ps later than extraction did, so that the cfg registers lead the core registers by as
+# little as the limit allows
+set cfg_target 410.0
 set delay_master BUFx2_ASAP7_75t_R
 
 proc latest_arrival {pins} {

@@ -14,18 +14,17 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-set final $::env(TOP_BUILD)/final
-write_db $final/6_final.odb
-write_def $final/6_final.def
-write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $final/6_final.v
-write_sdc $final/6_final.sdc
+set fill $::env(TOP_BUILD)/fill
+write_db $fill/6_1_fill.odb
+write_def $fill/6_1_fill.def
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $fill/6_1_fill.v
 
 # extracted timing at the slow corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $final/6_final.spef
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 > $final/timing.rpt
-report_checks -path_delay min -group_path_count 3 -digits 1 >> $final/timing.rpt
+write_spef $fill/6_1_fill.spef
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 > $fill/timing.rpt
+report_checks -path_delay min -group_path_count 3 -digits 1 >> $fill/timing.rpt
 report_wns
 report_tns
 report_design_area

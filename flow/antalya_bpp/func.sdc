@@ -61,10 +61,10 @@ set_output_delay {*}$cfg_outside -max 860 $axil_outputs
 set_output_delay {*}$cfg_outside -min 0 $axil_outputs
 
 # divider phase
-# cfg_phase leaves the divider's register at the clock root and is read on every core edge by the
-# AXI4-Lite master, which the chip clocks at the mean arrival of clk_cfg. Its budget therefore counts
-# from that arrival. Against clk_cfg the tightest launch is the core edge one core period ahead of a
-# cfg edge, and hold is the same edge, so every core edge is covered.
+# cfg_phase leaves a core register and is read on every core edge by the AXI4-Lite master, which the
+# chip clocks at the mean arrival of clk_cfg. Its budget therefore counts from that arrival. Against
+# clk_cfg the tightest launch is the core edge one core period ahead of a cfg edge, and hold is the same
+# edge, so every core edge is covered.
 set_output_delay {*}$cfg_outside -max 400 [get_ports cfg_phase]
 set_output_delay {*}$cfg_outside -min 0 [get_ports cfg_phase]
 

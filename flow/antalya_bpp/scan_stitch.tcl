@@ -86,24 +86,7 @@ foreach register [all_registers -clock clk_core -edge_triggered] {
     }
 }
 
-# the divider's registers are clocked at the root of clk_core, ahead of the trunk
-set divider [get_cells -of_objects [get_property [get_clocks clk_cfg] sources]]
-set root_flops {}
-foreach register [get_fanin -to [get_pins -of_objects $divider -filter "name == ENA"] -startpoints_only -only_cells -flat] {
-    set inst [sta::sta_to_db_inst $register]
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-        lappend root_flops $inst
-    }
-}
-set remaining {}
-foreach inst $core_flops {
-    if {[lsearch -exact $root_flops $inst] < 0} {
-        lappend remaining $inst
-    }
-}
-set core_flops $remaining
-puts "scan_stitch: [llength $root_flops] flops at the clock root, [llength $cfg_flops] on clk_cfg,\
-    [llength $core_flops] on clk_core"
+puts "scan_stitch: [llength $cfg_flops] flops on clk_cfg, [llength $core_flops] on clk_core"
 
 # chain order
 # the core registers run east along the upper half of the band and back west along the lower half, so
@@ -145,7 +128,7 @@ if {$end < [llength $core_order] - 1} {
 # the placer buffered scan_in to every SI pin; those buffers lose their loads below and are removed
 set scan_input [[$block findBTerm scan_in] getNet]
 set old_nets {}
-foreach inst [concat $root_flops $cfg_order $core_order] {
+foreach inst [concat $cfg_order $core_order] {
     set pin [$inst findITerm SI]
     set net [$pin getNet]
     if {$net ne "NULL" && $net ne $scan_input} {
@@ -180,8 +163,8 @@ proc lockup {name flop} {
 
 # stitching
 # scan_in and scan_out are timed against the core registers, so the chain starts and ends with them. The
-# core registers at the west end of the lower half are taken last, behind the cfg registers, the root's
-# flops and a lockup latch on the root's clock, which gives the root's data half a cycle more.
+# core registers at the west end of the lower half are taken last, behind the cfg registers and a lockup
+# latch on the cfg clock, which is about 300 ps ahead of the core registers in shift.
 set last_leaf [[[lindex $core_order end] findITerm CLK] getNet]
 set split [llength $core_order]
 while {$split > 1 && [[[lindex $core_order [expr {$split - 1}]] findITerm CLK] getNet] eq $last_leaf} {
@@ -189,7 +172,7 @@ while {$split > 1 && [[[lindex $core_order [expr {$split - 1}]] findITerm CLK] g
 }
 set previous $scan_input
 set lockups {}
-foreach {part name} [list [lrange $core_order 0 [expr {$split - 1}]] "" $cfg_order "" $root_flops u_scan_lockup_root \
+foreach {part name} [list [lrange $core_order 0 [expr {$split - 1}]] "" $cfg_order u_scan_lockup_cfg \
                          [lrange $core_order $split end] ""] {
     foreach inst $part {
         [$inst findITerm SI] connect $previous
@@ -249,7 +232,7 @@ check_placement -verbose
 set list [open $::env(TOP_BUILD)/scan/chain.txt w]
 set position 0
 set parity 0
-foreach inst [concat [lrange $core_order 0 [expr {$split - 1}]] $cfg_order $root_flops [lrange $core_order $split end]] {
+foreach inst [concat [lrange $core_order 0 [expr {$split - 1}]] $cfg_order [lrange $core_order $split end]] {
     set clock [expr {[lsearch -exact $cfg_flops $inst] >= 0 ? "clk_cfg" : "clk_core"}]
     puts $list "$position [string map {\\ {}} [$inst getName]] $clock $parity"
     incr position

@@ -42,6 +42,10 @@ set_case_analysis 1 [get_ports scan_en]
 # paths, which pass the bypassed synchronizers, are left untimed. The scan shift simulation asserts
 # that no reset pin leaves 1 while the chains shift.
 set_case_analysis 1 [get_ports [list rst_n rst_cfg_n port*_rst_n]]
+# The tester holds the sample and window pins low for the whole shift, since every capture register
+# takes its scan input there. Their paths are left untimed in this mode, and the scan shift simulation
+# asserts that none of them leaves 0.
+set_case_analysis 0 [get_ports [list port*_data* port*_window]]
 
 # pin environment
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -55,8 +59,8 @@ set_input_delay {*}$core_outside -max 4000 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_output_delay {*}$core_outside -max 4000 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
-# the top has no register on a port clock, so chain 1 counts from the clk_portN pin, as the samples do,
-# and the partition's view carries the clock's insertion behind that pin
+# the top has no register on a port clock, so chain 1 counts from the clk_portN pin, as the samples do in
+# the functional mode, and the partition's view carries the clock's insertion behind that pin
 for {set n 0} {$n < 8} {incr n} {
     set_input_delay -clock clk_port$n -max 4000 [get_ports port${n}_scan_in\[1\]]
     set_input_delay -clock clk_port$n -min 0 [get_ports port${n}_scan_in\[1\]]
@@ -65,11 +69,6 @@ for {set n 0} {$n < 8} {incr n} {
 }
 
 # functional pins, driven and read by the tester during shift
-for {set n 0} {$n < 8} {incr n} {
-    set samples [get_ports [list port${n}_data* port${n}_window]]
-    set_input_delay -clock clk_port$n -max 4000 $samples
-    set_input_delay -clock clk_port$n -min 0 $samples
-}
 set cfg_outside [at_mean_arrival clk_cfg]
 set axil_inputs [get_ports -filter "direction == input" s_axil_*]
 # cfg_phase is timed with the AXI4-Lite pins, since its user is the AXI4-Lite master

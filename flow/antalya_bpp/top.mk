@@ -57,7 +57,7 @@ export TOP_FAST_LIBS := $(TOP_FAST_LIBS)
 TOP_OPENROAD = openroad -threads $(TOP_CORES) -no_init -exit
 
 .PHONY: top-views top-synth top-floorplan top-place top-early top-check top-check-selftest top-image \
-    top-power-sources top-memory-views top-force top-cts top-scan top-spine top-grt top-route top-final top-route-image top-final-image top-signoff
+    top-power-sources top-memory-views top-force top-cts top-scan top-spine top-grt top-route top-fill top-final top-route-image top-final-image top-signoff
 
 top-force:
 
@@ -221,19 +221,37 @@ TOP_GDS := $(TOP_KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(TOP_KIT)/gds/asap7sc7p5
            $(wildcard $(PORT_GDS))
 TOP_EMPTY_CELLS := fakeram7_.*$(if $(wildcard $(PORT_GDS)),,|bpp_port)
 
-$(TOP_BUILD)/final/inputs.stamp: $(TOP_BUILD)/route/5_route.odb top-force
-	@$(TOP_STAMP) $@ $(TOP_BUILD)/route/5_route.odb $(TOP_FLOW)/final.tcl $(TOP_GDS)
+$(TOP_BUILD)/fill/inputs.stamp: $(TOP_BUILD)/route/5_route.odb top-force
+	@$(TOP_STAMP) $@ $(TOP_BUILD)/route/5_route.odb $(TOP_FLOW)/final.tcl
 
-$(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/final/inputs.stamp
+$(TOP_BUILD)/fill/6_1_fill.odb: $(TOP_BUILD)/fill/inputs.stamp
 	mkdir -p $(@D)
-	$(TOP_OPENROAD) $(TOP_FLOW)/final.tcl > $(@D)/6_final.log 2>&1
+	$(TOP_OPENROAD) $(TOP_FLOW)/final.tcl > $(@D)/6_1_fill.log 2>&1
+	tail -4 $(@D)/6_1_fill.log
+
+top-fill: $(TOP_BUILD)/fill/6_1_fill.odb
+
+# the last setup, hold and slew misses, repaired on the extracted wires and routed again, then the GDS
+$(TOP_BUILD)/final/inputs.stamp: $(TOP_BUILD)/fill/6_1_fill.odb top-force
+	@$(TOP_STAMP) $@ $(TOP_BUILD)/fill/6_1_fill.odb $(TOP_BUILD)/fill/6_1_fill.spef $(TOP_FLOW)/eco.tcl \
+	    $(TOP_FLOW)/func.sdc $(TOP_BUILD)/views/bpp_port_slow.lib $(TOP_BUILD)/views/bpp_port_fast.lib $(TOP_GDS)
+
+# The repair times its new nets without wires, so a second round on the first round's extracted
+# database mends what their wires take back; it copies the database through when nothing is left.
+$(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/final/inputs.stamp
+	mkdir -p $(TOP_BUILD)/eco $(@D)
+	ECO_INPUT=$(TOP_BUILD)/fill/6_1_fill ECO_OUTPUT=$(TOP_BUILD)/eco $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl \
+	    > $(TOP_BUILD)/eco/6_2_eco.log 2>&1 || { tail -n 20 $(TOP_BUILD)/eco/6_2_eco.log; exit 1; }
+	grep "^eco:" $(TOP_BUILD)/eco/6_2_eco.log
+	ECO_INPUT=$(TOP_BUILD)/eco/6_final ECO_OUTPUT=$(@D) $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl \
+	    > $(@D)/6_2_eco.log 2>&1 || { tail -n 20 $(@D)/6_2_eco.log; exit 1; }
+	grep "^eco:" $(@D)/6_2_eco.log
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_KIT)/KLayout/asap7.lyt \
 	    --output $(@D)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(CURDIR)/$(@D)
 	GDS_ALLOW_EMPTY='$(TOP_EMPTY_CELLS)' klayout -zz -rd design_name=antalya_bpp -rd in_def=$(@D)/6_final.def \
 	    -rd in_files="$(TOP_GDS)" -rd seal_file="" -rd out_file=$(@D)/6_final.gds \
 	    -rd tech_file=$(@D)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
 	    > $(@D)/6_gds.log 2>&1
-	tail -4 $(@D)/6_final.log
 
 top-final: $(TOP_BUILD)/final/6_final.odb
 
