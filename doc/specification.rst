@@ -344,8 +344,9 @@ Clocks and modes
      - 300 ps
 
 ``clk_cfg`` is ``clk_core`` passed by a clock gate (``bpp_clock_gate`` around the kit's ICG cell) whose enable is
-a toggle register clocked from the root of ``clk_core``, giving a rising edge on every second core edge. The
-generated clock is defined on the gate's output, because one on the register's output would stop the tree
+a toggle register, giving a rising edge on every second core edge. The gate alone is clocked from the root of
+``clk_core``, and the toggle register is on the tree with the other core registers. The generated clock is
+defined on the gate's output, because one on the register's output would stop the tree
 builder. ``clk_cfg`` is synchronous to ``clk_core``, and paths between them are timed in both directions at one
 core period, with no synchronizer and no multicycle path. ``cfg_phase`` is a ``clk_core`` register that is high
 in the core cycle that ends with a ``clk_cfg`` rising edge. It is low while the core domain is in reset and exact
@@ -394,7 +395,7 @@ synchronous reset taken from a chain's output, which clears them only on clock e
      - synchronizer chain
      - clears
    * - ``rst_n``
-     - On the ``clk_core`` root: two flops at the west end cleared at once, a third at the band centre and a
+     - On ``clk_core``: two flops at the west end cleared at once, a third at the band centre and a
        fourth registered at the west end, the centre and each column. The divider leaves reset after 2 edges
        and the core domain after 4 everywhere. The core logic enters reset one to two edges after ``rst_n``
        falls and is held for at least 3 edges. It also clears the cfg chain and every port chain.
@@ -426,7 +427,7 @@ even while ``rst_n`` stops ``clk_cfg`` and the cfg registers keep their old valu
 Release after ``rst_n``
 -----------------------
 
-Edges are counted on the ``clk_core`` root from the release of ``rst_n``.
+Edges are counted on ``clk_core`` from the release of ``rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -712,9 +713,13 @@ reserve, against 200.6 ps on its SLVT tree.
      - 570
      - 100
 
-The divider is clocked from the root, ahead of the trunk, so ``clk_cfg`` reaches its registers at about 400 ps
-against its limit of 420 ps. The cfg registers are then about 170 ps ahead of the core registers they exchange
-data with. The cfg-to-core bits are few and registered at the west end, and their hold offset is budgeted there.
+The divider's clock gate is the only sink on the root, ahead of the trunk, so ``clk_cfg`` can reach its
+registers within its limit of 420 ps. The tree delays them to 410 ps by the placement's estimate, which has
+read about 30 ps later than the routed figure. The divider's toggle register, ``cfg_phase`` and the reset
+synchronizers are core registers on the tree, because each of them is timed against the pins or feeds core
+registers, and on the root they led the core registers by about 550 ps. The cfg registers lead the core
+registers by the difference of the two means, about 250 ps at SS, and the cfg-to-core paths take that offset
+as hold delay, repaired with plain buffers, since the kit's delay cells scale too far between SS and FF.
 
 Each port clock stays inside its partition, and its sinks are the capture registers, the FIFO storage and the
 write side.
@@ -774,12 +779,12 @@ AXI4-Lite inputs and outputs have 860 ps of input and output delay against ``clk
 
 ``cfg_phase`` has 400 ps of output delay (0 ps minimum) counted from the mean arrival of ``clk_cfg``. Its
 user is the chip's AXI4-Lite master, which runs on ``clk_core`` with ``cfg_phase`` as its enable and is
-clocked at the arrival that its AXI4-Lite pins count from. ``cfg_phase`` leaves the divider's register, which
-is clocked at the root ahead of the trunk. Counted from the mean ``clk_core`` arrival, its hold check would
-ask that register's output path for as much delay as the core registers' insertion, 570 ps in the clock tree
-budget. The constraints time it against ``clk_cfg``, whose rising edges fall on every second core edge. The
-tightest setup launch is then the core edge one core period before a ``clk_cfg`` edge, and hold is checked on
-the same edge, so every core edge at which the master samples it is covered.
+clocked at the arrival that its AXI4-Lite pins count from. ``cfg_phase`` leaves a core register on the tree,
+which is clocked with the other core registers, about 270 ps after the cfg registers. The constraints time it
+against ``clk_cfg``, whose rising edges fall on every second core edge. The tightest setup launch is then the
+core edge one core period before a ``clk_cfg`` edge, and hold is checked on the same edge, so every core edge
+at which the master samples it is covered. The later launch leaves hold a wide margin and takes about 270 ps
+from the setup budget.
 
 Shift mode
 ----------
@@ -903,7 +908,7 @@ scripts of commit ``4f5aed5``. The databases were built by the stages of commit 
        pin are counted. A latch that is open while its clock is low counts as a falling-edge element. Only a
        lockup latch on a chain may take the falling edge.
      - every element on the rising edge
-     - one falling-edge element, the lockup latch ``u_scan_lockup_root``
+     - one falling-edge element, the lockup latch ``u_scan_lockup_cfg``
    * - synchronous resets, each domain through its own synchronizer
      - A flip-flop with an asynchronous clear must have its set tied high and its clear taken only from reset
        pins, through logic, the test-mode bypass or another synchronizer stage. Every clock domain with
@@ -968,13 +973,12 @@ chain.
 Falling-edge elements
 ---------------------
 
-``u_scan_lockup_root`` (``DLLx1_ASAP7_75t_L``, open while ``clk_core`` is low) is the only element of either
-level that acts on a falling edge. It sits on the top's chain on the clock root, after ``cfg_phase``, the last of
-the root's flip-flops, where the chain passes on to the core registers. The root's flip-flops are clocked more
-than 1 ns ahead of the core registers on the routed top, so the latch holds the root's last bit until the
-falling edge and gives the next scan input half a shift cycle of hold margin. Its output feeds only that scan
-input, through hold buffers, so functional data never passes it. Half of a functional cycle is not enough, and
-the top's sign-off reads a functional hold miss of 720.1 ps on this hop, which is listed as pending.
+``u_scan_lockup_cfg`` (``DLLx1_ASAP7_75t_L``, open while ``clk_cfg`` is low) is the only element of either
+level that acts on a falling edge. It sits on the top's chain after the last cfg register, where the chain
+passes on to the core registers. In shift the cfg registers are clocked through the bypassed divider about
+300 ps ahead of the core registers, so the latch holds the last cfg bit until the falling edge and gives the
+next scan input half a shift cycle of hold margin. Its output feeds only that scan input, so functional data
+never passes it.
 
 Verification
 ============
@@ -1170,10 +1174,11 @@ Core and cfg clocks
 Insertion and skew of ``clk_core`` are measured flat over both levels, from the ``clk_core`` pin to the clock pin
 of every flip-flop and memory of the top and of the eight partitions, as late arrivals of the rising edge at SS
 with the 5% derates. Clock gates and the lockup latch are not sinks. Insertion is the latest arrival. Skew is the
-latest less the earliest arrival, leaving out the three flip-flops that the specification clocks from the root
-ahead of the trunk. These are the two stages of the merged divider and core synchronizers (section Design rules)
-and ``cfg_phase``, whose register the netlist also uses as the divider's toggle, since the two always hold the
-same value. The ``clk_cfg`` insertion is the latest arrival at a ``clk_cfg`` register, from the same pin.
+latest less the earliest arrival over the same sinks. The ``clk_cfg`` insertion is the latest arrival at a
+``clk_cfg`` register, from the same pin. Until the top rebuilt on the routed partition's views, three flip-flops
+were clocked from the root ahead of the trunk and left out of the skew: the two stages of the merged divider and
+core synchronizers (section Design rules) and ``cfg_phase``, whose register the netlist also uses as the
+divider's toggle. They are now on the tree and counted.
 
 .. list-table::
    :header-rows: 1

@@ -48,18 +48,30 @@ proc report_slack {label} {
 }
 
 # what is left after the fill stage
-# scan_en and test_mode stay free, so that the scan inputs keep their hold
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
+# Setup is judged in the functional mode. Hold is judged with scan_en and test_mode free, so that the
+# scan inputs keep theirs too; with test_mode free the reset pins also reach the AXI4-Lite outputs
+# through the synchronizers' bypass, a path of neither mode.
+proc free_scan {free} {
+    foreach name {scan_en test_mode} {
+        if {$free} {
+            unset_case_analysis [get_ports $name]
+        } else {
+            set_case_analysis 0 [get_ports $name]
+        }
+    }
+}
 report_slack routed
+free_scan 1
+report_slack scan_free
 report_check_types -max_slew -max_capacitance -violators -digits 1 > $final/eco_before.rpt
 set slew_before [sta::max_slew_violation_count]
 set capacitance_before [sta::max_capacitance_violation_count]
 puts "eco: routed, $slew_before slew and $capacitance_before capacitance violations"
 
 # A database with nothing under the margins is passed on unchanged.
-set setup_work [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 10]]
 set hold_work [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 5]]
+free_scan 0
+set setup_work [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 10]]
 puts "eco: $setup_work endpoints under 10 ps of setup slack, $hold_work under 5 ps of hold slack"
 if {$setup_work + $hold_work + $slew_before + $capacitance_before == 0} {
     puts "eco: nothing to repair, the database is copied through"
@@ -101,7 +113,10 @@ global_route -start_incremental
 # ones, so the new nets are timed without wires; the margins cover them.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -max_passes 10
+free_scan 1
 repair_timing -hold -hold_margin 8 -setup_margin 5 -max_buffer_percent 10
+report_slack repaired_scan_free
+free_scan 0
 report_slack repaired
 
 # only the new and resized cells move
@@ -165,28 +180,41 @@ puts "eco: [llength $new_cells] new cells, [dict size $beside] cells beside them
 global_route -end_incremental -congestion_report_file $final/eco_congestion.rpt
 
 # A pin that the router still finds without access gets its net's wire removed, and the route is run
-# again. The stage fails on any violation left.
+# again. A route that stops with violations is run again from where it stopped, since the router then
+# starts its repair afresh; on the partition such a second run cleared 310 violations. The stage fails
+# on any violation left.
 set start [clock seconds]
-foreach attempt {1 2 3} {
+set violations -1
+foreach attempt {1 2 3 4} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $final/eco_drc.rpt -drc_report_iter_step 5 -verbose 1}]
+    set failed [catch {detailed_route -output_drc $final/eco_drc.rpt -drc_report_iter_step 5 \
+                           -droute_end_iter 24 -verbose 1}]
     set messages [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $messages]
-    if {![llength $pins] || $attempt == 3} {
-        error "eco: detailed route failed on attempt $attempt"
-    }
-    foreach {line pin} $pins {
-        set inst [$block findInst [string map {\\ ""} [file dirname $pin]]]
-        set net [[$inst findITerm [file tail $pin]] getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+    if {$failed} {
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $messages]
+        if {![llength $pins]} {
+            error "eco: detailed route failed on attempt $attempt"
         }
-        puts "eco: route again without the wire of [$net getName] ($pin)"
+        foreach {line pin} $pins {
+            set inst [$block findInst [file dirname $pin]]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ ""} [file dirname $pin]]]
+            }
+            set net [[$inst findITerm [file tail $pin]] getNet]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            puts "eco: route again without the wire of [$net getName] ($pin)"
+        }
+        continue
+    }
+    set counts [regexp -all -inline {Number of violations = (\d+)} $messages]
+    set violations [expr {[llength $counts] ? [lindex $counts end] : 0}]
+    puts "eco: detailed route attempt $attempt left $violations violations"
+    if {$violations == 0} {
+        break
     }
 }
-set counts [regexp -all -inline {Number of violations = (\d+)} $messages]
-set violations [expr {[llength $counts] ? [lindex $counts end] : 0}]
 puts [format "eco: detailed route %.1f min, %d attempts, %d violations" \
     [expr {([clock seconds] - $start) / 60.0}] $attempt $violations]
 if {$violations != 0 || ![design_is_routed]} {
@@ -211,11 +239,11 @@ write_spef $final/6_final.spef
 foreach corner $corners {
     read_spef -corner $corner $final/6_final.spef
 }
+free_scan 1
+report_slack final_scan_free
+free_scan 0
 report_slack final
 puts "eco: final, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
-report_slack functional
 report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded -digits 1 > $final/timing.rpt
 report_checks -path_delay min -corner fast -group_path_count 3 -digits 1 >> $final/timing.rpt
 report_check_types -max_slew -max_capacitance -violators -digits 1 >> $final/timing.rpt
