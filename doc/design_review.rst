@@ -246,3 +246,32 @@ that is not yet shown by its run, and says why.
        build's hold repair has to add. That build has not been made.
      - sign-off timing run on the routed top, items ``output_hold`` and ``output_setup``
        (``runs/antalya_bpp_constraints.rst``)
+   * - Found by the sign-off run of the top rebuilt on the shared bus: hold missed by 67.4 ps at FF on 334
+       endpoints, from the core reset synchronizer into ``u_axis_slice``, and the lockup latch on the root
+       missed functional hold by 28.3 ps. The divider's toggle register (also ``cfg_phase``) and the merged
+       synchronizer stages were clocked at the root, about 550 ps ahead of the core registers' mean, on paths
+       to the pins and to thousands of core registers.
+     - medium
+     - Fixed in the flow. Only the divider's clock gate stays on the root, so that ``clk_cfg`` keeps within
+       420 ps. The three flip-flops join the west end's tree, and the chain's lockup latch moves behind the
+       cfg registers on their own clock. All flip-flops now count in the skew.
+     - routed clock report of the top rebuilt on the routed partition (``runs/antalya_bpp_closure.rst``),
+       the top's whole sign-off run, items ``slack`` and ``clocks``
+   * - Found by probing the top's hold repair: its own view read +5.0 ps after inserting its buffers, while a
+       fresh estimate of the same database read -49.3 ps at SS and -59.4 ps at FF, so each stage handed
+       hold misses to the next.
+     - medium
+     - Worked round, cause in the tool not found. The stages keep one repair each, and an ECO stage on the
+       extracted database repairs the last setup, hold and slew misses in two rounds and fails on any
+       routing violation left.
+     - probe sessions on a trial top (``runs/antalya_bpp_closure.rst``), the ECO stage's own reports
+   * - Found by the sign-off run of the top rebuilt on the shared bus: in shift, hold at the capture
+       registers missed by 142.2 ps at SS on 2,059 endpoints, the sample pins timed from the ``clk_portN`` pin
+       with no input delay. Delay on these paths would widen the functional capture band.
+     - medium
+     - Fixed. The tester holds every sample and window pin low for the whole shift, as
+       *Antalya-BPP Specification*, section Scan, states, and the shift constraints hold them at 0. The scan
+       shift simulation fails if one of them leaves 0.
+     - scan shift simulation (``make verify-shift``), its run with ``port3_data[19]`` raised in mid-shift
+       (``SHIFT_SAMPLE_PULSE=790``), the top's whole sign-off run, item ``slack`` in shift
+

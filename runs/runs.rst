@@ -50,6 +50,13 @@ top        grt 3 [14]_   clk_core   -53.8       n/a         n/a        0        
 top        grt 4 [14]_   clk_core   +92.3       0           -81.0      0         n/a    81,020 [3]_   antalya_bpp_bus_route.rst
 top        routed 2      n/a        not run     not run     not run    0         0      81,020 [3]_   antalya_bpp_bus_route.rst
 top        sign-off 2    all [15]_  -36.6       -53.7       -67.4      0         n/a    81,020 [3]_   antalya_bpp_bus_route.rst
+bpp_port   grt 4 [17]_   clk_core   -2.5        -3.8        +4.1       0         n/a    5,067         antalya_bpp_closure.rst
+bpp_port   routed 5      clk_core   +7.1        0           -1.6 [7]_  0         0      5,067         antalya_bpp_closure.rst
+bpp_port   ECO 4         clk_core   +5.7        0           +5.0 [7]_  0         0      5,068         antalya_bpp_closure.rst
+bpp_port   sign-off 3    all [10]_  +4.4        0           +5.1       0         pass   5,040         antalya_bpp_closure.rst
+top        tree 4 [18]_  clk_core   +71.9       0           -68.7      n/a       n/a    80,996 [3]_   antalya_bpp_closure.rst
+top        grt 5 [18]_   clk_core   +86.8       0           -68.7      0         n/a    81,001 [3]_   antalya_bpp_closure.rst
+top        routed 3      n/a        not run     not run     not run    0         0      81,001 [3]_   antalya_bpp_closure.rst
 =========  ============  =========  ==========  ==========  =========  ========  =====  ============  ======================
 
 .. [1] A global route outside the flow, M2 to M5 with an adjustment of 0.25, on the placed
@@ -80,3 +87,7 @@ top        sign-off 2    all [15]_  -36.6       -53.7       -67.4      0        
    the other nets estimated; hold is the worst at FF. Grt 4 repairs on the global route's wires, grt 3 does not.
 .. [15] Sign-off's timing with its own extraction, every mode and corner, in a run of every check but drc, so DRC is n/a;
    setup at SS in the functional mode, hold the worst of the functional mode (FF).
+.. [17] Every stage of the partition again from synthesis in an empty build folder, with the stages of
+   ``b8ea156``.
+.. [18] Only the divider's gate on the clock root, on the rebuilt partition's views. Setup at SS with the spine's
+   extracted wires and the other nets estimated; hold is the worst at FF.

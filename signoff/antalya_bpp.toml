@@ -2,10 +2,14 @@ include = "signoff/antalya_bpp.limits.toml"
 design = "design.json"
 patience = 4
 
+# the final database's folder; a run on an earlier stage's copy names its folder with -D final=...
+[vars]
+final = "build/top/final"
+
 [files]
 synth = "build/top/synth/1_2_yosys.v"
-odb = "build/top/final/6_final.odb"
-gds = "build/top/final/6_final.gds"
+odb = "$final/6_final.odb"
+gds = "$final/6_final.gds"
 
 # scan pins, which the specification gives no budget
 [[timing.port]]

@@ -28,3 +28,11 @@ endmodule
 module ICGx4_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);
   icg_model u_gate (GCLK, ENA, SE, CLK);
 endmodule
+
+module ICGx1_ASAP7_75t_SL (output GCLK, input ENA, input SE, input CLK);
+  icg_model u_gate (GCLK, ENA, SE, CLK);
+endmodule
+
+module ICGx4_ASAP7_75t_SL (output GCLK, input ENA, input SE, input CLK);
+  icg_model u_gate (GCLK, ENA, SE, CLK);
+endmodule

@@ -39,7 +39,7 @@ grep -h '^scan_expect' "$out/port/scan_expect.log" "$out/top/scan_expect.log"
 kit=$FLOW_HOME/platforms/asap7/lib/NLDM
 reads=""
 for group in AO INVBUF OA SEQ SIMPLE; do
-  for vt in L R; do
+  for vt in L R SL; do
     reads="$reads read_liberty -ignore_miss_func $(ls $kit/asap7sc7p5t_${group}_${vt}VT_TT_nldm_*.lib* | head -n 1);"
   done
 done

@@ -128,55 +128,24 @@ foreach inst $placed {
     $inst setPlacementStatus PLACED
 }
 
-# New routes for the nets whose pins changed, and for the nets of the cells beside a new cell, because
-# the router otherwise stops on their pins without access (DRT-1231).
+# New routes for the nets whose pins changed. A pin left without access beside them is handled below.
 set new_cells {}
 foreach inst [$block getInsts] {
     if {![dict exists $cells_before [$inst getName]]} {
         lappend new_cells $inst
     }
 }
-set reach [expr {[$block getDbUnitsPerMicron] / 2}]
-set bins [dict create]
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict lappend bins [expr {[$box xMin] / (10 * $reach)}],[$box yMin] $inst
-}
-set beside [dict create]
-foreach inst $new_cells {
-    set box [$inst getBBox]
-    set left [expr {[$box xMin] - $reach}]
-    set right [expr {[$box xMax] + $reach}]
-    foreach column [list [expr {$left / (10 * $reach) - 1}] [expr {$left / (10 * $reach)}] [expr {$right / (10 * $reach)}]] {
-        if {![dict exists $bins $column,[$box yMin]]} continue
-        foreach other [dict get $bins $column,[$box yMin]] {
-            set other_box [$other getBBox]
-            if {[$other_box xMax] >= $left && [$other_box xMin] <= $right} {
-                dict set beside [$other getName] 1
-            }
-        }
-    }
-}
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
-    set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-    if {!$touched} {
-        foreach iterm [$net getITerms] {
-            if {[dict exists $beside [[$iterm getInst] getName]]} {
-                set touched 1
-                break
-            }
-        }
-    }
-    if {!$touched} continue
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
     incr rerouted
 }
-puts "eco: [llength $new_cells] new cells, [dict size $beside] cells beside them, $rerouted nets to route"
+puts "eco: [llength $new_cells] new cells, $rerouted nets to route"
 global_route -end_incremental -congestion_report_file $final/eco_congestion.rpt
 
 # A pin that the router still finds without access gets its net's wire removed, and the route is run

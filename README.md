@@ -16,73 +16,69 @@ the review table is `doc/design_review.rst`, and the integration notes are `doc/
 
 ## Status
 
-The design is not signed off. The RTL of both levels is frozen again at commit `3608f4e`, which
-replaced the eight result buses to the west end by one shared westbound bus after the first routed
-top (specification, RTL freeze). The outline is unchanged: 1,062.936 x 136.89 um, 145,505 um2,
-within the goal of 145,506 um2.
+The design is not signed off. The RTL of both levels is frozen at commit `3608f4e`, which replaced the
+eight result buses to the west end by one shared westbound bus after the first routed top
+(specification, RTL freeze). The outline is unchanged: 1,062.936 x 136.89 um, 145,505 um2, within the goal
+of 145,506 um2.
 
-The partition `bpp_port` was rebuilt from its signed-off placement on an SLVT clock tree with the
-cache-row gates one level up, routed, repaired by two ECO rounds and streamed to GDS with per-corner
-views. Its whole sign-off run ends **SIGNOFF PASS** (setup +6.4 ps, hold +4.9 ps; `clk_core` mean
-insertion 180.2 ps against 214.1 ps before; `runs/bpp_port_route.rst`), made by the stages of
-`b8ea156` (`37ab575` after it changes comments of `cts.tcl` only, which make takes as a change).
+Both levels were built again from an empty build folder (`runs/antalya_bpp_closure.rst`). The partition
+`bpp_port`, with the stages of `b8ea156`, ends its whole sign-off run **SIGNOFF PASS** (setup +4.4 ps, hold
++5.1 ps, recorded in `runs/signoff.csv` at `10d5580`). Its mutants now run with the `counters` bench run, and
+only the three survivors argued in `runs/bench.rst` are left.
 
-The top `antalya_bpp` was rebuilt on the shared result bus with the core clock as a spine (SLVT
-inverters under a three-track, double-spacing rule on M6 and M7, routed ahead of every signal net
-and held as special wiring; `runs/antalya_bpp_spine.rst`). Its global route ends with no overflow and
-no detoured net (724 overflow and 520 detoured nets before), the detailed route is clean, and the
-routed `clk_core` insertion over both levels is 701.5 ps with 104.5 ps of skew, against 1,782.3 ps
-and 602.4 ps on the first routed top (`runs/antalya_bpp_bus_route.rst`, from the stage's own clock
-report and SPEF). It was built on the partition's views from before the rebuild, so it must be built
-once more on the new views.
-A sign-off run of every check but DRC on it (`build/signoff_top_nodrc`) was stopped after 57 minutes:
-size, structure, design, equivalence, bench, coverage, gate-level simulation, placement, RTL,
-crossings, mutants, corners, parasitics and macros pass, `lvs` is open only on the `tool:` wells item,
-and timing misses by a few paths (func setup -36.6 ps at SS on 3 endpoints, hold -67.4 ps at FF, shift
-hold -142.2 ps). Its `grid` check failed on 3,647,712 open supply pins, because reading the routed DEF
-back to restore the spine lost the supply connections; the flow sets them again since `4aece59`,
-which a final stage run outside the flow's folders confirmed (no open pin), but the sign-off run was
-not repeated. Clocks, sdc, electrical, routing, power, IR drop and DRC have no result on this top.
+The top `antalya_bpp` was built on those views with only the divider's clock gate on the clock root: the
+divider's toggle register, `cfg_phase` and the reset synchronizers moved onto the tree, where they no longer
+lead the core registers by about 550 ps, and the scan chain's lockup latch moved behind the cfg registers.
+The global route has no overflow and no detoured net, and the detailed route is clean. On the first build's
+routed and filled database (extracted, SS with OCV, the stage's clock report) `clk_core` reaches its latest
+sink at 683.3 ps with 95.3 ps of skew over both levels, and `clk_cfg` its registers at 355.6 ps. Skew now
+meets its 100 ps limit. Insertion misses 600 ps, as three trees have before.
 
-The first routed top's whole sign-off run (`build/signoff_top_full`, RTL `b8d1eb0`) ended SIGNOFF
-FAIL with 22 checks passing; its records stay in `runs/antalya_bpp_route.rst`. Later runs of single
-checks on that database: `lvs` alone with signoff 1.6d gives the same wells count (a `tool:` item, with
-the partition's own wells check standing in and `make checks-gds` showing that the top's GDS holds
-exactly the signed-off partition cell); power and IR drop on the specified memory powers give
-106.4 mW and 0.95% / 1.02% (`build/signoff_top_ir`, `runs/antalya_bpp_power.rst`); the constraint
-fixes for `cfg_phase` and the reset pins in shift were judged by a timing run
-(`build/signoff_top_sdc`, `runs/antalya_bpp_constraints.rst`). The open items are in
-`signoff/pending`, the runs in `runs/runs.rst` with a record for each.
+A whole sign-off run on that filled database before any ECO (`build/signoff_top_trial`, `-D
+final=build/top/trial`) gave: setup -36.6 ps at SS on 16 endpoints (`m_axis_tready` into the skid buffer's
+clock gate, the arbiter's pointer into its reservations), hold -93.2 ps at FF on 111 endpoints (cfg-to-core
+paths), -19.6 ps at TT and -4.1 ps at SS, 185 pins over the slew limit at SS and one driver over its load,
+and nine DRC markers in three rules (M2.S.6, M3.S.6, M4.S.2) at the pins of cells on the spine's nets, over
+the 300 of 1,498 windows that the deck drew. The shift hold miss of the sample pins (-142.2 ps) and the
+`cfg_phase` output hold are gone, and `grid`, `power`, `ir`, `bench`, `gatesim`, `coverage`, `mutants` and
+`placement` pass, as does `sdc`, whose pending row is removed. `clocks` misses only the clock-pin slew at TT
+(65.1 ps against 60 ps on 13 of 5,184 pins), `lvs` is open on the `tool:` wells item only, and `routing` lists
+27 spacing markers between the spine and signal nets beside its drops. The run ended SIGNOFF FAIL.
 
-The `clk_core` insertion limit of 600 ps has now been missed by three different trees: the LVT
-inverter trunk (839.5 ps estimated, 1,782.3 ps routed with detours), the LVT trunk under the wide rule
-(686.9 ps, spine alone), and the SLVT spine (701.5 ps routed). The spine costs about 0.40 ps/um over
-the 1,050 um from the corner pin to the far taps, so about 435 ps reach the partition pins and the
-partition's latest register may be at most 134.7 ps behind its pin, against 200.6 ps on its SLVT tree.
+The ECO stage that should take the last misses is written, but its detailed route did not converge on that
+database: 617 new cells and 2,575 rerouted nets were left with 40 shorts by the memories' pins and the spine
+after an hour, and the run was stopped. The global route now keeps 40% of slew in hand, which left one slew
+violation on the second build's routed database instead of 167, and the ECO no longer reroutes the nets
+beside its new cells. That second build's ECO was still routing when these figures were written, so no
+whole sign-off run exists on an ECO database (`signoff/pending`).
 
-Figures come from these commits: the bench, mutants and coverage of the top from `74e296f` and
-`bdd850b` (RTL `3608f4e`, `runs/bench.rst`, `runs/coverage.rst`); the partition's counter run and
-mutants from `b104f45`; the partition's rebuild and sign-off from `b8ea156`; the spine measurements
-from `8dcd764`, the top rebuilt on the shared bus from `c173ca3` and `4aa8408`; the constraint runs
-from `7ab0d30`; the power and IR run from `6335409`; the checks on the first routed top from `e29fba4`
-and `4f5aed5` (`runs/figures.rst`, specification, Design rules and Exit figures).
+The `clk_core` insertion limit of 600 ps has been missed by three different trees: the LVT inverter trunk
+(839.5 ps estimated, 1,782.3 ps routed with detours), the LVT trunk under the wide rule (686.9 ps, spine
+alone), and the SLVT spine (701.5 ps routed, 683.3 ps on the rebuilt partition). The spine costs about
+0.40 ps/um over the 1,050 um from the corner pin to the far taps, so about 430 ps reach the partition pins
+and the partition's latest register would have to be at most about 140 ps behind its pin, against 199.8 ps
+on its SLVT tree.
 
-Known weaknesses, each written down where it was found: the `tool:` item above; the partition's
-ECO stage checks only that every net is routed, so its first round passed with 275 routing
-violations that the second round cleared; three partition mutant survivors and one top survivor that
-no legal input shows (argued in `runs/bench.rst`), and the partition's whole run drew its mutants
-before the `counters` run joined its bench, so it still lists seven; the worst-pointer latency of the
-shared bus (63 cycles of result path) is counted from the grant rules, not simulated; the top's GDS
-holds every kit shape twice, once from the kit's GDS and once from the partition's, which leaves the
-geometry unchanged; and the shift reference of the sample pins, which the locked limits give for the
-functional mode only (the `sdc` item in `signoff/pending`). At the top, `grt.tcl` catches the
-placement check, which fails only where the spine's wire lands on each partition's clock pin, and the
-hold repair's own last figure (+0.4 ps) disagrees with the report that follows it (-72 to -81 ps),
-cause not found. The hand-off in `build/handoff` predates its manifests and both rebuilds, so `make
-checks-handoff` fails until `make handoff` writes it again, and the second DRC seed draw on the top
-was started and stopped, so its windows are not recorded.
+Figures come from these commits: the partition's rebuild and sign-off and the top's first build on it from
+`695584c` and `10d5580` (`runs/antalya_bpp_closure.rst`); the bench, mutants and coverage of the top from
+`74e296f` and `bdd850b` (RTL `3608f4e`, `runs/bench.rst`, `runs/coverage.rst`); the spine measurements from
+`8dcd764`; the constraint runs from `7ab0d30`; the power and IR run from `6335409`; the checks on the first
+routed top from `e29fba4` and `4f5aed5` (`runs/figures.rst`, specification, Design rules and Exit figures).
+The own checks (`make checks`) have not been run on the rebuilt top.
 
-![Top rebuilt on the shared result bus](runs/antalya_bpp_bus_final.png)
+Known weaknesses, each written down where it was found: the `tool:` item above; the top's ECO route, which
+has not yet converged; the DRC markers at the spine's cells; the hold repair of the tree and global-route
+stages, whose own view reads about 50 to 60 ps better than a fresh estimate of the same database
+(`runs/antalya_bpp_closure.rst`), so their last misses reach the ECO stage; the partition's ECO stage checks
+only that every net is routed, so its first round passed with 310 routing violations that the second round
+cleared; three partition mutant survivors and one top survivor that no legal input shows (argued in
+`runs/bench.rst`); the worst-pointer latency of the shared bus (63 cycles of result path) is counted from the
+grant rules, not simulated; the top's GDS holds every kit shape twice, once from the kit's GDS and once from
+the partition's, which leaves the geometry unchanged; `grt.tcl` catches the placement check, which fails only where the spine's wire lands on each partition's
+clock pin. The hand-off of the partition was written again (`make handoff-port`); the top's waits for its
+final database, so `make checks-handoff` fails until then. No second DRC seed draw has been made on a top.
+
+![Top rebuilt on the shared result bus, first routed database](runs/antalya_bpp_bus_final.png)
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -94,22 +90,23 @@ was started and stopped, so its windows are not recorded.
 | mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 19 of 20; partition 29 of 30, 18 of 20 with `counters` (survivors in `runs/bench.rst`) | `make mutants-top`, partition `--only mutants` |
 | coverage | 90% of lines and branches | top 99.2% and 98.8%, partition 99.4% and 98.9% | `runs/coverage.rst`, `runs/bench.rst`, `make test` |
 | four-state reset simulation | no unknown control output | none unknown | `make verify-fourstate` |
-| scan shift through every chain | every chain shifts | 19 of 19 chains on both levels' final netlists | `runs/scan_shift.rst`, `make verify-shift` |
-| partition setup and hold, routed | met at SS and FF | setup +6.4 ps, hold +4.9 ps (SIGNOFF PASS) | sign-off `slack`, `build/signoff_port_full`, `runs/bpp_port_route.rst` |
+| scan shift through every chain | every chain shifts | 19 of 19 chains on the rebuilt partition's ECO netlist and the top's first filled database, with the reset and sample pins held | `runs/antalya_bpp_closure.rst`, `make verify-shift` |
+| partition setup and hold, routed | met at SS and FF | setup +4.4 ps, hold +5.1 ps (SIGNOFF PASS) | sign-off `slack`, `build/signoff_port_full`, `runs/antalya_bpp_closure.rst` |
 | partition DRC, LVS, IR drop, electrical | clean, within 1% | pass (DRC on the 36 of 84 windows that the run drew) | sign-off `drc`, `lvs`, `ir`, `electrical` |
 | partition utilization | 58% | 58.00% placed, 65.96% routed (missed: hold cells 5.08 points, clock cells 2.19) | `runs/bpp_port_route.rst` |
-| partition clk_core insertion | 150 ps within 25 ps | 180.2 ps mean, 200.6 ps latest at SS (missed) | `runs/bpp_port_route.rst` |
+| partition clk_core insertion | 150 ps within 25 ps | 180.0 ps mean, 199.8 ps latest at SS in its slow view (missed) | `runs/antalya_bpp_closure.rst` |
 | capture band per port | at most 80 ps | 35.7 ps at SS and 19.1 ps at FF at the top's pins (worst port), 34.8 ps partition alone | `make checks` on the routed top, `runs/figures.rst` |
 | forwarded-clock insertion | at most 300 ps | 194.8 ps at SS at the top's pins, 189.2 ps partition alone | `make checks`, `runs/figures.rst` |
 | channels | at most 12 um | 10.152 um | `doc/specification.rst`, Outline |
 | outline | strip about 8:1 | 1,062.936 x 136.89 um, 7.8:1 | `doc/specification.rst`, Outline |
 | top setup at placement, SS | within 5% of each period | clk_core +2.9 ps, clk_cfg +193.3 ps, clk_port7 -2.1 ps | `runs/antalya_bpp_place.rst` |
-| top setup and hold, routed | met | rebuilt top: func setup -36.6 ps at SS, hold -28.3 ps at SS and -67.4 ps at FF, shift hold -142.2 ps (missed); first routed top -1,232.5 and -720.1 ps | sign-off `slack`, `build/signoff_top_nodrc`, `runs/antalya_bpp_bus_route.rst` |
-| clk_core insertion and skew, both levels | 600 ps and 100 ps | 701.5 ps and 104.5 ps at SS on the rebuilt top, from its clock report (missed); 1,782.3 ps and 602.4 ps flat on the first routed top | `runs/antalya_bpp_bus_route.rst`, `runs/figures.rst` |
-| clk_cfg insertion | at most 420 ps | 343.2 ps at SS on the rebuilt top; 379.1 ps flat on the first | `runs/antalya_bpp_bus_route.rst`, `runs/figures.rst` |
-| top global route | no overflow | 0 overflow and 0 detoured nets on the shared bus (724 and 520 on the first routed top) | `runs/antalya_bpp_bus_route.rst` |
+| top setup and hold, routed | met | on the rebuilt partition before any ECO: setup -36.6 ps at SS on 16 endpoints, hold -93.2 ps at FF on 111 (missed); shift as func, the sample pins' -142.2 ps gone | sign-off `slack`, `build/signoff_top_trial`, `runs/antalya_bpp_closure.rst` |
+| clk_core insertion and skew, both levels | 600 ps and 100 ps | 683.3 ps (missed) and 95.3 ps at SS on the top built on the rebuilt partition, from the stage's clock report; 701.5 ps and 104.5 ps before | `runs/antalya_bpp_closure.rst`, `runs/antalya_bpp_bus_route.rst` |
+| clk_cfg insertion | at most 420 ps | 355.6 ps at SS on the top built on the rebuilt partition; 343.2 ps before | `runs/antalya_bpp_closure.rst` |
+| top global route | no overflow | 0 overflow and 0 detoured nets, on the shared bus and again on the rebuilt partition (724 and 520 on the first routed top) | `runs/antalya_bpp_closure.rst` |
 | SLVT share | at most 25% of instances | partition 1.61% (its clock cells); 0% on the first routed top | `runs/bpp_port_route.rst`, `make checks` |
 | static IR drop, top | at most 2% | 0.95% on VDD, 1.02% on VSS with the specified memory powers (first routed top) | sign-off `ir`, `build/signoff_top_ir`, `runs/antalya_bpp_power.rst` |
+| top DRC | no class beyond a stock block's | 9 markers in M2.S.6, M3.S.6 and M4.S.2 at the spine's cells, 300 of 1,498 windows (missed) | sign-off `drc`, `build/signoff_top_trial` |
 | flat timing across the hierarchy | met in every mode and corner | first routed top: func setup -1,232.5 / -720.9 ps and hold -720.1 / -638.7 ps at SS / FF; shift hold -479.6 / -638.7 ps with the reset pins held (missed) | `checks/flat_timing.tcl`, `runs/antalya_bpp_constraints.rst` |
 
 ## Tools
@@ -160,14 +157,17 @@ level carry the same parasitics. A copy stops the build when its source is missi
 | part | threads | time |
 |---|---|---|
 | partition, synthesis to placement | 6 | 5 minutes |
-| partition, tree to detailed route | 6 | about 1 h 20 min, 1 h 10 min of it in detailed route |
-| partition, ECO stage | 6 | about 40 minutes, most of it in detailed route |
-| partition, whole sign-off run | 4 | about 40 minutes |
-| top, synthesis to the repaired tree | 4 | about 25 minutes |
-| top, global route | 6 | 22 minutes |
-| top, detailed route | 8 | 51 minutes |
-| top, final stage and GDS | 6 | 2 minutes |
-| top, whole sign-off run | 8 | 1 h 35 min, 72 minutes of it in DRC |
+| partition, tree to detailed route | 6 | about 50 minutes, 40 of them in detailed route |
+| partition, ECO stage | 6 | about 80 minutes in two rounds, 47 of them in the first round's detailed route |
+| partition, whole sign-off run | 4 | 56 minutes |
+| top, synthesis to the repaired tree | 5 | about 15 minutes |
+| top, global route | 5 | 8 to 10 minutes |
+| top, detailed route | 5 | 27 to 40 minutes |
+| top, fill stage | 5 | 2 minutes |
+| top, ECO stage | 5 | not yet converged (one stopped round took over an hour) |
+| top, whole sign-off run | 8 | about 1 hour on the filled database, DRC included |
+
+These times were taken on one machine in one build (`runs/antalya_bpp_closure.rst`).
 
 ## Layout of the repository
 
