@@ -74,7 +74,7 @@ only that every net is routed, so its first round passed with 310 routing violat
 cleared; three partition mutant survivors and one top survivor that no legal input shows (argued in
 `runs/bench.rst`); the worst-pointer latency of the shared bus (63 cycles of result path) is counted from the
 grant rules, not simulated; the top's GDS holds every kit shape twice, once from the kit's GDS and once from
-the partition's, which leaves the geometry unchanged; `grt.tcl` catches the placement check, which fails only where the spine's wire lands on each partition's
+the partition's, which leaves the geometry unchanged; and `grt.tcl` catches the placement check, which fails only where the spine's wire lands on each partition's
 clock pin. The hand-off of the partition was written again (`make handoff-port`); the top's waits for its
 final database, so `make checks-handoff` fails until then. No second DRC seed draw has been made on a top.
 
