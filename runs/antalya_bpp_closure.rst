@@ -162,5 +162,25 @@ detailed route is clean, and its ECO found one slew violation instead of 167::
     eco: repaired     fast  hold  worst     -8.2 ps, 4 failing
     eco: 555 new cells, 1137 nets to route
 
-Its detailed route met a pin without access once and was still running, at 901 violations, when this record
-was written.
+Its detailed route met a pin without access once, ended its first attempt of 24 iterations at 109
+violations, and was at 130 in its second attempt when it was stopped, so the stage wrote no database. Both ECO
+rounds that were tried stall on shorts beside the memories' pins and the spine's drops, the same places as the
+sign-off's routing markers, and the stage has not yet given a database.
+
+Layout
+------
+
+The filled database that the sign-off run judged, without the power grid and the fill, drawn by
+``final_image.tcl`` from ``build/top/trial`` (``detours.py`` on its DEF: 0 of 27,596 nets detoured)::
+
+    detours: 0 of 27596 nets detoured, 0 of 719493 um of wire
+
+.. image:: antalya_bpp_closure_final.png
+
+Commits
+-------
+
+The partition and the top's first build (tree, global route, detailed route, fill) ran the stages of
+``695584c``, the first ECO round those of ``10d5580``. The sign-off run on the filled database used the
+configuration of ``d5a5db8`` (its ``[vars]`` entry). The second build ran the global-route and ECO stages of
+``d5a5db8``.

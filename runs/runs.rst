@@ -57,6 +57,10 @@ bpp_port   sign-off 3    all [10]_  +4.4        0           +5.1       0        
 top        tree 4 [18]_  clk_core   +71.9       0           -68.7      n/a       n/a    80,996 [3]_   antalya_bpp_closure.rst
 top        grt 5 [18]_   clk_core   +86.8       0           -68.7      0         n/a    81,001 [3]_   antalya_bpp_closure.rst
 top        routed 3      n/a        not run     not run     not run    0         0      81,001 [3]_   antalya_bpp_closure.rst
+top        sign-off 3    all [15]_  -36.6       -185.4      -93.2      0         fail   81,001 [3]_   antalya_bpp_closure.rst
+top        ECO 1         clk_core   -37.3       n/a         -63.3      0         40     n/a           antalya_bpp_closure.rst
+top        grt 6 [19]_   clk_core   +86.8       0           -68.7      0         n/a    81,152 [3]_   antalya_bpp_closure.rst
+top        ECO 2         clk_core   -31.7       n/a         -62.8      0         109    n/a           antalya_bpp_closure.rst
 =========  ============  =========  ==========  ==========  =========  ========  =====  ============  ======================
 
 .. [1] A global route outside the flow, M2 to M5 with an adjustment of 0.25, on the placed
@@ -91,3 +95,5 @@ top        routed 3      n/a        not run     not run     not run    0        
    ``b8ea156``.
 .. [18] Only the divider's gate on the clock root, on the rebuilt partition's views. Setup at SS with the spine's
    extracted wires and the other nets estimated; hold is the worst at FF.
+.. [19] The global route's electrical repair with 40% of slew and 20% of load in hand. The ECO rows give the
+   extracted timing before the ECO's repair and the violations that its stopped detailed route left.

@@ -49,8 +49,8 @@ The ECO stage that should take the last misses is written, but its detailed rout
 database: 617 new cells and 2,575 rerouted nets were left with 40 shorts by the memories' pins and the spine
 after an hour, and the run was stopped. The global route now keeps 40% of slew in hand, which left one slew
 violation on the second build's routed database instead of 167, and the ECO no longer reroutes the nets
-beside its new cells. That second build's ECO was still routing when these figures were written, so no
-whole sign-off run exists on an ECO database (`signoff/pending`).
+beside its new cells. That second build's ECO route stalled as well (109 violations after its first attempt)
+and was stopped, so no whole sign-off run exists on an ECO database (`signoff/pending`).
 
 The `clk_core` insertion limit of 600 ps has been missed by three different trees: the LVT inverter trunk
 (839.5 ps estimated, 1,782.3 ps routed with detours), the LVT trunk under the wide rule (686.9 ps, spine
@@ -60,7 +60,8 @@ and the partition's latest register would have to be at most about 140 ps behind
 on its SLVT tree.
 
 Figures come from these commits: the partition's rebuild and sign-off and the top's first build on it from
-`695584c` and `10d5580` (`runs/antalya_bpp_closure.rst`); the bench, mutants and coverage of the top from
+`695584c`, its first ECO round from `10d5580`, the sign-off run on its filled database and the second build
+from `d5a5db8` (`runs/antalya_bpp_closure.rst`); the bench, mutants and coverage of the top from
 `74e296f` and `bdd850b` (RTL `3608f4e`, `runs/bench.rst`, `runs/coverage.rst`); the spine measurements from
 `8dcd764`; the constraint runs from `7ab0d30`; the power and IR run from `6335409`; the checks on the first
 routed top from `e29fba4` and `4f5aed5` (`runs/figures.rst`, specification, Design rules and Exit figures).
@@ -78,7 +79,7 @@ the partition's, which leaves the geometry unchanged; and `grt.tcl` catches the 
 clock pin. The hand-off of the partition was written again (`make handoff-port`); the top's waits for its
 final database, so `make checks-handoff` fails until then. No second DRC seed draw has been made on a top.
 
-![Top rebuilt on the shared result bus, first routed database](runs/antalya_bpp_bus_final.png)
+![Top on the rebuilt partition, filled database before any ECO](runs/antalya_bpp_closure_final.png)
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -113,7 +114,8 @@ final database, so `make checks-handoff` fails until then. No second DRC seed dr
 
 The project needs the sign-off command `signoff` (the project's sign-off: only SIGNOFF PASS is
 signed off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with
-`read_slang`, Verilator, Icarus Verilog, KLayout, GNU make, and Python 3 with numpy and pytest.
+`read_slang`, Verilator, Icarus Verilog, KLayout, GNU make, Python 3 with numpy and pytest, and
+Debian's `xvfb` for the layout pictures.
 
 ## Test
 
@@ -164,7 +166,7 @@ level carry the same parasitics. A copy stops the build when its source is missi
 | top, global route | 5 | 8 to 10 minutes |
 | top, detailed route | 5 | 27 to 40 minutes |
 | top, fill stage | 5 | 2 minutes |
-| top, ECO stage | 5 | not yet converged (one stopped round took over an hour) |
+| top, ECO stage | 5 | not yet converged (two rounds stopped after one to one and a half hours) |
 | top, whole sign-off run | 8 | about 1 hour on the filled database, DRC included |
 
 These times were taken on one machine in one build (`runs/antalya_bpp_closure.rst`).
