@@ -68,11 +68,11 @@ set slew_before [sta::max_slew_violation_count]
 set capacitance_before [sta::max_capacitance_violation_count]
 puts "eco: routed, $slew_before slew and $capacitance_before capacitance violations"
 
-# A database with nothing under the margins is passed on unchanged.
-set hold_work [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 5]]
+# A database without a violation is passed on unchanged, and the round's route steps are skipped.
+set hold_work [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
 free_scan 0
-set setup_work [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 10]]
-puts "eco: $setup_work endpoints under 10 ps of setup slack, $hold_work under 5 ps of hold slack"
+set setup_work [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+puts "eco: $setup_work setup and $hold_work hold endpoints fail"
 if {$setup_work + $hold_work + $slew_before + $capacitance_before == 0} {
     puts "eco: nothing to repair, the database is copied through"
     foreach suffix {odb def v spef} {
@@ -81,36 +81,67 @@ if {$setup_work + $hold_work + $slew_before + $capacitance_before == 0} {
     exit
 }
 
-# connections of every net before the change
-proc net_pins {net} {
-    return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
-}
-set pins_before [dict create]
+# The spine's nets are ordinary wiring here, and stay as they are, since spine.odb gives their route.
+set spine_pattern {^(clk_core|clock_trunk_.*|clk_core_port_[0-9]+)$}
 foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set pins_before [$net getName] [net_pins $net]
+    if {[regexp $spine_pattern [$net getName]]} {
+        $net setDoNotTouch 1
     }
 }
 
 # The fillers go first, since odb gives their freed records to the cells created later.
 remove_fillers
-set placed {}
-set cells_before [dict create]
+
+# clk_cfg leaf buffers to their sinks
+# The tree left the leaf buffers of clk_cfg at their branch points, up to 120 um from their registers and
+# delay buffers, and the leaf wires gave 65.1 ps of slew at TT on the registers' clock pins against the
+# 60 ps limit. Each leaf buffer whose sinks spread over more than 40 um moves to their median, and
+# the wire above it takes the length.
+set moved {}
+foreach net [$block getNets] {
+    if {![string match clknet_*_leaf_clk_cfg [$net getName]]} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] < 2} {
+        continue
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set spread [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+    if {$spread <= 40 * [$block getDbUnitsPerMicron]} {
+        continue
+    }
+    set buffer [$driver getInst]
+    set middle [expr {[llength $xs] / 2}]
+    $buffer setLocation [lindex $xs $middle] [lindex $ys $middle]
+    $buffer setPlacementStatus PLACED
+    lappend moved $buffer
+    puts [format "eco: %s moved to the median of %d sinks spread over %.1f um" [$buffer getName] \
+        [llength $xs] [expr {double($spread) / [$block getDbUnitsPerMicron]}]]
+}
+
+set placed [dict create]
 foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] 1
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend placed $inst
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved $inst] < 0} {
+        dict set placed [$inst getName] [[$inst getMaster] getName]
     }
 }
 
-# incremental global route, with the layers and adjustments of grt.tcl
-set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M5-$::env(TOP_ROUTING_LAYER)
-set_global_routing_layer_adjustment M2-M4 0.25
-set_global_routing_layer_adjustment M5-$::env(TOP_ROUTING_LAYER) 0.1
-global_route -start_incremental
-
 # Repair on the extracted wires. No parasitics are estimated, since that would replace the extracted
-# ones, so the new nets are timed without wires; the margins cover them.
+# ones, so the new nets are timed without wires; the margins cover them and the new route.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -max_passes 10
 free_scan 1
@@ -120,100 +151,37 @@ free_scan 0
 report_slack repaired
 
 # only the new and resized cells move
-foreach inst $placed {
-    $inst setPlacementStatus LOCKED
+set locked {}
+dict for {name master} $placed {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
 }
 detailed_placement
-foreach inst $placed {
+foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-
-# New routes for the nets whose pins changed. A pin left without access beside them is handled below.
-set new_cells {}
-foreach inst [$block getInsts] {
-    if {![dict exists $cells_before [$inst getName]]} {
-        lappend new_cells $inst
-    }
-}
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-}
-puts "eco: [llength $new_cells] new cells, $rerouted nets to route"
-global_route -end_incremental -congestion_report_file $final/eco_congestion.rpt
-
-# A pin that the router still finds without access gets its net's wire removed, and the route is run
-# again. A route that stops with violations is run again from where it stopped, since the router then
-# starts its repair afresh; on the partition such a second run cleared 310 violations. The stage fails
-# on any violation left.
-set start [clock seconds]
-set violations -1
-foreach attempt {1 2 3 4} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $final/eco_drc.rpt -drc_report_iter_step 5 \
-                           -droute_end_iter 24 -verbose 1}]
-    set messages [utl::teeStringEnd]
-    if {$failed} {
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $messages]
-        if {![llength $pins]} {
-            error "eco: detailed route failed on attempt $attempt"
-        }
-        foreach {line pin} $pins {
-            set inst [$block findInst [file dirname $pin]]
-            if {$inst eq "NULL"} {
-                set inst [$block findInst [string map {\\ ""} [file dirname $pin]]]
-            }
-            set net [[$inst findITerm [file tail $pin]] getNet]
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            puts "eco: route again without the wire of [$net getName] ($pin)"
-        }
-        continue
-    }
-    set counts [regexp -all -inline {Number of violations = (\d+)} $messages]
-    set violations [expr {[llength $counts] ? [lindex $counts end] : 0}]
-    puts "eco: detailed route attempt $attempt left $violations violations"
-    if {$violations == 0} {
-        break
-    }
-}
-puts [format "eco: detailed route %.1f min, %d attempts, %d violations" \
-    [expr {([clock seconds] - $start) / 60.0}] $attempt $violations]
-if {$violations != 0 || ![design_is_routed]} {
-    error "eco: the detailed route left $violations violations or unrouted nets"
-}
-
-# fill, as the fill stage places it
-set fillers {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
-             FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
-filler_placement $fillers
-global_connect
 check_placement -verbose
 
-write_db $final/6_final.odb
-write_def $final/6_final.def
-write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $final/6_final.v
-
-# extracted timing after the change
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $final/6_final.spef
-foreach corner $corners {
-    read_spef -corner $corner $final/6_final.spef
+# Every signal net is routed again from a new global route, with the spine spliced back as special
+# wiring as in grt.tcl. Routing only the changed nets left the router at about 165 violations beside
+# the spine, which was then ordinary wiring that it could move.
+set cleared 0
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
 }
-free_scan 1
-report_slack final_scan_free
-free_scan 0
-report_slack final
-puts "eco: final, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
-report_checks -path_delay max -corner slow -group_path_count 3 -format full_clock_expanded -digits 1 > $final/timing.rpt
-report_checks -path_delay min -corner fast -group_path_count 3 -digits 1 >> $final/timing.rpt
-report_check_types -max_slew -max_capacitance -violators -digits 1 >> $final/timing.rpt
-report_design_area
+puts "eco: wires of $cleared nets removed"
+set ::env(SPINE_ROUTED) $::env(TOP_BUILD)/spine/spine.odb
+source flow/antalya_bpp/spine_splice.tcl
+
+set_routing_layers -signal M2-$::env(TOP_ROUTING_LAYER) -clock M5-$::env(TOP_ROUTING_LAYER)
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-$::env(TOP_ROUTING_LAYER) 0.1
+global_route -congestion_iterations 30 -congestion_report_file $final/congestion.rpt -verbose
+write_db $final/5_1_global.odb

@@ -36,13 +36,15 @@ global_route -congestion_iterations 30 -allow_congestion -congestion_report_file
 global_route -start_incremental
 estimate_parasitics -global_routing
 read_spef $::env(TOP_BUILD)/spine/spine.spef
+read_sdc flow/antalya_bpp/func.sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 # The routed top's extraction read up to 473.6 ps of slew on 167 pins where these estimates read none over
-# the 320 ps limit, so the electrical repair keeps 40% of slew and 20% of load in hand.
+# the 320 ps limit, so the electrical repair keeps 40% of slew and 20% of load in hand. Setup and hold keep
+# 10 ps for the difference between these estimates and extraction.
 repair_design -slew_margin 40 -cap_margin 20
-repair_timing -setup -setup_margin 0 -max_passes 10
-repair_timing -hold -hold_margin 5 -max_buffer_percent 50
+repair_timing -setup -setup_margin 10 -max_passes 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 50
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 detailed_placement

@@ -14,12 +14,18 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M6
 set_dont_use $::env(TOP_DONT_USE)
 
-# scan enable and test mode stay free, so that the shift paths are repaired with the others
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
 # the spine's nets take their extracted wires, the others estimates
 estimate_parasitics -placement
 read_spef $::env(TOP_BUILD)/spine/spine.spef
+
+# The stream and AXI4-Lite budgets count from the register nearest each clock's mean arrival, which is
+# chosen when the constraints are read. They are read again on these wires, since the choice made
+# without any picked a register about 290 ps earlier.
+read_sdc flow/antalya_bpp/func.sdc
+
+# scan enable and test mode stay free, so that the shift paths are repaired with the others
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 
 # electrical limits, then setup and hold at both corners
 # Hold is repaired with plain buffers and never at the cost of setup. The cfg registers are clocked

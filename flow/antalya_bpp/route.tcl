@@ -1,12 +1,12 @@
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
 
-read_db $::env(TOP_BUILD)/route/5_1_global.odb
+set route $::env(ROUTE_DIR)
+read_db $route/5_1_global.odb
 foreach lib $::env(TOP_SLOW_LIBS) {
     read_liberty $lib
 }
 set ::clock_tree_built 1
 read_sdc flow/antalya_bpp/func.sdc
-set route $::env(TOP_BUILD)/route
 
 # antennas
 # the kit's technology LEF has no antenna rules, so the check has nothing to find and no diode is placed

@@ -38,6 +38,9 @@ write_db $spine/spine.odb
 write_def $spine/spine.def
 
 # extracted parasitics
+# The kit's technology LEF gives the vias no resistance. setRC.tcl sets the values that sign-off uses, which
+# make the trunk about 10% slower than an extraction without them.
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $spine/spine.spef

@@ -53,3 +53,42 @@ foreach source [$spine_block getNets] {
 }
 odb::dbDatabase_destroy $spine_db
 puts "spine: $spliced nets spliced as special wiring, $shapes shapes"
+
+# keep-out beside the drops
+# The router keeps corner spacing and end-of-line rules against ordinary wires only, and sign-off found
+# signal wires beside the spine's drops on M2 to M4 that broke them. Every spine shape on those layers gets
+# an obstruction one pitch wider on each side, which spine_read.tcl removes after the route.
+set keepout_layers {M2 M3 M4}
+set keepouts 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] || ![regexp {^(clk_core|clock_trunk_.*|clk_core_port_[0-9]+)$} [$net getName]]} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            set rects {}
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                set x [expr {[$box xMin] - [[$via getBBox] xMin]}]
+                set y [expr {[$box yMin] - [[$via getBBox] yMin]}]
+                foreach cut [$via getBoxes] {
+                    lappend rects [list [$cut getTechLayer] [expr {$x + [$cut xMin]}] [expr {$y + [$cut yMin]}] \
+                        [expr {$x + [$cut xMax]}] [expr {$y + [$cut yMax]}]]
+                }
+            } else {
+                lappend rects [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+            foreach rect $rects {
+                lassign $rect layer x1 y1 x2 y2
+                if {[lsearch -exact $keepout_layers [$layer getName]] < 0} {
+                    continue
+                }
+                set margin [$layer getPitch]
+                odb::dbObstruction_create $block $layer [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
+                    [expr {$x2 + $margin}] [expr {$y2 + $margin}]
+                incr keepouts
+            }
+        }
+    }
+}
+puts "spine: $keepouts keep-out obstructions on [join $keepout_layers {, }]"

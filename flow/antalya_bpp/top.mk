@@ -1,7 +1,7 @@
 TOP_FLOW := flow/antalya_bpp
 TOP_BUILD := build/top
 TOP_STAMP := flow/common/stamp.sh
-TOP_CORES := 5
+TOP_CORES := 8
 TOP_ROUTING_LAYER := M7
 PORT_PLACED := build/port/place/3_place.odb
 # The partition's clk_core insertion is 150 ps at the slow corner. Until its own tree gives the other
@@ -49,7 +49,7 @@ top_port_libs = $(foreach vt,L R SL, \
 # SLVT cells drive the clock spine only, so repair never takes them
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_SL
 
-export TOP_BUILD TOP_ROUTING_LAYER TOP_DONT_USE
+export TOP_BUILD TOP_ROUTING_LAYER TOP_DONT_USE TOP_CORES
 export TOP_LEFS := $(TOP_LEFS)
 export TOP_SLOW_LIBS := $(TOP_SLOW_LIBS)
 export TOP_FAST_LIBS := $(TOP_FAST_LIBS)
@@ -200,16 +200,13 @@ $(TOP_BUILD)/route/5_1_global.odb: $(TOP_BUILD)/route/grt.stamp
 top-grt: $(TOP_BUILD)/route/5_1_global.odb
 
 # detailed route
+TOP_ROUTE_SCRIPTS := $(TOP_FLOW)/route.sh $(TOP_FLOW)/route.tcl $(TOP_FLOW)/spine_def.py $(TOP_FLOW)/spine_read.tcl
+
 $(TOP_BUILD)/route/inputs.stamp: $(TOP_BUILD)/route/5_1_global.odb top-force
-	@$(TOP_STAMP) $@ $(TOP_BUILD)/route/5_1_global.odb $(TOP_FLOW)/route.tcl
+	@$(TOP_STAMP) $@ $(TOP_BUILD)/route/5_1_global.odb $(TOP_ROUTE_SCRIPTS)
 
 $(TOP_BUILD)/route/5_route.odb: $(TOP_BUILD)/route/inputs.stamp
-	mkdir -p $(@D)
-	$(TOP_OPENROAD) $(TOP_FLOW)/route.tcl > $(@D)/5_route.log 2>&1
-	grep "DRT-0199\|violations" $(@D)/5_route.log | tail -8
-	python3 $(TOP_FLOW)/spine_def.py $(@D)/5_2_special.def $(TOP_BUILD)/spine/spine.def $(@D)/5_3_route.def
-	SPINE_MERGED=$(@D)/5_3_route.def SPINE_RESTORED=$@ $(TOP_OPENROAD) $(TOP_FLOW)/spine_read.tcl \
-	    > $(@D)/5_3_restore.log 2>&1
+	sh $(TOP_FLOW)/route.sh $(@D)
 
 top-route: $(TOP_BUILD)/route/5_route.odb
 
@@ -226,7 +223,8 @@ $(TOP_BUILD)/fill/inputs.stamp: $(TOP_BUILD)/route/5_route.odb top-force
 
 $(TOP_BUILD)/fill/6_1_fill.odb: $(TOP_BUILD)/fill/inputs.stamp
 	mkdir -p $(@D)
-	$(TOP_OPENROAD) $(TOP_FLOW)/final.tcl > $(@D)/6_1_fill.log 2>&1
+	FILL_INPUT=$(TOP_BUILD)/route/5_route.odb FILL_OUTPUT=$(@D)/6_1_fill $(TOP_OPENROAD) $(TOP_FLOW)/final.tcl \
+	    > $(@D)/6_1_fill.log 2>&1
 	tail -4 $(@D)/6_1_fill.log
 
 top-fill: $(TOP_BUILD)/fill/6_1_fill.odb
@@ -234,18 +232,16 @@ top-fill: $(TOP_BUILD)/fill/6_1_fill.odb
 # the last setup, hold and slew misses, repaired on the extracted wires and routed again, then the GDS
 $(TOP_BUILD)/final/inputs.stamp: $(TOP_BUILD)/fill/6_1_fill.odb top-force
 	@$(TOP_STAMP) $@ $(TOP_BUILD)/fill/6_1_fill.odb $(TOP_BUILD)/fill/6_1_fill.spef $(TOP_FLOW)/eco.tcl \
+	    $(TOP_FLOW)/eco_round.sh $(TOP_FLOW)/spine_splice.tcl $(TOP_FLOW)/final.tcl $(TOP_ROUTE_SCRIPTS) \
 	    $(TOP_FLOW)/func.sdc $(TOP_BUILD)/views/bpp_port_slow.lib $(TOP_BUILD)/views/bpp_port_fast.lib $(TOP_GDS)
 
-# The repair times its new nets without wires, so a second round on the first round's extracted
-# database mends what their wires take back; it copies the database through when nothing is left.
+# The repair times its new nets without wires, and the new route moves every signal wire, so a second
+# round on the first round's extracted database mends what the route takes back. It copies the database
+# through when nothing fails.
 $(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/final/inputs.stamp
-	mkdir -p $(TOP_BUILD)/eco $(@D)
-	ECO_INPUT=$(TOP_BUILD)/fill/6_1_fill ECO_OUTPUT=$(TOP_BUILD)/eco $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl \
-	    > $(TOP_BUILD)/eco/6_2_eco.log 2>&1 || { tail -n 20 $(TOP_BUILD)/eco/6_2_eco.log; exit 1; }
-	grep "^eco:" $(TOP_BUILD)/eco/6_2_eco.log
-	ECO_INPUT=$(TOP_BUILD)/eco/6_final ECO_OUTPUT=$(@D) $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl \
-	    > $(@D)/6_2_eco.log 2>&1 || { tail -n 20 $(@D)/6_2_eco.log; exit 1; }
-	grep "^eco:" $(@D)/6_2_eco.log
+	sh $(TOP_FLOW)/eco_round.sh $(TOP_BUILD)/fill/6_1_fill $(TOP_BUILD)/eco1
+	sh $(TOP_FLOW)/eco_round.sh $(TOP_BUILD)/eco1/6_final $(TOP_BUILD)/eco2
+	for suffix in odb def v spef; do cp $(TOP_BUILD)/eco2/6_final.$$suffix $(@D)/6_final.$$suffix; done
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_KIT)/KLayout/asap7.lyt \
 	    --output $(@D)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(CURDIR)/$(@D)
 	GDS_ALLOW_EMPTY='$(TOP_EMPTY_CELLS)' klayout -zz -rd design_name=antalya_bpp -rd in_def=$(@D)/6_final.def \
