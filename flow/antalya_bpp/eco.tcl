@@ -95,8 +95,8 @@ remove_fillers
 # clk_cfg leaf buffers to their sinks
 # The tree left the leaf buffers of clk_cfg at their branch points, up to 120 um from their registers and
 # delay buffers, and the leaf wires gave 65.1 ps of slew at TT on the registers' clock pins against the
-# 60 ps limit. Each leaf buffer whose sinks spread over more than 40 um moves to their median, and
-# the wire above it takes the length.
+# 60 ps limit. Each leaf buffer whose sinks spread over more than 40 um, and that lies more than 10 um
+# from their median, moves to it, and the wire above it takes the length.
 set moved {}
 foreach net [$block getNets] {
     if {![string match clknet_*_leaf_clk_cfg [$net getName]]} {
@@ -126,7 +126,13 @@ foreach net [$block getNets] {
     }
     set buffer [$driver getInst]
     set middle [expr {[llength $xs] / 2}]
-    $buffer setLocation [lindex $xs $middle] [lindex $ys $middle]
+    set x [lindex $xs $middle]
+    set y [lindex $ys $middle]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) <= 10 * [$block getDbUnitsPerMicron]} {
+        continue
+    }
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     lappend moved $buffer
     puts [format "eco: %s moved to the median of %d sinks spread over %.1f um" [$buffer getName] \
@@ -142,8 +148,11 @@ foreach inst [$block getInsts] {
 
 # Repair on the extracted wires. No parasitics are estimated, since that would replace the extracted
 # ones, so the new nets are timed without wires; the margins cover them and the new route.
+# Hold is repaired in the functional mode first, where no scan path is timed for setup at the functional
+# period, and then with scan_en and test_mode free.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -max_passes 10
+repair_timing -hold -hold_margin 8 -setup_margin 5 -max_buffer_percent 10
 free_scan 1
 repair_timing -hold -hold_margin 8 -setup_margin 5 -max_buffer_percent 10
 report_slack repaired_scan_free
