@@ -275,3 +275,63 @@ that is not yet shown by its run, and says why.
      - scan shift simulation (``make verify-shift``), its run with ``port3_data[19]`` raised in mid-shift
        (``SHIFT_SAMPLE_PULSE=790``), the top's whole sign-off run, item ``slack`` in shift
 
+   * - Found by comparing the flow's extraction with sign-off's: the kit's technology LEF gives the vias no
+       resistance, and the spine and fill stages extracted without the kit's via values, so they read the
+       trunk about 10% faster than sign-off. On the top's filled database a session at FF read hold at
+       -57.2 ps where sign-off read -93.2 ps, and the ECO stage repaired to the faster figure.
+     - medium
+     - Fixed in the flow. The spine and fill stages set the kit's layer and via resistances before they
+       extract, as the ECO stage and sign-off do.
+     - spine stage's segment report, the top's whole sign-off run on the third build's ECO database, item
+       ``slack`` (hold at FF -17.5 ps on 6 endpoints, from -93.2 ps on 111, ``runs/antalya_bpp_closure.rst``)
+   * - Found by the top's sign-off run: ``m_axis_tready`` into ``u_axis_slice.u_skid_gate`` missed setup by
+       36.6 ps at SS where the global route had read +86.8 ps. The stream and AXI4-Lite budgets count from the
+       register nearest the clock's mean arrival, which is chosen when the constraints are read, and the
+       repair and global-route stages read them before any parasitics, so they chose a register about
+       290 ps earlier than sign-off did.
+     - medium
+     - Fixed in the flow. Both stages read the constraints again once the parasitics are in, as the ECO
+       stage and sign-off do, and the global route's repair keeps 10 ps of setup and hold in hand.
+     - the top's whole sign-off run on the third build's ECO database, item ``slack`` (the stream input no
+       longer among the misses, ``runs/antalya_bpp_closure.rst``)
+   * - Found by the top's sign-off run: 27 routing markers (corner spacing on M2 to M4, end-of-line rules on
+       M4) and 9 DRC markers (M2.S.6, M3.S.6, M4.S.2) between signal wires and the spine's drops. The
+       signal route holds the spine as special wiring, and the detailed router does not check these rules
+       against it.
+     - medium
+     - Fixed in the flow. Every spine shape on M2 to M4 gets an obstruction one pitch wider on each side
+       for the signal route, and the obstructions are removed when the spine is put back as ordinary
+       wiring.
+     - the top's whole sign-off run on the third build's ECO database, items ``routing`` and ``drc`` (no
+       marker, ``runs/antalya_bpp_closure.rst``)
+   * - Found by the top's first ECO stage: routing only the nets that the repair changed left the router at
+       about 165 violations for over an hour, most of them beside the spine, which was then ordinary wiring
+       that the router could move.
+     - medium
+     - Fixed in the flow. Each ECO round routes every signal net again from a new global route, with the
+       spine spliced back as special wiring and its keep-outs in place, as the route stage does.
+     - ECO stage logs of the top's third build, both rounds' detailed routes clean in 18 and 19 minutes
+       (``runs/antalya_bpp_closure.rst``)
+   * - Found by the top's sign-off run: clock-pin slew of 65.1 ps at TT against 60 ps on 13 ``clk_cfg``
+       registers. The tree left the cfg leaf buffers at their branch points, up to 120 um from their sinks.
+     - low
+     - Fixed by ECO. The ECO stage moves each cfg leaf buffer whose sinks spread over more than 40 um to
+       their median before it repairs and routes again.
+     - the top's whole sign-off run on the third build's ECO database, item ``clocks`` (the cfg pins met, one
+       core leaf pin at 64.7 ps left, ``runs/antalya_bpp_closure.rst``)
+   * - Found by the top's sign-off run on the third build's ECO database: setup -19.9 ps at SS on 10
+       endpoints, every one from ``u_result_arb.pointer[1]`` into the arbiter's reservations. The launching
+       leaf carries two delay buffers (96 ps at SS) that the capturing leaf does not, and the repair could not
+       buffer the register's output.
+     - medium
+     - Open. The skew inside the west end's tree is to be set by the tree stage, or the launching registers
+       moved to an earlier leaf where the paths into them allow it (27.8 to 33.1 ps of setup).
+     - the top's whole sign-off run, item ``slack`` (``runs/antalya_bpp_closure.rst``)
+   * - Found by the same run: hold -17.5 ps at FF on the six scan inputs into the partitions
+       (``port2_scan_in[0]`` to ``u_port2/scan_in[0]``), in both modes. The partition pin needs 74.9 ps of
+       hold at FF, the input budget counts from the top registers' mean, which leads the partition registers
+       by about 45 ps at FF, and the path keeps only 16.6 ps of setup at SS.
+     - medium
+     - Open. The top's registers are to reach the clock with the partitions' registers, which moves the
+       reference of every core budget.
+     - the top's whole sign-off run, item ``slack`` (``runs/antalya_bpp_closure.rst``)

@@ -184,3 +184,123 @@ The partition and the top's first build (tree, global route, detailed route, fil
 ``695584c``, the first ECO round those of ``10d5580``. The sign-off run on the filled database used the
 configuration of ``d5a5db8`` (its ``[vars]`` entry). The second build ran the global-route and ECO stages of
 ``d5a5db8``.
+
+Third build
+-----------
+
+The top was built again from its spine stage on the same tree and scan chain, with four causes found on the
+second build fixed in the flow. Every openroad run used 8 threads.
+
+Via resistance. The kit's technology LEF gives the vias no resistance, and ``setRC.tcl`` sets the values that
+sign-off extracts with. The spine stage and the fill stage extracted without them, so they read the trunk about
+10% faster than sign-off. On the second build's filled database, one session at FF read hold at -57.2 ps where
+sign-off read -93.2 ps, and the ECO repaired to the faster figure. Both stages now source ``setRC.tcl`` before
+they extract. The spine's segment report on the new extraction::
+
+    column     centre   to tap   to pin   at pin partition     flat   stages
+    2           250.2    163.4     27.0    440.7    190.3    631.0       15
+    spine: latest partition register 631.0 ps, partition insertion 190.3 ps from its model
+
+Budget reference. ``at_mean_arrival`` chooses the register nearest each clock's mean arrival when the
+constraints are read. ``repair.tcl`` and ``grt.tcl`` read them before any parasitics, and a probe on the tree
+database found the chosen register at 296.6 ps there and at 598.4 ps once the constraints were read again on the
+estimated wires. Both stages now read the constraints again after the parasitics, and the global route's repair
+keeps 10 ps of setup and hold in hand.
+
+Spine keep-outs. ``spine_splice.tcl`` puts an obstruction one pitch wider on each side around every spine shape
+on M2 to M4 (906 of them) for the signal route, and ``spine_read.tcl`` removes them when the spine goes back to
+ordinary wiring. The detailed route ended clean in 22 minutes, and the sign-off ``routing`` item alone on the
+filled database (``build/signoff_top_routing``, ``-D final=build/top/trial`` on a copy) found no marker::
+
+    FAIL  routing      6 of 7 items passed, 561 s
+            fail pending/*: nothing fails under the pending row antalya_bpp:routing: remove the row
+
+ECO rounds. Each round now repairs on the extracted wires, places the new cells with the others locked,
+removes every signal wire, splices the spine back as special wiring with its keep-outs, and runs a new global
+route, the detailed route, the spine's restore and the fill stage (``eco_round.sh``). The first try of the
+first round stopped at ``check_placement`` (``DPL-0033``: two resized hold buffers overlapped the cells beside
+them), since the stage locked every cell placed before the repair, resized ones too. It now locks only the
+cells whose master is unchanged. The ECO also moves the eight ``clk_cfg`` leaf buffers that lay 54 to 123 um
+from their sinks to their sinks' median::
+
+    eco: clkbuf_4_2__f_clk_cfg moved to the median of 7 sinks spread over 123.2 um
+
+The stages' own figures, at SS and FF in the functional mode with 5% derates (the fill stage's line is its
+one-corner session at SS)::
+
+    stage                    setup at SS              hold at FF               route
+    global route             +86.3 ps                 -71.7 ps, 568 failing    0 overflow, 0 detours
+    fill                     -24.6 ps                 not read                 0 violations, 22 min
+    ECO round 1, before      -64.8 ps, 24 failing     -95.0 ps, 108 failing
+    ECO round 1, repaired    -15.0 ps, 3 failing      -13.2 ps, 6 failing      862 hold buffers
+    ECO round 2, before      -27.4 ps, 11 failing     -15.6 ps, 8 failing      0 violations, 18 min
+    ECO round 2, repaired    -5.6 ps, 1 failing       -15.6 ps, 6 failing      115 hold buffers
+    ECO round 2, filled      -19.9 ps                 not read                 0 violations, 19 min
+
+A session on the second round's filled database at SS and FF (``eco.tcl``'s view, not sign-off's) reads setup
+-19.9 ps on 10 endpoints, the ``cfg_phase`` output at -3.6 ps, and hold -15.9 ps at FF on the six scan inputs
+below::
+
+    u_result_arb.reserved[2]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L) 1535.9 1555.8  -19.9 (VIOLATED)
+    cfg_phase (output)                   1750.0 1753.6   -3.6 (VIOLATED)
+    u_port2/scan_in[0] (bpp_port)         485.1  469.2  -15.9 (VIOLATED)
+
+Two classes are left that the repair cannot take. Every setup miss starts at one register,
+``u_result_arb.pointer[1]``, whose leaf is delayed by two buffers (96 ps at SS) for the partition's latest
+register, into the arbiter's reservations through 25 cells. Its output net would not take a buffer
+(``RSZ-0075 makeBufferedNet failed``). The hold misses are the scan inputs into the partitions
+(``port2_scan_in[0]`` to ``u_port2/scan_in[0]``, -15.6 ps at FF). The partition's pin needs 74.9 ps of hold at
+FF, since its first scan register is clocked about 130 ps inside, and the path has only 16.6 ps of setup at SS
+with the 480 ps input budget, so a buffer for hold breaks setup. The setup misses come from skew inside the
+west end's tree, where the capturing leaf has no delay buffer. The hold misses come from the budget's reference,
+the top's registers, which reach the clock about 45 ps ahead of the partitions' registers at FF (top mean
+409.9 ps, partition pins 337.1 ps plus 103.6 to 134.8 ps inside, the tree stage's clock report and the
+partition's fast view), so the partition's pin needs delay that the budget's setup side does not leave.
+
+The first round ran ``eco.tcl`` of ``2ff6247``. The second round ran that of ``8a95939``, which repairs hold in
+the functional mode before the scan-free pass, and was started by hand on the first round's database (the
+first try of the second round, with the older order, was stopped in its detailed route). A build from an empty
+folder runs both rounds with ``8a95939``.
+
+Sign-off on the ECO database
+----------------------------
+
+``signoff run signoff/antalya_bpp.toml --out build/signoff_top_full -j 8 --record`` on ``build/top/final``
+(the second round's database and its GDS), configuration of ``8a95939``, 84 minutes::
+
+    OPEN  slack        36 of 39 items passed
+            fail setup/func/SS: -0.019921 ns, u_result_arb.pointer[1]$_SDFFE_PP1P_/QN to u_result_arb.reserved[2]$_SDFF_PP0_/D; 10 of 17966 endpoints miss
+            fail hold/func/FF: -0.017516 ns, port2_scan_in[0] to u_port2/scan_in[0]; 6 of 17956 endpoints miss
+            fail hold/shift/FF: -0.017516 ns, port2_scan_in[0] to u_port2/scan_in[0]; 6 of 15897 endpoints miss
+    OPEN  clocks       14 of 16 items passed
+            fail slew/func/TT: 64.708 ps (at most 60), u_band0.bus_port_west[1]$_SDFF_PP0_/CLK; 1 of 5184 pins over
+    FAIL  electrical   13 of 14 items passed
+            fail pending/*: nothing fails under the pending row antalya_bpp:electrical: remove the row
+    FAIL  routing      6 of 7 items passed
+            fail pending/*: nothing fails under the pending row antalya_bpp:routing: remove the row
+    FAIL  drc          3 of 4 items passed
+            fail pending/*: nothing fails under the pending row antalya_bpp:drc: remove the row
+            note: the deck ran on 300 of the die's 1498 windows; --seed draws others
+    OPEN  lvs          6 of 7 items passed (the tool: wells item, 976 n-wells)
+    FAIL  record       0 of 1 items passed (18 figures written to runs/signoff.csv)
+    PASS  size, design, structure, equiv, crossings, coverage, bench, gatesim, rtl, grid, placement, mutants,
+          macros, parasitics, corners, power, exceptions, constrained, sdc, ir, levels, goals
+    SIGNOFF FAIL antalya_bpp (not signed off): 23 passed; failed: routing, drc, electrical, record; open: lvs, slack, clocks
+
+Against the run before any ECO, setup went from -36.6 ps on 16 endpoints to -19.9 ps on 10, hold at FF from
+-93.2 ps on 111 to -17.5 ps on 6, hold at TT and SS is met (+8.8 and +19.8 ps), the 185 slew and one load
+violations are gone, and so are the 27 routing and 9 DRC markers beside the spine. The four failed groups
+fail only on their own pending rows, which are removed. The clock-pin slew is now one core leaf pin in the
+west end at TT. The figures recorded: setup -19.9 ps, hold -17.5 ps, 108.7 mW (94.8 mW of it in the memories),
+IR drop 1.03%, 13,321 synthesized cells, 743,229 um of wire, clock arrival at SS 596.6 ps (core) and 321.3 ps
+(cfg) by the run's own measure, skew 82.9 ps.
+
+Layout
+------
+
+The second round's filled database, drawn by ``final_image.tcl`` (``detours.py`` on its DEF: 0 of 28,788
+nets detoured)::
+
+    detours: 0 of 28788 nets detoured, 0 of 721558 um of wire
+
+.. image:: antalya_bpp_eco_final.png

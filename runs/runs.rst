@@ -61,6 +61,11 @@ top        sign-off 3    all [15]_  -36.6       -185.4      -93.2      0        
 top        ECO 1         clk_core   -37.3       n/a         -63.3      0         40     n/a           antalya_bpp_closure.rst
 top        grt 6 [19]_   clk_core   +86.8       0           -68.7      0         n/a    81,152 [3]_   antalya_bpp_closure.rst
 top        ECO 2         clk_core   -31.7       n/a         -62.8      0         109    n/a           antalya_bpp_closure.rst
+top        grt 7 [20]_   clk_core   +86.3       0           -71.7      0         n/a    n/a           antalya_bpp_closure.rst
+top        routed 4      clk_core   -24.6       -126.3      not read   0         0      81,167 [3]_   antalya_bpp_closure.rst
+top        ECO 3 [21]_   clk_core   -27.4       -152.3      -15.6      0         0      81,231 [3]_   antalya_bpp_closure.rst
+top        ECO 4 [21]_   clk_core   -19.9       -73.5       -15.9      0         0      81,240 [3]_   antalya_bpp_closure.rst
+top        sign-off 4    all [10]_  -19.9       -73.5       -17.5      0         pass   81,240 [3]_   antalya_bpp_closure.rst
 =========  ============  =========  ==========  ==========  =========  ========  =====  ============  ======================
 
 .. [1] A global route outside the flow, M2 to M5 with an adjustment of 0.25, on the placed
@@ -97,3 +102,8 @@ top        ECO 2         clk_core   -31.7       n/a         -62.8      0        
    extracted wires and the other nets estimated; hold is the worst at FF.
 .. [19] The global route's electrical repair with 40% of slew and 20% of load in hand. The ECO rows give the
    extracted timing before the ECO's repair and the violations that its stopped detailed route left.
+.. [20] The third build, from the spine stage: via resistance in the spine's extraction, the constraints read
+   again after the parasitics, 10 ps of setup and hold kept at the global route, and keep-outs beside the
+   spine's drops. Setup at SS and hold at FF as the stage reports them.
+.. [21] The ECO rounds that route every signal net again. Setup and TNS are the fill stage's one-corner session
+   at SS, hold the next session's at FF, both with extracted parasitics; DRC is the detailed route's count.

@@ -1,22 +1,22 @@
 name,figure,value
 antalya_bpp,bench_lanes,16
-antalya_bpp,bench_latency_cycles,16585
+antalya_bpp,bench_latency_cycles,16607
 antalya_bpp,bench_slot_cycles,8320
-antalya_bpp,cell_area_um2,4235.18
+antalya_bpp,cell_area_um2,3652.09
 antalya_bpp,core_area_um2,143209
 antalya_bpp,die_area_um2,145505
 antalya_bpp,excepted_endpoints,32
-antalya_bpp,exceptions,6
-antalya_bpp,hold_slack_ns,-0.720078
-antalya_bpp,latency_cycles_at_32_lanes,8292.5
+antalya_bpp,exceptions,8
+antalya_bpp,hold_slack_ns,-0.017516
+antalya_bpp,latency_cycles_at_32_lanes,8303.5
 antalya_bpp,max_delays_ns,0.96
 antalya_bpp,period_ns,0.96
-antalya_bpp,power_mw,135.668
-antalya_bpp,setup_slack_ns,-1.23247
+antalya_bpp,power_mw,108.682
+antalya_bpp,setup_slack_ns,-0.019921
 antalya_bpp,slot_cycles_at_32_lanes,4160
-antalya_bpp,synth_cells,16513
-antalya_bpp,timed_endpoints,41112
-antalya_bpp,wire_length_um,1.14709e+06
+antalya_bpp,synth_cells,13321
+antalya_bpp,timed_endpoints,34363
+antalya_bpp,wire_length_um,743229
 bpp_port,bench_lanes,16
 bpp_port,bench_slot_cycles,8320
 bpp_port,cell_area_um2,5040.2

@@ -26,31 +26,25 @@ Both levels were built again from an empty build folder (`runs/antalya_bpp_closu
 +5.1 ps, recorded in `runs/signoff.csv` at `10d5580`). Its mutants now run with the `counters` bench run, and
 only the three survivors argued in `runs/bench.rst` are left.
 
-The top `antalya_bpp` was built on those views with only the divider's clock gate on the clock root: the
-divider's toggle register, `cfg_phase` and the reset synchronizers moved onto the tree, where they no longer
-lead the core registers by about 550 ps, and the scan chain's lockup latch moved behind the cfg registers.
-The global route has no overflow and no detoured net, and the detailed route is clean. On the first build's
-routed and filled database (extracted, SS with OCV, the stage's clock report) `clk_core` reaches its latest
-sink at 683.3 ps with 95.3 ps of skew over both levels, and `clk_cfg` its registers at 355.6 ps. Skew now
-meets its 100 ps limit. Insertion misses 600 ps, as three trees have before.
+The top `antalya_bpp` is built on those views with only the divider's clock gate on the clock root. Its
+third build (`runs/antalya_bpp_closure.rst`) runs from the spine stage with four fixes found on the second:
+the spine and fill stages now extract with the kit's via resistance, as sign-off does; the repair and
+global-route stages read the constraints again once the parasitics are in, so the stream and AXI4-Lite budgets
+count from the same register as in sign-off; obstructions beside the spine's drops keep the signal route clear
+of them; and each ECO round routes every signal net again with the spine held as special wiring. The global
+route has no overflow and no detoured net, the detailed route and both ECO rounds' routes end clean, and the
+ECO moves the cfg tree's leaf buffers to their sinks.
 
-A whole sign-off run on that filled database before any ECO (`build/signoff_top_trial`, `-D
-final=build/top/trial`) gave: setup -36.6 ps at SS on 16 endpoints (`m_axis_tready` into the skid buffer's
-clock gate, the arbiter's pointer into its reservations), hold -93.2 ps at FF on 111 endpoints (cfg-to-core
-paths), -19.6 ps at TT and -4.1 ps at SS, 185 pins over the slew limit at SS and one driver over its load,
-and nine DRC markers in three rules (M2.S.6, M3.S.6, M4.S.2) at the pins of cells on the spine's nets, over
-the 300 of 1,498 windows that the deck drew. The shift hold miss of the sample pins (-142.2 ps) and the
-`cfg_phase` output hold are gone, and `grid`, `power`, `ir`, `bench`, `gatesim`, `coverage`, `mutants` and
-`placement` pass, as does `sdc`, whose pending row is removed. `clocks` misses only the clock-pin slew at TT
-(65.1 ps against 60 ps on 13 of 5,184 pins), `lvs` is open on the `tool:` wells item only, and `routing` lists
-27 spacing markers between the spine and signal nets beside its drops. The run ended SIGNOFF FAIL.
-
-The ECO stage that should take the last misses is written, but its detailed route did not converge on that
-database: 617 new cells and 2,575 rerouted nets were left with 40 shorts by the memories' pins and the spine
-after an hour, and the run was stopped. The global route now keeps 40% of slew in hand, which left one slew
-violation on the second build's routed database instead of 167, and the ECO no longer reroutes the nets
-beside its new cells. That second build's ECO route stalled as well (109 violations after its first attempt)
-and was stopped, so no whole sign-off run exists on an ECO database (`signoff/pending`).
+The whole sign-off run on the second ECO round's database (`build/signoff_top_full`, configuration of
+`8a95939`, recorded in `runs/signoff.csv`) ends SIGNOFF FAIL with 23 groups passed. `routing`, `drc` (300 of
+1,498 windows), `electrical` and `record` fail only because their pending rows have nothing left to cover, and
+the rows are removed. Open are `slack`, `clocks` and the `tool:` wells item of `lvs`. Setup misses by 19.9 ps at
+SS on 10 endpoints, all launched by `u_result_arb.pointer[1]`, whose clock leaf carries 96 ps of delay buffers
+that the capturing leaf does not. Hold misses by 17.5 ps at FF on the six scan inputs into the partitions,
+whose pins need 74.9 ps of hold while the budget counts from the top registers, about 45 ps ahead of the
+partitions' registers at FF. One core leaf pin in the west end has 64.7 ps of clock slew at TT against 60 ps.
+Before any ECO the same checks read setup -36.6 ps on 16 endpoints, hold -93.2 ps on 111, 185 slew
+violations, 27 routing and 9 DRC markers.
 
 The `clk_core` insertion limit of 600 ps has been missed by three different trees: the LVT inverter trunk
 (839.5 ps estimated, 1,782.3 ps routed with detours), the LVT trunk under the wide rule (686.9 ps, spine
@@ -59,27 +53,26 @@ alone), and the SLVT spine (701.5 ps routed, 683.3 ps on the rebuilt partition).
 and the partition's latest register would have to be at most about 140 ps behind its pin, against 199.8 ps
 on its SLVT tree.
 
-Figures come from these commits: the partition's rebuild and sign-off and the top's first build on it from
-`695584c`, its first ECO round from `10d5580`, the sign-off run on its filled database and the second build
-from `d5a5db8` (`runs/antalya_bpp_closure.rst`); the bench, mutants and coverage of the top from
-`74e296f` and `bdd850b` (RTL `3608f4e`, `runs/bench.rst`, `runs/coverage.rst`); the spine measurements from
-`8dcd764`; the constraint runs from `7ab0d30`; the power and IR run from `6335409`; the checks on the first
-routed top from `e29fba4` and `4f5aed5` (`runs/figures.rst`, specification, Design rules and Exit figures).
-The own checks (`make checks`) have not been run on the rebuilt top.
+Figures come from these commits: the partition's rebuild and sign-off from `695584c`; the top's third build
+from `2ff6247` (spine stage to the first ECO round) and `8a95939` (second ECO round, sign-off run); the own
+checks on that run from this commit's scripts (`make checks`, see the table); the bench, mutants and coverage
+of the top from `74e296f` and `bdd850b` (RTL `3608f4e`, `runs/bench.rst`, `runs/coverage.rst`); the spine
+measurements from `8dcd764`; the constraint runs from `7ab0d30`; the power and IR run from `6335409`.
 
-Known weaknesses, each written down where it was found: the `tool:` item above; the top's ECO route, which
-has not yet converged; the DRC markers at the spine's cells; the hold repair of the tree and global-route
-stages, whose own view reads about 50 to 60 ps better than a fresh estimate of the same database
-(`runs/antalya_bpp_closure.rst`), so their last misses reach the ECO stage; the partition's ECO stage checks
-only that every net is routed, so its first round passed with 310 routing violations that the second round
-cleared; three partition mutant survivors and one top survivor that no legal input shows (argued in
-`runs/bench.rst`); the worst-pointer latency of the shared bus (63 cycles of result path) is counted from the
-grant rules, not simulated; the top's GDS holds every kit shape twice, once from the kit's GDS and once from
-the partition's, which leaves the geometry unchanged; and `grt.tcl` catches the placement check, which fails only where the spine's wire lands on each partition's
-clock pin. The hand-off of the partition was written again (`make handoff-port`); the top's waits for its
-final database, so `make checks-handoff` fails until then. No second DRC seed draw has been made on a top.
+Known weaknesses, each written down where it was found: the `tool:` item above; the hold repair of the tree
+and global-route stages, whose own view reads about 60 ps better than the report that follows it in the same
+session (`runs/antalya_bpp_closure.rst`), so their last misses reach the ECO stage; the second ECO round was
+started by hand on the first round's database with a newer `eco.tcl`, so a build from an empty folder runs
+both rounds with the newer one; the partition's ECO stage checks only that every net is routed, so its first
+round passed with 310 routing violations that the second round cleared; three partition mutant survivors and
+one top survivor that no legal input shows (argued in `runs/bench.rst`); the worst-pointer latency of the
+shared bus (63 cycles of result path) is counted from the grant rules, not simulated; the top's GDS holds
+every kit shape twice, once from the kit's GDS and once from the partition's, which leaves the geometry
+unchanged; `grt.tcl` catches the placement check, which fails only where the spine's wire lands on each
+partition's clock pin; and the top's hand-off views have not been written from this database, so
+`make checks-handoff` fails until they are.
 
-![Top on the rebuilt partition, filled database before any ECO](runs/antalya_bpp_closure_final.png)
+![Top, third build, after its second ECO round](runs/antalya_bpp_eco_final.png)
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -162,14 +155,14 @@ level carry the same parasitics. A copy stops the build when its source is missi
 | partition, tree to detailed route | 6 | about 50 minutes, 40 of them in detailed route |
 | partition, ECO stage | 6 | about 80 minutes in two rounds, 47 of them in the first round's detailed route |
 | partition, whole sign-off run | 4 | 56 minutes |
-| top, synthesis to the repaired tree | 5 | about 15 minutes |
-| top, global route | 5 | 8 to 10 minutes |
-| top, detailed route | 5 | 27 to 40 minutes |
-| top, fill stage | 5 | 2 minutes |
-| top, ECO stage | 5 | not yet converged (two rounds stopped after one to one and a half hours) |
-| top, whole sign-off run | 8 | about 1 hour on the filled database, DRC included |
+| top, synthesis to the tree | 5 | about 15 minutes |
+| top, spine, tree repair and global route | 8 | about 25 minutes |
+| top, detailed route | 8 | 22 minutes |
+| top, fill stage | 8 | 2 minutes |
+| top, ECO stage | 8 | about 35 minutes a round, two rounds, 18 to 19 minutes of each in detailed route |
+| top, whole sign-off run | 8 | 84 minutes on the ECO database, DRC included |
 
-These times were taken on one machine in one build (`runs/antalya_bpp_closure.rst`).
+These times were taken on one machine, the top's rows at 8 threads in its third build (`runs/antalya_bpp_closure.rst`).
 
 ## Layout of the repository
 
