@@ -304,3 +304,28 @@ nets detoured)::
     detours: 0 of 28788 nets detoured, 0 of 721558 um of wire
 
 .. image:: antalya_bpp_eco_final.png
+
+Own checks
+----------
+
+``make -k checks-flat checks-capture checks-clock checks-utilization checks-slvt checks-gds`` on the whole run
+(``b4c3475``); the hand-off views of the top were not written from this database, so ``checks-handoff`` was not
+run::
+
+    FIGURE flat_setup_wns_func_SS_ps -19.92 FAIL
+    FIGURE flat_hold_wns_func_FF_ps -1.67 FAIL
+    FIGURE flat_hold_wns_shift_FF_ps -1.67 FAIL
+    FIGURE capture_band_port3_SS_ps 28.91 PASS
+    FIGURE clk_port_insertion_port6_SS_ps 168.37 PASS
+    FIGURE clk_core_insertion_SS_ps 706.37 FAIL
+    FIGURE clk_core_skew_SS_ps 89.89 PASS
+    FIGURE clk_cfg_insertion_SS_ps 380.80 PASS
+    FIGURE utilization_bpp_port_pct 65.96 FAIL
+    FIGURE slvt_share_design_pct 1.49 PASS
+    FIGURE gds_bpp_port_layers_differing 0.00 PASS
+
+Flat, the scan-input hold misses of the sign-off run are gone, since the partition's own first scan register
+is timed instead of its model's pin. The flat hold miss is ``u_port4/u_window/buf_wdata[123]`` into
+``u_buf4.u_macro`` (-1.7 ps at FF), against the memory's 50 ps hold time from its typical-only model. The
+core insertion reads 706.4 ps against the tree stage's 640.5 ps, which estimated every net but the spine's;
+the skew of 89.9 ps meets 100 ps, and its pending row is removed.

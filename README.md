@@ -55,7 +55,7 @@ on its SLVT tree.
 
 Figures come from these commits: the partition's rebuild and sign-off from `695584c`; the top's third build
 from `2ff6247` (spine stage to the first ECO round) and `8a95939` (second ECO round, sign-off run); the own
-checks on that run from this commit's scripts (`make checks`, see the table); the bench, mutants and coverage
+checks on that run from `b4c3475` (`make checks`, see the table); the bench, mutants and coverage
 of the top from `74e296f` and `bdd850b` (RTL `3608f4e`, `runs/bench.rst`, `runs/coverage.rst`); the spine
 measurements from `8dcd764`; the constraint runs from `7ab0d30`; the power and IR run from `6335409`.
 
@@ -89,19 +89,19 @@ partition's clock pin; and the top's hand-off views have not been written from t
 | partition DRC, LVS, IR drop, electrical | clean, within 1% | pass (DRC on the 36 of 84 windows that the run drew) | sign-off `drc`, `lvs`, `ir`, `electrical` |
 | partition utilization | 58% | 58.00% placed, 65.96% routed (missed: hold cells 5.08 points, clock cells 2.19) | `runs/bpp_port_route.rst` |
 | partition clk_core insertion | 150 ps within 25 ps | 180.0 ps mean, 199.8 ps latest at SS in its slow view (missed) | `runs/antalya_bpp_closure.rst` |
-| capture band per port | at most 80 ps | 35.7 ps at SS and 19.1 ps at FF at the top's pins (worst port), 34.8 ps partition alone | `make checks` on the routed top, `runs/figures.rst` |
-| forwarded-clock insertion | at most 300 ps | 194.8 ps at SS at the top's pins, 189.2 ps partition alone | `make checks`, `runs/figures.rst` |
+| capture band per port | at most 80 ps | 28.9 ps at SS and 16.4 ps at FF at the top's pins (worst port, third build), 27.9 ps partition alone | `make checks` on `build/signoff_top_full` |
+| forwarded-clock insertion | at most 300 ps | 168.4 ps at SS at the top's pins, 164.6 ps partition alone | `make checks` on `build/signoff_top_full` |
 | channels | at most 12 um | 10.152 um | `doc/specification.rst`, Outline |
 | outline | strip about 8:1 | 1,062.936 x 136.89 um, 7.8:1 | `doc/specification.rst`, Outline |
 | top setup at placement, SS | within 5% of each period | clk_core +2.9 ps, clk_cfg +193.3 ps, clk_port7 -2.1 ps | `runs/antalya_bpp_place.rst` |
-| top setup and hold, routed | met | on the rebuilt partition before any ECO: setup -36.6 ps at SS on 16 endpoints, hold -93.2 ps at FF on 111 (missed); shift as func, the sample pins' -142.2 ps gone | sign-off `slack`, `build/signoff_top_trial`, `runs/antalya_bpp_closure.rst` |
-| clk_core insertion and skew, both levels | 600 ps and 100 ps | 683.3 ps (missed) and 95.3 ps at SS on the top built on the rebuilt partition, from the stage's clock report; 701.5 ps and 104.5 ps before | `runs/antalya_bpp_closure.rst`, `runs/antalya_bpp_bus_route.rst` |
-| clk_cfg insertion | at most 420 ps | 355.6 ps at SS on the top built on the rebuilt partition; 343.2 ps before | `runs/antalya_bpp_closure.rst` |
-| top global route | no overflow | 0 overflow and 0 detoured nets, on the shared bus and again on the rebuilt partition (724 and 520 on the first routed top) | `runs/antalya_bpp_closure.rst` |
-| SLVT share | at most 25% of instances | partition 1.61% (its clock cells); 0% on the first routed top | `runs/bpp_port_route.rst`, `make checks` |
-| static IR drop, top | at most 2% | 0.95% on VDD, 1.02% on VSS with the specified memory powers (first routed top) | sign-off `ir`, `build/signoff_top_ir`, `runs/antalya_bpp_power.rst` |
-| top DRC | no class beyond a stock block's | 9 markers in M2.S.6, M3.S.6 and M4.S.2 at the spine's cells, 300 of 1,498 windows (missed) | sign-off `drc`, `build/signoff_top_trial` |
-| flat timing across the hierarchy | met in every mode and corner | first routed top: func setup -1,232.5 / -720.9 ps and hold -720.1 / -638.7 ps at SS / FF; shift hold -479.6 / -638.7 ps with the reset pins held (missed) | `checks/flat_timing.tcl`, `runs/antalya_bpp_constraints.rst` |
+| top setup and hold, routed | met | third build after its ECO: setup -19.9 ps at SS on 10 endpoints, hold -17.5 ps at FF on 6 (missed), hold at TT and SS met; before any ECO -36.6 ps and -93.2 ps | sign-off `slack`, `build/signoff_top_full`, `runs/antalya_bpp_closure.rst` |
+| clk_core insertion and skew, both levels | 600 ps and 100 ps | 706.4 ps (missed) and 89.9 ps at SS, flat on the third build; the via resistance now counted | `make checks-clock`, `runs/antalya_bpp_closure.rst` |
+| clk_cfg insertion | at most 420 ps | 380.8 ps at SS, flat on the third build | `make checks-clock` |
+| top global route | no overflow | 0 overflow and 0 detoured nets on the third build and its two ECO rounds (724 and 520 on the first routed top) | `runs/antalya_bpp_closure.rst` |
+| SLVT share | at most 25% of instances | 1.49% of both levels (partition 1.61%, top 0.16%) | `make checks-slvt` |
+| static IR drop, top | at most 2% | 1.03% with the specified memory powers (third build) | sign-off `ir`, `build/signoff_top_full` |
+| top DRC | no class beyond a stock block's | none, 300 of 1,498 windows; 9 markers at the spine's cells before the keep-outs | sign-off `drc`, `build/signoff_top_full` |
+| flat timing across the hierarchy | met in every mode and corner | third build: func setup -19.9 ps at SS, hold -1.7 ps at FF in both modes (missed); shift setup and SS hold met | `make checks-flat`, `runs/antalya_bpp_closure.rst` |
 
 ## Tools
 
