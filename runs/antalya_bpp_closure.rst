@@ -329,3 +329,17 @@ is timed instead of its model's pin. The flat hold miss is ``u_port4/u_window/bu
 ``u_buf4.u_macro`` (-1.7 ps at FF), against the memory's 50 ps hold time from its typical-only model. The
 core insertion reads 706.4 ps against the tree stage's 640.5 ps, which estimated every net but the spine's;
 the skew of 89.9 ps meets 100 ps, and its pending row is removed.
+
+DRC draws
+---------
+
+Two further draws of the DRC deck on the same database and GDS, ``signoff run signoff/antalya_bpp.toml --only
+drc --seed 2`` and ``--seed 3`` (``build/signoff_top_drc_seed2`` and ``seed3``, 4 cores each, about 73 minutes
+each beside the own checks), both passed on 300 of the 1,498 windows::
+
+    PASS  drc          3 of 3 items passed, 4342 s
+            note: the deck ran on 300 of the die's 1498 windows; --seed draws others
+    PASS  drc          3 of 3 items passed, 4435 s
+
+With the whole run's draw that makes three draws of 300 windows without a judged marker. How many distinct
+windows the three draws cover together was not worked out, since the runs do not list their windows' places.

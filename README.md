@@ -100,7 +100,7 @@ partition's clock pin; and the top's hand-off views have not been written from t
 | top global route | no overflow | 0 overflow and 0 detoured nets on the third build and its two ECO rounds (724 and 520 on the first routed top) | `runs/antalya_bpp_closure.rst` |
 | SLVT share | at most 25% of instances | 1.49% of both levels (partition 1.61%, top 0.16%) | `make checks-slvt` |
 | static IR drop, top | at most 2% | 1.03% with the specified memory powers (third build) | sign-off `ir`, `build/signoff_top_full` |
-| top DRC | no class beyond a stock block's | none, 300 of 1,498 windows; 9 markers at the spine's cells before the keep-outs | sign-off `drc`, `build/signoff_top_full` |
+| top DRC | no class beyond a stock block's | none in three draws of 300 of 1,498 windows (default seed, 2 and 3; overlap not counted); 9 markers at the spine's cells before the keep-outs | sign-off `drc`, `build/signoff_top_full`, `runs/antalya_bpp_closure.rst` |
 | flat timing across the hierarchy | met in every mode and corner | third build: func setup -19.9 ps at SS, hold -1.7 ps at FF in both modes (missed); shift setup and SS hold met | `make checks-flat`, `runs/antalya_bpp_closure.rst` |
 
 ## Tools
