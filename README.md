@@ -48,10 +48,15 @@ violations, 27 routing and 9 DRC markers.
 
 The `clk_core` insertion limit of 600 ps has been missed by three different trees: the LVT inverter trunk
 (839.5 ps estimated, 1,782.3 ps routed with detours), the LVT trunk under the wide rule (686.9 ps, spine
-alone), and the SLVT spine (701.5 ps routed, 683.3 ps on the rebuilt partition). The spine costs about
-0.40 ps/um over the 1,050 um from the corner pin to the far taps, so about 430 ps reach the partition pins
-and the partition's latest register would have to be at most about 140 ps behind its pin, against 199.8 ps
-on its SLVT tree.
+alone), and the SLVT spine (701.5 ps routed; 706.4 ps flat on the third build, whose extraction counts the
+vias' resistance). The spine reaches the partition pins at 422.0 to 440.7 ps at SS, so the partition's latest
+register would have to be at most about 130 ps behind its pin with a 30 ps reserve, against 199.8 ps on its
+SLVT tree.
+
+Closed at the top on the third build: routing, DRC, electrical limits, `clk_core` skew (89.9 ps flat),
+`clk_cfg` insertion, capture band and forwarded-clock insertion of every port, SLVT share and IR drop. Open:
+setup and hold (above), one clock-pin slew, `clk_core` insertion, flat timing, the partition's utilization and
+clock insertion, and the `tool:` wells item, each with its row in `signoff/pending`.
 
 Figures come from these commits: the partition's rebuild and sign-off from `695584c`; the top's third build
 from `2ff6247` (spine stage to the first ECO round) and `8a95939` (second ECO round, sign-off run); the own
