@@ -146,6 +146,188 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Names carry a count that goes on from the rounds before.
+proc add_buffer {master prefix x y input output} {
+    while {[$::block findInst "${prefix}_[incr ::added]"] ne "NULL"} {
+    }
+    set name "${prefix}_$::added"
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $::block "${name}_net"]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    foreach iterm $output {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    return $inst
+}
+proc worst_slack {delay corner args} {
+    set path [lindex [find_timing_paths -path_delay $delay -corner $corner {*}$args] 0]
+    if {$path eq ""} {
+        return 1e6
+    }
+    return [get_property $path slack]
+}
+
+# The leaf net of a register, when a buffer drives it and only registers hang on it.
+proc leaf_net {pin} {
+    if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL" || $iterm eq ""} {
+        return ""
+    }
+    set clock [[$iterm getInst] findITerm CLK]
+    if {$clock eq "NULL"} {
+        return ""
+    }
+    set net [$clock getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || [$net isDoNotTouch]} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[regexp {^(BUF|INV|ICG|fakeram|bpp_port)} [[[$iterm getInst] getMaster] getName]] && $iterm ne $driver} {
+            return ""
+        }
+    }
+    return $net
+}
+proc on_leaf {pin net} {
+    return [expr {[leaf_net $pin] eq $net}]
+}
+proc figure {slack} {
+    return [expr {$slack >= 1e6 ? "none" : [format "%.1f ps" $slack]}]
+}
+proc leaf_pins {net} {
+    return [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+}
+set failing [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+
+# leaves that launch failing paths
+# The tree balances each leaf within one delay buffer of the partition's registers at SS, so two leaves
+# of one branch can end a buffer apart. Every setup miss of the second round started on the arbiter's
+# pointer registers, whose leaf the tree had delayed by two buffers (96 ps at SS) beyond the leaves that
+# capture. A leaf whose registers launch failing paths gives up the delay buffer next to its own buffer,
+# if paths from other leaves into its registers keep 10 ps of setup and its paths into other leaves'
+# data inputs keep 8 ps of hold at FF. Paths inside the leaf move with it.
+set launching {}
+foreach path $failing {
+    set net [leaf_net [get_property $path startpoint]]
+    if {$net ne "" && [lsearch -exact $launching $net] < 0} {
+        lappend launching $net
+    }
+}
+foreach net $launching {
+    set buffer [[$net getFirstOutput] getInst]
+    set input [$buffer findITerm A]
+    set above [[$input getNet] getFirstOutput]
+    if {$above eq "NULL" || ![string match clk_delay_* [[$above getInst] getName]] ||
+        [llength [[$input getNet] getITerms]] != 2} {
+        continue
+    }
+    set delay [$above getInst]
+    set step_ss [expr {[get_property [get_pins [$delay getName]/Y] arrival_max_rise] - \
+        [get_property [get_pins [$delay getName]/A] arrival_max_rise]}]
+    set step_ff [expr {[get_property [get_pins [$delay getName]/Y] arrival_min_rise] - \
+        [get_property [get_pins [$delay getName]/A] arrival_min_rise]}]
+    set capture_setup 1e6
+    set launch_hold 1e6
+    foreach pin [leaf_pins $net] {
+        set register [get_cells -of_objects $pin]
+        foreach path [find_timing_paths -path_delay max -corner slow -to $register -group_path_count 200 \
+                          -endpoint_path_count 200] {
+            if {![on_leaf [get_property $path startpoint] $net]} {
+                set capture_setup [expr {min($capture_setup, [get_property $path slack])}]
+            }
+        }
+        foreach path [find_timing_paths -path_delay min -corner fast -from $pin -group_path_count 200 \
+                          -endpoint_path_count 1] {
+            set endpoint [get_property $path endpoint]
+            if {[catch {get_property $endpoint lib_pin_name} name]} {
+                set name ""
+            }
+            if {$name ni {SI SE} && ![on_leaf $endpoint $net]} {
+                set launch_hold [expr {min($launch_hold, [get_property $path slack])}]
+            }
+        }
+    }
+    set fits [expr {$capture_setup - $step_ss >= 10.0 && $launch_hold - $step_ff >= 8.0}]
+    puts [format "eco: leaf %s launches failing paths, %s of %.1f ps at SS, setup in from other leaves %s, hold out at FF %s, %s" \
+        [$buffer getName] [$delay getName] $step_ss [figure $capture_setup] [figure $launch_hold] \
+        [expr {$fits ? "removed" : "kept"}]]
+    if {!$fits} {
+        continue
+    }
+    set feed [[$delay findITerm A] getNet]
+    set between [$input getNet]
+    $input disconnect
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $between
+    $input connect $feed
+}
+
+# leaves that capture failing paths
+# A leaf whose registers capture a failing path, and keep enough setup as launches and hold at FF on their
+# data inputs, takes delay buffers ahead of its buffer, as in the tree. Hold on their scan inputs is left
+# to the scan-free repair below, since a scan path between neighbours has setup in hand.
+set delay_master BUFx2_ASAP7_75t_R
+set delay_ss 28.0
+set delay_ff 16.0
+set capturing {}
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    set net [leaf_net [get_property $path endpoint]]
+    if {$net ne "" && [lsearch -exact $capturing $net] < 0} {
+        lappend capturing $net
+    }
+}
+set added 0
+foreach net $capturing {
+    set capture_setup 1e6
+    set launch_setup 1e6
+    set capture_hold 1e6
+    foreach pin [leaf_pins $net] {
+        set register [get_cells -of_objects $pin]
+        set capture_setup [expr {min($capture_setup, [worst_slack max slow -to $register])}]
+        set capture_hold [expr {min($capture_hold, [worst_slack min fast -to [get_pins -of_objects $register -filter "lib_pin_name == D"]])}]
+        set launch_setup [expr {min($launch_setup, [worst_slack max slow -from $pin])}]
+    }
+    set count [expr {int(ceil((5.0 - $capture_setup) / $delay_ss))}]
+    set fits [expr {$launch_setup - $count * $delay_ss >= 10.0 && $capture_hold - $count * $delay_ff >= 8.0}]
+    set driver [[$net getFirstOutput] getInst]
+    puts [format "eco: leaf %s, capture setup %s, launch setup %s, capture hold at FF %s, %s" \
+        [$driver getName] [figure $capture_setup] [figure $launch_setup] [figure $capture_hold] \
+        [expr {$fits ? "$count delay buffers" : "left as it is"}]]
+    if {!$fits} {
+        continue
+    }
+    lassign [$driver getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+        set input [$driver findITerm A]
+        add_buffer $delay_master clk_delay_eco $x $y [$input getNet] [list $input]
+    }
+}
+
+# clock pins on branch nets
+# A register left on a branch net of the tree, 61 um from its buffer, saw 64.7 ps of clock slew at TT
+# against the 60 ps limit. A register or memory whose clock pin passes 65 ps at SS, about 57 ps at TT on
+# these wires, gets a buffer of its own beside the pin.
+foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$slew <= 65.0 || [[[$iterm getInst] getMaster] getName] eq "bpp_port"} {
+        continue
+    }
+    set net [$iterm getNet]
+    if {[$net isDoNotTouch]} {
+        continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    add_buffer BUFx4_ASAP7_75t_L clk_sink_drive $x $y $net [list $iterm]
+    puts [format "eco: %s at %.1f ps of clock slew at SS gets a buffer of its own" [get_full_name $pin] $slew]
+}
+report_slack clock_edits
+
 # Repair on the extracted wires. No parasitics are estimated, since that would replace the extracted
 # ones, so the new nets are timed without wires; the margins cover them and the new route.
 # Hold is repaired in the functional mode first, where no scan path is timed for setup at the functional

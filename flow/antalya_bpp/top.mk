@@ -235,13 +235,15 @@ $(TOP_BUILD)/final/inputs.stamp: $(TOP_BUILD)/fill/6_1_fill.odb top-force
 	    $(TOP_FLOW)/eco_round.sh $(TOP_FLOW)/spine_splice.tcl $(TOP_FLOW)/final.tcl $(TOP_ROUTE_SCRIPTS) \
 	    $(TOP_FLOW)/func.sdc $(TOP_BUILD)/views/bpp_port_slow.lib $(TOP_BUILD)/views/bpp_port_fast.lib $(TOP_GDS)
 
-# The repair times its new nets without wires, and the new route moves every signal wire, so a second
-# round on the first round's extracted database mends what the route takes back. It copies the database
-# through when nothing fails.
+# The repair times its new nets without wires, and the new route moves every signal wire, so each
+# further round on the round before's extracted database mends what the route takes back. A round copies
+# the database through when nothing fails.
 $(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/final/inputs.stamp
 	sh $(TOP_FLOW)/eco_round.sh $(TOP_BUILD)/fill/6_1_fill $(TOP_BUILD)/eco1
 	sh $(TOP_FLOW)/eco_round.sh $(TOP_BUILD)/eco1/6_final $(TOP_BUILD)/eco2
-	for suffix in odb def v spef; do cp $(TOP_BUILD)/eco2/6_final.$$suffix $(@D)/6_final.$$suffix; done
+	sh $(TOP_FLOW)/eco_round.sh $(TOP_BUILD)/eco2/6_final $(TOP_BUILD)/eco3
+	sh $(TOP_FLOW)/eco_round.sh $(TOP_BUILD)/eco3/6_final $(TOP_BUILD)/eco4
+	for suffix in odb def v spef; do cp $(TOP_BUILD)/eco4/6_final.$$suffix $(@D)/6_final.$$suffix; done
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_KIT)/KLayout/asap7.lyt \
 	    --output $(@D)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(CURDIR)/$(@D)
 	GDS_ALLOW_EMPTY='$(TOP_EMPTY_CELLS)' klayout -zz -rd design_name=antalya_bpp -rd in_def=$(@D)/6_final.def \
