@@ -21,6 +21,11 @@ foreach corner $corners {
 set ::clock_tree_built 1
 read_sdc flow/antalya_bpp/func.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# Flat over both levels, the hold of a partition's output into a burst buffer reads 8.7 ps less than here
+# through the partition's timing model (u_port4/buf_wdata[123] into u_buf4: +7.0 ps here, -1.7 ps flat at
+# FF), so the repair holds 10 ps more at the memories' clock pins than the constraints do.
+set_clock_uncertainty -hold 20 [get_pins */clk]
 set_dont_use $::env(TOP_DONT_USE)
 set block [ord::get_db_block]
 file mkdir $final
