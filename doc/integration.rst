@@ -159,7 +159,7 @@ count. The sample ports are timed at the pins against their forwarded clock.
      - mean arrival
    * - ``scan_in``, ``portN_scan_in[0]``, ``scan_out``, ``portN_scan_out[0]``, functional mode
      - ``clk_core``
-     - 0.40 and 0 ns
+     - 0.48 and 0 ns
      - 0.48 and 0 ns
      - mean arrival
    * - ``portN_scan_in[1]``, ``portN_scan_out[1]``, functional mode
@@ -176,10 +176,6 @@ count. The sample ports are timed at the pins against their forwarded clock.
 The sample input delays are the window in which the data is valid, from 380 ps before to 340 ps after each
 rising edge of ``clk_portN`` at the pins. Sign-off drives every input with ``BUFx2_ASAP7_75t_R`` and loads every
 output with 3 fF. The hand-off SDC files hold the budgets as numbers and no driving cell.
-
-The core-side scan inputs carry nothing in the functional mode, and their budget there is 0.40 ns rather
-than the outputs' 0.48 ns. A partition's scan input needs about 100 ps of path delay at FF for its hold, and
-under 0.48 ns the setup side at SS leaves no room for that delay.
 
 Resets
 ======

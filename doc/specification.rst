@@ -778,10 +778,8 @@ AXI4-Lite inputs and outputs have 860 ps of input and output delay against ``clk
 400 ps against ``clk_core``.
 
 The scan pins carry nothing in the functional mode, and are timed there against the mean arrival of their
-clock: 400 ps of input delay on ``scan_in`` and ``portN_scan_in[0]``, 480 ps of output delay on ``scan_out`` and
-``portN_scan_out[0]``, and 640 ps both ways on the ``clk_portN`` chain's pins. The core-side scan inputs have
-less than the outputs because a partition's scan input needs about 100 ps of path at FF for its hold, and
-under 480 ps the setup side at SS left no room for it.
+clock with half the period outside the block: 480 ps both ways on ``scan_in``, ``scan_out`` and the
+``clk_core`` chain's pins of each port, and 640 ps on the ``clk_portN`` chain's pins.
 
 ``cfg_phase`` has 400 ps of output delay (0 ps minimum) counted from the mean arrival of ``clk_cfg``. Its
 user is the chip's AXI4-Lite master, which runs on ``clk_core`` with ``cfg_phase`` as its enable and is

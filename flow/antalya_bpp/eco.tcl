@@ -337,7 +337,9 @@ report_slack clock_edits
 # ones, so the new nets are timed without wires; the margins cover them and the new route.
 # Hold is repaired in the functional mode first, where no scan path is timed for setup at the functional
 # period, and then with scan_en and test_mode free.
-repair_design -slew_margin 10 -cap_margin 10
+# Slew keeps 20% in hand, since the new route of round 4 left two nets that the repair had met with 10%
+# over the 320 ps limit (367 ps at SS on place8448/A).
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 10 -max_passes 10
 repair_timing -hold -hold_margin 8 -setup_margin 5 -max_buffer_percent 10
 free_scan 1

@@ -79,10 +79,7 @@ set_output_delay {*}$core_outside -min 0 $stream_outputs
 # scan, chain 0 of each partition and the top's chain on clk_core, chain 1 on the port clock
 set core_scan_inputs [get_ports {scan_in port*_scan_in[0]}]
 set core_scan_outputs [get_ports {scan_out port*_scan_out[0]}]
-# The scan inputs have 400 ps, as the stream has. Under 480 ps a partition's scan input could not meet
-# both checks: hold at FF needs 98 ps of path from the pin and setup at SS allows 220 ps, while a buffer
-# there is 2.6 times slower at SS than at FF.
-set_input_delay {*}$core_outside -max 400 $core_scan_inputs
+set_input_delay {*}$core_outside -max 480 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_output_delay {*}$core_outside -max 480 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
