@@ -14,8 +14,15 @@ proc sha256 {path} {
     return [lindex [exec sha256sum $path] 0]
 }
 
-# database and GDS that the configuration signs off
-if {![regexp {\n\[files\]\n(.*?)(\n\[|$)} [slurp $config] -> files]} {
+# database and GDS that the configuration signs off, with the names of its [vars] table put in
+set text [slurp $config]
+set names {}
+if {[regexp {\n\[vars\]\n(.*?)(\n\[|$)} $text -> vars]} {
+    foreach {- key value} [regexp -all -inline -line {^(\w+) = "([^"]*)"$} $vars] {
+        lappend names "\$$key" $value
+    }
+}
+if {![regexp {\n\[files\]\n(.*?)(\n\[|$)} $text -> files]} {
     puts "FAIL $config has no \[files\] table"
     exit 1
 }
@@ -25,7 +32,7 @@ foreach key {odb gds} {
         puts "FAIL $config names no $key under \[files\]"
         exit 1
     }
-    lappend sources $path
+    lappend sources [string map $names $path]
 }
 
 # what the whole run read, with its verdict for the log

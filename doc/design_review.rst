@@ -262,8 +262,8 @@ that is not yet shown by its run, and says why.
        hold misses to the next.
      - medium
      - Worked round, cause in the tool not found. The stages keep one repair each, and an ECO stage on the
-       extracted database repairs the last setup, hold and slew misses in two rounds and fails on any
-       routing violation left.
+       extracted database repairs the last setup, hold and slew misses in six rounds, each passing a clean
+       database through, and fails on any routing violation left.
      - probe sessions on a trial top (``runs/antalya_bpp_closure.rst``), the ECO stage's own reports
    * - Found by the sign-off run of the top rebuilt on the shared bus: in shift, hold at the capture
        registers missed by 142.2 ps at SS on 2,059 endpoints, the sample pins timed from the ``clk_portN`` pin
@@ -310,7 +310,7 @@ that is not yet shown by its run, and says why.
      - medium
      - Fixed in the flow. Each ECO round routes every signal net again from a new global route, with the
        spine spliced back as special wiring and its keep-outs in place, as the route stage does.
-     - ECO stage logs of the top's third build, both rounds' detailed routes clean in 18 and 19 minutes
+     - ECO stage logs of the top's third build, every round's detailed route clean in 16 to 19 minutes
        (``runs/antalya_bpp_closure.rst``)
    * - Found by the top's sign-off run: clock-pin slew of 65.1 ps at TT against 60 ps on 13 ``clk_cfg``
        registers. The tree left the cfg leaf buffers at their branch points, up to 120 um from their sinks.
@@ -324,14 +324,36 @@ that is not yet shown by its run, and says why.
        leaf carries two delay buffers (96 ps at SS) that the capturing leaf does not, and the repair could not
        buffer the register's output.
      - medium
-     - Open. The skew inside the west end's tree is to be set by the tree stage, or the launching registers
-       moved to an earlier leaf where the paths into them allow it (27.8 to 33.1 ps of setup).
-     - the top's whole sign-off run, item ``slack`` (``runs/antalya_bpp_closure.rst``)
+     - Fixed by ECO. The ECO stage takes out the delay buffer above a leaf whose registers launch failing
+       paths and adds one above a leaf whose registers capture them, each only where the paths from and into
+       other leaves keep setup and hold in hand. Round 4 took one buffer off the pointer registers' leaf.
+     - ECO rounds 3 and 4, and the top's whole sign-off run on round 4's database, item ``slack`` (setup
+       +12.2 ps, ``runs/antalya_bpp_closure.rst``)
    * - Found by the same run: hold -17.5 ps at FF on the six scan inputs into the partitions
        (``port2_scan_in[0]`` to ``u_port2/scan_in[0]``), in both modes. The partition pin needs 74.9 ps of
        hold at FF, the input budget counts from the top registers' mean, which leads the partition registers
-       by about 45 ps at FF, and the path keeps only 16.6 ps of setup at SS.
+       at FF while it matches them at SS, and with 480 ps outside the block the path may take 220 ps at SS
+       where it needs 98.5 ps at FF, a ratio that no buffer reaches (2.6 in place).
      - medium
-     - Open. The top's registers are to reach the clock with the partitions' registers, which moves the
-       reference of every core budget.
-     - the top's whole sign-off run, item ``slack`` (``runs/antalya_bpp_closure.rst``)
+     - Open. A budget of 400 ps closed it in ECO rounds 4 and 5, and sign-off's ``sdc`` item rejected the
+       budget, since a port without a budget of its own keeps half the period outside. The top's registers
+       are to reach the clock with the partitions' registers at FF as well as at SS, which needs the tree's
+       delay built from cells whose delay scales between corners like the partition's tree.
+     - the top's whole sign-off runs on rounds 4 and 6, items ``sdc`` and ``slack``
+       (``runs/antalya_bpp_closure.rst``)
+   * - Found by the flat timing script on the second ECO round's database: hold -1.7 ps at FF from
+       ``u_port4/u_window/buf_wdata[123]`` into ``u_buf4.u_macro``, where the top's view through the
+       partition's model reads +7.0 ps. The model's clock-to-output arc is 178.7 ps against 167.1 ps through
+       the partition's own netlist.
+     - low
+     - Worked round in the ECO stage, which holds 10 ps more hold at the memories' clock pins; the cause in
+       the model was not found. The memory's hold time comes from a typical-only model, so the figure is an
+       estimate either way.
+     - ``make checks-flat`` on the whole sign-off runs of rounds 4 and 6 (``runs/antalya_bpp_closure.rst``)
+   * - Found by the top's sign-off run on the second ECO round's database: clock-pin slew 64.7 ps at TT
+       against 60 ps on ``u_band0.bus_port_west[1]``, a register that the tree hung on a branch net 61 um from
+       its buffer.
+     - low
+     - Fixed by ECO. A register or memory whose clock pin passes 65 ps at SS gets a buffer of its own beside
+       the pin.
+     - the top's whole sign-off run on round 4's database, item ``clocks`` (``runs/antalya_bpp_closure.rst``)

@@ -110,16 +110,17 @@ Clocks
      - the chip clock generator at the north-west corner, into the pin at 2.028 um on the north edge
      - 1.0417 GHz
      - The block's budgets count from the mean arrival at its registers, which the timing views give. Today it
-       is 1.278, 1.077 and 0.964 ns at SS, TT and FF, while the insertion limit is 600 ps.
+       is 0.664, 0.540 and 0.482 ns at SS, TT and FF, and the latest register is reached at 0.714 ns at SS,
+       while the insertion limit is 600 ps.
    * - ``clk_cfg``
      - none: the block divides ``clk_core`` by two and has no ``clk_cfg`` pin
      - 520.8 MHz
-     - mean arrival at the cfg registers 0.336, 0.248 and 0.197 ns at SS, TT and FF
+     - mean arrival at the cfg registers 0.359, 0.256 and 0.198 ns at SS, TT and FF
    * - ``clk_portN``
      - forwarded with port N's samples, from the same reference as ``clk_core`` but with any phase
      - 781.25 MHz
-     - The sample window counts from the edge at the pin. The capture registers are reached 193 to 195 ps after
-       it at SS and 117 to 118 ps at FF.
+     - The sample window counts from the edge at the pin. The capture registers are reached 168.4 ps after it
+       at SS and 109.2 ps at FF.
 
 The chip's AXI4-Lite master runs on ``clk_core`` with ``cfg_phase`` as its enable, so that its registers change
 on the core edges that are ``clk_cfg`` edges. ``cfg_phase`` is high in the core cycle that ends with a
@@ -334,13 +335,14 @@ none.
    * - top, VDD and VSS
      -
      - 2%
-     - 0.95% and 1.02%
+     - 1.03% and 1.02%
    * - each partition, VDD and VSS
      -
      - 1%
      - 0.23% and 0.20%
 
-The drops are those of the top's whole sign-off run and of the partition's whole run on its second ECO round.
+The drops are those of the top's whole sign-off run on its sixth ECO round and of the partition's whole run on
+its second ECO round.
 
 Layers and blockages
 ====================
@@ -389,42 +391,24 @@ Each item still open at sign-off, and what it means for the chip until it is clo
      - figure today
      - effect on integration
    * - top's slack
-     - functional setup -1,232.5 ps and hold -720.1 ps at SS, output hold of ``cfg_phase`` -283.4 ps, shift
-       hold -479.6 ps
-     - The block does not yet run at 0.96 ns. The timing views carry these misses, and the user of
-       ``cfg_phase`` sees its hold miss at the boundary.
-   * - top's clocks
-     - ``clk_core`` mean arrival 1.278 ns at SS, skew 1.54 ns, clock-pin slew 840.5 ps at TT on 53 pins
-     - The neighbouring logic would have to be clocked 1.28 ns after the ``clk_core`` pin. The arrival changes
-       when the top is rebuilt, so the chip takes it from the released views.
-   * - top's electrical rules
-     - 1,528 pins over the slew limit and 39 drivers over their capacitance limit, all inside the block
-     - none at the pins. The block's own timing on those nets is less accurate.
-   * - top's constraints
-     - in shift, the port data inputs and ``portN_scan_out[1]`` are read 1.278 ns off the port clock's mean
-       arrival, cause not found
-     - The shift-mode timing of these pins in the views is not confirmed.
+     - hold at FF -9.4 ps on two of the partitions' core-chain scan inputs (``portN_scan_in[0]``) in both
+       modes; every other setup and hold check met
+     - In shift the tester must hold each ``portN_scan_in[0]`` for about 10 ps after the mean ``clk_core``
+       arrival at FF instead of 0 ps. In the functional mode these pins carry nothing.
    * - top's LVS
      - 976 n-wells without a tap reported inside the partitions, a fault of the check
      - A chip LVS that traces into the partitions may report the same count. The partition's own GDS passes its
        wells check.
-   * - top's macros
-     - the top was built on the partition's abstract from before its ECO, with the same pins and obstructions
-       0.072 um further east
-     - The top's GDS and views will be rebuilt. Its pins do not change.
    * - ``clk_core`` insertion
-     - 1,782.3 ps at SS against 600 ps, flat over both levels
-     - as for the top's clocks
-   * - ``clk_core`` skew
-     - 602.4 ps at SS against 100 ps
-     - none outside the block
+     - 713.6 ps at SS against 600 ps, flat over both levels
+     - The neighbouring logic is clocked at the mean arrival that the timing views give (0.664 ns at SS), later
+       than a 600 ps tree would put it.
    * - partition clock insertion
-     - 214.1 ps at SS against 150 ps within 25 ps
+     - 180.0 ps mean and 199.8 ps latest at SS against 150 ps within 25 ps
      - none outside the block
    * - partition utilization
-     - 66.5% routed against 58%
+     - 65.96% routed against 58%
      - none, since the outline is unchanged
    * - flat timing
-     - the top's misses, and in shift a removal miss of 1,239.0 ps on ``port0_rst_n`` at the partition's
-       ``clk_core`` reset synchronizer
-     - Until it is closed, a change of a ``portN_rst_n`` pin while the chains shift is not timed safely.
+     - functional setup -18.4 ps at SS on the same scan inputs, flat over both levels; hold and shift met
+     - none in shift; in the functional mode these pins carry nothing

@@ -1077,9 +1077,10 @@ The block is released when every level passes sign-off and the figures below mee
 partition passes and the top does not, so the table gives the figures of the existing runs, and a missed limit
 stays listed as pending in the sign-off configuration until a run meets it.
 
-The figures come from the routed partition of the second ECO round and the routed top, both built by the stages
-of commit ``9fd4a99`` (the top with the constraints of ``aafb135``) from the RTL frozen at ``b8d1eb0``. The runs
-are these:
+The partition's figures come from its database after its second ECO round, built by the stages of
+``b8ea156`` and signed off at ``10d5580``. The top's come from its database after its sixth ECO round, the
+stages of ``3bbab88`` on the partition's views after its ECO. Both levels are built from the RTL frozen at
+``3608f4e``. The runs are these:
 
 .. list-table::
    :header-rows: 1
@@ -1088,19 +1089,14 @@ are these:
    * - run
      - what was run
    * - A
-     - ``make -k checks-capture checks-clock checks-slvt CHECKS_TOP_RUN=build/signoff_top_timing
-       CHECKS_PORT_RUN=build/signoff_port_full`` with the scripts of commit ``f96e9e8``, 2 threads. The inputs
-       are the netlist and extracted parasitics of the top's ``signoff run --only timing`` and of the
-       partition's whole run on the second ECO round, the run that ends SIGNOFF PASS.
+     - the top's whole sign-off run in both modes (``build/signoff_top_full``), configuration of ``3bbab88``,
+       8 threads, recorded in ``runs/signoff.csv``
    * - B
-     - ``make -k checks`` with the scripts of commit ``aafb135``, recorded in the run record *Figures outside
-       sign-off*, section Final netlists, on the same top and a copy of the partition's whole run taken before
-       that run was repeated on the same database
+     - ``make -k checks`` with the scripts of commit ``3bbab88``, 2 threads, on the netlist and extracted
+       parasitics of run A and of the partition's whole run on its second ECO round (``build/signoff_port_full``),
+       the run that ends SIGNOFF PASS, and on the two final databases and their GDS
    * - C
-     - the top's whole sign-off run in both modes (``build/signoff_top_full``), whose bench runs the RTL of
-       ``b8d1eb0``
-   * - D
-     - ``make checks-rules`` with the scripts of commit ``4f5aed5``, section Design rules
+     - the bench runs ``workload`` and ``latency`` inside run A, on the RTL of ``3608f4e``
 
 Capture band and forwarded clock
 --------------------------------
@@ -1110,7 +1106,7 @@ input less the delay from the ``clk_portN`` pin to that register's clock pin. Th
 against the early clock and the hold side early data against the late clock. The band of a port is the wider
 spread of the two sides over its 257 bits, and the forwarded-clock insertion is the latest clock delay to the
 257 registers. Both are taken at the top's pins, with the top's netlist linked to the partition's for all eight
-copies, at SS and FF with the extracted parasitics of both levels.
+copies, at SS and FF with the extracted parasitics of both levels (run B).
 
 .. list-table::
    :header-rows: 1
@@ -1122,55 +1118,54 @@ copies, at SS and FF with the extracted parasitics of both levels.
      - insertion at SS, ps
      - insertion at FF, ps
    * - 0
-     - 35.5
-     - 19.1
-     - 194.8
-     - 117.6
+     - 28.8
+     - 16.4
+     - 168.4
+     - 109.2
    * - 1
-     - 34.0
-     - 18.4
-     - 194.7
-     - 117.5
+     - 28.6
+     - 16.4
+     - 168.4
+     - 109.2
    * - 2
-     - 35.3
-     - 19.0
-     - 193.3
-     - 116.9
+     - 28.6
+     - 16.4
+     - 168.4
+     - 109.2
    * - 3
-     - 35.5
-     - 19.1
-     - 193.3
-     - 116.9
+     - 28.9
+     - 16.4
+     - 168.4
+     - 109.2
    * - 4
-     - 35.5
-     - 19.1
-     - 193.3
-     - 116.9
+     - 28.8
+     - 16.4
+     - 168.4
+     - 109.2
    * - 5
-     - 35.7
-     - 19.1
-     - 193.3
-     - 116.9
+     - 28.6
+     - 16.4
+     - 168.4
+     - 109.2
    * - 6
-     - 35.6
-     - 19.1
-     - 193.3
-     - 116.9
+     - 28.6
+     - 16.3
+     - 168.4
+     - 109.2
    * - 7
-     - 35.7
-     - 19.1
-     - 193.3
-     - 116.9
+     - 28.3
+     - 16.3
+     - 168.3
+     - 109.2
    * - limit
      - 80
      - 80
      - 300
      - 300
 
-At SS the hold side is the wider one on every port (33.9 to 35.7 ps, against 31.9 to 33.2 ps on the setup side),
-and at FF the two sides lie within 0.2 ps of each other. The partition alone, at its own pins, gives 34.8 and
-18.8 ps of band and 189.2 and 114.6 ps of insertion at SS and FF, so the top's pin buffers and wires add about
-1 ps of band and 5 ps of insertion.
+At SS the band is 28.3 to 28.9 ps and at FF 16.3 to 16.4 ps, against 27.9 and 16.3 ps for the partition alone
+at its own pins, so the top's pin buffers and wires add about 1 ps of band and 4 ps of insertion (164.6 ps
+alone at SS).
 
 Core and cfg clocks
 -------------------
@@ -1179,51 +1174,45 @@ Insertion and skew of ``clk_core`` are measured flat over both levels, from the 
 of every flip-flop and memory of the top and of the eight partitions, as late arrivals of the rising edge at SS
 with the 5% derates. Clock gates and the lockup latch are not sinks. Insertion is the latest arrival. Skew is the
 latest less the earliest arrival over the same sinks. The ``clk_cfg`` insertion is the latest arrival at a
-``clk_cfg`` register, from the same pin. Until the top rebuilt on the routed partition's views, three flip-flops
-were clocked from the root ahead of the trunk and left out of the skew: the two stages of the merged divider and
-core synchronizers (section Design rules) and ``cfg_phase``, whose register the netlist also uses as the
-divider's toggle. They are now on the tree and counted.
+``clk_cfg`` register, from the same pin (run B).
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 26 18
 
-   * - sinks, run A
+   * - sinks
      - count
      - arrival at SS, ps
      - limit
    * - top's registers
-     - 6,232
-     - 1,179.9 to 1,782.3
+     - 5,070
+     - 614.5 to 713.6
      -
    * - partitions' registers
      - 34,080
-     - 1,212.6 to 1,513.5
+     - 646.0 to 702.8
      -
    * - memories
      - 10
-     - 1,216.8 to 1,484.0
+     - 642.9 to 693.4
      -
    * - ``clk_core`` insertion
      -
-     - 1,782.3 (missed)
+     - 713.6 (missed)
      - 600
    * - ``clk_core`` skew
      -
-     - 602.4 (missed)
+     - 99.2
      - 100
-   * - root's flip-flops, outside the skew
-     - 3
-     - 112.9 to 120.9
-     -
    * - ``clk_cfg`` registers, insertion
      - 113
-     - 361.1 to 379.1
+     - 340.6 to 378.5
      - 420
 
-The core clock misses both limits because the detailed route took several stages of the trunk two to six
-times their span around partitions 0 and 1, where the top's global route left 724 overflow. The latest sink,
-``u_band0.entry_chunk[31]``, is behind such a stage.
+The spine reaches the partition pins at 422.0 to 440.7 ps at SS, and the partition's tree adds up to 199.8 ps
+behind its pin, so the partitions' registers alone end at 702.8 ps. The top's registers are delayed to arrive
+with them. The latest, ``u_regs.stat_west[45]``, sits on a leaf that the ECO stage delayed by one buffer for
+setup (``runs/antalya_bpp_closure.rst``).
 
 Summary
 -------
@@ -1239,59 +1228,67 @@ Summary
      - commit of the figure
    * - capture band, each port at the top's pins, setup and hold sides at SS and FF
      - 80 ps
-     - 35.7 ps at SS and 19.1 ps at FF on the worst port
-     - A
-     - ``f96e9e8``
+     - 28.9 ps at SS and 16.4 ps at FF on the worst port
+     - B
+     - ``3bbab88``
    * - forwarded-clock insertion, each port
      - 300 ps
-     - 194.8 ps at SS, port 0
-     - A
-     - ``f96e9e8``
+     - 168.4 ps at SS
+     - B
+     - ``3bbab88``
    * - ``clk_core`` insertion over both levels
      - 600 ps
-     - 1,782.3 ps at SS (missed)
-     - A, B
-     - ``f96e9e8``, ``aafb135``
+     - 713.6 ps at SS (missed)
+     - B
+     - ``3bbab88``
    * - ``clk_core`` skew over both levels
      - 100 ps
-     - 602.4 ps at SS (missed)
-     - A, B
-     - ``f96e9e8``, ``aafb135``
+     - 99.2 ps at SS
+     - B
+     - ``3bbab88``
    * - ``clk_cfg`` insertion
      - 420 ps
-     - 379.1 ps at SS
-     - A, B
-     - ``f96e9e8``, ``aafb135``
+     - 378.5 ps at SS
+     - B
+     - ``3bbab88``
    * - slot, scaled to 32 lanes
      - 4,160 cycles
      - 8,320 x 16 / 32 = 4,160 cycles
      - C
-     - ``b8d1eb0``
+     - ``3bbab88``
    * - latency from the window flag to the result, without contention, scaled to 32 lanes
      - 8,400 cycles
-     - 16,585 x 16 / 32 = 8,292.5 cycles
+     - 16,607 x 16 / 32 = 8,303.5 cycles
      - C
-     - ``b8d1eb0``
+     - ``3bbab88``
+   * - top's timing in sign-off, every mode at SS, TT and FF
+     - 0 ps
+     - setup +4.4 ps; hold -9.4 ps at FF on two partitions' core-chain scan inputs (missed), in both modes
+     - A
+     - ``3bbab88``
    * - flat timing, both levels, every mode at SS and FF
      - 0 ps
-     - functional setup -1,232.5 ps and hold -720.1 ps at SS (missed)
+     - functional setup -18.4 ps at SS on the same scan inputs (missed); hold +2.2 ps at FF; shift met
      - B
-     - ``aafb135``
+     - ``3bbab88``
    * - SLVT share, partition, top and whole design
      - 25%
-     - 0%, 0% and 0%
-     - A
-     - ``f96e9e8``
+     - 1.61%, 0.16% and 1.48%
+     - B
+     - ``3bbab88``
    * - design rules of section Design rules
      - no fault
      - no fault at either level
-     - D
-     - ``4f5aed5``
+     - B
+     - ``3bbab88``
 
 The slot and latency come from the bench's ``workload`` and ``latency`` runs in the top's whole sign-off run,
 which also check them against the specification's limits as goals. Flat timing includes paths through the
-memories, whose typical-only model makes those paths estimates. The hand-off views (GDS, LEF, Liberty, netlist,
-SPEF and SDC per mode and corner) exist for both levels, but the top's were written from a top built on the
-partition's abstract from before its ECO, and they change when the top is rebuilt. Not measured: the TT corner
-of the capture band and clock figures, and every figure of a top that passes sign-off, since no such top exists
-yet.
+memories, whose typical-only model makes those paths estimates. The one class of timing left open is the
+partitions' core-chain scan inputs, which carry nothing in the functional mode. With half the period outside
+the block and the budget counted from the top's registers, which lead the partitions' registers at FF, such a
+path must take at least 98.5 ps at FF and at most about 220 ps at SS, which a chain of buffers 2.6 times slower
+at SS than at FF cannot do. Sign-off's view through the partition's model misses hold by 9.4 ps, and the flat
+view misses functional setup by 18.4 ps on the same paths.
+The hand-off views of both levels are written from the databases above by ``make handoff``. Not measured: the TT
+corner of the capture band and clock figures.

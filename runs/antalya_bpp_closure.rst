@@ -303,7 +303,7 @@ nets detoured)::
 
     detours: 0 of 28788 nets detoured, 0 of 721558 um of wire
 
-.. image:: antalya_bpp_eco_final.png
+Its picture has since been replaced by that of round 6 (section Sixth ECO round and its sign-off).
 
 Own checks
 ----------
@@ -343,3 +343,174 @@ each beside the own checks), both passed on 300 of the 1,498 windows::
 
 With the whole run's draw that makes three draws of 300 windows without a judged marker. How many distinct
 windows the three draws cover together was not worked out, since the runs do not list their windows' places.
+
+Third and fourth ECO rounds
+---------------------------
+
+A session on the second round's filled database (``eco.tcl``'s view at SS and FF) gave the two causes.
+
+Setup. The failing paths all start on ``u_result_arb.pointer[0]`` and ``pointer[1]``, whose leaf
+(``clkbuf_leaf_19_clk_core_band_0``) the tree delayed by two buffers to 706 ps at SS, while the leaves that
+capture them (``leaf_18``, ``leaf_20``, ``leaf_21``) have none and sit at about 652 ps. The pointer registers
+form a loop among themselves (``pointer[1]`` to ``pointer[1]``, +27.8 ps) that the leaf's delay does not
+touch, so the skew between the leaves, not the 25-cell path, is what fails::
+
+    leaf    register                          capture setup  launch setup  launch hold FF
+    19      u_result_arb.pointer[1]              +27.8 ps       -19.9 ps       +42.2 ps
+    19      u_result_arb.grant_port[0]           +55.0 ps      +716.2 ps       +13.6 ps
+    18      u_result_arb.reserved[2]             -19.9 ps      +527.0 ps       +14.2 ps
+    18      u_result_arb.landing_busy[3]          -3.5 ps      +518.7 ps       +28.8 ps
+
+``eco.tcl`` now edits the tree's leaves before its repair. A leaf whose registers launch failing paths gives
+up the delay buffer next to its own buffer, if paths from other leaves into its registers keep 10 ps of setup
+and its paths into other leaves' data inputs keep 8 ps of hold at FF. A leaf whose registers capture failing
+paths takes delay buffers ahead of its buffer, under the same kind of test. A register or memory whose clock
+pin passes 65 ps of slew at SS gets a buffer of its own beside the pin; that is ``u_band0.bus_port_west[1]``,
+hung on a branch net 61 um from its buffer (73.8 ps at SS, 64.7 ps at TT in sign-off).
+
+Hold. The six scan inputs into the partitions need 98.5 ps of path at FF for the partition pin's hold
+(74.9 ps after a pin clock that arrives 14 ps after the budget's reference at FF), and setup at SS allowed
+220 ps under the 480 ps budget. The path's buffers are 2.6 times slower at SS than at FF (202 against
+81 ps), so no buffer meets both; even wire, at about 1.1 times, would not. For rounds 3 to 5 the
+functional-mode budget of the core-side scan inputs, which carry nothing in that mode, was 400 ps, as the
+stream's is; sign-off then rejected it (below).
+
+Round 3 ran the capture rule (with hold judged on every input of the capturing registers in a first try,
+which left both leaves alone, then on their data inputs only) and the clock-pin buffer. Round 4 ran the
+launch rule as well (``5b24cf7``)::
+
+    eco: leaf clkbuf_leaf_18_clk_core_band_0, capture setup -19.9 ps, launch setup 242.5 ps, capture hold at FF 26.0 ps, 1 delay buffers
+    eco: leaf clkbuf_leaf_21_clk_core_band_0, capture setup -7.8 ps, launch setup 103.0 ps, capture hold at FF 33.8 ps, 1 delay buffers
+    eco: u_band0.bus_port_west[1]$_SDFF_PP0_/CLK at 73.8 ps of clock slew at SS gets a buffer of its own
+    eco: leaf clkbuf_leaf_19_clk_core_band_0 launches failing paths, clk_delay_clkbuf_leaf_19_clk_core_band_0_100 of 26.8 ps at SS, setup in from other leaves 1000000.0 ps, hold out at FF 44.1 ps, removed
+
+In round 4 the launch rule found no path from another leaf among the 200 worst into each of the leaf's
+registers, so its setup test passed on no figure (the line now prints ``none``); the session's timing after
+the edit showed no new miss (setup -3.2 ps, the ``cfg_phase`` output only, hold met but the scan path
+below). The figures, at SS and FF in the functional mode with 5% derates::
+
+    stage                    setup at SS              hold at FF               route
+    ECO round 3, before      -19.9 ps, 11 failing     -15.9 ps, 6 failing
+    ECO round 3, edited      -17.9 ps, 9 failing      -15.9 ps, 7 failing      2 delay buffers, 1 clock-pin buffer
+    ECO round 3, repaired    -3.6 ps, 1 failing       +10.7 ps                 24 hold buffers
+    ECO round 3, filled      -16.2 ps                 -4.2 ps, 1 failing       0 violations, 16 min
+    ECO round 4, edited      -3.2 ps, 1 failing       -4.2 ps, 1 failing       1 delay buffer removed
+    ECO round 4, repaired    -3.2 ps, 1 failing       +10.3 ps                 21 hold buffers
+    ECO round 4, filled      0.0 ps                   +5.1 ps                  0 violations, 16 min
+
+After round 3 the misses were the same launches into the next leaf (``pointer[1]`` to ``outstanding[7]``,
+-16.2 ps), which is why the launch rule was written. Round 3's hold miss was a scan path
+(``u_regs.stat_west[5]`` to ``stat_west[52]/SI``, -4.2 ps) that its repair had left at +10.7 ps: between
+the repair's view and the routed database the clock nets are routed again, and hold moved by up to 15 ps.
+The one setup miss left in ``eco.tcl``'s view, ``cfg_phase`` at -3.1 ps, passes in sign-off, whose reference
+register for the budget differs.
+
+Sign-off of round 4 and the scan-input budget
+---------------------------------------------
+
+``signoff run signoff/antalya_bpp.toml --out build/signoff_top_full -j 8 --record`` on round 4's database and
+GDS (configuration of ``5b24cf7``, 84 minutes) passed setup and hold in every mode and corner (setup
++12.2 ps, hold +6.4 ps) and every clock-pin slew, and failed on the scan-input budget and two slew pins::
+
+    FAIL  sdc          29 of 30 items passed, 4746 s
+            fail input_delay/func: port0_scan_in[0], port1_scan_in[0], port2_scan_in[0] and 6 more: [0, 0.4] ns against the mean clock arrival at SS (min at most 0, max at least 0.48)
+    FAIL  electrical   7 of 13 items passed, 3472 s
+            fail slew/func/SS: 3 pins over; worst place8448/A 0.3669 ns (at most 0.32), u_band2.tmpl_data[4]$_DFF_P_/D 0.3605 ns (at most 0.32)
+    FAIL  slack        39 of 40 items passed, 3473 s
+            fail pending/*: nothing fails under the pending row antalya_bpp:slack: remove the row
+    FAIL  clocks       16 of 17 items passed, 4745 s
+            fail pending/*: nothing fails under the pending row antalya_bpp:clocks: remove the row
+    SIGNOFF FAIL antalya_bpp (not signed off): 24 passed; failed: slack, clocks, electrical, sdc; open: lvs
+
+A port with no budget of its own in the limits must keep at least half its clock's period outside the
+block, so the 400 ps budget was a relaxed target, and it is 480 ps again (``3bbab88``). The scan-input hold
+that it bought is open once more. Flat over both levels (``make checks-flat`` on this run, into
+``build/checks_eco4``) the functional and shift setup and the SS hold passed, and hold at FF missed by 0.6 ps
+on ``u_port4/u_window/buf_wdata[185]`` into ``u_buf4.u_macro``.
+
+Memory inputs. On the second round's database the top's view through the partition's model read +7.0 ps on
+``u_port4/buf_wdata[123]`` into ``u_buf4``, and the flat script read -1.7 ps on the same path: the partition's
+clock-to-output arc in its fast model is 178.7 ps, against 167.1 ps through its own netlist and parasitics.
+The cause of the difference in the model was not found. ``eco.tcl`` now holds 10 ps more hold at the memories'
+clock pins than the constraints, which found 14 memory pins under the new margin in round 5 (on round 4's
+database) and repaired them; round 5 filled at 0.0 ps at SS. Its sign-off run (``build/signoff_top_eco5``,
+started beside round 4's and stopped once the budget was found wrong) had passed electrical and slack (with the
+400 ps budget) when it was stopped.
+
+The electrical repair keeps 20% of slew in hand from round 6 on, since round 4's route left the two nets above
+over a limit that the repair had met with 10%.
+
+Sixth ECO round and its sign-off
+--------------------------------
+
+Round 6 ran ``eco.tcl`` of ``3bbab88`` on round 5's database, with the scan-input budget at 480 ps again. The
+hold buffers of rounds 4 and 5 left the scan inputs 42.9 ps short of setup at SS; the repair resized and
+moved to lower threshold 68 cells on those paths rather than remove the buffers, met setup and left hold short
+on two of them. Its electrical repair with 20% in hand found 39 slew violations and buffered them::
+
+    stage                    setup at SS              hold at FF               route
+    ECO round 5, filled      0.0 ps                   not read                 0 violations
+    ECO round 6, before      -42.9 ps, 9 failing      +11.2 ps                 39 slew violations at 20% in hand
+    ECO round 6, repaired    -5.2 ps, 1 failing       -9.3 ps, 2 failing       176 hold buffers
+    ECO round 6, filled      0.0 ps                   -9.1 ps, 2 failing       0 violations, 18 min
+
+The misses in ``eco.tcl``'s view of the filled database are ``u_port2/scan_in[0]`` (-9.1 ps) and
+``u_port3/scan_in[0]`` (-5.7 ps) at FF, and ``cfg_phase`` (-2.3 ps at SS), which sign-off reads against another
+reference register.
+
+``signoff run signoff/antalya_bpp.toml --out build/signoff_top_full -j 8 --record`` on round 6's database and
+GDS (configuration of ``3bbab88``, 89 minutes)::
+
+    OPEN  slack        37 of 39 items passed, 3000 s
+            fail hold/func/FF: -0.009363 ns (at least 0), port2_scan_in[0] to u_port2/scan_in[0]; 2 of 17956 endpoints miss, by 0.01536 ns in all
+            fail hold/shift/FF: -0.009363 ns (at least 0), port2_scan_in[0] to u_port2/scan_in[0]; 2 of 15897 endpoints miss, by 0.01536 ns in all
+    OPEN  lvs          6 of 7 items passed (the tool: wells item, 976 n-wells)
+    PASS  lock, size, structure, design, equiv, bench, coverage, gatesim, rtl, mutants, crossings, power,
+          parasitics, electrical, corners, grid, drc, exceptions, clocks, constrained, sdc, ir, placement, macros,
+          routing, levels, goals
+    SIGNOFF OPEN antalya_bpp (not signed off): 27 passed; open: lvs, slack
+
+Against round 2's run, setup went from -19.9 ps on 10 endpoints to +4.4 ps, hold at FF from -17.5 ps on 6
+endpoints to -9.4 ps on 2, the clock-pin slew item passes, and ``sdc`` passes with the 480 ps budget. The DRC
+deck ran on 300 of the 1,498 windows again. Recorded figures: setup +4.4 ps, hold -9.4 ps, 108.7 mW, IR drop
+1.03%, cell area 3,690.5 um2 (3,656.2 on round 4), 743,720 um of wire.
+
+Own checks
+~~~~~~~~~~
+
+``make -k checks`` with the scripts of ``3bbab88`` on this run, 2 threads, then ``make checks-handoff`` again
+once the run had written its report (the first pass found no report and failed), with
+``checks/handoff_sources.tcl`` now reading the configuration's ``$final``; with a changed LEF in a copy of the
+top's hand-off folder it fails (``handoff_antalya_bpp_stale_files 1.00 FAIL``)::
+
+    FIGURE flat_setup_wns_func_SS_ps -18.41 FAIL
+    FIGURE flat_hold_wns_func_FF_ps 2.20 PASS
+    FIGURE flat_setup_wns_shift_SS_ps 235.54 PASS
+    FIGURE flat_hold_wns_shift_FF_ps 2.20 PASS
+    FIGURE capture_band_port3_SS_ps 28.91 PASS
+    FIGURE capture_band_port5_FF_ps 16.44 PASS
+    FIGURE clk_port_insertion_port0_SS_ps 168.37 PASS
+    FIGURE clk_core_insertion_SS_ps 713.64 FAIL
+    FIGURE clk_core_skew_SS_ps 99.15 PASS
+    FIGURE clk_cfg_insertion_SS_ps 378.53 PASS
+    FIGURE utilization_bpp_port_pct 65.96 FAIL
+    FIGURE slvt_share_design_pct 1.48 PASS
+    FIGURE gds_bpp_port_layers_differing 0.00 PASS
+    FIGURE handoff_antalya_bpp_stale_files 0.00 PASS
+    FIGURE routing_layer_antalya_bpp 7.00 PASS
+
+Flat, the memory inputs now keep +2.2 ps of hold at FF (-0.6 ps on round 4), and the one miss is functional
+setup on the partitions' core-chain scan inputs (``port7_scan_in[0]`` into ``u_port7/u_window/stat_overflow[15]``
+through the partition's own 102.6 ps hold buffer, -18.4 ps at SS, TNS -129.2 ps), the paths that sign-off reads
+as a hold miss through the partition's model: the model's pin constraints carry none of the 5% derates of the
+partition's inner clock and data paths, so the two views put the same narrow window in different places. The
+latest ``clk_core`` sink is now ``u_regs.stat_west[45]`` at 713.6 ps, on a leaf that the ECO's capture rule
+delayed, against 706.4 ps before; skew is 99.2 ps. ``make verify-shift`` on the final database shifts all 19
+chains (``SHIFT PASS``), and ``make handoff`` wrote the top's views from it.
+
+Layout
+~~~~~~
+
+Round 6's filled database, drawn by ``final_image.tcl`` (0 detoured nets):
+
+.. image:: antalya_bpp_eco_final.png

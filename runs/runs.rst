@@ -66,6 +66,12 @@ top        routed 4      clk_core   -24.6       -126.3      not read   0        
 top        ECO 3 [21]_   clk_core   -27.4       -152.3      -15.6      0         0      81,231 [3]_   antalya_bpp_closure.rst
 top        ECO 4 [21]_   clk_core   -19.9       -73.5       -15.9      0         0      81,240 [3]_   antalya_bpp_closure.rst
 top        sign-off 4    all [10]_  -19.9       -73.5       -17.5      0         pass   81,240 [3]_   antalya_bpp_closure.rst
+top        ECO 5 [22]_   clk_core   -16.2       -52.9       -4.2       0         0      81,242 [3]_   antalya_bpp_closure.rst
+top        ECO 6 [22]_   clk_core   0.0         0           +5.1       0         0      81,244 [3]_   antalya_bpp_closure.rst
+top        sign-off 5    all [23]_  +12.2       0           +6.4       0         pass   81,244 [3]_   antalya_bpp_closure.rst
+top        ECO 7 [22]_   clk_core   0.0         0           not read   0         0      81,262 [3]_   antalya_bpp_closure.rst
+top        ECO 8 [22]_   clk_core   0.0         0           -9.1       0         0      81,278 [3]_   antalya_bpp_closure.rst
+top        sign-off 6    all [10]_  +4.4        0           -9.4       0         pass   81,278 [3]_   antalya_bpp_closure.rst
 =========  ============  =========  ==========  ==========  =========  ========  =====  ============  ======================
 
 .. [1] A global route outside the flow, M2 to M5 with an adjustment of 0.25, on the placed
@@ -107,3 +113,8 @@ top        sign-off 4    all [10]_  -19.9       -73.5       -17.5      0        
    spine's drops. Setup at SS and hold at FF as the stage reports them.
 .. [21] The ECO rounds that route every signal net again. Setup and TNS are the fill stage's one-corner session
    at SS, hold the next session's at FF, both with extracted parasitics; DRC is the detailed route's count.
+.. [22] ECO rounds 3 to 6 of the third build, with the leaf rules, the clock-pin buffer, and from round 5 10 ps
+   more hold at the memories' clock pins; rounds 3 to 5 ran with the scan-input budget of 400 ps. Setup and TNS
+   are the fill stage's one-corner session at SS, hold a session at FF on the filled database.
+.. [23] The whole sign-off run on round 4's database, whose sdc item rejected the 400 ps scan-input budget; setup
+   and hold as in [10]_.

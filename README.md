@@ -32,52 +32,62 @@ the spine and fill stages now extract with the kit's via resistance, as sign-off
 global-route stages read the constraints again once the parasitics are in, so the stream and AXI4-Lite budgets
 count from the same register as in sign-off; obstructions beside the spine's drops keep the signal route clear
 of them; and each ECO round routes every signal net again with the spine held as special wiring. The global
-route has no overflow and no detoured net, the detailed route and both ECO rounds' routes end clean, and the
-ECO moves the cfg tree's leaf buffers to their sinks.
+route has no overflow and no detoured net, and the detailed route and all six ECO rounds' routes end clean.
+Besides its repair, the ECO stage moves the cfg tree's leaf buffers to their sinks, takes a delay buffer off a
+leaf that launches failing paths or adds one above a leaf that captures them where setup and hold allow, gives
+a register on a branch net a clock buffer of its own, and holds 10 ps more hold at the memories' clock pins,
+where the partition's timing model reads about 9 ps more hold than the flat netlist.
 
-The whole sign-off run on the second ECO round's database (`build/signoff_top_full`, configuration of
-`8a95939`, recorded in `runs/signoff.csv`) ends SIGNOFF FAIL with 23 groups passed. `routing`, `drc` (300 of
-1,498 windows), `electrical` and `record` fail only because their pending rows have nothing left to cover, and
-the rows are removed. Open are `slack`, `clocks` and the `tool:` wells item of `lvs`. Setup misses by 19.9 ps at
-SS on 10 endpoints, all launched by `u_result_arb.pointer[1]`, whose clock leaf carries 96 ps of delay buffers
-that the capturing leaf does not. Hold misses by 17.5 ps at FF on the six scan inputs into the partitions,
-whose pins need 74.9 ps of hold while the budget counts from the top registers, about 45 ps ahead of the
-partitions' registers at FF. One core leaf pin in the west end has 64.7 ps of clock slew at TT against 60 ps.
-Before any ECO the same checks read setup -36.6 ps on 16 endpoints, hold -93.2 ps on 111, 185 slew
-violations, 27 routing and 9 DRC markers.
+The whole sign-off run on the sixth ECO round's database (`build/signoff_top_full`, configuration of
+`3bbab88`, recorded in `runs/signoff.csv`) ends SIGNOFF OPEN with 27 groups passed and
+two open: the `tool:` wells item of `lvs`, and `slack`, whose one miss is hold at FF by 9.4 ps on two scan
+inputs into the partitions (`port2_scan_in[0]` and `port3_scan_in[0]`), in both modes. Setup passes with
++4.4 ps, and routing, DRC (300 of 1,498 windows), electrical limits, clock-pin slew, constraints and IR drop
+pass. The scan inputs' paths must take at least 98.5 ps at FF for the partition pin's hold and at most about
+220 ps at SS, with half the period outside the block as sign-off requires of a port without a budget of its
+own, because the budget counts from the top's registers, which lead the partitions' registers at FF. A
+400 ps budget closed them in two ECO rounds, and sign-off's `sdc` item rejected it as a relaxed target. Against
+the second ECO round's run, setup went from -19.9 ps on 10 endpoints and hold from -17.5 ps on 6.
 
 The `clk_core` insertion limit of 600 ps has been missed by three different trees: the LVT inverter trunk
 (839.5 ps estimated, 1,782.3 ps routed with detours), the LVT trunk under the wide rule (686.9 ps, spine
-alone), and the SLVT spine (701.5 ps routed; 706.4 ps flat on the third build, whose extraction counts the
-vias' resistance). The spine reaches the partition pins at 422.0 to 440.7 ps at SS, so the partition's latest
-register would have to be at most about 130 ps behind its pin with a 30 ps reserve, against 199.8 ps on its
-SLVT tree.
+alone), and the SLVT spine (701.5 ps routed; 713.6 ps flat on the sixth ECO round's database, whose
+extraction counts the vias' resistance). The spine reaches the partition pins at 422.0 to 440.7 ps at SS, so
+the partition's latest register would have to be at most about 130 ps behind its pin with a 30 ps reserve,
+against 199.8 ps on its SLVT tree.
 
-Closed at the top on the third build: routing, DRC, electrical limits, `clk_core` skew (89.9 ps flat),
-`clk_cfg` insertion, capture band and forwarded-clock insertion of every port, SLVT share and IR drop. Open:
-setup and hold (above), one clock-pin slew, `clk_core` insertion, flat timing, the partition's utilization and
-clock insertion, and the `tool:` wells item, each with its row in `signoff/pending`.
+Closed at the top on its sixth ECO round: setup in every mode and corner, every hold check but the two above,
+routing, DRC, electrical limits, clock-pin slew, `clk_core` skew (99.2 ps flat), `clk_cfg` insertion, capture
+band and forwarded-clock insertion of every port, SLVT share, IR drop, the scan shift through all 19 chains, and
+the hand-off views of both levels, which `make checks-handoff` ties to the databases that the whole runs read.
+Open: the two scan-input hold misses, which the flat script reads as a functional setup miss of 18.4 ps on the
+same paths, `clk_core` insertion, the partition's utilization and clock insertion, and the `tool:` wells item,
+each with its row in `signoff/pending`. The release run of `make signoff` from an empty build folder has not
+been made.
 
 Figures come from these commits: the partition's rebuild and sign-off from `695584c`; the top's third build
-from `2ff6247` (spine stage to the first ECO round) and `8a95939` (second ECO round, sign-off run); the own
-checks on that run from `b4c3475` (`make checks`, see the table); the bench, mutants and coverage
-of the top from `74e296f` and `bdd850b` (RTL `3608f4e`, `runs/bench.rst`, `runs/coverage.rst`); the spine
-measurements from `8dcd764`; the constraint runs from `7ab0d30`; the power and IR run from `6335409`.
+from `2ff6247` (spine stage to the first ECO round), `8a95939` (second round), `5b24cf7` (rounds 3 and 4),
+`6c02ce2` (round 5) and `3bbab88` (round 6 and its sign-off run); the own checks on that run from `3bbab88`
+(`make checks`, see the table); the bench, mutants and coverage of the top from `74e296f` and `bdd850b` (RTL
+`3608f4e`, `runs/bench.rst`, `runs/coverage.rst`); the spine measurements from `8dcd764`; the constraint runs
+from `7ab0d30`; the power and IR run from `6335409`.
 
 Known weaknesses, each written down where it was found: the `tool:` item above; the hold repair of the tree
 and global-route stages, whose own view reads about 60 ps better than the report that follows it in the same
-session (`runs/antalya_bpp_closure.rst`), so their last misses reach the ECO stage; the second ECO round was
-started by hand on the first round's database with a newer `eco.tcl`, so a build from an empty folder runs
-both rounds with the newer one; the partition's ECO stage checks only that every net is routed, so its first
-round passed with 310 routing violations that the second round cleared; three partition mutant survivors and
-one top survivor that no legal input shows (argued in `runs/bench.rst`); the worst-pointer latency of the
-shared bus (63 cycles of result path) is counted from the grant rules, not simulated; the top's GDS holds
-every kit shape twice, once from the kit's GDS and once from the partition's, which leaves the geometry
-unchanged; `grt.tcl` catches the placement check, which fails only where the spine's wire lands on each
-partition's clock pin; and the top's hand-off views have not been written from this database, so
-`make checks-handoff` fails until they are.
+session (`runs/antalya_bpp_closure.rst`), so their last misses reach the ECO stage; each ECO round routes the
+clock tree's nets again, which moves hold by up to 15 ps between the round's repair and its routed database;
+rounds 2 to 6 were started by hand, each on the round before's database with the `eco.tcl` of its time (the
+budget of rounds 3 to 5 was the relaxed one above), so a build from an empty folder runs all six rounds with
+the last script and gives other figures; the ECO view reads `cfg_phase` about 3 ps short, so no round passes
+its database through; the partition's ECO stage checks only that every net is routed, so its first round
+passed with 310 routing violations that the second round cleared; three partition mutant survivors and one top
+survivor that no legal input shows (argued in `runs/bench.rst`); the worst-pointer latency of the shared bus
+(63 cycles of result path) is counted from the grant rules, not simulated; the top's GDS holds every kit shape
+twice, once from the kit's GDS and once from the partition's, which leaves the geometry unchanged; and
+`grt.tcl` catches the placement check, which fails only where the spine's wire lands on each partition's clock
+pin.
 
-![Top, third build, after its second ECO round](runs/antalya_bpp_eco_final.png)
+![Top, third build, after its sixth ECO round](runs/antalya_bpp_eco_final.png)
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -89,24 +99,24 @@ partition's clock pin; and the top's hand-off views have not been written from t
 | mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 19 of 20; partition 29 of 30, 18 of 20 with `counters` (survivors in `runs/bench.rst`) | `make mutants-top`, partition `--only mutants` |
 | coverage | 90% of lines and branches | top 99.2% and 98.8%, partition 99.4% and 98.9% | `runs/coverage.rst`, `runs/bench.rst`, `make test` |
 | four-state reset simulation | no unknown control output | none unknown | `make verify-fourstate` |
-| scan shift through every chain | every chain shifts | 19 of 19 chains on the rebuilt partition's ECO netlist and the top's first filled database, with the reset and sample pins held | `runs/antalya_bpp_closure.rst`, `make verify-shift` |
+| scan shift through every chain | every chain shifts | 19 of 19 chains on the rebuilt partition's ECO database and the top's sixth ECO round, with the reset and sample pins held | `runs/antalya_bpp_closure.rst`, `make verify-shift` |
 | partition setup and hold, routed | met at SS and FF | setup +4.4 ps, hold +5.1 ps (SIGNOFF PASS) | sign-off `slack`, `build/signoff_port_full`, `runs/antalya_bpp_closure.rst` |
 | partition DRC, LVS, IR drop, electrical | clean, within 1% | pass (DRC on the 36 of 84 windows that the run drew) | sign-off `drc`, `lvs`, `ir`, `electrical` |
 | partition utilization | 58% | 58.00% placed, 65.96% routed (missed: hold cells 5.08 points, clock cells 2.19) | `runs/bpp_port_route.rst` |
 | partition clk_core insertion | 150 ps within 25 ps | 180.0 ps mean, 199.8 ps latest at SS in its slow view (missed) | `runs/antalya_bpp_closure.rst` |
-| capture band per port | at most 80 ps | 28.9 ps at SS and 16.4 ps at FF at the top's pins (worst port, third build), 27.9 ps partition alone | `make checks` on `build/signoff_top_full` |
+| capture band per port | at most 80 ps | 28.9 ps at SS and 16.4 ps at FF at the top's pins (worst port, sixth ECO round), 27.9 ps partition alone | `make checks` on `build/signoff_top_full` |
 | forwarded-clock insertion | at most 300 ps | 168.4 ps at SS at the top's pins, 164.6 ps partition alone | `make checks` on `build/signoff_top_full` |
 | channels | at most 12 um | 10.152 um | `doc/specification.rst`, Outline |
 | outline | strip about 8:1 | 1,062.936 x 136.89 um, 7.8:1 | `doc/specification.rst`, Outline |
 | top setup at placement, SS | within 5% of each period | clk_core +2.9 ps, clk_cfg +193.3 ps, clk_port7 -2.1 ps | `runs/antalya_bpp_place.rst` |
-| top setup and hold, routed | met | third build after its ECO: setup -19.9 ps at SS on 10 endpoints, hold -17.5 ps at FF on 6 (missed), hold at TT and SS met; before any ECO -36.6 ps and -93.2 ps | sign-off `slack`, `build/signoff_top_full`, `runs/antalya_bpp_closure.rst` |
-| clk_core insertion and skew, both levels | 600 ps and 100 ps | 706.4 ps (missed) and 89.9 ps at SS, flat on the third build; the via resistance now counted | `make checks-clock`, `runs/antalya_bpp_closure.rst` |
-| clk_cfg insertion | at most 420 ps | 380.8 ps at SS, flat on the third build | `make checks-clock` |
-| top global route | no overflow | 0 overflow and 0 detoured nets on the third build and its two ECO rounds (724 and 520 on the first routed top) | `runs/antalya_bpp_closure.rst` |
-| SLVT share | at most 25% of instances | 1.49% of both levels (partition 1.61%, top 0.16%) | `make checks-slvt` |
-| static IR drop, top | at most 2% | 1.03% with the specified memory powers (third build) | sign-off `ir`, `build/signoff_top_full` |
-| top DRC | no class beyond a stock block's | none in three draws of 300 of 1,498 windows (default seed, 2 and 3; overlap not counted); 9 markers at the spine's cells before the keep-outs | sign-off `drc`, `build/signoff_top_full`, `runs/antalya_bpp_closure.rst` |
-| flat timing across the hierarchy | met in every mode and corner | third build: func setup -19.9 ps at SS, hold -1.7 ps at FF in both modes (missed); shift setup and SS hold met | `make checks-flat`, `runs/antalya_bpp_closure.rst` |
+| top setup and hold, routed | met | sixth ECO round: setup +4.4 ps, hold -9.4 ps at FF on 2 scan inputs into the partitions (missed), hold at TT and SS met; second round -19.9 ps and -17.5 ps, before any ECO -36.6 ps and -93.2 ps | sign-off `slack`, `build/signoff_top_full`, `runs/antalya_bpp_closure.rst` |
+| clk_core insertion and skew, both levels | 600 ps and 100 ps | 713.6 ps (missed) and 99.2 ps at SS, flat on the sixth ECO round | `make checks-clock`, `runs/antalya_bpp_closure.rst` |
+| clk_cfg insertion | at most 420 ps | 378.5 ps at SS, flat on the sixth ECO round | `make checks-clock` |
+| top global route | no overflow | 0 overflow and 0 detoured nets on the third build and its six ECO rounds (724 and 520 on the first routed top) | `runs/antalya_bpp_closure.rst` |
+| SLVT share | at most 25% of instances | 1.48% of both levels (partition 1.61%, top 0.16%) | `make checks-slvt` |
+| static IR drop, top | at most 2% | 1.03% with the specified memory powers (sixth ECO round) | sign-off `ir`, `build/signoff_top_full` |
+| top DRC | no class beyond a stock block's | none in three draws of 300 of 1,498 windows on the second ECO round (default seed, 2 and 3; overlap not counted) and in the default draw on the sixth; 9 markers at the spine's cells before the keep-outs | sign-off `drc`, `build/signoff_top_full`, `runs/antalya_bpp_closure.rst` |
+| flat timing across the hierarchy | met in every mode and corner | sixth ECO round: func setup -18.4 ps at SS on the partitions' scan inputs (missed); hold +2.2 ps at FF, shift met | `make checks-flat`, `runs/antalya_bpp_closure.rst` |
 
 ## Tools
 
@@ -164,8 +174,8 @@ level carry the same parasitics. A copy stops the build when its source is missi
 | top, spine, tree repair and global route | 8 | about 25 minutes |
 | top, detailed route | 8 | 22 minutes |
 | top, fill stage | 8 | 2 minutes |
-| top, ECO stage | 8 | about 35 minutes a round, two rounds, 18 to 19 minutes of each in detailed route |
-| top, whole sign-off run | 8 | 84 minutes on the ECO database, DRC included |
+| top, ECO stage | 8 | about 30 to 35 minutes a round, six rounds, 16 to 19 minutes of each in detailed route |
+| top, whole sign-off run | 8 | 84 to 89 minutes on the ECO database, DRC included |
 
 These times were taken on one machine, the top's rows at 8 threads in its third build (`runs/antalya_bpp_closure.rst`).
 
