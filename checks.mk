@@ -127,7 +127,8 @@ checks_capture = CHECK_LEVEL=port CHECK_MODE=func CHECK_CORNER=SS CHECK_LIBERTY=
 checks_ideal = CHECK_PORT_SPEF=$(CHECKS_SELFTEST)/ideal_port.spef CHECK_TOP_SPEF=$(CHECKS_SELFTEST)/ideal_top.spef
 CHECKS_ALONE = CHECK_TOP_NETLIST=none CHECK_TOP_SPEF=none
 
-checks-selftest: $(CHECKS_SEQ) checks-rules-selftest
+# The stale LEF is the partition's view from before its ECO, which make writes if it is missing.
+checks-selftest: $(CHECKS_SEQ) checks-rules-selftest $(CHECKS_STALE_LEF)
 	$(call checks_need,$(CHECKS_PORT_NETLIST) $(CHECKS_TOP_NETLIST) $(CHECKS_PORT_SPEF_DIR)/SS.spef $(CHECKS_TOP_SPEF_DIR)/SS.spef \
 	    $(CHECKS_PORT_DATABASE) $(CHECKS_TOP_DATABASE) $(CHECKS_PORT_PLACED) $(CHECKS_PORT_GDS) $(CHECKS_STALE_LEF) \
 	    $(CHECKS_PORT_RUN)/report.json $(HANDOFF)/bpp_port/manifest.sha256)
