@@ -508,6 +508,12 @@ latest ``clk_core`` sink is now ``u_regs.stat_west[45]`` at 713.6 ps, on a leaf 
 delayed, against 706.4 ps before; skew is 99.2 ps. ``make verify-shift`` on the final database shifts all 19
 chains (``SHIFT PASS``), and ``make handoff`` wrote the top's views from it.
 
+``make -k checks-selftest`` first stopped on a missing input, the partition's LEF from before its ECO
+(``build/port/views/bpp_port.lef``), which no target of ``make signoff`` wrote; it is now a prerequisite
+(``e570c5b``). Run again with a planted copy of the handed-off LEF in its place, every one of its 14 planted
+faults was caught on inputs that otherwise pass (design rules, SLVT, utilization, channel, capture band, clock
+skew, flat load and missing parasitics, GDS layers and a changed hand-off view), and it ended with status 0.
+
 Layout
 ~~~~~~
 
