@@ -333,6 +333,69 @@ foreach pin [all_registers -clock_pins] {
 }
 report_slack clock_edits
 
+# core-side scan inputs of the partitions
+# The budget of portN_scan_in[0] counts from a top register, which at FF leads the partition's registers
+# by more than at SS: the top's tree delay is made of small RVT buffers, the partition's of SLVT BUFx16f.
+# The path to the partition's pin must then be at least 97 ps at FF and at most about 215 ps at SS, and
+# small RVT buffers, 2.6 times slower at SS, fit no such path (round 6: hold -9.1 ps on port 2 with setup
+# +10.6 ps). Large LVT and SLVT buffers, whose delay is mostly their own load, vary least between corners,
+# so each buffer on the path takes the size and threshold that gives the larger worst of setup at SS and
+# hold at FF. The repair then leaves these paths alone.
+set scan_masters {}
+foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24} {
+    foreach vt {SL L R} {
+        if {[llength [get_lib_cells -quiet */${size}_ASAP7_75t_$vt]]} {
+            lappend scan_masters ${size}_ASAP7_75t_$vt
+        }
+    }
+}
+proc scan_window {pin} {
+    set setup [get_property [find_timing_paths -path_delay max -corner slow -to $pin] slack]
+    set hold [get_property [find_timing_paths -path_delay min -corner fast -to $pin] slack]
+    return [list $setup $hold]
+}
+set scan_held {}
+foreach pin [get_pins u_port*/scan_in\[0\]] {
+    set path [find_timing_paths -path_delay min -corner fast -to $pin]
+    set buffers {}
+    foreach point [get_property $path points] {
+        set driver [get_property $point pin]
+        if {[get_property $driver direction] ne "output"} {
+            continue
+        }
+        set cell [get_cells -of_objects $driver]
+        if {[string match BUF* [get_property $cell ref_name]]} {
+            lappend buffers $cell
+        }
+    }
+    lassign [scan_window $pin] setup hold
+    set best [expr {min($setup, $hold)}]
+    set before [format "setup %.1f ps, hold %.1f ps" $setup $hold]
+    for {set pass 0} {$pass < 3} {incr pass} {
+        foreach cell $buffers {
+            set keep [get_property $cell ref_name]
+            foreach master $scan_masters {
+                replace_cell $cell $master
+                lassign [scan_window $pin] setup hold
+                if {min($setup, $hold) > $best + 0.05} {
+                    set best [expr {min($setup, $hold)}]
+                    set keep $master
+                }
+            }
+            replace_cell $cell $keep
+        }
+    }
+    lassign [scan_window $pin] setup hold
+    puts [format "eco: %s, %d buffers sized, %s before, setup %.1f ps, hold %.1f ps after" \
+        [get_full_name $pin] [llength $buffers] $before $setup $hold]
+    foreach cell $buffers {
+        lappend scan_held $cell
+        set_dont_touch $cell
+        set_dont_touch [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    }
+}
+report_slack scan_inputs
+
 # Repair on the extracted wires. No parasitics are estimated, since that would replace the extracted
 # ones, so the new nets are timed without wires; the margins cover them and the new route.
 # Hold is repaired in the functional mode first, where no scan path is timed for setup at the functional
@@ -347,6 +410,10 @@ repair_timing -hold -hold_margin 8 -setup_margin 5 -max_buffer_percent 10
 report_slack repaired_scan_free
 free_scan 0
 report_slack repaired
+foreach cell $scan_held {
+    unset_dont_touch $cell
+    unset_dont_touch [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+}
 
 # only the new and resized cells move
 set locked {}

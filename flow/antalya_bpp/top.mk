@@ -245,7 +245,8 @@ $(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/final/inputs.stamp
 	sh $(TOP_FLOW)/eco_round.sh $(TOP_BUILD)/eco3/6_final $(TOP_BUILD)/eco4
 	sh $(TOP_FLOW)/eco_round.sh $(TOP_BUILD)/eco4/6_final $(TOP_BUILD)/eco5
 	sh $(TOP_FLOW)/eco_round.sh $(TOP_BUILD)/eco5/6_final $(TOP_BUILD)/eco6
-	for suffix in odb def v spef; do cp $(TOP_BUILD)/eco6/6_final.$$suffix $(@D)/6_final.$$suffix; done
+	sh $(TOP_FLOW)/eco_round.sh $(TOP_BUILD)/eco6/6_final $(TOP_BUILD)/eco7
+	for suffix in odb def v spef; do cp $(TOP_BUILD)/eco7/6_final.$$suffix $(@D)/6_final.$$suffix; done
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_KIT)/KLayout/asap7.lyt \
 	    --output $(@D)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(CURDIR)/$(@D)
 	GDS_ALLOW_EMPTY='$(TOP_EMPTY_CELLS)' klayout -zz -rd design_name=antalya_bpp -rd in_def=$(@D)/6_final.def \
