@@ -335,12 +335,16 @@ that is not yet shown by its run, and says why.
        at FF while it matches them at SS, and with 480 ps outside the block the path may take 220 ps at SS
        where it needs 98.5 ps at FF, a ratio that no buffer reaches (2.6 in place).
      - medium
-     - Open. A budget of 400 ps closed it in ECO rounds 4 and 5, and sign-off's ``sdc`` item rejected the
-       budget, since a port without a budget of its own keeps half the period outside. The top's registers
-       are to reach the clock with the partitions' registers at FF as well as at SS, which needs the tree's
-       delay built from cells whose delay scales between corners like the partition's tree.
-     - the top's whole sign-off runs on rounds 4 and 6, items ``sdc`` and ``slack``
-       (``runs/antalya_bpp_closure.rst``)
+     - Fixed by ECO in sign-off's view, open flat. A budget of 400 ps closed it in ECO rounds 4 and 5, and
+       sign-off's ``sdc`` item rejected the budget, since a port without a budget of its own keeps half the
+       period outside. From round 7 the ECO stage sizes each buffer on these paths among large LVT and SLVT
+       buffers, whose delay varies least between corners, for the larger worst of setup at SS and hold at FF
+       (port 2: +9.7 and +7.7 ps after the route). Flat over both levels the budget counts from the whole
+       block's mean, which the partitions' registers put 26.3 ps later at FF, so the same paths miss setup
+       there (-15.3 ps). The top's tree delay is to be built from cells that scale between corners like the
+       partition's tree, which needs a rebuild from the tree stage.
+     - the top's whole sign-off runs on rounds 4, 6 and 7, items ``sdc`` and ``slack``; ``make checks-flat`` on
+       round 7 (``runs/antalya_bpp_closure.rst``)
    * - Found by the flat timing script on the second ECO round's database: hold -1.7 ps at FF from
        ``u_port4/u_window/buf_wdata[123]`` into ``u_buf4.u_macro``, where the top's view through the
        partition's model reads +7.0 ps. The model's clock-to-output arc is 178.7 ps against 167.1 ps through

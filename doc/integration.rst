@@ -110,7 +110,7 @@ Clocks
      - the chip clock generator at the north-west corner, into the pin at 2.028 um on the north edge
      - 1.0417 GHz
      - The block's budgets count from the mean arrival at its registers, which the timing views give. Today it
-       is 0.664, 0.540 and 0.482 ns at SS, TT and FF, and the latest register is reached at 0.714 ns at SS,
+       is 0.664, 0.542 and 0.483 ns at SS, TT and FF, and the latest register is reached at 0.713 ns at SS,
        while the insertion limit is 600 ps.
    * - ``clk_cfg``
      - none: the block divides ``clk_core`` by two and has no ``clk_cfg`` pin
@@ -390,17 +390,12 @@ Each item still open at sign-off, and what it means for the chip until it is clo
    * - item
      - figure today
      - effect on integration
-   * - top's slack
-     - hold at FF -9.4 ps on two of the partitions' core-chain scan inputs (``portN_scan_in[0]``) in both
-       modes; every other setup and hold check met
-     - In shift the tester must hold each ``portN_scan_in[0]`` for about 10 ps after the mean ``clk_core``
-       arrival at FF instead of 0 ps. In the functional mode these pins carry nothing.
    * - top's LVS
      - 976 n-wells without a tap reported inside the partitions, a fault of the check
      - A chip LVS that traces into the partitions may report the same count. The partition's own GDS passes its
        wells check.
    * - ``clk_core`` insertion
-     - 713.6 ps at SS against 600 ps, flat over both levels
+     - 712.8 ps at SS against 600 ps, flat over both levels
      - The neighbouring logic is clocked at the mean arrival that the timing views give (0.664 ns at SS), later
        than a 600 ps tree would put it.
    * - partition clock insertion
@@ -410,5 +405,7 @@ Each item still open at sign-off, and what it means for the chip until it is clo
      - 65.96% routed against 58%
      - none, since the outline is unchanged
    * - flat timing
-     - functional setup -18.4 ps at SS on the same scan inputs, flat over both levels; hold and shift met
+     - functional setup -15.3 ps at SS on the partitions' core-chain scan inputs (``portN_scan_in[0]``), flat
+       over both levels, where the budget counts from the mean of both levels' registers; sign-off's view,
+       from the top's registers, passes; hold and shift met
      - none in shift; in the functional mode these pins carry nothing

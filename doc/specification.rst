@@ -1078,8 +1078,8 @@ partition passes and the top does not, so the table gives the figures of the exi
 stays listed as pending in the sign-off configuration until a run meets it.
 
 The partition's figures come from its database after its second ECO round, built by the stages of
-``b8ea156`` and signed off at ``10d5580``. The top's come from its database after its sixth ECO round, the
-stages of ``3bbab88`` on the partition's views after its ECO. Both levels are built from the RTL frozen at
+``b8ea156`` and signed off at ``10d5580``. The top's come from its database after its seventh ECO round, the
+stages of ``bc5a89b`` on the partition's views after its ECO. Both levels are built from the RTL frozen at
 ``3608f4e``. The runs are these:
 
 .. list-table::
@@ -1089,12 +1089,13 @@ stages of ``3bbab88`` on the partition's views after its ECO. Both levels are bu
    * - run
      - what was run
    * - A
-     - the top's whole sign-off run in both modes (``build/signoff_top_full``), configuration of ``3bbab88``,
-       8 threads, recorded in ``runs/signoff.csv``
+     - the top's whole sign-off run in both modes, configuration of ``2a54a5e``, 6 threads, recorded in
+       ``runs/signoff.csv``
    * - B
-     - ``make -k checks`` with the scripts of commit ``3bbab88``, 2 threads, on the netlist and extracted
-       parasitics of run A and of the partition's whole run on its second ECO round (``build/signoff_port_full``),
-       the run that ends SIGNOFF PASS, and on the two final databases and their GDS
+     - ``make -k checks`` with the scripts of commit ``2a54a5e``, 3 threads, on the netlist and extracted
+       parasitics of the first whole run on the same database (``build/signoff_top_full``, configuration of
+       ``bc5a89b``) and of the partition's whole run on its second ECO round (``build/signoff_port_full``), the
+       run that ends SIGNOFF PASS, and on the two final databases and their GDS
    * - C
      - the bench runs ``workload`` and ``latency`` inside run A, on the RTL of ``3608f4e``
 
@@ -1186,31 +1187,31 @@ latest less the earliest arrival over the same sinks. The ``clk_cfg`` insertion 
      - limit
    * - top's registers
      - 5,070
-     - 614.5 to 713.6
+     - 617.6 to 712.8
      -
    * - partitions' registers
      - 34,080
-     - 646.0 to 702.8
+     - 646.3 to 702.9
      -
    * - memories
      - 10
-     - 642.9 to 693.4
+     - 642.6 to 697.1
      -
    * - ``clk_core`` insertion
      -
-     - 713.6 (missed)
+     - 712.8 (missed)
      - 600
    * - ``clk_core`` skew
      -
-     - 99.2
+     - 95.2
      - 100
    * - ``clk_cfg`` registers, insertion
      - 113
-     - 340.6 to 378.5
+     - 341.8 to 383.7
      - 420
 
 The spine reaches the partition pins at 422.0 to 440.7 ps at SS, and the partition's tree adds up to 199.8 ps
-behind its pin, so the partitions' registers alone end at 702.8 ps. The top's registers are delayed to arrive
+behind its pin, so the partitions' registers alone end at 702.9 ps. The top's registers are delayed to arrive
 with them. The latest, ``u_regs.stat_west[45]``, sits on a leaf that the ECO stage delayed by one buffer for
 setup (``runs/antalya_bpp_closure.rst``).
 
@@ -1230,65 +1231,66 @@ Summary
      - 80 ps
      - 28.9 ps at SS and 16.4 ps at FF on the worst port
      - B
-     - ``3bbab88``
+     - ``2a54a5e``
    * - forwarded-clock insertion, each port
      - 300 ps
      - 168.4 ps at SS
      - B
-     - ``3bbab88``
+     - ``2a54a5e``
    * - ``clk_core`` insertion over both levels
      - 600 ps
-     - 713.6 ps at SS (missed)
+     - 712.8 ps at SS (missed)
      - B
-     - ``3bbab88``
+     - ``2a54a5e``
    * - ``clk_core`` skew over both levels
      - 100 ps
-     - 99.2 ps at SS
+     - 95.2 ps at SS
      - B
-     - ``3bbab88``
+     - ``2a54a5e``
    * - ``clk_cfg`` insertion
      - 420 ps
-     - 378.5 ps at SS
+     - 383.7 ps at SS
      - B
-     - ``3bbab88``
+     - ``2a54a5e``
    * - slot, scaled to 32 lanes
      - 4,160 cycles
      - 8,320 x 16 / 32 = 4,160 cycles
      - C
-     - ``3bbab88``
+     - ``2a54a5e``
    * - latency from the window flag to the result, without contention, scaled to 32 lanes
      - 8,400 cycles
      - 16,607 x 16 / 32 = 8,303.5 cycles
      - C
-     - ``3bbab88``
+     - ``2a54a5e``
    * - top's timing in sign-off, every mode at SS, TT and FF
      - 0 ps
-     - setup +4.4 ps; hold -9.4 ps at FF on two partitions' core-chain scan inputs (missed), in both modes
+     - setup +7.1 ps and hold +7.2 ps, every mode and corner
      - A
-     - ``3bbab88``
+     - ``2a54a5e``
    * - flat timing, both levels, every mode at SS and FF
      - 0 ps
-     - functional setup -18.4 ps at SS on the same scan inputs (missed); hold +2.2 ps at FF; shift met
+     - functional setup -15.3 ps at SS on the partitions' core-chain scan inputs (missed); hold +5.1 ps at
+       FF; shift met
      - B
-     - ``3bbab88``
+     - ``2a54a5e``
    * - SLVT share, partition, top and whole design
      - 25%
-     - 1.61%, 0.16% and 1.48%
+     - 1.61%, 0.40% and 1.50%
      - B
-     - ``3bbab88``
+     - ``2a54a5e``
    * - design rules of section Design rules
      - no fault
      - no fault at either level
      - B
-     - ``3bbab88``
+     - ``2a54a5e``
 
 The slot and latency come from the bench's ``workload`` and ``latency`` runs in the top's whole sign-off run,
 which also check them against the specification's limits as goals. Flat timing includes paths through the
-memories, whose typical-only model makes those paths estimates. The one class of timing left open is the
-partitions' core-chain scan inputs, which carry nothing in the functional mode. With half the period outside
-the block and the budget counted from the top's registers, which lead the partitions' registers at FF, such a
-path must take at least 98.5 ps at FF and at most about 220 ps at SS, which a chain of buffers 2.6 times slower
-at SS than at FF cannot do. Sign-off's view through the partition's model misses hold by 9.4 ps, and the flat
-view misses functional setup by 18.4 ps on the same paths.
+memories, whose typical-only model makes those paths estimates. The one class of timing left open is flat
+functional setup on the partitions' core-chain scan inputs, which carry nothing in the functional mode. Their
+budget counts from the mean arrival at the registers. Sign-off, through the partition's model, takes the top's
+registers, and its view passes once the ECO stage has sized the paths' buffers for both corners. Flat, the mean
+takes in the partitions' registers, which arrive 7.9 ps later at SS and 26.3 ps later at FF than the top's, and
+the same paths miss setup by 15.3 ps.
 The hand-off views of both levels are written from the databases above by ``make handoff``. Not measured: the TT
 corner of the capture band and clock figures.

@@ -514,9 +514,119 @@ chains (``SHIFT PASS``), and ``make handoff`` wrote the top's views from it.
 faults was caught on inputs that otherwise pass (design rules, SLVT, utilization, channel, capture band, clock
 skew, flat load and missing parasitics, GDS layers and a changed hand-off view), and it ended with status 0.
 
+Seventh ECO round: the scan inputs
+----------------------------------
+
+A session on round 6's filled database with one corner at a time showed where the scan-input window goes. The
+input budget counts from a top register through ``-reference_pin``, and the partition pin's clock comes down the
+same spine, but a path from a reference pin gets no credit for the common part of the two clock paths, so the
+5% derates on the shared spine count in full. The reference register differs by corner (``u_result_arb``'s chunk
+register at 663.9 ps late at SS, ``u_band4.tmpl_data[26]`` at 388.9 ps early at FF), and at FF the partition's
+pin is reached at 400.8 ps late, where its model asks 74.9 ps of hold::
+
+    port2_scan_in[0] to u_port2/scan_in[0]        SS setup          FF hold
+    data path, 8 buffers                          204.7 ps          86.4 ps
+    slack                                         +7.6 ps           -9.4 ps
+
+With one corner a session, as sign-off times, no delay of that path met both sides (7.6 - 9.4 = -1.8 ps). In
+``eco.tcl``'s session with both corners loaded the window was 1.5 ps on port 2 and 5.4 ps on port 3. A path of small RVT buffers takes 2.6 times its FF
+delay at SS, because the SS slews are larger as well. Large buffers, whose delay is mostly the charge of their
+own output, change least between the corners. Swapping the path's cells one at a time among BUFx2 to BUFx24 in
+SLVT, LVT and RVT (36 masters), in that session, widened port 2's window to 20 ps. A set that had the platform's
+barred ``xp`` hold buffers in place of BUFx16f and BUFx24 reached 13.4 ps. ``eco.tcl`` now does that swap on the eight paths
+into ``u_portN/scan_in[0]`` before its repair, for the larger worst of setup at SS and hold at FF, and holds the
+cells and their nets through the repair (``bc5a89b``). Round 7 ran it on round 6's database::
+
+    eco: u_port2/scan_in[0], 8 buffers sized, setup 10.6 ps, hold -9.1 ps before, setup 10.2 ps, hold 9.8 ps after
+    eco: u_port3/scan_in[0], 8 buffers sized, setup 11.1 ps, hold -5.7 ps before, setup 13.1 ps, hold 13.5 ps after
+    eco: u_port7/scan_in[0], 7 buffers sized, setup 7.4 ps, hold 6.9 ps before, setup 19.7 ps, hold 19.0 ps after
+
+    stage                    setup at SS              hold at FF               route
+    ECO round 7, before      -2.3 ps, 1 failing       -9.1 ps, 2 failing       0 slew violations
+    ECO round 7, sized       -2.3 ps, 1 failing       +10.2 ps                 62 buffers on the 8 paths
+    ECO round 7, filled      -4.1 ps, 1 failing       +7.2 ps                  0 violations
+
+After the route the ECO's view reads the scan inputs at +9.7 ps setup and +7.7 ps hold on port 2 and at least
++11.4 ps both ways on the others. The one setup miss in that view, ``cfg_phase`` at -4.1 ps, is a fault of the
+view: in a session with SS alone the same output reads +51.6 ps. With both corners loaded, the divided clock takes
+the slow corner's latency up to its divider at the fast corner as well, so the budget's reference for
+``clk_cfg`` moves. This is why no round ever passed its database through.
+
+``signoff run signoff/antalya_bpp.toml --out build/signoff_top_full -j 8 --record`` on round 7's database and GDS
+(configuration of ``bc5a89b``, 69 minutes) passed every setup and hold item, and failed only on the pending row
+that now had nothing under it::
+
+    FAIL  slack        39 of 40 items passed, 2378 s
+            fail pending/*: nothing fails under the pending row antalya_bpp:slack: remove the row
+    OPEN  lvs          6 of 7 items passed (the tool: wells item, 976 n-wells)
+    SIGNOFF FAIL antalya_bpp (not signed off): 27 passed; failed: slack; open: lvs
+
+The row was removed (``2a54a5e``), and the whole run again on the same database, with 6 threads
+(``build/signoff_top_rec``, recorded in ``runs/signoff.csv``), gives::
+
+    PASS  slack        39 of 39 items passed, 1696 s
+    OPEN  lvs          6 of 7 items passed, 4110 s
+            fail wells: 976 n-wells reach no tap (fill every row) [open: tool: ...]
+    PASS  lock, size, structure, design, equiv, bench, coverage, gatesim, rtl, mutants, crossings, power,
+          parasitics, electrical, corners, grid, drc, exceptions, clocks, constrained, sdc, ir, placement, macros,
+          routing, levels, goals
+    SIGNOFF OPEN antalya_bpp (not signed off): 28 passed; open: lvs; not applicable: frozen, antenna, rebuilt, faults, record
+
+The run took 75 minutes.
+
+Setup is +7.1 ps (``port2_scan_in[0]``, was +4.4 ps), hold +7.2 ps at FF (was -9.4 ps on
+2 endpoints), and the worst shift and functional hold both lie inside the top (``u_band0.stat_value``).
+Power is 108.7 mW, IR drop 1.03%, cell area 3,707.5 um2 (3,690.5 on round 6), wire 743,772 um. A rerun of ``lvs``
+alone on round 6 (``build/signoff_top_lvs2``) gave the same 976 wells.
+
+Flat over both levels
+~~~~~~~~~~~~~~~~~~~~~
+
+The flat script times the same paths against another reference. Its ``at_mean_arrival`` takes the mean over
+every register of both levels, and the partitions' registers come later than the top's, so the reference is a
+partition register (``u_port3``'s cache row at 671.1 ps at SS, a ``u_port6`` register at 414.2 ps at FF). The
+means on round 6::
+
+    mean clk_core arrival           SS          FF
+    top's registers (sign-off)      598.3 ps    435.4 ps
+    both levels (flat)              606.2 ps    461.7 ps
+
+The top's registers lead the whole block by 7.9 ps at SS and by 26.3 ps at FF. The top's delay buffers are small
+RVT cells, and the partition's tree is SLVT BUFx16f, which speeds up less from SS to FF. The flat view therefore
+shifts each scan input's window by about -26 ps of setup and +18 ps of hold against the model's view (port 2 on
+round 6: -15.7 ps and +8.8 ps flat, +10.6 ps and -9.4 ps through the model), and no sizing of the path meets both
+views on port 2. The sizing follows sign-off's view. The cause is the top's tree, whose delay cells do not follow
+the partition's between corners. A tree whose top delay is built from the partition's own clock buffers would
+remove it, and needs a rebuild from the tree stage, which has not been run.
+
+``make -k CHECKS_THREADS=3 checks`` with the scripts of ``2a54a5e`` on the first run's netlist and parasitics
+(the database of both runs)::
+
+    FIGURE flat_setup_wns_func_SS_ps -15.31 FAIL
+    FIGURE flat_setup_tns_func_SS_ps -78.40 FAIL
+    FIGURE flat_hold_wns_func_FF_ps 5.08 PASS
+    FIGURE flat_setup_wns_shift_SS_ps 235.54 PASS
+    FIGURE flat_hold_wns_shift_FF_ps 5.08 PASS
+    FIGURE capture_band_port3_SS_ps 28.91 PASS
+    FIGURE capture_band_port5_FF_ps 16.44 PASS
+    FIGURE clk_port_insertion_port0_SS_ps 168.37 PASS
+    FIGURE clk_core_insertion_SS_ps 712.84 FAIL
+    FIGURE clk_core_skew_SS_ps 95.24 PASS
+    FIGURE clk_cfg_insertion_SS_ps 383.71 PASS
+    FIGURE utilization_bpp_port_pct 65.96 FAIL
+    FIGURE slvt_share_design_pct 1.50 PASS
+    FIGURE gds_bpp_port_layers_differing 0.00 PASS
+    FIGURE handoff_antalya_bpp_stale_files 0.00 PASS
+
+Flat functional setup went from -18.4 ps (TNS -129.2 ps) to -15.3 ps (TNS -78.4 ps), on the same scan inputs,
+and flat hold at FF from +2.2 to +5.1 ps. The sized buffers raise the top's SLVT share from 0.16% to 0.40%.
+``clk_core`` reaches the top's registers at 617.6 to 712.8 ps, the memories at 642.6 to 697.1 ps and the
+partitions' registers at 646.3 to 702.9 ps; skew is 95.2 ps. ``make verify-shift`` on the final database shifts
+all 19 chains (``SHIFT PASS``), and ``make handoff`` wrote the top's views from it.
+
 Layout
 ~~~~~~
 
-Round 6's filled database, drawn by ``final_image.tcl`` (0 detoured nets):
+Round 7's filled database, drawn by ``final_image.tcl`` (0 detoured nets):
 
 .. image:: antalya_bpp_eco_final.png

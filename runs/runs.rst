@@ -72,6 +72,9 @@ top        sign-off 5    all [23]_  +12.2       0           +6.4       0        
 top        ECO 7 [22]_   clk_core   0.0         0           not read   0         0      81,262 [3]_   antalya_bpp_closure.rst
 top        ECO 8 [22]_   clk_core   0.0         0           -9.1       0         0      81,278 [3]_   antalya_bpp_closure.rst
 top        sign-off 6    all [10]_  +4.4        0           -9.4       0         pass   81,278 [3]_   antalya_bpp_closure.rst
+top        ECO 9 [24]_   clk_core   -4.1        -4.1        +7.2       0         0      81,295 [3]_   antalya_bpp_closure.rst
+top        sign-off 7    all [25]_  +7.1        0           +7.2       0         pass   81,295 [3]_   antalya_bpp_closure.rst
+top        sign-off 8    all [10]_  +7.1        0           +7.2       0         pass   81,295 [3]_   antalya_bpp_closure.rst
 =========  ============  =========  ==========  ==========  =========  ========  =====  ============  ======================
 
 .. [1] A global route outside the flow, M2 to M5 with an adjustment of 0.25, on the placed
@@ -118,3 +121,8 @@ top        sign-off 6    all [10]_  +4.4        0           -9.4       0        
    are the fill stage's one-corner session at SS, hold a session at FF on the filled database.
 .. [23] The whole sign-off run on round 4's database, whose sdc item rejected the 400 ps scan-input budget; setup
    and hold as in [10]_.
+.. [24] ECO round 7 of the third build, with the scan-input buffers sized for setup at SS and hold at FF. Setup,
+   TNS and hold are a session with both corners loaded on the filled database; its one setup miss is ``cfg_phase``,
+   which reads +51.6 ps in a session with SS alone.
+.. [25] The whole sign-off run on round 7's database with the pending row of the top's slack still in place; the
+   row was the run's only failure. Setup and hold as in [10]_.
