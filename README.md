@@ -182,6 +182,15 @@ level carry the same parasitics. A copy stops the build when its source is missi
 
 These times were taken on one machine, the top's rows at 8 threads in its third build (`runs/antalya_bpp_closure.rst`).
 
+## Release
+
+Release 1.0 will be the commit on which one `make signoff` from a clean checkout, with `build/` linked to an
+empty folder, gives the figures of this README, and it will carry the tag `v1.0`. That run has not been made.
+The recipe runs its parts one after another, which takes about 9 to 10 hours at the thread counts above
+(partition about 2.3 hours, top with seven ECO rounds about 4.5, both whole sign-off runs about 2.2, hand-off
+and checks about 1). No commit is tagged, and the figures above come from the stage-by-stage builds of the
+commits named under Status.
+
 ## Layout of the repository
 
 | folder | contents |
