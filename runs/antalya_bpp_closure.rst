@@ -624,6 +624,22 @@ and flat hold at FF from +2.2 to +5.1 ps. The sized buffers raise the top's SLVT
 partitions' registers at 646.3 to 702.9 ps; skew is 95.2 ps. ``make verify-shift`` on the final database shifts
 all 19 chains (``SHIFT PASS``), and ``make handoff`` wrote the top's views from it.
 
+DRC draws on round 7
+~~~~~~~~~~~~~~~~~~~~
+
+Two further draws of the deck on round 7's database and GDS, ``signoff run signoff/antalya_bpp.toml --only drc
+--seed 4`` and ``--seed 5`` (``build/signoff_top_drc7_seed4`` and ``seed5``, 4 threads each, 74 minutes each), both
+passed on 300 of the 1,498 windows::
+
+    PASS  drc          3 of 3 items passed, 4411 s
+    PASS  drc          3 of 3 items passed, 4467 s
+
+The runs number their windows from 0 in each draw, so the windows' places were read from the clipped GDS files, as
+the centre of the smallest extent of any layer in each. That key gives 297, 296 and 295 places for the three
+draws of 300 (the whole run's and these two), since a few windows share it, and 546 places for the three
+together. About 550 of the 1,498 windows have therefore been judged on the final top, an estimate, without a
+marker.
+
 Layout
 ~~~~~~
 

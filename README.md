@@ -118,7 +118,7 @@ pin.
 | top global route | no overflow | 0 overflow and 0 detoured nets on the third build and its seven ECO rounds (724 and 520 on the first routed top) | `runs/antalya_bpp_closure.rst` |
 | SLVT share | at most 25% of instances | 1.50% of both levels (partition 1.61%, top 0.40%) | `make checks-slvt` |
 | static IR drop, top | at most 2% | 1.03% with the specified memory powers (seventh ECO round) | sign-off `ir`, `build/signoff_top_rec` |
-| top DRC | no class beyond a stock block's | none in three draws of 300 of 1,498 windows on the second ECO round (default seed, 2 and 3; overlap not counted) and in the default draw on the sixth and seventh; 9 markers at the spine's cells before the keep-outs | sign-off `drc`, `build/signoff_top_full`, `runs/antalya_bpp_closure.rst` |
+| top DRC | no class beyond a stock block's | none in three draws of 300 of 1,498 windows on the second ECO round (default seed, 2 and 3; overlap not counted) and in three draws on the seventh (default seed, 4 and 5; about 550 distinct windows, an estimate); 9 markers at the spine's cells before the keep-outs | sign-off `drc`, `build/signoff_top_full`, `runs/antalya_bpp_closure.rst` |
 | flat timing across the hierarchy | met in every mode and corner | seventh ECO round: func setup -15.3 ps at SS on the partitions' scan inputs (missed; -18.4 ps on the sixth); hold +5.1 ps at FF, shift met | `make checks-flat`, `runs/antalya_bpp_closure.rst` |
 
 ## Tools
