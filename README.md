@@ -32,7 +32,7 @@ the spine and fill stages now extract with the kit's via resistance, as sign-off
 global-route stages read the constraints again once the parasitics are in, so the stream and AXI4-Lite budgets
 count from the same register as in sign-off; obstructions beside the spine's drops keep the signal route clear
 of them; and each ECO round routes every signal net again with the spine held as special wiring. The global
-route has no overflow and no detoured net, and the detailed route and all six ECO rounds' routes end clean.
+route has no overflow and no detoured net, and the detailed route and all seven ECO rounds' routes end clean.
 Besides its repair, the ECO stage moves the cfg tree's leaf buffers to their sinks, takes a delay buffer off a
 leaf that launches failing paths or adds one above a leaf that captures them where setup and hold allow, gives
 a register on a branch net a clock buffer of its own, and holds 10 ps more hold at the memories' clock pins,
