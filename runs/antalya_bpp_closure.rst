@@ -572,7 +572,16 @@ The row was removed (``2a54a5e``), and the whole run again on the same database,
           routing, levels, goals
     SIGNOFF OPEN antalya_bpp (not signed off): 28 passed; open: lvs; not applicable: frozen, antenna, rebuilt, faults, record
 
-The run took 75 minutes.
+The run took 75 minutes. Its worst paths, from the run's report::
+
+    setup/func/SS         +0.007121 ns  port2_scan_in[0] to u_port2/scan_in[0]
+    output_setup/func/SS  +0.051649 ns  u_clkrst.cfg_phase$_SDFF_PN0_/QN to cfg_phase
+    hold/func/SS          +0.027714 ns  u_result_arb.g_entry[1].g_chunk[0].chunk[31]$_DFF_P_/QN to ...chunk[23]$_DFF_P_/SI
+    hold/func/FF          +0.007193 ns  u_band0.stat_value[5]$_SDFF_PN0_/QN to u_band0.stat_value[10]$_SDFF_PN0_/SI
+    hold/shift/FF         +0.007193 ns  the same path
+
+Round 7's global route, ahead of its detailed route, had no overflow on any layer (total 0, 9.51% of the
+resources used), and the detailed route ended with 0 violations.
 
 Setup is +7.1 ps (``port2_scan_in[0]``, was +4.4 ps), hold +7.2 ps at FF (was -9.4 ps on
 2 endpoints), and the worst shift and functional hold both lie inside the top (``u_band0.stat_value``).
