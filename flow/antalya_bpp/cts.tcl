@@ -84,6 +84,18 @@ set divider [sta::sta_to_db_inst [get_cells -of_objects [get_property [get_clock
 set root_sinks [list $divider]
 puts "cts: on the root: [lmap inst $root_sinks {$inst getName}]"
 
+# The core trees below the taps use the partition's clock cells, SLVT clock gates and buffers, so that
+# the top's registers follow the partition's registers from SS to FF. With the RTL's ICGx1 in RVT and
+# small RVT delay buffers, the top's delay below the taps was 158.5 ps at SS but only 89.0 ps at FF,
+# against 168 and 119.5 ps inside the partition, so the top's registers led the partition's by 26 ps
+# at FF.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && $inst ne $divider} {
+        $inst swapMaster $gate_master
+    }
+}
+
 # sinks of each column
 # SRAM clock pins come off the net here and are hung on the register tree once it is built
 set memories {}
@@ -200,12 +212,12 @@ puts "cts: trunk of $trunk_count inverters, $tap_stages from the pin to each tap
 # the drops invert where the trunk does, so that every sink sees the pin's edge
 if {$tap_stages % 2} {
     set port_master INVx13_ASAP7_75t_SL
-    set drop_master INVx8_ASAP7_75t_L
-    set band_master INVx4_ASAP7_75t_L
+    set drop_master INVx13_ASAP7_75t_SL
+    set band_master INVx8_ASAP7_75t_SL
 } else {
     set port_master BUFx16f_ASAP7_75t_SL
-    set drop_master BUFx12f_ASAP7_75t_L
-    set band_master BUFx4_ASAP7_75t_L
+    set drop_master BUFx16f_ASAP7_75t_SL
+    set band_master BUFx12f_ASAP7_75t_SL
 }
 
 # drops at each column
@@ -316,8 +328,11 @@ foreach inst [$block getInsts] {
 }
 
 # trees below the taps
-clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf BUFx12f_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable -apply_ndr none
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+unset_dont_use $clock_buffers
+clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf BUFx16f_ASAP7_75t_SL \
+    -buf_list $clock_buffers -sink_clustering_enable -apply_ndr none
+set_dont_use $::env(TOP_DONT_USE)
 
 # memories onto the register tree
 # Each gets a buffer of its own beside its clock pin, fed from the net that feeds the leaf buffer of
@@ -340,7 +355,7 @@ foreach memory $memories {
         }
     }
     set parent [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
-    set driver [add_cell BUFx12f_ASAP7_75t_L "clk_memory_drive_[incr memory_count]" $x [expr {$y + [dbu 1.5]}]]
+    set driver [add_cell BUFx16f_ASAP7_75t_SL "clk_memory_drive_[incr memory_count]" $x [expr {$y + [dbu 1.5]}]]
     [$driver findITerm A] connect $parent
     set net [add_net "clk_memory_$memory_count"]
     [$driver findITerm Y] connect $net
@@ -360,7 +375,7 @@ read_sdc flow/antalya_bpp/func.sdc
 # registers 30 ps later than extraction did, so that the cfg registers lead the core registers by as
 # little as the limit allows
 set cfg_target 410.0
-set delay_master BUFx2_ASAP7_75t_R
+set delay_master BUFx16f_ASAP7_75t_SL
 
 proc latest_arrival {pins} {
     set arrivals {}

@@ -276,9 +276,9 @@ foreach net $launching {
 # A leaf whose registers capture a failing path, and keep enough setup as launches and hold at FF on their
 # data inputs, takes delay buffers ahead of its buffer, as in the tree. Hold on their scan inputs is left
 # to the scan-free repair below, since a scan path between neighbours has setup in hand.
-set delay_master BUFx2_ASAP7_75t_R
-set delay_ss 28.0
-set delay_ff 16.0
+set delay_master BUFx16f_ASAP7_75t_SL
+set delay_ss 16.0
+set delay_ff 11.0
 set capturing {}
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
     set net [leaf_net [get_property $path endpoint]]
@@ -328,19 +328,21 @@ foreach pin [all_registers -clock_pins] {
         continue
     }
     lassign [$iterm getAvgXY] found x y
-    add_buffer BUFx4_ASAP7_75t_L clk_sink_drive $x $y $net [list $iterm]
+    add_buffer BUFx12f_ASAP7_75t_SL clk_sink_drive $x $y $net [list $iterm]
     puts [format "eco: %s at %.1f ps of clock slew at SS gets a buffer of its own" [get_full_name $pin] $slew]
 }
 report_slack clock_edits
 
 # core-side scan inputs of the partitions
-# The budget of portN_scan_in[0] counts from a top register, which at FF leads the partition's registers
-# by more than at SS: the top's tree delay is made of small RVT buffers, the partition's of SLVT BUFx16f.
-# The path to the partition's pin must then be at least 97 ps at FF and at most about 215 ps at SS, and
-# small RVT buffers, 2.6 times slower at SS, fit no such path (round 6: hold -9.1 ps on port 2 with setup
-# +10.6 ps). Large LVT and SLVT buffers, whose delay is mostly their own load, vary least between corners,
-# so each buffer on the path takes the size and threshold that gives the larger worst of setup at SS and
-# hold at FF. The repair then leaves these paths alone.
+# The path from portN_scan_in[0] to the partition's pin has a narrow window: its budget counts from a
+# register near the mean with no common-path credit, and behind the pin it meets the partition's hold
+# buffer. Each buffer on the path takes the size and threshold that gives the larger worst of setup at
+# SS and hold at FF, and the repair then leaves these paths alone. The partition's timing view carries
+# none of the partition's own derates, which flat timing counts behind the pin: 15.0 ps of setup at SS
+# and 7.1 ps of hold at FF on port 2 after the seventh ECO round of the third build. Both are held in
+# hand here.
+set scan_setup_allowance 15.0
+set scan_hold_allowance 7.0
 set scan_masters {}
 foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24} {
     foreach vt {SL L R} {
@@ -352,7 +354,7 @@ foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f 
 proc scan_window {pin} {
     set setup [get_property [find_timing_paths -path_delay max -corner slow -to $pin] slack]
     set hold [get_property [find_timing_paths -path_delay min -corner fast -to $pin] slack]
-    return [list $setup $hold]
+    return [list [expr {$setup - $::scan_setup_allowance}] [expr {$hold - $::scan_hold_allowance}]]
 }
 set scan_held {}
 foreach pin [get_pins u_port*/scan_in\[0\]] {
@@ -386,7 +388,7 @@ foreach pin [get_pins u_port*/scan_in\[0\]] {
         }
     }
     lassign [scan_window $pin] setup hold
-    puts [format "eco: %s, %d buffers sized, %s before, setup %.1f ps, hold %.1f ps after" \
+    puts [format "eco: %s, %d buffers sized, %s before, setup %.1f ps, hold %.1f ps after, allowances taken off" \
         [get_full_name $pin] [llength $buffers] $before $setup $hold]
     foreach cell $buffers {
         lappend scan_held $cell

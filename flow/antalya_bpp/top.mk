@@ -33,6 +33,7 @@ top_libs = $(foreach vt,$(TOP_VTS), \
              $(TOP_KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
              $(TOP_KIT)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz) \
            $(TOP_KIT)/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_$(1)_nldm_220122.lib.gz \
+           $(TOP_KIT)/lib/NLDM/asap7sc7p5t_SEQ_SLVT_$(1)_nldm_220123.lib \
            $(TOP_KIT)/lib/NLDM/fakeram7_64x256.lib \
            $(TOP_KIT)/lib/NLDM/fakeram7_128x64.lib
 TOP_SLOW_LIBS := $(call top_libs,SS) $(TOP_BUILD)/views/bpp_port_slow.lib
@@ -46,7 +47,7 @@ top_port_libs = $(foreach vt,L R SL, \
               $(TOP_KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
               $(TOP_KIT)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
 
-# SLVT cells drive the clock spine only, so repair never takes them
+# SLVT cells drive the clock spine and the core trees only, so repair never takes them
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_SL
 
 export TOP_BUILD TOP_ROUTING_LAYER TOP_DONT_USE TOP_CORES
