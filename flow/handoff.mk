@@ -122,20 +122,25 @@ $(HANDOFF_TOP)/antalya_bpp_%.spef: $(HANDOFF_TOP)/antalya_bpp.lef
 	@test -s $@ || { echo "$@ was not written, see $(HANDOFF_LOGS)/antalya_bpp_$*.log"; exit 1; }
 
 # Both levels from synthesis to GDS, their whole sign-off runs, the hand-off views and the own
-# scripts. Every part is a make of its own and runs even when an earlier one failed. The summary gives
-# one line a part, and the exit status is non-zero if any part failed. The recipe runs under make -n
-# too (+), so that the parts show their own commands.
-signoff_part = if $(MAKE) $(2); then summary+="signoff: $(1) passed"; else summary+="signoff: $(1) FAILED"; failed=1; fi; \
+# scripts. Every part is a make of its own and runs even when an earlier one failed. The partition's
+# whole run goes beside the top's build, which needs only the partition's views and GDS, and its output
+# follows once both have ended. The summary gives one line a part, and the exit status is non-zero if
+# any part failed. The recipe runs under make -n too (+), so that the parts show their own commands.
+signoff_status = if $(2); then summary+="signoff: $(1) passed"; else summary+="signoff: $(1) FAILED"; failed=1; fi; \
     $(if $(3),test -f $(3) && summary+=" (SIGNOFF $$(grep -o '"verdict": "[A-Z]*"' $(3) | head -n 1 | cut -d'"' -f4))";) \
     summary+=$$'\n'
+signoff_part = $(call signoff_status,$(1),$(MAKE) $(2),$(3))
+SIGNOFF_PORT_LOG := build/signoff_port_full.log
 SIGNOFF_PORT_OWN := CHECKS_PORT_DATABASE=$(PORT_BUILD)/eco/6_eco.odb
 SIGNOFF_SHIFT := SHIFT_PORT_ODB=$(PORT_BUILD)/eco/6_eco.odb SHIFT_PORT_CHAINS=$(PORT_BUILD)/eco/scan_chains.txt
 
 signoff:
 	+@failed=0; summary=""; \
 	$(call signoff_part,bpp_port to GDS and views,port-gds port-views); \
+	mkdir -p build; $(MAKE) signoff-run-port > $(SIGNOFF_PORT_LOG) 2>&1 & port_run=$$!; \
 	$(call signoff_part,antalya_bpp to GDS,$(TOP_ON_ROUTED_PORT) top-final); \
-	$(call signoff_part,bpp_port sign-off run,signoff-run-port,$(CHECKS_PORT_RUN)/report.json); \
+	wait $$port_run; port_status=$$?; cat $(SIGNOFF_PORT_LOG); \
+	$(call signoff_status,bpp_port sign-off run,test $$port_status -eq 0,$(CHECKS_PORT_RUN)/report.json); \
 	$(call signoff_part,antalya_bpp sign-off run,signoff-run-top,$(CHECKS_TOP_RUN)/report.json); \
 	$(call signoff_part,hand-off views,handoff); \
 	$(call signoff_part,checks,checks $(SIGNOFF_PORT_OWN)); \

@@ -152,7 +152,8 @@ checks-selftest` plant a fault into an input that otherwise passes, for each che
 `make signoff` takes both levels from a clean checkout to GDS and judges them. It builds the
 partition through its ECO stage to GDS and views, then the top on those views and that GDS, and
 runs `signoff run` whole on each level with `--record`, into `build/signoff_port_full` and
-`build/signoff_top_full`. The project's own scripts follow: `make checks` and `make checks-selftest`
+`build/signoff_top_full`. The partition's whole run goes beside the top's build, with its output in
+`build/signoff_port_full.log`. The project's own scripts follow: `make checks` and `make checks-selftest`
 on those two runs, the scan shift simulation on the partition after its ECO and on the final top,
 and the four-state reset simulation, each with its self-test. Every part runs in a make of its own,
 even when an earlier part failed. The command ends with one line a part, and its exit status is
