@@ -291,7 +291,7 @@ foreach inst [$block getInsts] {
 }
 dict set group_drivers cfg $divider
 
-# group sinks, by the registers and memories they clock
+# group sinks, by the registers they clock
 set group_pins {}
 foreach group [dict keys $group_drivers] {
     set pins {}
@@ -314,10 +314,6 @@ foreach group [dict keys $group_drivers] {
     }
     dict set group_pins $group $pins
 }
-foreach memory $memories {
-    lassign $memory column inst mterm
-    dict lappend group_pins band_$column "[$inst getName]/[$mterm getName]"
-}
 
 # legal places for the trunk and the drivers before the tree is built around them
 detailed_placement
@@ -334,41 +330,35 @@ clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf BUFx16f_ASAP7_75t_SL 
     -buf_list $clock_buffers -sink_clustering_enable -apply_ndr none
 set_dont_use $::env(TOP_DONT_USE)
 
-# memories onto the register tree
-# Each gets a buffer of its own beside its clock pin, fed from the net that feeds the leaf buffer of
-# the nearest flop, so that it sits one leaf level down like the flops.
+# memories
+# Each memory gets a buffer of its own beside its clock pin, fed from the root of its column's register
+# tree, and is delayed as a group of its own to a target ahead of the registers. A memory holds its
+# inputs 50 ps after its clock, and clocked with the registers its write inputs from the partitions
+# missed hold at FF by up to 24 ps on more than 1,500 pins. Its read and write paths keep over 300 ps
+# of setup at SS. After the tree's repair the memories lead the top's registers by about 37 ps at SS and
+# 24 ps at FF, and the skew over both levels grows from 62.6 to 73.7 ps at SS.
+set memory_lead 50.0
 set memory_count 0
 foreach memory $memories {
     lassign $memory column inst mterm
     lassign [centre [$inst findITerm [$mterm getName]]] x y
-    set best ""
-    foreach name [dict get $group_pins band_$column] {
-        set sink [$block findInst [file dirname $name]]
-        if {$sink eq "NULL" || [string match fakeram* [[$sink getMaster] getName]]} {
-            continue
-        }
-        lassign [centre $sink] sink_x sink_y
-        set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-        if {$best eq "" || $distance < $best} {
-            set best $distance
-            set leaf [[$sink findITerm CLK] getNet]
-        }
-    }
-    set parent [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+    set parent [[[dict get $group_drivers band_$column] findITerm Y] getNet]
     set driver [add_cell BUFx16f_ASAP7_75t_SL "clk_memory_drive_[incr memory_count]" $x [expr {$y + [dbu 1.5]}]]
     [$driver findITerm A] connect $parent
     set net [add_net "clk_memory_$memory_count"]
     [$driver findITerm Y] connect $net
     [$inst findITerm [$mterm getName]] connect $net
+    dict set group_drivers memory_$memory_count $driver
+    dict set group_pins memory_$memory_count [list "[$inst getName]/[$mterm getName]"]
     puts "cts: [$inst getName] from [$parent getName]"
 }
 detailed_placement
 
 # delay of each group
-# A group is a column's band registers and memories, or the registers behind one clock gate. Buffers go
+# A group is a column's band registers, the registers behind one clock gate, or a memory. Buffers go
 # in until the group's latest register is within one buffer of the partition's latest register, the
 # model's insertion behind the pins, and never past it, which keeps the insertion at the partition's.
-# The cfg registers have a target of their own.
+# The cfg registers and the memories have targets of their own.
 set ::clock_tree_built 1
 read_sdc flow/antalya_bpp/func.sdc
 # clk_cfg is held 10 ps under its 420 ps limit by the placement's estimate, which read its routed
@@ -451,7 +441,12 @@ proc balance {groups label} {
         set changed 0
         set latest {}
         foreach group $groups {
-            set goal [expr {$group eq "cfg" ? $::cfg_target : $target}]
+            set goal $target
+            if {$group eq "cfg"} {
+                set goal $::cfg_target
+            } elseif {[string match memory_* $group]} {
+                set goal [expr {$target - $::memory_lead}]
+            }
             set arrival [latest_arrival [dict get $::group_pins $group]]
             lappend latest $arrival
             # neighbours on a shared driver move a group too, so a measured step outside 10 to 60 ps is not kept
@@ -503,7 +498,7 @@ balance [dict keys $group_drivers] group
 set leaf_drivers {}
 set leaf_pins {}
 foreach group [dict keys $group_drivers] {
-    if {$group eq "cfg"} {
+    if {$group eq "cfg" || [string match memory_* $group]} {
         continue
     }
     foreach name [dict get $group_pins $group] {
