@@ -74,9 +74,18 @@ set capacitance_before [sta::max_capacitance_violation_count]
 puts "eco: routed, $slew_before slew and $capacitance_before capacitance violations"
 
 # A database without a violation is passed on unchanged, and the round's route steps are skipped.
+# With both corners loaded, clk_cfg takes the slow corner's latency up to the divider at the fast one too,
+# and cfg_phase, timed against clk_cfg's mean arrival, reads a miss that a session with one corner does not
+# (fourth build's fill stage: -38.4 ps here, +21.2 ps with SS alone). Its setup is left to sign-off, which
+# loads one corner a session, and the repair leaves its path alone.
 set hold_work [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
 free_scan 0
-set setup_work [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+set setup_work 0
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    if {[get_full_name [get_property $path endpoint]] ne "cfg_phase"} {
+        incr setup_work
+    }
+}
 puts "eco: $setup_work setup and $hold_work hold endpoints fail"
 if {$setup_work + $hold_work + $slew_before + $capacitance_before == 0} {
     puts "eco: nothing to repair, the database is copied through"
@@ -405,6 +414,16 @@ report_slack scan_inputs
 # Slew keeps 20% in hand, since the new route of round 4 left two nets that the repair had met with 10%
 # over the 320 ps limit (367 ps at SS on place8448/A).
 repair_design -slew_margin 20 -cap_margin 10
+set phase_nets {}
+foreach point [get_property [find_timing_paths -path_delay max -to [get_ports cfg_phase]] points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output"} {
+        lappend phase_nets [get_nets -of_objects $pin]
+    }
+}
+foreach net $phase_nets {
+    set_dont_touch $net
+}
 repair_timing -setup -setup_margin 10 -max_passes 10
 repair_timing -hold -hold_margin 8 -setup_margin 5 -max_buffer_percent 10
 free_scan 1
@@ -415,6 +434,9 @@ report_slack repaired
 foreach cell $scan_held {
     unset_dont_touch $cell
     unset_dont_touch [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+}
+foreach net $phase_nets {
+    unset_dont_touch $net
 }
 
 # only the new and resized cells move
