@@ -342,16 +342,21 @@ foreach pin [all_registers -clock_pins] {
 }
 report_slack clock_edits
 
-# core-side scan inputs of the partitions
-# The path from portN_scan_in[0] to the partition's pin has a narrow window: its budget counts from a
-# register near the mean with no common-path credit, and behind the pin it meets the partition's hold
-# buffer. Each buffer on the path takes the size and threshold that gives the larger worst of setup at
-# SS and hold at FF, and the repair then leaves these paths alone. The partition's timing view carries
-# none of the partition's own derates, which flat timing counts behind the pin: 15.0 ps of setup at SS
-# and 7.1 ps of hold at FF on port 2 after the seventh ECO round of the third build. Both are held in
-# hand here.
-set scan_setup_allowance 15.0
-set scan_hold_allowance 7.0
+# core-side scan inputs
+# The path from a clk_core scan input to its first register has a narrow window: its budget counts from
+# a register near the mean with no common-path credit, and the register at its end may not follow the
+# mean between corners (the top's u_axis_slice.m_axis_tdata[60], early at SS and late at FF, missed hold
+# by 7.7 ps behind nine small RVT buffers that the repair could not lengthen for setup). Each buffer on
+# the path takes the size and threshold that gives the larger worst of setup at SS and hold at FF, and
+# the repair then leaves these paths alone. The partition's timing view carries none of the partition's
+# own derates, which flat timing counts behind the pin: 15.0 ps of setup at SS and 7.1 ps of hold at FF
+# on port 2 after the seventh ECO round of the third build. Both are held in hand at the partitions'
+# pins.
+set scan_ends {}
+foreach pin [get_pins u_port*/scan_in\[0\]] {
+    lappend scan_ends [list $pin 15.0 7.0]
+}
+lappend scan_ends [list [get_property [find_timing_paths -path_delay min -corner fast -from [get_ports scan_in]] endpoint] 0.0 0.0]
 set scan_masters {}
 foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24} {
     foreach vt {SL L R} {
@@ -360,13 +365,14 @@ foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f 
         }
     }
 }
-proc scan_window {pin} {
+proc scan_window {pin setup_allowance hold_allowance} {
     set setup [get_property [find_timing_paths -path_delay max -corner slow -to $pin] slack]
     set hold [get_property [find_timing_paths -path_delay min -corner fast -to $pin] slack]
-    return [list [expr {$setup - $::scan_setup_allowance}] [expr {$hold - $::scan_hold_allowance}]]
+    return [list [expr {$setup - $setup_allowance}] [expr {$hold - $hold_allowance}]]
 }
 set scan_held {}
-foreach pin [get_pins u_port*/scan_in\[0\]] {
+foreach end $scan_ends {
+    lassign $end pin setup_allowance hold_allowance
     set path [find_timing_paths -path_delay min -corner fast -to $pin]
     set buffers {}
     foreach point [get_property $path points] {
@@ -379,7 +385,7 @@ foreach pin [get_pins u_port*/scan_in\[0\]] {
             lappend buffers $cell
         }
     }
-    lassign [scan_window $pin] setup hold
+    lassign [scan_window $pin $setup_allowance $hold_allowance] setup hold
     set best [expr {min($setup, $hold)}]
     set before [format "setup %.1f ps, hold %.1f ps" $setup $hold]
     for {set pass 0} {$pass < 3} {incr pass} {
@@ -387,7 +393,7 @@ foreach pin [get_pins u_port*/scan_in\[0\]] {
             set keep [get_property $cell ref_name]
             foreach master $scan_masters {
                 replace_cell $cell $master
-                lassign [scan_window $pin] setup hold
+                lassign [scan_window $pin $setup_allowance $hold_allowance] setup hold
                 if {min($setup, $hold) > $best + 0.05} {
                     set best [expr {min($setup, $hold)}]
                     set keep $master
@@ -396,9 +402,9 @@ foreach pin [get_pins u_port*/scan_in\[0\]] {
             replace_cell $cell $keep
         }
     }
-    lassign [scan_window $pin] setup hold
-    puts [format "eco: %s, %d buffers sized, %s before, setup %.1f ps, hold %.1f ps after, allowances taken off" \
-        [get_full_name $pin] [llength $buffers] $before $setup $hold]
+    lassign [scan_window $pin $setup_allowance $hold_allowance] setup hold
+    puts [format "eco: %s, %d buffers sized, %s before, setup %.1f ps, hold %.1f ps after, less %.1f ps and %.1f ps held in hand" \
+        [get_full_name $pin] [llength $buffers] $before $setup $hold $setup_allowance $hold_allowance]
     foreach cell $buffers {
         lappend scan_held $cell
         set_dont_touch $cell
