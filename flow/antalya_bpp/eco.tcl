@@ -73,6 +73,39 @@ set slew_before [sta::max_slew_violation_count]
 set capacitance_before [sta::max_capacitance_violation_count]
 puts "eco: routed, $slew_before slew and $capacitance_before capacitance violations"
 
+# core-side scan inputs
+# The path from a clk_core scan input to its first register has a narrow window: its budget counts from
+# a register near the mean with no common-path credit, and the register at its end may not follow the
+# mean between corners (the top's u_axis_slice.m_axis_tdata[60], early at SS and late at FF, missed hold
+# by 7.7 ps behind nine small RVT buffers that the repair could not lengthen for setup). Each buffer on
+# the path takes the size and threshold that gives the larger worst of setup at SS and hold at FF, and
+# the repair then leaves these paths alone.
+# Flat timing over both levels reads these paths' setup at SS later than this session does, for two
+# reasons. Flat, the budget counts from a partition register near the mean, whose late arrival at SS
+# is about 10 ps after that of the top register that this session takes. The partition's timing view
+# carries none of the partition's own derates, which flat timing counts behind the pin, about 16 ps
+# more. On the fourth build's third round flat setup was 25.9 to 30.9 ps below this session's figure at
+# the partitions' pins and 10.2 ps below it on the top's scan_in, while flat hold at FF was within 3 ps
+# of it, and no lower. That much setup is held in hand.
+set scan_ends {}
+foreach pin [get_pins u_port*/scan_in\[0\]] {
+    lappend scan_ends [list $pin 31.0 0.0]
+}
+lappend scan_ends [list [get_property [find_timing_paths -path_delay min -corner fast -from [get_ports scan_in]] endpoint] 10.0 0.0]
+set scan_masters {}
+foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24} {
+    foreach vt {SL L R} {
+        if {[llength [get_lib_cells -quiet */${size}_ASAP7_75t_$vt]]} {
+            lappend scan_masters ${size}_ASAP7_75t_$vt
+        }
+    }
+}
+proc scan_window {pin setup_allowance hold_allowance} {
+    set setup [get_property [find_timing_paths -path_delay max -corner slow -to $pin] slack]
+    set hold [get_property [find_timing_paths -path_delay min -corner fast -to $pin] slack]
+    return [list [expr {$setup - $setup_allowance}] [expr {$hold - $hold_allowance}]]
+}
+
 # A database without a violation is passed on unchanged, and the round's route steps are skipped.
 # With both corners loaded, clk_cfg takes the slow corner's latency up to the divider at the fast one too,
 # and cfg_phase, timed against clk_cfg's mean arrival, reads a miss that a session with one corner does not
@@ -87,7 +120,16 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoi
     }
 }
 puts "eco: $setup_work setup and $hold_work hold endpoints fail"
-if {$setup_work + $hold_work + $slew_before + $capacitance_before == 0} {
+set scan_work 0
+foreach end $scan_ends {
+    lassign $end pin setup_allowance hold_allowance
+    lassign [scan_window $pin $setup_allowance $hold_allowance] setup hold
+    if {min($setup, $hold) < 0} {
+        incr scan_work
+    }
+}
+puts "eco: $scan_work scan inputs short of their window"
+if {$setup_work + $hold_work + $scan_work + $slew_before + $capacitance_before == 0} {
     puts "eco: nothing to repair, the database is copied through"
     foreach suffix {odb def v spef} {
         file copy -force $input.$suffix $final/6_final.$suffix
@@ -342,34 +384,7 @@ foreach pin [all_registers -clock_pins] {
 }
 report_slack clock_edits
 
-# core-side scan inputs
-# The path from a clk_core scan input to its first register has a narrow window: its budget counts from
-# a register near the mean with no common-path credit, and the register at its end may not follow the
-# mean between corners (the top's u_axis_slice.m_axis_tdata[60], early at SS and late at FF, missed hold
-# by 7.7 ps behind nine small RVT buffers that the repair could not lengthen for setup). Each buffer on
-# the path takes the size and threshold that gives the larger worst of setup at SS and hold at FF, and
-# the repair then leaves these paths alone. The partition's timing view carries none of the partition's
-# own derates, which flat timing counts behind the pin: 15.0 ps of setup at SS and 7.1 ps of hold at FF
-# on port 2 after the seventh ECO round of the third build. Both are held in hand at the partitions'
-# pins.
-set scan_ends {}
-foreach pin [get_pins u_port*/scan_in\[0\]] {
-    lappend scan_ends [list $pin 15.0 7.0]
-}
-lappend scan_ends [list [get_property [find_timing_paths -path_delay min -corner fast -from [get_ports scan_in]] endpoint] 0.0 0.0]
-set scan_masters {}
-foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24} {
-    foreach vt {SL L R} {
-        if {[llength [get_lib_cells -quiet */${size}_ASAP7_75t_$vt]]} {
-            lappend scan_masters ${size}_ASAP7_75t_$vt
-        }
-    }
-}
-proc scan_window {pin setup_allowance hold_allowance} {
-    set setup [get_property [find_timing_paths -path_delay max -corner slow -to $pin] slack]
-    set hold [get_property [find_timing_paths -path_delay min -corner fast -to $pin] slack]
-    return [list [expr {$setup - $setup_allowance}] [expr {$hold - $hold_allowance}]]
-}
+# core-side scan inputs, sized with the windows defined above
 set scan_held {}
 foreach end $scan_ends {
     lassign $end pin setup_allowance hold_allowance
