@@ -192,9 +192,11 @@ that is not yet shown by its run, and says why.
        inverters under a three-track, double-spacing rule, routed ahead of the signals) brings the routed
        top to 701.5 ps and the partition's SLVT tree reaches 200.6 ps at its latest register, against the
        134.7 ps that the spine leaves with a 30 ps reserve. ``clk_cfg`` is at 343.2 ps, and its paths into
-       the core still take most of the hold buffers.
+       the core still take most of the hold buffers. The fourth build, with the partition's clock cells below
+       the taps, reads 702.2 ps flat, skew 90.8 ps and ``clk_cfg`` 387.7 ps.
      - spine record per segment (``runs/antalya_bpp_spine.rst``), partition tree attempts
-       (``runs/bpp_port_route.rst``), routed top's clock report (``runs/antalya_bpp_bus_route.rst``)
+       (``runs/bpp_port_route.rst``), routed top's clock report (``runs/antalya_bpp_bus_route.rst``),
+       ``make checks-clock`` on the fourth build (``runs/antalya_bpp_fourth_build.rst``)
    * - Found by the routed top: the global route left an overflow of 724 beside column 1, and 520 nets detoured
        around partitions 0 and 1, because eight 44-bit buses and their flags ran to the west end and the arbiter
        held a copy of all eight entries. A shared bus registered in every column fails in four ways unless it is
@@ -335,16 +337,18 @@ that is not yet shown by its run, and says why.
        at FF while it matches them at SS, and with 480 ps outside the block the path may take 220 ps at SS
        where it needs 98.5 ps at FF, a ratio that no buffer reaches (2.6 in place).
      - medium
-     - Fixed by ECO in sign-off's view, open flat. A budget of 400 ps closed it in ECO rounds 4 and 5, and
-       sign-off's ``sdc`` item rejected the budget, since a port without a budget of its own keeps half the
-       period outside. From round 7 the ECO stage sizes each buffer on these paths among large LVT and SLVT
-       buffers, whose delay varies least between corners, for the larger worst of setup at SS and hold at FF
-       (port 2: +9.7 and +7.7 ps after the route). Flat over both levels the budget counts from the whole
-       block's mean, which the partitions' registers put 26.3 ps later at FF, so the same paths miss setup
-       there (-15.3 ps). The top's tree delay is to be built from cells that scale between corners like the
-       partition's tree, which needs a rebuild from the tree stage.
-     - the top's whole sign-off runs on rounds 4, 6 and 7, items ``sdc`` and ``slack``; ``make checks-flat`` on
-       round 7 (``runs/antalya_bpp_closure.rst``)
+     - Fixed. A budget of 400 ps closed it in ECO rounds 4 and 5, and sign-off's ``sdc`` item rejected the
+       budget, since a port without a budget of its own keeps half the period outside. From round 7 the ECO
+       stage sizes each buffer on these paths for the larger worst of setup at SS and hold at FF, which closed
+       it in sign-off's view, but flat over both levels the budget counted from the whole block's mean, which
+       the partitions' registers put 26.3 ps later at FF, and the same paths missed setup (-15.3 ps). The
+       fourth build builds the top's trees below the taps from the partition's clock cells, so that the top's
+       registers follow the partition's between corners, and the ECO stage holds in hand the 26 to 31 ps of
+       setup at SS by which flat timing still reads these paths lower (its reference register and the
+       partition's own derates). Flat setup is then +10.4 ps at SS and hold +9.5 ps or more at FF on them.
+     - the top's whole sign-off runs on rounds 4, 6 and 7 of the third build and round 4 of the fourth, items
+       ``sdc`` and ``slack``; ``make checks-flat`` on round 7 of the third build and rounds 3 and 4 of the
+       fourth (``runs/antalya_bpp_closure.rst``, ``runs/antalya_bpp_fourth_build.rst``)
    * - Found by the flat timing script on the second ECO round's database: hold -1.7 ps at FF from
        ``u_port4/u_window/buf_wdata[123]`` into ``u_buf4.u_macro``, where the top's view through the
        partition's model reads +7.0 ps. The model's clock-to-output arc is 178.7 ps against 167.1 ps through

@@ -109,13 +109,14 @@ Clocks
    * - ``clk_core``
      - the chip clock generator at the north-west corner, into the pin at 2.028 um on the north edge
      - 1.0417 GHz
-     - The block's budgets count from the mean arrival at its registers, which the timing views give. Today it
-       is 0.664, 0.542 and 0.483 ns at SS, TT and FF, and the latest register is reached at 0.713 ns at SS,
-       while the insertion limit is 600 ps.
+     - The block's budgets count from the mean arrival at its registers, which the timing views give. Today the
+       mean is 0.602, 0.504 and 0.459 ns at SS, TT and FF, the register nearest it is reached at 0.665, 0.556
+       and 0.506 ns on its late path, and the latest register at 0.702 ns at SS, while the insertion limit is
+       600 ps.
    * - ``clk_cfg``
      - none: the block divides ``clk_core`` by two and has no ``clk_cfg`` pin
      - 520.8 MHz
-     - mean arrival at the cfg registers 0.359, 0.256 and 0.198 ns at SS, TT and FF
+     - mean arrival at the cfg registers 0.319, 0.241 and 0.201 ns at SS, TT and FF
    * - ``clk_portN``
      - forwarded with port N's samples, from the same reference as ``clk_core`` but with any phase
      - 781.25 MHz
@@ -395,8 +396,8 @@ Each item still open at sign-off, and what it means for the chip until it is clo
      - A chip LVS that traces into the partitions may report the same count. The partition's own GDS passes its
        wells check.
    * - ``clk_core`` insertion
-     - 712.8 ps at SS against 600 ps, flat over both levels
-     - The neighbouring logic is clocked at the mean arrival that the timing views give (0.664 ns at SS), later
+     - 702.2 ps at SS against 600 ps, flat over both levels
+     - The neighbouring logic is clocked at the mean arrival that the timing views give (0.602 ns at SS), later
        than a 600 ps tree would put it.
    * - partition clock insertion
      - 180.0 ps mean and 199.8 ps latest at SS against 150 ps within 25 ps
@@ -404,8 +405,3 @@ Each item still open at sign-off, and what it means for the chip until it is clo
    * - partition utilization
      - 65.96% routed against 58%
      - none, since the outline is unchanged
-   * - flat timing
-     - functional setup -15.3 ps at SS on the partitions' core-chain scan inputs (``portN_scan_in[0]``), flat
-       over both levels, where the budget counts from the mean of both levels' registers; sign-off's view,
-       from the top's registers, passes; hold and shift met
-     - none in shift; in the functional mode these pins carry nothing

@@ -685,6 +685,16 @@ a fixed target of 150 ps within 25 ps, taken from its timing model, and every to
 included, is delayed to arrive with the partition registers. The SRAM clock pins hang on the register tree, not
 on a separate macro tree.
 
+Below each drop the top's trees use the cells of the partition's own tree, so that the top's registers follow
+the partition's registers from SS to FF. The RTL's clock gates are sized up to ICGx4 in SLVT, and the drivers,
+tree buffers and delay buffers are BUFx12f and BUFx16f in SLVT. Built from the RTL's ICGx1 and small buffers in
+RVT, the top's delay below the taps was 158.5 ps at SS but 89.0 ps at FF, against about 170 and 120 ps inside a
+partition, so the top's registers led the partition's by 26 ps at FF. The port budgets count from the mean
+arrival, and that lead moved every budget by 26 ps between the top's own timing and flat timing over both
+levels. Each memory has a driver of its own on the root of its column's register tree and is balanced to 50 ps
+ahead of the registers' target, because a memory holds its inputs 50 ps after its clock while its read and write
+paths keep more than 300 ps of setup at SS. Routed, the memories are the earliest ``clk_core`` sinks.
+
 The table below is the plan's budget. Measured on the routed spine (``runs/antalya_bpp_spine.rst``), the pin to
 the band centre takes about 250 ps, the centre to each tap 146 to 156 ps and the tap to the partition pin about
 26 ps, so the partition pins are reached at 422 to 435 ps and the limit leaves a partition 134.7 ps with a 30 ps
@@ -1078,9 +1088,9 @@ partition passes and the top does not, so the table gives the figures of the exi
 stays listed as pending in the sign-off configuration until a run meets it.
 
 The partition's figures come from its database after its second ECO round, built by the stages of
-``b8ea156`` and signed off at ``10d5580``. The top's come from its database after its seventh ECO round, the
-stages of ``bc5a89b`` on the partition's views after its ECO. Both levels are built from the RTL frozen at
-``3608f4e``. The runs are these:
+``b8ea156`` and signed off at ``10d5580``. The top's come from its fourth build after its fourth ECO round, the
+stages of ``e36637c`` to ``3138269`` on the partition's views after its ECO. Both levels are built from the RTL
+frozen at ``3608f4e``. The runs are these:
 
 .. list-table::
    :header-rows: 1
@@ -1089,13 +1099,13 @@ stages of ``bc5a89b`` on the partition's views after its ECO. Both levels are bu
    * - run
      - what was run
    * - A
-     - the top's whole sign-off run in both modes, configuration of ``2a54a5e``, 6 threads, recorded in
-       ``runs/signoff.csv``
+     - the top's whole sign-off run in both modes, configuration of ``3138269``, 8 threads, recorded in
+       ``runs/signoff.csv`` (``build/signoff_top2_r4``)
    * - B
-     - ``make -k checks`` with the scripts of commit ``2a54a5e``, 3 threads, on the netlist and extracted
-       parasitics of the first whole run on the same database (``build/signoff_top_full``, configuration of
-       ``bc5a89b``) and of the partition's whole run on its second ECO round (``build/signoff_port_full``), the
-       run that ends SIGNOFF PASS, and on the two final databases and their GDS
+     - ``make -k checks`` with the scripts of commit ``3138269``, 3 threads, on the netlist and extracted
+       parasitics of run A and of the partition's whole run on its second ECO round
+       (``build/signoff_port_full``), the run that ends SIGNOFF PASS, and on the two final databases and their
+       GDS
    * - C
      - the bench runs ``workload`` and ``latency`` inside run A, on the RTL of ``3608f4e``
 
@@ -1187,33 +1197,33 @@ latest less the earliest arrival over the same sinks. The ``clk_cfg`` insertion 
      - limit
    * - top's registers
      - 5,070
-     - 617.6 to 712.8
+     - 630.5 to 692.1
      -
    * - partitions' registers
      - 34,080
-     - 646.3 to 702.9
+     - 648.7 to 702.2
      -
    * - memories
      - 10
-     - 642.6 to 697.1
+     - 611.4 to 629.3
      -
    * - ``clk_core`` insertion
      -
-     - 712.8 (missed)
+     - 702.2 (missed)
      - 600
    * - ``clk_core`` skew
      -
-     - 95.2
+     - 90.8
      - 100
    * - ``clk_cfg`` registers, insertion
      - 113
-     - 341.8 to 383.7
+     - 335.0 to 387.7
      - 420
 
 The spine reaches the partition pins at 422.0 to 440.7 ps at SS, and the partition's tree adds up to 199.8 ps
-behind its pin, so the partitions' registers alone end at 702.9 ps. The top's registers are delayed to arrive
-with them. The latest, ``u_regs.stat_west[45]``, sits on a leaf that the ECO stage delayed by one buffer for
-setup (``runs/antalya_bpp_closure.rst``).
+behind its pin, so the partitions' registers alone end at 702.2 ps. The top's registers are delayed to arrive
+with them, the latest being ``u_band2.bus_chunk_west[6]`` at 692.1 ps, and the memories are clocked ahead of them
+for their input hold, so that they are the earliest sinks and set the skew (``runs/antalya_bpp_fourth_build.rst``).
 
 Summary
 -------
@@ -1231,66 +1241,64 @@ Summary
      - 80 ps
      - 28.9 ps at SS and 16.4 ps at FF on the worst port
      - B
-     - ``2a54a5e``
+     - ``3138269``
    * - forwarded-clock insertion, each port
      - 300 ps
      - 168.4 ps at SS
      - B
-     - ``2a54a5e``
+     - ``3138269``
    * - ``clk_core`` insertion over both levels
      - 600 ps
-     - 712.8 ps at SS (missed)
+     - 702.2 ps at SS (missed)
      - B
-     - ``2a54a5e``
+     - ``3138269``
    * - ``clk_core`` skew over both levels
      - 100 ps
-     - 95.2 ps at SS
+     - 90.8 ps at SS
      - B
-     - ``2a54a5e``
+     - ``3138269``
    * - ``clk_cfg`` insertion
      - 420 ps
-     - 383.7 ps at SS
+     - 387.7 ps at SS
      - B
-     - ``2a54a5e``
+     - ``3138269``
    * - slot, scaled to 32 lanes
      - 4,160 cycles
      - 8,320 x 16 / 32 = 4,160 cycles
      - C
-     - ``2a54a5e``
+     - ``3138269``
    * - latency from the window flag to the result, without contention, scaled to 32 lanes
      - 8,400 cycles
      - 16,607 x 16 / 32 = 8,303.5 cycles
      - C
-     - ``2a54a5e``
+     - ``3138269``
    * - top's timing in sign-off, every mode at SS, TT and FF
      - 0 ps
-     - setup +7.1 ps and hold +7.2 ps, every mode and corner
+     - setup +24.5 ps and hold +5.4 ps, every mode and corner
      - A
-     - ``2a54a5e``
+     - ``3138269``
    * - flat timing, both levels, every mode at SS and FF
      - 0 ps
-     - functional setup -15.3 ps at SS on the partitions' core-chain scan inputs (missed); hold +5.1 ps at
-       FF; shift met
+     - functional setup +10.4 ps at SS and hold +5.1 ps at FF; shift setup +235.5 ps and hold +5.1 ps
      - B
-     - ``2a54a5e``
+     - ``3138269``
    * - SLVT share, partition, top and whole design
      - 25%
-     - 1.61%, 0.40% and 1.50%
+     - 1.61%, 3.73% and 1.78%
      - B
-     - ``2a54a5e``
+     - ``3138269``
    * - design rules of section Design rules
      - no fault
      - no fault at either level
      - B
-     - ``2a54a5e``
+     - ``3138269``
 
 The slot and latency come from the bench's ``workload`` and ``latency`` runs in the top's whole sign-off run,
 which also check them against the specification's limits as goals. Flat timing includes paths through the
-memories, whose typical-only model makes those paths estimates. The one class of timing left open is flat
-functional setup on the partitions' core-chain scan inputs, which carry nothing in the functional mode. Their
-budget counts from the mean arrival at the registers. Sign-off, through the partition's model, takes the top's
-registers, and its view passes once the ECO stage has sized the paths' buffers for both corners. Flat, the mean
-takes in the partitions' registers, which arrive 7.9 ps later at SS and 26.3 ps later at FF than the top's, and
-the same paths miss setup by 15.3 ps.
+memories, whose typical-only model makes those paths estimates. On the core-side scan inputs, flat timing reads
+26 to 31 ps less setup at SS than the top's sign-off does, because flat the budget counts from a partition
+register, whose late arrival at SS is about 10 ps after the top register's, and the partition's own derates
+count behind its pins, which its timing view leaves out. The ECO stage holds that much setup in hand on those
+paths, and flat hold at FF reads within 3 ps of sign-off there (``runs/antalya_bpp_fourth_build.rst``).
 The hand-off views of both levels are written from the databases above by ``make handoff``. Not measured: the TT
 corner of the capture band and clock figures.

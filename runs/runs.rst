@@ -75,6 +75,14 @@ top        sign-off 6    all [10]_  +4.4        0           -9.4       0        
 top        ECO 9 [24]_   clk_core   -4.1        -4.1        +7.2       0         0      81,295 [3]_   antalya_bpp_closure.rst
 top        sign-off 7    all [25]_  +7.1        0           +7.2       0         pass   81,295 [3]_   antalya_bpp_closure.rst
 top        sign-off 8    all [10]_  +7.1        0           +7.2       0         pass   81,295 [3]_   antalya_bpp_closure.rst
+top        tree 5 [26]_  clk_core   +87.8       0           -76.1      n/a       n/a    81,026 [3]_   antalya_bpp_fourth_build.rst
+top        grt 8 [26]_   clk_core   +86.2       0           -81.7      0         n/a    81,190 [3]_   antalya_bpp_fourth_build.rst
+top        ECO 10 [27]_  clk_core   0.0         0           -74.3      0         0      81,238 [3]_   antalya_bpp_fourth_build.rst
+top        ECO 11 [27]_  clk_core   0.0         0           -7.7       0         0      81,245 [3]_   antalya_bpp_fourth_build.rst
+top        ECO 12 [27]_  clk_core   0.0         0           +9.2       0         n/a    81,245 [3]_   antalya_bpp_fourth_build.rst
+top        sign-off 9    all [10]_  +9.5        0           +5.3       0         pass   81,245 [3]_   antalya_bpp_fourth_build.rst
+top        ECO 13 [27]_  clk_core   0.0         0           +9.2       0         0      81,246 [3]_   antalya_bpp_fourth_build.rst
+top        sign-off 10   all [10]_  +24.5       0           +5.4       0         pass   81,246 [3]_   antalya_bpp_fourth_build.rst
 =========  ============  =========  ==========  ==========  =========  ========  =====  ============  ======================
 
 .. [1] A global route outside the flow, M2 to M5 with an adjustment of 0.25, on the placed
@@ -126,3 +134,9 @@ top        sign-off 8    all [10]_  +7.1        0           +7.2       0        
    which reads +51.6 ps in a session with SS alone.
 .. [25] The whole sign-off run on round 7's database with the pending row of the top's slack still in place; the
    row was the run's only failure. Setup and hold as in [10]_.
+.. [26] The fourth build, from the tree stage on the third build's placement: the partition's clock cells (ICGx4,
+   BUFx12f and BUFx16f in SLVT) below the taps and the memories clocked ahead of the registers. Setup at SS with
+   the spine's extracted wires and the other nets estimated; hold is the worst at FF.
+.. [27] ECO rounds 1 to 4 of the fourth build. Setup and TNS are the fill stage's one-corner session at SS, hold
+   the round's own session at FF on the database it started from (the third round found nothing to repair and
+   passed its database through); DRC is the detailed route's count.

@@ -2,21 +2,21 @@ name,figure,value
 antalya_bpp,bench_lanes,16
 antalya_bpp,bench_latency_cycles,16607
 antalya_bpp,bench_slot_cycles,8320
-antalya_bpp,cell_area_um2,3707.55
+antalya_bpp,cell_area_um2,3658.38
 antalya_bpp,core_area_um2,143209
 antalya_bpp,die_area_um2,145505
 antalya_bpp,excepted_endpoints,32
 antalya_bpp,exceptions,8
-antalya_bpp,hold_slack_ns,0.007193
+antalya_bpp,hold_slack_ns,0.005416
 antalya_bpp,latency_cycles_at_32_lanes,8303.5
 antalya_bpp,max_delays_ns,0.96
 antalya_bpp,period_ns,0.96
-antalya_bpp,power_mw,108.715
-antalya_bpp,setup_slack_ns,0.007121
+antalya_bpp,power_mw,110.833
+antalya_bpp,setup_slack_ns,0.02454
 antalya_bpp,slot_cycles_at_32_lanes,4160
 antalya_bpp,synth_cells,13321
 antalya_bpp,timed_endpoints,34363
-antalya_bpp,wire_length_um,743772
+antalya_bpp,wire_length_um,741649
 bpp_port,bench_lanes,16
 bpp_port,bench_slot_cycles,8320
 bpp_port,cell_area_um2,5040.2

@@ -27,70 +27,65 @@ Both levels were built again from an empty build folder (`runs/antalya_bpp_closu
 only the three survivors argued in `runs/bench.rst` are left.
 
 The top `antalya_bpp` is built on those views with only the divider's clock gate on the clock root. Its
-third build (`runs/antalya_bpp_closure.rst`) runs from the spine stage with four fixes found on the second:
-the spine and fill stages now extract with the kit's via resistance, as sign-off does; the repair and
-global-route stages read the constraints again once the parasitics are in, so the stream and AXI4-Lite budgets
-count from the same register as in sign-off; obstructions beside the spine's drops keep the signal route clear
-of them; and each ECO round routes every signal net again with the spine held as special wiring. The global
-route has no overflow and no detoured net, and the detailed route and all seven ECO rounds' routes end clean.
-Besides its repair, the ECO stage moves the cfg tree's leaf buffers to their sinks, takes a delay buffer off a
-leaf that launches failing paths or adds one above a leaf that captures them where setup and hold allow, gives
-a register on a branch net a clock buffer of its own, and holds 10 ps more hold at the memories' clock pins,
-where the partition's timing model reads about 9 ps more hold than the flat netlist.
+fourth build (`runs/antalya_bpp_fourth_build.rst`, in `build/top2`) runs from the tree stage on the third
+build's placement. Below the spine's taps its trees now use the partition's own clock cells, ICGx4 and
+BUFx12f and BUFx16f in SLVT, so that the top's registers follow the partition's registers from SS to FF. Built
+from the RTL's ICGx1 and small buffers in RVT, the third build's registers led the partition's by 26 ps at FF,
+which moved every port budget between the top's sign-off and flat timing over both levels. The memories are
+clocked about 37 ps ahead of the registers at SS, since a memory holds its inputs 50 ps after its clock. The
+global route has no overflow and no detoured net. The ECO stage, which besides its repair sizes the buffers on
+the core-side scan inputs for both corners, moves the cfg tree's leaf buffers to their sinks and adjusts the
+delay above leaves that launch or capture failing paths, needed two rounds; a third found nothing to repair.
+Flat timing then still read -2.7 ps of setup at SS on `port3_scan_in[0]`, because flat the budget counts from a
+partition register and takes in the partition's own derates, together 26 to 31 ps of setup at SS that the top's
+view does not see. A fourth round holds that much in hand at the scan inputs.
 
-The whole sign-off run on the seventh ECO round's database (`build/signoff_top_rec`, configuration of
-`2a54a5e`, recorded in `runs/signoff.csv`) ends SIGNOFF OPEN, with every group passed but the `tool:` wells item
-of `lvs`. Setup passes with +7.1 ps and hold with +7.2 ps in every mode and corner, and routing, DRC (300 of 1,498
-windows), electrical limits, clock-pin slew, constraints and IR drop pass. The last misses were hold at FF on the
-partitions' core-chain scan inputs (`portN_scan_in[0]`, -9.4 ps on the sixth round). Their budget counts from
-a top register, which at FF leads the partitions' registers by more than at SS, and small RVT buffers on the path,
-2.6 times slower at SS than at FF, could not meet both corners. From round 7 the ECO stage sizes each buffer on
-those paths among large LVT and SLVT buffers, whose delay varies least between corners (port 2 +9.7 ps setup and
-+7.7 ps hold after the route). A 400 ps budget had closed them in two earlier rounds, and sign-off's `sdc` item
-rejected it as a relaxed target.
+The whole sign-off run on the fourth round's database (`build/signoff_top2_r4`, configuration of `3138269`,
+recorded in `runs/signoff.csv`) ends SIGNOFF OPEN, with every group passed but the `tool:` wells item of
+`lvs`. Setup passes with +24.5 ps and hold with +5.4 ps in every mode and corner, and routing, DRC (300 of
+1,498 windows), electrical limits, clock-pin slew, constraints and IR drop (1.50%) pass. The project's own
+checks on that run pass flat timing in both modes at SS and FF (functional setup +10.4 ps at SS, hold
++5.1 ps at FF), the capture band and forwarded-clock insertion of every port, `clk_core` skew (90.8 ps),
+`clk_cfg` insertion (387.7 ps) and the SLVT share. The top's hand-off views were written from a copy of that
+database in `build/top2/final`, byte for byte the one that the run read. `make checks-handoff` fails on the top,
+because it ties the views to the database that the sign-off configuration names, `build/top/final`, which still
+holds the third build; moving the fourth build there needs another whole run, which did not fit the session.
 
-The `clk_core` insertion limit of 600 ps has been missed by three different trees: the LVT inverter trunk
-(839.5 ps estimated, 1,782.3 ps routed with detours), the LVT trunk under the wide rule (686.9 ps, spine
-alone), and the SLVT spine (701.5 ps routed; 712.8 ps flat on the seventh ECO round's database, whose
-extraction counts the vias' resistance). The spine reaches the partition pins at 422.0 to 440.7 ps at SS, so
-the partition's latest register would have to be at most about 130 ps behind its pin with a 30 ps reserve,
+The `clk_core` insertion limit of 600 ps has been missed by every tree: the LVT inverter trunk (839.5 ps
+estimated, 1,782.3 ps routed with detours), the LVT trunk under the wide rule (686.9 ps, spine alone), the
+SLVT spine (712.8 ps flat on the third build) and the SLVT spine with the partition's cells below the taps
+(702.2 ps flat on the fourth build). The spine reaches the partition pins at 422.0 to 440.7 ps at SS, so the
+partition's latest register would have to be at most about 130 ps behind its pin with a 30 ps reserve,
 against 199.8 ps on its SLVT tree.
 
-Closed at the top on its seventh ECO round: setup and hold in every mode and corner in sign-off, routing, DRC,
-electrical limits, clock-pin slew, `clk_core` skew (95.2 ps flat), `clk_cfg` insertion, capture band and
-forwarded-clock insertion of every port, SLVT share, IR drop, the scan shift through all 19 chains, and the
-hand-off views of both levels, which `make checks-handoff` ties to the databases that the whole runs read. Open:
-flat functional setup on the same scan inputs (-15.3 ps), because flat the budget counts from the mean of both
-levels' registers, which the partitions' registers put 26.3 ps later at FF than the top's; `clk_core` insertion;
-the partition's utilization and clock insertion; and the `tool:` wells item. Each has its row in
-`signoff/pending`. The top is therefore not signed off. The release run of `make signoff` from an empty build
-folder has not been made.
+Open: `clk_core` insertion; the partition's utilization and clock insertion; and the `tool:` wells item. Each
+has its row in `signoff/pending`. The top is therefore not signed off. The release run of `make signoff`
+from an empty build folder has not been completed (section Release).
 
-Figures come from these commits: the partition's rebuild and sign-off from `695584c`; the top's third build
-from `2ff6247` (spine stage to the first ECO round), `8a95939` (second round), `5b24cf7` (rounds 3 and 4),
-`6c02ce2` (round 5), `3bbab88` (round 6) and `bc5a89b` (round 7); its recorded sign-off run from `2a54a5e`; the
-own checks on round 7 from `2a54a5e` (`make checks`, see the table); the bench, mutants and coverage of the top from `74e296f` and `bdd850b` (RTL
-`3608f4e`, `runs/bench.rst`, `runs/coverage.rst`); the spine measurements from `8dcd764`; the constraint runs
-from `7ab0d30`; the power and IR run from `6335409`.
+Figures come from these commits: the partition's rebuild and sign-off from `695584c`; the top's fourth build
+from `e36637c` (tree stage to the first ECO round's repair, with the ECO stage of `4f92d47`), `5d1a378`
+(second and third rounds) and `3138269` (fourth round), on the third build's placement from `2ff6247`; its
+recorded sign-off run and own checks from `3138269`; the bench, mutants and coverage of the top from `74e296f`
+and `bdd850b` (RTL `3608f4e`, `runs/bench.rst`, `runs/coverage.rst`); the spine measurements from `8dcd764`;
+the constraint runs from `7ab0d30`; the power and IR run from `6335409`.
 
 Known weaknesses, each written down where it was found: the `tool:` item above; the hold repair of the tree
 and global-route stages, whose own view reads about 60 ps better than the report that follows it in the same
 session (`runs/antalya_bpp_closure.rst`), so their last misses reach the ECO stage; each ECO round routes the
 clock tree's nets again, which moves hold by up to 15 ps between the round's repair and its routed database;
-rounds 2 to 7 were started by hand, each on the round before's database with the `eco.tcl` of its time (the
-budget of rounds 3 to 5 was the relaxed one above), so a build from an empty folder runs all seven rounds with
-the last script and gives other figures; the ECO session loads both corners, so the divided clock takes the slow
-corner's latency at the fast one too and `cfg_phase` reads -4.1 ps there against +51.6 ps with SS alone, and no
-round passes its database through; the top's tree delay is made of small RVT buffers, which do not follow the
-partition's SLVT tree between corners, and only a rebuild from the tree stage removes that; the partition's ECO stage checks only that every net is routed, so its first round
-passed with 310 routing violations that the second round cleared; three partition mutant survivors and one top
-survivor that no legal input shows (argued in `runs/bench.rst`); the worst-pointer latency of the shared bus
-(63 cycles of result path) is counted from the grant rules, not simulated; the top's GDS holds every kit shape
-twice, once from the kit's GDS and once from the partition's, which leaves the geometry unchanged; and
-`grt.tcl` catches the placement check, which fails only where the spine's wire lands on each partition's clock
-pin.
+the fourth build's rounds 2 to 4 were started by hand, each on the round before's database with the `eco.tcl`
+of its time, so a build from an empty folder, which runs every round with the last script, gives other figures;
+the ECO session loads both corners, so the divided clock takes the slow corner's latency at the fast one too and
+`cfg_phase` reads a setup miss there (-38.4 ps against +21.2 ps with SS alone), which the round now leaves to
+sign-off; the setup held in hand at the scan inputs is a measured figure, not derived in the session; the
+partition's ECO stage checks only that every net is routed, so its first round passed with 310 routing
+violations that the second round cleared; three partition mutant survivors and one top survivor that no legal
+input shows (argued in `runs/bench.rst`); the worst-pointer latency of the shared bus (63 cycles of result path)
+is counted from the grant rules, not simulated; the top's GDS holds every kit shape twice, once from the kit's
+GDS and once from the partition's, which leaves the geometry unchanged; and `grt.tcl` catches the placement
+check, which fails only where the spine's wire lands on each partition's clock pin.
 
-![Top, third build, after its seventh ECO round](runs/antalya_bpp_eco_final.png)
+![Top, fourth build, after its fourth ECO round](runs/antalya_bpp_fourth_final.png)
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -102,24 +97,24 @@ pin.
 | mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 19 of 20; partition 29 of 30, 18 of 20 with `counters` (survivors in `runs/bench.rst`) | `make mutants-top`, partition `--only mutants` |
 | coverage | 90% of lines and branches | top 99.2% and 98.8%, partition 99.4% and 98.9% | `runs/coverage.rst`, `runs/bench.rst`, `make test` |
 | four-state reset simulation | no unknown control output | none unknown | `make verify-fourstate` |
-| scan shift through every chain | every chain shifts | 19 of 19 chains on the rebuilt partition's ECO database and the top's seventh ECO round, with the reset and sample pins held | `runs/antalya_bpp_closure.rst`, `make verify-shift` |
+| scan shift through every chain | every chain shifts | 19 of 19 chains on the rebuilt partition's ECO database and the top's fourth build, with the reset and sample pins held | `runs/antalya_bpp_fourth_build.rst`, `make verify-shift` |
 | partition setup and hold, routed | met at SS and FF | setup +4.4 ps, hold +5.1 ps (SIGNOFF PASS) | sign-off `slack`, `build/signoff_port_full`, `runs/antalya_bpp_closure.rst` |
 | partition DRC, LVS, IR drop, electrical | clean, within 1% | pass (DRC on the 36 of 84 windows that the run drew) | sign-off `drc`, `lvs`, `ir`, `electrical` |
 | partition utilization | 58% | 58.00% placed, 65.96% routed (missed: hold cells 5.08 points, clock cells 2.19) | `runs/bpp_port_route.rst` |
 | partition clk_core insertion | 150 ps within 25 ps | 180.0 ps mean, 199.8 ps latest at SS in its slow view (missed) | `runs/antalya_bpp_closure.rst` |
-| capture band per port | at most 80 ps | 28.9 ps at SS and 16.4 ps at FF at the top's pins (worst port, seventh ECO round), 27.9 ps partition alone | `make checks` on `build/signoff_top_full` |
-| forwarded-clock insertion | at most 300 ps | 168.4 ps at SS at the top's pins, 164.6 ps partition alone | `make checks` on `build/signoff_top_full` |
+| capture band per port | at most 80 ps | 28.9 ps at SS and 16.4 ps at FF at the top's pins (worst port, fourth build), 27.9 ps partition alone | `make checks` on `build/signoff_top2_r4` |
+| forwarded-clock insertion | at most 300 ps | 168.4 ps at SS at the top's pins, 164.6 ps partition alone | `make checks` on `build/signoff_top2_r4` |
 | channels | at most 12 um | 10.152 um | `doc/specification.rst`, Outline |
 | outline | strip about 8:1 | 1,062.936 x 136.89 um, 7.8:1 | `doc/specification.rst`, Outline |
 | top setup at placement, SS | within 5% of each period | clk_core +2.9 ps, clk_cfg +193.3 ps, clk_port7 -2.1 ps | `runs/antalya_bpp_place.rst` |
-| top setup and hold, routed | met | seventh ECO round: setup +7.1 ps, hold +7.2 ps in every mode and corner; sixth round +4.4 ps and -9.4 ps, second round -19.9 ps and -17.5 ps, before any ECO -36.6 ps and -93.2 ps | sign-off `slack`, `build/signoff_top_rec`, `runs/antalya_bpp_closure.rst` |
-| clk_core insertion and skew, both levels | 600 ps and 100 ps | 712.8 ps (missed) and 95.2 ps at SS, flat on the seventh ECO round | `make checks-clock`, `runs/antalya_bpp_closure.rst` |
-| clk_cfg insertion | at most 420 ps | 383.7 ps at SS, flat on the seventh ECO round | `make checks-clock` |
-| top global route | no overflow | 0 overflow and 0 detoured nets on the third build and its seven ECO rounds (724 and 520 on the first routed top) | `runs/antalya_bpp_closure.rst` |
-| SLVT share | at most 25% of instances | 1.50% of both levels (partition 1.61%, top 0.40%) | `make checks-slvt` |
-| static IR drop, top | at most 2% | 1.03% with the specified memory powers (seventh ECO round) | sign-off `ir`, `build/signoff_top_rec` |
-| top DRC | no class beyond a stock block's | none in three draws of 300 of 1,498 windows on the second ECO round (default seed, 2 and 3; overlap not counted) and in three draws on the seventh (default seed, 4 and 5; about 550 distinct windows, an estimate); 9 markers at the spine's cells before the keep-outs | sign-off `drc`, `build/signoff_top_full`, `runs/antalya_bpp_closure.rst` |
-| flat timing across the hierarchy | met in every mode and corner | seventh ECO round: func setup -15.3 ps at SS on the partitions' scan inputs (missed; -18.4 ps on the sixth); hold +5.1 ps at FF, shift met | `make checks-flat`, `runs/antalya_bpp_closure.rst` |
+| top setup and hold, routed | met | fourth build, fourth ECO round: setup +24.5 ps, hold +5.4 ps in every mode and corner; its third round +9.5 ps and +5.3 ps; third build's seventh round +7.1 ps and +7.2 ps, its first build before any ECO -36.6 ps and -93.2 ps | sign-off `slack`, `build/signoff_top2_r4`, `runs/antalya_bpp_fourth_build.rst` |
+| clk_core insertion and skew, both levels | 600 ps and 100 ps | 702.2 ps (missed) and 90.8 ps at SS, flat on the fourth build | `make checks-clock`, `runs/antalya_bpp_fourth_build.rst` |
+| clk_cfg insertion | at most 420 ps | 387.7 ps at SS, flat on the fourth build | `make checks-clock` |
+| top global route | no overflow | 0 overflow and 0 detoured nets on the third and fourth builds and all their ECO rounds (724 and 520 on the first routed top) | `runs/antalya_bpp_closure.rst`, `runs/antalya_bpp_fourth_build.rst` |
+| SLVT share | at most 25% of instances | 1.78% of both levels (partition 1.61%, top 3.73%) | `make checks-slvt` |
+| static IR drop, top | at most 2% | 1.50% with the specified memory powers (fourth build, fourth ECO round; 1.03% on the third build) | sign-off `ir`, `build/signoff_top2_r4` |
+| top DRC | no class beyond a stock block's | none in three draws of 300 of 1,498 windows on the second ECO round (default seed, 2 and 3; overlap not counted) and in three draws on the seventh (default seed, 4 and 5; about 550 distinct windows, an estimate) of the third build; none on the fourth build's third and fourth rounds (default seed); 9 markers at the spine's cells before the keep-outs | sign-off `drc`, `build/signoff_top2_r4`, `runs/antalya_bpp_closure.rst` |
+| flat timing across the hierarchy | met in every mode and corner | fourth build, fourth ECO round: func setup +10.4 ps at SS and hold +5.1 ps at FF, shift setup +235.5 ps and hold +5.1 ps (third build: func setup -15.3 ps at SS) | `make checks-flat`, `runs/antalya_bpp_fourth_build.rst` |
 
 ## Tools
 
@@ -178,19 +173,22 @@ level carry the same parasitics. A copy stops the build when its source is missi
 | top, spine, tree repair and global route | 8 | about 25 minutes |
 | top, detailed route | 8 | 22 minutes |
 | top, fill stage | 8 | 2 minutes |
-| top, ECO stage | 8 | about 30 to 35 minutes a round, seven rounds, 16 to 19 minutes of each in detailed route |
-| top, whole sign-off run | 8 | 69 to 89 minutes on the ECO database, DRC included |
+| top, ECO stage | 8 | about 25 to 35 minutes a round that repairs, 16 to 19 minutes of it in detailed route, and about 4 minutes for a round that finds nothing; three repairing rounds on the fourth build |
+| top, whole sign-off run | 8 | 69 to 89 minutes on the ECO database, DRC included (84 minutes on the fourth build) |
 
-These times were taken on one machine, the top's rows at 8 threads in its third build (`runs/antalya_bpp_closure.rst`).
+These times were taken on one machine, the top's rows at 8 threads in its third and fourth builds (`runs/antalya_bpp_closure.rst`, `runs/antalya_bpp_fourth_build.rst`).
 
 ## Release
 
 Release 1.0 will be the commit on which one `make signoff` from a clean checkout, with `build/` linked to an
-empty folder, gives the figures of this README, and it will carry the tag `v1.0`. That run has not been made.
-The recipe runs its parts one after another, which takes about 9 to 10 hours at the thread counts above
-(partition about 2.3 hours, top with seven ECO rounds about 4.5, both whole sign-off runs about 2.2, hand-off
-and checks about 1). No commit is tagged, and the figures above come from the stage-by-stage builds of the
-commits named under Status.
+empty folder, gives the figures of this README, and it will carry the tag `v1.0`. That run has not been
+completed. A clean clone of `73dd067` with `build/` linked to an empty folder built the partition to GDS and
+views in 85 minutes and signed it off in 56 minutes: SIGNOFF PASS with setup +8.3 ps and hold +5.0 ps, where the
+stage-by-stage build gave +4.4 and +5.1 ps. That clone had no lock beside it, so its `lock` item was not
+compared. The top's part was not started, because the top's flow changed after that commit (fourth build). With
+the partition's whole run beside the top's build, and ECO rounds that pass the database through in about 4
+minutes once one finds nothing to repair, the recipe should take about 5.5 hours at the thread counts above. No commit is tagged, and the figures above come
+from the stage-by-stage builds of the commits named under Status.
 
 ## Layout of the repository
 
