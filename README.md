@@ -185,10 +185,12 @@ empty folder, gives the figures of this README, and it will carry the tag `v1.0`
 completed. A clean clone of `73dd067` with `build/` linked to an empty folder built the partition to GDS and
 views in 85 minutes and signed it off in 56 minutes: SIGNOFF PASS with setup +8.3 ps and hold +5.0 ps, where the
 stage-by-stage build gave +4.4 and +5.1 ps. That clone had no lock beside it, so its `lock` item was not
-compared. The top's part was not started, because the top's flow changed after that commit (fourth build). With
-the partition's whole run beside the top's build, and ECO rounds that pass the database through in about 4
-minutes once one finds nothing to repair, the recipe should take about 5.5 hours at the thread counts above. No commit is tagged, and the figures above come
-from the stage-by-stage builds of the commits named under Status.
+compared. The top's flow changed after that commit (fourth build), so `make signoff` was started again in the
+same clone at `02c7465`, whose partition stages are unchanged and were taken as built; its top part had not
+ended when the figures above were written. With the partition's whole run beside the top's build, and ECO
+rounds that pass the database through in about 4 minutes once one finds nothing to repair, the recipe should
+take about 5.5 hours at the thread counts above. No commit is tagged, and the figures above come from the
+stage-by-stage builds of the commits named under Status.
 
 ## Layout of the repository
 
