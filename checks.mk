@@ -113,7 +113,6 @@ checks-handoff:
 # fault into the placed partition.
 CHECKS_SELFTEST = $(CHECKS_BUILD)/selftest
 CHECKS_PORT_PLACED ?= build/port/place/3_place.odb
-CHECKS_STALE_LEF ?= build/port/views/bpp_port.lef
 checks_plant = SELFTEST_FAULT=$(1) SELFTEST_INPUT=$(2) SELFTEST_OUTPUT=$(CHECKS_SELFTEST)/$(1).odb \
 	$(checks_openroad) checks/selftest_database.tcl > $(CHECKS_SELFTEST)/$(1)_plant.log 2>&1
 checks_passes = { test $$status -eq 0 && echo "clean $(1): $$(grep -c '^FIGURE .* PASS$$' $(CHECKS_SELFTEST)/$(1)_clean.log) figures pass"; } \
@@ -127,10 +126,11 @@ checks_capture = CHECK_LEVEL=port CHECK_MODE=func CHECK_CORNER=SS CHECK_LIBERTY=
 checks_ideal = CHECK_PORT_SPEF=$(CHECKS_SELFTEST)/ideal_port.spef CHECK_TOP_SPEF=$(CHECKS_SELFTEST)/ideal_top.spef
 CHECKS_ALONE = CHECK_TOP_NETLIST=none CHECK_TOP_SPEF=none
 
-# The stale LEF is the partition's view from before its ECO, which make writes if it is missing.
-checks-selftest: $(CHECKS_SEQ) checks-rules-selftest $(CHECKS_STALE_LEF)
+# The stale view is the hand-off LEF with one line added after its manifest was written. The partition's
+# LEF from before its ECO served before, but the ECO leaves the abstract unchanged, so that copy was no fault.
+checks-selftest: $(CHECKS_SEQ) checks-rules-selftest
 	$(call checks_need,$(CHECKS_PORT_NETLIST) $(CHECKS_TOP_NETLIST) $(CHECKS_PORT_SPEF_DIR)/SS.spef $(CHECKS_TOP_SPEF_DIR)/SS.spef \
-	    $(CHECKS_PORT_DATABASE) $(CHECKS_TOP_DATABASE) $(CHECKS_PORT_PLACED) $(CHECKS_PORT_GDS) $(CHECKS_STALE_LEF) \
+	    $(CHECKS_PORT_DATABASE) $(CHECKS_TOP_DATABASE) $(CHECKS_PORT_PLACED) $(CHECKS_PORT_GDS) \
 	    $(CHECKS_PORT_RUN)/report.json $(HANDOFF)/bpp_port/manifest.sha256)
 	@mkdir -p $(CHECKS_SELFTEST)
 	@$(call checks_slvt,$(CHECKS_PORT_DATABASE),$(CHECKS_TOP_DATABASE),$(CHECKS_SELFTEST)/slvt_clean.log); status=$$?; \
@@ -177,7 +177,8 @@ checks-selftest: $(CHECKS_SEQ) checks-rules-selftest $(CHECKS_STALE_LEF)
 	    for view in $(abspath $(HANDOFF))/bpp_port/*; do ln -s $$view $(CHECKS_SELFTEST)/handoff_clean/; ln -s $$view $(CHECKS_SELFTEST)/handoff/; done; \
 	    $(call checks_handoff,bpp_port,$(CHECKS_PORT_RUN),$(CHECKS_SELFTEST)/handoff_clean,$(CHECKS_SELFTEST)/handoff_clean.log); status=$$?; \
 	    $(call checks_passes,handoff)
-	@rm $(CHECKS_SELFTEST)/handoff/bpp_port.lef; cp $(CHECKS_STALE_LEF) $(CHECKS_SELFTEST)/handoff/bpp_port.lef; \
+	@rm $(CHECKS_SELFTEST)/handoff/bpp_port.lef; \
+	    { cat $(HANDOFF)/bpp_port/bpp_port.lef; echo "# written from another database"; } > $(CHECKS_SELFTEST)/handoff/bpp_port.lef; \
 	    $(call checks_handoff,bpp_port,$(CHECKS_PORT_RUN),$(CHECKS_SELFTEST)/handoff,$(CHECKS_SELFTEST)/handoff.log); status=$$?; \
 	    $(call checks_caught,handoff,^FAIL $(CHECKS_SELFTEST)/handoff/bpp_port.lef differs)
 

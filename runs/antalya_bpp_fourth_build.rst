@@ -288,8 +288,11 @@ Flat, the worst functional setup at SS is now ``port3_scan_in[0]`` at +10.4 ps, 
 +5.1 ps, lies inside a partition as before. ``make verify-shift`` on the final database: 19 of 19 chains shift,
 with the reset and sample pins held. The partition cell in the top's GDS matches the signed-off partition GDS on every layer, and the design rules of the specification show no fault at either level. The hand-off views of the top were written again from a copy of the database in ``build/top2/final``, byte for byte the one that the whole run read (the same sha256 for the database and the GDS). ``make checks-handoff`` was run and fails on the top: it ties the views to the database that the sign-off configuration names, ``build/top/final``, which still holds the third build, and this run read ``build/top2/final4``. It passes on the partition. A whole run on the fourth build at ``build/top/final`` did not fit the session.
 
-Not run on this build: the checks' self-tests (``make checks-selftest``, scripts unchanged since their last
-pass) and the TT corner of the capture band and clock figures.
+``make checks-selftest`` then ran on the same inputs. Its first run reported ``handoff was not caught``: the
+planted stale view was the partition's LEF from before its ECO, which is byte for byte the ECO's, since the ECO
+leaves the abstract unchanged, so the plant was no fault. The planted view is now the hand-off LEF with one line
+added, and the second run passes every clean input and catches every planted fault. Not run: the TT corner of
+the capture band and clock figures.
 
 Layout
 ------
@@ -301,4 +304,4 @@ Commits
 
 ``e36637c`` (tree cells and memory lead; tree, spine, repair, global and detailed route, fill, first ECO round's
 session with the ECO stage of ``4f92d47``), ``5d1a378`` (second and third ECO rounds), ``3138269`` (fourth ECO
-round, sign-off and own checks).
+round, sign-off and own checks), and the self-test's planted view of the commit after it.
