@@ -284,6 +284,13 @@ power 110.8 mW at TT, cell area 3,658.4 um2 and 741,649 um of wire.
      - 65.96% (missed, unchanged)
      - 58%
 
+Worst paths of the whole run (``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt``)::
+
+    setup SS  +24.5 ps  m_axis_tready -> u_axis_slice.u_skid_gate.u_cell
+    setup SS  +29.4 ps  m_axis_tready -> u_axis_slice.skid_valid
+    hold  FF   +5.4 ps  u_band1.g_flag_delay.flag_line[5] -> u_band1.request_west[1]
+    hold  FF   +7.5 ps  u_band1.tmpl_data[57] -> u_band0.stat_value[5]
+
 Flat, the worst functional setup at SS is now ``port3_scan_in[0]`` at +10.4 ps, and the worst hold at FF,
 +5.1 ps, lies inside a partition as before. ``make verify-shift`` on the final database: 19 of 19 chains shift,
 with the reset and sample pins held. The partition cell in the top's GDS matches the signed-off partition GDS on every layer, and the design rules of the specification show no fault at either level. The hand-off views of the top were written again from a copy of the database in ``build/top2/final``, byte for byte the one that the whole run read (the same sha256 for the database and the GDS). ``make checks-handoff`` was run and fails on the top: it ties the views to the database that the sign-off configuration names, ``build/top/final``, which still holds the third build, and this run read ``build/top2/final4``. It passes on the partition. A whole run on the fourth build at ``build/top/final`` did not fit the session.
@@ -305,3 +312,12 @@ Commits
 ``e36637c`` (tree cells and memory lead; tree, spine, repair, global and detailed route, fill, first ECO round's
 session with the ECO stage of ``4f92d47``), ``5d1a378`` (second and third ECO rounds), ``3138269`` (fourth ECO
 round, sign-off and own checks), and the self-test's planted view of the commit after it.
+
+Release clone
+-------------
+
+``make signoff`` in the clean clone, restarted at ``02c7465`` on the partition built there from ``73dd067``,
+signed the partition off again with the lock compared (SIGNOFF PASS, 26 groups) and built the top through
+global route (0 overflow, 0 of 27,333 nets detoured) and detailed route. Its ECO rounds found 116 hold endpoints
+and 9 scan inputs short in the first round and 2 setup and 8 hold endpoints in the second. The run was stopped
+in its third round's route at the end of the session, so it gave no top figures.

@@ -186,8 +186,9 @@ completed. A clean clone of `73dd067` with `build/` linked to an empty folder bu
 views in 85 minutes and signed it off in 56 minutes: SIGNOFF PASS with setup +8.3 ps and hold +5.0 ps, where the
 stage-by-stage build gave +4.4 and +5.1 ps. That clone had no lock beside it, so its `lock` item was not
 compared. The top's flow changed after that commit (fourth build), so `make signoff` was started again in the
-same clone at `02c7465`, whose partition stages are unchanged and were taken as built; its top part had not
-ended when the figures above were written. With the partition's whole run beside the top's build, and ECO
+same clone at `02c7465`, whose partition stages are unchanged and were taken as built. It signed the partition
+off again with the lock compared and reached the top's third ECO round, where it was stopped at the end of the
+session (`runs/antalya_bpp_fourth_build.rst`). With the partition's whole run beside the top's build, and ECO
 rounds that pass the database through in about 4 minutes once one finds nothing to repair, the recipe should
 take about 5.5 hours at the thread counts above. No commit is tagged, and the figures above come from the
 stage-by-stage builds of the commits named under Status.
