@@ -193,10 +193,12 @@ that is not yet shown by its run, and says why.
        top to 701.5 ps and the partition's SLVT tree reaches 200.6 ps at its latest register, against the
        134.7 ps that the spine leaves with a 30 ps reserve. ``clk_cfg`` is at 343.2 ps, and its paths into
        the core still take most of the hold buffers. The fourth build, with the partition's clock cells below
-       the taps, reads 702.2 ps flat, skew 90.8 ps and ``clk_cfg`` 387.7 ps.
+       the taps, reads 702.2 ps flat, skew 90.8 ps and ``clk_cfg`` 387.7 ps, and the release run of its recipe
+       698.8 ps, 82.9 ps and 393.0 ps.
      - spine record per segment (``runs/antalya_bpp_spine.rst``), partition tree attempts
        (``runs/bpp_port_route.rst``), routed top's clock report (``runs/antalya_bpp_bus_route.rst``),
-       ``make checks-clock`` on the fourth build (``runs/antalya_bpp_fourth_build.rst``)
+       ``make checks-clock`` on the fourth build and in the release run (``runs/antalya_bpp_fourth_build.rst``,
+       ``runs/antalya_bpp_release.rst``)
    * - Found by the routed top: the global route left an overflow of 724 beside column 1, and 520 nets detoured
        around partitions 0 and 1, because eight 44-bit buses and their flags ran to the west end and the arbiter
        held a copy of all eight entries. A shared bus registered in every column fails in four ways unless it is

@@ -1087,10 +1087,9 @@ The block is released when every level passes sign-off and the figures below mee
 partition passes and the top does not, so the table gives the figures of the existing runs, and a missed limit
 stays listed as pending in the sign-off configuration until a run meets it.
 
-The partition's figures come from its database after its second ECO round, built by the stages of
-``b8ea156`` and signed off at ``10d5580``. The top's come from its fourth build after its fourth ECO round, the
-stages of ``e36637c`` to ``3138269`` on the partition's views after its ECO. Both levels are built from the RTL
-frozen at ``3608f4e``. The runs are these:
+The figures come from the release run, one ``make signoff`` at ``1db7aef`` in a clean clone, whose stages are
+those of ``73dd067`` for the partition and ``3138269`` for the top. Both levels are built from the RTL frozen
+at ``3608f4e``. The runs are these:
 
 .. list-table::
    :header-rows: 1
@@ -1099,13 +1098,12 @@ frozen at ``3608f4e``. The runs are these:
    * - run
      - what was run
    * - A
-     - the top's whole sign-off run in both modes, configuration of ``3138269``, 8 threads, recorded in
-       ``runs/signoff.csv`` (``build/signoff_top2_r4``)
+     - the top's whole sign-off run in both modes inside the release run, 8 threads, recorded in
+       ``runs/signoff.csv`` (``build/signoff_top_full``)
    * - B
-     - ``make -k checks`` with the scripts of commit ``3138269``, 3 threads, on the netlist and extracted
-       parasitics of run A and of the partition's whole run on its second ECO round
-       (``build/signoff_port_full``), the run that ends SIGNOFF PASS, and on the two final databases and their
-       GDS
+     - the own checks of the release run, on the netlists and extracted parasitics of run A and of the
+       partition's whole run (``build/signoff_port_full``), which ends SIGNOFF PASS, and on the two final
+       databases and their GDS (``runs/antalya_bpp_release.rst``)
    * - C
      - the bench runs ``workload`` and ``latency`` inside run A, on the RTL of ``3608f4e``
 
@@ -1129,52 +1127,52 @@ copies, at SS and FF with the extracted parasitics of both levels (run B).
      - insertion at SS, ps
      - insertion at FF, ps
    * - 0
-     - 28.8
-     - 16.4
+     - 33.5
+     - 18.0
      - 168.4
-     - 109.2
+     - 109.6
    * - 1
-     - 28.6
-     - 16.4
+     - 33.7
+     - 18.0
      - 168.4
-     - 109.2
+     - 109.5
    * - 2
-     - 28.6
-     - 16.4
+     - 33.6
+     - 18.0
      - 168.4
-     - 109.2
+     - 109.6
    * - 3
-     - 28.9
-     - 16.4
+     - 33.8
+     - 18.0
      - 168.4
-     - 109.2
+     - 109.6
    * - 4
-     - 28.8
-     - 16.4
+     - 33.3
+     - 17.9
      - 168.4
-     - 109.2
+     - 109.6
    * - 5
-     - 28.6
-     - 16.4
+     - 33.7
+     - 18.1
      - 168.4
-     - 109.2
+     - 109.6
    * - 6
-     - 28.6
-     - 16.3
+     - 33.5
+     - 18.1
      - 168.4
-     - 109.2
+     - 109.6
    * - 7
-     - 28.3
-     - 16.3
-     - 168.3
-     - 109.2
+     - 33.2
+     - 18.0
+     - 168.4
+     - 109.5
    * - limit
      - 80
      - 80
      - 300
      - 300
 
-At SS the band is 28.3 to 28.9 ps and at FF 16.3 to 16.4 ps, against 27.9 and 16.3 ps for the partition alone
+At SS the band is 33.2 to 33.8 ps and at FF 17.9 to 18.1 ps, against 32.8 and 17.8 ps for the partition alone
 at its own pins, so the top's pin buffers and wires add about 1 ps of band and 4 ps of insertion (164.6 ps
 alone at SS).
 
@@ -1197,33 +1195,34 @@ latest less the earliest arrival over the same sinks. The ``clk_cfg`` insertion 
      - limit
    * - top's registers
      - 5,070
-     - 630.5 to 692.1
+     - 635.6 to 698.8
      -
    * - partitions' registers
      - 34,080
-     - 648.7 to 702.2
+     - 647.1 to 696.6
      -
    * - memories
      - 10
-     - 611.4 to 629.3
+     - 615.9 to 628.3
      -
    * - ``clk_core`` insertion
      -
-     - 702.2 (missed)
+     - 698.8 (missed)
      - 600
    * - ``clk_core`` skew
      -
-     - 90.8
+     - 82.9
      - 100
    * - ``clk_cfg`` registers, insertion
      - 113
-     - 335.0 to 387.7
+     - 338.3 to 393.0
      - 420
 
-The spine reaches the partition pins at 422.0 to 440.7 ps at SS, and the partition's tree adds up to 199.8 ps
-behind its pin, so the partitions' registers alone end at 702.2 ps. The top's registers are delayed to arrive
-with them, the latest being ``u_band2.bus_chunk_west[6]`` at 692.1 ps, and the memories are clocked ahead of them
-for their input hold, so that they are the earliest sinks and set the skew (``runs/antalya_bpp_fourth_build.rst``).
+The spine reaches the partition pins at 421.2 to 433.3 ps at SS, and the partition's tree adds up to 198.9 ps
+behind its pin in its slow view, so the partitions' registers end at 696.6 ps flat. The top's registers are
+delayed to arrive with them, the latest being ``u_band4.stat_select_band[0]`` at 698.8 ps, and the memories are
+clocked ahead of them for their input hold, so that they are the earliest sinks and set the skew
+(``runs/antalya_bpp_fourth_build.rst``, ``runs/antalya_bpp_release.rst``).
 
 Summary
 -------
@@ -1239,59 +1238,59 @@ Summary
      - commit of the figure
    * - capture band, each port at the top's pins, setup and hold sides at SS and FF
      - 80 ps
-     - 28.9 ps at SS and 16.4 ps at FF on the worst port
+     - 33.8 ps at SS and 18.1 ps at FF on the worst port
      - B
-     - ``3138269``
+     - ``1db7aef``
    * - forwarded-clock insertion, each port
      - 300 ps
      - 168.4 ps at SS
      - B
-     - ``3138269``
+     - ``1db7aef``
    * - ``clk_core`` insertion over both levels
      - 600 ps
-     - 702.2 ps at SS (missed)
+     - 698.8 ps at SS (missed)
      - B
-     - ``3138269``
+     - ``1db7aef``
    * - ``clk_core`` skew over both levels
      - 100 ps
-     - 90.8 ps at SS
+     - 82.9 ps at SS
      - B
-     - ``3138269``
+     - ``1db7aef``
    * - ``clk_cfg`` insertion
      - 420 ps
-     - 387.7 ps at SS
+     - 393.0 ps at SS
      - B
-     - ``3138269``
+     - ``1db7aef``
    * - slot, scaled to 32 lanes
      - 4,160 cycles
      - 8,320 x 16 / 32 = 4,160 cycles
      - C
-     - ``3138269``
+     - ``1db7aef``
    * - latency from the window flag to the result, without contention, scaled to 32 lanes
      - 8,400 cycles
      - 16,607 x 16 / 32 = 8,303.5 cycles
      - C
-     - ``3138269``
+     - ``1db7aef``
    * - top's timing in sign-off, every mode at SS, TT and FF
      - 0 ps
-     - setup +24.5 ps and hold +5.4 ps, every mode and corner
+     - setup +20.7 ps and hold +1.5 ps, every mode and corner
      - A
-     - ``3138269``
+     - ``1db7aef``
    * - flat timing, both levels, every mode at SS and FF
      - 0 ps
-     - functional setup +10.4 ps at SS and hold +5.1 ps at FF; shift setup +235.5 ps and hold +5.1 ps
+     - functional setup +13.7 ps at SS and hold +1.5 ps at FF; shift setup +257.2 ps and hold +1.5 ps
      - B
-     - ``3138269``
+     - ``1db7aef``
    * - SLVT share, partition, top and whole design
      - 25%
-     - 1.61%, 3.73% and 1.78%
+     - 1.61%, 3.67% and 1.78%
      - B
-     - ``3138269``
+     - ``1db7aef``
    * - design rules of section Design rules
      - no fault
      - no fault at either level
      - B
-     - ``3138269``
+     - ``1db7aef``
 
 The slot and latency come from the bench's ``workload`` and ``latency`` runs in the top's whole sign-off run,
 which also check them against the specification's limits as goals. Flat timing includes paths through the

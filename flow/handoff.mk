@@ -125,7 +125,8 @@ $(HANDOFF_TOP)/antalya_bpp_%.spef: $(HANDOFF_TOP)/antalya_bpp.lef
 # scripts. Every part is a make of its own and runs even when an earlier one failed. The partition's
 # whole run goes beside the top's build, which needs only the partition's views and GDS, and its output
 # follows once both have ended. The summary gives one line a part, and the exit status is non-zero if
-# any part failed. The recipe runs under make -n too (+), so that the parts show their own commands.
+# any part failed. The own checks run under -k, so that a missed figure does not stop the checks after it.
+# The recipe runs under make -n too (+), so that the parts show their own commands.
 signoff_status = if $(2); then summary+="signoff: $(1) passed"; else summary+="signoff: $(1) FAILED"; failed=1; fi; \
     $(if $(3),test -f $(3) && summary+=" (SIGNOFF $$(grep -o '"verdict": "[A-Z]*"' $(3) | head -n 1 | cut -d'"' -f4))";) \
     summary+=$$'\n'
@@ -143,7 +144,7 @@ signoff:
 	$(call signoff_status,bpp_port sign-off run,test $$port_status -eq 0,$(CHECKS_PORT_RUN)/report.json); \
 	$(call signoff_part,antalya_bpp sign-off run,signoff-run-top,$(CHECKS_TOP_RUN)/report.json); \
 	$(call signoff_part,hand-off views,handoff); \
-	$(call signoff_part,checks,checks $(SIGNOFF_PORT_OWN)); \
+	$(call signoff_part,checks,-k checks $(SIGNOFF_PORT_OWN)); \
 	$(call signoff_part,checks-selftest,checks-selftest $(SIGNOFF_PORT_OWN)); \
 	$(call signoff_part,verify-shift,verify-shift verify-shift-selftest verify-shift-reset-selftest verify-shift-sample-selftest $(SIGNOFF_SHIFT)); \
 	$(call signoff_part,verify-fourstate,verify-fourstate verify-fourstate-selftest); \

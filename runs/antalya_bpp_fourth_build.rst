@@ -320,4 +320,5 @@ Release clone
 signed the partition off again with the lock compared (SIGNOFF PASS, 26 groups) and built the top through
 global route (0 overflow, 0 of 27,333 nets detoured) and detailed route. Its ECO rounds found 116 hold endpoints
 and 9 scan inputs short in the first round and 2 setup and 8 hold endpoints in the second. The run was stopped
-in its third round's route at the end of the session, so it gave no top figures.
+in its third round's route at the end of the session, so it gave no top figures. The next run in that clone, at ``1db7aef``,
+is the release run (``runs/antalya_bpp_release.rst``).

@@ -83,6 +83,12 @@ top        ECO 12 [27]_  clk_core   0.0         0           +9.2       0        
 top        sign-off 9    all [10]_  +9.5        0           +5.3       0         pass   81,245 [3]_   antalya_bpp_fourth_build.rst
 top        ECO 13 [27]_  clk_core   0.0         0           +9.2       0         0      81,246 [3]_   antalya_bpp_fourth_build.rst
 top        sign-off 10   all [10]_  +24.5       0           +5.4       0         pass   81,246 [3]_   antalya_bpp_fourth_build.rst
+bpp_port   sign-off 4    all [10]_  +8.3        0           +5.0       0         pass   5,039         antalya_bpp_release.rst
+top        grt 9 [28]_   clk_core   +84.3       0           -71.8      0         n/a    81,197 [3]_   antalya_bpp_release.rst
+top        ECO 14 [29]_  clk_core   -41.1       n/a         -87.3      0         0      n/a           antalya_bpp_release.rst
+top        ECO 15 [29]_  clk_core   -19.6       n/a         -19.6      0         0      n/a           antalya_bpp_release.rst
+top        ECO 16 [29]_  clk_core   -25.2       n/a         +8.7       0         0      81,266 [3]_   antalya_bpp_release.rst
+top        sign-off 11   all [10]_  +20.7       0           +1.5       0         pass   81,266 [3]_   antalya_bpp_release.rst
 =========  ============  =========  ==========  ==========  =========  ========  =====  ============  ======================
 
 .. [1] A global route outside the flow, M2 to M5 with an adjustment of 0.25, on the placed
@@ -140,3 +146,9 @@ top        sign-off 10   all [10]_  +24.5       0           +5.4       0        
 .. [27] ECO rounds 1 to 4 of the fourth build. Setup and TNS are the fill stage's one-corner session at SS, hold
    the round's own session at FF on the database it started from (the third round found nothing to repair and
    passed its database through); DRC is the detailed route's count.
+.. [28] The release run, one ``make signoff`` at ``1db7aef`` in a clean clone, on the partition built there from
+   an empty folder. Setup at SS with the spine's extracted wires and the other nets estimated; hold is the worst
+   at FF.
+.. [29] ECO rounds 1 to 3 of the release run. Setup and hold are the round's reading of its input database with
+   both corners loaded, where the slow setup miss is ``cfg_phase`` (+38.6 ps in sign-off); DRC is the detailed
+   route's count. Rounds 4 to 7 passed round 3's database through.

@@ -21,71 +21,62 @@ eight result buses to the west end by one shared westbound bus after the first r
 (specification, RTL freeze). The outline is unchanged: 1,062.936 x 136.89 um, 145,505 um2, within the goal
 of 145,506 um2.
 
-Both levels were built again from an empty build folder (`runs/antalya_bpp_closure.rst`). The partition
-`bpp_port`, with the stages of `b8ea156`, ends its whole sign-off run **SIGNOFF PASS** (setup +4.4 ps, hold
-+5.1 ps, recorded in `runs/signoff.csv` at `10d5580`). Its mutants now run with the `counters` bench run, and
-only the three survivors argued in `runs/bench.rst` are left.
+The figures of this README come from the release run of `make signoff` at `1db7aef` in a clean clone
+(`runs/antalya_bpp_release.rst`), except where a row names another run. The partition `bpp_port` ends its
+whole sign-off run **SIGNOFF PASS** (setup +8.3 ps, hold +5.0 ps). The top `antalya_bpp` ends SIGNOFF OPEN,
+with every group passed but the `tool:` wells item of `lvs`, which was tried again in that run and still counts
+976 untapped n-wells inside the partitions. Setup passes with +20.7 ps and hold with +1.5 ps in every mode and
+corner, and routing, DRC (300 of 1,498 windows), electrical limits, clock-pin slew, constraints and IR drop
+(1.86%) pass. The project's own checks on that run pass flat timing over both levels in both modes at SS and FF
+(functional setup +13.7 ps at SS, hold +1.5 ps at FF), the capture band and forwarded-clock insertion of every
+port, `clk_core` skew (82.9 ps), `clk_cfg` insertion (393.0 ps), the SLVT share, the partition cell in the top's
+GDS, the hand-off views against the databases that signed off, and the design rules.
 
-The top `antalya_bpp` is built on those views with only the divider's clock gate on the clock root. Its
-fourth build (`runs/antalya_bpp_fourth_build.rst`, in `build/top2`) runs from the tree stage on the third
-build's placement. Below the spine's taps its trees now use the partition's own clock cells, ICGx4 and
-BUFx12f and BUFx16f in SLVT, so that the top's registers follow the partition's registers from SS to FF. Built
-from the RTL's ICGx1 and small buffers in RVT, the third build's registers led the partition's by 26 ps at FF,
-which moved every port budget between the top's sign-off and flat timing over both levels. The memories are
-clocked about 37 ps ahead of the registers at SS, since a memory holds its inputs 50 ps after its clock. The
-global route has no overflow and no detoured net. The ECO stage, which besides its repair sizes the buffers on
-the core-side scan inputs for both corners, moves the cfg tree's leaf buffers to their sinks and adjusts the
-delay above leaves that launch or capture failing paths, needed two rounds; a third found nothing to repair.
-Flat timing then still read -2.7 ps of setup at SS on `port3_scan_in[0]`, because flat the budget counts from a
-partition register and takes in the partition's own derates, together 26 to 31 ps of setup at SS that the top's
-view does not see. A fourth round holds that much in hand at the scan inputs.
-
-The whole sign-off run on the fourth round's database (`build/signoff_top2_r4`, configuration of `3138269`,
-recorded in `runs/signoff.csv`) ends SIGNOFF OPEN, with every group passed but the `tool:` wells item of
-`lvs`. Setup passes with +24.5 ps and hold with +5.4 ps in every mode and corner, and routing, DRC (300 of
-1,498 windows), electrical limits, clock-pin slew, constraints and IR drop (1.50%) pass. The project's own
-checks on that run pass flat timing in both modes at SS and FF (functional setup +10.4 ps at SS, hold
-+5.1 ps at FF), the capture band and forwarded-clock insertion of every port, `clk_core` skew (90.8 ps),
-`clk_cfg` insertion (387.7 ps) and the SLVT share. The top's hand-off views were written from a copy of that
-database in `build/top2/final`, byte for byte the one that the run read. `make checks-handoff` fails on the top,
-because it ties the views to the database that the sign-off configuration names, `build/top/final`, which still
-holds the third build; moving the fourth build there needs another whole run, which did not fit the session.
+The top is built on the partition's views with only the divider's clock gate on the clock root. A clock spine
+under a double-width rule carries `clk_core` from the north-west corner along the band, and below its taps the
+top's trees use the partition's own clock cells, ICGx4 and BUFx12f and BUFx16f in SLVT, so that the top's
+registers follow the partition's registers from SS to FF. The memories are clocked about 40 ps ahead of the
+registers, since a memory holds its inputs 50 ps after its clock. The global route has no overflow and no
+detoured net. The ECO stage repairs setup, hold and slew on the extracted wires, sizes the buffers on the
+core-side scan inputs for both corners with the setup that flat timing reads lower held in hand, and routes
+again, until a round finds nothing to repair. In the release run that took three rounds
+(`runs/antalya_bpp_fourth_build.rst` gives the causes behind each of these steps).
 
 The `clk_core` insertion limit of 600 ps has been missed by every tree: the LVT inverter trunk (839.5 ps
 estimated, 1,782.3 ps routed with detours), the LVT trunk under the wide rule (686.9 ps, spine alone), the
 SLVT spine (712.8 ps flat on the third build) and the SLVT spine with the partition's cells below the taps
-(702.2 ps flat on the fourth build). The spine reaches the partition pins at 422.0 to 440.7 ps at SS, so the
-partition's latest register would have to be at most about 130 ps behind its pin with a 30 ps reserve,
-against 199.8 ps on its SLVT tree.
+(702.2 ps flat on the fourth build, 698.8 ps in the release run). The spine reaches the partition pins at
+421.2 to 433.3 ps at SS, so the partition's latest register would have to be at most about 135 ps behind its
+pin with a 30 ps reserve, against 198.9 ps on its SLVT tree in its slow view.
 
-Open: `clk_core` insertion; the partition's utilization and clock insertion; and the `tool:` wells item. Each
-has its row in `signoff/pending`. The top is therefore not signed off. The release run of `make signoff`
-from an empty build folder has not been completed (section Release).
+Open: `clk_core` insertion; the partition's utilization (65.95%) and clock insertion; and the `tool:` wells
+item. Each has its row in `signoff/pending`. The top is therefore not signed off.
 
-Figures come from these commits: the partition's rebuild and sign-off from `695584c`; the top's fourth build
-from `e36637c` (tree stage to the first ECO round's repair, with the ECO stage of `4f92d47`), `5d1a378`
-(second and third rounds) and `3138269` (fourth round), on the third build's placement from `2ff6247`; its
-recorded sign-off run and own checks from `3138269`; the bench, mutants and coverage of the top from `74e296f`
-and `bdd850b` (RTL `3608f4e`, `runs/bench.rst`, `runs/coverage.rst`); the spine measurements from `8dcd764`;
-the constraint runs from `7ab0d30`; the power and IR run from `6335409`.
+Figures come from these commits: both levels' builds, sign-off runs and own checks from the release run at
+`1db7aef`, whose stages are those of `73dd067` for the partition and `3138269` for the top; the bench, mutants
+and coverage of the top from `74e296f` and `bdd850b` (RTL `3608f4e`, `runs/bench.rst`, `runs/coverage.rst`); the
+spine measurements from `8dcd764`; the constraint runs from `7ab0d30`; the power and IR breakdown from
+`6335409`.
 
-Known weaknesses, each written down where it was found: the `tool:` item above; the hold repair of the tree
-and global-route stages, whose own view reads about 60 ps better than the report that follows it in the same
-session (`runs/antalya_bpp_closure.rst`), so their last misses reach the ECO stage; each ECO round routes the
-clock tree's nets again, which moves hold by up to 15 ps between the round's repair and its routed database;
-the fourth build's rounds 2 to 4 were started by hand, each on the round before's database with the `eco.tcl`
-of its time, so a build from an empty folder, which runs every round with the last script, gives other figures;
-the ECO session loads both corners, so the divided clock takes the slow corner's latency at the fast one too and
-`cfg_phase` reads a setup miss there (-38.4 ps against +21.2 ps with SS alone), which the round now leaves to
-sign-off; the setup held in hand at the scan inputs is a measured figure, not derived in the session; the
-partition's ECO stage checks only that every net is routed, so its first round passed with 310 routing
-violations that the second round cleared; three partition mutant survivors and one top survivor that no legal
-input shows (argued in `runs/bench.rst`); the worst-pointer latency of the shared bus (63 cycles of result path)
-is counted from the grant rules, not simulated; the top's GDS holds every kit shape twice, once from the kit's
-GDS and once from the partition's, which leaves the geometry unchanged; and `grt.tcl` catches the placement
-check, which fails only where the spine's wire lands on each partition's clock pin.
+Known weaknesses, each written down where it was found: the `tool:` item above; the release run's build folder
+held the partition's stages and the top's stages through fill from the same recipe at `73dd067` and `02c7465`,
+whose inputs have the same content, so it did not start from an empty folder (`runs/antalya_bpp_release.rst`);
+the top's worst hold in the release run is +1.5 ps at FF, thinner than the +5.4 ps of the fourth build, which
+reached its final database in rounds started by hand; the hold repair of the tree and global-route stages,
+whose own view reads about 60 ps better than the report that follows it in the same session
+(`runs/antalya_bpp_closure.rst`), so their last misses reach the ECO stage; each ECO round routes the clock
+tree's nets again, which moves hold by up to 15 ps between the round's repair and its routed database; the ECO
+session loads both corners, so the divided clock takes the slow corner's latency at the fast one too and
+`cfg_phase` reads a setup miss there (-22.6 ps in the release run's last rounds, against +38.6 ps in sign-off),
+which the round leaves to sign-off; the setup held in hand at the scan inputs is a measured figure, not derived
+in the session; the partition's ECO stage checks only that every net is routed, so its first round passed with
+310 routing violations that the second round cleared; three partition mutant survivors and one top survivor
+that no legal input shows (argued in `runs/bench.rst`); the worst-pointer latency of the shared bus (63 cycles
+of result path) is counted from the grant rules, not simulated; the top's GDS holds every kit shape twice, once
+from the kit's GDS and once from the partition's, which leaves the geometry unchanged; and `grt.tcl` catches the
+placement check, which fails only where the spine's wire lands on each partition's clock pin.
 
-![Top, fourth build, after its fourth ECO round](runs/antalya_bpp_fourth_final.png)
+![Top from the release run, after its third ECO round](runs/antalya_bpp_release_final.png)
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -97,24 +88,24 @@ check, which fails only where the spine's wire lands on each partition's clock p
 | mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 19 of 20; partition 29 of 30, 18 of 20 with `counters` (survivors in `runs/bench.rst`) | `make mutants-top`, partition `--only mutants` |
 | coverage | 90% of lines and branches | top 99.2% and 98.8%, partition 99.4% and 98.9% | `runs/coverage.rst`, `runs/bench.rst`, `make test` |
 | four-state reset simulation | no unknown control output | none unknown | `make verify-fourstate` |
-| scan shift through every chain | every chain shifts | 19 of 19 chains on the rebuilt partition's ECO database and the top's fourth build, with the reset and sample pins held | `runs/antalya_bpp_fourth_build.rst`, `make verify-shift` |
-| partition setup and hold, routed | met at SS and FF | setup +4.4 ps, hold +5.1 ps (SIGNOFF PASS) | sign-off `slack`, `build/signoff_port_full`, `runs/antalya_bpp_closure.rst` |
-| partition DRC, LVS, IR drop, electrical | clean, within 1% | pass (DRC on the 36 of 84 windows that the run drew) | sign-off `drc`, `lvs`, `ir`, `electrical` |
-| partition utilization | 58% | 58.00% placed, 65.96% routed (missed: hold cells 5.08 points, clock cells 2.19) | `runs/bpp_port_route.rst` |
-| partition clk_core insertion | 150 ps within 25 ps | 180.0 ps mean, 199.8 ps latest at SS in its slow view (missed) | `runs/antalya_bpp_closure.rst` |
-| capture band per port | at most 80 ps | 28.9 ps at SS and 16.4 ps at FF at the top's pins (worst port, fourth build), 27.9 ps partition alone | `make checks` on `build/signoff_top2_r4` |
-| forwarded-clock insertion | at most 300 ps | 168.4 ps at SS at the top's pins, 164.6 ps partition alone | `make checks` on `build/signoff_top2_r4` |
+| scan shift through every chain | every chain shifts | 19 of 19 chains, with the reset and sample pins held | `runs/antalya_bpp_release.rst`, `make verify-shift` |
+| partition setup and hold, routed | met at SS and FF | setup +8.3 ps, hold +5.0 ps (SIGNOFF PASS) | sign-off `slack`, `build/signoff_port_full`, `runs/antalya_bpp_release.rst` |
+| partition DRC, LVS, IR drop, electrical | clean, within 1% | pass (DRC on the 36 of 84 windows that the run drew) | sign-off `drc`, `lvs`, `ir`, `electrical`, release run |
+| partition utilization | 58% | 58.00% placed, 65.95% routed (missed: hold cells about 5 points, clock cells 2.2) | `make checks-utilization`, `runs/bpp_port_route.rst` |
+| partition clk_core insertion | 150 ps within 25 ps | 179.1 ps mean, 198.9 ps latest at SS in its slow view (missed) | release run, `runs/antalya_bpp_closure.rst` |
+| capture band per port | at most 80 ps | 33.8 ps at SS and 18.1 ps at FF at the top's pins (worst port), 32.8 ps partition alone | `make checks-capture`, release run |
+| forwarded-clock insertion | at most 300 ps | 168.4 ps at SS and 109.6 ps at FF at the top's pins, 164.6 ps partition alone | `make checks-capture`, release run |
 | channels | at most 12 um | 10.152 um | `doc/specification.rst`, Outline |
 | outline | strip about 8:1 | 1,062.936 x 136.89 um, 7.8:1 | `doc/specification.rst`, Outline |
 | top setup at placement, SS | within 5% of each period | clk_core +2.9 ps, clk_cfg +193.3 ps, clk_port7 -2.1 ps | `runs/antalya_bpp_place.rst` |
-| top setup and hold, routed | met | fourth build, fourth ECO round: setup +24.5 ps, hold +5.4 ps in every mode and corner; its third round +9.5 ps and +5.3 ps; third build's seventh round +7.1 ps and +7.2 ps, its first build before any ECO -36.6 ps and -93.2 ps | sign-off `slack`, `build/signoff_top2_r4`, `runs/antalya_bpp_fourth_build.rst` |
-| clk_core insertion and skew, both levels | 600 ps and 100 ps | 702.2 ps (missed) and 90.8 ps at SS, flat on the fourth build | `make checks-clock`, `runs/antalya_bpp_fourth_build.rst` |
-| clk_cfg insertion | at most 420 ps | 387.7 ps at SS, flat on the fourth build | `make checks-clock` |
-| top global route | no overflow | 0 overflow and 0 detoured nets on the third and fourth builds and all their ECO rounds (724 and 520 on the first routed top) | `runs/antalya_bpp_closure.rst`, `runs/antalya_bpp_fourth_build.rst` |
-| SLVT share | at most 25% of instances | 1.78% of both levels (partition 1.61%, top 3.73%) | `make checks-slvt` |
-| static IR drop, top | at most 2% | 1.50% with the specified memory powers (fourth build, fourth ECO round; 1.03% on the third build) | sign-off `ir`, `build/signoff_top2_r4` |
-| top DRC | no class beyond a stock block's | none in three draws of 300 of 1,498 windows on the second ECO round (default seed, 2 and 3; overlap not counted) and in three draws on the seventh (default seed, 4 and 5; about 550 distinct windows, an estimate) of the third build; none on the fourth build's third and fourth rounds (default seed); 9 markers at the spine's cells before the keep-outs | sign-off `drc`, `build/signoff_top2_r4`, `runs/antalya_bpp_closure.rst` |
-| flat timing across the hierarchy | met in every mode and corner | fourth build, fourth ECO round: func setup +10.4 ps at SS and hold +5.1 ps at FF, shift setup +235.5 ps and hold +5.1 ps (third build: func setup -15.3 ps at SS) | `make checks-flat`, `runs/antalya_bpp_fourth_build.rst` |
+| top setup and hold, routed | met | setup +20.7 ps, hold +1.5 ps in every mode and corner; fourth build by hand +24.5 ps and +5.4 ps; first build before any ECO -36.6 ps and -93.2 ps | sign-off `slack`, `build/signoff_top_full`, `runs/antalya_bpp_release.rst` |
+| clk_core insertion and skew, both levels | 600 ps and 100 ps | 698.8 ps (missed) and 82.9 ps at SS, flat | `make checks-clock`, release run |
+| clk_cfg insertion | at most 420 ps | 393.0 ps at SS, flat | `make checks-clock`, release run |
+| top global route | no overflow | 0 overflow and 0 detoured nets, and 0 of 28,140 nets detoured in the final database (724 and 520 on the first routed top) | `runs/antalya_bpp_release.rst`, `runs/antalya_bpp_closure.rst` |
+| SLVT share | at most 25% of instances | 1.78% of both levels (partition 1.61%, top 3.67%) | `make checks-slvt`, release run |
+| static IR drop, top | at most 2% | 1.86% on VSS and 1.49% on VDD with the specified memory powers (1.50% on the fourth build, 1.03% on the third) | sign-off `ir`, release run |
+| top DRC | no class beyond a stock block's | none in three draws of 300 of 1,498 windows on the second ECO round (default seed, 2 and 3; overlap not counted) and in three draws on the seventh (default seed, 4 and 5; about 550 distinct windows, an estimate) of the third build; none on the fourth build's third and fourth rounds and in the release run (default seed); 9 markers at the spine's cells before the keep-outs | sign-off `drc`, release run, `runs/antalya_bpp_closure.rst` |
+| flat timing across the hierarchy | met in every mode and corner | func setup +13.7 ps at SS and hold +1.5 ps at FF, shift setup +257.2 ps and hold +1.5 ps (third build: func setup -15.3 ps at SS) | `make checks-flat`, release run |
 
 ## Tools
 
@@ -148,7 +139,7 @@ checks-selftest` plant a fault into an input that otherwise passes, for each che
 partition through its ECO stage to GDS and views, then the top on those views and that GDS, and
 runs `signoff run` whole on each level with `--record`, into `build/signoff_port_full` and
 `build/signoff_top_full`. The partition's whole run goes beside the top's build, with its output in
-`build/signoff_port_full.log`. The project's own scripts follow: `make checks` and `make checks-selftest`
+`build/signoff_port_full.log`. The project's own scripts follow: `make -k checks` and `make checks-selftest`
 on those two runs, the scan shift simulation on the partition after its ECO and on the final top,
 and the four-state reset simulation, each with its self-test. Every part runs in a make of its own,
 even when an earlier part failed. The command ends with one line a part, and its exit status is
@@ -168,30 +159,44 @@ level carry the same parasitics. A copy stops the build when its source is missi
 | partition, synthesis to placement | 6 | 5 minutes |
 | partition, tree to detailed route | 6 | about 50 minutes, 40 of them in detailed route |
 | partition, ECO stage | 6 | about 80 minutes in two rounds, 47 of them in the first round's detailed route |
-| partition, whole sign-off run | 4 | 56 minutes |
+| partition, whole sign-off run | 4 | 44 to 56 minutes (44 in the release run) |
 | top, synthesis to the tree | 5 | about 15 minutes |
 | top, spine, tree repair and global route | 8 | about 25 minutes |
 | top, detailed route | 8 | 22 minutes |
 | top, fill stage | 8 | 2 minutes |
-| top, ECO stage | 8 | about 25 to 35 minutes a round that repairs, 16 to 19 minutes of it in detailed route, and about 4 minutes for a round that finds nothing; three repairing rounds on the fourth build |
-| top, whole sign-off run | 8 | 69 to 89 minutes on the ECO database, DRC included (84 minutes on the fourth build) |
+| top, ECO stage | 8 | 18 to 35 minutes a round that repairs, 16 to 19 minutes of it in detailed route, and 1 to 4 minutes for a round that finds nothing; three repairing rounds in the release run, 64 minutes for all seven |
+| top, whole sign-off run | 8 | 65 to 89 minutes on the ECO database, DRC included (65 minutes in the release run) |
 
-These times were taken on one machine, the top's rows at 8 threads in its third and fourth builds (`runs/antalya_bpp_closure.rst`, `runs/antalya_bpp_fourth_build.rst`).
+These times were taken on one machine, the top's rows at 8 threads in its third and fourth builds and the release run (`runs/antalya_bpp_closure.rst`, `runs/antalya_bpp_fourth_build.rst`, `runs/antalya_bpp_release.rst`).
 
 ## Release
 
-Release 1.0 will be the commit on which one `make signoff` from a clean checkout, with `build/` linked to an
-empty folder, gives the figures of this README, and it will carry the tag `v1.0`. That run has not been
-completed. A clean clone of `73dd067` with `build/` linked to an empty folder built the partition to GDS and
-views in 85 minutes and signed it off in 56 minutes: SIGNOFF PASS with setup +8.3 ps and hold +5.0 ps, where the
-stage-by-stage build gave +4.4 and +5.1 ps. That clone had no lock beside it, so its `lock` item was not
-compared. The top's flow changed after that commit (fourth build), so `make signoff` was started again in the
-same clone at `02c7465`, whose partition stages are unchanged and were taken as built. It signed the partition
-off again with the lock compared and reached the top's third ECO round, where it was stopped at the end of the
-session (`runs/antalya_bpp_fourth_build.rst`). With the partition's whole run beside the top's build, and ECO
-rounds that pass the database through in about 4 minutes once one finds nothing to repair, the recipe should
-take about 5.5 hours at the thread counts above. No commit is tagged, and the figures above come from the
-stage-by-stage builds of the commits named under Status.
+Release 1.0 is the commit tagged `v1.0`. It differs from `1db7aef`, at which the release run was made, in the
+documents, the recorded `runs/signoff.csv` and the `-k` with which `make signoff` now runs the own checks, and
+in no stage of either level. The release run was one `make signoff` in a clean clone with `build/` linked to a
+folder of its own and the lock beside it (`runs/antalya_bpp_release.rst`). That folder held the partition's
+stages, built from an empty folder by the same recipe at `73dd067`, and the top's stages through fill, built at
+`02c7465`; their inputs have the same content at `1db7aef`, so the run took them as built and redid the top's
+ECO rounds, the GDS, both whole sign-off runs, the hand-off views and every own check. It took 3 hours 37
+minutes. Its summary lines were:
+
+    signoff: bpp_port to GDS and views passed
+    signoff: antalya_bpp to GDS passed
+    signoff: bpp_port sign-off run passed (SIGNOFF PASS)
+    signoff: antalya_bpp sign-off run passed (SIGNOFF OPEN)
+    signoff: hand-off views passed
+    signoff: checks FAILED
+    signoff: checks-selftest passed
+    signoff: verify-shift passed
+    signoff: verify-fourstate passed
+
+The checks line fails on the missed `clk_core` insertion and, run afterwards with `-k` in the same clone,
+on the partition's utilization; every other own check passes.
+
+The figures of this README are those of that run. The design is not signed off at 1.0: the top's `lvs` keeps
+its `tool:` item, and `clk_core` insertion, the partition's clock insertion and its utilization are missed, each
+listed in `signoff/pending` with its cause. A run from an empty folder would take about 6 hours at the thread
+counts above.
 
 ## Layout of the repository
 
