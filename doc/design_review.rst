@@ -367,3 +367,13 @@ that is not yet shown by its run, and says why.
      - Fixed by ECO. A register or memory whose clock pin passes 65 ps at SS gets a buffer of its own beside
        the pin.
      - the top's whole sign-off run on round 4's database, item ``clocks`` (``runs/antalya_bpp_closure.rst``)
+   * - Found by a session at FF on the routed partition: 3,476 of its 6,588 scan links carry a hold cell,
+       4.6 points of its 65.96% routed utilization against 58%. No link fails hold alone; the chains were
+       stitched by location and changed clock gate at 3,964 links, where the analysis sees 12.2 ps of skew
+       (median) between the two branches.
+     - low
+     - Fixed after release 1.0. Each chain is ordered by clock gate, then by location. The partition keeps
+       267 hold cells on its links and reads 61.69%, still over 58% because of its clock tree, the
+       ``scan_en`` buffers and the remaining hold cells. The top is not yet built on it.
+     - the partition built again from its stitch stage and its whole sign-off run, ``make checks-utilization``
+       and ``make verify-shift`` (``runs/bpp_port_scan_order.rst``)

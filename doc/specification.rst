@@ -863,6 +863,10 @@ asynchronous clear are left out, because the kit has no scan flip-flop with an a
 The lengths are the scan flip-flops of the synthesized netlists. The partition's two chains together hold its
 6,590 flip-flops without asynchronous clear (``runs/bpp_port_synth_cells.txt``), split by clock after the scan
 flip-flops replace the plain ones, and the top's chain holds its 2,502 (``runs/antalya_bpp_synth_cells.txt``).
+Inside a partition's chain the registers are grouped by the clock gate that drives them and ordered by
+location within a group, so that a link crosses between two gates' branches only from one group to the next.
+Such a link sees the skew of both branches in the analysis, and when the chains were ordered by location alone
+it took a hold cell at 3,404 of 3,964 crossings (``runs/bpp_port_scan_order.rst``).
 
 A partition's chains leave through its own scan ports, which the top connects straight to ``portN_scan_in`` and
 ``portN_scan_out``. In shift mode the cfg registers are clocked by ``clk_core`` through the bypassed divider, on

@@ -89,6 +89,11 @@ top        ECO 14 [29]_  clk_core   -41.1       n/a         -87.3      0        
 top        ECO 15 [29]_  clk_core   -19.6       n/a         -19.6      0         0      n/a           antalya_bpp_release.rst
 top        ECO 16 [29]_  clk_core   -25.2       n/a         +8.7       0         0      81,266 [3]_   antalya_bpp_release.rst
 top        sign-off 11   all [10]_  +20.7       0           +1.5       0         pass   81,266 [3]_   antalya_bpp_release.rst
+bpp_port   tree 3 [30]_  clk_core   +3.2        0           +2.2       n/a       n/a    4,730         bpp_port_scan_order.rst
+bpp_port   grt 5 [30]_   clk_core   -1.0        -1.9        +3.6       0         n/a    4,739         bpp_port_scan_order.rst
+bpp_port   routed 6      clk_core   +8.3        0           +3.5 [7]_  0         0      4,739         bpp_port_scan_order.rst
+bpp_port   ECO 5         clk_core   +8.1        0           +4.8 [7]_  0         0      4,740         bpp_port_scan_order.rst
+bpp_port   sign-off 5    all [10]_  +8.1        0           +4.6       0         pass   4,712         bpp_port_scan_order.rst
 =========  ============  =========  ==========  ==========  =========  ========  =====  ============  ======================
 
 .. [1] A global route outside the flow, M2 to M5 with an adjustment of 0.25, on the placed
@@ -152,3 +157,5 @@ top        sign-off 11   all [10]_  +20.7       0           +1.5       0        
 .. [29] ECO rounds 1 to 3 of the release run. Setup and hold are the round's reading of its input database with
    both corners loaded, where the slow setup miss is ``cfg_phase`` (+38.6 ps in sign-off); DRC is the detailed
    route's count. Rounds 4 to 7 passed round 3's database through.
+.. [30] The scan chains ordered by clock gate, from the stitch stage on the placement of the rebuilt partition
+   (grt 4). Setup at SS and hold at FF, as the stage reports them.

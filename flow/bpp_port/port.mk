@@ -100,7 +100,7 @@ $(PORT_BUILD)/place/3_place.odb: $(PORT_STAMPS)/place
 	$(PORT_OPENROAD) flow/bpp_port/place.tcl > $(@D)/place.log 2>&1 || { tail -n 30 $(@D)/place.log; exit 1; }
 	grep -E "^capture band|^(clk_core|clk_port): worst|^(worst slack|tns)|^Design area" $(@D)/place.log
 
-# scan chains by location, then clock trees and timing repair at both corners
+# scan chains by clock gate and location, then clock trees and timing repair at both corners
 $(PORT_BUILD)/stitch/3_1_stitch.odb: $(PORT_STAMPS)/stitch
 	mkdir -p $(@D)
 	$(PORT_OPENROAD) flow/bpp_port/stitch.tcl > $(@D)/stitch.log 2>&1 || { tail -n 20 $(@D)/stitch.log; exit 1; }

@@ -164,8 +164,10 @@ foreach {clock chain} {clk_core 0 clk_port 1} {
     }
     lassign $ends first last
 
-    # The rest run in a serpentine of upright strips, from the side of the first unit and away from
-    # its edge, so that most links are a row or two long.
+    # The rest are grouped by the pin that drives their clock through buffers, a clock gate's output
+    # or none at the root, because a link between two gates sees the skew of both branches and takes
+    # a hold buffer. Inside a group they run in a serpentine of upright strips, from the side of the
+    # first unit and away from its edge, so that most links are a row or two long.
     set strip [expr {round(2.7 * $dbu)}]
     lassign [centre [lindex $first 0]] first_x first_y
     set eastward [expr {2 * $first_x < [$core xMin] + [$core xMax]}]
@@ -178,9 +180,39 @@ foreach {clock chain} {clk_core 0 clk_port 1} {
         set rising [expr {($column % 2 == 0) == $upward}]
         lappend keyed [list $column [expr {$rising ? $y : -$y}] $x $unit]
     }
-    set order [list {*}$first]
+    set groups [dict create]
     foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
-        lappend order {*}[lindex $entry 3]
+        set unit [lindex $entry 3]
+        dict lappend groups [root_driver [[lindex $unit 0] findITerm CLK]] $unit
+    }
+
+    # Each next group is the one with an end nearest the unit before, entered at that end. The group
+    # of the last unit goes last.
+    set order [list {*}$first]
+    set last_group [root_driver [[lindex $last 0] findITerm CLK]]
+    while {[dict size $groups]} {
+        lassign [centre [lindex $order end]] here_x here_y
+        set best_distance inf
+        dict for {group members} $groups {
+            if {$group eq $last_group && [dict size $groups] > 1} continue
+            foreach end {0 end} {
+                lassign [centre [lindex $members $end 0]] x y
+                set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
+                if {$distance < $best_distance} {
+                    set best $group
+                    set best_end $end
+                    set best_distance $distance
+                }
+            }
+        }
+        set members [dict get $groups $best]
+        if {$best_end eq "end"} {
+            set members [lreverse $members]
+        }
+        foreach unit $members {
+            lappend order {*}$unit
+        }
+        dict unset groups $best
     }
     lappend order {*}$last
 

@@ -52,8 +52,17 @@ pin with a 30 ps reserve, against 198.9 ps on its SLVT tree in its slow view.
 Open: `clk_core` insertion; the partition's utilization (65.95%) and clock insertion; and the `tool:` wells
 item. Each has its row in `signoff/pending`. The top is therefore not signed off.
 
+After 1.0, the partition's scan chains are ordered by clock gate (`runs/bpp_port_scan_order.rst`). Stitched by
+location alone, 3,475 of the 6,588 scan links carried a hold cell, nearly all where the chain passed from one
+clock gate's registers to another's, for the skew that the analysis sees between the two branches. Ordered by
+gate, the partition built again from its stitch stage keeps 267 such cells and ends its whole sign-off run
+SIGNOFF PASS (setup +8.1 ps, hold +4.6 ps) at 61.69% routed utilization, and its 19 chains shift. The top has
+not been built on that partition yet, so the top's figures above and the release remain those of the partition
+before the change, and a `make signoff` after 1.0 builds both levels again.
+
 Figures come from these commits: both levels' builds, sign-off runs and own checks from the release run at
-`1db7aef`, whose stages are those of `73dd067` for the partition and `3138269` for the top; the bench, mutants
+`1db7aef`, whose stages are those of `73dd067` for the partition and `3138269` for the top; the partition with
+its chains ordered by clock gate from the commit that adds `runs/bpp_port_scan_order.rst`; the bench, mutants
 and coverage of the top from `74e296f` and `bdd850b` (RTL `3608f4e`, `runs/bench.rst`, `runs/coverage.rst`); the
 spine measurements from `8dcd764`; the constraint runs from `7ab0d30`; the power and IR breakdown from
 `6335409`.
@@ -91,7 +100,7 @@ placement check, which fails only where the spine's wire lands on each partition
 | scan shift through every chain | every chain shifts | 19 of 19 chains, with the reset and sample pins held | `runs/antalya_bpp_release.rst`, `make verify-shift` |
 | partition setup and hold, routed | met at SS and FF | setup +8.3 ps, hold +5.0 ps (SIGNOFF PASS) | sign-off `slack`, `build/signoff_port_full`, `runs/antalya_bpp_release.rst` |
 | partition DRC, LVS, IR drop, electrical | clean, within 1% | pass (DRC on the 36 of 84 windows that the run drew) | sign-off `drc`, `lvs`, `ir`, `electrical`, release run |
-| partition utilization | 58% | 58.00% placed, 65.95% routed (missed: hold cells about 5 points, clock cells 2.2) | `make checks-utilization`, `runs/bpp_port_route.rst` |
+| partition utilization | 58% | 58.00% placed, 65.95% routed (missed: hold cells about 5 points, clock cells 2.2); 61.69% with the chains ordered by clock gate, after 1.0 | `make checks-utilization`, `runs/bpp_port_route.rst`, `runs/bpp_port_scan_order.rst` |
 | partition clk_core insertion | 150 ps within 25 ps | 179.1 ps mean, 198.9 ps latest at SS in its slow view (missed) | release run, `runs/antalya_bpp_closure.rst` |
 | capture band per port | at most 80 ps | 33.8 ps at SS and 18.1 ps at FF at the top's pins (worst port), 32.8 ps partition alone | `make checks-capture`, release run |
 | forwarded-clock insertion | at most 300 ps | 168.4 ps at SS and 109.6 ps at FF at the top's pins, 164.6 ps partition alone | `make checks-capture`, release run |
@@ -171,7 +180,7 @@ These times were taken on one machine, the top's rows at 8 threads in its third 
 
 ## Release
 
-Release 1.0 is the commit tagged `v1.0`. It differs from `1db7aef`, at which the release run was made, in the
+Release 1.0 is commit `39940ff`, tagged `v1.0`. It differs from `1db7aef`, at which the release run was made, in the
 documents, the recorded `runs/signoff.csv` and the `-k` with which `make signoff` now runs the own checks, and
 in no stage of either level. The release run was one `make signoff` in a clean clone with `build/` linked to a
 folder of its own and the lock beside it (`runs/antalya_bpp_release.rst`). That folder held the partition's
