@@ -375,5 +375,5 @@ that is not yet shown by its run, and says why.
      - Fixed after release 1.0. Each chain is ordered by clock gate, then by location. The partition keeps
        267 hold cells on its links and reads 61.69%, still over 58% because of its clock tree, the
        ``scan_en`` buffers and the remaining hold cells. The top is not yet built on it.
-     - the partition built again from its stitch stage and its whole sign-off run, ``make checks-utilization``
+     - the partition built again from its stitch stage and its whole sign-off run, ``checks/utilization.tcl``
        and ``make verify-shift`` (``runs/bpp_port_scan_order.rst``)

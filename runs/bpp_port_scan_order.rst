@@ -72,8 +72,8 @@ The whole sign-off run on the new ECO database ends::
     SIGNOFF PASS bpp_port: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
 Cell area fell from 5,040.2 to 4,711.6 um2, total wire rose 2.5% (146,917 to 150,630 um), and power fell
-from 9.04 to 9.02 mW. ``make verify-shift`` on the new partition inside the release run's top netlist shifts
-all 19 chains (``SHIFT PASS``). ``make checks-utilization`` reads 61.69%, still over 58%: the clock tree
+from 9.04 to 9.02 mW. ``make verify-shift`` with the new partition in the fourth build's top database shifts
+all 19 chains (``SHIFT PASS``). ``checks/utilization.tcl`` reads 61.69%, still over 58%: the clock tree
 (2.2 points), the ``scan_en`` and ``test_mode`` buffers (0.6) and the remaining hold cells (0.8) stay.
 
 Not run
