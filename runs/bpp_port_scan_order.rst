@@ -71,15 +71,41 @@ The whole sign-off run on the new ECO database ends::
              setup_slack_ns=0.008053 hold_slack_ns=0.004574 ...
     SIGNOFF PASS bpp_port: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
+Worst paths, from the timing reports (``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt``)::
+
+    setup SS  +8.1 ps  buf_rdata[142] -> u_fetch/g_cache[0].row[142]
+    setup SS  +10.0 ps buf_rdata[142] -> u_fetch/g_cache[2].row[142]
+    hold  FF  +4.6 ps  buf_rdata[17] -> u_fetch/g_cache[0].row[17]
+    hold  FF  +4.9 ps  tmpl_data[76] -> u_fetch/template_in[76]
+
+Both ends are the cache-row inputs, as in the partition before the change, so the chain order leaves them
+alone. Those reports were written by a second whole run on the same database, started by ``make signoff`` in
+a clone at the commit that carries this record and stopped after its timing group, because it emptied the
+first run's folder; its worst setup and hold equal the first run's figures above.
+
 Cell area fell from 5,040.2 to 4,711.6 um2, total wire rose 2.5% (146,917 to 150,630 um), and power fell
 from 9.04 to 9.02 mW. ``make verify-shift`` with the new partition in the fourth build's top database shifts
 all 19 chains (``SHIFT PASS``). ``checks/utilization.tcl`` reads 61.69%, still over 58%: the clock tree
 (2.2 points), the ``scan_en`` and ``test_mode`` buffers (0.6) and the remaining hold cells (0.8) stay.
 
+Layout
+------
+
+The routed partition after its ECO, M2 to M5 (drawn with the settings of ``flow/bpp_port/route_image.py`` from
+the ECO GDS):
+
+.. image:: bpp_port_scan_order.png
+
 Not run
 -------
 
-The top was not built again on this partition, so the release's top figures, the flat timing over both
-levels and the top's sign-off still rest on the partition of the release run, whose chains are ordered by
-location. The run was not recorded in
-``runs/signoff.csv``, whose figures stay those of the release.
+The top was not routed on this partition, so the release's top figures, the flat timing over both levels and
+the top's sign-off still rest on the partition of the release run, whose chains are ordered by location. The
+partition's run was not recorded in ``runs/signoff.csv``, whose figures stay those of the release.
+
+The top was started on this partition by ``make signoff`` in a clone of ``dd33181`` whose build folder held
+this partition. Its global route had no overflow
+but detoured one net, ``scan_en`` (51.9 um over its tree), where every earlier build had none, and the recipe
+went on into the detailed route. That run was stopped one minute into the detailed route, so it gave no routed
+top; the detour is to be understood before the top is routed on this partition. Its global route left setup
++77.2 ps at SS and hold -74.0 ps at FF (537 endpoints) for the ECO stage.

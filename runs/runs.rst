@@ -94,6 +94,7 @@ bpp_port   grt 5 [30]_   clk_core   -1.0        -1.9        +3.6       0        
 bpp_port   routed 6      clk_core   +8.3        0           +3.5 [7]_  0         0      4,739         bpp_port_scan_order.rst
 bpp_port   ECO 5         clk_core   +8.1        0           +4.8 [7]_  0         0      4,740         bpp_port_scan_order.rst
 bpp_port   sign-off 5    all [10]_  +8.1        0           +4.6       0         pass   4,712         bpp_port_scan_order.rst
+top        grt 10 [31]_  clk_core   +77.2       0           -74.0      0         n/a    n/a           bpp_port_scan_order.rst
 =========  ============  =========  ==========  ==========  =========  ========  =====  ============  ======================
 
 .. [1] A global route outside the flow, M2 to M5 with an adjustment of 0.25, on the placed
@@ -159,3 +160,5 @@ bpp_port   sign-off 5    all [10]_  +8.1        0           +4.6       0        
    route's count. Rounds 4 to 7 passed round 3's database through.
 .. [30] The scan chains ordered by clock gate, from the stitch stage on the placement of the rebuilt partition
    (grt 4). Setup at SS and hold at FF, as the stage reports them.
+.. [31] The top's global route on the partition with its chains ordered by clock gate, at ``dd33181``. One net,
+   ``scan_en``, was detoured; the detailed route that the recipe started after it was stopped.

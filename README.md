@@ -57,8 +57,10 @@ location alone, 3,475 of the 6,588 scan links carried a hold cell, nearly all wh
 clock gate's registers to another's, for the skew that the analysis sees between the two branches. Ordered by
 gate, the partition built again from its stitch stage keeps 267 such cells and ends its whole sign-off run
 SIGNOFF PASS (setup +8.1 ps, hold +4.6 ps) at 61.69% routed utilization, and its 19 chains shift. The top has
-not been built on that partition yet, so the top's figures above and the release remain those of the partition
-before the change, and a `make signoff` after 1.0 builds both levels again.
+not been routed on that partition yet, so the top's figures above and the release remain those of the partition
+before the change, and a `make signoff` after 1.0 builds both levels again. A top started on it at `dd33181`
+reached a global route with no overflow but one detoured net (`scan_en`), and was stopped in its detailed route,
+so no routed top on this partition exists yet.
 
 Figures come from these commits: both levels' builds, sign-off runs and own checks from the release run at
 `1db7aef`, whose stages are those of `73dd067` for the partition and `3138269` for the top; the partition with
