@@ -64,4 +64,4 @@ test-function: bench
 test-flow: port-place
 	$(MAKE) port-early port-check port-check-selftest
 	$(MAKE) top-place PORT_ROUTED=no
-	$(MAKE) top-early top-check top-check-selftest PORT_ROUTED=no
+	$(MAKE) top-early top-check top-check-selftest top-detours-selftest PORT_ROUTED=no

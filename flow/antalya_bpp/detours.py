@@ -3,7 +3,7 @@
 usage: detours.py DEF OUT [LENGTHS]
 
 A net counts as detoured when its wire length is more than twice the rectilinear spanning tree of
-its instances' origins plus 40 um. The spanning tree, not the half-perimeter, is the net's span, since
+its instances' origins and its block pins' places, plus 40 um. The spanning tree, not the half-perimeter, is the net's span, since
 a net of many pins needs a tree several times its half-perimeter without any detour. Writes one line a detoured net (length, spread, name) to OUT, worst
 first, and prints the totals. With LENGTHS, the global router's lengths in um (report_wire_length
 -global_route -file) stand in for the DEF's wires, so that a placed DEF can be judged at global route.
@@ -12,7 +12,8 @@ import re
 import sys
 
 SEGMENT = re.compile(r'(?:ROUTED|NEW) M\d+ (?:\S+ )?\( (-?\d+) (-?\d+)(?: \S+)? \) \( (\S+) (\S+)(?: \S+)? \)')
-PIN = re.compile(r'\( (\S+) \S+ \)')
+PIN = re.compile(r'\( (\S+) (\S+) \)')
+PLACED = re.compile(r'\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)')
 
 
 def spanning_tree(points):
@@ -33,6 +34,11 @@ def spanning_tree(points):
             if not joined[i]:
                 distance[i] = min(distance[i], abs(x - nx) + abs(y - ny))
     return total
+
+
+def ends(text):
+    """The net's ends on a line: instance names, and block pins as 'PIN name'."""
+    return [f'PIN {pin}' if inst == 'PIN' else inst for inst, pin in PIN.findall(text)]
 
 
 def read_lengths(path, units):
@@ -60,23 +66,33 @@ def main(def_path, out_path, lengths_path=None):
                 units = int(text.split()[3])
             elif text.startswith('COMPONENTS'):
                 section = 'components'
+            elif text.startswith('PINS'):
+                section = 'pins'
             elif text.startswith('NETS'):
                 section = 'nets'
             elif text.startswith('END '):
                 section = None
+                name = None
             elif section == 'components' and text.startswith('- '):
                 found = re.search(r'^- (\S+) \S+ .*?\( (-?\d+) (-?\d+) \)', text)
                 if found:
                     places[found.group(1)] = (int(found.group(2)), int(found.group(3)))
+            elif section == 'pins':
+                # a block pin is a net's end as much as an instance: its first place counts
+                if text.startswith('- '):
+                    name = 'PIN ' + text.split()[1]
+                found = PLACED.search(text)
+                if found and name not in places:
+                    places[name] = (int(found.group(1)), int(found.group(2)))
             elif section == 'nets':
                 if text.startswith('- '):
                     name = text.split()[1]
-                    nets[name] = [0, PIN.findall(text)]
+                    nets[name] = [0, ends(text)]
                     continue
                 if name is None:
                     continue
                 if text.startswith('('):
-                    nets[name][1] += PIN.findall(text)
+                    nets[name][1] += ends(text)
                 for segment in SEGMENT.finditer(text):
                     x1, y1 = int(segment.group(1)), int(segment.group(2))
                     x2 = x1 if segment.group(3) == '*' else int(segment.group(3))

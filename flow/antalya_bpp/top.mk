@@ -57,7 +57,7 @@ export TOP_FAST_LIBS := $(TOP_FAST_LIBS)
 
 TOP_OPENROAD = openroad -threads $(TOP_CORES) -no_init -exit
 
-.PHONY: top-views top-synth top-floorplan top-place top-early top-check top-check-selftest top-image \
+.PHONY: top-views top-synth top-floorplan top-place top-early top-check top-check-selftest top-detours-selftest top-image \
     top-power-sources top-memory-views top-force top-cts top-scan top-spine top-grt top-route top-fill top-final top-route-image top-final-image top-signoff
 
 top-force:
@@ -302,6 +302,10 @@ top-check-selftest: $(TOP_BUILD)/place/3_place.odb
 	    > $(TOP_BUILD)/check/misplaced.log 2>&1; then \
 	    echo "top-check-selftest: the check passed a misplaced floorplan"; exit 1; fi
 	grep "^FAIL" $(TOP_BUILD)/check/misplaced.log
+
+# detours.py against a written DEF with planted detours, one of them between a block pin and an instance
+top-detours-selftest:
+	python3 $(TOP_FLOW)/detours_selftest.py $(TOP_BUILD)/check
 
 # picture of the placed top
 top-image: $(TOP_BUILD)/place/3_place.odb
