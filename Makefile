@@ -6,6 +6,7 @@ NUM_CORES ?= 6
 SIGNOFF_CORES ?= 4
 
 -include flow/bpp_port/port.mk
+-include flow/bpp_port/scan_links.mk
 -include flow/antalya_bpp/top.mk
 -include verify.mk
 -include checks.mk

@@ -29,8 +29,9 @@ different clock gates           3,964  3,404             12.2 ps
 
 ``stitch.tcl`` ordered each chain by location alone, in a serpentine of 2.7 um strips. The flops of
 bit-sliced structures under different gates lie side by side (the eight FIFO entries, the six cache rows), so
-the chains changed gate at 3,964 of 6,588 links. The probe script was run from a scratch folder and is not
-part of the repository.
+the chains changed gate at 3,964 of 6,588 links. The probe was first run from outside the repository; it is
+now ``make port-scan-links`` (``flow/bpp_port/scan_links.tcl`` and ``scan_links.py``), whose tables on the same
+database match the probe's link for link, and whose summary gives the figures of this section.
 
 Fix
 ---
@@ -87,6 +88,13 @@ Cell area fell from 5,040.2 to 4,711.6 um2, total wire rose 2.5% (146,917 to 150
 from 9.04 to 9.02 mW. ``make verify-shift`` with the new partition in the fourth build's top database shifts
 all 19 chains (``SHIFT PASS``). ``checks/utilization.tcl`` reads 61.69%, still over 58%: the clock tree
 (2.2 points), the ``scan_en`` and ``test_mode`` buffers (0.6) and the remaining hold cells (0.8) stay.
+
+``make port-scan-links`` on the new ECO database (one thread, about 47 s) counts 6,588 links, 267 of them
+with a hold cell (27.3 um2), and 703 hold cells in all. Of the 267, 242 sit on links that stay under one clock
+gate but pass from one clock leaf to another (1,859 such links, 4.0 ps median skew), and 25 on the 46 links
+that change gate (12.8 ps median skew); no link within one leaf has a cell. The chains still change leaf at
+1,905 links, so ordering the flops by leaf within each gate would be the next step at the same cause; it has
+not been tried.
 
 Layout
 ------

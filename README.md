@@ -142,7 +142,9 @@ the project's own figure scripts (flat timing, capture band, clock insertion and
 channels, SLVT share, the partition cell in the top's GDS against the signed-off partition GDS, the
 hand-off views against the databases that signed off, and the design rules of the specification)
 once both levels have a whole sign-off run and a hand-off. `make verify-selftest` and `make
-checks-selftest` plant a fault into an input that otherwise passes, for each check.
+checks-selftest` plant a fault into an input that otherwise passes, for each check. `make port-scan-links`
+times every scan link of the partition's ECO database at FF and sorts its hold cells by the clock relation of
+the link's two flops (`runs/bpp_port_scan_order.rst`).
 
 ## Sign-off and hand-off
 
