@@ -43,8 +43,16 @@ proc report_slack {label} {
                 }
                 incr failing
             }
+            # with nothing failing, the worst of every path group's worst path (the first path of the
+            # list is only the first group's)
             if {$worst eq ""} {
-                set worst [get_property [lindex [find_timing_paths -path_delay $delay -corner $corner] 0] slack]
+                foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 \
+                                  -endpoint_path_count 1] {
+                    set slack [get_property $path slack]
+                    if {$worst eq "" || $slack < $worst} {
+                        set worst $slack
+                    }
+                }
             }
             puts [format "eco: %-12s %-5s %-5s worst %8.1f ps, %d failing" $label $corner \
                 [expr {$delay eq "max" ? "setup" : "hold"}] $worst $failing]
@@ -220,12 +228,13 @@ proc add_buffer {master prefix x y input output} {
     }
     return $inst
 }
+# the least slack over every path group that the paths reach (one path a group is returned)
 proc worst_slack {delay corner args} {
-    set path [lindex [find_timing_paths -path_delay $delay -corner $corner {*}$args] 0]
-    if {$path eq ""} {
-        return 1e6
+    set worst 1e6
+    foreach path [find_timing_paths -path_delay $delay -corner $corner {*}$args] {
+        set worst [expr {min($worst, [get_property $path slack])}]
     }
-    return [get_property $path slack]
+    return $worst
 }
 
 # The leaf net of a register, when a buffer drives it and only registers hang on it.
