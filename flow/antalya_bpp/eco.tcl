@@ -376,13 +376,14 @@ foreach net $capturing {
 # clock pins on branch nets
 # A register left on a branch net of the tree, 61 um from its buffer, saw 64.7 ps of clock slew at TT
 # against the 60 ps limit. A register or memory whose clock pin passes 65 ps at SS, about 57 ps at TT on
-# these wires, gets a buffer of its own. Where a buffer drives the pin's net, the new buffer is that
-# buffer's sibling: fed from the same input and placed beside it, so that the register keeps the
-# tree's depth. Fed from the leaf net instead, one register (u_band2.tmpl_data[104] on the top built on
-# the partition with chains by clock gate) came 39 ps after the others on its leaf, and the flat skew of
-# clk_core went from 82.9 ps to 107.2 ps; a session with placement-estimated wires put it 11 ps after
-# them as a sibling, with 48.8 ps of slew at its pin at SS. Under a clock gate the buffer stays on the
-# pin's net beside the pin.
+# these wires, gets a buffer of its own beside the pin. Where a buffer drives the pin's net, the new
+# buffer is that buffer's sibling, fed from the same input, so that the register keeps the tree's
+# depth. Fed from the leaf net, one register (u_band2.tmpl_data[104] on the fifth build) came 39 ps
+# after the others on its leaf, and the flat skew of clk_core went from 82.9 ps to 107.2 ps. Beside
+# the leaf buffer instead of the pin, the sibling left 82.5 ps of slew at the pin after 77 um of wire,
+# and the next round added another. Beside the pin, a session with placement-estimated wires put the
+# register 24.7 ps before the others on its leaf, with 9.6 ps of slew at its pin at SS. Under a clock
+# gate or an inverter the buffer stays on the pin's net.
 foreach pin [all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
     set iterm [sta::sta_to_db_pin $pin]
@@ -394,18 +395,22 @@ foreach pin [all_registers -clock_pins] {
         continue
     }
     set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match clk_sink_drive_* [[$driver getInst] getName]]} {
+        puts [format "eco: %s at %.1f ps of clock slew at SS already has a buffer of its own" \
+            [get_full_name $pin] $slew]
+        continue
+    }
     set source "NULL"
     if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
         set source [[$driver getInst] findITerm A]
     }
+    lassign [$iterm getAvgXY] found x y
     if {$source ne "NULL" && [$source getNet] ne "NULL"} {
-        lassign [[$driver getInst] getLocation] x y
         add_buffer BUFx12f_ASAP7_75t_SL clk_sink_drive $x $y [$source getNet] [list $iterm]
-        set feed "beside [[$driver getInst] getName], from its input"
+        set feed "fed from the input of [[$driver getInst] getName]"
     } else {
-        lassign [$iterm getAvgXY] found x y
         add_buffer BUFx12f_ASAP7_75t_SL clk_sink_drive $x $y $net [list $iterm]
-        set feed "beside the pin"
+        set feed "fed from its own net"
     }
     puts [format "eco: %s at %.1f ps of clock slew at SS gets a buffer of its own, %s" [get_full_name $pin] \
         $slew $feed]
