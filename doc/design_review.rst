@@ -374,6 +374,37 @@ that is not yet shown by its run, and says why.
      - low
      - Fixed after release 1.0. Each chain is ordered by clock gate, then by location. The partition keeps
        267 hold cells on its links and reads 61.69%, still over 58% because of its clock tree, the
-       ``scan_en`` buffers and the remaining hold cells. The top is not yet built on it.
-     - the partition built again from its stitch stage and its whole sign-off run, ``checks/utilization.tcl``
-       and ``make verify-shift`` (``runs/bpp_port_scan_order.rst``)
+       ``scan_en`` buffers and the remaining hold cells. The top built on it (fifth build) ends its whole
+       run with only the ``tool:`` wells item open. Of the 267 cells, 242 sit on links that change clock leaf
+       under one gate; ordering by leaf within each gate has not been tried.
+     - the partition built again from its stitch stage and its whole sign-off run, ``checks/utilization.tcl``,
+       ``make verify-shift`` and ``make port-scan-links`` (``runs/bpp_port_scan_order.rst``,
+       ``runs/antalya_bpp_fifth_build.rst``)
+   * - Found by the top's global route on the partition with chains by clock gate: ``detours.py`` listed
+       ``scan_en`` as detoured (51.9 um of wire over a 4.2 um spread), where the wire runs straight from the
+       pin at the west edge to its first loads 44 um away. The script left block pins out of a net's ends.
+     - low
+     - Fixed in the script: block pins count as ends. On that global route no net is detoured, and the flow
+       went on to the detailed route.
+     - ``make top-detours-selftest`` (in ``make test``), which fails the script before the change; the fifth
+       build's global route (``runs/antalya_bpp_fifth_build.rst``)
+   * - Found by the fifth build's sign-off run: the ECO round that copied the final database through read
+       hold +11.9 ps at FF, sign-off +1.1 ps. With no path failing, the round printed the first path group's
+       worst path, not the worst of all groups; the clock edits judged a register's paths the same way.
+     - low
+     - Fixed in ``eco.tcl``: the report and the clock edits take the least slack over every group. A session
+       with the corrected procedure on the final database reads +1.1 ps. Rounds repair only on a failing
+       path, so the thin final hold is left as it is.
+     - a session on the fifth build's final database (``runs/antalya_bpp_fifth_build.rst``); the ECO stage
+       of the next build
+   * - Found by the fifth build's own clock check: flat ``clk_core`` skew 107.2 ps against 100 ps (82.9 ps in
+       the release run). Its latest sink, ``u_band2.tmpl_data[104]``, had 72.3 ps of clock slew at SS, and the
+       ECO stage gave it a buffer of its own on its leaf net, a stage below the other registers of its leaf.
+     - moderate
+     - Open. ``eco.tcl`` feeds such a buffer from the leaf buffer's input and places it beside the pin, which
+       keeps the register at the tree's depth; a session with placement-estimated wires puts the register
+       24.7 ps before the others on its leaf, with 9.6 ps of slew at its pin. A first version beside the leaf
+       buffer left 82.5 ps of slew at the pin in a trial and was replaced. The ECO stage has not been built
+       through with the fix, so the skew is not yet shown met.
+     - ``make checks-clock`` on the fifth build; sessions on its final database and the stopped trial
+       (``runs/antalya_bpp_fifth_build.rst``); the next build

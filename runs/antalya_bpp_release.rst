@@ -19,14 +19,14 @@ Top build
 
 Clock arrival after the tree's repair (``build/top/cts/clock_slow.rpt``), at SS:
 
-==========================  =====  ========  =========  =========
-sinks                       count  late min  late mean  late max
-==========================  =====  ========  =========  =========
-``clk_core``, top registers 5,070  576.1     600.0      623.2
-``clk_core``, memories      10     556.3     561.9      571.9
-``clk_core``, partition pins 8     421.2     428.1      433.3
-``clk_cfg``, registers      114    350.9     360.6      388.2
-==========================  =====  ========  =========  =========
+============================  =====  ========  =========  =========
+sinks                         count  late min  late mean  late max
+============================  =====  ========  =========  =========
+``clk_core``, top registers   5,070  576.1     600.0      623.2
+``clk_core``, memories        10     556.3     561.9      571.9
+``clk_core``, partition pins  8      421.2     428.1      433.3
+``clk_cfg``, registers        114    350.9     360.6      388.2
+============================  =====  ========  =========  =========
 
 The global route has no overflow and no detoured net. Its repair leaves setup +84.3 ps at SS and hold
 -71.8 ps at FF (494 endpoints) for the ECO stage, as in the fourth build (``runs/antalya_bpp_fourth_build.rst``).
@@ -47,7 +47,9 @@ round  setup at SS, input      hold at FF, input    repair                      
 4      -22.6 ps, 1             +9.2 ps              none, copied through         0             n/a
 =====  ======================  ===================  ===========================  ============  ==========
 
-Rounds 5 to 7 copied the database through as round 4 did. The fourth build of record reached the same state in
+The hold figures of rounds 3 and 4 (+8.7 and +9.2 ps) are not the worst hold of the database read: with no
+path failing, the round printed the slack of the first path group only (corrected in ``f6b9a09``), and sign-off
+read +1.5 ps on the final database. Rounds 5 to 7 copied the database through as round 4 did. The fourth build of record reached the same state in
 four rounds started by hand, and this run in three by the recipe. The final database is round 3's.
 
 Sign-off

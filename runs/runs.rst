@@ -95,6 +95,12 @@ bpp_port   routed 6      clk_core   +8.3        0           +3.5 [7]_  0        
 bpp_port   ECO 5         clk_core   +8.1        0           +4.8 [7]_  0         0      4,740         bpp_port_scan_order.rst
 bpp_port   sign-off 5    all [10]_  +8.1        0           +4.6       0         pass   4,712         bpp_port_scan_order.rst
 top        grt 10 [31]_  clk_core   +77.2       0           -74.0      0         n/a    n/a           bpp_port_scan_order.rst
+top        ECO 17 [32]_  clk_core   -45.4       n/a         -67.2      0         0      n/a           antalya_bpp_fifth_build.rst
+top        ECO 18 [32]_  clk_core   -47.4       n/a         -20.0      0         0      n/a           antalya_bpp_fifth_build.rst
+top        ECO 19 [32]_  clk_core   -35.6       n/a         met        0         0      n/a           antalya_bpp_fifth_build.rst
+top        ECO 20 [32]_  clk_core   -44.4       n/a         met        0         0      n/a           antalya_bpp_fifth_build.rst
+bpp_port   sign-off 6    all [10]_  +8.1        0           +4.6       0         pass   4,712         antalya_bpp_fifth_build.rst
+top        sign-off 12   all [10]_  +19.9       0           +1.1       0         pass   n/a           antalya_bpp_fifth_build.rst
 =========  ============  =========  ==========  ==========  =========  ========  =====  ============  ======================
 
 .. [1] A global route outside the flow, M2 to M5 with an adjustment of 0.25, on the placed
@@ -161,4 +167,11 @@ top        grt 10 [31]_  clk_core   +77.2       0           -74.0      0        
 .. [30] The scan chains ordered by clock gate, from the stitch stage on the placement of the rebuilt partition
    (grt 4). Setup at SS and hold at FF, as the stage reports them.
 .. [31] The top's global route on the partition with its chains ordered by clock gate, at ``dd33181``. One net,
-   ``scan_en``, was detoured; the detailed route that the recipe started after it was stopped.
+   ``scan_en``, was listed as detoured; the detailed route that the recipe started after it was stopped. The
+   listing was the script's fault, which left block pins out of a net's ends; counted with them, no net is
+   detoured (``6522c94``, ``antalya_bpp_fifth_build.rst``).
+.. [32] ECO rounds 1 to 4 of the fifth build, on that global route. Setup is the round's reading of its input
+   with both corners loaded, where one miss is always ``cfg_phase``; hold is given where endpoints fail, since
+   with none failing the round printed only the first path group's slack. The same holds for the hold figures
+   of rows ECO 12, 13 and 16, whose rounds found no failing path: they are not the worst hold of the database
+   read (``f6b9a09``).

@@ -49,22 +49,36 @@ SLVT spine (712.8 ps flat on the third build) and the SLVT spine with the partit
 421.2 to 433.3 ps at SS, so the partition's latest register would have to be at most about 135 ps behind its
 pin with a 30 ps reserve, against 198.9 ps on its SLVT tree in its slow view.
 
-Open: `clk_core` insertion; the partition's utilization (65.95%) and clock insertion; and the `tool:` wells
-item. Each has its row in `signoff/pending`. The top is therefore not signed off.
+Open: `clk_core` insertion; the partition's utilization (65.95%, 61.69% after 1.0) and clock insertion; the
+`tool:` wells item; and, on the fifth build after 1.0, `clk_core` skew (107.2 ps). Each has its row in
+`signoff/pending`. The top is therefore not signed off.
 
 After 1.0, the partition's scan chains are ordered by clock gate (`runs/bpp_port_scan_order.rst`). Stitched by
 location alone, 3,475 of the 6,588 scan links carried a hold cell, nearly all where the chain passed from one
 clock gate's registers to another's, for the skew that the analysis sees between the two branches. Ordered by
 gate, the partition built again from its stitch stage keeps 267 such cells and ends its whole sign-off run
-SIGNOFF PASS (setup +8.1 ps, hold +4.6 ps) at 61.69% routed utilization, and its 19 chains shift. The top has
-not been routed on that partition yet, so the top's figures above and the release remain those of the partition
-before the change, and a `make signoff` after 1.0 builds both levels again. A top started on it at `dd33181`
-reached a global route with no overflow but one detoured net (`scan_en`), and was stopped in its detailed route,
-so no routed top on this partition exists yet.
+SIGNOFF PASS (setup +8.1 ps, hold +4.6 ps) at 61.69% routed utilization, and its 19 chains shift.
+
+The top was then built on that partition (fifth build, `runs/antalya_bpp_fifth_build.rst`: one `make signoff` at
+`6522c94` in a clone whose build folder held that partition and the top's stages through global route, so not
+a release run). The partition ends SIGNOFF PASS again, and the top ends SIGNOFF OPEN with only the `tool:` wells
+item open (976, tried again): setup +19.9 ps, hold +1.1 ps at FF, IR 1.64%, power 111.2 mW, DRC clean on three
+draws of 300 windows (about 549 distinct windows, an estimate). Flat timing, capture band (29.4 ps at SS),
+forwarded-clock insertion (169.1 ps), `clk_cfg` insertion (400.0 ps), SLVT share (1.99%), the GDS identity, the
+hand-off views and the design rules pass, and the 19 chains shift. `clk_core` insertion reads 710.9 ps and skew
+107.2 ps, both missed: one `clk_core` register was given a clock buffer of its own by the ECO stage, on its leaf
+net, a stage below the other registers of its leaf. `eco.tcl` now feeds such a buffer from the leaf buffer's
+input (`3d01854` and the commit after it), which a session with placement-estimated wires on that database put
+64.6 ps earlier for that register; the ECO stage has not been built through with it, so the skew is not yet
+shown met again. On the way, the global
+route's one "detoured" net (`scan_en`) proved to be the detour script leaving block pins out of a net's ends
+(fixed in `6522c94`), and the ECO rounds' hold figure with nothing failing was the first path group's, not the
+worst (fixed in `f6b9a09`).
 
 Figures come from these commits: both levels' builds, sign-off runs and own checks from the release run at
 `1db7aef`, whose stages are those of `73dd067` for the partition and `3138269` for the top; the partition with
-its chains ordered by clock gate from the commit that adds `runs/bpp_port_scan_order.rst`; the bench, mutants
+its chains ordered by clock gate from the commit that adds `runs/bpp_port_scan_order.rst`; the fifth build from
+`6522c94`, with its stages through global route those of `dd33181`; the bench, mutants
 and coverage of the top from `74e296f` and `bdd850b` (RTL `3608f4e`, `runs/bench.rst`, `runs/coverage.rst`); the
 spine measurements from `8dcd764`; the constraint runs from `7ab0d30`; the power and IR breakdown from
 `6335409`.
@@ -72,8 +86,9 @@ spine measurements from `8dcd764`; the constraint runs from `7ab0d30`; the power
 Known weaknesses, each written down where it was found: the `tool:` item above; the release run's build folder
 held the partition's stages and the top's stages through fill from the same recipe at `73dd067` and `02c7465`,
 whose inputs have the same content, so it did not start from an empty folder (`runs/antalya_bpp_release.rst`);
-the top's worst hold in the release run is +1.5 ps at FF, thinner than the +5.4 ps of the fourth build, which
-reached its final database in rounds started by hand; the hold repair of the tree and global-route stages,
+the top's worst hold in the release run is +1.5 ps at FF and +1.1 ps in the fifth build, thinner than the
++5.4 ps of the fourth build, which reached its final database in rounds started by hand, since an ECO round
+repairs only when a path fails and the new route of the clock nets then moves hold; the hold repair of the tree and global-route stages,
 whose own view reads about 60 ps better than the report that follows it in the same session
 (`runs/antalya_bpp_closure.rst`), so their last misses reach the ECO stage; each ECO round routes the clock
 tree's nets again, which moves hold by up to 15 ps between the round's repair and its routed database; the ECO
@@ -99,24 +114,24 @@ placement check, which fails only where the spine's wire lands on each partition
 | mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 19 of 20; partition 29 of 30, 18 of 20 with `counters` (survivors in `runs/bench.rst`) | `make mutants-top`, partition `--only mutants` |
 | coverage | 90% of lines and branches | top 99.2% and 98.8%, partition 99.4% and 98.9% | `runs/coverage.rst`, `runs/bench.rst`, `make test` |
 | four-state reset simulation | no unknown control output | none unknown | `make verify-fourstate` |
-| scan shift through every chain | every chain shifts | 19 of 19 chains, with the reset and sample pins held | `runs/antalya_bpp_release.rst`, `make verify-shift` |
+| scan shift through every chain | every chain shifts | 19 of 19 chains, with the reset and sample pins held, in the release run and the fifth build | `runs/antalya_bpp_release.rst`, `make verify-shift` |
 | partition setup and hold, routed | met at SS and FF | setup +8.3 ps, hold +5.0 ps (SIGNOFF PASS) | sign-off `slack`, `build/signoff_port_full`, `runs/antalya_bpp_release.rst` |
 | partition DRC, LVS, IR drop, electrical | clean, within 1% | pass (DRC on the 36 of 84 windows that the run drew) | sign-off `drc`, `lvs`, `ir`, `electrical`, release run |
 | partition utilization | 58% | 58.00% placed, 65.95% routed (missed: hold cells about 5 points, clock cells 2.2); 61.69% with the chains ordered by clock gate, after 1.0 | `make checks-utilization`, `runs/bpp_port_route.rst`, `runs/bpp_port_scan_order.rst` |
 | partition clk_core insertion | 150 ps within 25 ps | 179.1 ps mean, 198.9 ps latest at SS in its slow view (missed) | release run, `runs/antalya_bpp_closure.rst` |
-| capture band per port | at most 80 ps | 33.8 ps at SS and 18.1 ps at FF at the top's pins (worst port), 32.8 ps partition alone | `make checks-capture`, release run |
-| forwarded-clock insertion | at most 300 ps | 168.4 ps at SS and 109.6 ps at FF at the top's pins, 164.6 ps partition alone | `make checks-capture`, release run |
+| capture band per port | at most 80 ps | 33.8 ps at SS and 18.1 ps at FF at the top's pins (worst port), 32.8 ps partition alone; fifth build 29.4 ps and 17.0 ps | `make checks-capture`, release run |
+| forwarded-clock insertion | at most 300 ps | 168.4 ps at SS and 109.6 ps at FF at the top's pins, 164.6 ps partition alone; fifth build 169.1 ps and 110.1 ps | `make checks-capture`, release run |
 | channels | at most 12 um | 10.152 um | `doc/specification.rst`, Outline |
 | outline | strip about 8:1 | 1,062.936 x 136.89 um, 7.8:1 | `doc/specification.rst`, Outline |
 | top setup at placement, SS | within 5% of each period | clk_core +2.9 ps, clk_cfg +193.3 ps, clk_port7 -2.1 ps | `runs/antalya_bpp_place.rst` |
-| top setup and hold, routed | met | setup +20.7 ps, hold +1.5 ps in every mode and corner; fourth build by hand +24.5 ps and +5.4 ps; first build before any ECO -36.6 ps and -93.2 ps | sign-off `slack`, `build/signoff_top_full`, `runs/antalya_bpp_release.rst` |
-| clk_core insertion and skew, both levels | 600 ps and 100 ps | 698.8 ps (missed) and 82.9 ps at SS, flat | `make checks-clock`, release run |
-| clk_cfg insertion | at most 420 ps | 393.0 ps at SS, flat | `make checks-clock`, release run |
-| top global route | no overflow | 0 overflow and 0 detoured nets, and 0 of 28,140 nets detoured in the final database (724 and 520 on the first routed top) | `runs/antalya_bpp_release.rst`, `runs/antalya_bpp_closure.rst` |
-| SLVT share | at most 25% of instances | 1.78% of both levels (partition 1.61%, top 3.67%) | `make checks-slvt`, release run |
-| static IR drop, top | at most 2% | 1.86% on VSS and 1.49% on VDD with the specified memory powers (1.50% on the fourth build, 1.03% on the third) | sign-off `ir`, release run |
-| top DRC | no class beyond a stock block's | none in three draws of 300 of 1,498 windows on the second ECO round (default seed, 2 and 3; overlap not counted) and in three draws on the seventh (default seed, 4 and 5; about 550 distinct windows, an estimate) of the third build; none on the fourth build's third and fourth rounds and in the release run (default seed); 9 markers at the spine's cells before the keep-outs | sign-off `drc`, release run, `runs/antalya_bpp_closure.rst` |
-| flat timing across the hierarchy | met in every mode and corner | func setup +13.7 ps at SS and hold +1.5 ps at FF, shift setup +257.2 ps and hold +1.5 ps (third build: func setup -15.3 ps at SS) | `make checks-flat`, release run |
+| top setup and hold, routed | met | setup +20.7 ps, hold +1.5 ps in every mode and corner; fifth build +19.9 ps and +1.1 ps; fourth build by hand +24.5 ps and +5.4 ps; first build before any ECO -36.6 ps and -93.2 ps | sign-off `slack`, `build/signoff_top_full`, `runs/antalya_bpp_release.rst` |
+| clk_core insertion and skew, both levels | 600 ps and 100 ps | 698.8 ps (missed) and 82.9 ps at SS, flat; fifth build 710.9 ps and 107.2 ps (both missed) | `make checks-clock`, release run, `runs/antalya_bpp_fifth_build.rst` |
+| clk_cfg insertion | at most 420 ps | 393.0 ps at SS, flat; fifth build 400.0 ps | `make checks-clock`, release run |
+| top global route | no overflow | 0 overflow and 0 detoured nets, and 0 of 28,140 nets detoured in the final database (724 and 520 on the first routed top); fifth build 0 overflow, 0 of 29,889 nets detoured with block pins counted as ends | `runs/antalya_bpp_release.rst`, `runs/antalya_bpp_closure.rst` |
+| SLVT share | at most 25% of instances | 1.78% of both levels (partition 1.61%, top 3.67%); fifth build 1.99% | `make checks-slvt`, release run |
+| static IR drop, top | at most 2% | 1.86% on VSS and 1.49% on VDD with the specified memory powers (fifth build 1.64% on VDD, 1.50% on the fourth build, 1.03% on the third) | sign-off `ir`, release run |
+| top DRC | no class beyond a stock block's | none in three draws of 300 of 1,498 windows on the second ECO round (default seed, 2 and 3; overlap not counted) and in three draws on the seventh (default seed, 4 and 5; about 550 distinct windows, an estimate) of the third build; none on the fourth build's third and fourth rounds and in the release run (default seed); none in three draws on the fifth build (default seed, 6 and 7; about 549 distinct windows, an estimate); 9 markers at the spine's cells before the keep-outs | sign-off `drc`, release run, `runs/antalya_bpp_closure.rst` |
+| flat timing across the hierarchy | met in every mode and corner | func setup +13.7 ps at SS and hold +1.5 ps at FF, shift setup +257.2 ps and hold +1.5 ps; fifth build func +12.5 ps and +1.1 ps, shift +228.9 ps and +1.1 ps (third build: func setup -15.3 ps at SS) | `make checks-flat`, release run |
 
 ## Tools
 
@@ -144,7 +159,8 @@ hand-off views against the databases that signed off, and the design rules of th
 once both levels have a whole sign-off run and a hand-off. `make verify-selftest` and `make
 checks-selftest` plant a fault into an input that otherwise passes, for each check. `make port-scan-links`
 times every scan link of the partition's ECO database at FF and sorts its hold cells by the clock relation of
-the link's two flops (`runs/bpp_port_scan_order.rst`).
+the link's two flops (`runs/bpp_port_scan_order.rst`). `flow/antalya_bpp/drc_windows.py` estimates how many
+distinct windows several DRC draws of sign-off on the same GDS judged together, from their clipped GDS files.
 
 ## Sign-off and hand-off
 
