@@ -382,8 +382,17 @@ foreach net $capturing {
 # after the others on its leaf, and the flat skew of clk_core went from 82.9 ps to 107.2 ps. Beside
 # the leaf buffer instead of the pin, the sibling left 82.5 ps of slew at the pin after 77 um of wire,
 # and the next round added another. Beside the pin, a session with placement-estimated wires put the
-# register 24.7 ps before the others on its leaf, with 9.6 ps of slew at its pin at SS. Under a clock
-# gate or an inverter the buffer stays on the pin's net.
+# register 24.7 ps before the others on its leaf, with 9.6 ps of slew at its pin at SS, and a trial build
+# read 94.4 ps of flat skew. The same feed on clk_cfg's registers took that clock's insertion from 400.0
+# to 428.4 ps against 420 ps, through the long branches it added to the nets above its last buffers, so
+# it is kept to clk_core, whose skew it serves. Under a clock gate or an inverter, and on clk_cfg, the
+# buffer stays on the pin's net.
+# (clk_core also reaches the divided clock's registers through the divider's gate, so those are the ones
+# named by clk_cfg)
+set cfg_clock_pins [dict create]
+foreach pin [all_registers -clock [get_clocks clk_cfg] -clock_pins] {
+    dict set cfg_clock_pins [get_full_name $pin] 1
+}
 foreach pin [all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
     set iterm [sta::sta_to_db_pin $pin]
@@ -401,7 +410,8 @@ foreach pin [all_registers -clock_pins] {
         continue
     }
     set source "NULL"
-    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]
+        && ![dict exists $cfg_clock_pins [get_full_name $pin]]} {
         set source [[$driver getInst] findITerm A]
     }
     lassign [$iterm getAvgXY] found x y
