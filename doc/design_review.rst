@@ -401,10 +401,10 @@ that is not yet shown by its run, and says why.
        the release run). Its latest sink, ``u_band2.tmpl_data[104]``, had 72.3 ps of clock slew at SS, and the
        ECO stage gave it a buffer of its own on its leaf net, a stage below the other registers of its leaf.
      - moderate
-     - Open. ``eco.tcl`` feeds such a buffer from the leaf buffer's input and places it beside the pin, which
-       keeps the register at the tree's depth; a session with placement-estimated wires puts the register
-       24.7 ps before the others on its leaf, with 9.6 ps of slew at its pin. A first version beside the leaf
-       buffer left 82.5 ps of slew at the pin in a trial and was replaced. The ECO stage has not been built
-       through with the fix, so the skew is not yet shown met.
+     - Open. ``eco.tcl`` feeds such a buffer of a ``clk_core`` register from the leaf buffer's input and places
+       it beside the pin, which keeps the register at the tree's depth. A first version beside the leaf buffer
+       left 82.5 ps of slew at the pin in a trial and was replaced; with the feed on every register, a trial
+       ECO read 94.4 ps of skew but ``clk_cfg`` insertion 428.4 ps against 420 ps, so the feed is kept to
+       ``clk_core``. That version has not been built through, so the skew is not yet shown met.
      - ``make checks-clock`` on the fifth build; sessions on its final database and the stopped trial
        (``runs/antalya_bpp_fifth_build.rst``); the next build

@@ -169,10 +169,39 @@ after round 2 the buffer beside the leaf buffer drove 77 um of wire to the regis
 at its pin, and round 3 added a second buffer beside the first. The trial was stopped there, as it would not
 converge. Fed from the leaf buffer's input but placed beside the pin, the buffer puts the register 24.7 ps before
 the others on its leaf in the same estimated session (64.6 ps earlier than on this database), with 9.6 ps of slew
-at its pin; ``eco.tcl`` does that since ``618cbe0``, and gives no second buffer to a pin that has one. Run alone
-on this build's round-1 database, it gives the register its buffer that way. The ECO stage has not been built
-through with it, so the skew is not yet shown met. The memories' earliest arrival also moved 12 ps earlier than
-in the release run, with the tree of this build.
+at its pin; ``eco.tcl`` did that at ``618cbe0``, and gives no second buffer to a pin that has one. The memories'
+earliest arrival also moved 12 ps earlier than in the release run, with the tree of this build.
+
+Trial of the fix
+~~~~~~~~~~~~~~~~
+
+A second trial at ``40bddb3`` (``618cbe0``'s ``eco.tcl``) in its own build folder, a copy of this build's stages
+through fill, redid the ECO rounds, 8 threads, 41 minutes: round 1 repaired hold (663 buffers), 7 scan inputs,
+slew and 13 clock pins; round 2 repaired 7 setup and 4 hold endpoints (41 buffers) and gave
+``u_band2.tmpl_data[104]`` its buffer, fed from the input of its leaf buffer; round 3 found nothing to repair
+(hold +1.9 ps at FF, now read over every path group), so the final database is round 2's, with 0 routing
+violations. ``signoff run --only parasitics,slack,clocks,electrical,corners`` on it passed parasitics, slack
+(39 of 39), electrical and corners; its timing reports give setup +21.3 ps at SS (``scan_in`` ->
+``u_axis_slice.m_axis_tdata[95]/SI``) and hold +1.9 ps at FF (``u_band5.bus_chunk_west[28]`` ->
+``u_band5.bus_port_west[0]``). Its ``clocks`` group had not ended when the trial was recorded. The own clock and
+flat checks on that run's extraction (the partition's from this build's whole run)::
+
+    top          5070 sinks,   628.4 to   692.8 ps
+    memories       10 sinks,   600.7 to   624.0 ps
+    partitions  34080 sinks,   643.3 to   695.1 ps
+    clk_cfg       113 sinks,   349.3 to   428.4 ps, latest u_axil.request_data[21]
+    FIGURE clk_core_insertion_SS_ps 695.09 FAIL
+    FIGURE clk_core_skew_SS_ps 94.37 PASS
+    FIGURE clk_cfg_insertion_SS_ps 428.42 FAIL
+    FIGURE flat_setup_wns_func_SS_ps 18.39 PASS
+    FIGURE flat_hold_wns_func_FF_ps 1.91 PASS
+
+The skew is met again and ``clk_core`` insertion is the lowest of any build (695.1 ps, still over 600 ps), but
+``clk_cfg`` insertion went from 400.0 ps to 428.4 ps against 420 ps: fed from the input of ``clk_cfg``'s last
+buffers, its registers' own buffers hung long branches on the nets above them. Since ``8fb501d`` the feed from
+the leaf buffer's input is kept to ``clk_core``'s registers, and the registers that ``clk_cfg`` reaches keep their
+buffer on their own net as in this build; ``eco.tcl`` run alone on this build's fill and round-1 databases feeds
+them so. That combination has not been built through, so neither figure is shown met on one database.
 
 Layout
 ------

@@ -101,6 +101,9 @@ top        ECO 19 [32]_  clk_core   -35.6       n/a         met        0        
 top        ECO 20 [32]_  clk_core   -44.4       n/a         met        0         0      n/a           antalya_bpp_fifth_build.rst
 bpp_port   sign-off 6    all [10]_  +8.1        0           +4.6       0         pass   4,712         antalya_bpp_fifth_build.rst
 top        sign-off 12   all [10]_  +19.9       0           +1.1       0         pass   n/a           antalya_bpp_fifth_build.rst
+top        ECO 21 [33]_  clk_core   -45.4       n/a         -67.2      0         0      n/a           antalya_bpp_fifth_build.rst
+top        ECO 22 [33]_  clk_core   -30.0       n/a         -33.1      0         0      n/a           antalya_bpp_fifth_build.rst
+top        trial [33]_   all        +21.3       0           +1.9       n/a       n/a    n/a           antalya_bpp_fifth_build.rst
 =========  ============  =========  ==========  ==========  =========  ========  =====  ============  ======================
 
 .. [1] A global route outside the flow, M2 to M5 with an adjustment of 0.25, on the placed
@@ -175,3 +178,6 @@ top        sign-off 12   all [10]_  +19.9       0           +1.1       0        
    with none failing the round printed only the first path group's slack. The same holds for the hold figures
    of rows ECO 12, 13 and 16, whose rounds found no failing path: they are not the worst hold of the database
    read (``f6b9a09``).
+.. [33] The trial of the clock-edit fix at ``40bddb3``, ECO rounds 1 and 2 from the fifth build's fill stage in a
+   build folder of its own (round 3 found nothing), and ``signoff run --only parasitics,slack,clocks,electrical,
+   corners`` on its final database: the worst setup and hold of its timing reports, every mode and corner.

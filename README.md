@@ -67,10 +67,10 @@ draws of 300 windows (about 549 distinct windows, an estimate). Flat timing, cap
 forwarded-clock insertion (169.1 ps), `clk_cfg` insertion (400.0 ps), SLVT share (1.99%), the GDS identity, the
 hand-off views and the design rules pass, and the 19 chains shift. `clk_core` insertion reads 710.9 ps and skew
 107.2 ps, both missed: one `clk_core` register was given a clock buffer of its own by the ECO stage, on its leaf
-net, a stage below the other registers of its leaf. `eco.tcl` now feeds such a buffer from the leaf buffer's
-input (`3d01854` and the commit after it), which a session with placement-estimated wires on that database put
-64.6 ps earlier for that register; the ECO stage has not been built through with it, so the skew is not yet
-shown met again. On the way, the global
+net, a stage below the other registers of its leaf. Fed from the leaf buffer's input and placed beside the pin
+(`618cbe0`), the buffer gave a trial ECO from the fifth build's fill stage 94.4 ps of skew and 695.1 ps of
+insertion, but took `clk_cfg` to 428.4 ps against 420 ps, so since `8fb501d` that feed is kept to `clk_core`;
+that combination has not been built through, so skew and `clk_cfg` are not yet shown met on one database. On the way, the global
 route's one "detoured" net (`scan_en`) proved to be the detour script leaving block pins out of a net's ends
 (fixed in `6522c94`), and the ECO rounds' hold figure with nothing failing was the first path group's, not the
 worst (fixed in `f6b9a09`).
