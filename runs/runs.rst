@@ -180,4 +180,4 @@ top        trial [33]_   all        +21.3       0           +1.9       n/a      
    read (``f6b9a09``).
 .. [33] The trial of the clock-edit fix at ``40bddb3``, ECO rounds 1 and 2 from the fifth build's fill stage in a
    build folder of its own (round 3 found nothing), and ``signoff run --only parasitics,slack,clocks,electrical,
-   corners`` on its final database: the worst setup and hold of its timing reports, every mode and corner.
+   corners`` on its final database, which passed those groups: setup and hold as in [10]_.
