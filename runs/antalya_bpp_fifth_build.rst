@@ -203,6 +203,14 @@ the leaf buffer's input is kept to ``clk_core``'s registers, and the registers t
 buffer on their own net as in this build; ``eco.tcl`` run alone on this build's fill and round-1 databases feeds
 them so. That combination has not been built through, so neither figure is shown met on one database.
 
+The trial's final database (round 2), drawn as the fifth build's below; ``detours.py`` lists 0 of its 30,696 nets:
+
+.. image:: antalya_bpp_clock_edit_trial.png
+
+The first trial, at ``3d01854``, was stopped in its third round; its folders were removed before the second
+trial, so only its ``eco:`` lines remain (``sib_final_3d01854.log`` beside its clone), and the global-route
+overflow of its rounds is not on record.
+
 Layout
 ------
 

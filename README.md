@@ -78,7 +78,8 @@ worst (fixed in `f6b9a09`).
 Figures come from these commits: both levels' builds, sign-off runs and own checks from the release run at
 `1db7aef`, whose stages are those of `73dd067` for the partition and `3138269` for the top; the partition with
 its chains ordered by clock gate from the commit that adds `runs/bpp_port_scan_order.rst`; the fifth build from
-`6522c94`, with its stages through global route those of `dd33181`; the bench, mutants
+`6522c94`, with its stages through global route those of `dd33181`; the trial of the clock-edit fix from
+`40bddb3`, on the fifth build's stages through fill (`runs/antalya_bpp_fifth_build.rst`); the bench, mutants
 and coverage of the top from `74e296f` and `bdd850b` (RTL `3608f4e`, `runs/bench.rst`, `runs/coverage.rst`); the
 spine measurements from `8dcd764`; the constraint runs from `7ab0d30`; the power and IR breakdown from
 `6335409`.
