@@ -124,7 +124,9 @@ $(HANDOFF_TOP)/antalya_bpp_%.spef: $(HANDOFF_TOP)/antalya_bpp.lef
 # Both levels from synthesis to GDS, their whole sign-off runs, the hand-off views and the own
 # scripts. Every part is a make of its own and runs even when an earlier one failed. The partition's
 # whole run goes beside the top's build, which needs only the partition's views and GDS, and its output
-# follows once both have ended. The summary gives one line a part, and the exit status is non-zero if
+# follows once both have ended. The scan shift simulations need only the two final databases, so they go
+# beside the top's sign-off run and the own checks (two threads each, one at a time), and their output
+# follows the checks. The summary gives one line a part, and the exit status is non-zero if
 # any part failed. The own checks run under -k, so that a missed figure does not stop the checks after it.
 # The recipe runs under make -n too (+), so that the parts show their own commands.
 signoff_status = if $(2); then summary+="signoff: $(1) passed"; else summary+="signoff: $(1) FAILED"; failed=1; fi; \
@@ -132,6 +134,7 @@ signoff_status = if $(2); then summary+="signoff: $(1) passed"; else summary+="s
     summary+=$$'\n'
 signoff_part = $(call signoff_status,$(1),$(MAKE) $(2),$(3))
 SIGNOFF_PORT_LOG := build/signoff_port_full.log
+SIGNOFF_SHIFT_LOG := build/signoff_verify_shift.log
 SIGNOFF_PORT_OWN := CHECKS_PORT_DATABASE=$(PORT_BUILD)/eco/6_eco.odb
 SIGNOFF_SHIFT := SHIFT_PORT_ODB=$(PORT_BUILD)/eco/6_eco.odb SHIFT_PORT_CHAINS=$(PORT_BUILD)/eco/scan_chains.txt
 
@@ -140,13 +143,16 @@ signoff:
 	$(call signoff_part,bpp_port to GDS and views,port-gds port-views); \
 	mkdir -p build; $(MAKE) signoff-run-port > $(SIGNOFF_PORT_LOG) 2>&1 & port_run=$$!; \
 	$(call signoff_part,antalya_bpp to GDS,$(TOP_ON_ROUTED_PORT) top-final); \
+	$(MAKE) verify-shift verify-shift-selftest verify-shift-reset-selftest verify-shift-sample-selftest $(SIGNOFF_SHIFT) \
+	    > $(SIGNOFF_SHIFT_LOG) 2>&1 & shift_run=$$!; \
 	wait $$port_run; port_status=$$?; cat $(SIGNOFF_PORT_LOG); \
 	$(call signoff_status,bpp_port sign-off run,test $$port_status -eq 0,$(CHECKS_PORT_RUN)/report.json); \
 	$(call signoff_part,antalya_bpp sign-off run,signoff-run-top,$(CHECKS_TOP_RUN)/report.json); \
 	$(call signoff_part,hand-off views,handoff); \
 	$(call signoff_part,checks,-k checks $(SIGNOFF_PORT_OWN)); \
 	$(call signoff_part,checks-selftest,checks-selftest $(SIGNOFF_PORT_OWN)); \
-	$(call signoff_part,verify-shift,verify-shift verify-shift-selftest verify-shift-reset-selftest verify-shift-sample-selftest $(SIGNOFF_SHIFT)); \
+	wait $$shift_run; shift_status=$$?; cat $(SIGNOFF_SHIFT_LOG); \
+	$(call signoff_status,verify-shift,test $$shift_status -eq 0); \
 	$(call signoff_part,verify-fourstate,verify-fourstate verify-fourstate-selftest); \
 	printf "%s" "$$summary"; \
 	exit $$failed
