@@ -207,6 +207,51 @@ The trial's final database (round 2), drawn as the fifth build's below; ``detour
 
 .. image:: antalya_bpp_clock_edit_trial.png
 
+Third trial
+~~~~~~~~~~~
+
+The third trial ran ``8fb501d``'s ``eco.tcl`` (in the clone at ``856bd08``, whose flow differs from it only in
+``make signoff``'s order) on a fresh copy of the same stages through fill, 8 threads, from 03:12 to 03:46 UTC on
+2026-12-26. Round 1 repaired hold (654 buffers), 7 scan inputs, slew and 13 clock pins, which all kept their
+buffers on their own nets; round 2 repaired 9 setup and 2 hold endpoints (62 hold buffers) and gave
+``u_band2.tmpl_data[104]`` its buffer fed from the input of its leaf buffer; round 3 found nothing. Every round's
+global route had 0 overflow and its detailed route 0 violations, and ``detours.py`` lists 0 of the final
+database's 30,713 nets. The same five groups of sign-off passed (``build/signoff_top_trial``), with setup
++2.8 ps at SS (``m_axis_tready`` -> ``u_axis_slice.valid/D``) and hold +5.3 ps at FF. The own checks::
+
+    FIGURE clk_core_insertion_SS_ps 696.76 FAIL
+    FIGURE clk_core_skew_SS_ps 92.50 PASS
+    FIGURE clk_cfg_insertion_SS_ps 400.78 PASS
+    FIGURE flat_setup_wns_func_SS_ps -0.72 FAIL
+    FIGURE flat_hold_wns_func_FF_ps 5.19 PASS
+
+Skew and ``clk_cfg`` insertion are met together, but flat setup misses by 0.7 ps on the path that sign-off
+passes with 2.8 ps. The stream budget of ``m_axis_tready`` counts from the register nearest the mean arrival of
+``clk_core``. In sign-off and in the ECO session, which see the partitions through their timing views, that is
+a top register at 666.4 ps (``u_band0.core_rst``); flat it is one at 670.0 ps, nearest the mean of both levels,
+so flat reads 3.6 ps less setup. The fifth build had passed this path because one of its rounds had made the
+hold buffer at the pin (``hold11454``) LVT; here no round had a failing path to repair, and the buffer stayed RVT,
+45.0 against 60.5 ps. This is the mechanism for which the ECO already holds 10 ps of setup in hand on the path
+from ``scan_in``, whose budget counts from the same reference, so since ``956c660`` ``m_axis_tready``'s path is
+sized the same way, timed from the port only.
+
+One round of that ``eco.tcl`` on the third trial's final database (``eco.tcl`` at 2 threads, its detailed route
+and fill at 8) sized the 8 buffers of the path from -6.9 ps against its window to +33.8 ps, with 10 hold buffers
+elsewhere, 0 overflow, 0 routing violations and 0 of 30,734 nets detoured. The five groups passed again
+(``build/signoff_top_probe``), setup +23.0 ps and hold +5.8 ps, and the own checks read::
+
+    FIGURE clk_core_insertion_SS_ps 694.76 FAIL
+    FIGURE clk_core_skew_SS_ps 94.00 PASS
+    FIGURE clk_cfg_insertion_SS_ps 400.35 PASS
+    FIGURE flat_setup_wns_func_SS_ps 19.17 PASS
+    FIGURE flat_hold_wns_func_FF_ps 5.19 PASS
+    FIGURE flat_setup_wns_shift_SS_ps 228.85 PASS
+    FIGURE flat_hold_wns_shift_FF_ps 5.19 PASS
+
+This is one database with skew, ``clk_cfg`` insertion and flat timing met, reached by a fourth round added by
+hand to a trial, not by the recipe from fill; ``956c660`` has not been built through from fill. Not run on it:
+the other sign-off groups (DRC, LVS, IR, power), the capture band, and the scan shift simulation.
+
 The first trial, at ``3d01854``, was stopped in its third round; its folders were removed before the second
 trial, so only its ``eco:`` lines remain (``sib_final_3d01854.log`` beside its clone), and the global-route
 overflow of its rounds is not on record.

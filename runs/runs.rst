@@ -104,6 +104,11 @@ top        sign-off 12   all [10]_  +19.9       0           +1.1       0        
 top        ECO 21 [33]_  clk_core   -45.4       n/a         -67.2      0         0      n/a           antalya_bpp_fifth_build.rst
 top        ECO 22 [33]_  clk_core   -30.0       n/a         -33.1      0         0      n/a           antalya_bpp_fifth_build.rst
 top        trial [33]_   all        +21.3       0           +1.9       n/a       n/a    n/a           antalya_bpp_fifth_build.rst
+top        ECO 23 [34]_  clk_core   -45.4       n/a         -67.2      0         0      n/a           antalya_bpp_fifth_build.rst
+top        ECO 24 [34]_  clk_core   -47.4       n/a         -20.0      0         0      n/a           antalya_bpp_fifth_build.rst
+top        trial [34]_   all        +2.8        0           +5.3       n/a       n/a    n/a           antalya_bpp_fifth_build.rst
+top        ECO 25 [35]_  clk_core   -36.0       n/a         +5.3       0         0      n/a           antalya_bpp_fifth_build.rst
+top        trial [35]_   all        +23.0       0           +5.8       n/a       n/a    n/a           antalya_bpp_fifth_build.rst
 =========  ============  =========  ==========  ==========  =========  ========  =====  ============  ======================
 
 .. [1] A global route outside the flow, M2 to M5 with an adjustment of 0.25, on the placed
@@ -181,3 +186,8 @@ top        trial [33]_   all        +21.3       0           +1.9       n/a      
 .. [33] The trial of the clock-edit fix at ``40bddb3``, ECO rounds 1 and 2 from the fifth build's fill stage in a
    build folder of its own (round 3 found nothing), and ``signoff run --only parasitics,slack,clocks,electrical,
    corners`` on its final database, which passed those groups: setup and hold as in [10]_.
+.. [34] The third trial, at ``8fb501d``'s ``eco.tcl``, ECO rounds 1 and 2 from the fifth build's fill stage in a
+   build folder of its own (round 3 found nothing), and the same five groups of sign-off on its final database.
+   Setup and hold as in [32]_ and [10]_; the slow setup miss of each ECO row is ``cfg_phase``.
+.. [35] One round of ``956c660``'s ``eco.tcl`` on the third trial's final database, and the same five groups of
+   sign-off on its result. The ECO row's hold is the round's reading of its input over every path group.
