@@ -473,6 +473,12 @@ foreach end $scan_ends {
     lassign [scan_window $pin $setup_allowance $hold_allowance $from] setup hold
     puts [format "eco: %s, %d buffers sized, %s before, setup %.1f ps, hold %.1f ps after, less %.1f ps and %.1f ps held in hand" \
         [get_full_name $pin] [llength $buffers] $before $setup $hold $setup_allowance $hold_allowance]
+
+    # m_axis_tready's buffers are sized but not held. Its net branches, and the hold repair stopped with
+    # RSZ-3009 when it tried to buffer the port's net, whose loads were all held.
+    if {[llength $from]} {
+        continue
+    }
     foreach cell $buffers {
         lappend scan_held $cell
         set_dont_touch $cell
