@@ -100,14 +100,6 @@ foreach pin [get_pins u_port*/scan_in\[0\]] {
     lappend scan_ends [list $pin 31.0 0.0]
 }
 lappend scan_ends [list [get_property [find_timing_paths -path_delay min -corner fast -from [get_ports scan_in]] endpoint] 10.0 0.0]
-
-# m_axis_tready counts from the same reference as scan_in. Flat, that reference is the register nearest
-# the mean of both levels' registers, here the register nearest the top's mean, which was 3.6 ps earlier
-# at SS in the trial of 8fb501d (670.0 against 666.4 ps). Its path to u_axis_slice.valid read +2.8 ps here
-# and in sign-off and -0.7 ps flat, behind an RVT hold buffer at the pin that no round had reason to
-# resize. It takes scan_in's 10 ps, and only the paths from the port are sized.
-set tready [get_ports m_axis_tready]
-lappend scan_ends [list [get_property [find_timing_paths -path_delay max -corner slow -from $tready] endpoint] 10.0 0.0 $tready]
 set scan_masters {}
 foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24} {
     foreach vt {SL L R} {
@@ -116,10 +108,9 @@ foreach size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f 
         }
     }
 }
-proc scan_window {pin setup_allowance hold_allowance {from {}}} {
-    set start [expr {[llength $from] ? [list -from $from] : {}}]
-    set setup [get_property [find_timing_paths -path_delay max -corner slow {*}$start -to $pin] slack]
-    set hold [get_property [find_timing_paths -path_delay min -corner fast {*}$start -to $pin] slack]
+proc scan_window {pin setup_allowance hold_allowance} {
+    set setup [get_property [find_timing_paths -path_delay max -corner slow -to $pin] slack]
+    set hold [get_property [find_timing_paths -path_delay min -corner fast -to $pin] slack]
     return [list [expr {$setup - $setup_allowance}] [expr {$hold - $hold_allowance}]]
 }
 
@@ -139,8 +130,8 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoi
 puts "eco: $setup_work setup and $hold_work hold endpoints fail"
 set scan_work 0
 foreach end $scan_ends {
-    lassign $end pin setup_allowance hold_allowance from
-    lassign [scan_window $pin $setup_allowance $hold_allowance $from] setup hold
+    lassign $end pin setup_allowance hold_allowance
+    lassign [scan_window $pin $setup_allowance $hold_allowance] setup hold
     if {min($setup, $hold) < 0} {
         incr scan_work
     }
@@ -439,9 +430,8 @@ report_slack clock_edits
 # core-side scan inputs, sized with the windows defined above
 set scan_held {}
 foreach end $scan_ends {
-    lassign $end pin setup_allowance hold_allowance from
-    set start [expr {[llength $from] ? [list -from $from] : {}}]
-    set path [find_timing_paths -path_delay min -corner fast {*}$start -to $pin]
+    lassign $end pin setup_allowance hold_allowance
+    set path [find_timing_paths -path_delay min -corner fast -to $pin]
     set buffers {}
     foreach point [get_property $path points] {
         set driver [get_property $point pin]
@@ -453,7 +443,7 @@ foreach end $scan_ends {
             lappend buffers $cell
         }
     }
-    lassign [scan_window $pin $setup_allowance $hold_allowance $from] setup hold
+    lassign [scan_window $pin $setup_allowance $hold_allowance] setup hold
     set best [expr {min($setup, $hold)}]
     set before [format "setup %.1f ps, hold %.1f ps" $setup $hold]
     for {set pass 0} {$pass < 3} {incr pass} {
@@ -461,7 +451,7 @@ foreach end $scan_ends {
             set keep [get_property $cell ref_name]
             foreach master $scan_masters {
                 replace_cell $cell $master
-                lassign [scan_window $pin $setup_allowance $hold_allowance $from] setup hold
+                lassign [scan_window $pin $setup_allowance $hold_allowance] setup hold
                 if {min($setup, $hold) > $best + 0.05} {
                     set best [expr {min($setup, $hold)}]
                     set keep $master
@@ -470,15 +460,9 @@ foreach end $scan_ends {
             replace_cell $cell $keep
         }
     }
-    lassign [scan_window $pin $setup_allowance $hold_allowance $from] setup hold
+    lassign [scan_window $pin $setup_allowance $hold_allowance] setup hold
     puts [format "eco: %s, %d buffers sized, %s before, setup %.1f ps, hold %.1f ps after, less %.1f ps and %.1f ps held in hand" \
         [get_full_name $pin] [llength $buffers] $before $setup $hold $setup_allowance $hold_allowance]
-
-    # m_axis_tready's buffers are sized but not held. Its net branches, and the hold repair stopped with
-    # RSZ-3009 when it tried to buffer the port's net, whose loads were all held.
-    if {[llength $from]} {
-        continue
-    }
     foreach cell $buffers {
         lappend scan_held $cell
         set_dont_touch $cell

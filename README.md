@@ -169,10 +169,9 @@ distinct windows several DRC draws of sign-off on the same GDS judged together, 
 partition through its ECO stage to GDS and views, then the top on those views and that GDS, and
 runs `signoff run` whole on each level with `--record`, into `build/signoff_port_full` and
 `build/signoff_top_full`. The partition's whole run goes beside the top's build, with its output in
-`build/signoff_port_full.log`. The scan shift simulation on the partition after its ECO and on the final
-top, with its self-tests, goes beside the top's whole run, with its output in `build/signoff_verify_shift.log`.
-The project's own scripts follow: `make -k checks` and `make checks-selftest` on those two runs, and the
-four-state reset simulation with its self-test. Every part runs in a make of its own,
+`build/signoff_port_full.log`. The project's own scripts follow: `make -k checks` and `make checks-selftest`
+on those two runs, the scan shift simulation on the partition after its ECO and on the final top,
+and the four-state reset simulation, each with its self-test. Every part runs in a make of its own,
 even when an earlier part failed. The command ends with one line a part, and its exit status is
 non-zero if any part failed. A sign-off run that ends SIGNOFF OPEN exits 0, which is why its line
 also shows the run's verdict.
