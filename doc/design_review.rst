@@ -193,12 +193,12 @@ that is not yet shown by its run, and says why.
        top to 701.5 ps and the partition's SLVT tree reaches 200.6 ps at its latest register, against the
        134.7 ps that the spine leaves with a 30 ps reserve. ``clk_cfg`` is at 343.2 ps, and its paths into
        the core still take most of the hold buffers. The fourth build, with the partition's clock cells below
-       the taps, reads 702.2 ps flat, skew 90.8 ps and ``clk_cfg`` 387.7 ps, and the release run of its recipe
-       698.8 ps, 82.9 ps and 393.0 ps.
+       the taps, reads 702.2 ps flat, skew 90.8 ps and ``clk_cfg`` 387.7 ps, the release 1.0 run of its recipe
+       698.8 ps, 82.9 ps and 393.0 ps, and the release 1.1 run 703.5 ps, 81.8 ps and 404.9 ps.
      - spine record per segment (``runs/antalya_bpp_spine.rst``), partition tree attempts
        (``runs/bpp_port_route.rst``), routed top's clock report (``runs/antalya_bpp_bus_route.rst``),
-       ``make checks-clock`` on the fourth build and in the release run (``runs/antalya_bpp_fourth_build.rst``,
-       ``runs/antalya_bpp_release.rst``)
+       ``make checks-clock`` on the fourth build and in the release runs (``runs/antalya_bpp_fourth_build.rst``,
+       ``runs/antalya_bpp_release.rst``, ``runs/antalya_bpp_release_1_1.rst``)
    * - Found by the routed top: the global route left an overflow of 724 beside column 1, and 520 nets detoured
        around partitions 0 and 1, because eight 44-bit buses and their flags ran to the west end and the arbiter
        held a copy of all eight entries. A shared bus registered in every column fails in four ways unless it is
@@ -401,10 +401,22 @@ that is not yet shown by its run, and says why.
        the release run). Its latest sink, ``u_band2.tmpl_data[104]``, had 72.3 ps of clock slew at SS, and the
        ECO stage gave it a buffer of its own on its leaf net, a stage below the other registers of its leaf.
      - moderate
-     - Open. ``eco.tcl`` feeds such a buffer of a ``clk_core`` register from the leaf buffer's input and places
+     - Closed. ``eco.tcl`` feeds such a buffer of a ``clk_core`` register from the leaf buffer's input and places
        it beside the pin, which keeps the register at the tree's depth. A first version beside the leaf buffer
        left 82.5 ps of slew at the pin in a trial and was replaced; with the feed on every register, a trial
        ECO read 94.4 ps of skew but ``clk_cfg`` insertion 428.4 ps against 420 ps, so the feed is kept to
-       ``clk_core``. That version has not been built through, so the skew is not yet shown met.
-     - ``make checks-clock`` on the fifth build; sessions on its final database and the stopped trial
-       (``runs/antalya_bpp_fifth_build.rst``); the next build
+       ``clk_core`` (``8fb501d``). With that stage a third trial read 92.5 ps and 400.8 ps, and the release 1.1
+       run 81.8 ps and 404.9 ps on one database.
+     - ``make checks-clock`` on the fifth build, on the trials and in the release 1.1 run
+       (``runs/antalya_bpp_fifth_build.rst``, ``runs/antalya_bpp_release_1_1.rst``)
+   * - Found by the third trial of the clock-edit fix: flat setup -0.7 ps on ``m_axis_tready`` to
+       ``u_axis_slice.valid``, which sign-off passes with +2.8 ps. The stream budget counts from the register
+       nearest the mean of ``clk_core``, and flat timing takes that mean over both levels' registers while
+       sign-off and the ECO stage see only the top's, 3.6 ps earlier there and 6.5 ps in the release 1.1 run.
+     - low
+     - Open. Sizing the path in the ECO stage as for ``scan_in``, with 10 ps in hand, met it on the trial's
+       database, but from the release 1.1 run's fill stage the hold repair undid the sizing every round on the
+       shared segment to the skid gate, and the change was reverted. The release 1.1 run reads flat +5.9 ps
+       on this path with sign-off +12.4 ps.
+     - ``make checks-flat`` on the trials and in the release 1.1 run (``runs/antalya_bpp_fifth_build.rst``,
+       ``runs/antalya_bpp_release_1_1.rst``)

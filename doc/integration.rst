@@ -110,13 +110,13 @@ Clocks
      - the chip clock generator at the north-west corner, into the pin at 2.028 um on the north edge
      - 1.0417 GHz
      - The block's budgets count from the mean arrival at its registers, which the timing views give. Today the
-       mean is 0.604, 0.505 and 0.460 ns at SS, TT and FF, the register nearest it is reached at 0.665, 0.557
-       and 0.509 ns on its late path, and the latest register at 0.699 ns at SS, while the insertion limit is
-       600 ps (release run).
+       mean is 0.609, 0.511 and 0.467 ns at SS, TT and FF, the register nearest it is reached at 0.672 and
+       0.567 ns at SS and TT on its late path, and the latest register at 0.704 ns at SS, while the insertion
+       limit is 600 ps (release 1.1 run).
    * - ``clk_cfg``
      - none: the block divides ``clk_core`` by two and has no ``clk_cfg`` pin
      - 520.8 MHz
-     - mean arrival at the cfg registers 0.324, 0.245 and 0.204 ns at SS, TT and FF
+     - mean arrival at the cfg registers 0.334, 0.253 and 0.212 ns at SS, TT and FF
    * - ``clk_portN``
      - forwarded with port N's samples, from the same reference as ``clk_core`` but with any phase
      - 781.25 MHz
@@ -396,12 +396,12 @@ Each item still open at sign-off, and what it means for the chip until it is clo
      - A chip LVS that traces into the partitions may report the same count. The partition's own GDS passes its
        wells check.
    * - ``clk_core`` insertion
-     - 698.8 ps at SS against 600 ps, flat over both levels (release run)
-     - The neighbouring logic is clocked at the mean arrival that the timing views give (0.604 ns at SS), later
+     - 703.5 ps at SS against 600 ps, flat over both levels (release 1.1 run)
+     - The neighbouring logic is clocked at the mean arrival that the timing views give (0.609 ns at SS), later
        than a 600 ps tree would put it.
    * - partition clock insertion
      - 179.1 ps mean and 198.9 ps latest at SS against 150 ps within 25 ps
      - none outside the block
    * - partition utilization
-     - 65.95% routed against 58%
+     - 61.69% routed against 58%, placed at 58.00%
      - none, since the outline is unchanged

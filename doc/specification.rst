@@ -1091,9 +1091,9 @@ The block is released when every level passes sign-off and the figures below mee
 partition passes and the top does not, so the table gives the figures of the existing runs, and a missed limit
 stays listed as pending in the sign-off configuration until a run meets it.
 
-The figures come from the release run, one ``make signoff`` at ``1db7aef`` in a clean clone, whose stages are
-those of ``73dd067`` for the partition and ``3138269`` for the top. Both levels are built from the RTL frozen
-at ``3608f4e``. The runs are these:
+The figures come from the release 1.1 run, one ``make signoff`` at ``856bd08`` in a clean clone whose build
+folder was empty at the start, so that every stage of both levels was built in it. Both levels are built from
+the RTL frozen at ``3608f4e``. The runs are these:
 
 .. list-table::
    :header-rows: 1
@@ -1102,12 +1102,12 @@ at ``3608f4e``. The runs are these:
    * - run
      - what was run
    * - A
-     - the top's whole sign-off run in both modes inside the release run, 8 threads, recorded in
+     - the top's whole sign-off run in both modes inside the release 1.1 run, 8 threads, recorded in
        ``runs/signoff.csv`` (``build/signoff_top_full``)
    * - B
-     - the own checks of the release run, on the netlists and extracted parasitics of run A and of the
+     - the own checks of the release 1.1 run, on the netlists and extracted parasitics of run A and of the
        partition's whole run (``build/signoff_port_full``), which ends SIGNOFF PASS, and on the two final
-       databases and their GDS (``runs/antalya_bpp_release.rst``)
+       databases and their GDS (``runs/antalya_bpp_release_1_1.rst``)
    * - C
      - the bench runs ``workload`` and ``latency`` inside run A, on the RTL of ``3608f4e``
 
@@ -1131,54 +1131,54 @@ copies, at SS and FF with the extracted parasitics of both levels (run B).
      - insertion at SS, ps
      - insertion at FF, ps
    * - 0
-     - 33.5
-     - 18.0
-     - 168.4
-     - 109.6
+     - 32.9
+     - 18.3
+     - 168.2
+     - 108.4
    * - 1
-     - 33.7
-     - 18.0
-     - 168.4
-     - 109.5
+     - 33.1
+     - 18.2
+     - 168.1
+     - 108.4
    * - 2
-     - 33.6
-     - 18.0
-     - 168.4
-     - 109.6
+     - 33.0
+     - 18.3
+     - 168.2
+     - 108.4
    * - 3
-     - 33.8
-     - 18.0
-     - 168.4
-     - 109.6
+     - 32.9
+     - 18.2
+     - 168.2
+     - 108.4
    * - 4
-     - 33.3
-     - 17.9
-     - 168.4
-     - 109.6
+     - 33.0
+     - 18.1
+     - 168.2
+     - 108.4
    * - 5
-     - 33.7
-     - 18.1
-     - 168.4
-     - 109.6
+     - 33.1
+     - 18.2
+     - 168.2
+     - 108.4
    * - 6
-     - 33.5
-     - 18.1
-     - 168.4
-     - 109.6
+     - 33.0
+     - 18.2
+     - 168.2
+     - 108.4
    * - 7
      - 33.2
-     - 18.0
-     - 168.4
-     - 109.5
+     - 18.2
+     - 168.1
+     - 108.4
    * - limit
      - 80
      - 80
      - 300
      - 300
 
-At SS the band is 33.2 to 33.8 ps and at FF 17.9 to 18.1 ps, against 32.8 and 17.8 ps for the partition alone
-at its own pins, so the top's pin buffers and wires add about 1 ps of band and 4 ps of insertion (164.6 ps
-alone at SS).
+At SS the band is 32.9 to 33.2 ps and at FF 18.1 to 18.3 ps, against 32.6 and 18.0 ps for the partition alone
+at its own pins, so the top's pin buffers and wires add less than 1 ps of band and about 4 ps of insertion
+(164.4 ps alone at SS).
 
 Core and cfg clocks
 -------------------
@@ -1199,34 +1199,34 @@ latest less the earliest arrival over the same sinks. The ``clk_cfg`` insertion 
      - limit
    * - top's registers
      - 5,070
-     - 635.6 to 698.8
+     - 638.4 to 696.0
      -
    * - partitions' registers
      - 34,080
-     - 647.1 to 696.6
+     - 654.3 to 703.5
      -
    * - memories
      - 10
-     - 615.9 to 628.3
+     - 621.7 to 634.4
      -
    * - ``clk_core`` insertion
      -
-     - 698.8 (missed)
+     - 703.5 (missed)
      - 600
    * - ``clk_core`` skew
      -
-     - 82.9
+     - 81.8
      - 100
    * - ``clk_cfg`` registers, insertion
      - 113
-     - 338.3 to 393.0
+     - 346.1 to 404.9
      - 420
 
-The spine reaches the partition pins at 421.2 to 433.3 ps at SS, and the partition's tree adds up to 198.9 ps
-behind its pin in its slow view, so the partitions' registers end at 696.6 ps flat. The top's registers are
-delayed to arrive with them, the latest being ``u_band4.stat_select_band[0]`` at 698.8 ps, and the memories are
-clocked ahead of them for their input hold, so that they are the earliest sinks and set the skew
-(``runs/antalya_bpp_fourth_build.rst``, ``runs/antalya_bpp_release.rst``).
+The spine reaches the partition pins at 424.7 to 434.8 ps at SS after the tree's repair, and the partition's tree
+adds up to 190.1 ps behind its pin in its slow view, so the partitions' registers end at 703.5 ps flat, the latest
+being ``u_port4/u_fetch/template_row[10]``. The top's registers are delayed to arrive with them, up to 696.0 ps,
+and the memories are clocked ahead of them for their input hold, so that they are the earliest sinks and set the
+skew (``runs/antalya_bpp_fourth_build.rst``, ``runs/antalya_bpp_release_1_1.rst``).
 
 Summary
 -------
@@ -1242,59 +1242,59 @@ Summary
      - commit of the figure
    * - capture band, each port at the top's pins, setup and hold sides at SS and FF
      - 80 ps
-     - 33.8 ps at SS and 18.1 ps at FF on the worst port
+     - 33.2 ps at SS and 18.3 ps at FF on the worst port
      - B
-     - ``1db7aef``
+     - ``856bd08``
    * - forwarded-clock insertion, each port
      - 300 ps
-     - 168.4 ps at SS
+     - 168.2 ps at SS
      - B
-     - ``1db7aef``
+     - ``856bd08``
    * - ``clk_core`` insertion over both levels
      - 600 ps
-     - 698.8 ps at SS (missed)
+     - 703.5 ps at SS (missed)
      - B
-     - ``1db7aef``
+     - ``856bd08``
    * - ``clk_core`` skew over both levels
      - 100 ps
-     - 82.9 ps at SS
+     - 81.8 ps at SS
      - B
-     - ``1db7aef``
+     - ``856bd08``
    * - ``clk_cfg`` insertion
      - 420 ps
-     - 393.0 ps at SS
+     - 404.9 ps at SS
      - B
-     - ``1db7aef``
+     - ``856bd08``
    * - slot, scaled to 32 lanes
      - 4,160 cycles
      - 8,320 x 16 / 32 = 4,160 cycles
      - C
-     - ``1db7aef``
+     - ``856bd08``
    * - latency from the window flag to the result, without contention, scaled to 32 lanes
      - 8,400 cycles
      - 16,607 x 16 / 32 = 8,303.5 cycles
      - C
-     - ``1db7aef``
+     - ``856bd08``
    * - top's timing in sign-off, every mode at SS, TT and FF
      - 0 ps
-     - setup +20.7 ps and hold +1.5 ps, every mode and corner
+     - setup +12.4 ps and hold +4.7 ps, every mode and corner
      - A
-     - ``1db7aef``
+     - ``856bd08``
    * - flat timing, both levels, every mode at SS and FF
      - 0 ps
-     - functional setup +13.7 ps at SS and hold +1.5 ps at FF; shift setup +257.2 ps and hold +1.5 ps
+     - functional setup +5.9 ps at SS and hold +4.7 ps at FF; shift setup +228.5 ps and hold +4.7 ps
      - B
-     - ``1db7aef``
+     - ``856bd08``
    * - SLVT share, partition, top and whole design
      - 25%
-     - 1.61%, 3.67% and 1.78%
+     - 1.79%, 3.69% and 1.96%
      - B
-     - ``1db7aef``
+     - ``856bd08``
    * - design rules of section Design rules
      - no fault
      - no fault at either level
      - B
-     - ``1db7aef``
+     - ``856bd08``
 
 The slot and latency come from the bench's ``workload`` and ``latency`` runs in the top's whole sign-off run,
 which also check them against the specification's limits as goals. Flat timing includes paths through the

@@ -232,8 +232,8 @@ a top register at 666.4 ps (``u_band0.core_rst``); flat it is one at 670.0 ps, n
 so flat reads 3.6 ps less setup. The fifth build had passed this path because one of its rounds had made the
 hold buffer at the pin (``hold11454``) LVT; here no round had a failing path to repair, and the buffer stayed RVT,
 45.0 against 60.5 ps. This is the mechanism for which the ECO already holds 10 ps of setup in hand on the path
-from ``scan_in``, whose budget counts from the same reference, so since ``956c660`` ``m_axis_tready``'s path is
-sized the same way, timed from the port only.
+from ``scan_in``, whose budget counts from the same reference, and ``956c660`` sized ``m_axis_tready``'s path the
+same way, timed from the port only.
 
 One round of that ``eco.tcl`` on the third trial's final database (``eco.tcl`` at 2 threads, its detailed route
 and fill at 8) sized the 8 buffers of the path from -6.9 ps against its window to +33.8 ps, with 10 hold buffers
@@ -249,8 +249,18 @@ elsewhere, 0 overflow, 0 routing violations and 0 of 30,734 nets detoured. The f
     FIGURE flat_hold_wns_shift_FF_ps 5.19 PASS
 
 This is one database with skew, ``clk_cfg`` insertion and flat timing met, reached by a fourth round added by
-hand to a trial, not by the recipe from fill; ``956c660`` has not been built through from fill. Not run on it:
-the other sign-off groups (DRC, LVS, IR, power), the capture band, and the scan shift simulation.
+hand to a trial, not by the recipe from fill. Not run on it: the other sign-off groups (DRC, LVS, IR, power), the
+capture band, and the scan shift simulation.
+
+Built from the release 1.1 run's fill stage (``runs/antalya_bpp_release_1_1.rst``) in a folder of its own, the
+change failed twice. At ``956c660`` round 1 stopped with RSZ-3009: there the port's worst setup endpoint is the skid
+gate's enable, u_axis_slice.u_skid_gate, and the hold repair tried to buffer the port's net, whose only loads were
+the sized buffers, held against change. At ``d7f5716`` the buffers were sized but not held, and the rounds did not
+converge: the hold repair put the delay that the branch to ``u_axis_slice.valid`` needs on the shared segment,
+taking the enable from +53.1 ps against its window after round 1's sizing to -9.6 ps before round 2's, and to
+-7.2 ps before round 3's. That trial was stopped in round 3, and ``2b002a9`` reverted both commits, so the ECO
+stage is ``8fb501d``'s again. The release run, with that stage, reads flat setup +5.9 ps on the same path class.
+The reference that flat timing reads 3.6 ps later than sign-off stays a listed weakness.
 
 The first trial, at ``3d01854``, was stopped in its third round; its folders were removed before the second
 trial, so only its ``eco:`` lines remain (``sib_final_3d01854.log`` beside its clone), and the global-route
@@ -264,5 +274,5 @@ Layout
 Not run
 -------
 
-``runs/signoff.csv`` keeps the release run's figures; this run recorded its own in the clone only. No release was
+``runs/signoff.csv`` then kept the release 1.0 run's figures; this run recorded its own in the clone only. No release was
 made from this build.

@@ -109,6 +109,12 @@ top        ECO 24 [34]_  clk_core   -47.4       n/a         -20.0      0        
 top        trial [34]_   all        +2.8        0           +5.3       n/a       n/a    n/a           antalya_bpp_fifth_build.rst
 top        ECO 25 [35]_  clk_core   -36.0       n/a         +5.3       0         0      n/a           antalya_bpp_fifth_build.rst
 top        trial [35]_   all        +23.0       0           +5.8       n/a       n/a    n/a           antalya_bpp_fifth_build.rst
+bpp_port   sign-off 7    all [10]_  +5.8        0           +5.3       0         pass   4,712         antalya_bpp_release_1_1.rst
+top        grt 11 [36]_  clk_core   +78.5       0           -62.2      0         n/a    n/a           antalya_bpp_release_1_1.rst
+top        ECO 26 [37]_  clk_core   -45.4       n/a         -85.8      0         0      n/a           antalya_bpp_release_1_1.rst
+top        ECO 27 [37]_  clk_core   -32.2       n/a         -24.9      0         0      n/a           antalya_bpp_release_1_1.rst
+top        ECO 28 [37]_  clk_core   -30.5       n/a         -15.9      0         0      n/a           antalya_bpp_release_1_1.rst
+top        sign-off 13   all [10]_  +12.4       0           +4.7       0         pass   n/a           antalya_bpp_release_1_1.rst
 =========  ============  =========  ==========  ==========  =========  ========  =====  ============  ======================
 
 .. [1] A global route outside the flow, M2 to M5 with an adjustment of 0.25, on the placed
@@ -191,3 +197,7 @@ top        trial [35]_   all        +23.0       0           +5.8       n/a      
    Setup and hold as in [32]_ and [10]_; the slow setup miss of each ECO row is ``cfg_phase``.
 .. [35] One round of ``956c660``'s ``eco.tcl`` on the third trial's final database, and the same five groups of
    sign-off on its result. The ECO row's hold is the round's reading of its input over every path group.
+.. [36] The release 1.1 run, one ``make signoff`` at ``856bd08`` in a clean clone with its build folder empty at the
+   start. Setup at SS with the spine's extracted wires and the other nets estimated; hold is the worst at FF.
+.. [37] ECO rounds 1 to 3 of the release 1.1 run, read as in [29]_. Rounds 4 to 7 passed round 3's database
+   through.
