@@ -398,7 +398,7 @@ that is not yet shown by its run, and says why.
      - a session on the fifth build's final database (``runs/antalya_bpp_fifth_build.rst``); the ECO stage
        of the next build
    * - Found by the fifth build's own clock check: flat ``clk_core`` skew 107.2 ps against 100 ps (82.9 ps in
-       the release run). Its latest sink, ``u_band2.tmpl_data[104]``, had 72.3 ps of clock slew at SS, and the
+       the release 1.0 run). Its latest sink, ``u_band2.tmpl_data[104]``, had 72.3 ps of clock slew at SS, and the
        ECO stage gave it a buffer of its own on its leaf net, a stage below the other registers of its leaf.
      - moderate
      - Closed. ``eco.tcl`` feeds such a buffer of a ``clk_core`` register from the leaf buffer's input and places
