@@ -180,8 +180,8 @@ These times are those of the release 1.1 run, on one machine (`runs/antalya_bpp_
 
 ## Release
 
-Release 1.1 is the commit tagged `v1.1`, which adds the records of the release 1.1 run to `856bd08`, at which that
-run was made, and differs from it in no stage or check of either level. The run was one `make signoff` in a clean
+Release 1.1 is commit `3309c52`, tagged `v1.1`, which adds the records of the release 1.1 run to `856bd08`, at
+which that run was made, and differs from it in no stage or check of either level. The run was one `make signoff` in a clean
 clone with `build/` linked to a new, empty folder and the lock beside it, so every stage of both levels was built
 in it, from synthesis. It started at 03:11 UTC on 2026-12-26 and took 4 hours 51 minutes. Its summary lines were:
 
