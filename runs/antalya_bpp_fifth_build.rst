@@ -225,6 +225,14 @@ database's 30,713 nets. The same five groups of sign-off passed (``build/signoff
     FIGURE flat_setup_wns_func_SS_ps -0.72 FAIL
     FIGURE flat_hold_wns_func_FF_ps 5.19 PASS
 
+Worst paths of its sign-off groups::
+
+    setup SS   +2.8 ps  m_axis_tready -> u_axis_slice.valid/D
+    hold  FF   +5.3 ps  u_band1.entry_data[1] -> u_band1.seq_last/SI
+    output setup SS  +22.8 ps  u_clkrst.cfg_phase -> cfg_phase
+
+.. image:: antalya_bpp_clock_edit_trial3.png
+
 Skew and ``clk_cfg`` insertion are met together, but flat setup misses by 0.7 ps on the path that sign-off
 passes with 2.8 ps. The stream budget of ``m_axis_tready`` counts from the register nearest the mean arrival of
 ``clk_core``. In sign-off and in the ECO session, which see the partitions through their timing views, that is
@@ -248,6 +256,14 @@ elsewhere, 0 overflow, 0 routing violations and 0 of 30,734 nets detoured. The f
     FIGURE flat_setup_wns_shift_SS_ps 228.85 PASS
     FIGURE flat_hold_wns_shift_FF_ps 5.19 PASS
 
+Worst paths of its sign-off groups::
+
+    setup SS   +23.0 ps  scan_in -> u_axis_slice.m_axis_tdata[95]/SI
+    hold  FF    +5.8 ps  u_band2.entry_data[90] -> u_band2.seq_symbol[5]/SI
+    output setup SS  +25.7 ps  u_clkrst.cfg_phase -> cfg_phase
+
+.. image:: antalya_bpp_tready_round.png
+
 This is one database with skew, ``clk_cfg`` insertion and flat timing met, reached by a fourth round added by
 hand to a trial, not by the recipe from fill. Not run on it: the other sign-off groups (DRC, LVS, IR, power), the
 capture band, and the scan shift simulation.
@@ -258,7 +274,9 @@ gate's enable, u_axis_slice.u_skid_gate, and the hold repair tried to buffer the
 the sized buffers, held against change. At ``d7f5716`` the buffers were sized but not held, and the rounds did not
 converge: the hold repair put the delay that the branch to ``u_axis_slice.valid`` needs on the shared segment,
 taking the enable from +53.1 ps against its window after round 1's sizing to -9.6 ps before round 2's, and to
--7.2 ps before round 3's. That trial was stopped in round 3, and ``2b002a9`` reverted both commits, so the ECO
+-7.2 ps before round 3's. Its rounds' global routes had 0 overflow and their detailed routes 0 violations, with
+543, 41 and 29 hold buffers; round 3 was stopped in its detailed route, so the trial has no final database, no
+sign-off run and no layout picture. That trial was stopped in round 3, and ``2b002a9`` reverted both commits, so the ECO
 stage is ``8fb501d``'s again. The release run, with that stage, reads flat setup +5.9 ps on the same path class.
 The reference that flat timing reads 3.6 ps later than sign-off stays a listed weakness.
 

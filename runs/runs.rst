@@ -109,6 +109,9 @@ top        ECO 24 [34]_  clk_core   -47.4       n/a         -20.0      0        
 top        trial [34]_   all        +2.8        0           +5.3       n/a       n/a    n/a           antalya_bpp_fifth_build.rst
 top        ECO 25 [35]_  clk_core   -36.0       n/a         +5.3       0         0      n/a           antalya_bpp_fifth_build.rst
 top        trial [35]_   all        +23.0       0           +5.8       n/a       n/a    n/a           antalya_bpp_fifth_build.rst
+top        ECO 29 [38]_  clk_core   -45.4       n/a         -85.8      0         0      n/a           antalya_bpp_fifth_build.rst
+top        ECO 30 [38]_  clk_core   -24.9       n/a         -24.8      0         0      n/a           antalya_bpp_fifth_build.rst
+top        ECO 31 [38]_  clk_core   -30.7       n/a         -15.5      0         stop   n/a           antalya_bpp_fifth_build.rst
 bpp_port   sign-off 7    all [10]_  +5.8        0           +5.3       0         pass   4,712         antalya_bpp_release_1_1.rst
 top        grt 11 [36]_  clk_core   +78.5       0           -62.2      0         n/a    n/a           antalya_bpp_release_1_1.rst
 top        ECO 26 [37]_  clk_core   -45.4       n/a         -85.8      0         0      n/a           antalya_bpp_release_1_1.rst
@@ -201,3 +204,6 @@ top        sign-off 13   all [10]_  +12.4       0           +4.7       0        
    start. Setup at SS with the spine's extracted wires and the other nets estimated; hold is the worst at FF.
 .. [37] ECO rounds 1 to 3 of the release 1.1 run, read as in [29]_. Rounds 4 to 7 passed round 3's database
    through.
+.. [38] ``d7f5716``'s ECO stage, which sized ``m_axis_tready``'s path without holding it, from the release 1.1 run's
+   fill stage in a build folder of its own, read as in [29]_. It did not converge and was stopped in round 3's
+   detailed route; ``2b002a9`` reverted it.
