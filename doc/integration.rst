@@ -2,12 +2,12 @@
 Antalya-BPP Integration Notes
 =============================
 
-Antalya-BPP is delivered as one hardened block, ``antalya_bpp``, 1,062.936 x 136.89 um, with its eight
-``bpp_port`` partitions, eight 64x256 burst buffers and two 128x64 template memories inside. These notes give
-what the chip must provide around it. Ports, registers and protocol rules are in *Antalya-BPP Interface*, and
-budgets and derivations in *Antalya-BPP Specification*. The block is not yet signed off. The figures quoted here
-are those of the specification, section Exit figures, and the open items at the end of these notes change what
-the chip sees until they are closed.
+Antalya-BPP is delivered as one hardened block, ``antalya_bpp``, 1,062.936 x 136.89 um, with its eight ``bpp_port``
+partitions, eight 64x256 burst buffers and two 128x64 template memories inside. These notes give what the chip must
+provide around it. Ports, registers and protocol rules are in *Antalya-BPP Interface*, and budgets and derivations
+in *Antalya-BPP Specification*. The block is not yet signed off. The figures quoted here are those of the release
+1.1 run, from which the specification's section Exit figures also comes, and the open items at the end of these
+notes change what the chip sees until they are closed.
 
 Pins
 ====
@@ -120,20 +120,24 @@ Clocks
    * - ``clk_portN``
      - forwarded with port N's samples, from the same reference as ``clk_core`` but with any phase
      - 781.25 MHz
-     - The sample window counts from the edge at the pin. The capture registers are reached 168.4 ps after it
-       at SS and 109.6 ps at FF.
+     - The sample window counts from the edge at the pin. The capture registers are reached 168.2 ps after it
+       at SS and 108.4 ps at FF (release 1.1 run).
 
-The chip's AXI4-Lite master runs on ``clk_core`` with ``cfg_phase`` as its enable, so that its registers change
-on the core edges that are ``clk_cfg`` edges. ``cfg_phase`` is high in the core cycle that ends with a
-``clk_cfg`` rising edge and is exact from the first core cycle after reset. The port clocks need no phase
-relation to ``clk_core`` or to each other, and the block crosses them inside each partition.
+The chip's AXI4-Lite master runs on ``clk_core`` with ``cfg_phase`` as its enable, so that its registers change on
+the core edges that are ``clk_cfg`` edges. ``cfg_phase`` is high in the core cycle that ends with a ``clk_cfg``
+rising edge. It is reset with the divider, so it is exact whenever ``clk_cfg`` runs. It is low from the first core
+edge after ``rst_n`` falls and is first high again in the cycle that ends with core edge 4 after the release
+(specification, section Release after ``rst_n``), while the core domain is still in reset. The AXI4-Lite slave
+keeps its ready and valid outputs low until its registers run on the ``clk_cfg`` edge at core edge 12, so a master
+that starts a transfer earlier is held and loses nothing. The port clocks need no phase relation to ``clk_core`` or
+to each other, and the block crosses them inside each partition.
 
 Port budgets
 ------------
 
-The chip clocks the logic next to the block (the AXI4-Lite master, the stream sink and the user of
-``cfg_phase``) at the mean clock arrival at the block's registers, from which the core-side and cfg-side budgets
-count. The sample ports are timed at the pins against their forwarded clock.
+The chip clocks the logic next to the block (the AXI4-Lite master and the stream sink) at the mean arrival of its
+clock at the block's registers, from which the core-side and cfg-side budgets count. The sample ports are timed at
+the pins against their forwarded clock.
 
 .. list-table::
    :header-rows: 1
@@ -154,11 +158,16 @@ count. The sample ports are timed at the pins against their forwarded clock.
      - 0.86 and 0 ns
      - 0.86 and 0 ns
      - mean arrival
-   * - ``m_axis_*``, ``cfg_phase``
+   * - ``m_axis_*``
      - ``clk_core``
      - 0.40 and 0 ns
      - 0.40 and 0 ns
      - mean arrival
+   * - ``cfg_phase``
+     - ``clk_cfg``
+     -
+     - 0.40 and 0 ns
+     - mean arrival of ``clk_cfg``
    * - ``scan_in``, ``portN_scan_in[0]``, ``scan_out``, ``portN_scan_out[0]``, functional mode
      - ``clk_core``
      - 0.48 and 0 ns
@@ -169,15 +178,17 @@ count. The sample ports are timed at the pins against their forwarded clock.
      - 0.64 and 0 ns
      - 0.64 and 0 ns
      - mean arrival
-   * - every pin, shift mode
+   * - every pin but the reset, sample and window pins, shift mode
      - every clock at 10 ns
      - 4.0 and 0 ns
      - 4.0 and 0 ns
      - mean arrival
 
-The sample input delays are the window in which the data is valid, from 380 ps before to 340 ps after each
-rising edge of ``clk_portN`` at the pins. Sign-off drives every input with ``BUFx2_ASAP7_75t_R`` and loads every
-output with 3 fF. The hand-off SDC files hold the budgets as numbers and no driving cell.
+``cfg_phase`` leaves a ``clk_core`` register, but its user is the AXI4-Lite master, so its budget counts from the
+mean arrival of ``clk_cfg``, which is 275 ps earlier than that of ``clk_core`` at SS and 255 ps at FF. The sample
+input delays are the window in which the data is valid, from 380 ps before to 340 ps after each rising edge of
+``clk_portN`` at the pins. Sign-off drives every input with ``BUFx2_ASAP7_75t_R`` and loads every output with 3 fF.
+The hand-off SDC files hold the budgets as numbers and no driving cell.
 
 Resets
 ======
@@ -211,9 +222,10 @@ Reset pins in scan shift
 ------------------------
 
 In shift mode ``test_mode`` takes every reset pin past its synchronizer, so each pin reaches the registers of its
-domain directly, and the shift constraints time it like any other input, with the tester's 4.0 ns. The level
-that the tester holds on each reset pin while the chains shift, and whether it may change, are those of the
-specification, section Scan.
+domain directly. The tester holds ``rst_n``, ``rst_cfg_n`` and every ``portN_rst_n`` high, and every ``portN_data``
+and ``portN_window`` pin low, from before ``scan_en`` rises until after it falls. The shift constraints hold these
+pins at those levels and leave their paths untimed, so the block's timing does not cover an edge on any of them
+during shift.
 
 Scan and test
 =============
@@ -224,13 +236,13 @@ The block has 17 scan chains, one in the top (``scan_in`` to ``scan_out``) and t
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 18 48
+   :widths: 34 40 26
 
    * - chain
-     - length
+     - length in shift cycles
      - clock in shift
    * - ``scan_in`` to ``scan_out``
-     - 6,342 and one lockup latch
+     - 5,177, through 5,177 flip-flops and the lockup latch ``u_scan_lockup_cfg``
      - ``clk_core``
    * - ``portN_scan_in[0]`` to ``portN_scan_out[0]``
      - 4,258
@@ -241,10 +253,9 @@ The block has 17 scan chains, one in the top (``scan_in`` to ``scan_out``) and t
 
 While the chains shift the tester holds ``test_mode`` and ``scan_en`` high, drives ``clk_core`` and every
 ``clk_portN`` at 10 ns, drives the scan inputs and strobes the scan outputs within the budgets above, and holds
-the reset pins as the previous section states and every ``portN_data`` and ``portN_window`` pin low. Every other
-input can take any value, because every flip-flop on a chain takes its scan input and the clock gates pass their
-clocks. In functional mode ``test_mode`` and
-``scan_en`` are low.
+the reset, sample and window pins as section Reset pins in scan shift states. Every other input can take any
+value, because every flip-flop on a chain takes its scan input and the clock gates pass their clocks. In
+functional mode ``test_mode`` and ``scan_en`` are low.
 
 Supply
 ======
@@ -306,7 +317,7 @@ resistance rho6 of the M6 mesh, the largest drop in these two layers is about
 
 Feeding every second strap on 20 um M8 straps keeps the top's two upper layers to a quarter of its 2% budget,
 which leaves the rest for the vias and the M5 and M4 paths into the memories and the partitions. Every fourth
-strap on 40 um straps would exceed the budget on its own. The 0.3 W estimate is above the 135.7 mW that the
+strap on 40 um straps would exceed the budget on its own. The 0.3 W estimate is above the 110.9 mW that the
 top's whole sign-off run gives at TT for the workload run, so the pitch has margin.
 
 Static drop and memory powers
@@ -336,7 +347,7 @@ none.
    * - top, VDD and VSS
      -
      - 2%
-     - 1.03% and 1.02%
+     - 1.52% and 1.48%
    * - each partition, VDD and VSS
      -
      - 1%
@@ -365,11 +376,6 @@ Layers and blockages
 
 The chip places no cell inside the outline. The partitions route on M1 to M5 and the top on M1 to M7, as the
 specification's section Design rules measures.
-
-During shift the tester holds ``rst_n``, ``rst_cfg_n`` and every ``portN_rst_n`` high, and every ``portN_data``
-and ``portN_window`` pin low, from before ``scan_en`` rises until after it falls. ``test_mode`` takes the reset
-pins past their synchronizers, and the shift constraints leave the paths of all these pins untimed, so the
-block's timing does not cover an edge on any of them during shift.
 
 Views
 =====
@@ -400,7 +406,7 @@ Each item still open at sign-off, and what it means for the chip until it is clo
      - The neighbouring logic is clocked at the mean arrival that the timing views give (0.609 ns at SS), later
        than a 600 ps tree would put it.
    * - partition clock insertion
-     - 179.1 ps mean and 198.9 ps latest at SS against 150 ps within 25 ps
+     - 179.7 ps mean and 199.6 ps latest at SS against 150 ps within 25 ps (release 1.1 run)
      - none outside the block
    * - partition utilization
      - 61.69% routed against 58%, placed at 58.00%

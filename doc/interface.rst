@@ -535,7 +535,7 @@ take effect only when ``s_axil_wstrb[0]`` is set, and otherwise end with OKAY an
      - CLEAR
      - WO
      - reads 0
-     - a 1 in bit N clears port N's four counters
+     - a 1 in bit N clears port N's four counters in the same core cycle
    * - 0x0100 + 0x20 N
      - WINDOWS_N
      - RO
@@ -569,7 +569,8 @@ take effect only when ``s_axil_wstrb[0]`` is set, and otherwise end with OKAY an
 
 The four counters of a port are 16 bits and wrap. They are cleared by ``rst_n`` and by CLEAR, and neither a port
 reset nor ``rst_cfg_n`` clears them. A counter is carried from its partition to the registers through a few
-core-cycle registers, so a read returns its value from a few cycles before the response.
+core-cycle registers, so a read returns its value from a few cycles before the response. A counter read taken
+after the write response of CLEAR sees the clear.
 
 A TEMPLATE word holds half of a 64-bit template row. Half 0 is bits [31:0], which hold hypotheses j = 0 to 3 of
 the row, and half 1 is bits [63:32], which hold j = 4 to 7. The template memories are not cleared by any
@@ -596,8 +597,11 @@ Outcomes of meeting requests
      - SLVERR, with no change and read data 0. The sequencer's template reads are never disturbed.
    * - RUN cleared during a slot
      - The slot completes and no further slot starts. Template accesses succeed once STATUS.ACTIVE reads 0.
-   * - Write and read presented in the same cycle
-     - The write is served first, and the read is taken after the write's response has been accepted.
+   * - Write and read both waiting, presented in the same cycle or either one first
+     - When the slave is free, a write with ``s_axil_awvalid`` and ``s_axil_wvalid`` both high is taken before
+       a waiting read, whichever came first. The read is taken after the write's response has been accepted.
+   * - Read while a write has only one of ``s_axil_awvalid`` and ``s_axil_wvalid`` high
+     - The read is taken. The write is taken once both are high and the read's response has been accepted.
    * - Write to ID, STATUS, SLOTS or a port register
      - SLVERR, with no change.
    * - Read of CLEAR
@@ -642,7 +646,8 @@ Outcomes of meeting requests
      - Beats are sent round robin in the order in which the ports are granted, starting from the port after the
        last one granted. A port can be granted once its request has reached the arbiter, 9 cycles after its
        result reaches its partition entry, so a result whose request arrives after a later port has been
-       granted leaves after that port. The results of one port leave in window order.
+       granted leaves after that port. The results of one port leave in window order. After ``rst_n``, port 0
+       comes first.
 
 Resets
 ======
@@ -678,6 +683,7 @@ interface accepts a transfer while the logic behind it is in reset.
    * - request in the first cycle after the pin releases
      - held until its domain leaves reset, then served normally
      - held until the cfg domain leaves reset, then served normally
-     - the first flagged row captured after the port side releases starts a window
+     - The row sampled on the 4th ``clk_portN`` edge after the pin releases (the 5th where the release meets
+       an edge) is the first taken, and it starts a window if it is flagged.
 
 A port reset affects port N alone, and the other ports, the registers and the stream carry on.

@@ -79,8 +79,10 @@ made of 4 hypothesis groups x 32 offsets x 64 symbols = 8,192 cycles of passes a
 reduction of the last pass, result and spare.
 
 A result leaves at most 8,400 x 32 / LANES core cycles after its window's first flagged row reaches the pins,
-without contention, which is 16,800 cycles at 16 lanes. The bound is met as follows, with figures in core
-cycles.
+without contention, which is 16,800 cycles at 16 lanes. The latency is counted from the ``clk_portN`` edge that
+samples the window's first flagged row to the ``clk_core`` edge that takes its beat, with ``m_axis_tready`` high
+and no earlier window of the port queued other than one in search. The bound is met as follows, with figures in
+core cycles.
 
 .. list-table::
    :header-rows: 1
@@ -349,8 +351,10 @@ a toggle register, giving a rising edge on every second core edge. The gate alon
 defined on the gate's output, because one on the register's output would stop the tree
 builder. ``clk_cfg`` is synchronous to ``clk_core``, and paths between them are timed in both directions at one
 core period, with no synchronizer and no multicycle path. ``cfg_phase`` is a ``clk_core`` register that is high
-in the core cycle that ends with a ``clk_cfg`` rising edge. It is low while the core domain is in reset and exact
-from the first cycle after.
+in the core cycle that ends with a ``clk_cfg`` rising edge. It is reset with the divider, not with the core
+domain, so it is exact whenever ``clk_cfg`` runs. It is low from the first core edge after ``rst_n`` falls, and
+after the release it is first high in the cycle that ends with core edge 4 (section Release after ``rst_n``),
+while the core domain is still in reset.
 
 The port clocks share the reference of ``clk_core`` but have unknown phase, so they are asynchronous to
 ``clk_core`` and to each other. Their only crossings are the FIFO pointers, the acknowledge of the port reset and
@@ -830,8 +834,8 @@ memory, as for any driving cell (0.12 mW for the ten memories on the workload, *
 Scan
 ====
 
-The design is full scan, with clock gating through library gates from RTL enables. Each chain holds registers of
-one clock, and no chain ends on the first stage of a synchronizer. The reset synchronizers' flip-flops with an
+The design is full scan, with clock gating through library gates from RTL enables. Each chain shifts on one clock
+pin, and no chain ends on the first stage of a synchronizer. The reset synchronizers' flip-flops with an
 asynchronous clear are left out, because the kit has no scan flip-flop with an asynchronous clear and
 ``test_mode`` bypasses their outputs.
 
@@ -857,12 +861,13 @@ asynchronous clear are left out, because the kit has no scan flip-flop with an a
    * - top
      - ``scan_in``, ``scan_out``
      - ``clk_core``
-     - core domain, then cfg domain
-     - 2,502
+     - core domain, cfg domain, lockup latch, core registers of the last clock leaf
+     - 5,177 and the lockup latch
 
 The lengths are the scan flip-flops of the synthesized netlists. The partition's two chains together hold its
 6,590 flip-flops without asynchronous clear (``runs/bpp_port_synth_cells.txt``), split by clock after the scan
-flip-flops replace the plain ones, and the top's chain holds its 2,502 (``runs/antalya_bpp_synth_cells.txt``).
+flip-flops replace the plain ones, and the top's chain holds its 5,177 (``runs/antalya_bpp_synth_cells.txt``). The
+lockup latch adds no shift cycle, so each chain's length in shift cycles is its count of flip-flops.
 Inside a partition's chain the registers are grouped by the clock gate that drives them and ordered by
 location within a group, so that a link crosses between two gates' branches only from one group to the next.
 Such a link sees the skew of both branches in the analysis, and when the chains were ordered by location alone
@@ -870,9 +875,13 @@ it took a hold cell at 3,404 of 3,964 crossings (``runs/bpp_port_scan_order.rst`
 
 A partition's chains leave through its own scan ports, which the top connects straight to ``portN_scan_in`` and
 ``portN_scan_out``. In shift mode the cfg registers are clocked by ``clk_core`` through the bypassed divider, on
-the earlier cfg branch, so the top's chain passes the core registers first. Its one
-hop between the branches then runs from the later clock to the earlier one and needs no hold repair. Until scan
-insertion the RTL ties the scan outputs low.
+the cfg branch, about 300 ps ahead of the core registers. Since ``scan_in`` and ``scan_out`` are timed against the
+core registers, the top's chain starts and ends with them. It runs from ``scan_in`` through the core registers
+except those of the last clock leaf, then through the cfg registers and the lockup latch ``u_scan_lockup_cfg``, and
+ends with the core registers of the last leaf, at the west end beside ``scan_out``. It crosses between the branches
+twice. The hop from the core registers to the cfg registers runs from the later clock to the earlier one and needs
+no hold repair, and the hop from the cfg registers back to the core registers passes the lockup latch (section
+Falling-edge elements). Until scan insertion the RTL ties the scan outputs low.
 
 The tester holds every reset pin (``rst_n``, ``rst_cfg_n`` and ``port0_rst_n`` to ``port7_rst_n``) high for
 the whole shift, from before ``scan_en`` rises until after it falls. With ``test_mode`` high the pins pass the
