@@ -351,10 +351,12 @@ none.
    * - each partition, VDD and VSS
      -
      - 1%
-     - 0.23% and 0.20%
+     - 0.25% and 0.26%
 
-The drops are those of the top's whole sign-off run on its sixth ECO round and of the partition's whole run on
-its second ECO round.
+The top's drops are those of its whole sign-off run in the release 1.1 run, on the database of its third ECO round.
+The partition's are those of its whole run on its second ECO round in a rebuild of release 1.1 on 2026-12-26, which
+ended SIGNOFF PASS. No figure of the partition's drop was recorded from the release 1.1 run, whose partition run
+passed the same 1% limit.
 
 Layers and blockages
 ====================

@@ -903,9 +903,11 @@ Design rules
 Both levels keep the design rules of the table below. ``make checks-rules`` (``checks/design_rules.tcl``) judges
 the first five on the partition's signed-off database (``build/port/eco/6_eco.odb``, second ECO round) and on the
 top's final database (``build/top/final/6_final.odb``), and it fails when any of them is broken. ``make
-checks-slvt`` gives the SLVT share. The figures are from one run of each target on these two databases with the
-scripts of commit ``4f5aed5``. The databases were built by the stages of commit ``9fd4a99`` from the RTL frozen at
-``b8d1eb0``.
+checks-slvt`` gives the SLVT share. The figures are from one run of each script on a rebuild of release 1.1 (commit
+``3309c52``) from an empty build folder on 2026-12-26, on its partition's database after the second ECO round and
+its top's database after the third (``runs/antalya_bpp_rebuild_1_1.rst``), since the release 1.1 run's databases
+are no longer available. Both levels synthesized to the same cell counts in the two runs, and the rebuild's SLVT
+shares equal those of the release 1.1 run.
 
 .. list-table::
    :header-rows: 1
@@ -921,14 +923,14 @@ scripts of commit ``4f5aed5``. The databases were built by the stages of commit 
        clear, for which the kit has no scan flip-flop.
      - 6,590 of 6,597 flip-flops (99.89%) on two chains, 4,258 on ``clk_core`` and 2,332 on ``clk_port``.
        7 left off.
-     - 6,342 of 6,348 flip-flops (99.91%) on one chain on ``clk_core``, 6 left off. The 16 partition chains
+     - 5,177 of 5,183 flip-flops (99.88%) on one chain on ``clk_core``, 6 left off. The 16 partition chains
        reach their pins.
    * - clock gating through library gates from RTL enables
      - Every clock pin is traced back to a clock port through buffers, inverters and the kit's ICG cells only.
        Every ICG must be the cell of a ``bpp_clock_gate`` wrapper, with its enable from logic and its test
        enable from ``test_mode`` and ``scan_en`` only.
      - 44 ICG cells. 6,101 of 6,597 flip-flops (92.5%) are behind one.
-     - 35 ICG cells, one of them the divider. 3,868 of 6,348 flip-flops (60.9%) are behind an enable gate
+     - 27 ICG cells, one of them the divider. 2,468 of 5,183 flip-flops (47.6%) are behind an enable gate
        other than the divider.
    * - one edge per clock
      - The inversions from the clock port to every flip-flop, latch, clock gate, memory and partition clock
@@ -951,15 +953,15 @@ scripts of commit ``4f5aed5``. The databases were built by the stages of commit 
      - M7
    * - SLVT at most 25% of instances
      - SLVT instances over all instances with a signal pin, each level on its own and the whole design
-     - 0%
-     - 0% of the top's own cells, 0% of the whole design
+     - 1.79%
+     - 3.69% of the top's own cells, 1.96% of the whole design
 
 Flip-flops left off the chains
 ------------------------------
 
 Every flip-flop left off a chain is a stage of a reset synchronizer with an asynchronous clear. In shift mode
 ``test_mode`` takes the reset pins past these stages, so the logic they feed stays controlled from the pins. The
-whole design holds 59,062 of its 59,124 flip-flops on chains (99.90%), and the 62 left off are these, 7 in each
+whole design holds 57,897 of its 57,959 flip-flops on chains (99.89%), and the 62 left off are these, 7 in each
 partition and 6 in the top.
 
 .. list-table::

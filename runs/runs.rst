@@ -118,6 +118,11 @@ top        ECO 26 [37]_  clk_core   -45.4       n/a         -85.8      0        
 top        ECO 27 [37]_  clk_core   -32.2       n/a         -24.9      0         0      n/a           antalya_bpp_release_1_1.rst
 top        ECO 28 [37]_  clk_core   -30.5       n/a         -15.9      0         0      n/a           antalya_bpp_release_1_1.rst
 top        sign-off 13   all [10]_  +12.4       0           +4.7       0         pass   n/a           antalya_bpp_release_1_1.rst
+bpp_port   sign-off 8    all [10]_  +3.6        0           +5.1       0         pass   4,711         antalya_bpp_rebuild_1_1.rst
+top        grt 12 [39]_  clk_core   +77.9       0           -68.1      0         n/a    n/a           antalya_bpp_rebuild_1_1.rst
+top        ECO 32 [40]_  clk_core   -39.6       n/a         -83.7      0         0      n/a           antalya_bpp_rebuild_1_1.rst
+top        ECO 33 [40]_  clk_core   -18.9       n/a         -29.1      0         0      n/a           antalya_bpp_rebuild_1_1.rst
+top        ECO 34 [40]_  clk_core   -18.0       n/a         -8.6       0         0      n/a           antalya_bpp_rebuild_1_1.rst
 =========  ============  =========  ==========  ==========  =========  ========  =====  ============  ======================
 
 .. [1] A global route outside the flow, M2 to M5 with an adjustment of 0.25, on the placed
@@ -207,3 +212,7 @@ top        sign-off 13   all [10]_  +12.4       0           +4.7       0        
 .. [38] ``d7f5716``'s ECO stage, which sized ``m_axis_tready``'s path without holding it, from the release 1.1 run's
    fill stage in a build folder of its own, read as in [29]_. It did not converge and was stopped in round 3's
    detailed route; ``2b002a9`` reverted it.
+.. [39] A rebuild of release 1.1, one ``make signoff`` at ``3309c52`` in a clean clone with its build folder empty
+   at the start, read as in [36]_.
+.. [40] ECO rounds 1 to 3 of that rebuild, read as in [29]_. Later rounds were still running when the record was
+   written.

@@ -62,7 +62,8 @@ Figures come from these commits: both levels' builds, sign-off runs and own chec
 the fifth build from `6522c94`; the release 1.0 run from `1db7aef` (`runs/antalya_bpp_release.rst`); the bench,
 mutants and coverage of the top from `74e296f` and `bdd850b` (RTL `3608f4e`, `runs/bench.rst`,
 `runs/coverage.rst`); the spine measurements from `8dcd764`; the constraint runs from `7ab0d30`; the power and IR
-breakdown from `6335409`.
+breakdown from `6335409`; the specification's Design rules figures and the partition's IR drop in the integration
+notes from a rebuild of `3309c52` on 2026-12-26 (`runs/antalya_bpp_rebuild_1_1.rst`).
 
 Known weaknesses, each written down where it was found: the `tool:` item above; flat timing reads the stream
 budget of `m_axis_tready` from a reference register 3.6 to 6.5 ps later than sign-off and the ECO stage do, which
