@@ -903,11 +903,11 @@ Design rules
 Both levels keep the design rules of the table below. ``make checks-rules`` (``checks/design_rules.tcl``) judges
 the first five on the partition's signed-off database (``build/port/eco/6_eco.odb``, second ECO round) and on the
 top's final database (``build/top/final/6_final.odb``), and it fails when any of them is broken. ``make
-checks-slvt`` gives the SLVT share. The figures are from one run of each script on a rebuild of release 1.1 (commit
-``3309c52``) from an empty build folder on 2026-12-26, on its partition's database after the second ECO round and
-its top's database after the third (``runs/antalya_bpp_rebuild_1_1.rst``), since the release 1.1 run's databases
-are no longer available. Both levels synthesized to the same cell counts in the two runs, and the rebuild's SLVT
-shares equal those of the release 1.1 run.
+checks-slvt`` gives the SLVT share. The figures are from one run of each script on these two databases in a rebuild
+of release 1.1 (commit ``3309c52``) from an empty build folder on 2026-12-26, whose top's final database is that of
+its fourth ECO round (``runs/antalya_bpp_rebuild_1_1.rst``), since the release 1.1 run's databases are no longer
+available. Both levels synthesized to the same cell counts in the two runs, and the rebuild's SLVT shares are
+within 0.01 point of those of the release 1.1 run.
 
 .. list-table::
    :header-rows: 1
@@ -954,7 +954,7 @@ shares equal those of the release 1.1 run.
    * - SLVT at most 25% of instances
      - SLVT instances over all instances with a signal pin, each level on its own and the whole design
      - 1.79%
-     - 3.69% of the top's own cells, 1.96% of the whole design
+     - 3.68% of the top's own cells, 1.96% of the whole design
 
 Flip-flops left off the chains
 ------------------------------

@@ -10,8 +10,8 @@ those of the release 1.1 run.
 
 The rebuild does not repeat the release 1.1 run exactly. Both levels synthesize to the same cells and the chains
 are the same, but placement and repair differ, so the figures below are this run's own and the README and the
-specification's Exit figures keep the release 1.1 run's. This machine is not the one that made the release 1.1 run, and the cause of the difference was not looked
-for.
+specification's Exit figures keep the release 1.1 run's. This machine is not the one that made the release 1.1
+run, and the cause of the difference was not looked for.
 
 Partition
 ---------
@@ -56,18 +56,41 @@ round  setup at SS, input      hold at FF, input    hold buffers  route DRC
 1      -39.6 ps, 1 endpoint    -83.7 ps, 140        558           0
 2      -18.9 ps, 1             -29.1 ps, 7          69            0
 3      -18.0 ps, 1             -8.6 ps, 1           16            0
-4      -19.8 ps, 2             -2.6 ps, 2           16            running
+4      -19.8 ps, 2             -2.6 ps, 2           16            0
+5      -20.3 ps, 1             +1.3 ps              none          n/a
 =====  ======================  ===================  ============  =========
 
 The slow setup miss is ``cfg_phase``, which the round leaves to sign-off. The release 1.1 run's fourth round found
-nothing to repair.
+nothing to repair. Every repairing round's global route had 0 overflow. Rounds 6 and 7 copied the database
+through as round 5 did, so the final database is round 4's, and ``detours.py`` lists 0 of its 30,368 nets.
+
+Worst paths
+-----------
+
+The partition's whole run, at each corner's worst::
+
+    setup/func/SS         +3.6 ps  buf_rdata[142] to u_fetch/g_cache[0].row[142]$_DFF_P_/D
+    hold/func/FF          +5.1 ps  buf_rdata[19] to u_fetch/g_cache[5].row[19]$_DFF_P_/D
+    output_setup/func/SS  +22.8 ps u_window/buf_wdata[6]$_DFF_P_/QN to buf_wdata[6]
+    setup/shift/SS        +236.2 ps  u_fifo/g_entry[6].entry[256]$_DFF_P_/QN to u_fifo/read_binary[1]$_SDFFE_PP0P_/D
+
+The top's final database as the fifth ECO round read it, with both corners loaded::
+
+    eco: routed       slow  setup worst    -20.3 ps, 1 failing
+    eco: routed       slow  hold  worst     32.3 ps, 0 failing
+    eco: routed       fast  setup worst    118.5 ps, 0 failing
+    eco: routed       fast  hold  worst      1.3 ps, 0 failing
+
+The round prints no endpoint names. Its one setup miss is ``cfg_phase`` against ``clk_cfg``, as in every round,
+and sign-off's own timing of the final database was not run (section Not run).
 
 Design rules
 ------------
 
-``checks/design_rules.tcl`` and ``checks/slvt_share.tcl`` were run by hand, with the partition's database after
-its second ECO round (``build/port/eco/6_eco.odb``) and the top's after its third (``build/top/eco3/6_final.odb``),
-while the fourth round was routing. Both pass::
+``checks/design_rules.tcl`` and ``checks/slvt_share.tcl`` were run by hand, first with the partition's database
+after its second ECO round (``build/port/eco/6_eco.odb``) and the top's after its third (``build/top/eco3/6_final.odb``)
+while the fourth round was routing, then with the top's final database. Both pass on both, and the rules print the
+same lines. On the final database::
 
     bpp_port: 6590 of 6597 flops on the chains, 99.89%
     bpp_port: 44 library clock gates, 6101 of 6597 flops behind an enable gate, 92.5%
@@ -78,15 +101,24 @@ while the fourth round was routing. Both pass::
     FIGURE routing_layer_bpp_port 5.00 PASS
     FIGURE routing_layer_antalya_bpp 7.00 PASS
     FIGURE slvt_share_bpp_port_pct 1.79 PASS
-    FIGURE slvt_share_antalya_bpp_pct 3.69 PASS
+    FIGURE slvt_share_antalya_bpp_pct 3.68 PASS
     FIGURE slvt_share_design_pct 1.96 PASS
 
-The SLVT shares equal the release 1.1 run's. The specification's Design rules table and section Flip-flops left
-off the chains now give these figures.
+The top's share read 3.69% after the third round. The shares are within 0.01 point of the release 1.1 run's
+(1.79%, 3.69% and 1.96%). The specification's Design rules table and section Flip-flops left off the chains now
+give the final database's figures.
 
 Not run
 -------
 
-The top's later ECO rounds, its final stage, its whole sign-off run (and with it the ``lvs`` wells item), the
-hand-off views, the own checks on the final databases and the scan shift simulations were still running when
-this record was written, and none of their figures is used.
+The top's whole sign-off run had started on the final database when the rebuild was stopped by its process
+group at 20:14 UTC, so that the records could land. With it the ``lvs`` wells item was not tried again, and
+the hand-off views, the own checks on the final databases and the scan shift simulations were not run. None of
+their figures is used.
+
+Layout
+------
+
+The rebuild's final top, written by ``final_image.tcl``:
+
+.. image:: antalya_bpp_rebuild_1_1.png

@@ -123,6 +123,7 @@ top        grt 12 [39]_  clk_core   +77.9       0           -68.1      0        
 top        ECO 32 [40]_  clk_core   -39.6       n/a         -83.7      0         0      n/a           antalya_bpp_rebuild_1_1.rst
 top        ECO 33 [40]_  clk_core   -18.9       n/a         -29.1      0         0      n/a           antalya_bpp_rebuild_1_1.rst
 top        ECO 34 [40]_  clk_core   -18.0       n/a         -8.6       0         0      n/a           antalya_bpp_rebuild_1_1.rst
+top        ECO 35 [40]_  clk_core   -19.8       n/a         -2.6       0         0      n/a           antalya_bpp_rebuild_1_1.rst
 =========  ============  =========  ==========  ==========  =========  ========  =====  ============  ======================
 
 .. [1] A global route outside the flow, M2 to M5 with an adjustment of 0.25, on the placed
@@ -214,5 +215,5 @@ top        ECO 34 [40]_  clk_core   -18.0       n/a         -8.6       0        
    detailed route; ``2b002a9`` reverted it.
 .. [39] A rebuild of release 1.1, one ``make signoff`` at ``3309c52`` in a clean clone with its build folder empty
    at the start, read as in [36]_.
-.. [40] ECO rounds 1 to 3 of that rebuild, read as in [29]_. Later rounds were still running when the record was
-   written.
+.. [40] ECO rounds 1 to 4 of that rebuild, read as in [29]_. Rounds 5 to 7 passed round 4's database through. Its
+   top's whole sign-off run was stopped at its start.
